@@ -1,0 +1,342 @@
+Design plan
+===========
+
+``ah_transform`` is the IPsec AH transform engine of the line card. It takes a 128-bit packet stream from the classifier,
+computes the AES-XCBC-MAC-96 ICV of each AH packet and releases the packets in order to the traffic manager, inserting
+the ICV on egress and checking it on ingress. The chip carries two instances of this netlist, one per direction, so
+every figure here is for one instance. The ports and registers are specified in ``interface.rst``. This document covers
+the inside: the units and how they talk, the memories, the floorplan, the clocks and the budgets.
+
+We close one flat level in IHP SG13G2 at 141 MHz with OpenROAD-flow-scripts and our own Tcl hooks. The fourteen SRAMs
+are placed flat at that level.
+
+Data flow
+---------
+
+A packet goes through the block like this:
+
+#. The input stage takes the beat, numbers the packet with a 7-bit tag at ``in_sop`` and hands every beat both to the
+   packet buffer, which keeps the raw packet, and to the aligner.
+#. The mask-and-align unit rotates the stream so that the IP header starts on a 16-byte block boundary and collects the
+   first 128 bytes of the IP packet in a window. The parser walks the headers in that window, one header or option per
+   cycle, and sets the mask register: one bit for every byte of the window that must be zeroed.
+#. Once the walk is done, the window drains through the mask into the copy buffer, and the rest of the IP packet follows
+   without masking. Bytes past the IP length are dropped from the copy. The unit then hands a descriptor to the dispatch.
+#. The dispatch reads the SA's keys and gives the packet to a free ICV engine. The engine reads the packet's blocks from
+   the copy buffer, computes the MAC and hands a 128-bit release record (ICV, status, lengths) back to the dispatch, which
+   writes it into the packet buffer and sets the packet's done bit.
+#. The splice waits for the done bit of the oldest packet, reads its record and then its raw beats, writes the ICV into
+   egress packets and sends the packet out with its status.
+
+Packets that the parser sends to the CPU path, and packets with a length error, skip the engines. The dispatch writes
+their record directly.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - input stage
+     - ``ah_input_stage``
+     - skid register, sideband capture, packet tags
+   * - header parser
+     - ``ah_parser``
+     - header walk, mask register, AH and ICV offsets, CPU-path and length status
+   * - mask and align
+     - ``ah_mask_align``
+     - byte rotator, 128-byte window, masking, tail trimming, descriptors
+   * - copy buffer
+     - ``ah_copy_buffer``
+     - four macros, two banks of 256 x 128 bits, ring of 512 blocks, engine read arbitration
+   * - packet buffer
+     - ``ah_packet_buffer``
+     - four macros, two banks, raw ring of 384 beats and 128 record slots
+   * - dispatch
+     - ``ah_dispatch``
+     - descriptor queue, key reads, engine assignment, record writes, done bits
+   * - SA key store
+     - ``ah_key_store``
+     - six macros (K1, K2, K3, each low and high half), 384-bit read and commit
+   * - ICV engine
+     - ``ah_icv_engine``
+     - one AES round per cycle, on-the-fly key schedule, CBC loop, K2/K3 on the last block
+   * - splice
+     - ``ah_splice``
+     - in-order release, ICV insertion, output skid register
+   * - register port
+     - ``ah_reg_port``
+     - register decode, key staging, access sequencing
+   * - crossing
+     - ``ah_reg_cdc``
+     - request and acknowledge handshake, key capture, packet counters
+   * - wrappers
+     - ``ah_sram_256x64``, ``ah_clock_gate``, ``ah_sync``, ``ah_reset_sync``
+     - SRAM macro with its capture register, ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset synchronizer
+
+Conventions
+-----------
+
+* All core units run on ``core_clk`` with ``rst_n``, the output of ``ah_reset_sync``. Every flop that needs a reset has a
+  synchronous, active-low one. Datapath registers that are always written before they are read have none.
+* Streams use valid and ready. A transfer happens at an edge where both are high. Valid never depends on ready in the same
+  cycle, and the payload is stable while valid waits.
+* SRAM reads take two cycles: a request granted in cycle t reads the macro at the end of t, and the data sits in the
+  wrapper's capture register from cycle t+2 until the next read of that macro.
+* Byte 0 of a beat or block is bits [127:120].
+
+Shared numbers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - packet tag
+     - 7 bits, at most 127 packets in flight
+     - indexes the record slots and the done bits
+   * - raw ring
+     - 384 beats (packet buffer addresses 0 to 383)
+     - holds a 1,500-byte packet and the 47 short packets that two other engines finish behind it (about 360 beats)
+   * - record slots
+     - 128 (packet buffer address 384 + tag)
+     - one per tag
+   * - copy ring
+     - 512 blocks
+     - holds the same case (about 280 blocks)
+   * - parse window
+     - the first 128 bytes of the IP packet (8 blocks)
+     - IPv4 with 40 bytes of options and AH needs 84
+   * - descriptor queue
+     - 4 entries
+     - covers the key read and an engine hand-over
+
+Unit interfaces
+---------------
+
+Each block below is the unit's port list, which the top level ``ah_transform`` wires. Buses that carry one field per
+engine are packed, engine 0 in the low bits.
+
+Input stage
+~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_input_stage (
+     input  logic         clk, rst_n,
+     input  logic         in_valid,  output logic in_ready,
+     input  logic [127:0] in_data,   input logic in_sop, in_eop, input logic [3:0] in_last_bytes,
+     input  logic [7:0]   in_sa_index, input logic in_egress, input logic [5:0] in_l3_offset,
+     output logic         raw_write,   output logic [127:0] raw_data,  input logic raw_full,
+     output logic         beat_valid,  input  logic beat_ready,
+     output logic [127:0] beat_data,   output logic beat_sop, beat_eop, output logic [3:0] beat_last_bytes,
+     output logic [7:0]   beat_sa_index, output logic beat_egress, output logic [5:0] beat_l3_offset,
+     output logic [6:0]   beat_tag,
+     input  logic         release_valid,
+     output logic         event_rx
+   );
+
+``in_ready`` comes from a flop (a two-entry skid buffer). A beat goes out on ``beat_`` only while ``raw_full`` is low, and
+``raw_write`` is exactly ``beat_valid & beat_ready``, so the raw ring and the aligner always see the same beats. The
+sideband is captured at ``in_sop`` and held on every beat of the packet. The tag counts packets from 0 and wraps at 128.
+A new packet (a ``beat_sop`` beat) waits while 127 packets are in flight, a count that rises at each ``beat_sop``
+transfer and falls at each ``release_valid`` pulse. ``event_rx`` pulses once per ``beat_sop`` transfer.
+
+Parser and mask-and-align
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two modules share an internal interface of their own (the window read port and the mask register). Towards the rest
+of the block, ``ah_mask_align`` has these ports:
+
+.. code-block:: systemverilog
+
+   // inside ah_mask_align
+     input  logic         clk, rst_n,
+     input  logic         beat_valid, output logic beat_ready, ... (all beat_ fields of the input stage)
+     output logic         copy_wr_valid, input logic copy_wr_ready, output logic [127:0] copy_wr_data,
+     input  logic [8:0]   copy_wr_ptr,
+     output logic         copy_rewind,   output logic [8:0] copy_rewind_ptr,
+     output logic         copy_live,     output logic [8:0] copy_ptr,
+     output logic         desc_valid,    input  logic desc_ready,
+     output logic [6:0]   desc_tag,      output logic [7:0] desc_sa_index, output logic desc_egress,
+     output logic         desc_mac,      output logic [3:0] desc_status,
+     output logic [8:0]   desc_copy_base, output logic [6:0] desc_blocks, output logic [4:0] desc_last_bytes,
+     output logic [95:0]  desc_icv_rx,   output logic [27:0] desc_info
+
+* The copy of a packet is written block by block at ``copy_wr_ptr``, which the copy buffer advances by one at each
+  write. ``desc_copy_base`` is its value at the packet's first block.
+* A packet that ends early (status 5 found at ``in_eop``) has its blocks dropped again by ``copy_rewind`` with
+  ``copy_rewind_ptr`` at the packet's base. A CPU-path packet writes no blocks.
+* ``copy_live`` and ``copy_ptr`` name the oldest copy block that the unit still holds (the base of a packet that is
+  being written or whose descriptor waits), so that the copy buffer does not overwrite it.
+* The descriptor goes out only after the packet's last input beat. ``desc_mac`` is 1 when the packet needs an engine,
+  and ``desc_status`` is the status of a packet that does not (3, 4 or 5). ``desc_blocks`` and ``desc_last_bytes``
+  (1 to 16) give the MAC's length. ``desc_icv_rx`` is the received ICV, byte 0 in bits [95:88].
+* ``desc_info`` is ``{icv_offset[10:0], stream_beats[6:0], stream_last_bytes[3:0], 6'd0}``: the ICV's byte offset in
+  the stream packet and the stream packet's length for the splice.
+* The mask register drives the copy-buffer write within 5 cycles, an assertion in ``ah_mask_align`` checks it.
+
+Copy buffer
+~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_copy_buffer #(parameter int NUM_ENGINES = 3) (
+     input  logic clk, rst_n, scan_en,
+     input  logic copy_wr_valid, output logic copy_wr_ready, input logic [127:0] copy_wr_data,
+     output logic [8:0] copy_wr_ptr,
+     input  logic copy_rewind, input logic [8:0] copy_rewind_ptr,
+     input  logic [NUM_ENGINES+1:0]     hold_live,   // engines, then the dispatch queue, then mask and align
+     input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
+     input  logic [NUM_ENGINES-1:0]     rd_req,
+     input  logic [9*NUM_ENGINES-1:0]   rd_addr,
+     output logic [NUM_ENGINES-1:0]     rd_grant,
+     output logic [NUM_ENGINES-1:0]     rd_data_valid,
+     output logic [127:0]               rd_data
+   );
+
+Block address a lies in bank a[0], word a[8:1]. Each bank is two macros (bits 127:64 in ``_hi``, 63:0 in ``_lo``). The
+occupancy is the largest ring distance from a live holder's pointer to ``copy_wr_ptr``, and ``copy_wr_ready`` (a flop) is
+low from 510 blocks on. A write has its bank to itself. One engine read is granted per cycle, round robin, to a request
+whose bank is not being written. ``rd_data_valid`` marks the engine granted two cycles before.
+
+Packet buffer
+~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_packet_buffer (
+     input  logic clk, rst_n, scan_en,
+     input  logic raw_write, input logic [127:0] raw_data, output logic raw_full,
+     input  logic rec_wr_valid, output logic rec_wr_ready, input logic [6:0] rec_wr_tag, input logic [127:0] rec_wr_data,
+     input  logic rd_req, input logic rd_record, input logic [6:0] rd_tag,
+     output logic rd_grant, output logic rd_data_valid, output logic [127:0] rd_data
+   );
+
+Raw beats are written in order into a ring of 384 beats and read in the same order (``rd_record`` = 0). A record read
+(``rd_record`` = 1) reads slot ``rd_tag`` at address 384 + tag. Bank and word as in the copy buffer. A raw write is never
+refused, so ``raw_full`` (a flop) is high while fewer than three beats are free. Per bank, a raw write comes first, then
+a record write, then a read.
+
+Key store
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_key_store (
+     input  logic clk, rst_n, scan_en,
+     input  logic rd_req, input logic [7:0] rd_sa, output logic rd_grant,
+     output logic rd_data_valid,
+     output logic [127:0] k1, k2, k3,          // hold until the next read
+     input  logic commit_valid, output logic commit_ready,
+     input  logic [7:0] commit_sa, input logic [383:0] commit_keys   // {K1, K2, K3}
+   );
+
+All six macros are read together and written together. A commit is written in the cycle of its handshake and has
+priority: ``rd_grant`` is ``rd_req & ~commit_valid``.
+
+Dispatch
+~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_dispatch #(parameter int NUM_ENGINES = 3) (
+     input  logic clk, rst_n,
+     input  logic desc_valid, output logic desc_ready, ... (all desc_ fields of mask and align),
+     output logic key_rd_req, output logic [7:0] key_rd_sa, input logic key_rd_grant, input logic key_rd_data_valid,
+     input  logic [NUM_ENGINES-1:0] job_ready, output logic [NUM_ENGINES-1:0] job_valid,
+     output logic [6:0] job_tag, output logic [8:0] job_copy_base, output logic [6:0] job_blocks,
+     output logic [4:0] job_last_bytes, output logic job_egress, output logic [95:0] job_icv_rx, output logic [27:0] job_info,
+     input  logic [NUM_ENGINES-1:0] done_valid, output logic [NUM_ENGINES-1:0] done_ready,
+     input  logic [7*NUM_ENGINES-1:0] done_tag, input logic [128*NUM_ENGINES-1:0] done_record,
+     output logic queue_live, output logic [8:0] queue_ptr,
+     output logic rec_wr_valid, input logic rec_wr_ready, output logic [6:0] rec_wr_tag, output logic [127:0] rec_wr_data,
+     output logic [127:0] done_bits,
+     input  logic release_valid, input logic [6:0] release_tag
+   );
+
+Descriptors are served in order. For a MAC packet the dispatch reads the SA's keys, and once they are in the key store's
+capture registers it raises ``job_valid`` for one engine whose ``job_ready`` is high (the lowest index) and holds the job
+fields until that engine takes them. The engines take ``k1``, ``k2`` and ``k3`` straight from the key store. A packet that
+needs no engine gets a record of ``{96'd0, desc_status, desc_info}``. Engine records and these are written through
+``rec_wr_`` one at a time, and the done bit of the tag is set when the write is taken. ``release_valid`` clears it.
+``queue_live`` and ``queue_ptr`` name the base of the oldest queued MAC packet.
+
+ICV engine
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_icv_engine (
+     input  logic clk, rst_n, scan_en,
+     output logic job_ready, input logic job_valid,
+     input  logic [6:0] job_tag, input logic [8:0] job_copy_base, input logic [6:0] job_blocks,
+     input  logic [4:0] job_last_bytes, input logic job_egress, input logic [95:0] job_icv_rx,
+     input  logic [27:0] job_info, input logic [127:0] job_k1, job_k2, job_k3,
+     output logic cb_rd_req, output logic [8:0] cb_rd_addr, input logic cb_rd_grant,
+     input  logic cb_rd_data_valid, input logic [127:0] cb_rd_data,
+     output logic copy_live, output logic [8:0] copy_ptr,
+     output logic done_valid, input logic done_ready,
+     output logic [6:0] done_tag, output logic [127:0] done_record   // {icv, status, job_info}
+   );
+
+``job_ready`` depends on the engine's state only, and is high while idle and during the current packet's last block
+after its load cycle. The record's status is 0 on egress, and 1 or 2 on ingress as the computed ICV equals
+``job_icv_rx`` or not.
+
+Splice
+~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_splice (
+     input  logic clk, rst_n,
+     input  logic [127:0] done_bits,
+     output logic release_valid, output logic [6:0] release_tag,
+     output logic pb_rd_req, output logic pb_rd_record, output logic [6:0] pb_rd_tag,
+     input  logic pb_rd_grant, input logic pb_rd_data_valid, input logic [127:0] pb_rd_data,
+     output logic out_valid, input logic out_ready, output logic [127:0] out_data,
+     output logic out_sop, out_eop, output logic [3:0] out_last_bytes, output logic [3:0] out_status,
+     output logic event_tx, output logic [3:0] event_status
+   );
+
+The splice keeps the tag of the oldest packet. When its done bit is set it reads the record, then reads
+``stream_beats`` raw beats, with enough reads in flight to send one beat per cycle. On status 0 it replaces bytes
+``icv_offset`` to ``icv_offset + 11`` of the stream packet with the ICV. ``release_valid`` pulses when the packet's last
+raw beat has been granted, and ``event_tx`` with ``event_status`` when its ``out_eop`` beat is taken.
+
+Register port and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module ah_reg_port (
+     input  logic clk, rst_n, scan_en,              // ctrl_clk domain
+     input  logic reg_req, reg_write, input logic [15:0] reg_addr, input logic [31:0] reg_wdata,
+     output logic reg_ack, output logic [31:0] reg_rdata,
+     output logic core_req, output logic [2:0] core_op, output logic [7:0] core_sa, output logic [383:0] core_keys,
+     input  logic core_ack, input logic [31:0] core_rdata, input logic core_in_reset
+   );
+
+   module ah_reg_cdc (
+     input  logic ctrl_clk,
+     input  logic ctrl_req, input logic [2:0] ctrl_op, input logic [7:0] ctrl_sa, input logic [383:0] ctrl_keys,
+     output logic ctrl_ack, output logic [31:0] ctrl_rdata, output logic ctrl_core_in_reset,
+     input  logic core_clk, core_rst_n, scan_en,
+     output logic key_commit_valid, input logic key_commit_ready,
+     output logic [7:0] key_commit_sa, output logic [383:0] key_commit_keys,
+     input  logic event_rx, event_tx, input logic [3:0] event_status
+   );
+
+``core_op`` is 0 for a key commit and 1 to 5 for the counters in register order. The crossing is a four-phase handshake.
+The port raises ``core_req`` with the operation, SA and keys held stable, and only while the synchronized acknowledge is
+low. The core side sees the request through ``ah_sync``, captures the SA and keys into its own registers, writes the key
+store or copies the counter into a held read register, and raises its acknowledge. The port answers ``reg_ack`` when
+the synchronized acknowledge rises and drops ``core_req``, and the core drops its acknowledge when it sees the request
+fall. A reset on either side drops that side's half, and the other side then finishes the handshake on its own.
+``ctrl_core_in_reset`` is the core reset, synchronized into ``ctrl_clk``.
