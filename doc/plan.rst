@@ -340,3 +340,134 @@ store or copies the counter into a held read register, and raises its acknowledg
 the synchronized acknowledge rises and drops ``core_req``, and the core drops its acknowledge when it sees the request
 fall. A reset on either side drops that side's half, and the other side then finishes the handshake on its own.
 ``ctrl_core_in_reset`` is the core reset, synchronized into ``ctrl_clk``.
+
+Memories
+--------
+
+All fourteen macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um) behind ``ah_sram_256x64``. The
+wrapper ties ``A_DLY`` to 1 as the datasheet asks, ties the BIST inputs off and writes all 64 bits. The pins lie on one
+long edge on Metal2, and the macro blocks Metal1 to Metal4, so only Metal5 crosses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macros
+     - Organization
+   * - key store
+     - ``u_ram_k1_lo/hi``, ``u_ram_k2_lo/hi``, ``u_ram_k3_lo/hi``
+     - one SA per word, read and written all six together
+   * - copy buffer
+     - ``u_ram_b0_lo/hi``, ``u_ram_b1_lo/hi``
+     - two banks of 128-bit blocks, even and odd block addresses
+   * - packet buffer
+     - ``u_ram_b0_lo/hi``, ``u_ram_b1_lo/hi``
+     - two banks of 128-bit beats, even and odd addresses
+
+Read budget. At the slow corner the macro's clock-to-output is 5.15 to 5.46 ns. With 5% derate on it, 0.21 ns of
+uncertainty and about 0.15 ns of flop setup, that leaves about 1.0 ns of a 7.09 ns cycle. Every ``A_DOUT`` bit therefore
+goes straight into the wrapper's capture register, which is placed at the pin, and no logic sits in between.
+
+Input hold. The macro needs about 1.0 ns of hold on ``A_DIN`` and 0.9 ns on ``A_ADDR`` at the slow corner (0.37 and
+0.42 ns at the fast one), against a flop's clock-to-output of about 0.37 ns. The SRAM clock pins hang on their own branch
+of the tree that arrives about 0.9 ns ahead of the flops at the slow corner. That covers the hold and gives the read path
+the same 0.9 ns, at the cost of 0.9 ns on the paths into the macro, which start at flops and have 5 ns to spare. Without
+it, hold repair would need one or two delay cells on each of about 1,000 pins.
+
+Floorplan
+---------
+
+Utilization is counted as the floorplan tool counts it: synthesized cell area plus macro area, over the core area. It
+starts at 48%. The macros alone are 14 x 784.48 x 118.78 um = 1.305 mm2. With A mm2 of synthesized cells the core is
+(1.305 + A) / 0.48 mm2, and at 1.5:1 its height is the square root of that over 1.5. The floorplan script takes A from
+the netlist, so the outline follows the design. For A between 0.55 and 0.9 mm2 the core is 2,400 to 2,620 um wide and
+1,600 to 1,750 um tall.
+
+The macros stand in seven rows of two, a west macro flush with the west core edge and an east one flush with the east
+edge. The spine between them is the core width less 2 x 784.48 um, about 830 to 1,050 um. Rows stand back to back in
+pairs so that their pin edges face four logic bands that run the full width. The seven rows take 831.5 um of height, and
+the four bands share the rest, about 770 to 920 um, or roughly 200 um each.
+
+.. code-block:: text
+
+   north   band D   K3 capture                                        engine in the spine
+   row 7   MX  K3 lo            | spine |  K3 hi
+   row 6   R0  packet bank 1 lo |       |  packet bank 1 hi
+           band C   packet buffer, splice, output stage -> out_ on the east edge
+   row 5   MX  packet bank 0 lo | dispatch |  packet bank 0 hi         engine in the spine
+   row 4   R0  copy bank 1 lo   |       |  copy bank 1 hi
+           band B   in_ from the west edge -> input stage, parser, mask and align, copy writes
+   row 3   MX  copy bank 0 lo   |       |  copy bank 0 hi              engine in the spine
+   row 2   R0  K2 lo            |       |  K2 hi
+           band A   register port, crossing, key capture
+   row 1   MX  K1 lo            |       |  K1 hi
+   south   clocks, resets, reg_, scan_ enter under the spine
+
+R0 puts a macro's pins on its south edge and MX on its north edge, so each band sees the pins of the rows above and
+below it. The engines are spread along the spine from band A to band D, each in a compact region of about 0.12 mm2,
+because three engines and the dispatch would fill the spine section between bands B and C twice over, and a spread-out
+engine lengthens its own loop. A north-south channel along the spine is kept free of cells, since it is the only passage
+between the bands for the packet-buffer write data, the records and the key buses. The mask-and-align network and the
+splice are byte crossbars and get room at low local density. Input pins are spread along the band B edge and output
+pins along the band C edge.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 stripes running east to west and TopMetal1 stripes running north to south, with the
+block's VDD and VSS pins on TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. The Metal5 stripes cross
+the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Over the macros they take about a quarter of Metal5, since
+Metal5 is the only signal layer there. Static IR drop is at most 3% on each rail at the workload's power.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` enters at the south under the spine, with a trunk up the spine and branches along the bands to the flops
+and the fourteen SRAM clock pins. The kit's fanout limit of 8 binds the tree, and leaves are built with at most six sinks
+so that ECO flops can join them. ``ctrl_clk`` has a small tree in band A.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``ah_clock_gate``, with ``scan_en`` as the test enable. They gate the engine
+state and round-key registers, the key staging and capture registers and every SRAM capture register.
+
+Each reset is asserted and released at an edge of its own clock through ``ah_reset_sync``, and every flop takes it
+through its D input. An asynchronous assertion would change ``out_valid``, ``in_ready`` or ``reg_ack`` inside the
+neighbour's input window and could cut a key-store write inside the SRAM's setup and hold window. With the reset in the
+D path, ordinary setup and hold checks cover every reset path, and no clear-to-output arc goes unchecked. The minimum
+reset of 4 cycles covers the two synchronizer stages and one cycle of reset in the domain, with a cycle to spare for a
+pin that changes next to an edge.
+
+Crossings use ``ah_sync``. The register handshake crosses both ways through synchronizers, and the key and counter data
+cross as held data under it. The core reset state crosses to ``ctrl_clk`` for the ``STATUS`` register.
+
+Full scan has eight chains, seven on ``core_clk`` and one on ``ctrl_clk``, none crossing clocks and none ending on a
+synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and ``scan_en`` opens the clock gates. Shift
+runs at 25 MHz and is timed at 40 ns.
+
+Engine loop budget
+------------------
+
+The CBC loop is the state register, SubBytes, ShiftRows, MixColumns, AddRoundKey and one state multiplexer. It cannot
+be pipelined, since each round needs the last one's result. At the slow corner an XOR2 level costs 0.25 to 0.34 ns with
+its load. Of 7.09 ns, the flop's clock-to-output (0.4 ns), setup (0.15 ns), uncertainty (0.21 ns) and 5% derate
+(0.33 ns) leave about 6.0 ns. MixColumns and AddRoundKey take three to four XOR levels and the multiplexer one more,
+about 1.5 ns, so the S-box gets about 4.4 ns including wire. The S-box is chosen by depth: the depth-16 circuit of Boyar
+and Peralta fits, while the compact composite-field constructions, about 25 levels deep, do not. The key schedule is a
+second loop through four more S-boxes with its word XORs flattened, and K1 is loaded again at the start of every block.
+
+Throughput
+----------
+
+Each engine takes 16 bytes in 11 cycles, 1.4545 bytes per cycle. The requirement of 4.5 Gb/s is 3.99 bytes per cycle at
+141 MHz, so three engines must be busy 91.5% of the time. An engine spends 11 cycles on every block, the short last one
+included, so the rate depends on the number of blocks. ``interface.rst`` gives the guarantee by packet length.
+``NUM_ENGINES`` is 3 or 4 and is set from the first synthesis of the whole block to come nearest 33,000 cells.
+
+ECO readiness
+-------------
+
+ECO 1 appends the 32 bits of ``in_seq_high`` after the packet in the copy stream for packets with ``in_esn`` set, and
+changes the engine's final-block padding and K2/K3 selection. ``in_esn`` tells per packet whether its SA uses extended
+sequence numbers, since zero high-order bits cannot mean "no ESN". ECO 2 adds a ``CONTROL`` bit that sends packets with
+unrecognized IPv4 options to the exception path. The base ignores both sideband fields and reserves the register bit. We
+keep placement headroom near the input stage, the parser, the aligner's tail and each engine's loop input, and spare
+sinks on the clock leaves there.
