@@ -101,7 +101,8 @@ Packet input
      - Reserved: high-order 32 bits of the extended sequence number. Valid with ``in_sop``. Ignored by this revision.
 
 ``in_valid`` may not depend on ``in_ready``, and once ``in_valid`` is high the beat and its flags stay unchanged until they
-are taken. ``in_ready`` comes from a flop. A stream packet is at most 1,600 bytes (100 beats). The IP packet starts at
+are taken. Every packet ends with an ``in_eop`` beat before the next ``in_sop``. Beats outside a packet are taken and
+dropped. ``in_ready`` comes from a flop. A stream packet is at most 1,600 bytes (100 beats). The IP packet starts at
 byte ``in_l3_offset`` of the stream packet. Bytes after the IP packet's length (link padding, for example) may follow it in
 the stream and are carried through to the output unchanged.
 
@@ -179,9 +180,14 @@ first 128 bytes of the IP packet. A packet gets status 4 when any of the followi
 * the AH header's payload length field is not 4 (an ICV of other than 96 bits);
 * the AH header does not end within the first 128 bytes of the IP packet.
 
-Status 3 takes precedence over 4 when the source route comes first. Status 5 is given when the IP length (IPv4 total
-length, or 40 plus the IPv6 payload length) is over 1,500, is below the end of the AH header, or when ``in_eop`` comes
-before the IP packet ends. Status 5 takes precedence over 3 and 4 once the length is known.
+The IPv4 protocol field starts the same chain of next-header values as the IPv6 base header. The routing and fragment
+headers are not read, so reaching one gives status 3 or 4 at once. An IPv4 source route option gives status 3 even when
+its length is wrong. An extension header that does not end within the first 128 bytes gives status 4.
+
+Status 5 is given when the IP length (IPv4 total length, or 40 plus the IPv6 payload length) is over 1,500, is below the
+end of the AH header (its offset plus 24), or when ``in_eop`` comes before the IP packet ends or before a header that the
+walk reaches. Status 5 takes precedence over 3 and 4 once the length is known. A version other than 4 or 6 gives status 4,
+since the length is then unknown. Status 3 takes precedence over 4 when the source route comes first.
 
 Authenticated data
 ------------------

@@ -18,8 +18,8 @@ A packet goes through the block like this:
 #. The input stage takes the beat, numbers the packet with a 7-bit tag at ``in_sop`` and hands every beat both to the
    packet buffer, which keeps the raw packet, and to the aligner.
 #. The mask-and-align unit rotates the stream so that the IP header starts on a 16-byte block boundary and collects the
-   first 128 bytes of the IP packet in a window. The parser walks the headers in that window, one header or option per
-   cycle, and sets the mask register: one bit for every byte of the window that must be zeroed.
+   first 128 bytes of the IP packet in a window. The parser walks the headers in that window, one header or option every
+   two cycles (a registered window read, then the check), and sets the mask register: one bit for every byte of the window that must be zeroed.
 #. Once the walk is done, the window drains through the mask into the copy buffer, and the rest of the IP packet follows
    without masking. Bytes past the IP length are dropped from the copy. The unit then hands a descriptor to the dispatch.
 #. The dispatch reads the SA's keys and gives the packet to a free ICV engine. The engine reads the packet's blocks from
