@@ -1,0 +1,179 @@
+// Copy buffer holding the masked blocks that the ICV engines read.
+module ah_copy_buffer #(
+  parameter int NUM_ENGINES = 3
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         copy_wr_valid,
+  output logic                         copy_wr_ready,
+  input  logic [127:0]                 copy_wr_data,
+  output logic [8:0]                   copy_wr_ptr,
+  input  logic                         copy_rewind,
+  input  logic [8:0]                   copy_rewind_ptr,
+  input  logic [NUM_ENGINES+1:0]       hold_live,
+  input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
+  input  logic [NUM_ENGINES-1:0]       rd_req,
+  input  logic [9*NUM_ENGINES-1:0]     rd_addr,
+  output logic [NUM_ENGINES-1:0]       rd_grant,
+  output logic [NUM_ENGINES-1:0]       rd_data_valid,
+  output logic [127:0]                 rd_data
+);
+
+  localparam int NUM_HOLDERS = NUM_ENGINES + 2;
+  localparam int FULL_BLOCKS = 510;
+
+  // WRITE POINTER
+  // A rewind takes effect in its own cycle, so a block written then lands
+  // at the rewound pointer and copy_wr_ptr already shows the new base.
+  logic       write_now;
+  logic [8:0] wr_ptr_q;
+  logic [8:0] next_wr_ptr;
+
+  assign write_now   = copy_wr_valid & copy_wr_ready;
+  assign copy_wr_ptr = copy_rewind ? copy_rewind_ptr : wr_ptr_q;
+  assign next_wr_ptr = copy_wr_ptr + 9'(write_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr_q <= '0;
+    end else begin
+      wr_ptr_q <= next_wr_ptr;
+    end
+  end
+
+  // OCCUPANCY
+  // Every live holder is compared on its own against the limit, which is
+  // the same as comparing the largest distance.
+  logic [NUM_HOLDERS-1:0] holder_full;
+
+  always_comb begin
+    for (int h = 0; h < NUM_HOLDERS; h++) begin
+      logic [8:0] distance;
+      distance       = next_wr_ptr - hold_ptr[9*h +: 9];
+      holder_full[h] = hold_live[h] && (distance >= 9'(FULL_BLOCKS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_wr_ready <= 1'b0;
+    end else begin
+      copy_wr_ready <= ~|holder_full;
+    end
+  end
+
+  // READ ARBITRATION
+  logic [NUM_ENGINES-1:0] eligible;
+  logic [8:0]             granted_addr;
+  logic                   read_now;
+  logic                   read_bank;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      eligible[e] = rd_req[e] && !(write_now && rd_addr[9*e] == copy_wr_ptr[0]);
+    end
+  end
+
+  ah_round_robin #(
+    .WIDTH (NUM_ENGINES)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (eligible),
+    .grant   (rd_grant)
+  );
+
+  always_comb begin
+    granted_addr = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      granted_addr = granted_addr | ({9{rd_grant[e]}} & rd_addr[9*e +: 9]);
+    end
+  end
+
+  assign read_now  = |rd_grant;
+  assign read_bank = granted_addr[0];
+
+  // BANK CONTROLS
+  logic [1:0]       bank_enable;
+  logic [1:0]       bank_write;
+  logic [1:0][7:0]  bank_address;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b]   = write_now && copy_wr_ptr[0] == 1'(b);
+      bank_enable[b]  = bank_write[b] || (read_now && read_bank == 1'(b));
+      bank_address[b] = bank_write[b] ? copy_wr_ptr[8:1] : granted_addr[8:1];
+    end
+  end
+
+  // READ RETURN
+  logic [NUM_ENGINES-1:0] grant_q;
+  logic                   read_q;
+  logic                   read_bank_q;
+  logic                   data_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q       <= '0;
+      read_q        <= 1'b0;
+      read_bank_q   <= 1'b0;
+      data_bank_q   <= 1'b0;
+      rd_data_valid <= '0;
+    end else begin
+      grant_q       <= rd_grant;
+      read_q        <= read_now;
+      read_bank_q   <= read_bank;
+      rd_data_valid <= grant_q;
+      if (read_q) begin
+        data_bank_q <= read_bank_q;
+      end
+    end
+  end
+
+  // MACROS
+  logic [1:0][127:0] bank_data;
+
+  ah_sram_256x64 u_ram_b0_lo (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (copy_wr_data[63:0]),
+    .read_data  (bank_data[0][63:0])
+  );
+
+  ah_sram_256x64 u_ram_b0_hi (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (copy_wr_data[127:64]),
+    .read_data  (bank_data[0][127:64])
+  );
+
+  ah_sram_256x64 u_ram_b1_lo (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (copy_wr_data[63:0]),
+    .read_data  (bank_data[1][63:0])
+  );
+
+  ah_sram_256x64 u_ram_b1_hi (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (copy_wr_data[127:64]),
+    .read_data  (bank_data[1][127:64])
+  );
+
+  assign rd_data = data_bank_q ? bank_data[1] : bank_data[0];
+
+endmodule

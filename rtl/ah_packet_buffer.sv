@@ -1,0 +1,214 @@
+// Packet buffer holding the raw packets in arrival order and one release record per tag.
+module ah_packet_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         raw_write,
+  input  logic [127:0] raw_data,
+  output logic         raw_full,
+  input  logic         rec_wr_valid,
+  output logic         rec_wr_ready,
+  input  logic [6:0]   rec_wr_tag,
+  input  logic [127:0] rec_wr_data,
+  input  logic         rd_req,
+  input  logic         rd_record,
+  input  logic [6:0]   rd_tag,
+  output logic         rd_grant,
+  output logic         rd_data_valid,
+  output logic [127:0] rd_data
+);
+
+  localparam int RAW_BEATS = 384;
+  localparam int FULL_LEVEL = RAW_BEATS - 2;
+
+  // RAW WRITE REGISTER
+  // The beat is registered before it reaches the macros, so that the
+  // bank controls start from flops whatever depth the handshake has.
+  logic         raw_pending_q;
+  logic [8:0]   raw_pending_addr_q;
+  logic [127:0] raw_pending_data_q;
+  logic [8:0]   raw_wr_ptr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_pending_q      <= 1'b0;
+      raw_pending_addr_q <= '0;
+      raw_wr_ptr_q       <= '0;
+    end else begin
+      raw_pending_q <= raw_write;
+      if (raw_write) begin
+        raw_pending_addr_q <= raw_wr_ptr_q;
+        raw_wr_ptr_q       <= (raw_wr_ptr_q == 9'(RAW_BEATS - 1)) ? 9'd0 : raw_wr_ptr_q + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_write) begin
+      raw_pending_data_q <= raw_data;
+    end
+  end
+
+  // RECORD WRITE
+  logic       rec_write_now;
+  logic       rec_bank;
+  logic [7:0] rec_word;
+
+  assign rec_word      = {2'b11, rec_wr_tag[6:1]};
+  assign rec_bank      = rec_wr_tag[0];
+  assign rec_wr_ready  = !(raw_pending_q && raw_pending_addr_q[0] == rec_bank);
+  assign rec_write_now = rec_wr_valid && rec_wr_ready;
+
+  // READ
+  logic [8:0] raw_rd_ptr_q;
+  logic [8:0] read_addr;
+  logic       read_bank;
+
+  assign read_addr = rd_record ? {2'b11, rd_tag} : raw_rd_ptr_q;
+  assign read_bank = read_addr[0];
+  assign rd_grant  = rd_req
+                     && !(raw_pending_q && raw_pending_addr_q[0] == read_bank)
+                     && !(rec_write_now && rec_bank == read_bank);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_rd_ptr_q <= '0;
+    end else if (rd_grant && !rd_record) begin
+      raw_rd_ptr_q <= (raw_rd_ptr_q == 9'(RAW_BEATS - 1)) ? 9'd0 : raw_rd_ptr_q + 9'd1;
+    end
+  end
+
+  // RAW RING LEVEL
+  logic [8:0] raw_level_q;
+  logic [8:0] next_raw_level;
+  logic       raw_read_now;
+
+  assign raw_read_now = rd_grant && !rd_record;
+
+  always_comb begin
+    next_raw_level = raw_level_q;
+    if (raw_write && !raw_read_now) begin
+      next_raw_level = raw_level_q + 9'd1;
+    end else if (!raw_write && raw_read_now) begin
+      next_raw_level = raw_level_q - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_level_q <= '0;
+      raw_full    <= 1'b0;
+    end else begin
+      raw_level_q <= next_raw_level;
+      raw_full    <= next_raw_level >= 9'(FULL_LEVEL);
+    end
+  end
+
+  // BANK CONTROLS
+  logic [1:0]         bank_enable;
+  logic [1:0]         bank_write;
+  logic [1:0][7:0]    bank_address;
+  logic [1:0][127:0]  bank_write_data;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic raw_here;
+      logic rec_here;
+      logic read_here;
+      raw_here  = raw_pending_q && raw_pending_addr_q[0] == 1'(b);
+      rec_here  = rec_write_now && rec_bank == 1'(b);
+      read_here = rd_grant && read_bank == 1'(b);
+      bank_write[b]  = raw_here || rec_here;
+      bank_enable[b] = raw_here || rec_here || read_here;
+      if (raw_here) begin
+        bank_address[b]    = raw_pending_addr_q[8:1];
+        bank_write_data[b] = raw_pending_data_q;
+      end else if (rec_here) begin
+        bank_address[b]    = rec_word;
+        bank_write_data[b] = rec_wr_data;
+      end else begin
+        bank_address[b]    = read_addr[8:1];
+        bank_write_data[b] = raw_pending_data_q;
+      end
+    end
+  end
+
+  // READ RETURN
+  logic read_q;
+  logic read_bank_q;
+  logic data_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q        <= 1'b0;
+      read_bank_q   <= 1'b0;
+      data_bank_q   <= 1'b0;
+      rd_data_valid <= 1'b0;
+    end else begin
+      read_q        <= rd_grant;
+      read_bank_q   <= read_bank;
+      rd_data_valid <= read_q;
+      if (read_q) begin
+        data_bank_q <= read_bank_q;
+      end
+    end
+  end
+
+  // MACROS
+  logic [1:0][127:0] bank_data;
+
+  ah_sram_256x64 u_ram_b0_lo (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0][63:0]),
+    .read_data  (bank_data[0][63:0])
+  );
+
+  ah_sram_256x64 u_ram_b0_hi (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0][127:64]),
+    .read_data  (bank_data[0][127:64])
+  );
+
+  ah_sram_256x64 u_ram_b1_lo (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1][63:0]),
+    .read_data  (bank_data[1][63:0])
+  );
+
+  ah_sram_256x64 u_ram_b1_hi (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1][127:64]),
+    .read_data  (bank_data[1][127:64])
+  );
+
+  assign rd_data = data_bank_q ? bank_data[1] : bank_data[0];
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(raw_read_now && raw_level_q == '0))
+        else $error("packet buffer: raw read from an empty ring");
+      assert (!(raw_write && raw_level_q == 9'(RAW_BEATS)))
+        else $error("packet buffer: raw write into a full ring");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,391 @@
+// Splice that releases finished packets in order and writes in the egress ICV.
+module ah_splice (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] done_bits,
+  output logic         release_valid,
+  output logic [6:0]   release_tag,
+  output logic         pb_rd_req,
+  output logic         pb_rd_record,
+  output logic [6:0]   pb_rd_tag,
+  input  logic         pb_rd_grant,
+  input  logic         pb_rd_data_valid,
+  input  logic [127:0] pb_rd_data,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic [3:0]   out_last_bytes,
+  output logic [3:0]   out_status,
+  output logic         event_tx,
+  output logic [3:0]   event_status
+);
+
+  // A raw read is issued only while fewer than five beats lie between the
+  // read grant and the output handshake. A beat takes five cycles from its
+  // grant to the handshake, so five places (the output register and four
+  // queue entries) carry one beat per cycle, and no beat in flight is lost
+  // when out_ready falls.
+  localparam int CREDITS = 5;
+  localparam int QUEUE_DEPTH = CREDITS - 1;
+
+  typedef struct packed {
+    logic       record;
+    logic       sop;
+    logic       eop;
+    logic [3:0] last_bytes;
+    logic [3:0] status;
+    logic       icv_first;   // beat holds the first ICV bytes
+    logic       icv_second;  // beat holds the ICV bytes that spill over
+  } beat_info_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         sop;
+    logic         eop;
+    logic [3:0]   last_bytes;
+    logic [3:0]   status;
+  } out_beat_t;
+
+  // READ GRANTS
+  logic granted;
+  logic granted_record;
+  logic granted_raw;
+  logic last_raw;
+
+  // PENDING RECORD
+  logic        pending_valid;
+  logic [95:0] pending_icv;
+  logic [3:0]  pending_status;
+  logic [6:0]  pending_icv_beat;
+  logic [3:0]  pending_icv_lane;
+  logic [6:0]  pending_beats;
+  logic [3:0]  pending_last_bytes;
+
+  // PACKET BEING READ
+  logic        issue_valid;
+  logic [6:0]  issue_tag;
+  logic [95:0] issue_icv;
+  logic [3:0]  issue_status;
+  logic [6:0]  issue_icv_beat;
+  logic [3:0]  issue_icv_lane;
+  logic [6:0]  issue_beats_left;
+  logic [6:0]  issue_beat;
+  logic [3:0]  issue_last_bytes;
+  logic        issue_load;
+
+  // STAGE AFTER THE PACKET BUFFER
+  logic         s1_valid;
+  beat_info_t   s1_info;
+  logic [127:0] s1_data;
+  logic         record_arrives;
+
+  // OUTPUT
+  logic         popped;
+  logic [2:0]   outstanding;
+  logic [2:0]   next_outstanding;
+
+  assign granted        = pb_rd_req & pb_rd_grant;
+  assign granted_record = granted & pb_rd_record;
+  assign granted_raw    = granted & ~pb_rd_record;
+  assign last_raw       = granted_raw && issue_beats_left == 7'd1;
+  assign record_arrives = s1_valid & s1_info.record;
+  assign popped         = out_valid & out_ready;
+
+  // RECORD DECODE
+  // The record is {icv, status, icv_offset, stream_beats, stream_last_bytes, 6'd0}.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (record_arrives) begin
+      pending_valid <= 1'b1;
+    end else if (issue_load) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_arrives) begin
+      pending_icv        <= s1_data[127:32];
+      pending_status     <= s1_data[31:28];
+      pending_icv_beat   <= s1_data[27:21];
+      pending_icv_lane   <= s1_data[20:17];
+      pending_beats      <= s1_data[16:10];
+      pending_last_bytes <= s1_data[9:6];
+    end
+  end
+
+  // ISSUE STATE
+  assign issue_load = pending_valid && (!issue_valid || last_raw);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid      <= 1'b0;
+      issue_tag        <= '0;
+      issue_beats_left <= '0;
+      issue_beat       <= '0;
+    end else begin
+      if (last_raw) begin
+        issue_tag <= issue_tag + 7'd1;
+      end
+      if (issue_load) begin
+        issue_valid      <= 1'b1;
+        issue_beats_left <= pending_beats;
+        issue_beat       <= '0;
+      end else if (last_raw) begin
+        issue_valid      <= 1'b0;
+        issue_beats_left <= '0;
+      end else if (granted_raw) begin
+        issue_beats_left <= issue_beats_left - 7'd1;
+        issue_beat       <= issue_beat + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      issue_icv        <= pending_icv;
+      issue_status     <= pending_status;
+      issue_icv_beat   <= pending_icv_beat;
+      issue_icv_lane   <= pending_icv_lane;
+      issue_last_bytes <= pending_last_bytes;
+    end
+  end
+
+  // RELEASE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_tag   <= '0;
+    end else begin
+      release_valid <= last_raw;
+      if (last_raw) begin
+        release_tag <= issue_tag;
+      end
+    end
+  end
+
+  // READ REQUESTS
+  // A request stays up until it is granted. The record of the next packet
+  // goes ahead of raw beats, so it costs one read slot per packet and is
+  // ready when the current packet ends.
+  logic record_busy;
+  logic want_record;
+  logic want_raw;
+  logic next_issue_valid;
+  logic request_free;
+
+  assign next_outstanding = outstanding + {2'b00, granted_raw} - {2'b00, popped};
+  assign next_issue_valid = issue_load || (issue_valid && !last_raw);
+  assign request_free     = !pb_rd_req || granted;
+  assign want_record      = (!pending_valid || issue_load) && !record_busy && done_bits[pb_rd_tag];
+  assign want_raw         = next_issue_valid && next_outstanding < 3'(CREDITS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pb_rd_req    <= 1'b0;
+      pb_rd_record <= 1'b0;
+      pb_rd_tag    <= '0;
+      record_busy  <= 1'b0;
+      outstanding  <= '0;
+    end else begin
+      outstanding <= next_outstanding;
+      if (request_free) begin
+        pb_rd_req    <= want_record || want_raw;
+        pb_rd_record <= want_record;
+      end
+      if (granted_record) begin
+        pb_rd_tag <= pb_rd_tag + 7'd1;
+      end
+      if (request_free && want_record) begin
+        record_busy <= 1'b1;
+      end else if (record_arrives) begin
+        record_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ICV PLACEMENT
+  // The ICV is rotated to its lanes once per packet, when its first ICV
+  // beat is granted. An ICV never starts before byte 32, so that beat is
+  // at least the third of its packet, and every beat of the previous
+  // packet has passed the insertion stage by the time the register changes.
+  logic [127:0] icv_lanes;
+  logic [15:0]  first_lanes;
+  logic [15:0]  second_lanes;
+  logic         issue_first;
+  logic         issue_second;
+  logic         issue_insert;
+
+  assign issue_insert = (issue_status == 4'd0);
+  assign issue_first  = issue_insert && issue_beat == issue_icv_beat;
+  assign issue_second = issue_insert && issue_beat == issue_icv_beat + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (granted_raw && issue_first) begin
+      icv_lanes <= 128'({2{issue_icv, 32'd0}} >> (8 * issue_icv_lane));
+      for (int lane = 0; lane < 16; lane++) begin
+        first_lanes[lane]  <= 5'(lane) >= {1'b0, issue_icv_lane}
+                              && 5'(lane) < {1'b0, issue_icv_lane} + 5'd12;
+        second_lanes[lane] <= 5'(lane) + 5'd4 < {1'b0, issue_icv_lane};
+      end
+    end
+  end
+
+  // READ PIPELINE
+  beat_info_t issue_info;
+  logic       read1_valid;
+  logic       read2_valid;
+  beat_info_t read1_info;
+  beat_info_t read2_info;
+
+  always_comb begin
+    issue_info            = '0;
+    issue_info.record     = pb_rd_record;
+    issue_info.sop        = issue_beat == 7'd0;
+    issue_info.eop        = issue_beats_left == 7'd1;
+    issue_info.last_bytes = (issue_beats_left == 7'd1) ? issue_last_bytes : 4'd0;
+    issue_info.status     = issue_status;
+    issue_info.icv_first  = issue_first;
+    issue_info.icv_second = issue_second;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      s1_valid    <= 1'b0;
+    end else begin
+      read1_valid <= granted;
+      read2_valid <= read1_valid;
+      s1_valid    <= read2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_info <= issue_info;
+    read2_info <= read1_info;
+    s1_info    <= read2_info;
+  end
+
+  // The read data goes into this register with no logic in front, since
+  // the bank multiplexer already sits between it and the capture registers.
+  always_ff @(posedge clk) begin
+    s1_data <= pb_rd_data;
+  end
+
+  // ICV INSERTION AND TAIL ZEROING
+  out_beat_t    beat;
+  logic [127:0] beat_data;
+  logic [15:0]  insert_lanes;
+  logic [15:0]  keep_lanes;
+
+  always_comb begin
+    insert_lanes = ({16{s1_info.icv_first}} & first_lanes) | ({16{s1_info.icv_second}} & second_lanes);
+    for (int lane = 0; lane < 16; lane++) begin
+      keep_lanes[lane] = !s1_info.eop || s1_info.last_bytes == 4'd0 || 4'(lane) < s1_info.last_bytes;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      if (!keep_lanes[lane]) begin
+        beat_data[127 - 8 * lane -: 8] = 8'd0;
+      end else if (insert_lanes[lane]) begin
+        beat_data[127 - 8 * lane -: 8] = icv_lanes[127 - 8 * lane -: 8];
+      end else begin
+        beat_data[127 - 8 * lane -: 8] = s1_data[127 - 8 * lane -: 8];
+      end
+    end
+  end
+
+  assign beat = {beat_data, s1_info.sop, s1_info.eop, s1_info.last_bytes, s1_info.status};
+
+  // OUTPUT QUEUE
+  // The output register is the head and the queue behind it catches the
+  // beats that are in flight when out_ready falls.
+  out_beat_t [QUEUE_DEPTH-1:0] queue;
+  logic [1:0]                  queue_write;
+  logic [1:0]                  queue_read;
+  logic [2:0]                  queue_count;
+  logic                        beat_in;
+  logic                        output_free;
+  logic                        queue_pop;
+  logic                        queue_push;
+
+  assign beat_in     = s1_valid & ~s1_info.record;
+  assign output_free = !out_valid || out_ready;
+  assign queue_pop   = output_free && queue_count != 3'd0;
+  assign queue_push  = beat_in && !(output_free && queue_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid      <= 1'b0;
+      out_data       <= '0;
+      out_sop        <= 1'b0;
+      out_eop        <= 1'b0;
+      out_last_bytes <= '0;
+      out_status     <= '0;
+    end else if (output_free) begin
+      if (queue_count != 3'd0) begin
+        out_valid <= 1'b1;
+        {out_data, out_sop, out_eop, out_last_bytes, out_status} <= queue[queue_read];
+      end else if (beat_in) begin
+        out_valid <= 1'b1;
+        {out_data, out_sop, out_eop, out_last_bytes, out_status} <= beat;
+      end else begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // PACKET EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_tx     <= 1'b0;
+      event_status <= '0;
+    end else begin
+      event_tx     <= popped & out_eop;
+      event_status <= out_status;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (pb_rd_data_valid == read2_valid)
+        else $error("splice: packet buffer data out of step with the reads");
+      assert (!(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)))
+        else $error("splice: output queue overflow");
+      if (record_arrives) begin
+        assert (s1_data[16:10] != 7'd0)
+          else $error("splice: record with no stream beats");
+        assert (s1_data[31:28] != 4'd0 || s1_data[27:17] >= 11'd32)
+          else $error("splice: ICV before byte 32");
+      end
+    end
+  end
+`endif
+
+endmodule
