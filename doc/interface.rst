@@ -54,7 +54,8 @@ The ports of a domain in reset accept nothing: ``in_ready``, ``out_valid`` and `
      - The key store. The register-port state.
    * - ``ctrl_rst_n`` alone
      - The key staging registers and any register access in progress, which then gets no ``reg_ack``. A key commit
-       whose request had reached the core is either written completely or not at all.
+       whose keys the core had already taken is still written completely, without an acknowledge. Otherwise it is not
+       written at all.
      - Packet traffic, counters and the key store.
 
 Packet input
@@ -256,7 +257,7 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdat
 which ``reg_ack`` is high. The access completes in that cycle. The requester may then drop ``reg_req`` or, from the next
 cycle, present a new access. ``reg_req`` is not sampled in the ``reg_ack`` cycle, so an access takes at least two cycles.
 A register of the port alone answers two cycles after ``reg_req`` is first seen high. An access that needs the core (a key
-commit or a counter read) answers once the core has done it, which takes about eight ``ctrl_clk`` cycles, and waits
+commit or a counter read) answers once the core has done it, which takes at least six ``ctrl_clk`` cycles, and waits
 while the core is in reset.
 
 .. list-table:: Registers
@@ -278,7 +279,7 @@ while the core is in reset.
    * - 0x0008
      - ``STATUS``
      - RO
-     - Bit 0: the core is in reset. Other bits 0.
+     - Bit 0: the core is in reset (it follows ``core_rst_n`` about two ``ctrl_clk`` cycles late). Other bits 0.
    * - 0x0010 to 0x003C
      - ``KEY_STAGE0`` to ``KEY_STAGE11``
      - RW
