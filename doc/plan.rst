@@ -145,7 +145,7 @@ Input stage
 ``raw_write`` is exactly ``beat_valid & beat_ready``, so the raw ring and the aligner always see the same beats. The
 sideband is captured at ``in_sop`` and held on every beat of the packet. The tag counts packets from 0 and wraps at 128.
 A new packet (a ``beat_sop`` beat) waits while 127 packets are in flight, a count that rises at each ``beat_sop``
-transfer and falls at each ``release_valid`` pulse. ``event_rx`` pulses once per ``beat_sop`` transfer.
+transfer and falls at each ``release_valid`` pulse. ``event_rx`` pulses the cycle after each ``in_sop`` beat is taken at the port.
 
 Parser and mask-and-align
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -341,8 +341,18 @@ module ah_dispatch #(
 
 `ifndef SYNTHESIS
   // CHECKS
+  // Armed by the first reset, since the state before it is random in
+  // gate-level runs.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(|(job_valid & ~job_ready)))
         else $error("dispatch: job_ready fell before the job was taken");
       assert (!(record_written && done_bits[rec_wr_tag]))

@@ -151,10 +151,12 @@ module ah_input_stage (
       end else if (release_valid && !(take_out && main_q.sop)) begin
         in_flight_q <= in_flight_q - 7'd1;
       end
-      event_rx_q <= take_out & main_q.sop;
+      event_rx_q <= keep_in & in_sop;
     end
   end
 
+  // The packet counter follows the port handshake, not the beat output,
+  // so a stalled stage never hides packets that the port has taken.
   assign event_rx = event_rx_q;
 
   // BEAT OUTPUT

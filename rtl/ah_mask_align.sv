@@ -473,6 +473,18 @@ module ah_mask_align (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !mask_waiting || mask_wait_q < 3'd5);
+`ifndef SYNTHESIS
+  // Armed by the first reset, since the state before it is random in
+  // gate-level runs.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mask_waiting || mask_wait_q < 3'd5);
+`endif
 
 endmodule

@@ -201,8 +201,18 @@ module ah_packet_buffer (
 
 `ifndef SYNTHESIS
   // CHECKS
+  // Armed by the first reset, since the state before it is random in
+  // gate-level runs.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(raw_read_now && raw_level_q == '0))
         else $error("packet buffer: raw read from an empty ring");
       assert (!(raw_write && raw_level_q == 9'(RAW_BEATS)))

@@ -372,8 +372,18 @@ module ah_splice (
 
 `ifndef SYNTHESIS
   // CHECKS
+  // Armed by the first reset, since the state before it is random in
+  // gate-level runs.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (pb_rd_data_valid == read2_valid)
         else $error("splice: packet buffer data out of step with the reads");
       assert (!(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)))
