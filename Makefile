@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_RUN  ?= main
+WORK_HOME ?= $(CURDIR)/build/flow_$(FLOW_RUN)
+
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
+
+# SRAM LIBERTY
+# Run-time copies with A_DOUT's max_capacitance read as farads (flow/config.mk says why).
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK_HOME)/kit/$(SRAM)_$(corner).lib)
+
+$(WORK_HOME)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@ || { rm -f $@; exit 1; }
+
+.PHONY: synth floorplan place check-flow check-floorplan test-floorplan-check cts route gds clean-flow
+
+# FLOW
+# The hook scripts are no make dependencies of the stages, so floorplan and place rerun all their steps.
+synth: $(SRAM_LIBS)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) do-floorplan
+
+# Global placement is the last stage that CI runs.
+place: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+cts route gds:
+	@echo "make $@: not implemented yet; the flow stops after global placement" >&2
+	@exit 1
+
+# CHECKS
+check-flow:
+	FLOW_CHECK_ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=flow/constraints/ah_transform.flow.sdc \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/flow_check.tcl
+
+check-floorplan:
+	FLOORPLAN_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit checks/floorplan_check.tcl
+
+test-floorplan-check:
+	tests/cases/floorplan_check/run.sh $(RESULTS)
+
+clean-flow:
+	rm -rf $(WORK_HOME)

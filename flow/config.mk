@@ -1,0 +1,63 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME     = ah_transform
+export DESIGN_NICKNAME = ah_transform
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES  = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE       = $(PROJECT_ROOT)/flow/constraints/ah_transform.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# MEMORIES
+# The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which no load meets and which stops
+# repair_design (RSZ-0169). The flow reads copies under WORK_HOME/kit with 0.064 pF, the value in farads that the
+# number stands for. The Makefile writes them.
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS = $(WORK_HOME)/kit
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS      = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
+
+# CORNERS
+# Synthesis maps against the slow corner, where setup binds. Every later stage times slow and fast together.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# The area script maps for delay on this kit. The buffers that ABC adds go again at the floorplan.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pin_place.tcl
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/placement_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
+
+# PLACEMENT
+# Timing-driven global placement stays off, as scan insertion on this kit needs. Before repair its view would be
+# ruled by the unbuffered reset and scan_en nets in any case.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+
+# CLOCK TREE
+# The kit allows a fanout of 8 on every net. Leaves of six leave room for ECO flops.
+export CTS_CLUSTER_SIZE  = 6
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
