@@ -37,6 +37,14 @@ cts route gds:
 	@echo "make $@: not implemented yet; the flow stops after global placement" >&2
 	@exit 1
 
+# LAYOUT PICTURE
+# Cells coloured by unit (flops keep their unit's name; unnamed logic is grey), macros in dark grey.
+PICTURE_STAGE ?= 3_3_place_gp
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	PICTURE_ODB=$< PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
+		openroad -no_init -no_splash -exit flow/scripts/dump_placement.tcl
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(WORK_HOME)/picture_boxes.txt runs/$(PICTURE_STAGE).png
+
 # CHECKS
 check-flow:
 	FLOW_CHECK_ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=flow/constraints/ah_transform.flow.sdc \
