@@ -37,6 +37,17 @@ cts route gds:
 	@echo "make $@: not implemented yet; the flow stops after global placement" >&2
 	@exit 1
 
+# Outside CI: repair_design, detailed placement, then setup repair on the placed design.
+PLACED_REPAIR_PASSES ?= 5
+place-timing: place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	PLACED_ODB=$(RESULTS)/3_5_place_dp.odb PLACED_SDC=$(CURDIR)/flow/constraints/ah_transform.func.sdc \
+	PLACED_REPAIRED_ODB=$(RESULTS)/3_6_place_repaired.odb PLACED_REPAIR_PASSES=$(PLACED_REPAIR_PASSES) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_SLOW_LIB=$(WORK_HOME)/kit/$(SRAM)_slow_1p08V_125C.lib \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/placed_timing.tcl \
+		> $(WORK_HOME)/placed_timing.log 2>&1 || (tail -n 30 $(WORK_HOME)/placed_timing.log; exit 1)
+	sed -n '/^AFTER REPAIR/,/^violating/p' $(WORK_HOME)/placed_timing.log
+
 # LAYOUT PICTURE
 # Cells coloured by unit (flops keep their unit's name; unnamed logic is grey), macros in dark grey.
 PICTURE_STAGE ?= 3_3_place_gp

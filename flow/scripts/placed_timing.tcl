@@ -1,0 +1,53 @@
+# PLACED TIMING
+# Setup repair on the legal placement, with placement parasitics at the slow corner, to judge the placed design
+# before the clock tree. The stock flow repairs setup only after the tree.
+read_db $::env(PLACED_ODB)
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(SRAM_SLOW_LIB)
+read_sdc $::env(PLACED_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+puts "BEFORE REPAIR"
+report_worst_slack -max
+report_tns
+
+repair_timing -setup -skip_pin_swap -max_passes $::env(PLACED_REPAIR_PASSES)
+detailed_placement
+estimate_parasitics -placement
+
+puts "AFTER REPAIR"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+check_placement -verbose
+
+# WORST SLACK BY REGISTER GROUP
+set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+puts "violating endpoints: [llength $paths]"
+set groups {}
+foreach path $paths {
+  set names {}
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set name [get_full_name $pin]
+    regsub {/[A-Z_]+(\[[0-9]+\])?$} $name {} name
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    regsub {_q.*$} $name {_q} name
+    lappend names $name
+  }
+  set key [join $names " -> "]
+  set slack [get_property $path slack]
+  if {![dict exists $groups $key] || [dict get $groups $key] > $slack} {
+    dict set groups $key $slack
+  }
+}
+set rows {}
+dict for {key slack} $groups {
+  lappend rows [list $slack $key]
+}
+foreach row [lrange [lsort -real -index 0 $rows] 0 59] {
+  puts [format "%8.3f  %s" {*}$row]
+}
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+write_db $::env(PLACED_REPAIRED_ODB)
