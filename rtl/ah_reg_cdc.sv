@@ -85,13 +85,29 @@ module ah_reg_cdc (
   logic [31:0] icv_failures_q;
   logic [31:0] cpu_packets_q;
   logic [31:0] length_errors_q;
-  logic        count_icv_failure;
-  logic        count_cpu_packet;
-  logic        count_length_error;
+  logic        count_rx_q;
+  logic        count_tx_q;
+  logic        count_icv_failure_q;
+  logic        count_cpu_packet_q;
+  logic        count_length_error_q;
 
-  assign count_icv_failure  = event_tx && event_status == 4'd2;
-  assign count_cpu_packet   = event_tx && (event_status == 4'd3 || event_status == 4'd4);
-  assign count_length_error = event_tx && event_status == 4'd5;
+  // The events come from the input stage on the west edge and the splice
+  // on the east edge, so they are registered here before the adders.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      count_rx_q           <= 1'b0;
+      count_tx_q           <= 1'b0;
+      count_icv_failure_q  <= 1'b0;
+      count_cpu_packet_q   <= 1'b0;
+      count_length_error_q <= 1'b0;
+    end else begin
+      count_rx_q           <= event_rx;
+      count_tx_q           <= event_tx;
+      count_icv_failure_q  <= event_tx && event_status == 4'd2;
+      count_cpu_packet_q   <= event_tx && (event_status == 4'd3 || event_status == 4'd4);
+      count_length_error_q <= event_tx && event_status == 4'd5;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -101,19 +117,19 @@ module ah_reg_cdc (
       cpu_packets_q   <= '0;
       length_errors_q <= '0;
     end else begin
-      if (event_rx) begin
+      if (count_rx_q) begin
         rx_packets_q <= rx_packets_q + 32'd1;
       end
-      if (event_tx) begin
+      if (count_tx_q) begin
         tx_packets_q <= tx_packets_q + 32'd1;
       end
-      if (count_icv_failure) begin
+      if (count_icv_failure_q) begin
         icv_failures_q <= icv_failures_q + 32'd1;
       end
-      if (count_cpu_packet) begin
+      if (count_cpu_packet_q) begin
         cpu_packets_q <= cpu_packets_q + 32'd1;
       end
-      if (count_length_error) begin
+      if (count_length_error_q) begin
         length_errors_q <= length_errors_q + 32'd1;
       end
     end

@@ -194,6 +194,9 @@ module reg_tb;
   int          read_index = 0;      // counter of the read in progress, 0 for none
   int          served_reads = 0;
   logic [31:0] served_value;
+  logic        staged_rx = 1'b0;
+  logic        staged_tx = 1'b0;
+  logic [3:0]  staged_status = '0;
 
   always @(posedge core_clk) begin
     // The core loads its read register at this edge, so it must see the count before this edge's events.
@@ -206,26 +209,32 @@ module reg_tb;
       end
     end
 
+    // The counters take each event one cycle after it, through a register stage.
     if (!core_rst_n) begin
       for (int index = 1; index <= 5; index++) begin
         model_count[index] = '0;
       end
+      staged_rx = 1'b0;
+      staged_tx = 1'b0;
     end else begin
-      if (event_rx) begin
+      if (staged_rx) begin
         model_count[1]++;
       end
-      if (event_tx) begin
+      if (staged_tx) begin
         model_count[2]++;
-        if (event_status == 4'd2) begin
+        if (staged_status == 4'd2) begin
           model_count[3]++;
         end
-        if (event_status == 4'd3 || event_status == 4'd4) begin
+        if (staged_status == 4'd3 || staged_status == 4'd4) begin
           model_count[4]++;
         end
-        if (event_status == 4'd5) begin
+        if (staged_status == 4'd5) begin
           model_count[5]++;
         end
       end
+      staged_rx     = event_rx;
+      staged_tx     = event_tx;
+      staged_status = event_status;
     end
 
     case (event_mode)
