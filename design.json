@@ -66,7 +66,9 @@
       "+test=reset_both +seed=16",
       "+test=workload +seed=17",
       "+test=long_short +seed=18",
-      "+test=short +seed=19"
+      "+test=short +seed=19",
+      "+test=capacity +seed=20",
+      "+test=queue +seed=21"
     ]
   },
   "spec": "doc/interface.rst",

@@ -189,6 +189,7 @@ module ah_transform_tb;
   // model counters, and the released AH bytes for throughput
   longint model_counts[5] = '{default: 0};
   longint ah_bytes_released = 0;
+  longint beats_accepted = 0;
   longint packets_released = 0;
   int     status_seen[16] = '{default: 0};
   longint last_sop_edge = 0;
@@ -631,6 +632,7 @@ module ah_transform_tb;
   endfunction
 
   function automatic void input_taken();
+    beats_accepted++;
     if (send_beat == 0) begin
       sending.sop_edge = core_edges;
       sending.version_low = key_floor[sending.sa];
@@ -1889,6 +1891,205 @@ module ah_transform_tb;
     check_counters();
   endtask
 
+  // CAPACITY WITH THE OUTPUT HELD
+  localparam int PACKET_LIMIT = 127;
+  localparam int BEAT_LIMIT   = 382;
+  localparam int EXTRA_BEATS  = 7;
+  localparam int QUIET_CYCLES = 2500;
+
+  // Offers the packets with out_ready low from an empty block, and counts the beats taken until in_ready stays low.
+  task automatic fill_held(string name, bench_packet packets[$]);
+    int     cycles = 0;
+    int     limit = 0;
+    longint start_beats;
+    longint start_packets;
+    longint taken;
+    int     offered = 0;
+
+    wait_drained();
+    ready_percent = 0;
+    gap_percent = 0;
+    core_cycles(2);
+
+    foreach (packets[i]) begin
+      if (i < PACKET_LIMIT) limit += beats_of(packets[i]);
+      offered += beats_of(packets[i]);
+    end
+    if (limit > BEAT_LIMIT) limit = BEAT_LIMIT;
+    if (offered < limit + EXTRA_BEATS + 1) fail($sformatf("bench: %s offers only %0d beats", name, offered));
+
+    start_beats = beats_accepted;
+    start_packets = model_counts[COUNTER_RX];
+    foreach (packets[i]) send(packets[i]);
+    while (input_waiting < QUIET_CYCLES) begin
+      @(posedge core_clk);
+      if (send_queue.size() == 0 && sending == null) break;
+      if (++cycles > 200000) break;
+    end
+    taken = beats_accepted - start_beats;
+    $display("%s: %0d beats of %0d packets taken with out_ready low, limit %0d beats", name, taken,
+             model_counts[COUNTER_RX] - start_packets, limit);
+    if (input_waiting < QUIET_CYCLES) fail($sformatf("%s: in_ready did not stay low, %0d beats taken", name, taken));
+    else if (taken < limit || taken > limit + EXTRA_BEATS)
+      fail($sformatf("%s: %0d beats taken with out_ready low, expected %0d to %0d", name, taken, limit, limit + EXTRA_BEATS));
+    check_counters();
+
+    ready_percent = 70;
+    wait_drained();
+  endtask
+
+  function automatic bench_packet cut_packet(string name, int sa, bit egress, int l3_offset, int stream_bytes);
+    byte_queue_t options;
+    bench_packet packet;
+    build.clear_marks();
+    packet = build.wrap_packet(name, build.ipv4_packet(200, options, 51, 16'h0000, build.ah_header(6)), 200, sa, egress,
+                               l3_offset, 0);
+    packet.bytes = packet.bytes[0 : stream_bytes - 1];
+    return packet;
+  endfunction
+
+  function automatic bench_packet short_mac_packet(int sa, int ip_length, int l3_offset);
+    bench_packet packet;
+    build.clear_marks();
+    packet = build.normal_packet(sa, $urandom_range(0, 1), ip_length, 0);
+    packet = build.wrap_packet(packet.kind, packet.bytes[packet.l3_offset : packet.l3_offset + ip_length - 1], ip_length, sa, packet.egress,
+                               l3_offset, 0);
+    sign_packet(packet, SIGN_GOOD);
+    return packet;
+  endfunction
+
+  task automatic test_capacity();
+    bench_packet packets[$];
+    byte_queue_t options;
+    load_sas('{12, 13});
+
+    // one-beat packets: the packet limit binds at 127 beats
+    packets = {};
+    for (int n = 0; n < 140; n++) packets.push_back(cut_packet("IPv4 in one beat", 12, n % 2, $urandom_range(0, 3), 16));
+    fill_held("one-beat packets", packets);
+
+    // two-beat packets: the packet limit binds at 254 beats
+    packets = {};
+    for (int n = 0; n < 140; n++) begin
+      if (n % 2) begin
+        packets.push_back(cut_packet("IPv4 in two beats", 13, 1, $urandom_range(0, 8), $urandom_range(20, 32)));
+      end else begin
+        build.clear_marks();
+        packets.push_back(build.wrap_packet("IPv4 TCP without AH", build.ipv4_packet(28, options, 6, 16'h0000,
+                                                                                     build.random_bytes(8)), 28, 12, 0,
+                                            $urandom_range(0, 4), 0));
+      end
+    end
+    fill_held("two-beat packets", packets);
+
+    // three-beat MAC packets: 381 beats, so the packet limit still binds
+    packets = {};
+    for (int n = 0; n < 140; n++) packets.push_back(short_mac_packet(12 + n % 2, 44, $urandom_range(0, 4)));
+    fill_held("three-beat packets", packets);
+
+    // four-beat MAC packets: the beat limit binds at 382
+    packets = {};
+    for (int n = 0; n < 100; n++) packets.push_back(short_mac_packet(12 + n % 2, 64, 0));
+    fill_held("four-beat packets", packets);
+
+    // long packets
+    packets = {};
+    for (int n = 0; n < 6; n++) begin
+      bench_packet packet = build.normal_packet(12 + n % 2, n % 2, $urandom_range(1200, MAX_IP_LENGTH), $urandom_range(0, 6));
+      sign_packet(packet, SIGN_GOOD);
+      packets.push_back(packet);
+    end
+    fill_held("long packets", packets);
+
+    // one to three beats at random
+    packets = {};
+    for (int n = 0; n < 150; n++) begin
+      case ($urandom_range(0, 2))
+        0: packets.push_back(cut_packet("IPv4 in one beat", 13, 0, 0, $urandom_range(12, 16)));
+        1: packets.push_back(cut_packet("IPv4 in two beats", 12, 1, $urandom_range(0, 8), $urandom_range(20, 32)));
+        default: packets.push_back(short_mac_packet(12 + n % 2, 44, $urandom_range(0, 4)));
+      endcase
+    end
+    fill_held("mixed short packets", packets);
+    check_counters();
+  endtask
+
+  // DESCRIPTOR QUEUE AND COPY BUFFER
+  function automatic bench_packet long_packet(int sa);
+    bench_packet packet = build.normal_packet(sa, $urandom_range(0, 1), MAX_IP_LENGTH - $urandom_range(0, 60),
+                                              $urandom_range(0, 1) ? 0 : 2);
+    sign_packet(packet, SIGN_GOOD);
+    return packet;
+  endfunction
+
+  // The stream ends a few bytes before the IP length, after most of the packet has been copied.
+  function automatic bench_packet late_length_error(int sa);
+    int          length = $urandom_range(1000, MAX_IP_LENGTH);
+    bench_packet packet = build.normal_packet(sa, $urandom_range(0, 1), length, $urandom_range(0, 6));
+    packet.bytes = packet.bytes[0 : packet.l3_offset + length - 2 - $urandom_range(0, 30)];
+    packet.kind = {packet.kind, " cut short"};
+    return packet;
+  endfunction
+
+  task automatic timed_drain(string name, longint start_edge);
+    wait_drained();
+    $display("%s: drained in %0d cycles", name, core_edges - start_edge);
+  endtask
+
+  task automatic test_queue();
+    longint      start_edge;
+    bench_packet packet;
+    key_set_t    keys;
+    bit          acked;
+    load_sas('{14, 15});
+
+    // staging words written back to back, with reg_req held high between the writes
+    keys = random_keys();
+    for (int word = 0; word < 12; word++)
+      reg_write_checked(ADDRESS_KEY_STAGE + 16'(4 * word), key_word(keys, word), 1);
+    for (int word = 0; word < 12; word++)
+      expect_register(ADDRESS_KEY_STAGE + 16'(4 * word), key_word(keys, word), $sformatf("KEY_STAGE%0d after chained writes", word));
+    commit_keys(16, keys, acked);
+    if (!acked) fail("key commit of SA 16 not acknowledged");
+    gap_percent = 0;
+
+    // three long packets occupy every engine, and the short ones behind them queue
+    ready_percent = 100;
+    start_edge = core_edges;
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < 3; n++) send(long_packet(14 + n));
+      for (int n = 0; n < 8; n++) send(short_mac_packet(14 + n % 3, $urandom_range(44, 100), $urandom_range(0, 63)));
+      packet = build.normal_packet(15, 1'b0);
+      sign_packet(packet, SIGN_BAD_ICV);
+      send(packet);
+      send(random_error_packet(16, 1'b1));
+    end
+    timed_drain("long then short", start_edge);
+    check_counters();
+
+    // the same with the output held until the input stops, so that every queue fills at once
+    ready_percent = 0;
+    core_cycles(2);
+    for (int n = 0; n < 3; n++) send(long_packet(14 + n));
+    for (int n = 0; n < 30; n++) send(short_mac_packet(14 + n % 3, $urandom_range(44, 100), $urandom_range(0, 63)));
+    wait (input_waiting > QUIET_CYCLES);
+    start_edge = core_edges;
+    ready_percent = 100;
+    timed_drain("held, then released", start_edge);
+    check_counters();
+
+    // long MAC packets between length errors found at in_eop, whose copies must be given back
+    ready_percent = 100;
+    start_edge = core_edges;
+    for (int n = 0; n < 12; n++) begin
+      send(long_packet(14 + n % 3));
+      repeat (5) send(late_length_error(15));
+    end
+    for (int n = 0; n < 6; n++) send(short_mac_packet(16, 64, 0));
+    timed_drain("length errors between long packets", start_edge);
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     real limit_us = 3000.0;
@@ -1917,6 +2118,8 @@ module ah_transform_tb;
         "workload": test_workload();
         "long_short": test_long_short();
         "short": test_short();
+        "capacity": test_capacity();
+        "queue": test_queue();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
