@@ -1,0 +1,48 @@
+Bench and mutants
+=================
+
+We ran the top-level bench and the mutant check with the sign-off command on commit 845234d's sources::
+
+    signoff run signoff/ah_transform.toml --only lock,design,bench,mutants -j 6
+
+All twelve bench runs pass (104 s for the build and the runs). The runs print::
+
+    figures: bench_bytes_per_kcycle=4291 bench_long_short_bytes_per_kcycle=3938 bench_short_bytes_per_kcycle=3803
+
+The mutant check passed its bars, 28 of 30 over all modules and 17 of 20 in control logic, in 224 s on 6 threads.
+Fifteen draws were set aside by the tool's own rule (idle RAM pins, unused reads, scan mode) and redrawn.
+
+History
+-------
+
+The first bench found that ``RX_PACKETS`` counted a packet when its first beat left the input stage, not when the port
+took it, so a stalled stage hid packets from a counter read (213 taken, 211 counted). The input stage now counts the
+port handshake.
+
+The first mutant run (before the capacity and queue runs) left five survivors. We wrote tests from the specification for
+each. The capacity run, which holds ``out_ready`` low and counts the beats taken, catches the mutant that made the
+in-flight count count beats. It also showed that the block takes up to seven beats beyond 127 packets or 382 beats,
+not two, because the splice frees a packet when its last beat enters its output queue. The specification was amended
+to that.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports sees it
+   * - clock of one key staging word's gate inverted
+     - the word takes the same data half a cycle early; the core reads the staging words only at a commit, when no
+       write can happen, and at 7.09 and 20 ns no ctrl edge falls in the window where it would show
+   * - bit 27 of the ``TX_PACKETS`` increment stuck at 0
+     - needs 2^27 packets; the unit bench of the crossing forces the counters near their top, the top-level bench cannot
+   * - lost reset of the key store's ``read_q``
+     - the register reloads from the read grant, which is 0 from the second reset edge, and the minimum reset is 4 cycles
+   * - descriptor queue's full test reading the wrong entry
+     - the mutant never overwrites a full queue, it only refuses early in some pointer states, which changes timing
+       (5,500 against 5,378 cycles for one phase of the queue run) and nothing the specification bounds
+   * - no copy rewind after a length error
+     - the copy ring's space is counted from the live holders, so blocks that are not rewound are free anyway; the rewind
+       changes no output
