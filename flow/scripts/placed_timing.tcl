@@ -13,7 +13,8 @@ puts "BEFORE REPAIR"
 report_worst_slack -max
 report_tns
 
-repair_timing -setup -skip_pin_swap -max_passes $::env(PLACED_REPAIR_PASSES)
+# Rebuffering strings long chains of buffers on side paths here, so the moves leave it out.
+repair_timing -setup -skip_pin_swap -sequence "unbuffer,sizeup,swap,clone,split" -max_passes $::env(PLACED_REPAIR_PASSES)
 detailed_placement
 estimate_parasitics -placement
 
