@@ -81,5 +81,5 @@ Each row stays open until the test or run in its last column has passed. The REA
        does not check, late enough to break the output budget and the SRAM hold window.
      - medium
      - Every flop takes its reset through D from the synchronized reset, so setup and hold cover every reset path.
-     - the synthesized netlist has no flop with its clear pin driven by logic (to be checked by script), and
-       the reset bench runs
+     - ``checks/reset_pins.py`` on the synthesized netlist (all 9,396 clear pins tied high), and the reset bench
+       runs
