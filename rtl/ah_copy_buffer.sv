@@ -21,7 +21,6 @@ module ah_copy_buffer #(
 );
 
   localparam int NUM_HOLDERS = NUM_ENGINES + 2;
-  localparam int FULL_BLOCKS = 510;
 
   // WRITE POINTER
   // A rewind takes effect in its own cycle, so a block written then lands
@@ -42,16 +41,46 @@ module ah_copy_buffer #(
     end
   end
 
+  // WRITE REGISTER
+  // The block goes to the macros one cycle after its handshake, so the bank
+  // controls and the read grants start from flops here. A read of that bank
+  // waits for the write, so no read returns a block before it is written.
+  logic         write_q;
+  logic [8:0]   write_addr_q;
+  logic [127:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      write_addr_q <= copy_wr_ptr;
+      write_data_q <= copy_wr_data;
+    end
+  end
+
   // OCCUPANCY
-  // Every live holder is compared on its own against the limit, which is
-  // the same as comparing the largest distance.
+  // A live holder stops the writes when the next pointer is 510 or 511
+  // blocks ahead of it, that is when the holder sits one or two blocks
+  // ahead of the next pointer. Equality with three candidate pointers is
+  // shallower than the ring distance, and the write handshake only picks
+  // the pair at the end.
   logic [NUM_HOLDERS-1:0] holder_full;
 
   always_comb begin
     for (int h = 0; h < NUM_HOLDERS; h++) begin
-      logic [8:0] distance;
-      distance       = next_wr_ptr - hold_ptr[9*h +: 9];
-      holder_full[h] = hold_live[h] && (distance >= 9'(FULL_BLOCKS));
+      logic one_ahead;
+      logic two_ahead;
+      logic three_ahead;
+      one_ahead      = hold_ptr[9*h +: 9] == copy_wr_ptr + 9'd1;
+      two_ahead      = hold_ptr[9*h +: 9] == copy_wr_ptr + 9'd2;
+      three_ahead    = hold_ptr[9*h +: 9] == copy_wr_ptr + 9'd3;
+      holder_full[h] = hold_live[h] && (write_now ? (two_ahead || three_ahead) : (one_ahead || two_ahead));
     end
   end
 
@@ -71,7 +100,7 @@ module ah_copy_buffer #(
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      eligible[e] = rd_req[e] && !(write_now && rd_addr[9*e] == copy_wr_ptr[0]);
+      eligible[e] = rd_req[e] && !(write_q && rd_addr[9*e] == write_addr_q[0]);
     end
   end
 
@@ -101,9 +130,9 @@ module ah_copy_buffer #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write[b]   = write_now && copy_wr_ptr[0] == 1'(b);
+      bank_write[b]   = write_q && write_addr_q[0] == 1'(b);
       bank_enable[b]  = bank_write[b] || (read_now && read_bank == 1'(b));
-      bank_address[b] = bank_write[b] ? copy_wr_ptr[8:1] : granted_addr[8:1];
+      bank_address[b] = bank_write[b] ? write_addr_q[8:1] : granted_addr[8:1];
     end
   end
 
@@ -140,7 +169,7 @@ module ah_copy_buffer #(
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (copy_wr_data[63:0]),
+    .write_data (write_data_q[63:0]),
     .read_data  (bank_data[0][63:0])
   );
 
@@ -150,7 +179,7 @@ module ah_copy_buffer #(
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (copy_wr_data[127:64]),
+    .write_data (write_data_q[127:64]),
     .read_data  (bank_data[0][127:64])
   );
 
@@ -160,7 +189,7 @@ module ah_copy_buffer #(
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (copy_wr_data[63:0]),
+    .write_data (write_data_q[63:0]),
     .read_data  (bank_data[1][63:0])
   );
 
@@ -170,7 +199,7 @@ module ah_copy_buffer #(
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (copy_wr_data[127:64]),
+    .write_data (write_data_q[127:64]),
     .read_data  (bank_data[1][127:64])
   );
 

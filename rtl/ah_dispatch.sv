@@ -54,6 +54,12 @@ module ah_dispatch #(
   localparam int DEPTH = 4;
 
   // DESCRIPTOR QUEUE
+  // The queue collapses towards slot 0, so the head is always in the same
+  // register. The job fields, the key address and the oldest-copy search
+  // then come from flops and fixed selects. A job taken by an engine leaves
+  // the queue one cycle later (taken_q), which keeps job_ready off the
+  // queue shift. job_valid is already low in that cycle, and the key read
+  // that starts then takes the SA of slot 1.
   typedef struct packed {
     logic [6:0]  tag;
     logic [7:0]  sa_index;
@@ -70,17 +76,14 @@ module ah_dispatch #(
   entry_t [DEPTH-1:0] entry;
   entry_t             incoming;
   entry_t             head;
-  logic [DEPTH-1:0]   entry_valid;
-  logic [1:0]         read_ptr;
-  logic [1:0]         write_ptr;
+  logic [DEPTH-1:0]   entry_valid;  // thermometer from slot 0
   logic               head_valid;
-  logic               second_valid;
-  logic               second_mac;
   logic               next_head_mac;
   logic               push;
   logic               pop;
   logic               pop_job;
   logic               pop_own;
+  logic               taken_q;
 
   assign incoming = {
     desc_tag,
@@ -95,19 +98,27 @@ module ah_dispatch #(
     desc_info
   };
 
-  assign head         = entry[read_ptr];
-  assign second_mac   = entry[read_ptr + 2'd1].mac;
-  assign head_valid   = entry_valid[read_ptr];
-  assign second_valid = entry_valid[read_ptr + 2'd1];
-  assign desc_ready   = ~entry_valid[write_ptr];
-  assign push         = desc_valid & desc_ready;
-  assign pop          = pop_job | pop_own;
+  assign head       = entry[0];
+  assign head_valid = entry_valid[0];
+  assign desc_ready = ~entry_valid[DEPTH-1];
+  assign push       = desc_valid & desc_ready;
+  assign pop        = taken_q | pop_own;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= pop_job;
+    end
+  end
 
   // A pushed descriptor becomes the head at once when the queue runs empty.
   always_comb begin
-    if (pop && second_valid) begin
-      next_head_mac = second_mac;
-    end else if (pop || !head_valid) begin
+    if (taken_q) begin
+      next_head_mac = entry_valid[1] ? entry[1].mac : push && desc_mac;
+    end else if ((pop_job || pop_own) && entry_valid[1]) begin
+      next_head_mac = entry[1].mac;
+    end else if (pop_job || pop_own || !head_valid) begin
       next_head_mac = push && desc_mac;
     end else begin
       next_head_mac = head.mac;
@@ -117,23 +128,24 @@ module ah_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      read_ptr    <= '0;
-      write_ptr   <= '0;
-    end else begin
-      if (push) begin
-        entry_valid[write_ptr] <= 1'b1;
-        write_ptr              <= write_ptr + 2'd1;
-      end
-      if (pop) begin
-        entry_valid[read_ptr] <= 1'b0;
-        read_ptr              <= read_ptr + 2'd1;
-      end
+    end else if (pop && !push) begin
+      entry_valid <= entry_valid >> 1;
+    end else if (push && !pop) begin
+      entry_valid <= {entry_valid[DEPTH-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= incoming;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (pop) begin
+        if (slot < DEPTH - 1 && entry_valid[(slot + 1) % DEPTH]) begin
+          entry[slot] <= entry[(slot + 1) % DEPTH];
+        end else if (push && entry_valid[slot]) begin
+          entry[slot] <= incoming;
+        end
+      end else if (push && !entry_valid[slot] && (slot == 0 || entry_valid[(slot + DEPTH - 1) % DEPTH])) begin
+        entry[slot] <= incoming;
+      end
     end
   end
 
@@ -141,10 +153,10 @@ module ah_dispatch #(
   always_comb begin
     queue_live = 1'b0;
     queue_ptr  = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (entry_valid[read_ptr + 2'(i)] && entry[read_ptr + 2'(i)].mac) begin
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (entry_valid[slot] && entry[slot].mac) begin
         queue_live = 1'b1;
-        queue_ptr  = entry[read_ptr + 2'(i)].copy_base;
+        queue_ptr  = entry[slot].copy_base;
       end
     end
   end
@@ -203,7 +215,7 @@ module ah_dispatch #(
   end
 
   assign key_rd_req = (key_state == KEY_REQUEST);
-  assign key_rd_sa  = head.sa_index;
+  assign key_rd_sa  = taken_q ? entry[1].sa_index : head.sa_index;
 
   // JOB HAND-OVER
   // The engine is chosen one cycle ahead from its job_ready, which stays
@@ -254,7 +266,10 @@ module ah_dispatch #(
   logic [31:0] own_fields;  // status and info
   logic        own_granted;
 
-  assign pop_own = head_valid && !head.mac && (!own_valid || own_granted);
+  // Taken only while the own register is empty, which keeps the record
+  // arbiter off the queue shift. A packet with no engine leaves every
+  // second cycle at most.
+  assign pop_own = head_valid && !head.mac && !own_valid && !taken_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -49,15 +49,55 @@ module ah_packet_buffer (
     end
   end
 
-  // RECORD WRITE
-  logic       rec_write_now;
-  logic       rec_bank;
-  logic [7:0] rec_word;
+  // RECORD WRITE REGISTER
+  // A record is taken into this register and written from it, so that
+  // rec_wr_ready and the read grant start from flops here. A new record is
+  // taken in the cycle that the held one is written.
+  logic         rec_pending_q;
+  logic [6:0]   rec_tag_q;
+  logic [127:0] rec_data_q;
+  logic         rec_accept;
+  logic         rec_write_now;
+  logic         next_rec_pending;
+  logic         next_rec_bank;
 
-  assign rec_word      = {2'b11, rec_wr_tag[6:1]};
-  assign rec_bank      = rec_wr_tag[0];
-  assign rec_wr_ready  = !(raw_pending_q && raw_pending_addr_q[0] == rec_bank);
-  assign rec_write_now = rec_wr_valid && rec_wr_ready;
+  assign rec_write_now    = rec_pending_q && !(raw_pending_q && raw_pending_addr_q[0] == rec_tag_q[0]);
+  assign rec_wr_ready     = !rec_pending_q || rec_write_now;
+  assign rec_accept       = rec_wr_valid && rec_wr_ready;
+  assign next_rec_pending = rec_accept || (rec_pending_q && !rec_write_now);
+  assign next_rec_bank    = rec_accept ? rec_wr_tag[0] : rec_tag_q[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_pending_q <= 1'b0;
+    end else begin
+      rec_pending_q <= next_rec_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_accept) begin
+      rec_tag_q  <= rec_wr_tag;
+      rec_data_q <= rec_wr_data;
+    end
+  end
+
+  // BUSY BANKS
+  // A bank is closed to reads while it holds a raw write or a waiting
+  // record. A record read therefore never overtakes the write of the same
+  // slot, although its done bit is set at the handshake.
+  logic [1:0] bank_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy_q <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        bank_busy_q[b] <= (raw_write && raw_wr_ptr_q[0] == 1'(b))
+                          || (next_rec_pending && next_rec_bank == 1'(b));
+      end
+    end
+  end
 
   // READ
   logic [8:0] raw_rd_ptr_q;
@@ -66,9 +106,7 @@ module ah_packet_buffer (
 
   assign read_addr = rd_record ? {2'b11, rd_tag} : raw_rd_ptr_q;
   assign read_bank = read_addr[0];
-  assign rd_grant  = rd_req
-                     && !(raw_pending_q && raw_pending_addr_q[0] == read_bank)
-                     && !(rec_write_now && rec_bank == read_bank);
+  assign rd_grant  = rd_req && !bank_busy_q[read_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,28 +117,31 @@ module ah_packet_buffer (
   end
 
   // RAW RING LEVEL
+  // Both neighbours of the level are compared ahead, so the read grant only
+  // selects among finished results.
   logic [8:0] raw_level_q;
-  logic [8:0] next_raw_level;
   logic       raw_read_now;
+  logic       level_up;
+  logic       level_down;
 
   assign raw_read_now = rd_grant && !rd_record;
-
-  always_comb begin
-    next_raw_level = raw_level_q;
-    if (raw_write && !raw_read_now) begin
-      next_raw_level = raw_level_q + 9'd1;
-    end else if (!raw_write && raw_read_now) begin
-      next_raw_level = raw_level_q - 9'd1;
-    end
-  end
+  assign level_up     = raw_write && !raw_read_now;
+  assign level_down   = !raw_write && raw_read_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raw_level_q <= '0;
       raw_full    <= 1'b0;
     end else begin
-      raw_level_q <= next_raw_level;
-      raw_full    <= next_raw_level >= 9'(FULL_LEVEL);
+      if (level_up) begin
+        raw_level_q <= raw_level_q + 9'd1;
+        raw_full    <= raw_level_q >= 9'(FULL_LEVEL - 1);
+      end else if (level_down) begin
+        raw_level_q <= raw_level_q - 9'd1;
+        raw_full    <= raw_level_q >= 9'(FULL_LEVEL + 1);
+      end else begin
+        raw_full    <= raw_level_q >= 9'(FULL_LEVEL);
+      end
     end
   end
 
@@ -116,7 +157,7 @@ module ah_packet_buffer (
       logic rec_here;
       logic read_here;
       raw_here  = raw_pending_q && raw_pending_addr_q[0] == 1'(b);
-      rec_here  = rec_write_now && rec_bank == 1'(b);
+      rec_here  = rec_write_now && rec_tag_q[0] == 1'(b);
       read_here = rd_grant && read_bank == 1'(b);
       bank_write[b]  = raw_here || rec_here;
       bank_enable[b] = raw_here || rec_here || read_here;
@@ -124,8 +165,8 @@ module ah_packet_buffer (
         bank_address[b]    = raw_pending_addr_q[8:1];
         bank_write_data[b] = raw_pending_data_q;
       end else if (rec_here) begin
-        bank_address[b]    = rec_word;
-        bank_write_data[b] = rec_wr_data;
+        bank_address[b]    = {2'b11, rec_tag_q[6:1]};
+        bank_write_data[b] = rec_data_q;
       end else begin
         bank_address[b]    = read_addr[8:1];
         bank_write_data[b] = raw_pending_data_q;

@@ -50,7 +50,6 @@ module ah_splice (
 
   // READ GRANTS
   logic granted;
-  logic granted_record;
   logic granted_raw;
   logic last_raw;
 
@@ -73,7 +72,9 @@ module ah_splice (
   logic [6:0]  issue_beats_left;
   logic [6:0]  issue_beat;
   logic [3:0]  issue_last_bytes;
+  logic        issue_last;
   logic        issue_load;
+  logic        issue_load_q;
 
   // STAGE AFTER THE PACKET BUFFER
   logic         s1_valid;
@@ -84,12 +85,9 @@ module ah_splice (
   // OUTPUT
   logic         popped;
   logic [2:0]   outstanding;
-  logic [2:0]   next_outstanding;
 
   assign granted        = pb_rd_req & pb_rd_grant;
-  assign granted_record = granted & pb_rd_record;
   assign granted_raw    = granted & ~pb_rd_record;
-  assign last_raw       = granted_raw && issue_beats_left == 7'd1;
   assign record_arrives = s1_valid & s1_info.record;
   assign popped         = out_valid & out_ready;
 
@@ -116,8 +114,86 @@ module ah_splice (
     end
   end
 
-  // ISSUE STATE
-  assign issue_load = pending_valid && (!issue_valid || last_raw);
+  // ISSUE AND REQUEST STATE
+  // The read grant comes back late from the packet buffer. The next state
+  // is therefore worked out twice, once for a grant and once without, and
+  // the grant only selects between the two.
+  typedef struct packed {
+    logic       load;
+    logic       last;
+    logic       issue_valid;
+    logic [6:0] issue_tag;
+    logic [6:0] beats_left;
+    logic [6:0] beat;
+    logic       request;
+    logic       record;
+    logic [6:0] record_tag;
+    logic       record_busy;
+    logic [2:0] outstanding;
+  } step_t;
+
+  logic  record_busy;
+  logic  head_done;
+  step_t step_granted;
+  step_t step_waiting;
+  step_t next_step;
+
+  assign issue_last = issue_beats_left == 7'd1;
+  assign head_done  = done_bits[pb_rd_tag];
+
+  always_comb begin
+    for (int grant = 0; grant < 2; grant++) begin
+      step_t next;
+      logic  raw;
+      logic  free;
+      logic  credit;
+      logic  want_record;
+      raw  = grant == 1 && pb_rd_req && !pb_rd_record;
+      free = !pb_rd_req || grant == 1;
+
+      next.last        = raw && issue_last;
+      next.load        = pending_valid && (!issue_valid || next.last);
+      next.issue_valid = next.load || (issue_valid && !next.last);
+      next.issue_tag   = next.last ? issue_tag + 7'd1 : issue_tag;
+      if (next.load) begin
+        next.beats_left = pending_beats;
+        next.beat       = '0;
+      end else if (next.last) begin
+        next.beats_left = '0;
+        next.beat       = issue_beat;
+      end else if (raw) begin
+        next.beats_left = issue_beats_left - 7'd1;
+        next.beat       = issue_beat + 7'd1;
+      end else begin
+        next.beats_left = issue_beats_left;
+        next.beat       = issue_beat;
+      end
+
+      // A request stays up until it is granted. The record of the next
+      // packet goes ahead of raw beats, so it costs one read slot per packet
+      // and is ready when the current packet ends.
+      case ({raw, popped})
+        2'b10:   credit = outstanding < 3'(CREDITS - 1);
+        2'b01:   credit = outstanding < 3'(CREDITS + 1);
+        default: credit = outstanding < 3'(CREDITS);
+      endcase
+      want_record      = (!pending_valid || next.load) && !record_busy && head_done;
+      next.request     = free ? want_record || (next.issue_valid && credit) : 1'b1;
+      next.record      = free ? want_record : pb_rd_record;
+      next.record_tag  = (grant == 1 && pb_rd_req && pb_rd_record) ? pb_rd_tag + 7'd1 : pb_rd_tag;
+      next.record_busy = (free && want_record) || (record_busy && !record_arrives);
+      next.outstanding = outstanding + {2'b00, raw} - {2'b00, popped};
+      if (grant == 1) begin
+        step_granted = next;
+      end else begin
+        step_waiting = next;
+      end
+    end
+  end
+
+  assign next_step  = pb_rd_grant ? step_granted : step_waiting;
+  assign issue_load = next_step.load;
+  assign last_raw   = next_step.last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,31 +201,47 @@ module ah_splice (
       issue_tag        <= '0;
       issue_beats_left <= '0;
       issue_beat       <= '0;
+      pb_rd_req        <= 1'b0;
+      pb_rd_record     <= 1'b0;
+      pb_rd_tag        <= '0;
+      record_busy      <= 1'b0;
+      outstanding      <= '0;
     end else begin
-      if (last_raw) begin
-        issue_tag <= issue_tag + 7'd1;
-      end
-      if (issue_load) begin
-        issue_valid      <= 1'b1;
-        issue_beats_left <= pending_beats;
-        issue_beat       <= '0;
-      end else if (last_raw) begin
-        issue_valid      <= 1'b0;
-        issue_beats_left <= '0;
-      end else if (granted_raw) begin
-        issue_beats_left <= issue_beats_left - 7'd1;
-        issue_beat       <= issue_beat + 7'd1;
-      end
+      issue_valid      <= next_step.issue_valid;
+      issue_tag        <= next_step.issue_tag;
+      issue_beats_left <= next_step.beats_left;
+      issue_beat       <= next_step.beat;
+      pb_rd_req        <= next_step.request;
+      pb_rd_record     <= next_step.record;
+      pb_rd_tag        <= next_step.record_tag;
+      record_busy      <= next_step.record_busy;
+      outstanding      <= next_step.outstanding;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      issue_icv        <= pending_icv;
       issue_status     <= pending_status;
       issue_icv_beat   <= pending_icv_beat;
-      issue_icv_lane   <= pending_icv_lane;
       issue_last_bytes <= pending_last_bytes;
+    end
+  end
+
+  // The ICV and its lane are needed from the third beat on, so they are
+  // taken one cycle after the load to keep them off the read grant. The
+  // pending record cannot change before the next record read returns.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_load_q <= 1'b0;
+    end else begin
+      issue_load_q <= issue_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load_q) begin
+      issue_icv      <= pending_icv;
+      issue_icv_lane <= pending_icv_lane;
     end
   end
 
@@ -166,64 +258,34 @@ module ah_splice (
     end
   end
 
-  // READ REQUESTS
-  // A request stays up until it is granted. The record of the next packet
-  // goes ahead of raw beats, so it costs one read slot per packet and is
-  // ready when the current packet ends.
-  logic record_busy;
-  logic want_record;
-  logic want_raw;
-  logic next_issue_valid;
-  logic request_free;
-
-  assign next_outstanding = outstanding + {2'b00, granted_raw} - {2'b00, popped};
-  assign next_issue_valid = issue_load || (issue_valid && !last_raw);
-  assign request_free     = !pb_rd_req || granted;
-  assign want_record      = (!pending_valid || issue_load) && !record_busy && done_bits[pb_rd_tag];
-  assign want_raw         = next_issue_valid && next_outstanding < 3'(CREDITS);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pb_rd_req    <= 1'b0;
-      pb_rd_record <= 1'b0;
-      pb_rd_tag    <= '0;
-      record_busy  <= 1'b0;
-      outstanding  <= '0;
-    end else begin
-      outstanding <= next_outstanding;
-      if (request_free) begin
-        pb_rd_req    <= want_record || want_raw;
-        pb_rd_record <= want_record;
-      end
-      if (granted_record) begin
-        pb_rd_tag <= pb_rd_tag + 7'd1;
-      end
-      if (request_free && want_record) begin
-        record_busy <= 1'b1;
-      end else if (record_arrives) begin
-        record_busy <= 1'b0;
-      end
-    end
-  end
-
   // ICV PLACEMENT
-  // The ICV is rotated to its lanes once per packet, when its first ICV
-  // beat is granted. An ICV never starts before byte 32, so that beat is
-  // at least the third of its packet, and every beat of the previous
-  // packet has passed the insertion stage by the time the register changes.
+  // The ICV is rotated to its lanes once per packet, in the cycle after its
+  // first ICV beat is granted. An ICV never starts before byte 32, so that
+  // beat is at least the third of its packet. Every beat of the previous
+  // packet has then passed the insertion stage when the register changes,
+  // and the beat itself reaches it one cycle later.
   logic [127:0] icv_lanes;
   logic [15:0]  first_lanes;
   logic [15:0]  second_lanes;
   logic         issue_first;
   logic         issue_second;
   logic         issue_insert;
+  logic         place_icv;
 
   assign issue_insert = (issue_status == 4'd0);
   assign issue_first  = issue_insert && issue_beat == issue_icv_beat;
   assign issue_second = issue_insert && issue_beat == issue_icv_beat + 7'd1;
 
   always_ff @(posedge clk) begin
-    if (granted_raw && issue_first) begin
+    if (!rst_n) begin
+      place_icv <= 1'b0;
+    end else begin
+      place_icv <= granted_raw && issue_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_icv) begin
       icv_lanes <= 128'({2{issue_icv, 32'd0}} >> (8 * issue_icv_lane));
       for (int lane = 0; lane < 16; lane++) begin
         first_lanes[lane]  <= 5'(lane) >= {1'b0, issue_icv_lane}
@@ -244,8 +306,8 @@ module ah_splice (
     issue_info            = '0;
     issue_info.record     = pb_rd_record;
     issue_info.sop        = issue_beat == 7'd0;
-    issue_info.eop        = issue_beats_left == 7'd1;
-    issue_info.last_bytes = (issue_beats_left == 7'd1) ? issue_last_bytes : 4'd0;
+    issue_info.eop        = issue_last;
+    issue_info.last_bytes = issue_last ? issue_last_bytes : 4'd0;
     issue_info.status     = issue_status;
     issue_info.icv_first  = issue_first;
     issue_info.icv_second = issue_second;
@@ -301,40 +363,57 @@ module ah_splice (
 
   // OUTPUT QUEUE
   // The output register is the head and the queue behind it catches the
-  // beats that are in flight when out_ready falls.
+  // beats that are in flight when out_ready falls. Every beat is written
+  // into the queue, and a beat that goes straight to the output register
+  // is read out in the same cycle. The queue writes then wait for no
+  // output decision, and the output multiplexer selects come from flops.
   out_beat_t [QUEUE_DEPTH-1:0] queue;
   logic [1:0]                  queue_write;
-  logic [1:0]                  queue_read;
+  logic [QUEUE_DEPTH-1:0]      queue_read;   // one-hot
   logic [2:0]                  queue_count;
+  logic                        queue_empty;
   logic                        beat_in;
   logic                        output_free;
-  logic                        queue_pop;
-  logic                        queue_push;
+  logic                        output_load;
+  out_beat_t                   queue_head;
 
   assign beat_in     = s1_valid & ~s1_info.record;
   assign output_free = !out_valid || out_ready;
-  assign queue_pop   = output_free && queue_count != 3'd0;
-  assign queue_push  = beat_in && !(output_free && queue_count == 3'd0);
+  assign output_load = output_free && (!queue_empty || beat_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
-      queue_read  <= '0;
+      queue_read  <= QUEUE_DEPTH'(1);
       queue_count <= '0;
+      queue_empty <= 1'b1;
     end else begin
-      if (queue_push) begin
+      if (beat_in) begin
         queue_write <= queue_write + 2'd1;
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+      if (output_load) begin
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
       end
-      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+      if (beat_in && !output_load) begin
+        queue_count <= queue_count + 3'd1;
+        queue_empty <= 1'b0;
+      end else if (!beat_in && output_load) begin
+        queue_count <= queue_count - 3'd1;
+        queue_empty <= queue_count == 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (beat_in) begin
       queue[queue_write] <= beat;
+    end
+  end
+
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_head = queue_head | ({$bits(out_beat_t){queue_read[entry]}} & queue[entry]);
     end
   end
 
@@ -347,14 +426,11 @@ module ah_splice (
       out_last_bytes <= '0;
       out_status     <= '0;
     end else if (output_free) begin
-      if (queue_count != 3'd0) begin
-        out_valid <= 1'b1;
-        {out_data, out_sop, out_eop, out_last_bytes, out_status} <= queue[queue_read];
+      out_valid <= !queue_empty || beat_in;
+      if (!queue_empty) begin
+        {out_data, out_sop, out_eop, out_last_bytes, out_status} <= queue_head;
       end else if (beat_in) begin
-        out_valid <= 1'b1;
         {out_data, out_sop, out_eop, out_last_bytes, out_status} <= beat;
-      end else begin
-        out_valid <= 1'b0;
       end
     end
   end
@@ -386,7 +462,7 @@ module ah_splice (
     if (rst_n && checks_armed) begin
       assert (pb_rd_data_valid == read2_valid)
         else $error("splice: packet buffer data out of step with the reads");
-      assert (!(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)))
+      assert (!(beat_in && !output_load && queue_count == 3'(QUEUE_DEPTH)))
         else $error("splice: output queue overflow");
       if (record_arrives) begin
         assert (s1_data[16:10] != 7'd0)

@@ -36,9 +36,10 @@ $(BUILD)/%.vvp: %.sv $(RTL) FORCE | $(BUILD)
 	! grep -v "ifnone with an edge-sensitive path\|constant selects in always_\* processes" $(BUILD)/$*.compile.log | grep -q .
 
 # LINT
+# checks_armed starts at 0 on purpose, for gate-level runs without a reset yet.
 lint: | $(BUILD)
 	for unit in $(UNITS); do \
-	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-PROCASSINIT -DFUNCTIONAL \
 	    --top-module $$unit $(RTL) $(KIT_MODELS) -v $(KIT_CELLS) 2>&1 \
 	    | grep "%Warning\|%Error" | grep -v "$(KIT)\|Exiting due to" ; \
 	done > $(BUILD)/lint.log; true

@@ -857,16 +857,21 @@ module tb_back #(
   end
 
   // COPY BUFFER ARBITRATION
-  int raw_full_cycles;
-  int bank_waits;
+  // A block reaches the macros one cycle after its handshake.
+  int   raw_full_cycles;
+  int   bank_waits;
+  logic copy_write_1;
+  logic copy_write_bank_1;
 
   always @(posedge clk) begin
+    copy_write_1      <= rst_n && copy_wr_valid && copy_wr_ready;
+    copy_write_bank_1 <= copy_wr_ptr[0];
     if (rst_n) begin
       if ($countones(cb_rd_grant) > 1) begin
         fail("copy buffer: two read grants in one cycle");
       end
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        if (cb_rd_grant[e] && copy_wr_valid && copy_wr_ready && cb_rd_addr[9*e] == copy_wr_ptr[0]) begin
+        if (cb_rd_grant[e] && copy_write_1 && cb_rd_addr[9*e] == copy_write_bank_1) begin
           fail("copy buffer: read granted in the bank being written");
         end
         if (cb_rd_req[e] && !cb_rd_grant[e]) bank_waits++;

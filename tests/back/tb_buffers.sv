@@ -133,13 +133,18 @@ module tb_buffers;
 
   // The write pointer is followed here. A rewind takes effect in its own
   // cycle, and a block written in that cycle lands at the rewound pointer.
-  int copy_model_ptr;
-  int rewind_writes;
+  // The macros take the block one cycle after the handshake, and that bank
+  // is closed to reads then.
+  int   copy_model_ptr;
+  int   rewind_writes;
+  logic copy_write_1;
+  logic copy_write_bank_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       copy_grant_1   <= '0;
       copy_grant_2   <= '0;
+      copy_write_1   <= 1'b0;
       copy_model_ptr = 0;
     end else begin
       logic write_now;
@@ -157,10 +162,10 @@ module tb_buffers;
         fail("copy buffer: grant without a request");
       end
       for (int e = 0; e < 3; e++) begin
-        if (cb_rd_grant[e] && write_now && cb_rd_addr[9*e] == cb_wr_ptr[0]) begin
+        if (cb_rd_grant[e] && copy_write_1 && cb_rd_addr[9*e] == copy_write_bank_1) begin
           fail($sformatf("copy buffer: engine %0d granted the bank being written", e));
         end
-        if (cb_rd_req[e] && !(write_now && cb_rd_addr[9*e] == cb_wr_ptr[0]) && cb_rd_grant == 3'b000) begin
+        if (cb_rd_req[e] && !(copy_write_1 && cb_rd_addr[9*e] == copy_write_bank_1) && cb_rd_grant == 3'b000) begin
           fail("copy buffer: eligible request left without a grant");
         end
         if (cb_rd_grant[e]) begin
@@ -182,19 +187,25 @@ module tb_buffers;
       if (write_now) begin
         copy_memory[write_at] <= cb_wr_data;
       end
+      copy_write_1      <= write_now;
+      copy_write_bank_1 <= 1'(write_at % 2);
       copy_model_ptr = (write_at + (write_now ? 1 : 0)) % 512;
     end
   end
 
   // PACKET BUFFER MODEL
-  // The ring level, the raw write that the buffer holds for one cycle and
-  // the expected read data are followed here independently of the RTL.
+  // The ring level, the raw write that the buffer holds for one cycle, the
+  // record that it holds until its bank is free and the expected read data
+  // are followed here independently of the RTL.
   logic [127:0] raw_model [384];
   logic [127:0] record_model [128];
   int           raw_written;
   int           raw_read;
   logic         raw_pending;
   logic [8:0]   raw_pending_addr;
+  logic         record_pending;
+  logic [6:0]   record_pending_tag;
+  logic [127:0] record_pending_data;
   logic [127:0] packet_expect_1;
   logic [127:0] packet_expect_2;
   logic         packet_read_1;
@@ -206,6 +217,7 @@ module tb_buffers;
       raw_written   <= 0;
       raw_read      <= 0;
       raw_pending   <= 1'b0;
+      record_pending <= 1'b0;
       packet_read_1 <= 1'b0;
       packet_read_2 <= 1'b0;
     end else begin
@@ -224,21 +236,23 @@ module tb_buffers;
 
       read_bank = pb_rd_record ? pb_rd_tag[0] : 1'((raw_read % 384) % 2);
 
-      // Raw write first, then record write, then read, per bank.
-      expect_rec_ready = !(raw_pending && raw_pending_addr[0] == pb_rec_tag[0]);
-      record_now       = pb_rec_valid && expect_rec_ready;
+      // Raw write first, then the held record, then read, per bank. A
+      // record waits in the buffer, and its bank stays closed to reads
+      // until it is written.
+      record_now       = record_pending && !(raw_pending && raw_pending_addr[0] == record_pending_tag[0]);
+      expect_rec_ready = !record_pending || record_now;
       expect_grant     = pb_rd_req
                          && !(raw_pending && raw_pending_addr[0] == read_bank)
-                         && !(record_now && pb_rec_tag[0] == read_bank);
+                         && !(record_pending && record_pending_tag[0] == read_bank);
       if (pb_rec_ready !== expect_rec_ready) begin
-        fail("packet buffer: rec_wr_ready wrong for the raw write in flight");
+        fail("packet buffer: rec_wr_ready wrong for the record held");
       end
       if (pb_rd_grant !== expect_grant) begin
         fail("packet buffer: rd_grant breaks the bank priority");
       end
-      if (pb_rec_valid && !expect_rec_ready) conflict_seen[0]++;
+      if (record_pending && !record_now) conflict_seen[0]++;
       if (pb_rd_req && raw_pending && raw_pending_addr[0] == read_bank) conflict_seen[1]++;
-      if (pb_rd_req && record_now && pb_rec_tag[0] == read_bank) conflict_seen[2]++;
+      if (pb_rd_req && record_pending && record_pending_tag[0] == read_bank) conflict_seen[2]++;
       if (expect_grant && (raw_pending || record_now)) conflict_seen[3]++;
 
       if (pb_rd_grant && !pb_rd_req) begin
@@ -272,7 +286,14 @@ module tb_buffers;
         raw_read <= raw_read + 1;
       end
       if (record_now) begin
-        record_model[pb_rec_tag] <= pb_rec_data;
+        record_model[record_pending_tag] <= record_pending_data;
+      end
+      if (pb_rec_valid && expect_rec_ready) begin
+        record_pending      <= 1'b1;
+        record_pending_tag  <= pb_rec_tag;
+        record_pending_data <= pb_rec_data;
+      end else if (record_now) begin
+        record_pending <= 1'b0;
       end
     end
   end
