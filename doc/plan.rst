@@ -202,7 +202,8 @@ Copy buffer
 
 Block address a lies in bank a[0], word a[8:1]. Each bank is two macros (bits 127:64 in ``_hi``, 63:0 in ``_lo``). The
 occupancy is the largest ring distance from a live holder's pointer to ``copy_wr_ptr``, and ``copy_wr_ready`` (a flop) is
-low from 510 blocks on. A write has its bank to itself. One engine read is granted per cycle, round robin, to a request
+low from 510 blocks on. A block is written into its macros one cycle after its handshake, from a register, and reads of
+that bank wait for it. A write has its bank to itself. One engine read is granted per cycle, round robin, to a request
 whose bank is not being written. ``rd_data_valid`` marks the engine granted two cycles before.
 
 Packet buffer
@@ -221,7 +222,8 @@ Packet buffer
 Raw beats are written in order into a ring of 384 beats and read in the same order (``rd_record`` = 0). A record read
 (``rd_record`` = 1) reads slot ``rd_tag`` at address 384 + tag. Bank and word as in the copy buffer. A raw write is never
 refused, so ``raw_full`` (a flop) is high while fewer than three beats are free. Per bank, a raw write comes first, then
-a record write, then a read.
+a record write, then a read. A record waits in a one-entry register until its bank is free, and a read of a bank that
+holds a pending write waits, so a record is never read ahead of its own write.
 
 Key store
 ~~~~~~~~~
