@@ -454,7 +454,9 @@ its load. Of 7.09 ns, the flop's clock-to-output (0.4 ns), setup (0.15 ns), unce
 (0.33 ns) leave about 6.0 ns. MixColumns and AddRoundKey take three to four XOR levels and the multiplexer one more,
 about 1.5 ns, so the S-box gets about 4.4 ns including wire. The S-box is chosen by depth: the depth-16 circuit of Boyar
 and Peralta fits, while the compact composite-field constructions, about 25 levels deep, do not. The key schedule is a
-second loop through four more S-boxes with its word XORs flattened, and K1 is loaded again at the start of every block.
+second loop through four more S-boxes with its word XORs flattened. The round-key register takes K1 again in the last
+round of every block, so the expansion always starts from the register and its only multiplexer sits at the register's
+input, behind the S-boxes. Every multiplexer select in the two loops is a flop, one copy per 32-bit column.
 
 Throughput
 ----------

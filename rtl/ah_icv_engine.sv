@@ -33,7 +33,6 @@ module ah_icv_engine (
 );
 
   logic load_fire;        // load cycle of a block
-  logic prefetch_first_q; // prefetched block is its job's first
   logic prefetch_last_q;  // prefetched block is its job's last
 
   // JOB ACCEPT
@@ -191,7 +190,6 @@ module ah_icv_engine (
 
   always_ff @(posedge prefetch_clk) begin
     prefetch_q       <= padded_block ^ block_key;
-    prefetch_first_q <= fetch_first_q;
     prefetch_last_q  <= arrival_last;
   end
 
@@ -239,44 +237,92 @@ module ah_icv_engine (
     end
   end
 
+  // DATAPATH SELECTS
+  // Every select of the state and key multiplexers is a flop of its own for each 32-bit column,
+  // so no control net in the round loops drives more than 32 bits. The copies are marked keep
+  // because synthesis would otherwise merge them back into one flop.
+  logic       next_mix;
+  logic       next_last;
+  logic       next_k1;
+  logic [3:0] mix_select_q;    // state from MixColumns
+  logic [3:0] last_select_q;   // state from ShiftRows
+  logic [3:0] load_select_q;   // state from the prefetch register
+  logic [3:0] first_select_q;  // load starts a new MAC
+  logic [3:0] k1_select_q;     // round key from K1
+
+  assign next_mix  = load_fire | (mix_round_q & (round_q < 4'd9));
+  assign next_last = mix_round_q & (round_q == 4'd9);
+
+  // K1 is written into the key register in round 10, and again in the cycle after a job is
+  // accepted in round 9, round 10 or while idle, since k1_q changes then. A load never falls
+  // in that cycle, because the job's first block arrives at least three cycles after its accept.
+  assign next_k1 = next_last | (job_accept & ~next_mix);
+
+  for (genvar column = 0; column < 4; column++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mix_select_q[column]  <= 1'b0;
+        last_select_q[column] <= 1'b0;
+        load_select_q[column] <= 1'b1;
+        k1_select_q[column]   <= 1'b0;
+      end else begin
+        mix_select_q[column]  <= next_mix;
+        last_select_q[column] <= next_last;
+        load_select_q[column] <= ~next_mix & ~next_last;
+        k1_select_q[column]   <= next_k1;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge prefetch_clk) begin
+      first_select_q[column] <= fetch_first_q;
+    end
+  end
+
   // KEY SCHEDULE
-  // Round r computes the key of round r + 1. The load cycle expands K1 into the key of round 1.
-  function automatic logic [7:0] round_constant(input logic [3:0] round);
-    case (round)
-      4'd1:    round_constant = 8'h02;
-      4'd2:    round_constant = 8'h04;
-      4'd3:    round_constant = 8'h08;
-      4'd4:    round_constant = 8'h10;
-      4'd5:    round_constant = 8'h20;
-      4'd6:    round_constant = 8'h40;
-      4'd7:    round_constant = 8'h80;
-      4'd8:    round_constant = 8'h1b;
-      4'd9:    round_constant = 8'h36;
-      default: round_constant = 8'h00;
-    endcase
+  // The key register holds K1 between blocks, so the expansion always starts from it and
+  // its only multiplexer is at the register input. The load cycle expands K1 into the key of
+  // round 1, and round r computes the key of round r + 1.
+  function automatic logic [7:0] times_two(input logic [7:0] value);
+    times_two = {value[6:0], 1'b0} ^ {3'b000, value[7], value[7], 1'b0, value[7], value[7]};
   endfunction
 
-  logic         round_clk;
-  logic [127:0] state_q;
+  logic         key_clk;
   logic [127:0] round_key_q;
-  logic [127:0] schedule_in;
-  logic [7:0]   schedule_rcon;
+  logic [7:0]   rcon_q;
   logic [127:0] next_round_key;
-
-  assign schedule_in   = round_busy ? round_key_q : k1_q;
-  assign schedule_rcon = round_busy ? round_constant(round_q) : 8'h01;
+  logic [127:0] key_d;
 
   ah_key_expand u_key_expand (
-    .key_in  (schedule_in),
-    .rcon    (schedule_rcon),
+    .key_in  (round_key_q),
+    .rcon    (rcon_q),
     .key_out (next_round_key)
   );
 
+  for (genvar column = 0; column < 4; column++) begin : g_key_select
+    assign key_d[127 - 32*column -: 32] = k1_select_q[column] ? k1_q[127 - 32*column -: 32]
+                                                             : next_round_key[127 - 32*column -: 32];
+  end
+
+  ah_clock_gate u_gate_key (
+    .clk         (clk),
+    .enable      (load_fire | round_busy | k1_select_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    round_key_q <= key_d;
+    rcon_q      <= k1_select_q[0] ? 8'h01 : times_two(rcon_q);
+  end
+
   // ROUND DATAPATH
+  logic         round_clk;
+  logic [127:0] state_q;
   logic [127:0] substituted;
   logic [127:0] shifted;
   logic [127:0] mixed;
-  logic [127:0] load_value;
   logic [127:0] next_state;
 
   for (genvar i = 0; i < 16; i++) begin : g_sub_bytes
@@ -301,12 +347,21 @@ module ah_icv_engine (
     .state_out (mixed)
   );
 
-  assign load_value = (state_q & {128{~prefetch_first_q}}) ^ prefetch_q;
-
   // Round 10 skips MixColumns through its own leg of the state multiplexer.
-  assign next_state = ({128{mix_round_q}}  & (mixed ^ round_key_q))
-                    | ({128{last_round_q}} & (shifted ^ round_key_q))
-                    | ({128{~round_busy}}  & load_value);
+  for (genvar column = 0; column < 4; column++) begin : g_state_select
+    logic [31:0] state_word;
+    logic [31:0] key_word;
+    logic [31:0] load_word;
+
+    assign state_word = state_q[127 - 32*column -: 32];
+    assign key_word   = round_key_q[127 - 32*column -: 32];
+    assign load_word  = (state_word & {32{~first_select_q[column]}}) ^ prefetch_q[127 - 32*column -: 32];
+
+    assign next_state[127 - 32*column -: 32] =
+        ({32{mix_select_q[column]}}  & (mixed[127 - 32*column -: 32] ^ key_word))
+      | ({32{last_select_q[column]}} & (shifted[127 - 32*column -: 32] ^ key_word))
+      | ({32{load_select_q[column]}} & load_word);
+  end
 
   ah_clock_gate u_gate_round (
     .clk         (clk),
@@ -316,8 +371,7 @@ module ah_icv_engine (
   );
 
   always_ff @(posedge round_clk) begin
-    state_q     <= next_state;
-    round_key_q <= next_round_key;
+    state_q <= next_state;
   end
 
   // COMPLETION RECORD

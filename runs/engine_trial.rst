@@ -140,3 +140,109 @@ Not checked
   which reaches three engines along the spine.
 * The trial core is a block of its own, not a region inside the chip's floorplan with other logic around it.
 * Scan insertion was not run, so the flops are not yet scan flops (64 um2 in place of 49).
+
+Second trial
+------------
+
+In the full block the engine's worst paths ran from ``last_round_q`` and ``mix_round_q`` through a buffer tree to the
+128 multiplexers that chose between K1 and the round key ahead of the key-expansion S-boxes, and the state multiplexer
+was selected by the same two flops and their NOR. We changed the RTL so that no select sits in front of an S-box and
+no register drives more than one 32-bit column of a multiplexer:
+
+* The key register is written with K1 in round 10, and again in the cycle after a job is accepted in round 9, round
+  10 or while idle. The expansion therefore always starts from ``round_key_q``, and the only multiplexer left is at the
+  register's D input, after the word XORs. Its select is a flop.
+* The round constant is a register of its own (``rcon_q``), doubled every round, in place of a decode of ``round_q``.
+* The state multiplexer's three legs are selected by one-hot flops, and the key multiplexer and the first-block mask
+  by flops too, with one copy of each per 32-bit column (20 flops). They carry ``keep`` because synthesis merges
+  identical flops otherwise.
+
+The interface, the 11 cycles per block and the accept during a job's last block are unchanged. The engine testbench
+passes (193,668 checks over 362 jobs, 11.00 cycles per block), and it fails with 15 wrong records when the reload of
+K1 after an accept is removed. The top-level bench gives the same throughput figures as before.
+
+We ran the committed configuration on the new RTL and, for the "before" column, on the previous RTL, to global
+route. The previous RTL reproduces the clock-tree and global-route rows of the first table. Its placement figure is
++0.031 ns here against -0.050 ns in the first run at zero repair margin. The key figure is the worst path into
+``round_key_q`` from any register, since before the change it began at ``mix_round_q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Loop slack before (ns)
+     - Loop slack after (ns)
+     - Key slack before (ns)
+     - Key slack after (ns)
+   * - Global placement, ideal clock, no repair
+     - +0.031
+     - +0.114
+     - +0.538
+     - +0.160
+   * - Clock tree, 0.3 ns repair target
+     - +0.246
+     - +0.299
+     - +0.247
+     - +0.302
+   * - Global route
+     - +0.135
+     - +0.217
+     - +0.085
+     - +0.216
+
+At the floorplan, before any repair, ``last_round_q`` drove 115 loads and ``mix_round_q`` 52. After the change the
+largest register fanout is 43 (``k1_select_q[1]``, because the mapper uses the select on two pins of some bits), and
+the state selects drive at most 27 loads each. In the trial the select nets are short, so the key loop gains little at
+placement, and the gain is in the structure. The worst key path at the clock tree went from 40 cells, 10 of them
+buffers, starting at ``mix_round_q`` to 23 cells starting at the key register::
+
+     8    0.062    0.391    0.534    1.528 ^ round_key_q[15]$_DFF_P_/Q (sg13g2_dfrbpq_1)
+     3    0.016    0.272    0.427    1.955 ^ _12472_/X (sg13g2_xor2_1)
+     ...
+     2    0.038    0.518    0.476    5.509 ^ _12658_/Y (sg13g2_xnor2_1)
+     2    0.043    0.612    0.724    6.233 ^ _12659_/Y (sg13g2_xnor2_1)
+     1    0.003    0.177    0.307    6.540 ^ _12660_/Y (sg13g2_xnor2_1)
+     2    0.054    0.346    0.395    6.935 ^ place2282/X (sg13g2_buf_1)
+     1    0.004    0.147    0.261    7.196 ^ _12661_/Y (sg13g2_xnor2_1)
+     1    0.002    0.106    0.127    7.323 v _12663_/Y (sg13g2_a21oi_1)
+                   0.106    0.000    7.323 v round_key_q[19]$_DFF_P_/D (sg13g2_dfrbpq_1)
+                                     0.302   slack (MET)
+
+The multiplexer is the last gate, an ``a21oi``. The four XNORs before it each take in one more key bit, so the
+area-mode mapper has rebuilt part of the flattened word XORs as a chain, in spite of the form in the RTL. The state loop's worst
+path at global route has 18 S-box gates, 5 gates from MixColumns to the multiplexer and 3 buffers.
+
+The change costs area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Flip-flops
+     - 941
+     - 968
+   * - Cells at the floorplan
+     - 8,302
+     - 9,457
+   * - Area at the floorplan (um2)
+     - 122,115
+     - 131,341
+   * - Cells at global route
+     - 10,678
+     - 11,506
+   * - Area at global route (um2)
+     - 153,649
+     - 161,155
+
+Most of the 7.6% at the floorplan is the mapper's doing rather than the 27 flops. With the per-column selects merged
+back into one flop each the engine maps to 126,808 um2, and a two-level state multiplexer (load or round, then
+MixColumns or ShiftRows) mapped to 128,465 um2 but closed the clock tree at only +0.115 ns, so we kept the one-hot
+form.
+
+Still unchecked after the second trial:
+
+* The full block was not placed again, so the -6.09 ns key path and the -4.98 ns state path there are not yet
+  re-measured.
+* Detailed routing, extraction, the fast corner and hold beyond the flow's own repair were not run.
