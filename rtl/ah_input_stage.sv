@@ -132,24 +132,30 @@ module ah_input_stage (
   // PACKET TAGS AND FLIGHT COUNT
   logic [6:0] tag_q;
   logic [6:0] in_flight_q;
-  logic       flight_full;
+  logic       flight_full_q;             // in_flight_q is 127
+  logic       flight_up;
+  logic       flight_down;
   logic       event_rx_q;
 
-  assign flight_full = (in_flight_q == 7'd127);
+  assign flight_up   = take_out & main_q.sop & ~release_valid;
+  assign flight_down = release_valid & ~(take_out & main_q.sop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_q       <= 7'd0;
-      in_flight_q <= 7'd0;
-      event_rx_q  <= 1'b0;
+      tag_q         <= 7'd0;
+      in_flight_q   <= 7'd0;
+      flight_full_q <= 1'b0;
+      event_rx_q    <= 1'b0;
     end else begin
       if (take_out && main_q.eop) begin
         tag_q <= tag_q + 7'd1;
       end
-      if (take_out && main_q.sop && !release_valid) begin
-        in_flight_q <= in_flight_q + 7'd1;
-      end else if (release_valid && !(take_out && main_q.sop)) begin
-        in_flight_q <= in_flight_q - 7'd1;
+      if (flight_up) begin
+        in_flight_q   <= in_flight_q + 7'd1;
+        flight_full_q <= (in_flight_q == 7'd126);
+      end else if (flight_down) begin
+        in_flight_q   <= in_flight_q - 7'd1;
+        flight_full_q <= 1'b0;
       end
       event_rx_q <= keep_in & in_sop;
     end
@@ -160,7 +166,7 @@ module ah_input_stage (
   assign event_rx = event_rx_q;
 
   // BEAT OUTPUT
-  assign beat_valid      = main_valid_q & ~raw_full & ~(main_q.sop & flight_full);
+  assign beat_valid      = main_valid_q & ~raw_full & ~(main_q.sop & flight_full_q);
   assign beat_data       = main_q.data;
   assign beat_sop        = main_q.sop;
   assign beat_eop        = main_q.eop;

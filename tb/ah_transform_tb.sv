@@ -1894,13 +1894,15 @@ module ah_transform_tb;
   // CAPACITY WITH THE OUTPUT HELD
   localparam int PACKET_LIMIT = 127;
   localparam int BEAT_LIMIT   = 382;
-  localparam int EXTRA_BEATS  = 7;
+  localparam int QUEUE_BEATS  = 5;  // output queue: packets wholly in it are no longer held
+  localparam int INPUT_BEATS  = 2;  // input register
   localparam int QUIET_CYCLES = 2500;
 
   // Offers the packets with out_ready low from an empty block, and counts the beats taken until in_ready stays low.
   task automatic fill_held(string name, bench_packet packets[$]);
     int     cycles = 0;
     int     limit = 0;
+    int     upper = 0;
     longint start_beats;
     longint start_packets;
     longint taken;
@@ -1913,10 +1915,13 @@ module ah_transform_tb;
 
     foreach (packets[i]) begin
       if (i < PACKET_LIMIT) limit += beats_of(packets[i]);
+      if (i < PACKET_LIMIT + QUEUE_BEATS) upper += beats_of(packets[i]);
       offered += beats_of(packets[i]);
     end
     if (limit > BEAT_LIMIT) limit = BEAT_LIMIT;
-    if (offered < limit + EXTRA_BEATS + 1) fail($sformatf("bench: %s offers only %0d beats", name, offered));
+    if (upper > BEAT_LIMIT + QUEUE_BEATS) upper = BEAT_LIMIT + QUEUE_BEATS;
+    upper += INPUT_BEATS;
+    if (offered < upper + 1) fail($sformatf("bench: %s offers only %0d beats", name, offered));
 
     start_beats = beats_accepted;
     start_packets = model_counts[COUNTER_RX];
@@ -1930,8 +1935,8 @@ module ah_transform_tb;
     $display("%s: %0d beats of %0d packets taken with out_ready low, limit %0d beats", name, taken,
              model_counts[COUNTER_RX] - start_packets, limit);
     if (input_waiting < QUIET_CYCLES) fail($sformatf("%s: in_ready did not stay low, %0d beats taken", name, taken));
-    else if (taken < limit || taken > limit + EXTRA_BEATS)
-      fail($sformatf("%s: %0d beats taken with out_ready low, expected %0d to %0d", name, taken, limit, limit + EXTRA_BEATS));
+    else if (taken < limit || taken > upper)
+      fail($sformatf("%s: %0d beats taken with out_ready low, expected %0d to %0d", name, taken, limit, upper));
     check_counters();
 
     ready_percent = 70;

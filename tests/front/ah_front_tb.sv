@@ -845,6 +845,7 @@ module ah_front_tb;
   // SEQUENCE
   initial begin
     front_packet packet;
+    byte_queue_t options;
     int          random_count;
 
     if (!$value$plusargs("random=%d", random_count)) random_count = 400;
@@ -889,6 +890,19 @@ module ah_front_tb;
     check(desc_cycle[0] - start_cycle[0] <= 95 + 6,
           $sformatf("1500-byte packet: first beat to descriptor in %0d cycles", desc_cycle[0] - start_cycle[0]));
     $display("FIGURE front_occupancy_1500 %0d", desc_cycle[0] - start_cycle[0]);
+
+    // Walk rate over forty no-operation options at two cycles each. The other
+    // 16 cycles cover the stream, the base header, the AH header and the drain.
+    desc_cycle.delete();
+    start_cycle.delete();
+    options.delete();
+    repeat (40) options.push_back(8'd1);
+    send_packet(make_packet("v4 forty no-operation options", v4_ah(options, 84), 14, 0));
+    idle_input();
+    wait_drained(1000);
+    check(desc_cycle[0] - start_cycle[0] <= 2 * 40 + 16,
+          $sformatf("forty options: first beat to descriptor in %0d cycles", desc_cycle[0] - start_cycle[0]));
+    $display("FIGURE front_occupancy_40_options %0d", desc_cycle[0] - start_cycle[0]);
 
     // Reset in mid-packet, then a packet in the first cycle after it
     reset_mid_packet();
