@@ -1,16 +1,37 @@
 Bench and mutants
 =================
 
-We ran the top-level bench and the mutant check with the sign-off command on commit 845234d's sources::
+We ran the top-level bench and the mutant check with the sign-off command, first on commit 845234d's sources and
+again after the pipelining of the units (commit 60e631d)::
 
     signoff run signoff/ah_transform.toml --only lock,design,bench,mutants -j 6
 
-All twelve bench runs pass (104 s for the build and the runs). The runs print::
+All twelve bench runs pass (93 to 104 s for the build and the runs). The runs print:
 
-    figures: bench_bytes_per_kcycle=4291 bench_long_short_bytes_per_kcycle=3938 bench_short_bytes_per_kcycle=3803
+.. list-table::
+   :header-rows: 1
 
-The mutant check passed its bars, 28 of 30 over all modules and 17 of 20 in control logic, in 224 s on 6 threads.
-Fifteen draws were set aside by the tool's own rule (idle RAM pins, unused reads, scan mode) and redrawn.
+   * - Figure
+     - 845234d
+     - 60e631d
+   * - ``bench_bytes_per_kcycle`` (limit 3,990)
+     - 4,291
+     - 4,204
+   * - ``bench_long_short_bytes_per_kcycle``
+     - 3,938
+     - 3,938
+   * - ``bench_short_bytes_per_kcycle``
+     - 3,803
+     - 3,803
+   * - mutants caught, all modules (bar 26 of 30)
+     - 28
+     - 27
+   * - mutants caught, control logic (bar 14 of 20)
+     - 17
+     - 17
+
+Each mutant check took 224 s on 6 threads. Draws that the tool sets aside by its own rule (idle RAM pins, unused reads,
+scan mode) are redrawn.
 
 History
 -------
@@ -46,3 +67,8 @@ Survivors
    * - no copy rewind after a length error
      - the copy ring's space is counted from the live holders, so blocks that are not rewound are free anyway; the rewind
        changes no output
+   * - a constant bit of ``copy_wr_ptr + 1`` in the copy buffer's full test inverted (60e631d)
+     - the full test compares the pointer plus 1, 2 or 3 with the oldest holder; the case needs the ring within three
+       blocks of full, and the workload never fills the 512-block ring (not yet shown by a test)
+   * - lost reset of the packet buffer's ``rec_pending_q`` (60e631d)
+     - like the key store's ``read_q``, it reloads within the minimum reset of 4 cycles
