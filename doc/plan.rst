@@ -160,7 +160,6 @@ of the block, ``ah_mask_align`` has these ports:
      input  logic         beat_valid, output logic beat_ready, ... (all beat_ fields of the input stage)
      output logic         copy_wr_valid, input logic copy_wr_ready, output logic [127:0] copy_wr_data,
      input  logic [8:0]   copy_wr_ptr,
-     output logic         copy_rewind,   output logic [8:0] copy_rewind_ptr,
      output logic         copy_live,     output logic [8:0] copy_ptr,
      output logic         desc_valid,    input  logic desc_ready,
      output logic [6:0]   desc_tag,      output logic [7:0] desc_sa_index, output logic desc_egress,
@@ -170,8 +169,9 @@ of the block, ``ah_mask_align`` has these ports:
 
 * The copy of a packet is written block by block at ``copy_wr_ptr``, which the copy buffer advances by one at each
   write. ``desc_copy_base`` is its value at the packet's first block.
-* A packet that ends early (status 5 found at ``in_eop``) has its blocks dropped again by ``copy_rewind`` with
-  ``copy_rewind_ptr`` at the packet's base. A CPU-path packet writes no blocks.
+* A packet that ends early (status 5 found at ``in_eop``) leaves the blocks it has written behind the write pointer.
+  No engine reads them, so the unit stops holding them when the descriptor goes out, and they count as free once no
+  holder points at them. A CPU-path packet writes no blocks.
 * ``copy_live`` and ``copy_ptr`` name the oldest copy block that the unit still holds (the base of a packet that is
   being written or whose descriptor waits), so that the copy buffer does not overwrite it.
 * The descriptor goes out only after the packet's last input beat. ``desc_mac`` is 1 when the packet needs an engine,
@@ -190,7 +190,6 @@ Copy buffer
      input  logic clk, rst_n, scan_en,
      input  logic copy_wr_valid, output logic copy_wr_ready, input logic [127:0] copy_wr_data,
      output logic [8:0] copy_wr_ptr,
-     input  logic copy_rewind, input logic [8:0] copy_rewind_ptr,
      input  logic [NUM_ENGINES+1:0]     hold_live,   // engines, then the dispatch queue, then mask and align
      input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
      input  logic [NUM_ENGINES-1:0]     rd_req,

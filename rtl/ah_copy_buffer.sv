@@ -9,8 +9,6 @@ module ah_copy_buffer #(
   output logic                         copy_wr_ready,
   input  logic [127:0]                 copy_wr_data,
   output logic [8:0]                   copy_wr_ptr,
-  input  logic                         copy_rewind,
-  input  logic [8:0]                   copy_rewind_ptr,
   input  logic [NUM_ENGINES+1:0]       hold_live,
   input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
   input  logic [NUM_ENGINES-1:0]       rd_req,
@@ -23,21 +21,15 @@ module ah_copy_buffer #(
   localparam int NUM_HOLDERS = NUM_ENGINES + 2;
 
   // WRITE POINTER
-  // A rewind takes effect in its own cycle, so a block written then lands
-  // at the rewound pointer and copy_wr_ptr already shows the new base.
-  logic       write_now;
-  logic [8:0] wr_ptr_q;
-  logic [8:0] next_wr_ptr;
+  logic write_now;
 
-  assign write_now   = copy_wr_valid & copy_wr_ready;
-  assign copy_wr_ptr = copy_rewind ? copy_rewind_ptr : wr_ptr_q;
-  assign next_wr_ptr = copy_wr_ptr + 9'(write_now);
+  assign write_now = copy_wr_valid & copy_wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr_q <= '0;
-    end else begin
-      wr_ptr_q <= next_wr_ptr;
+      copy_wr_ptr <= '0;
+    end else if (write_now) begin
+      copy_wr_ptr <= copy_wr_ptr + 9'd1;
     end
   end
 

@@ -18,8 +18,6 @@ module ah_mask_align (
   input  logic         copy_wr_ready,
   output logic [127:0] copy_wr_data,
   input  logic [8:0]   copy_wr_ptr,
-  output logic         copy_rewind,
-  output logic [8:0]   copy_rewind_ptr,
   output logic         copy_live,
   output logic [8:0]   copy_ptr,
 
@@ -493,8 +491,8 @@ module ah_mask_align (
     end
   end
 
-  // The copy buffer moves its write pointer only for this unit's writes and
-  // rewinds, so the pointer seen at block 0's drain is the packet's base.
+  // The copy buffer moves its write pointer only for this unit's writes, so
+  // the pointer seen at block 0's drain is the packet's base.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_q <= 9'd0;
@@ -583,13 +581,11 @@ module ah_mask_align (
   logic [10:0] desc_icv_offset_q;
   logic [6:0]  desc_stream_beats_q;
   logic [3:0]  desc_stream_last_q;
-  logic        rewind_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid_q <= 1'b0;
       desc_mac_q   <= 1'b0;
-      rewind_q     <= 1'b0;
     end else begin
       if (release_packet) begin
         desc_valid_q <= 1'b1;
@@ -597,7 +593,6 @@ module ah_mask_align (
       end else if (desc_ready) begin
         desc_valid_q <= 1'b0;
       end
-      rewind_q <= release_packet & ~packet_mac & live_q;
     end
   end
 
@@ -629,11 +624,12 @@ module ah_mask_align (
   assign desc_icv_rx     = desc_icv_rx_q;
   assign desc_info       = {desc_icv_offset_q, desc_stream_beats_q, desc_stream_last_q, 6'd0};
 
-  // COPY HOLD AND REWIND
-  assign copy_live       = live_q | (desc_valid_q & desc_mac_q);
-  assign copy_ptr        = (desc_valid_q & desc_mac_q) ? desc_copy_base_q : base_q;
-  assign copy_rewind     = rewind_q;
-  assign copy_rewind_ptr = base_q;
+  // COPY HOLD
+  // Only a MAC packet's blocks are held once its descriptor is out. The
+  // blocks of a packet that ends in a length error are never read, so they
+  // stay behind the write pointer and count as free after the clear.
+  assign copy_live = live_q | (desc_valid_q & desc_mac_q);
+  assign copy_ptr  = (desc_valid_q & desc_mac_q) ? desc_copy_base_q : base_q;
 
   // MASK TO COPY LATENCY
   // The mask is final from the first cycle of mask_final. Every cycle from

@@ -117,8 +117,6 @@ module ah_transform #(
   logic         copy_wr_ready;
   logic [127:0] copy_wr_data;
   logic [8:0]   copy_wr_ptr;
-  logic         copy_rewind;
-  logic [8:0]   copy_rewind_ptr;
   logic         align_copy_live;
   logic [8:0]   align_copy_ptr;
   logic         desc_valid;
@@ -151,8 +149,6 @@ module ah_transform #(
     .copy_wr_ready   (copy_wr_ready),
     .copy_wr_data    (copy_wr_data),
     .copy_wr_ptr     (copy_wr_ptr),
-    .copy_rewind     (copy_rewind),
-    .copy_rewind_ptr (copy_rewind_ptr),
     .copy_live       (align_copy_live),
     .copy_ptr        (align_copy_ptr),
     .desc_valid      (desc_valid),
@@ -317,8 +313,6 @@ module ah_transform #(
     .copy_wr_ready   (copy_wr_ready),
     .copy_wr_data    (copy_wr_data),
     .copy_wr_ptr     (copy_wr_ptr),
-    .copy_rewind     (copy_rewind),
-    .copy_rewind_ptr (copy_rewind_ptr),
     .hold_live       ({align_copy_live, queue_live, engine_copy_live}),
     .hold_ptr        ({align_copy_ptr, queue_ptr, engine_copy_ptr}),
     .rd_req          (cb_rd_req),

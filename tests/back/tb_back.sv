@@ -104,7 +104,7 @@ module tb_back #(
   endfunction
 
   // kind: 0 egress, 1 ingress with a matching ICV, 2 ingress with a wrong
-  // ICV, 3 and 4 CPU path, 5 length error with its copy rewound
+  // ICV, 3 and 4 CPU path, 5 length error with its copy left behind
   task automatic make_packet(input int n, input int min_beats, input int max_beats, input int kind);
     int bytes;
     p_beats[n]    = min_beats + ($urandom % (max_beats - min_beats + 1));
@@ -163,8 +163,6 @@ module tb_back #(
   logic         copy_wr_ready;
   logic [127:0] copy_wr_data;
   logic [8:0]   copy_wr_ptr;
-  logic         copy_rewind;
-  logic [8:0]   copy_rewind_ptr;
   logic         align_live;
   logic [8:0]   align_ptr;
 
@@ -273,8 +271,6 @@ module tb_back #(
     .copy_wr_ready   (copy_wr_ready),
     .copy_wr_data    (copy_wr_data),
     .copy_wr_ptr     (copy_wr_ptr),
-    .copy_rewind     (copy_rewind),
-    .copy_rewind_ptr (copy_rewind_ptr),
     .hold_live       ({align_live, queue_live, engine_live}),
     .hold_ptr        ({align_ptr, queue_ptr, engine_ptr}),
     .rd_req          (cb_rd_req),
@@ -379,18 +375,16 @@ module tb_back #(
   int key_version [NUM_SA];
 
   // FRONT MODEL
-  // Plays the input stage and mask and align: raw beats, copy blocks,
-  // rewinds and descriptors, one packet after another.
+  // Plays the input stage and mask and align: raw beats, copy blocks and
+  // descriptors, one packet after another.
   int sent_packets;
-  int rewinds;
+  int left_behind;
 
   task automatic front_idle();
     raw_want        <= 1'b0;
     raw_data        <= '0;
     copy_wr_valid   <= 1'b0;
     copy_wr_data    <= '0;
-    copy_rewind     <= 1'b0;
-    copy_rewind_ptr <= '0;
     align_live      <= 1'b0;
     align_ptr       <= '0;
     desc_valid      <= 1'b0;
@@ -439,14 +433,10 @@ module tb_back #(
     raw_want      <= 1'b0;
     copy_wr_valid <= 1'b0;
 
-    // A length error drops its blocks again.
+    // A length error leaves its blocks behind the write pointer, and the
+    // next packet starts after them.
     if (p_status[n] == 5) begin
-      copy_rewind     <= 1'b1;
-      copy_rewind_ptr <= 9'(p_base[n]);
-      @(posedge clk);
-      copy_rewind  <= 1'b0;
-      model_wr_ptr = p_base[n];
-      rewinds++;
+      left_behind += p_blocks[n];
     end
 
     desc_valid      <= 1'b1;
@@ -955,7 +945,7 @@ module tb_back #(
     crossings       = 0;
     commits         = 0;
     sent_packets    = 0;
-    rewinds         = 0;
+    left_behind     = 0;
     backlog_max     = 0;
     raw_full_cycles = 0;
     bank_waits      = 0;
@@ -1006,8 +996,8 @@ module tb_back #(
     disable output_stalls;
     sink_mode = SINK_RANDOM;
     sink_percent = 80;
-    $display("random traffic: %0d packets, %0d beats out, %0d rewinds, %0d key commits, done backlog up to %0d",
-             out_packets_epoch, out_beats, rewinds, commits, backlog_max);
+    $display("random traffic: %0d packets, %0d beats out, %0d blocks left behind, %0d key commits, done backlog up to %0d",
+             out_packets_epoch, out_beats, left_behind, commits, backlog_max);
 
     // RESET IN MID-TRAFFIC
     // The packets in flight are dropped, and a packet sent in the first
@@ -1090,6 +1080,7 @@ module tb_back #(
     if (backlog_max < 40) fail("coverage: finished packets never piled up behind a long one");
     if (raw_full_cycles == 0) fail("coverage: the raw ring never filled");
     if (commits == 0) fail("coverage: no key commit during traffic");
+    if (left_behind == 0) fail("coverage: no length error left blocks behind");
 
     $display("tb_back: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin

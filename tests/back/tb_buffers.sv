@@ -25,8 +25,6 @@ module tb_buffers;
   logic         cb_wr_ready;
   logic [127:0] cb_wr_data;
   logic [8:0]   cb_wr_ptr;
-  logic         cb_rewind;
-  logic [8:0]   cb_rewind_ptr;
   logic [4:0]   cb_hold_live;
   logic [44:0]  cb_hold_ptr;
   logic [2:0]   cb_rd_req;
@@ -45,8 +43,6 @@ module tb_buffers;
     .copy_wr_ready   (cb_wr_ready),
     .copy_wr_data    (cb_wr_data),
     .copy_wr_ptr     (cb_wr_ptr),
-    .copy_rewind     (cb_rewind),
-    .copy_rewind_ptr (cb_rewind_ptr),
     .hold_live       (cb_hold_live),
     .hold_ptr        (cb_hold_ptr),
     .rd_req          (cb_rd_req),
@@ -131,12 +127,10 @@ module tb_buffers;
   logic [2:0]   copy_grant_1;
   logic [2:0]   copy_grant_2;
 
-  // The write pointer is followed here. A rewind takes effect in its own
-  // cycle, and a block written in that cycle lands at the rewound pointer.
-  // The macros take the block one cycle after the handshake, and that bank
-  // is closed to reads then.
+  // The write pointer is followed here. The macros take the block one cycle
+  // after the handshake, and that bank is closed to reads then.
   int   copy_model_ptr;
-  int   rewind_writes;
+  int   copy_wraps;
   logic copy_write_1;
   logic copy_write_bank_1;
 
@@ -150,11 +144,11 @@ module tb_buffers;
       logic write_now;
       int   write_at;
       write_now = cb_wr_valid && cb_wr_ready;
-      write_at  = cb_rewind ? int'(cb_rewind_ptr) : copy_model_ptr;
+      write_at  = copy_model_ptr;
       if (cb_wr_ptr !== 9'(write_at)) begin
         fail($sformatf("copy buffer: copy_wr_ptr %0d, expected %0d", cb_wr_ptr, write_at));
       end
-      if (cb_rewind && write_now) rewind_writes++;
+      if (write_now && write_at == 511) copy_wraps++;
       if ($countones(cb_rd_grant) > 1) begin
         fail("copy buffer: more than one read grant");
       end
@@ -347,8 +341,6 @@ module tb_buffers;
     rst_n           <= 1'b0;
     cb_wr_valid     <= 1'b0;
     cb_wr_data      <= '0;
-    cb_rewind       <= 1'b0;
-    cb_rewind_ptr   <= '0;
     cb_hold_live    <= '0;
     cb_hold_ptr     <= '0;
     cb_rd_req       <= '0;
@@ -388,6 +380,7 @@ module tb_buffers;
   task automatic test_copy_limit();
     int accepted;
     int total;
+    logic [8:0] start;
     // Mask and align holds block 0 and writes until the buffer stops it.
     cb_hold_live <= 5'b10000;
     cb_hold_ptr  <= '0;
@@ -426,16 +419,17 @@ module tb_buffers;
       fail($sformatf("copy buffer: %0d blocks accepted below the engine, expected 15", accepted));
     end
 
-    // A rewind moves the write pointer back to the packet's first block.
-    cb_hold_live  <= '0;
-    cb_rewind     <= 1'b1;
-    cb_rewind_ptr <= 9'd300;
-    @(posedge clk);
-    cb_rewind <= 1'b0;
+    // Once no holder is live, the blocks behind the write pointer are free,
+    // and a whole turn of the ring is written without a stop.
+    cb_hold_live <= '0;
+    repeat (2) @(posedge clk);
+    start = cb_wr_ptr;
+    copy_write_burst(512, accepted);
     @(posedge clk);
     checks++;
-    if (cb_wr_ptr != 9'd300) begin
-      fail("copy buffer: rewind did not move the write pointer");
+    if (accepted != 512 || cb_wr_ptr != start) begin
+      fail($sformatf("copy buffer: %0d blocks accepted with no holder, pointer %0d, expected 512 and %0d", accepted,
+                     cb_wr_ptr, start));
     end
     $display("copy buffer limit: %0d blocks accepted before the first stop", total - 10);
   endtask
@@ -483,14 +477,9 @@ module tb_buffers;
     int bank_blocked;
     bank_blocked = 0;
     for (int c = 0; c < cycles; c++) begin
-      // Writes and reads at random, with a rewind now and then.
+      // Writes and reads at random
       cb_wr_valid <= ($urandom % 4) != 0;
       cb_wr_data  <= pattern(2, c);
-      cb_rewind   <= 1'b0;
-      if (($urandom % 53) == 0) begin
-        cb_rewind     <= 1'b1;
-        cb_rewind_ptr <= 9'($urandom);
-      end
       for (int e = 0; e < 3; e++) begin
         if (!cb_rd_req[e] || cb_rd_grant[e]) begin
           cb_rd_req[e]         <= ($urandom % 3) != 0;
@@ -501,14 +490,13 @@ module tb_buffers;
       @(posedge clk);
     end
     cb_wr_valid <= 1'b0;
-    cb_rewind   <= 1'b0;
     cb_rd_req   <= '0;
     repeat (4) @(posedge clk);
-    $display("copy buffer random: %0d request cycles waited for a grant, %0d writes in a rewind cycle",
-             bank_blocked, rewind_writes);
+    $display("copy buffer random: %0d request cycles waited for a grant, %0d turns of the write pointer",
+             bank_blocked, copy_wraps);
     checks++;
-    if (rewind_writes == 0) begin
-      fail("copy buffer: no write met a rewind");
+    if (copy_wraps < 2) begin
+      fail("copy buffer: the write pointer did not wrap twice");
     end
   endtask
 
@@ -616,7 +604,7 @@ module tb_buffers;
     void'($urandom(seed));
     for (int i = 0; i < 6; i++) conflict_seen[i] = 0;
     key_collisions = 0;
-    rewind_writes  = 0;
+    copy_wraps     = 0;
 
     reset_all();
     test_copy_limit();

@@ -16,6 +16,7 @@ module ah_front_tb;
     int          ah_offset;
     bit [95:0]   icv_rx;
     byte_queue_t copy;                   // expected copy blocks, whole blocks
+    int          ip_bytes;               // IP bytes present in the stream
     int          beats;
     int          last_bytes;
   endclass
@@ -276,6 +277,7 @@ module ah_front_tb;
 
     packet.status = status;
     packet.ip_length = length;
+    packet.ip_bytes = count;
     packet.beats = (packet.stream.size() + 15) / 16;
     packet.last_bytes = packet.stream.size() % 16;
     packet.copy.delete();
@@ -355,8 +357,6 @@ module ah_front_tb;
   logic         copy_wr_ready = 1'b1;
   logic [127:0] copy_wr_data;
   logic [8:0]   copy_wr_ptr = '0;
-  logic         copy_rewind;
-  logic [8:0]   copy_rewind_ptr;
   logic         copy_live;
   logic [8:0]   copy_ptr;
   logic         desc_valid;
@@ -418,8 +418,6 @@ module ah_front_tb;
     .copy_wr_ready   (copy_wr_ready),
     .copy_wr_data    (copy_wr_data),
     .copy_wr_ptr     (copy_wr_ptr),
-    .copy_rewind     (copy_rewind),
-    .copy_rewind_ptr (copy_rewind_ptr),
     .copy_live       (copy_live),
     .copy_ptr        (copy_ptr),
     .desc_valid      (desc_valid),
@@ -472,22 +470,38 @@ module ah_front_tb;
   end
 
   // COPY BUFFER MODEL
+  // A packet's blocks are written after the previous descriptor is loaded
+  // and before its own, so the writes in between are counted as its own.
+  // The unit is expected to hold the oldest block still needed, which is
+  // the waiting MAC descriptor's base or else the base of the packet being
+  // written.
   logic [127:0] copy_memory [512];
-  int           writing_base = -1;
+  int           writing_base = 0;
+  int           packet_writes = 0;
+  int           written_blocks[$];
+  bit           desc_held = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      copy_wr_ptr <= '0;
-    end else if (copy_rewind) begin
-      copy_wr_ptr <= copy_rewind_ptr;
+      copy_wr_ptr   <= '0;
+      writing_base  = 0;
+      packet_writes = 0;
+      written_blocks.delete();
+    end else if (desc_valid && !desc_held) begin
+      written_blocks.push_back(packet_writes);
+      writing_base  = int'(copy_wr_ptr);
+      packet_writes = 0;
     end
+    desc_held <= desc_valid && !desc_ready;
     if (copy_wr_valid && copy_wr_ready) begin
       copy_memory[copy_wr_ptr] <= copy_wr_data;
       copy_wr_ptr <= copy_wr_ptr + 9'd1;
-      check(!copy_rewind, "copy write during rewind");
+      packet_writes++;
       check(copy_live, "copy write without copy_live");
       if (desc_valid && desc_mac) begin
         check(copy_ptr == desc_copy_base, "copy_ptr names the waiting descriptor's base");
+      end else begin
+        check(int'(copy_ptr) == writing_base, "copy_ptr names the base of the packet being written");
       end
     end
     copy_wr_ready <= !random_stalls || ($urandom % 4 != 0);
@@ -500,6 +514,7 @@ module ah_front_tb;
   int          descriptors = 0;
   int          next_tag = 0;
   int          desc_cycle[$];
+  int          desc_stall = 0;
 
   always @(posedge clk) begin
     if (desc_valid && desc_ready) begin
@@ -512,7 +527,15 @@ module ah_front_tb;
       end
       release_queue.push_back(int'(desc_tag));
     end
-    desc_ready <= !random_stalls || ($urandom % 3 != 0);
+    // Now and then the descriptor waits long enough for the next packet to
+    // start its copy.
+    if (desc_stall != 0) begin
+      desc_stall--;
+      desc_ready <= 1'b0;
+    end else begin
+      desc_ready <= !random_stalls || ($urandom % 3 != 0);
+      if (random_stalls && $urandom % 64 == 0) desc_stall = 10 + $urandom % 30;
+    end
     release_valid <= 1'b0;
     if (!rst_n) begin
       release_queue.delete();
@@ -523,12 +546,20 @@ module ah_front_tb;
   end
 
   int status_seen[6];
+  int left_behind_packets = 0;
+  int left_behind_blocks = 0;
 
   task automatic check_descriptor(front_packet packet);
     string label;
     bit    copy_ok;
+    int    writes;
     status_seen[packet.status]++;
     label = $sformatf("%s (status %0d)", packet.name, packet.status);
+    if (written_blocks.size() == 0) begin
+      check(0, {label, ": descriptor taken before it was loaded"});
+      written_blocks.push_back(0);
+    end
+    writes = written_blocks.pop_front();
     check(desc_tag == 7'(next_tag), {label, ": tag"});
     next_tag = (next_tag + 1) % 128;
     check(desc_sa_index == packet.sa_index && desc_egress == packet.egress, {label, ": sideband"});
@@ -556,8 +587,20 @@ module ah_front_tb;
         end
       end
       check(copy_ok, {label, ": masked copy"});
-      running_base = (running_base + packet.copy.size() / 16) % 512;
+      check(writes == packet.copy.size() / 16, $sformatf("%s: %0d blocks written, expected %0d", label, writes,
+            packet.copy.size() / 16));
+    end else if (packet.status == 5) begin
+      // A length error leaves the blocks it wrote behind the write pointer.
+      check(writes <= (packet.ip_bytes + 15) / 16, $sformatf("%s: %0d blocks written from %0d IP bytes", label,
+            writes, packet.ip_bytes));
+      if (writes != 0) begin
+        left_behind_packets++;
+        left_behind_blocks += writes;
+      end
+    end else begin
+      check(writes == 0, $sformatf("%s: %0d blocks written", label, writes));
     end
+    running_base = (running_base + writes) % 512;
   endtask
 
   // OCCUPANCY
@@ -949,11 +992,13 @@ module ah_front_tb;
     check(raw_expected.size() == 0, $sformatf("raw ring saw every beat (%0d left)", raw_expected.size()));
     check(rx_events == descriptors + cut_packets,
           $sformatf("event_rx once per packet (%0d, %0d)", rx_events, descriptors + cut_packets));
-    check(int'(copy_wr_ptr) == running_base, "copy pointer after the last rewind");
+    check(int'(copy_wr_ptr) == running_base, "copy pointer after the last packet");
+    check(left_behind_packets != 0, "no length error left blocks behind");
     check(u_input_stage.in_flight_q == 7'd0, "no packet left in flight");
 
     $display("%0d descriptors, %0d raw beats, by status: MAC %0d, 3: %0d, 4: %0d, 5: %0d", descriptors, raw_count,
              status_seen[0], status_seen[3], status_seen[4], status_seen[5]);
+    $display("length errors left %0d blocks of %0d packets behind", left_behind_blocks, left_behind_packets);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "front-end bench failed");
     $finish;
