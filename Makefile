@@ -49,7 +49,8 @@ place-timing: place
 	sed -n '/^AFTER REPAIR/,/^violating/p' $(WORK_HOME)/placed_timing.log
 
 # LAYOUT PICTURE
-# Cells coloured by unit (flops keep their unit's name; unnamed logic is grey), macros in dark grey.
+# Cells coloured by unit (every cell of a unit kept as a module, elsewhere only the flops; unnamed logic is grey),
+# macros in dark grey.
 PICTURE_STAGE ?= 3_3_place_gp
 picture: $(RESULTS)/$(PICTURE_STAGE).odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \

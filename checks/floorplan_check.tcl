@@ -281,6 +281,69 @@ dict for {engine xs} $engine_xs {
       $engine [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] $area [um $middle]]
 }
 
+# PLACEMENT REGIONS
+# Each placed unit has a region whose group holds every one of the unit's cells, combinational ones included, and
+# global placement leaves them inside it. No two regions overlap, and none reaches into the spine channel.
+set unit_regions [dict create mask_align u_mask_align splice u_splice dispatch u_dispatch input_stage u_input_stage]
+foreach engine [dict keys $engine_xs] {
+  dict set unit_regions engine_$engine "gen_engine\\\[$engine\\\]"
+}
+set unit_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(gen_engine\\\[\d+\\\]|u_[a-z_]+)[./]} [$inst getName] -> prefix] && ![[$inst getMaster] isBlock]} {
+    dict lappend unit_cells $prefix $inst
+  }
+}
+set region_boxes {}
+dict for {name prefix} $unit_regions {
+  set region [$block findRegion $name]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+    check 0 "region $name: missing or not one box"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lappend region_boxes $name $box
+  set members [dict create]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] 1
+    }
+  }
+  set cells [expr {[dict exists $unit_cells $prefix] ? [dict get $unit_cells $prefix] : {}}]
+  set missing 0
+  set outside 0
+  foreach inst $cells {
+    if {![dict exists $members [$inst getName]]} {
+      incr missing
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      incr outside
+    }
+  }
+  check [expr {[llength $cells] > 0 && $missing == 0 && $outside <= 0.01 * [llength $cells]}] \
+    [format "region %s: %d of %d cells not members, %d outside its %.0f x %.0f um" $name $missing [llength $cells] \
+      $outside [um [$box getDX]] [um [$box getDY]]]
+}
+set crossing {}
+foreach {name box} $region_boxes {
+  foreach channel $channels {
+    set channel_box [$channel getBBox]
+    if {[$box xMin] < [$channel_box xMax] && [$box xMax] > [$channel_box xMin]} {
+      lappend crossing "$name in the channel"
+    }
+  }
+  foreach {other other_box} $region_boxes {
+    if {$name < $other && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+        [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+      lappend crossing "$name over $other"
+    }
+  }
+}
+check [expr {[llength $crossing] == 0}] "regions apart and clear of the spine channel ([join $crossing {, }])"
+
 # PINS
 # West edge in band B for in_, east edge in band C for out_, south edge under the spine for the rest.
 set band_b [list [[macro_box_of $macros "u_copy_buffer?u_ram_b0_lo?u_macro"] yMax] [[macro_box_of $macros "u_copy_buffer?u_ram_b1_lo?u_macro"] yMin]]

@@ -32,7 +32,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The area script maps for delay on this kit. The buffers that ABC adds go again at the floorplan.
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
-export SYNTH_HIERARCHICAL = 0
+
+# The units that get a placement region stay modules, so that their combinational cells carry the unit's name as
+# their flops do and the region holds all of them. A flat netlist names only the flops. The rest is flattened as
+# before, which keeps the names that the constraints and the crossing checks use.
+export SYNTH_HIERARCHICAL    = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_units.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan_outline.tcl
@@ -44,6 +49,7 @@ export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/placement_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/before_detail_place.tcl
 
 # PLACEMENT
 # Timing-driven global placement stays off, as scan insertion on this kit needs. Before repair its view would be

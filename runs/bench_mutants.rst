@@ -64,9 +64,9 @@ Survivors
    * - descriptor queue's full test reading the wrong entry
      - the mutant never overwrites a full queue, it only refuses early in some pointer states, which changes timing
        (5,500 against 5,378 cycles for one phase of the queue run) and nothing the specification bounds
-   * - no copy rewind after a length error
+   * - no copy rewind after a length error (845234d and 60e631d)
      - the copy ring's space is counted from the live holders, so blocks that are not rewound are free anyway; the rewind
-       changes no output
+       changed no output, and it was removed for timing in a later commit
    * - a constant bit of ``copy_wr_ptr + 1`` in the copy buffer's full test inverted (60e631d)
      - the full test compares the pointer plus 1, 2 or 3 with the oldest holder; the case needs the ring within three
        blocks of full, and the workload never fills the 512-block ring (not yet shown by a test)

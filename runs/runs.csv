@@ -6,3 +6,9 @@ engine_trial,09977d4,5_1_grt,0.135,0,,0,,153649,single engine alone; slow corner
 synth_engine_count,3a6430f,1_synth,,,,,,869098,NUM_ENGINES 3: 51770 logic cells; 4 engines: 59708 (988727 um2); 3 kept
 placed_repair_trial,5fc78fe,3_4_place_resized,-6.066,-11613.83,,,,,repair_timing 3 passes on the CI placement after repair_design; structural paths in mask and align and dispatch
 placed_timing_first,5aa7c7c,3_6_place_repaired,-6.093,-7515.52,-0.74,,,2496889,setup repair at placement without rebuffering; all moves gave -6.00 / -10305 with rebuffer chains
+flow_place_regions,845234d,3_3_place_gp,,,,27.0% tiles (routability estimate),,,units kept as modules and each held whole by its region; regions sized from unit area at 55 to 65%
+flow_place_regions,845234d,3_6_place_repaired,-3.192,-1015.71,-0.74,,,2501337,setup repair without rebuffering; regions removed before detailed placement; 994 violating endpoints inside units and 702 across
+flow_place_regions_all_moves,845234d,3_6_place_repaired,-2.359,-507.92,-0.74,,,,same placement; setup repair with every move; 1258 buffers inserted
+flow_place_regions_pipelined,26e9d5a,3_3_place_gp,,,,26.6% tiles (routability estimate),,,pipelined release side and front end; mask and align region at 67.4% since it fills band B west of the channel
+flow_place_regions_pipelined,26e9d5a,3_6_place_repaired,-1.527,-141.29,-0.75,,,,setup repair without rebuffering; engine state and key loops worst; out_ready into the splice -1.19
+flow_place_regions_pipelined_all_moves,26e9d5a,3_6_place_repaired,-0.619,-40.49,-0.75,,,,setup repair with every move (now the script's); 834 buffers; out_ready into the splice worst; engine loops -0.21

@@ -29,15 +29,7 @@ puts [format "Spine channel: %d placeholders removed, soft blockage %.1f um wide
 # The placer's port buffers arrive without supply connections.
 global_connect
 
-# PLACEMENT GUIDES
-# The regions have set where each unit lies, and now go. Detailed placement would hold their members strictly
-# inside them, and once repair_design has sized and buffered the engines and crossbars some no longer fit there
-# (DPL-0008).
-set regions [$block getRegions]
-foreach region $regions {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-puts "Placement guides removed: [llength $regions]"
+# PLACEMENT REGIONS
+# The regions stay in the placed database, where the floorplan check holds each unit to its own, and go before
+# detailed placement (before_detail_place.tcl).
+puts "Placement regions kept: [llength [$block getRegions]]"

@@ -13,8 +13,9 @@ puts "BEFORE REPAIR"
 report_worst_slack -max
 report_tns
 
-# Rebuffering strings long chains of buffers on side paths here, so the moves leave it out.
-repair_timing -setup -skip_pin_swap -sequence "unbuffer,sizeup,swap,clone,split" -max_passes $::env(PLACED_REPAIR_PASSES)
+# Every move, rebuffering included. With each unit whole in its region it beat the sizing moves alone by 0.8 to
+# 0.9 ns of WNS and at least halved TNS, where on the spread-out placement it had strung buffers along side paths.
+repair_timing -setup -skip_pin_swap -max_passes $::env(PLACED_REPAIR_PASSES)
 detailed_placement
 estimate_parasitics -placement
 
@@ -43,6 +44,24 @@ foreach path $paths {
     dict set groups $key $slack
   }
 }
+
+# INSIDE AND ACROSS UNITS
+# A unit is the instance under the top level (an engine counts as one), and a port counts as a unit of its own.
+set tally [dict create inside {0 0.0} across {0 0.0}]
+foreach path $paths {
+  set ends {}
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    regexp {^(gen_engine\[[0-9]+\]|u_[a-z_]+|[a-z_]+)} [get_full_name $pin] -> unit
+    lappend ends $unit
+  }
+  set kind [expr {[lindex $ends 0] eq [lindex $ends 1] ? "inside" : "across"}]
+  lassign [dict get $tally $kind] count worst
+  dict set tally $kind [list [incr count] [expr {min($worst, [get_property $path slack])}]]
+}
+dict for {kind figures} $tally {
+  puts [format "%-6s units: %5d violating endpoints, worst %.3f" $kind {*}$figures]
+}
+
 set rows {}
 dict for {key slack} $groups {
   lappend rows [list $slack $key]

@@ -27,12 +27,15 @@ set band_b_top [[macro_box $macros "u_copy_buffer?u_ram_b1_lo?u_macro"] yMin]
 set band_c_bottom [[macro_box $macros "u_packet_buffer?u_ram_b0_lo?u_macro"] yMax]
 set band_c_top [[macro_box $macros "u_packet_buffer?u_ram_b1_lo?u_macro"] yMin]
 
-# Flattened names keep the escapes of generate blocks, as in gen_engine\[0\].u_engine.
+# Flattened names keep the escapes of generate blocks, as in gen_engine\[0\].u_engine. A unit that synthesis kept as a
+# module continues with a slash, the rest with a dot.
 proc instances_under {block prefix} {
   set found {}
   set length [string length $prefix]
   foreach inst [$block getInsts] {
-    if {[string equal -length $length $prefix [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    if {[string equal -length $length $prefix $name] && [string index $name $length] in {. /}
+        && ![[$inst getMaster] isBlock]} {
       lappend found $inst
     }
   }
@@ -46,19 +49,6 @@ proc cell_area {insts} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   return $area
-}
-
-proc add_region {block name type box insts} {
-  lassign $box x1 y1 x2 y2
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  odb::dbBox_create $region [expr {round($x1)}] [expr {round($y1)}] [expr {round($x2)}] [expr {round($y2)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  puts [format "Region %s: %d cells in %.0f x %.0f um" $name [llength $insts] \
-    [expr {($x2 - $x1) / [$block getDbUnitsPerMicron]}] [expr {($y2 - $y1) / [$block getDbUnitsPerMicron]}]]
 }
 
 # CAPTURE REGISTERS
@@ -113,42 +103,15 @@ puts "Capture flops fixed at their pins: $fixed"
 
 # The regions below keep three rows clear of each pin edge: the two of capture flops and one for the pin escape.
 set capture_depth [expr {3 * $row_height}]
-
-# BYTE CROSSBARS
-# Mask and align (with the parser) and the splice each get a compact block in their band, sized so that their cells
-# fill 45% of it. They move every byte lane to every other, so their wires need the room more than their cells.
-# Other logic stays out of a region during global placement, which keeps the density there that low.
-# Mask and align stands at the west end of the spine in band B, near the input pins and both copy-buffer columns,
-# and the splice at the east end of the spine in band C, near the output pins. Neither reaches into the spine
-# channel (after_global_place.tcl), an eighth of the spine at its middle.
-set channel_half [expr {($spine_right - $spine_left) / 16}]
-set channel_left [expr {$spine_middle - $channel_half}]
-set channel_right [expr {$spine_middle + $channel_half}]
-proc crossbar_block {block name insts x_middle bottom top margin channel_left channel_right} {
-  set bottom [expr {$bottom + $margin}]
-  set top [expr {$top - $margin}]
-  set area [expr {[cell_area $insts] / 0.45}]
-  set width [expr {$area / ($top - $bottom)}]
-  set left [expr {$x_middle - $width / 2}]
-  if {$x_middle < $channel_left} {
-    set left [expr {min($left, $channel_left - $width)}]
-  } else {
-    set left [expr {max($left, $channel_right)}]
-  }
-  set box [list $left $bottom [expr {$left + $width}] $top]
-  add_region $block $name INCLUSIVE $box $insts
-  return $box
-}
-set crossbars [list \
-  [crossbar_block $block mask_align [instances_under $block "u_mask_align."] $spine_left \
-    $band_b_bottom $band_b_top $capture_depth $channel_left $channel_right] \
-  [crossbar_block $block splice [instances_under $block "u_splice."] $spine_right \
-    $band_c_bottom $band_c_top $capture_depth $channel_left $channel_right]]
+set dbu [$block getDbUnitsPerMicron]
 
 # SPINE CHANNEL
 # The channel is held by fixed fill cells during global placement, since the placer counts a blockage against every
 # placement region wherever it lies, and then finds the regions overfull. after_global_place.tcl swaps them for a soft
 # blockage once global placement is done.
+set channel_half [expr {($spine_right - $spine_left) / 16}]
+set channel_left [expr {$spine_middle - $channel_half}]
+set channel_right [expr {$spine_middle + $channel_half}]
 set placeholder [[ord::get_db] findMaster sg13g2_fill_8]
 set count 0
 foreach row [$block getRows] {
@@ -168,52 +131,115 @@ foreach row [$block getRows] {
 }
 puts "Spine channel held by $count placeholders"
 
-# SPINE REGIONS
-# Engines and the dispatch each get a compact region at 55% density, which leaves room for repair and for the ECO
-# at an engine's loop input. A region that would reach into a crossbar block moves up or down, whichever is shorter,
-# until it clears it. Each stays on its side of the spine channel.
-set side_width [expr {$channel_left - $spine_left}]
-proc spine_region {block name insts x_middle y_middle side_width crossbars} {
-  set area [expr {[cell_area $insts] / 0.55}]
-  set width [expr {min(sqrt($area), 0.9 * $side_width)}]
-  set height [expr {$area / $width}]
-  set bottom [expr {$y_middle - $height / 2}]
-  foreach crossbar $crossbars {
-    lassign $crossbar left low right high
-    if {$x_middle - $width / 2 < $right && $x_middle + $width / 2 > $left && $bottom < $high && $bottom + $height > $low} {
-      set bottom [expr {$high - $bottom < $bottom + $height - $low ? $high : $low - $height}]
-    }
-  }
-  set box [list [expr {$x_middle - $width / 2}] $bottom [expr {$x_middle + $width / 2}] [expr {$bottom + $height}]]
-  add_region $block $name INCLUSIVE $box $insts
-}
-
-# The engines stand at the joints of the paired rows, from band A to band D, on alternate sides of the channel.
-# With four engines they are spread evenly between the first and the last joint.
-set first_joint [[macro_box $macros "u_key_store?u_ram_k2_lo?u_macro"] yMax]
-set last_joint [[macro_box $macros "u_packet_buffer?u_ram_b1_lo?u_macro"] yMax]
-set west_middle [expr {$spine_left + $side_width / 2}]
-set east_middle [expr {$spine_right - $side_width / 2}]
+# REGION DENSITIES
+# Every cell of a unit is a member of its region, since synthesis keeps the unit as a module. The engines are sized
+# near the density at which a lone engine closed its loop after repair. The crossbars and the input stage get less,
+# the input stage for the ECO that captures the reserved sideband bits.
+set density [dict create engine 0.65 dispatch 0.60 mask_align 0.60 splice 0.55 input_stage 0.55]
+set units [dict create mask_align u_mask_align splice u_splice dispatch u_dispatch input_stage u_input_stage]
 set engine_count 0
-while {[llength [instances_under $block "gen_engine\\\[$engine_count\\\]."]] > 0} {
+while {[llength [instances_under $block "gen_engine\\\[$engine_count\\\]"]] > 0} {
+  dict set units engine_$engine_count "gen_engine\\\[$engine_count\\\]"
   incr engine_count
 }
-for {set engine 0} {$engine < $engine_count} {incr engine} {
-  set y_middle [expr {$first_joint + $engine * ($last_joint - $first_joint) / max(1, $engine_count - 1)}]
-  spine_region $block "engine_$engine" [instances_under $block "gen_engine\\\[$engine\\\]."] \
-    [expr {$engine % 2 ? $east_middle : $west_middle}] $y_middle $side_width $crossbars
+set members [dict create]
+set needed [dict create]
+dict for {name prefix} $units {
+  dict set members $name [instances_under $block $prefix]
+  set kind [expr {[string match engine_* $name] ? "engine" : $name}]
+  dict set needed $name [expr {[cell_area [dict get $members $name]] / [dict get $density $kind]}]
+  if {[llength [dict get $members $name]] == 0} {
+    utl::error FLW 921 "No cells found for $name under $prefix"
+  }
 }
 
-# The dispatch sits at the joint of the copy and packet rows, across the channel from the middle engine.
-spine_region $block dispatch [instances_under $block "u_dispatch."] \
-  [expr {($engine_count / 2) % 2 ? $west_middle : $east_middle}] \
-  [[macro_box $macros "u_copy_buffer?u_ram_b1_lo?u_macro"] yMax] $side_width $crossbars
+# BANDS B AND C
+# The input stage stands at the west end of band B, next to the in_ pins, and mask and align beside it, towards the
+# copy-buffer pins on both sides of the band. Mask and align takes the rest of the band up to the channel if its
+# share at 60% would not fit there. The splice stands at the east end of band C, next to the out_ pins and along the
+# packet-buffer pins.
+set band_b_low [expr {$band_b_bottom + $capture_depth}]
+set band_b_high [expr {$band_b_top - $capture_depth}]
+set band_c_low [expr {$band_c_bottom + $capture_depth}]
+set band_c_high [expr {$band_c_top - $capture_depth}]
+set input_right [expr {[$core xMin] + [dict get $needed input_stage] / ($band_b_high - $band_b_low)}]
+set mask_right [expr {min($channel_left, $input_right + [dict get $needed mask_align] / ($band_b_high - $band_b_low))}]
+if {$mask_right == $channel_left} {
+  set area [expr {($channel_left - $input_right) * ($band_b_high - $band_b_low)}]
+  set share [expr {100.0 * [dict get $density mask_align] * [dict get $needed mask_align] / $area}]
+  utl::warn FLW 923 [format "Mask and align fills band B up to the channel at %.1f%%" $share]
+}
+set splice_left [expr {max($channel_right, [$core xMax] - [dict get $needed splice] / ($band_c_high - $band_c_low))}]
+set boxes [dict create \
+  input_stage [list [$core xMin] $band_b_low $input_right $band_b_high] \
+  mask_align [list $input_right $band_b_low $mask_right $band_b_high] \
+  splice [list $splice_left $band_c_low [$core xMax] $band_c_high]]
 
-# ECO HEADROOM
-# The input stage fills half of a region at the west end of band B, which leaves room for the ECO that captures the
-# reserved sideband bits.
-set input_stage [instances_under $block "u_input_stage."]
-set width [expr {[cell_area $input_stage] / 0.5 / ($band_b_top - $band_b_bottom - 2 * $capture_depth)}]
-set box [list [$core xMin] [expr {$band_b_bottom + $capture_depth}] [expr {[$core xMin] + $width}] \
-  [expr {$band_b_top - $capture_depth}]]
-add_region $block input_stage INCLUSIVE $box $input_stage
+# SPINE
+# The engines and then the dispatch stack up the two sides of the channel from the top of the K1 row, so that the
+# first engines stand between the K1 and K2 capture registers in band A and the copy-buffer capture registers in band
+# B. Each region goes to the side where it stands lowest, clear of the regions placed before it, and is as near
+# square as the side allows.
+set side_width [expr {$channel_left - $spine_left}]
+set sides [dict create west [list $spine_left $channel_left] east [list $channel_right $spine_right]]
+set spine_floor [[macro_box $macros "u_key_store?u_ram_k1_lo?u_macro"] yMax]
+proc overlaps {box boxes} {
+  lassign $box left bottom right top
+  set highest {}
+  dict for {name other} $boxes {
+    lassign $other other_left other_bottom other_right other_top
+    if {$left < $other_right && $right > $other_left && $bottom < $other_top && $top > $other_bottom} {
+      if {$highest eq {} || $other_top > $highest} {
+        set highest $other_top
+      }
+    }
+  }
+  return $highest
+}
+set spine_units {}
+for {set engine 0} {$engine < $engine_count} {incr engine} {
+  lappend spine_units engine_$engine
+}
+lappend spine_units dispatch
+foreach name $spine_units {
+  set area [dict get $needed $name]
+  set width [expr {min(sqrt($area), $side_width)}]
+  set height [expr {$area / $width}]
+  set best {}
+  dict for {side span} $sides {
+    lassign $span side_left side_right
+    set left [expr {($side_left + $side_right - $width) / 2}]
+    set bottom $spine_floor
+    while {[set clear [overlaps [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]] $boxes]] ne {}} {
+      set bottom $clear
+    }
+    if {$best eq {} || $bottom < [lindex $best 1]} {
+      set best [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+    }
+  }
+  if {[lindex $best 3] > [$core yMax]} {
+    utl::error FLW 922 "Region $name does not fit in the spine"
+  }
+  dict set boxes $name $best
+}
+
+# Region edges snap to the nearest site and row, so that neighbours still meet.
+dict for {name box} $boxes {
+  lassign $box left bottom right top
+  set left [expr {[$core xMin] + round(($left - [$core xMin]) / $site_width) * $site_width}]
+  set right [expr {[$core xMin] + round(($right - [$core xMin]) / $site_width) * $site_width}]
+  set bottom [expr {[$core yMin] + round(($bottom - [$core yMin]) / $row_height) * $row_height}]
+  set top [expr {[$core yMin] + round(($top - [$core yMin]) / $row_height) * $row_height}]
+  set insts [dict get $members $name]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Region %s: %d cells in %.0f x %.0f um at (%.0f, %.0f), density %.1f%%" $name [llength $insts] \
+    [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}] \
+    [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {100.0 * [cell_area $insts] / (double($right - $left) * ($top - $bottom))}]]
+}

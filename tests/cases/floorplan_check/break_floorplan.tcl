@@ -1,5 +1,5 @@
 # DELIBERATE FAULTS
-# The west K2 macro is turned to MX, and in_valid moves to the east edge.
+# The west K2 macro is turned to MX, in_valid moves to the east edge, and 200 cells of the dispatch leave its region.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
@@ -24,5 +24,10 @@ $pin setPlacementStatus PLACED
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] [expr {$bottom + $height}]
 $pin setPlacementStatus FIRM
+
+set group [lindex [[$block findRegion dispatch] getGroups] 0]
+foreach inst [lrange [$group getInsts] 0 199] {
+  $group removeInst $inst
+}
 
 write_db $::env(BAD_ODB)
