@@ -43,8 +43,7 @@ functional and shift modes, and the flow through global placement with the floor
 Open, with their figures, in `signoff/pending`:
 
 - Setup timing at placement. The worst paths are structural: the parser's window read in mask and align, the done-bit
-  select between the dispatch and the splice, the job bus from the dispatch queue to the engines and the copy-buffer
-  rewind. The RTL is being pipelined on those paths.
+  select between the dispatch and the splice, the job bus from the dispatch queue to the engines. The RTL is being pipelined on those paths.
 - The 1,500 + 20 x 64-byte run reaches 3,938 bytes per 1,000 cycles, 1.3% under 3,990.
 - Clock tree (with the early SRAM branch), routing, antennas, fill, GDS, scan stitching, the full `signoff` run in both
   modes, IR drop, DRC and LVS, gate-level simulation and coverage.
