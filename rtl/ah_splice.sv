@@ -417,6 +417,28 @@ module ah_splice (
     end
   end
 
+  // OUTPUT REGISTER
+  // out_ready arrives 3.5 ns into the cycle, so it only selects between two
+  // values that come from flops: the next beat, and what the register holds
+  // when the receiver stalls (the next beat too while the register is empty).
+  out_beat_t out_next;
+  out_beat_t out_stay;
+  logic      next_valid;
+
+  assign next_valid = !queue_empty || beat_in;
+
+  always_comb begin
+    if (!queue_empty) begin
+      out_next = queue_head;
+    end else if (beat_in) begin
+      out_next = beat;
+    end else begin
+      out_next = {out_data, out_sop, out_eop, out_last_bytes, out_status};
+    end
+  end
+
+  assign out_stay = out_valid ? {out_data, out_sop, out_eop, out_last_bytes, out_status} : out_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid      <= 1'b0;
@@ -425,13 +447,9 @@ module ah_splice (
       out_eop        <= 1'b0;
       out_last_bytes <= '0;
       out_status     <= '0;
-    end else if (output_free) begin
-      out_valid <= !queue_empty || beat_in;
-      if (!queue_empty) begin
-        {out_data, out_sop, out_eop, out_last_bytes, out_status} <= queue_head;
-      end else if (beat_in) begin
-        {out_data, out_sop, out_eop, out_last_bytes, out_status} <= beat;
-      end
+    end else begin
+      out_valid <= out_ready ? next_valid : (out_valid || next_valid);
+      {out_data, out_sop, out_eop, out_last_bytes, out_status} <= out_ready ? out_next : out_stay;
     end
   end
 
