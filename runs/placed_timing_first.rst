@@ -33,8 +33,9 @@ each) on side branches of the worst paths::
      1    0.011    0.031    0.112    4.327 v rebuffer21117/X (sg13g2_buf_8)
      ...
 
-The script now repairs with the moves ``unbuffer,sizeup,swap,clone,split``, which leaves the worst slack as it was and
-cuts the total by a quarter (``RSZ-0051 Resized 3490 instances``, ``RSZ-0059 Removed 54 buffers``).
+Without the rebuffer move (``unbuffer,sizeup,swap,clone,split``) the worst slack stayed where it was and the total fell by
+a quarter (``RSZ-0051 Resized 3490 instances``, ``RSZ-0059 Removed 54 buffers``). Once the units were held whole in their
+regions (``flow_place_regions.rst``), rebuffering gained 0.8 to 0.9 ns instead, so the script uses every move again.
 
 What limits the design
 ----------------------

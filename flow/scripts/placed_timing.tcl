@@ -16,6 +16,32 @@ report_tns
 # Every move, rebuffering included. With each unit whole in its region it beat the sizing moves alone by 0.8 to
 # 0.9 ns of WNS and at least halved TNS, where on the spread-out placement it had strung buffers along side paths.
 repair_timing -setup -skip_pin_swap -max_passes $::env(PLACED_REPAIR_PASSES)
+estimate_parasitics -placement
+
+puts "AFTER FIRST REPAIR"
+report_worst_slack -max
+report_tns
+
+# BUFFER CHAINS
+# Rebuffering still strings single-fanout buffers in series on the input-port paths (up to twelve in a row, 1.3 ns).
+# Take out every rebuffer cell that drives exactly one pin, then repair again by sizing alone. Names are listed
+# explicitly, since remove_buffers without arguments would strip every buffer, the clock tree's too.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "*rebuffer*" [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 2} {
+    lappend chained [$inst getName]
+  }
+}
+puts "chained rebuffer cells removed: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -sequence "unbuffer,sizeup,swap,clone,split" -max_passes $::env(PLACED_REPAIR_PASSES)
 detailed_placement
 estimate_parasitics -placement
 
