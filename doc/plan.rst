@@ -415,10 +415,13 @@ pins along the band C edge.
 Power grid
 ----------
 
-The grid uses Metal1 rails, Metal5 stripes running east to west and TopMetal1 stripes running north to south, with the
-block's VDD and VSS pins on TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. The Metal5 stripes cross
-the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Over the macros they take about a quarter of Metal5, since
-Metal5 is the only signal layer there. Static IR drop is at most 3% on each rail at the workload's power.
+The grid uses Metal1 rails and TopMetal1 stripes running north to south (2.2 um every 75.6 um), with the block's VDD
+and VSS pins on TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. Over the macros, Metal5 stripes
+running east to west cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 stripes.
+They take a quarter of Metal5 there (2 um of each supply in every 16 um), since Metal5 is the only signal layer over a
+macro. In the bands the TopMetal1 stripes reach the Metal1 rails through via stacks, and Metal5 is left to the signals.
+That departs from a full Metal5 mesh and must be confirmed by the IR-drop run: static drop is at most 3% on each rail
+at the workload's power.
 
 Clocks, resets and test
 -----------------------
