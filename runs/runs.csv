@@ -12,3 +12,5 @@ flow_place_regions_all_moves,845234d,3_6_place_repaired,-2.359,-507.92,-0.74,,,,
 flow_place_regions_pipelined,26e9d5a,3_3_place_gp,,,,26.6% tiles (routability estimate),,,pipelined release side and front end; mask and align region at 67.4% since it fills band B west of the channel
 flow_place_regions_pipelined,26e9d5a,3_6_place_repaired,-1.527,-141.29,-0.75,,,,setup repair without rebuffering; engine state and key loops worst; out_ready into the splice -1.19
 flow_place_regions_pipelined_all_moves,26e9d5a,3_6_place_repaired,-0.619,-40.49,-0.75,,,,setup repair with every move (now the script's); 834 buffers; out_ready into the splice worst; engine loops -0.21
+final2,1833063,3_6_place_repaired,-0.552,-60.08,-0.74,,,,every repair move; in_valid and out_ready paths through chains of single-fanout rebuffer cells
+final3,6111eb2,3_6_place_repaired,-0.126,-0.81,-0.74,,,2581221,166 chained rebuffer cells removed and repaired again by sizing; worst in the engine state loop

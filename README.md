@@ -8,7 +8,7 @@ packets with the result of the check in their status. It is one flat block in IH
 
 ![Placed block, cells coloured by unit](runs/3_6_place_repaired.png)
 
-The picture is the placed and repaired block of commit @PICCOMMIT@ (`make picture PICTURE_STAGE=3_6_place_repaired`):
+The picture is the placed and repaired block of commit 6111eb2 (`make picture PICTURE_STAGE=3_6_place_repaired`):
 SRAMs in dark grey, the three engines in greens and purple, mask and align in cyan, input stage in blue, dispatch in
 pink, splice in red, register port in orange, other logic in light grey.
 
@@ -19,7 +19,7 @@ pink, splice in red, register port in orange, other logic in light grey.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | @WNS@ ns worst setup slack after setup repair at placement, ideal clocks (TNS @TNS@ ns) | `make place-timing`, `runs/placed_timing_final.rst`, @RUNCOMMIT@ |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.13 ns worst setup slack after setup repair at placement, ideal clocks (TNS -0.81 ns) | `make place-timing`, `runs/placed_timing_final.rst`, 6111eb2 |
 | hold at fast, 50 ps uncertainty | not measured (no clock tree yet; -0.74 ns at slow on the SRAM inputs, which the early SRAM clock branch is to cover) | same run |
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,204 | bench run `workload`, 1833063 |
 | 1,500-byte packet followed by twenty 64-byte packets | 3,938 (1.3% under 3,990, listed open) | bench run `long_short`, 1833063 |
@@ -47,7 +47,8 @@ Open, each with its figure in `signoff/pending`:
 
 - The back end: clock tree with the early SRAM branch, routing, antennas, fill, GDS, scan stitching, the full `signoff`
   run in both modes, IR drop, DRC and LVS, gate-level simulation and coverage.
-- Placed setup timing is judged with ideal clocks and placement parasitics only.
+- Placed setup timing (-0.13 ns, 1.8% of the period, inside the engines) is judged with ideal clocks and placement
+  parasitics only.
 - The 1,500 + 20 x 64-byte run reaches 3,938 bytes per 1,000 cycles.
 - The locked planned size of 66,000 cells is twice the requirements' 33,000 per netlist.
 - The ECO patches and RTL freeze.
