@@ -81,5 +81,5 @@ Each row stays open until the test or run in its last column has passed. The REA
        does not check, late enough to break the output budget and the SRAM hold window.
      - medium
      - Every flop takes its reset through D from the synchronized reset, so setup and hold cover every reset path.
-     - ``checks/reset_pins.py`` on the synthesized netlist (all 9,396 clear pins tied high), and the reset bench
+     - ``checks/reset_pins.py`` on the synthesized netlist (all 10,218 clear pins tied high at 6111eb2; CI runs it), and the reset bench
        runs
