@@ -1,7 +1,7 @@
 First placed timing of the whole block
 ======================================
 
-We ran ``make place-timing FLOW_RUN=lead NUM_CORES=3`` on the RTL of commit 5aa7c7c: synthesis, floorplan, global
+We ran ``make place-timing FLOW_RUN=first NUM_CORES=3`` on the RTL of commit 5aa7c7c: synthesis, floorplan, global
 placement, ``repair_design``, detailed placement, and then ``flow/scripts/placed_timing.tcl``, which repairs setup on
 the legal placement with placement parasitics at the slow corner and ideal clocks. The utilization after
 ``repair_design`` is 53% (``Design area 2496889 um^2``).

@@ -213,7 +213,7 @@ module ah_transform_tb;
   int     pattern_step = 0;
   int     workload_bag[$];
 
-  // HELPERS
+  // TASKS AND FUNCTIONS
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
