@@ -1,8 +1,50 @@
+# CELLS OUTSIDE THE REGIONS
+# Global placement with regions places the cells of no region against the region members' first positions near the
+# core's centre. Ties, port buffers and glue logic came out up to 2 mm from everything they connect to (1,160 cells
+# over 600 um away), and their nets crossed the macro rows. They are placed again on their own, with every region
+# member legalized and fixed where it stands. The regions are taken off for that pass and restored afterwards.
+set block [ord::get_db_block]
+set saved_regions {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  foreach group [$region getGroups] {
+    lappend saved_regions [list [$region getName] $boxes [$group getName] [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# Overlaps among the fixed members would hold the placer's overflow above its goal: it diverged (GPL-0305) with the
+# members unlegalized.
+detailed_placement
+foreach saved $saved_regions {
+  foreach inst [lindex $saved 3] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+global_placement -density 0.70 -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+foreach saved $saved_regions {
+  lassign $saved name boxes group_name insts
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $group_name]
+  foreach inst $insts {
+    $group addInst $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "Cells outside the regions placed again, [llength $saved_regions] regions restored"
+
 # SPINE CHANNEL
 # The fill cells that held the channel during global placement give way to a soft blockage over the same ground. It
 # keeps logic out of the only north-south passage between the bands, for the packet-buffer write data, the records
 # and the key buses, and still lets repair buffers in.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set left [$core xMax]
 set right [$core xMin]

@@ -43,13 +43,14 @@ if {[llength $macros] != 14} {
 }
 
 # BAND HEIGHTS
-# The core height less seven macro rows is shared by the four bands in shares of 1, 1.5, 1 and 0.5 (bands A to D).
-# Band B carries the input stage, the parser and the mask-and-align network besides two rows of capture registers.
-# Band D faces a single macro row and holds only the K3 capture. Each macro row then starts on a cell row, and the
+# The core height less seven macro rows is shared by the four bands in shares of 0.7, 1.9, 1.2 and 0.2 (bands A to
+# D). Bands B and C hold the two byte crossbars, mask and align and the splice, whose wires across their middle
+# overflowed the bands' horizontal tracks at shares of 1.5 and 1 (runs/floorplan_second.rst). Band A keeps the key
+# capture and the register port, and band D only the K3 capture. Each macro row then starts on a cell row, and the
 # rounding goes to band D.
 set band_total [expr {$core_top - $core_bottom - 7 * $macro_height}]
 set band_share [expr {$band_total / 4.0}]
-set band_height [dict create A [expr {1.0 * $band_share}] B [expr {1.5 * $band_share}] C [expr {1.0 * $band_share}]]
+set band_height [dict create A [expr {0.7 * $band_share}] B [expr {1.9 * $band_share}] C [expr {1.2 * $band_share}]]
 set band_below_row [dict create 2 A 4 B 6 C]
 
 proc snap_to_row {y core_bottom row_height} {
