@@ -386,8 +386,10 @@ the netlist, so the outline follows the design. For A between 0.55 and 0.9 mm2 t
 
 The macros stand in seven rows of two, a west macro flush with the west core edge and an east one flush with the east
 edge. The spine between them is the core width less 2 x 784.48 um, about 830 to 1,050 um. Rows stand back to back in
-pairs so that their pin edges face four logic bands that run the full width. The seven rows take 831.5 um of height, and
-the four bands share the rest, about 770 to 920 um, or roughly 200 um each.
+pairs so that their pin edges face four logic bands that run the full width. The seven rows take 831.5 um of height,
+and the four bands share the rest in shares of 0.7, 1.9, 1.2 and 0.2 (bands A to D). At the frozen outline that is
+about 171, 465, 294 and 42 um. Bands B and C are the tallest because they hold the two byte crossbars, whose wires
+across their middles need the tracks, and band D holds only the K3 capture.
 
 .. code-block:: text
 
@@ -412,10 +414,12 @@ between the bands for the packet-buffer write data, the records and the key buse
 splice are byte crossbars and get room at low local density. Input pins are spread along the band B edge and output
 pins along the band C edge.
 
-This floorplan does not yet route. Its first global route left about 17,900 tracks of overflow, most of it over the
-macro rows, where signals between two bands found the spine full at the same height (``runs/flow_first_route.rst``).
-Every 128-bit word is split between a west and an east macro, so each datapath also crosses the spine east to west.
-The next floorplan must give those crossings room.
+The units with a region are placed first. The cells of no region (ties, port buffers, the memory wrappers' logic and
+the glue between units) are then placed again on their own, with every region member legalized and fixed. Placed
+together with the regions, they stood against the members' starting positions near the core's centre, up to 2 mm
+from their loads, and their nets crossed the macro rows where only Metal5 is free. With that pass and the present
+band heights, global routing has no overflow, against about 17,900 tracks in the first floorplan
+(``runs/floorplan_second.rst``).
 
 Power grid
 ----------
@@ -433,14 +437,19 @@ Clocks, resets and test
 
 ``core_clk`` enters at the south under the spine, with a trunk up the spine and branches along the bands to the flops.
 The kit's fanout limit of 8 binds the tree, and leaves are built with at most six sinks so that ECO flops can join them.
-The tree builder places a buffer every 300 um at most. At 100 um the register tree was 18 to 19 buffers deep and the
-flops sat 3.9 ns behind the clock pin at slow, which with 5% derate took about 0.4 ns from every port path. At 300 um
-it is 8 to 9 deep and the flops sit at about 3.2 ns. ``ctrl_clk`` has a small tree in band A.
+The tree builder places a buffer every 200 um at most and at every branch point, which keeps the upper levels within the
+fanout limit. Its own latency balancing is switched off, because it strung delay buffers (1.3 ns) ahead of the free
+registers to match the clock gates. Instead the hook after the tree moves each clock gate, through a buffer of its own,
+to the tap on the register tree that lands the gate's registers nearest the free registers' mean arrival, and removes
+the tree that fed the gates. ``ctrl_clk`` has a small tree in band A, built the same way.
 
 The fourteen SRAM clock pins are taken off ``core_clk`` before the tree is built and get a branch of their own: a root
-buffer at the clock pin, one buffer beside each macro column and a leaf buffer at every clock pin. Delay cells at the
-branch root then bring the SRAM clocks to between 0.8 and 1.0 ns ahead of the mean flop arrival at slow. That lead
-covers the SRAM input hold and adds to every read path, and it comes off every path into an SRAM.
+buffer at the clock pin, a trunk to each macro column and a chain to every clock pin, with the same number of buffers on
+every path and at most 300 um of wire between two of them. Cell delay rather than wire then sets the branch's delay, so
+its lead over the flops scales with the corner. The earlier of the two columns and the earliest leaves get weaker
+buffers until the SRAM clocks lie within about 0.2 ns of each other, and delay cells at the branch root bring them to
+between 0.8 and 1.0 ns ahead of the mean flop arrival at slow. That lead covers the SRAM input hold and adds to every
+read path, and it comes off every path into an SRAM.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``ah_clock_gate``, with ``scan_en`` as the test enable. They gate the engine
 state and round-key registers, the key staging and capture registers and every SRAM capture register.

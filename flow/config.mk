@@ -37,7 +37,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # The units that get a placement region stay modules, so that their combinational cells carry the unit's name as
 # their flops do and the region holds all of them. A flat netlist names only the flops. The rest is flattened as
-# before, which keeps the names that the constraints and the crossing checks use.
+# before, which keeps the names that the constraints and the crossing checks use. The same script maps register
+# arrays to flops, so that every flop keeps the word and bit of its RTL register.
 export SYNTH_HIERARCHICAL    = 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_units.tcl
 
@@ -61,11 +62,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 
 # CLOCK TREE
-# The kit allows a fanout of 8 on every net. Leaves of six leave room for ECO flops. The chains are stitched and the
-# SRAM clock pins set aside before the tree is built; afterwards they get their own early branch, and the
-# constraints are read again so that the port budgets follow the tree before setup and hold repair.
-export CTS_CLUSTER_SIZE  = 6
-export CTS_BUF_DISTANCE  = 300
+# The kit allows a fanout of 8 on every net, clocks included. Leaves of six leave room for ECO flops, and a buffer
+# at every branch point keeps the upper levels and the trees behind the clock gates within the limit. CTS_ARGS
+# replaces the stock flags, so clustering and clock net repair are named again. The tree builder's latency balancing
+# stays off (-no_insertion_delay), since it strings delay buffers ahead of the free registers. The hook after the
+# tree moves each clock gate to an earlier tap instead. The chains are stitched and the SRAM clock pins set aside
+# before the tree is built; afterwards they get their own early branch, and the constraints are read again so that
+# the port budgets follow the tree before setup and hold repair.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 6 -distance_between_buffers 200 \
+  -branching_point_buffers_distance 50 -no_insertion_delay -repair_clock_nets
 export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/before_clock_tree.tcl
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/after_clock_tree.tcl
@@ -77,15 +82,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_global_route.tcl
 
-# The bands overflow at global route (runs/flow_first_route.rst), so this pass routes with the overflow left in
-# and detailed routing stops after a fixed number of rounds, to reach a GDS and a full sign-off report in bounded
-# time. Repair at global route and antenna repair are left to a later pass: with the overflow left in, the first
-# round of diodes at global route had not finished its incremental routes after 40 minutes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 3
+# Repair at global route and antenna repair follow the stock stage. Detailed routing runs to the end. After it, one
+# round of diodes only: each round reroutes from the router's first passes, 10 to 20 minutes at this size.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FILL
 # Plain fill only. The kit's decap cells break M1.b beside some cells.
