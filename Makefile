@@ -186,6 +186,38 @@ own-checks:
 	done; \
 	exit $$status
 
+# TIMING ECO
+# Setup and hold repair on the routed database at both corners, written as 6_1_fill.odb of its own flow variant.
+# eco-timing-final then makes the final reports and the GDS from it. The parasitics are the final report's
+# extraction, or sign-off's per corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name them. ECO_ROUTE_ITERATIONS limits
+# the detailed router's rounds, as DETAILED_ROUTE_END_ITERATION does in the flow.
+ECO_TIMING_VARIANT   ?= eco_timing
+ECO_TIMING_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)
+ECO_TIMING_LOG        = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)/eco_timing.log
+ECO_SPEF_SLOW        ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST        ?= $(RESULTS)/6_final.spef
+ECO_SETUP_PASSES     ?= 5
+ECO_HOLD_MARGIN      ?= 0.05
+ECO_ROUTE_ITERATIONS ?= 3
+PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: eco-timing eco-timing-final
+eco-timing: $(SRAM_LIBS)
+	mkdir -p $(ECO_TIMING_RESULTS) $(dir $(ECO_TIMING_LOG))
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=flow/constraints/ah_transform.flow.sdc ECO_RESULTS=$(ECO_TIMING_RESULTS) \
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	ECO_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
+	ECO_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
+	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
+		> $(ECO_TIMING_LOG) 2>&1 || { tail -n 30 $(ECO_TIMING_LOG); exit 1; }
+	grep -E '^(STEP|BEFORE|AFTER|ECO cells|Nets to route|  (slow|fast|added) )' $(ECO_TIMING_LOG)
+	cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_TIMING_RESULTS)/6_final.sdc
+
+eco-timing-final:
+	$(ORFS) FLOW_VARIANT=$(ECO_TIMING_VARIANT) do-6_report do-gds
+
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.
 report-sram:

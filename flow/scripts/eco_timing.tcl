@@ -1,0 +1,214 @@
+proc timed {label body} {
+  set start [clock milliseconds]
+  uplevel 1 $body
+  puts [format "STEP %-30s %8.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+proc report_corners {title} {
+  puts $title
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      puts [format "  %-4s %-5s worst slack %8s ns   TNS %10s ns" $corner $check \
+        [sta::format_time [sta::worst_slack_scene $scene $min_max] 3] \
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 3]]
+    }
+  }
+}
+
+# Master and location of every instance, and the pins on every signal net.
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+set block_results $::env(ECO_RESULTS)
+set scripts [file dirname [file normalize [info script]]]
+
+# CORNERS
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $library
+  }
+}
+
+# ROUTED DATABASE
+# The constraints follow the built tree, as after clock tree synthesis in the flow.
+timed "read database" {
+  read_db $::env(ECO_ODB)
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# EXTRACTED PARASITICS
+timed "read parasitics" {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+timed "timing before" {
+  report_corners "BEFORE ECO (extracted parasitics)"
+}
+
+# The same fill masters go back in at the end.
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fill_masters [[$inst getMaster] getName] 1
+  }
+}
+timed "remove fillers" {
+  remove_fillers
+}
+
+# INCREMENTAL ROUTING
+# Layers and capacities as in the flow's global route.
+source $scripts/fastroute.tcl
+source $scripts/before_global_route.tcl
+timed "global route start" {
+  global_route -start_incremental -allow_congestion
+}
+lassign [snapshot $block] cells_before nets_before
+
+# SETUP THEN HOLD
+# Setup repair only sizes and swaps pins. Its buffering moves build their trees along the saved global routes, and on
+# this overflowed database many of those reach only some of their pins (RSZ-0074, which stops the repair).
+timed "repair setup" {
+  repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+}
+timed "repair hold" {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+timed "timing after repair" {
+  report_corners "AFTER REPAIR (extracted parasitics, estimates on changed nets)"
+}
+
+# LEGALIZE THE CHANGED CELLS
+# Unchanged cells are locked, so that only new and resized cells move. Locked cells go back to PLACED afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+timed "detailed placement" {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# CHANGES
+lassign [snapshot $block] cells_after nets_after
+set added {}
+set resized {}
+set moved {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $cells_before $name] master x y
+  if {$master ne [lindex $cell 0]} {
+    lappend resized $name
+  } elseif {$x != [lindex $cell 1] || $y != [lindex $cell 2]} {
+    lappend moved $name
+  }
+}
+set removed {}
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+set added_masters [dict create]
+foreach name $added {
+  dict incr added_masters [lindex [dict get $cells_after $name] 0]
+}
+puts "ECO cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved without resizing,\
+  [llength $removed] removed"
+dict for {master count} $added_masters {
+  puts [format "  added %-24s %5d" $master $count]
+}
+
+# STALE WIRES
+# A net is routed again where its pins changed or any of its cells was resized or moved. The repair takes the wire
+# off most of them already. Any that is left goes here, since it would end in opens or shorts at the old pin shapes.
+set touched [dict create]
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Nets to route again: [dict size $touched], of which $destroyed still had a wire"
+
+# ROUTING
+timed "global route end" {
+  global_route -end_incremental -allow_congestion
+}
+timed "detailed route" {
+  detailed_route -output_drc $block_results/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+}
+
+# FILL AND SUPPLIES
+timed "fill" {
+  filler_placement [dict keys $fill_masters]
+  global_connect
+  check_placement
+}
+timed "write database" {
+  write_db $block_results/6_1_fill.odb
+  write_sdc -no_timestamp $block_results/6_1_fill.sdc
+}
+
+# TIMING ON THE NEW ROUTING
+# The kit's extraction rules give one set of parasitics for both corners, as in the flow's final report.
+timed "extraction" {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $block_results/6_1_fill.spef
+  read_spef -corner slow $block_results/6_1_fill.spef
+  read_spef -corner fast $block_results/6_1_fill.spef
+}
+timed "timing after" {
+  report_corners "AFTER ECO (parasitics extracted from the new routing)"
+}
