@@ -201,22 +201,23 @@ proc path_length {from to} {
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
-# Buffers spread evenly along an L-shaped path, horizontal leg first, the last one at the far end. Returns the
-# output net of the last.
+# Buffers spread evenly along an L-shaped path, upright leg first, the last one at the far end. Returns the output net
+# of the last. The upright legs run in the spine, since no signal layer but Metal5 crosses a macro and a buffer aimed
+# at a macro would be legalized into a band beyond it.
 proc sram_chain {name middle_master end_master input_net from to stages} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set across [expr {abs($x1 - $x0)}]
+  set upright [expr {abs($y1 - $y0)}]
   set length [path_length $from $to]
   set net $input_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set distance [expr {double($length) * $stage / $stages}]
-    if {$distance <= $across} {
-      set x [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}]
-      set y $y0
+    if {$distance <= $upright} {
+      set x $x0
+      set y [expr {$y0 + ($y1 >= $y0 ? $distance : -$distance)}]
     } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - $across)}]
+      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($distance - $upright)}]
+      set y $y1
     }
     set master [expr {$stage == $stages ? $end_master : $middle_master}]
     set inst [sram_buffer "${name}_$stage" $master $net $x $y]
@@ -230,7 +231,7 @@ lassign [pin_center [lindex [[$block findBTerm core_clk] getBPins] 0]] port_x po
 set port_y [expr {max($port_y, [$core yMin])}]
 set root [sram_buffer sram_clock_root sg13g2_buf_16 $port_net $port_x $port_y]
 
-# Columns by side of the core's centre, each fed at its middle pin's height.
+# Columns by side of the core's centre, each fed from the spine beside its macros at its middle pin's height.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set columns [dict create west {} east {}]
 foreach pin $::sram_clock_pins {
@@ -242,8 +243,10 @@ set leaves {}
 set leaf_sides [dict create]
 foreach side {west east} {
   set pins [lsort -integer -index 0 [dict get $columns $side]]
-  lassign [lindex $pins [expr {[llength $pins] / 2}]] middle_y middle_x
-  dict set feeds $side [list $middle_x $middle_y]
+  lassign [lindex $pins [expr {[llength $pins] / 2}]] middle_y middle_x middle_pin
+  set column_box [[$middle_pin getInst] getBBox]
+  set feed_x [expr {$side eq "west" ? [$column_box xMax] + 10 * $units : [$column_box xMin] - 10 * $units}]
+  dict set feeds $side [list $feed_x $middle_y]
   foreach item $pins {
     lassign $item y x pin
     # Leaf just outside the macro's pin edge.
