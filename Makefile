@@ -9,6 +9,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
+# The released layout is the timing ECO's variant of the routed database (eco-timing below). The checks read it there.
+FINAL_VARIANT ?= eco_timing
+FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
+
 # SRAM LIBERTY
 # Run-time copies with A_DOUT's max_capacitance read as farads (flow/config.mk says why).
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -103,7 +107,7 @@ test-floorplan-check:
 
 # SCAN SHIFT
 # NETLIST is a gate netlist or a database (.odb). Every chain is traced, then shifted in shift mode.
-NETLIST   ?= $(RESULTS)/6_final.v
+NETLIST   ?= $(FINAL_RESULTS)/6_final.v
 SCAN_TOP  ?= ah_transform
 SCAN_WORK ?= $(WORK_HOME)/scan_shift
 check-scan:
@@ -137,22 +141,22 @@ SRAM_LIB_slow = $(WORK_HOME)/kit/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LIB_fast = $(WORK_HOME)/kit/$(SRAM)_fast_1p32V_m55C.lib
 
 check-utilization:
-	UTILIZATION_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit checks/utilization_check.tcl
+	UTILIZATION_RESULTS=$(RESULTS) UTILIZATION_FINAL=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/utilization_check.tcl
 
 # One session for each mode and corner, all of them run before the verdict.
-CLOCK_CHECK = CLOCKS_RESULTS=$(RESULTS) CLOCKS_MODE=$(1) CLOCKS_CORNER=$(2) CLOCKS_SRAM_LIB=$(SRAM_LIB_$(2)) \
+CLOCK_CHECK = CLOCKS_RESULTS=$(FINAL_RESULTS) CLOCKS_MODE=$(1) CLOCKS_CORNER=$(2) CLOCKS_SRAM_LIB=$(SRAM_LIB_$(2)) \
 	openroad -no_init -no_splash -exit checks/clock_check.tcl || status=1;
 check-clocks: $(SRAM_LIBS)
 	status=0; $(foreach mode,func shift,$(foreach corner,slow fast,$(call CLOCK_CHECK,$(mode),$(corner)))) exit $$status
 
 check-topmetal2:
-	status=0; TOPMETAL2_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/topmetal2_db.tcl || status=1; \
-	$(PYTHON_EXE) checks/topmetal2_gds.py $(RESULTS)/6_final.gds ah_transform || status=1; exit $$status
+	status=0; TOPMETAL2_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/topmetal2_db.tcl || status=1; \
+	$(PYTHON_EXE) checks/topmetal2_gds.py $(FINAL_RESULTS)/6_final.gds ah_transform || status=1; exit $$status
 
 # The congestion map needs a GUI session, run offscreen, and a new global route of the final netlist.
 check-density:
 	mkdir -p $(CHECKS_OUT)
-	status=0; DENSITY_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit checks/density_check.tcl || status=1; \
+	status=0; DENSITY_RESULTS=$(RESULTS) DENSITY_FINAL=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/density_check.tcl || status=1; \
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(CHECKS_OUT)/congestion QT_QPA_PLATFORM=offscreen \
 		CONGESTION_SETTINGS=flow/scripts/before_global_route.tcl CONGESTION_ITERATIONS=10 \
 		timeout 4h openroad -no_init -no_splash -gui -threads $(NUM_CORES) checks/congestion_map.tcl \
@@ -173,6 +177,8 @@ clean-flow:
 signoff:
 	rm -rf $(WORK_HOME)
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory eco-timing-final
 	status=0; \
 	signoff run signoff/ah_transform.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -223,7 +229,7 @@ eco-timing-final:
 report-sram:
 	mkdir -p $(WORK_HOME)/reports
 	for corner in slow fast; do \
-		SRAM_CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+		SRAM_CORNER=$$corner FINAL_ODB=$(FINAL_RESULTS)/6_final.odb FINAL_SPEF=$(FINAL_RESULTS)/6_final.spef \
 		FINAL_SDC=flow/constraints/ah_transform.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		SRAM_LIB_DIR=$(WORK_HOME)/kit openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		flow/scripts/report_sram_pins.tcl > $(WORK_HOME)/reports/sram_pins_$$corner.log 2>&1 || exit 1; \
