@@ -54,3 +54,8 @@ The worst setup path at global route is now inside engine 0's key expansion (``r
 ``round_key_q[15]``, 25 levels of logic), not a detoured wire. The glue placement's target of 70% lets some
 key-store cells into the engine regions. Hard blockages over the regions in that pass raised the wirelength to
 7.0 m, so they were left out.
+
+The same placement and tree, routed again with adjustments of 0.45, 0.35 and 0.10 and up to 50 rounds without
+``-allow_congestion``, ended with no overflow in 7 minutes on four threads (wirelength 9.39 m). Those settings now
+stand in before_global_route.tcl, so that detailed routing gets more room around the pins. All runs above are from
+68da365 with the changes named, on its synthesis netlist.

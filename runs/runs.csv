@@ -25,3 +25,6 @@ grt_overflow_allowed,9222228,5_1_grt,,,,17874 tracks (Metal2 6680; Metal3 3839; 
 route_overflow_allowed,f46cd16,5_2_route,,,,17874 tracks at global route,44331,,four rounds of detailed routing on 14 threads in 89 min; 35223 shorts; 131070 after round 0
 signoff_first,f46cd16,6_final,-2.585,-1243,-0.473,17874 tracks at global route,5885 (deck); 44331 (router),1442490,full signoff run in both modes: SIGNOFF FAIL with 17 checks passed; 129.47 mW; IR drop 0.20% VDD and 0.16% VSS
 eco_timing_first,68da365,6_1_fill (eco_timing),-1.282,-97.63,-0.001,,90462 (router round 0 only),2758232,routed database of f46cd16; sign-off parasitics before (-2.585 / -1331.2; hold -0.466 fast); sizing and pin swaps for setup; 415 delay cells for hold; 1004 resized; 35.5 min on 4 threads
+grt_glue_placement,68da365,5_1_grt,-1.95,-737.7,,331 tracks (Metal2 198; Metal4 132; Metal5 1),,,cells of no region placed again with the regions fixed; old band heights; adjustments 0.20 / 0.15 / 0.05; 10 rounds; wirelength 8.61 m; runs/floorplan_second.rst
+grt_glue_and_bands,68da365,5_1_grt,-1.86,-546.8,,33 tracks (Metal2),,,glue placement and bands of 0.7 / 1.9 / 1.2 / 0.2; adjustments 0.20 / 0.15 / 0.05; 10 rounds; wirelength 9.17 m; runs/floorplan_second.rst
+grt_adjusted,68da365,5_1_grt,,,,0,,,same placement and tree; adjustments 0.45 / 0.35 / 0.10; 50 rounds without -allow_congestion; wirelength 9.39 m; 7 min on 4 threads
