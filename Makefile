@@ -158,7 +158,7 @@ check-density:
 	mkdir -p $(CHECKS_OUT)
 	status=0; DENSITY_RESULTS=$(RESULTS) DENSITY_FINAL=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/density_check.tcl || status=1; \
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(CHECKS_OUT)/congestion QT_QPA_PLATFORM=offscreen \
-		CONGESTION_SETTINGS=flow/scripts/before_global_route.tcl CONGESTION_ITERATIONS=10 \
+		CONGESTION_SETTINGS=flow/scripts/before_global_route.tcl CONGESTION_ITERATIONS=50 \
 		timeout 4h openroad -no_init -no_splash -gui -threads $(NUM_CORES) checks/congestion_map.tcl \
 		> $(CHECKS_OUT)/congestion_map.log 2>&1; \
 	$(PYTHON_EXE) checks/congestion_summary.py $(CHECKS_OUT)/congestion $(CHECKS_OUT)/congestion_map.log \

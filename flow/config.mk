@@ -82,12 +82,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_global_route.tcl
 
-# Repair at global route and antenna repair follow the stock stage. Detailed routing runs to the end. After it, one
-# round of diodes only: each round reroutes from the router's first passes, 10 to 20 minutes at this size.
+# Repair at global route follows the stock stage, and detailed routing runs to the end. Antenna repair is left out:
+# at global route it inserted 1,210 diodes and then spent over 50 minutes in the router's incremental maze routing
+# (GlobalRouter::repairAntennas, updateDirtyRoutes) without finishing. The antennas stay open in signoff/pending.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
-export SKIP_ANTENNA_REPAIR = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FILL
 # Plain fill only. The kit's decap cells break M1.b beside some cells.

@@ -321,3 +321,9 @@ Both patches still apply to the sources of commit b436834, whose bench gained th
 only. There ``make eco-bench ECO=both`` passes its twelve runs (4,202, 3,938 and 3,797 bytes per 1,000 cycles), and the
 ``esn`` and ``exception`` runs pass on the same build (``eco/run_bench.sh build/eco_both/bench '+test=esn +seed=22;+test=exception +seed=23'``,
 3,282 bytes per 1,000 cycles on the short ESN run).
+
+With the register arrays mapped word by word in synthesis (commit d5a0230), ``make eco-count`` gives 390 cells for
+ECO 1 and 266 for ECO 2 against the new base netlist. The patches' RTL did not change. The base netlist did, by 784
+fewer cells, mostly in the engines, whose RTLIL before synthesis is byte for byte the same, so we take the 14 more
+cells of ECO 1 for synthesis variation rather than a change of the patch. That leaves ECO 1 10 cells under the limit.
+Both patches still apply (``git apply --check``).

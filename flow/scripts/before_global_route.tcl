@@ -22,7 +22,7 @@ puts "Clock nets without their double-spacing rule: $dropped"
 # SETUP ONLY
 # Hold repair at this stage legalized the block after every buffer, 20 buffers in five minutes for 424 endpoints. Hold
 # is repaired on the routed database instead (eco_timing.tcl), so the stage's timing repair takes setup only.
-if {[info commands ::repair_timing_helper_both] eq ""} {
+if {[info commands ::repair_timing_helper] ne "" && [info commands ::repair_timing_helper_both] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_both
   proc ::repair_timing_helper {args} {
     uplevel 1 [list ::repair_timing_helper_both -setup {*}$args]
