@@ -81,12 +81,17 @@ export BACKEND_SDC       = $(PROJECT_ROOT)/flow/constraints/ah_transform.flow.sd
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/after_global_route.tcl
 
-# Repair at global route follows the stock stage, and detailed routing runs to the end. Antenna repair is left out:
-# at global route it inserted 1,210 diodes and then spent over 50 minutes in the router's incremental maze routing
-# (GlobalRouter::repairAntennas, updateDirtyRoutes) without finishing. The antennas stay open in signoff/pending.
+# Repair at global route follows the stock stage, and the block is then routed again in full (after_global_route.tcl).
+# Antenna repair is left out: at global route it inserted 1,210 diodes and then spent over 50 minutes in the router's
+# incremental maze routing (GlobalRouter::repairAntennas, updateDirtyRoutes) without finishing. The antennas stay open
+# in signoff/pending.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+# Detailed routing stops after round 30. In the second pass the violations fell from 43,371 to 102 in the first twelve
+# rounds and then by a few dozen a round; the timing ECO stage's router rounds take what is left.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -41,7 +41,43 @@ foreach saved $saved_regions {
 }
 puts "Cells outside the regions placed again, [llength $saved_regions] regions restored"
 
-# SPINE CHANNEL
+# Cells of no region that stand inside an engine region after the pass, and their area against the region's.
+foreach saved $saved_regions {
+  lassign $saved name boxes group_name insts
+  if {![string match engine_* $name]} {
+    continue
+  }
+  lassign [lindex $boxes 0] x0 y0 x1 y1
+  set members [dict create]
+  foreach inst $insts {
+    dict set members [$inst getName] 1
+  }
+  set foreign 0
+  set foreign_area 0.0
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isCover]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[dict exists $members [$inst getName]]} {
+      set member_area [expr {$member_area + $area}]
+    } else {
+      incr foreign
+      set foreign_area [expr {$foreign_area + $area}]
+    }
+  }
+  set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "Region %s: members %.1f%%, other cells %d (%.1f%%) of its area" $name \
+    [expr {100.0 * $member_area / $box_area}] $foreign [expr {100.0 * $foreign_area / $box_area}]]
+}
+
+
 # The fill cells that held the channel during global placement give way to a soft blockage over the same ground. It
 # keeps logic out of the only north-south passage between the bands, for the packet-buffer write data, the records
 # and the key buses, and still lets repair buffers in.
