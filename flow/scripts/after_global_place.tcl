@@ -23,8 +23,27 @@ foreach saved $saved_regions {
   }
 }
 
+# The engine regions are closed to this pass. At a target of 70% it had filled them beyond their own 65% with key
+# store and glue cells, and global route then detoured 153 nets inside engine 0 (runs/route_second.rst). Hard
+# placement blockages over their boxes keep the glue outside, and go again after the pass.
+set engine_blockages {}
+foreach saved $saved_regions {
+  if {[string match engine_* [lindex $saved 0]]} {
+    foreach box [lindex $saved 1] {
+      lappend engine_blockages [odb::dbBlockage_create $block {*}$box]
+    }
+  }
+}
+if {[llength $engine_blockages] == 0} {
+  utl::error FLW 931 "No engine region found to close during the glue placement"
+}
+
 global_placement -density 0.70 -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+foreach blockage $engine_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 foreach saved $saved_regions {
   lassign $saved name boxes group_name insts
@@ -77,7 +96,7 @@ foreach saved $saved_regions {
     [expr {100.0 * $member_area / $box_area}] $foreign [expr {100.0 * $foreign_area / $box_area}]]
 }
 
-
+# SPINE CHANNEL
 # The fill cells that held the channel during global placement give way to a soft blockage over the same ground. It
 # keeps logic out of the only north-south passage between the bands, for the packet-buffer write data, the records
 # and the key buses, and still lets repair buffers in.

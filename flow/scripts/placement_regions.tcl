@@ -132,10 +132,12 @@ foreach row [$block getRows] {
 puts "Spine channel held by $count placeholders"
 
 # REGION DENSITIES
-# Every cell of a unit is a member of its region, since synthesis keeps the unit as a module. The engines are sized
-# near the density at which a lone engine closed its loop after repair. The crossbars and the input stage get less,
-# the input stage for the ECO that captures the reserved sideband bits.
-set density [dict create engine 0.65 dispatch 0.60 mask_align 0.60 splice 0.55 input_stage 0.55]
+# Every cell of a unit is a member of its region, since synthesis keeps the unit as a module. The engines get 60%: at
+# 65%, the density at which a lone engine closed its loop after repair, global route after repair detoured 153 nets
+# inside engine 0 and read -6.89 ns; at 60%, with the glue kept out of the engine regions, it read -2.08 ns before the
+# full route (runs/route_second.rst). The crossbars and the input stage get less, the input stage for the ECO that
+# captures the reserved sideband bits.
+set density [dict create engine 0.60 dispatch 0.60 mask_align 0.60 splice 0.55 input_stage 0.55]
 set units [dict create mask_align u_mask_align splice u_splice dispatch u_dispatch input_stage u_input_stage]
 set engine_count 0
 while {[llength [instances_under $block "gen_engine\\\[$engine_count\\\]"]] > 0} {
