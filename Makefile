@@ -204,7 +204,9 @@ ECO_SPEF_SLOW        ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST        ?= $(RESULTS)/6_final.spef
 ECO_SETUP_PASSES     ?= 5
 ECO_HOLD_MARGIN      ?= 0.05
-ECO_ROUTE_ITERATIONS ?= 3
+ECO_ROUTE_ITERATIONS ?= 5
+ECO_REPAIR_DESIGN    ?= 1
+ECO_SETUP_SEQUENCE   ?= sizeup,swap,buffer
 PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 .PHONY: eco-timing eco-timing-final
@@ -214,7 +216,8 @@ eco-timing: $(SRAM_LIBS)
 	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 	ECO_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
 	ECO_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
-	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 		> $(ECO_TIMING_LOG) 2>&1 || { tail -n 30 $(ECO_TIMING_LOG); exit 1; }

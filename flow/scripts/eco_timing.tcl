@@ -88,11 +88,19 @@ timed "global route start" {
 }
 lassign [snapshot $block] cells_before nets_before
 
-# SETUP THEN HOLD
-# Setup repair only sizes and swaps pins. Its buffering moves build their trees along the saved global routes, and on
-# this overflowed database many of those reach only some of their pins (RSZ-0074, which stops the repair).
+# DESIGN RULES, SETUP THEN HOLD
+# ECO_REPAIR_DESIGN set to 1 first buffers the nets over their slew, capacitance or fanout limit: on the second pass's
+# routed database the worst setup path crossed two such nets in the dispatch region, 0.16 and 0.25 pF on single
+# gates (runs/route_second.rst). ECO_SETUP_SEQUENCE lists setup repair's moves. On the first pass, whose global route
+# had overflow, buffering moves built trees along saved routes that reached only some of their pins (RSZ-0074, which
+# stops the repair), so that pass sized and swapped pins only.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  timed "repair design" {
+    repair_design -verbose
+  }
+}
 timed "repair setup" {
-  repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+  repair_timing -setup -sequence $::env(ECO_SETUP_SEQUENCE) -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
 }
 timed "repair hold" {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
