@@ -9,8 +9,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
-# The released layout is the timing ECO's variant of the routed database (eco-timing below). The checks read it there.
-FINAL_VARIANT ?= eco_timing
+# The released layout is the routed database of the flow (base). The timing ECO stage (eco-timing below) writes a
+# variant of its own; on the second pass it made setup worse once its changes were routed (runs/route_second.rst), so
+# it stays out of the release. FINAL_VARIANT=eco_timing points the checks at it.
+FINAL_VARIANT ?= base
 FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
 
 # SRAM LIBERTY
@@ -177,8 +179,6 @@ clean-flow:
 signoff:
 	rm -rf $(WORK_HOME)
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-timing
-	$(MAKE) --no-print-directory eco-timing-final
 	status=0; \
 	signoff run signoff/ah_transform.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -204,9 +204,10 @@ ECO_SPEF_SLOW        ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST        ?= $(RESULTS)/6_final.spef
 ECO_SETUP_PASSES     ?= 5
 ECO_HOLD_MARGIN      ?= 0.05
-ECO_ROUTE_ITERATIONS ?= 5
+ECO_ROUTE_ITERATIONS ?= 15
 ECO_REPAIR_DESIGN    ?= 1
 ECO_SETUP_SEQUENCE   ?= sizeup,swap,buffer
+ECO_LAYER_ADJUSTMENTS ?=
 PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 .PHONY: eco-timing eco-timing-final
@@ -218,6 +219,7 @@ eco-timing: $(SRAM_LIBS)
 	ECO_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
 	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 		> $(ECO_TIMING_LOG) 2>&1 || { tail -n 30 $(ECO_TIMING_LOG); exit 1; }

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow_main/results/ihp-sg13g2/ah_transform/base/1_2_yosys.v"
-odb = "build/flow_main/results/ihp-sg13g2/ah_transform/eco_timing/6_final.odb"
-gds = "build/flow_main/results/ihp-sg13g2/ah_transform/eco_timing/6_final.gds"
+odb = "build/flow_main/results/ihp-sg13g2/ah_transform/base/6_final.odb"
+gds = "build/flow_main/results/ihp-sg13g2/ah_transform/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -83,6 +83,17 @@ timed "remove fillers" {
 # Layers and capacities as in the flow's global route.
 source $scripts/fastroute.tcl
 source $scripts/before_global_route.tcl
+# ECO_LAYER_ADJUSTMENTS, where set, replaces the flow's adjustments for Metal2, Metal3 and the layers above in the
+# incremental route. On the second pass both settings made setup worse once the changed nets were routed and
+# extracted: -10.05 ns with the flow's 0.45, 0.35 and 0.10, and -15.87 ns with 0.20, 0.15 and 0.05, from -4.38 ns
+# before the ECO (runs/route_second.rst). The default is the flow's.
+if {[info exists ::env(ECO_LAYER_ADJUSTMENTS)] && $::env(ECO_LAYER_ADJUSTMENTS) ne ""} {
+  lassign $::env(ECO_LAYER_ADJUSTMENTS) metal2 metal3 upper
+  set_global_routing_layer_adjustment Metal2 $metal2
+  set_global_routing_layer_adjustment Metal3 $metal3
+  set_global_routing_layer_adjustment Metal4-Metal5 $upper
+  puts "ECO layer adjustments: Metal2 $metal2, Metal3 $metal3, Metal4 and Metal5 $upper"
+}
 timed "global route start" {
   global_route -start_incremental -allow_congestion
 }
