@@ -28,3 +28,9 @@ eco_timing_first,68da365,6_1_fill (eco_timing),-1.282,-97.63,-0.001,,90462 (rout
 grt_glue_placement,68da365,5_1_grt,-1.95,-737.7,,331 tracks (Metal2 198; Metal4 132; Metal5 1),,,cells of no region placed again with the regions fixed; old band heights; adjustments 0.20 / 0.15 / 0.05; 10 rounds; wirelength 8.61 m; runs/floorplan_second.rst
 grt_glue_and_bands,68da365,5_1_grt,-1.86,-546.8,,33 tracks (Metal2),,,glue placement and bands of 0.7 / 1.9 / 1.2 / 0.2; adjustments 0.20 / 0.15 / 0.05; 10 rounds; wirelength 9.17 m; runs/floorplan_second.rst
 grt_adjusted,68da365,5_1_grt,,,,0,,,same placement and tree; adjustments 0.45 / 0.35 / 0.10; 50 rounds without -allow_congestion; wirelength 9.39 m; 7 min on 4 threads
+grt_regions_65,aaf1a72,5_1_grt,-3.23,-100.3,,0,,,rebuilt from synthesis; repair -0.552 ns with 1491 buffers; -6.89 ns / TNS -456.6 after the incremental route; full route after repair; 135 detoured nets (engine 0 89); runs/route_second.rst
+grt_regions_60,52db1df,5_1_grt,-2.47,-55.25,,0,,,engine regions 60% and closed to the glue placement; repair -0.034 ns with 1296 buffers; -2.08 ns / TNS -31.8 after the incremental route; full route; 138 detoured nets (dispatch 34); wirelength 9.92 m; carried on
+route_second,52db1df,6_final,-4.37,-613.2,-0.459,0,0 (router),1484417,placement B; 10 rounds of detailed routing on 14 threads in 34.5 min; 8.19 m of wire; final report's figures; runs/route_second.rst
+eco_timing_second_a,8dab358,6_1_fill (eco_timing),-10.048,-1974.5,-0.107,,159 (router; 5 rounds),,routed database of route_second; hold repaired; incremental route detoured the changed nets (138 -> 368 detoured); not released
+eco_timing_second_b,8dab358,6_1_fill (eco_timing),-15.872,-1855.2,-0.189,,27 (router; 15 rounds),,script of 8dab358 with the adjustment setting of 3d2dd66 and an uncommitted marking of detoured nets; ECO adjustments 0.20 / 0.15 / 0.05 and the 138 detoured nets' wires taken off; worse; not released
+signoff_second,3d2dd66,6_final (base),-5.39,-1101,-0.455,0,0 (deck),1484417,full signoff run in both modes: SIGNOFF FAIL with 24 checks passed; routing / lvs / drc pass; 137.36 mW; IR drop 0.21% VSS and 0.19% VDD; runs/signoff_second.rst

@@ -8,45 +8,55 @@ packets with the result of the check in their status. It is one flat block in IH
 
 ![Routed block, cells coloured by unit](runs/6_final.png)
 
-The picture is the routed block of commit f46cd16 (`make picture PICTURE_STAGE=6_final`): SRAMs in dark grey, the
-three engines in greens and purple, mask and align in cyan, input stage in blue, dispatch in pink, splice in red,
-register port in orange, other logic in light grey. `runs/6_final_congestion.png` shows the same layout's routing
-congestion with the router's violations as white crosses.
+The picture is the routed block of the second pass, flow of commit 52db1df (`make picture PICTURE_STAGE=6_final`,
+`runs/route_second.rst`): SRAMs in dark grey, the three engines in greens and purple, mask and align in cyan, input
+stage in blue, dispatch in pink, splice in red, register port in orange, other logic in light grey. The register
+port's cells lie over the dispatch region, where the worst paths are. `runs/congestion_5_1_grt_second.png` is the
+congestion map of its global route (`make check-density`): no GCell over capacity, the hottest ground in the dispatch
+region at the south-west of the spine. `runs/6_final_congestion.png` is the first pass's.
 
-**This design is not signed off.** It has been carried through clock tree, routing and GDS once, and the full
-`signoff` run on that GDS ends in SIGNOFF FAIL: 17 checks pass, and it fails on slack, electrical limits, clock slew,
-routing, antennas, LVS, DRC, the RTL-to-netlist register check and four configuration items since fixed. The
-floorplan does not route yet: global routing leaves 17,874 tracks of overflow, most of it over the macro rows. Figures
-below are from the runs named, at the commit given.
+**This design is not signed off.** The second pass routes the full block clean: no global-route overflow, no
+detailed-routing violation, and sign-off's routing, LVS and DRC checks pass. The full `signoff` run on it, in both
+modes at every corner, ends in SIGNOFF FAIL: 24 checks pass, and it fails on slack (setup -5.39 ns at slow, in the
+dispatch region; hold -0.45 ns), electrical limits on the same nets, clock slew at typical, 973 antenna nets with
+antenna repair off, and 64 registers of mask and align that do not pair with the RTL (`runs/signoff_second.rst`).
+The timing ECO stage repairs hold but makes setup worse once its changes are routed, so the released layout is the
+database before it. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze
 
 The RTL is frozen at commit 1833063, the last to change `rtl/`. From here an RTL change needs a reason from a report,
 a review or a failing test, and CI runs coverage on every landing. The frozen netlist has 1,051,755 um2 of synthesized
 cells besides 1,304,527 um2 of SRAM, so 48% starting utilization at 1.5:1 gives a core of 2,713.44 x 1,810.62 um and a
-die of 2,732.64 x 1,833.30 um (5.010 mm2). The locked limits do not carry the outline yet. The ECOs stand as patches in
-`eco/` and leave `rtl/` as it is.
+die of 2,732.64 x 1,833.30 um (5.010 mm2). The locked limits do not carry the outline yet, so
+`signoff/ah_transform.toml` holds the die area as a goal of its own. The ECOs stand as patches in `eco/` and leave
+`rtl/` as it is.
+
+Since freeze, synthesis maps register arrays word by word (d5a0230), so that sign-off's `rtl` check pairs the flops
+with their RTL bits. The RTL did not change, but the netlist has 1,047,264 um2 of cells, and the floorplan script, which
+still sizes the core from the netlist, gives 2,711.04 x 1,806.84 um (48.01%) and a die of 2,730.24 x 1,829.52 um
+(4.995 mm2), inside the frozen outline but not equal to it. Holding the script to the frozen outline is open.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -2.58 ns worst setup slack on the routed block (2,305 of 21,521 endpoints miss); -0.13 ns on the same placement with ideal clocks | `signoff run`, `runs/signoff_first.rst`, f46cd16; `runs/placed_timing_final.rst`, 6111eb2 |
-| hold at fast, 50 ps uncertainty | -0.47 ns at the fast and typical corners on the K3 SRAM data pins (189 endpoints at fast) | `signoff run`, f46cd16 |
-| SRAM clocks about 0.9 ns ahead of the flops at slow | 1.05 ns on the means of the routed block; the SRAM arrivals spread by 0.97 ns | `make check-clocks`, f46cd16 |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,204 | bench run `workload`, 1833063 |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -5.39 ns worst setup slack on the routed block (1,223 of 21,529 endpoints miss), in the dispatch region; -0.23 ns at typical; -2.58 ns on the first pass | `signoff run`, `runs/signoff_second.rst`, 52db1df; `runs/signoff_first.rst`, f46cd16 |
+| hold at fast, 50 ps uncertainty | -0.39 ns at fast (305 endpoints) on packet-buffer scan-data pins; -0.45 ns at slow on the K2 SRAM data pins; no hold repair after global route | `signoff run`, `runs/signoff_second.rst`, 52db1df |
+| SRAM clocks about 0.9 ns ahead of the flops at slow | 0.914 ns after the tree; 0.557 ns on the means of the routed block, SRAM arrivals within 0.157 ns | `after_clock_tree.tcl`, `make check-clocks`, 52db1df |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,204 | bench run `workload`, 1833063; `signoff run`, `runs/signoff_second.rst`, 52db1df |
 | 1,500-byte packet followed by twenty 64-byte packets | 3,938 (1.3% under 3,990, listed open) | bench run `long_short`, 1833063 |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short`, 1833063 |
-| about 33,000 cells, 3 to 4 engines | 3 engines; 51,770 logic cells at the first synthesis (59,708 with 4) | `runs/synth_engine_count.rst`, 3a6430f |
-| 48% starting utilization, 1.5:1, long side east-west | 47.96% at the floorplan, 55.91% on the routed block; core 2,713.44 x 1,810.62 um | `make check-utilization`, f46cd16 |
+| about 33,000 cells, 3 to 4 engines | 3 engines; 58,331 logic cells besides buffers and ties, 64,670 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines) | `signoff run`, `runs/signoff_second.rst`, 52db1df; `runs/synth_engine_count.rst`, 3a6430f |
+| 48% starting utilization, 1.5:1, long side east-west | 48.01% at the floorplan, 56.94% on the routed block; core 2,711.04 x 1,806.84 um | `make check-utilization`, 52db1df |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS | `make check-topmetal2`, f46cd16 |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 52db1df; `signoff run`, `runs/signoff_second.rst`, 52db1df |
 | mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench, 1833063 |
-| static IR drop 3% per rail | 0.20% on VDD, 0.16% on VSS at 129.47 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, f46cd16 |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains (7 of 1,389 or 1,390 flops on core_clk, 488 on ctrl_clk) shift through on the final netlist, through the 43 clock gates, which `scan_en` opens | `make check-scan`, f46cd16 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; 27 of 30 and 18 of 20 | `signoff run`, f46cd16 |
-| ECOs at most 400 cells added or moved each | ECO 1: 376 through the SRAM BIST port (828 with new lane multiplexers); ECO 2: 285; counted on the RTL patches, not yet on the routed database | `runs/eco_patch_count.rst`, f46cd16 |
-| base and base plus both ECOs signed off | not met; the base's first full run is in `runs/signoff_first.rst` | |
+| static IR drop 3% per rail | 0.21% on VSS, 0.19% on VDD at 137.4 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_second.rst`, 52db1df |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,217 in all) shift through on the routed netlist, through the clock gates, which `scan_en` opens; shift-mode setup +27.05 ns | `make check-scan`, 52db1df; `signoff run`, `runs/signoff_second.rst`, 52db1df |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; 27 of 30 and 18 of 20 | `signoff run`, `runs/signoff_second.rst`, 52db1df |
+| ECOs at most 400 cells added or moved each | ECO 1: 390 through the SRAM BIST port (828 with new lane multiplexers); ECO 2: 266; counted on the RTL patches, not yet on the routed database | `runs/eco_patch_count.rst`, dfff23f |
+| base and base plus both ECOs signed off | not met; the base's second full run is in `runs/signoff_second.rst` | |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -54,22 +64,31 @@ Flat timing across a hierarchy does not apply: the block is a single flat level.
 
 Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the whole RTL at full size with
 `NUM_ENGINES` = 3 (frozen), the reference model and the twelve-run top-level bench (all pass on the RTL, the
-synthesized and the final netlist), coverage and mutants above their bars, equivalence, crossings, IR drop, the scan
-chains and the constraints for the functional and shift modes. CI holds the sources, constraints and placed design to
-these on every landing.
+synthesized and the routed netlist), coverage and mutants above their bars, equivalence, crossings, IR drop, the scan
+chains and the constraints for the functional and shift modes. With the second pass (`runs/route_second.rst`,
+`runs/signoff_second.rst`), also closed: global routing without overflow, detailed routing without violations, and
+sign-off's routing, LVS and DRC checks; a clock tree with no clock net over the fanout limit of 8 and leaves of at
+most six registers. CI holds the sources, constraints and placed design to these on every landing.
 
 Open, each with its figure in `signoff/pending`:
 
-- The floorplan does not route. Global routing leaves 17,874 tracks of overflow over the macro rows and at the edges of
-  the spine, and detailed routing stopped after four rounds with 44,331 violations. Everything below follows from it:
-  setup -2.58 ns, hold -0.47 ns, slew, capacitance and fanout, antennas (repair left out of this pass), shorts in LVS
-  and DRC. `runs/flow_first_route.rst` says what the next floorplan changes.
-- The tree builder's root buffers on gated clocks drive 32 sinks against the kit's fanout limit of 8.
-- 320 registers of mask and align do not pair with the RTL by name in the `rtl` check.
-- ECO 1 fits the limit only through the SRAM BIST port, whose timing the SRAM's Liberty does not give. Neither ECO has
-  been applied to a routed database; no timing ECO stage exists yet.
+- Setup: -5.39 ns at slow on the routed block, in the dispatch region, whose nets the global route detoured after
+  the glue placement filled the region with register-port cells; and the slew and capacitance misses on the same
+  nets. `runs/route_second.rst` says what the next run changes.
+- Hold: -0.45 ns at slow on the K2 SRAM data pins and -0.39 ns at fast on packet-buffer scan-data pins. Global route
+  repairs setup only, and the timing ECO stage, which repairs hold, makes setup worse once its changes are routed
+  (its incremental global route detours them), so it is not in the release.
+- Clocks: 19 clock pins over 150 ps of slew at typical, and port skew 0.540 ns against 0.5 on one copy-buffer port
+  register; the SRAM lead is 0.557 ns on the routed block against about 0.9.
+- Antennas: 973 nets; antenna repair at global route stalled and is off.
+- 64 registers of mask and align do not pair with the RTL by name in the `rtl` check (320 on the first pass);
+  equivalence of the netlists passes.
+- ECO 1 fits the limit only through the SRAM BIST port, whose timing the SRAM's Liberty does not give, and counts 390
+  cells on the current netlist, 10 under the limit. No spare-gate pool is placed. Neither ECO has been applied to a
+  routed database.
 - The 1,500 + 20 x 64-byte run reaches 3,938 bytes per 1,000 cycles.
 - The locked planned size of 66,000 cells is twice the requirements' 33,000 per netlist.
+- The floorplan script sizes the core from the netlist instead of holding the frozen outline.
 
 ## Design review findings
 
@@ -78,10 +97,10 @@ Open, each with its figure in `signoff/pending`:
 | R1 short packets | covered: workload 4,204 against 3,990, short lengths 3,803 against the stated 3,766 |
 | R2 release records | covered: the `long_short` run checks order and ICVs; its figure 3,938 stays open |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
-| R4 engine loop | single-engine trial met (+0.217 ns at global route); -0.13 ns in the engine state loop at placement; the routed block misses by 2.58 ns, worst in mask and align |
-| R5 SRAM hold | the SRAM branch leads by 1.05 ns on the means, but hold still misses by 0.47 ns at fast on the K3 SRAMs, whose clocks arrive latest |
-| R6 engines in the spine | not met: the region densities hold, but global routing overflows (`runs/flow_first_route.rst`) |
-| R7 ECO 1 size | 376 cells through the BIST port, 828 without it (`runs/eco_patch_count.rst`); the routed ECO run is not done |
+| R4 engine loop | single-engine trial met (+0.217 ns at global route); on the second pass the engines are off the worst paths after their regions went to 60% and closed to the glue (global route -2.08 ns after repair against -6.89 ns); the routed block misses by 5.39 ns in the dispatch region (`runs/route_second.rst`, `runs/signoff_second.rst`) |
+| R5 SRAM hold | the SRAM branch leads by 0.914 ns after the tree and 0.557 ns on the routed block, but hold misses by 0.45 ns at slow on the K2 SRAM data pins, with no hold repair after global route (`runs/signoff_second.rst`) |
+| R6 engines in the spine | the second floorplan routes without overflow and without detailed-routing violations; 138 nets detoured at global route, 34 of them in the dispatch region (`runs/route_second.rst`) |
+| R7 ECO 1 size | 390 cells on the current netlist through the BIST port (376 on the first), 828 without it (`runs/eco_patch_count.rst`); no spare-gate pool, and the routed ECO run is not done |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
 
@@ -100,14 +119,15 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state and ECO-count
-checks. It takes about 12 minutes on 8 threads.
+checks. It takes about 13 minutes on 8 threads when the machine is otherwise idle.
 
 | Command | Does |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place` | the flow to synthesis, floorplan, global placement (`FLOW_RUN=name` picks the build folder) |
 | `make place-timing` | repair_design, detailed placement and setup repair at placement, with the worst slack by register group |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it |
-| `make signoff` | the whole level from a clean build folder to GDS, then `signoff run` and `make own-checks`; fails where any of them fails (hours, outside CI) |
+| `make signoff` | the whole level from a clean build folder to GDS, then `signoff run` and `make own-checks` on the flow's routed database; fails where any of them fails (hours, outside CI) |
+| `make eco-timing`, `make eco-timing-final` | setup and hold repair on the routed database, written as the `eco_timing` flow variant, then its final report and GDS; not in the release, since its incremental route detours the changed nets (`runs/route_second.rst`) |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion and skew, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make picture` | the layout picture in `runs/` |
