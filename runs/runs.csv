@@ -33,4 +33,4 @@ grt_regions_60,52db1df,5_1_grt,-2.47,-55.25,,0,,,engine regions 60% and closed t
 route_second,52db1df,6_final,-4.37,-613.2,-0.459,0,0 (router),1484417,placement B; 10 rounds of detailed routing on 14 threads in 34.5 min; 8.19 m of wire; final report's figures; runs/route_second.rst
 eco_timing_second_a,8dab358,6_1_fill (eco_timing),-10.048,-1974.5,-0.107,,159 (router; 5 rounds),,routed database of route_second; hold repaired; incremental route detoured the changed nets (138 -> 368 detoured); not released
 eco_timing_second_b,8dab358,6_1_fill (eco_timing),-15.872,-1855.2,-0.189,,27 (router; 15 rounds),,script of 8dab358 with the adjustment setting of 3d2dd66 and an uncommitted marking of detoured nets; ECO adjustments 0.20 / 0.15 / 0.05 and the 138 detoured nets' wires taken off; worse; not released
-signoff_second,3d2dd66,6_final (base),-5.39,-1101,-0.455,0,0 (deck),1484417,full signoff run in both modes: SIGNOFF FAIL with 24 checks passed; routing / lvs / drc pass; 137.36 mW; IR drop 0.21% VSS and 0.19% VDD; runs/signoff_second.rst
+signoff_second,3d2dd66,6_final (base),-5.39,-1101,-0.455,0,0 (deck),1484417,full signoff run in both modes: SIGNOFF OPEN with 24 checks passed and rtl / antenna / slack / clocks / electrical on the pending list; routing / lvs / drc pass; 137.36 mW; IR drop 0.21% VSS and 0.19% VDD; runs/signoff_second.rst

@@ -5,8 +5,12 @@ Second full sign-off run
 (``runs/route_second.rst``, placement B, flow of 52db1df), the flow's routed database before any timing ECO
 (``base``), in both modes (``func``, ``shift``) at the slow, typical and fast corners. The same database was judged
 first by a run of the same configuration with ``[files]`` pointed at ``base`` by hand (``--out build/signoff/base -j
-8``), which ended in SIGNOFF FAIL with 24 checks passed after about 73 minutes, the DRC deck last at 4,375 s. The
-figures below are that run's; the recorded run reads the same files, and its figures are in ``runs/signoff.csv``.
+8``), which ended in SIGNOFF FAIL with 24 checks passed after about 73 minutes, the DRC deck last at 4,375 s. Under its
+own name, ``signoff_base``, none of the pending rows (written for ``ah_transform``) applied, and it had no row in
+``runs/signoff.csv``. The recorded run, on ``signoff/pending`` of 061d307, took about 72 minutes (the DRC deck last
+at 3,689 s) and ended in SIGNOFF OPEN
+(not signed off): 24 checks passed, and the five that failed (rtl, antenna, slack, clocks, electrical) are all on the
+pending list. Both runs give the same figures, below; ``runs/signoff.csv`` holds the recorded run's 16.
 
 Results
 -------
@@ -57,7 +61,7 @@ Results
        ``u_mask_align.carry_lanes_q[0]`` has no partner; equiv, which compares the netlists, passes
    * - record
      - error in the first run only
-     - it had no row in ``runs/signoff.csv`` under its own name; the recorded run writes the rows
+     - it had no row in ``runs/signoff.csv`` under its own name; the recorded run wrote the rows (N/A there)
 
 Against the first run (``runs/signoff_first.rst``), routing, LVS and DRC now pass (27,573 router markers, 330 shorts
 and 5,885 deck markers before), the antennas fell from 1,059 to 973 nets and the unpaired registers from 320 to 64.

@@ -17,9 +17,10 @@ region at the south-west of the spine. `runs/6_final_congestion.png` is the firs
 
 **This design is not signed off.** The second pass routes the full block clean: no global-route overflow, no
 detailed-routing violation, and sign-off's routing, LVS and DRC checks pass. The full `signoff` run on it, in both
-modes at every corner, ends in SIGNOFF FAIL: 24 checks pass, and it fails on slack (setup -5.39 ns at slow, in the
-dispatch region; hold -0.45 ns), electrical limits on the same nets, clock slew at typical, 973 antenna nets with
-antenna repair off, and 64 registers of mask and align that do not pair with the RTL (`runs/signoff_second.rst`).
+modes at every corner, ends in SIGNOFF OPEN: 24 checks pass, and the five that fail are all listed open in
+`signoff/pending`: slack (setup -5.39 ns at slow, in the dispatch region; hold -0.45 ns), electrical limits on the
+same nets, clock slew at typical and port skew, 973 antenna nets with antenna repair off, and 64 registers of mask and
+align that do not pair with the RTL (`runs/signoff_second.rst`). Only SIGNOFF PASS would be signed off.
 The timing ECO stage repairs hold but makes setup worse once its changes are routed, so the released layout is the
 database before it. Figures below are from the runs named, at the commit given.
 
