@@ -120,7 +120,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state and ECO-count
-checks. It takes about 13 minutes on 8 threads when the machine is otherwise idle.
+checks. It took 13 to 17 minutes on 8 threads of an otherwise idle machine (02b2d91, 257aece).
 
 | Command | Does |
 | --- | --- |
