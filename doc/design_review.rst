@@ -25,8 +25,10 @@ Each row stays open until the test or run in its last column has passed. The REA
      - A 1,500-byte packet holds one engine for 1,034 cycles while about 45 short packets finish behind it. Their records
        in flops would need 4,000 to 5,000 flops.
      - high
-     - Release records are written into the packet buffer (128 slots), and the dispatch keeps only done bits.
-     - bench run ``long_short``
+     - Release records are written into the packet buffer, one slot for each of at most 64 packets in flight, and the
+       dispatch keeps only done bits. The raw ring takes the other 448 addresses, which a 1,500-byte packet followed by
+       twenty 64-byte packets needs to keep every engine busy.
+     - bench run ``long_short`` (4,380 bytes per 1,000 cycles) and the ``capacity`` run
    * - R3
      - An IPv6 header 0x6B812345 must enter the MAC as 0x60000000. Zeroing or keeping byte 0 whole is wrong either way.
      - high

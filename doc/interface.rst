@@ -140,10 +140,10 @@ Packet output
      - 4
      - The packet's status (below), the same on every beat of the packet.
 
-Besides its two-beat input register and its output queue of five beats, the block holds at most 127 packets and at
-most 382 stream beats. A packet whose beats have all entered the output queue no longer counts. While ``out_ready``
-stays low, the block therefore takes at least the first 127 packets or the first 382 beats, whichever ends first, and at
-most the first 132 packets or the first 387 beats, whichever ends first, plus two beats. Then it keeps ``in_ready``
+Besides its two-beat input register and its output queue of five beats, the block holds at most 64 packets and at
+most 446 stream beats. A packet whose beats have all entered the output queue no longer counts. While ``out_ready``
+stays low, the block therefore takes at least the first 64 packets or the first 446 beats, whichever ends first, and at
+most the first 69 packets or the first 451 beats, whichever ends first, plus two beats. Then it keeps ``in_ready``
 low.
 
 Packets leave in exactly the order in which they arrived, with the same beats, flags and byte count. The only bytes that

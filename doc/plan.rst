@@ -54,7 +54,7 @@ Units
      - four macros, two banks of 256 x 128 bits, ring of 512 blocks, engine read arbitration
    * - packet buffer
      - ``ah_packet_buffer``
-     - four macros, two banks, raw ring of 384 beats and 128 record slots
+     - four macros, two banks, raw ring of 448 beats and 64 record slots
    * - dispatch
      - ``ah_dispatch``
      - descriptor queue, key reads, engine assignment, record writes, done bits
@@ -98,14 +98,15 @@ Shared numbers
      - Value
      - Reason
    * - packet tag
-     - 7 bits, at most 127 packets in flight
-     - indexes the record slots and the done bits
+     - 7 bits, at most 64 packets in flight
+     - indexes the done bits, and its low six bits the record slots
    * - raw ring
-     - 384 beats (packet buffer addresses 0 to 383)
-     - holds a 1,500-byte packet and the 47 short packets that two other engines finish behind it (about 360 beats)
+     - 448 beats (packet buffer addresses 0 to 447)
+     - keeps every engine busy on a 1,500-byte packet followed by twenty 64-byte packets, repeated (derived under
+       Packet buffer)
    * - record slots
-     - 128 (packet buffer address 384 + tag)
-     - one per tag
+     - 64 (packet buffer address 448 + tag[5:0])
+     - one per packet in flight
    * - copy ring
      - 512 blocks
      - holds the same case (about 280 blocks)
@@ -144,7 +145,7 @@ Input stage
 ``in_ready`` comes from a flop (a two-entry skid buffer). A beat goes out on ``beat_`` only while ``raw_full`` is low, and
 ``raw_write`` is exactly ``beat_valid & beat_ready``, so the raw ring and the aligner always see the same beats. The
 sideband is captured at ``in_sop`` and held on every beat of the packet. The tag counts packets from 0 and wraps at 128.
-A new packet (a ``beat_sop`` beat) waits while 127 packets are in flight, a count that rises at each ``beat_sop``
+A new packet (a ``beat_sop`` beat) waits while 64 packets are in flight, a count that rises at each ``beat_sop``
 transfer and falls at each ``release_valid`` pulse. ``event_rx`` pulses the cycle after each ``in_sop`` beat is taken at the port.
 
 Parser and mask-and-align
@@ -213,16 +214,25 @@ Packet buffer
    module ah_packet_buffer (
      input  logic clk, rst_n, scan_en,
      input  logic raw_write, input logic [127:0] raw_data, output logic raw_full,
-     input  logic rec_wr_valid, output logic rec_wr_ready, input logic [6:0] rec_wr_tag, input logic [127:0] rec_wr_data,
-     input  logic rd_req, input logic rd_record, input logic [6:0] rd_tag,
+     input  logic rec_wr_valid, output logic rec_wr_ready, input logic [5:0] rec_wr_tag, input logic [127:0] rec_wr_data,
+     input  logic rd_req, input logic rd_record, input logic [5:0] rd_tag,
      output logic rd_grant, output logic rd_data_valid, output logic [127:0] rd_data
    );
 
-Raw beats are written in order into a ring of 384 beats and read in the same order (``rd_record`` = 0). A record read
-(``rd_record`` = 1) reads slot ``rd_tag`` at address 384 + tag. Bank and word as in the copy buffer. A raw write is never
+Raw beats are written in order into a ring of 448 beats and read in the same order (``rd_record`` = 0). A record read
+(``rd_record`` = 1) reads slot ``rd_tag`` at address 448 + slot. The slot is the low six bits of the packet tag. Bank and word as in the copy buffer. A raw write is never
 refused, so ``raw_full`` (a flop) is high while fewer than three beats are free. Per bank, a raw write comes first, then
 a record write, then a read. A record waits in a one-entry register until its bank is free, and a read of a bank that
 holds a pending write waits, so a record is never read ahead of its own write.
+
+The split of the 512 addresses comes from the run of a 1,500-byte packet followed by twenty 64-byte packets. A
+1,500-byte packet holds its engine for 1,034 cycles, and at full rate the next one arrives about 640 cycles later, so
+the other two engines finish the twenty short packets, start the next long packet and work through most of its short
+packets before the first long packet can leave. The ring then holds two long packets and up to forty short ones
+besides the head of the next packet. With 384 beats the ring stayed full for 44% of the run and the engines lost 7.3%
+of their cycles. At 448 beats the ring still fills for 2.4% of the run, but no engine waits. Records are needed only for
+the packets in flight, which peak at 43 in that run and at 24 in the workload, so 64 slots are enough and a
+packet waits at the input stage while 64 are in flight.
 
 Key store
 ~~~~~~~~~

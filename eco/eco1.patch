@@ -938,8 +938,8 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
 +  endtask
 +
    // CAPACITY WITH THE OUTPUT HELD
-   localparam int PACKET_LIMIT = 127;
-   localparam int BEAT_LIMIT   = 382;
+   localparam int PACKET_LIMIT = 64;
+   localparam int BEAT_LIMIT   = 446;
 @@ -2125,6 +2204,7 @@
          "short": test_short();
          "capacity": test_capacity();

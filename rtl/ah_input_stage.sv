@@ -132,7 +132,7 @@ module ah_input_stage (
   // PACKET TAGS AND FLIGHT COUNT
   logic [6:0] tag_q;
   logic [6:0] in_flight_q;
-  logic       flight_full_q;             // in_flight_q is 127
+  logic       flight_full_q;             // in_flight_q is 64, one per record slot
   logic       flight_up;
   logic       flight_down;
   logic       event_rx_q;
@@ -152,7 +152,7 @@ module ah_input_stage (
       end
       if (flight_up) begin
         in_flight_q   <= in_flight_q + 7'd1;
-        flight_full_q <= (in_flight_q == 7'd126);
+        flight_full_q <= (in_flight_q == 7'd63);
       end else if (flight_down) begin
         in_flight_q   <= in_flight_q - 7'd1;
         flight_full_q <= 1'b0;

@@ -1,4 +1,4 @@
-// Packet buffer holding the raw packets in arrival order and one release record per tag.
+// Packet buffer holding the raw packets in arrival order and the release records of the packets in flight.
 module ah_packet_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -8,17 +8,20 @@ module ah_packet_buffer (
   output logic         raw_full,
   input  logic         rec_wr_valid,
   output logic         rec_wr_ready,
-  input  logic [6:0]   rec_wr_tag,
+  input  logic [5:0]   rec_wr_tag,
   input  logic [127:0] rec_wr_data,
   input  logic         rd_req,
   input  logic         rd_record,
-  input  logic [6:0]   rd_tag,
+  input  logic [5:0]   rd_tag,
   output logic         rd_grant,
   output logic         rd_data_valid,
   output logic [127:0] rd_data
 );
 
-  localparam int RAW_BEATS = 384;
+  // The record slots take the top 64 addresses and are indexed by the low
+  // six tag bits. The input stage holds at most 64 packets in flight, so
+  // two live tags never share a slot.
+  localparam int RAW_BEATS = 448;
   localparam int FULL_LEVEL = RAW_BEATS - 2;
 
   // RAW WRITE REGISTER
@@ -54,7 +57,7 @@ module ah_packet_buffer (
   // rec_wr_ready and the read grant start from flops here. A new record is
   // taken in the cycle that the held one is written.
   logic         rec_pending_q;
-  logic [6:0]   rec_tag_q;
+  logic [5:0]   rec_tag_q;
   logic [127:0] rec_data_q;
   logic         rec_accept;
   logic         rec_write_now;
@@ -104,7 +107,7 @@ module ah_packet_buffer (
   logic [8:0] read_addr;
   logic       read_bank;
 
-  assign read_addr = rd_record ? {2'b11, rd_tag} : raw_rd_ptr_q;
+  assign read_addr = rd_record ? {3'b111, rd_tag} : raw_rd_ptr_q;
   assign read_bank = read_addr[0];
   assign rd_grant  = rd_req && !bank_busy_q[read_bank];
 
@@ -165,7 +168,7 @@ module ah_packet_buffer (
         bank_address[b]    = raw_pending_addr_q[8:1];
         bank_write_data[b] = raw_pending_data_q;
       end else if (rec_here) begin
-        bank_address[b]    = {2'b11, rec_tag_q[6:1]};
+        bank_address[b]    = {3'b111, rec_tag_q[5:1]};
         bank_write_data[b] = rec_data_q;
       end else begin
         bank_address[b]    = read_addr[8:1];

@@ -339,11 +339,11 @@ module ah_transform #(
     .raw_full      (raw_full),
     .rec_wr_valid  (rec_wr_valid),
     .rec_wr_ready  (rec_wr_ready),
-    .rec_wr_tag    (rec_wr_tag),
+    .rec_wr_tag    (rec_wr_tag[5:0]),
     .rec_wr_data   (rec_wr_data),
     .rd_req        (pb_rd_req),
     .rd_record     (pb_rd_record),
-    .rd_tag        (pb_rd_tag),
+    .rd_tag        (pb_rd_tag[5:0]),
     .rd_grant      (pb_rd_grant),
     .rd_data_valid (pb_rd_data_valid),
     .rd_data       (pb_rd_data)

@@ -2031,8 +2031,8 @@ module ah_transform_tb;
   endtask
 
   // CAPACITY WITH THE OUTPUT HELD
-  localparam int PACKET_LIMIT = 127;
-  localparam int BEAT_LIMIT   = 382;
+  localparam int PACKET_LIMIT = 64;
+  localparam int BEAT_LIMIT   = 446;
   localparam int QUEUE_BEATS  = 5;  // output queue: packets wholly in it are no longer held
   localparam int INPUT_BEATS  = 2;  // input register
   localparam int QUIET_CYCLES = 2500;
@@ -2107,12 +2107,12 @@ module ah_transform_tb;
     byte_queue_t options;
     load_sas('{12, 13});
 
-    // one-beat packets: the packet limit binds at 127 beats
+    // one-beat packets: the packet limit binds at 64 beats
     packets = {};
     for (int n = 0; n < 140; n++) packets.push_back(cut_packet("IPv4 in one beat", 12, n % 2, $urandom_range(0, 3), 16));
     fill_held("one-beat packets", packets);
 
-    // two-beat packets: the packet limit binds at 254 beats
+    // two-beat packets: the packet limit binds at 128 beats
     packets = {};
     for (int n = 0; n < 140; n++) begin
       if (n % 2) begin
@@ -2126,15 +2126,15 @@ module ah_transform_tb;
     end
     fill_held("two-beat packets", packets);
 
-    // three-beat MAC packets: 381 beats, so the packet limit still binds
+    // three-beat MAC packets: the packet limit binds at 192 beats
     packets = {};
     for (int n = 0; n < 140; n++) packets.push_back(short_mac_packet(12 + n % 2, 44, $urandom_range(0, 4)));
     fill_held("three-beat packets", packets);
 
-    // four-beat MAC packets: the beat limit binds at 382
+    // seven-beat MAC packets: the beat limit binds at 446, two beats before the packet limit
     packets = {};
-    for (int n = 0; n < 100; n++) packets.push_back(short_mac_packet(12 + n % 2, 64, 0));
-    fill_held("four-beat packets", packets);
+    for (int n = 0; n < 100; n++) packets.push_back(short_mac_packet(12 + n % 2, 112, 0));
+    fill_held("seven-beat packets", packets);
 
     // long packets
     packets = {};

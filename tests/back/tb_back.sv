@@ -251,11 +251,11 @@ module tb_back #(
     .raw_full      (raw_full),
     .rec_wr_valid  (rec_wr_valid),
     .rec_wr_ready  (rec_wr_ready),
-    .rec_wr_tag    (rec_wr_tag),
+    .rec_wr_tag    (rec_wr_tag[5:0]),
     .rec_wr_data   (rec_wr_data),
     .rd_req        (pb_rd_req),
     .rd_record     (pb_rd_record),
-    .rd_tag        (pb_rd_tag),
+    .rd_tag        (pb_rd_tag[5:0]),
     .rd_grant      (pb_rd_grant),
     .rd_data_valid (pb_rd_data_valid),
     .rd_data       (pb_rd_data)
@@ -396,7 +396,7 @@ module tb_back #(
     logic offered;
     int   tag;
 
-    while (started - released >= 127) @(posedge clk);
+    while (started - released >= 64) @(posedge clk);
     tag            = (n - epoch_first) % 128;
     tag_owner[tag] = n;
     started++;

@@ -59,11 +59,11 @@ module tb_buffers;
   logic         pb_raw_full;
   logic         pb_rec_valid;
   logic         pb_rec_ready;
-  logic [6:0]   pb_rec_tag;
+  logic [5:0]   pb_rec_tag;
   logic [127:0] pb_rec_data;
   logic         pb_rd_req;
   logic         pb_rd_record;
-  logic [6:0]   pb_rd_tag;
+  logic [5:0]   pb_rd_tag;
   logic         pb_rd_grant;
   logic         pb_rd_data_valid;
   logic [127:0] pb_rd_data;
@@ -191,14 +191,14 @@ module tb_buffers;
   // The ring level, the raw write that the buffer holds for one cycle, the
   // record that it holds until its bank is free and the expected read data
   // are followed here independently of the RTL.
-  logic [127:0] raw_model [384];
-  logic [127:0] record_model [128];
+  logic [127:0] raw_model [448];
+  logic [127:0] record_model [64];
   int           raw_written;
   int           raw_read;
   logic         raw_pending;
   logic [8:0]   raw_pending_addr;
   logic         record_pending;
-  logic [6:0]   record_pending_tag;
+  logic [5:0]   record_pending_tag;
   logic [127:0] record_pending_data;
   logic [127:0] packet_expect_1;
   logic [127:0] packet_expect_2;
@@ -224,11 +224,11 @@ module tb_buffers;
 
       level = raw_written - raw_read;
       checks++;
-      if (pb_raw_full !== (level >= 382)) begin
+      if (pb_raw_full !== (level >= 446)) begin
         fail($sformatf("packet buffer: raw_full %b at level %0d", pb_raw_full, level));
       end
 
-      read_bank = pb_rd_record ? pb_rd_tag[0] : 1'((raw_read % 384) % 2);
+      read_bank = pb_rd_record ? pb_rd_tag[0] : 1'((raw_read % 448) % 2);
 
       // Raw write first, then the held record, then read, per bank. A
       // record waits in the buffer, and its bank stays closed to reads
@@ -257,7 +257,7 @@ module tb_buffers;
       packet_read_2 <= packet_read_1;
       packet_expect_2 <= packet_expect_1;
       if (pb_rd_grant) begin
-        packet_expect_1 <= pb_rd_record ? record_model[pb_rd_tag] : raw_model[raw_read % 384];
+        packet_expect_1 <= pb_rd_record ? record_model[pb_rd_tag] : raw_model[raw_read % 448];
       end
       if (pb_rd_data_valid !== packet_read_2) begin
         fail("packet buffer: rd_data_valid is not two cycles after the grant");
@@ -269,7 +269,7 @@ module tb_buffers;
         end
       end
 
-      raw_addr = 9'(raw_written % 384);
+      raw_addr = 9'(raw_written % 448);
       raw_pending      <= pb_raw_write;
       raw_pending_addr <= raw_addr;
       if (pb_raw_write) begin
@@ -502,9 +502,9 @@ module tb_buffers;
 
   task automatic test_packet_fill();
     int writes;
-    // Raw beats go in while raw_full is low. It must rise at 382 beats.
+    // Raw beats go in while raw_full is low. It must rise at 446 beats.
     writes = 0;
-    for (int c = 0; c < 400; c++) begin
+    for (int c = 0; c < 470; c++) begin
       pb_raw_want <= 1'b1;
       pb_raw_data <= pattern(3, c);
       @(posedge clk);
@@ -513,21 +513,21 @@ module tb_buffers;
     pb_raw_want <= 1'b0;
     @(posedge clk);
     checks++;
-    if (writes != 382) begin
-      fail($sformatf("packet buffer: %0d raw beats written until raw_full, expected 382", writes));
+    if (writes != 446) begin
+      fail($sformatf("packet buffer: %0d raw beats written until raw_full, expected 446", writes));
     end
     $display("packet buffer fill: %0d raw beats before raw_full", writes);
   endtask
 
   task automatic test_packet_random(input int cycles);
-    logic [127:0] tags_written;
+    logic [63:0] tags_written;
     tags_written = '0;
     for (int c = 0; c < cycles; c++) begin
       pb_raw_want  <= ($urandom % 3) != 0;
       pb_raw_data  <= pattern(4, c);
       if (!pb_rec_valid || pb_rec_ready) begin
         pb_rec_valid <= ($urandom % 3) == 0;
-        pb_rec_tag   <= 7'($urandom);
+        pb_rec_tag   <= 6'($urandom);
         pb_rec_data  <= pattern(5, c);
       end
       if (pb_rec_valid && pb_rec_ready) begin
@@ -535,11 +535,11 @@ module tb_buffers;
       end
       if (!pb_rd_req || pb_rd_grant) begin
         logic record;
-        logic [6:0] tag;
+        logic [5:0] tag;
         int level;
         level  = raw_written - raw_read - ((pb_rd_req && pb_rd_grant && !pb_rd_record) ? 1 : 0);
         record = ($urandom % 2) == 0;
-        tag    = 7'($urandom);
+        tag    = 6'($urandom);
         if (record && tags_written[tag]) begin
           pb_rd_req    <= 1'b1;
           pb_rd_record <= 1'b1;

@@ -962,7 +962,7 @@ module ah_front_tb;
     idle_input();
     wait_drained(100000);
 
-    // At most 127 packets in flight
+    // At most 64 packets in flight
     random_stalls = 0;
     hold_release = 1;
     repeat (20) @(posedge clk);
@@ -980,8 +980,8 @@ module ah_front_tb;
         end
       join_none
       repeat (1500) @(posedge clk);
-      check(descriptors - descriptors_before == 127, $sformatf("127 packets in flight, %0d descriptors", descriptors - descriptors_before));
-      check(u_input_stage.in_flight_q == 7'd127 && beat_valid == 1'b0, "new packet held at 127 in flight");
+      check(descriptors - descriptors_before == 64, $sformatf("64 packets in flight, %0d descriptors", descriptors - descriptors_before));
+      check(u_input_stage.in_flight_q == 7'd64 && beat_valid == 1'b0, "new packet held at 64 in flight");
       hold_release = 0;
       wait (sent);
       idle_input();
