@@ -38,6 +38,11 @@ with their RTL bits. The RTL did not change, but the netlist has 1,047,264 um2 o
 still sizes the core from the netlist, gives 2,711.04 x 1,806.84 um (48.01%) and a die of 2,730.24 x 1,829.52 um
 (4.995 mm2), inside the frozen outline but not equal to it. Holding the script to the frozen outline is open.
 
+One RTL change followed freeze, for the `long_short` run that missed 3,990: the packet buffer splits its 512 addresses
+into a raw ring of 448 beats and 64 record slots instead of 384 and 128, and at most 64 packets are in flight instead
+of 127 (`runs/long_short_trace.rst`). The SRAMs, the engines and the tags are unchanged. The synthesized and routed
+figures in this file, and the coverage and mutant figures, are from the RTL before that change.
+
 ## Targets and results
 
 | Target (specification) | Measured | Run, commit |
@@ -45,8 +50,8 @@ still sizes the core from the netlist, gives 2,711.04 x 1,806.84 um (48.01%) and
 | core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -5.39 ns worst setup slack on the routed block (1,223 of 21,529 endpoints miss), in the dispatch region; -0.23 ns at typical; -2.58 ns on the first pass | `signoff run`, `runs/signoff_second.rst`, 52db1df; `runs/signoff_first.rst`, f46cd16 |
 | hold at fast, 50 ps uncertainty | -0.39 ns at fast (305 endpoints) on packet-buffer scan-data pins; -0.45 ns at slow on the K2 SRAM data pins; no hold repair after global route | `signoff run`, `runs/signoff_second.rst`, 52db1df |
 | SRAM clocks about 0.9 ns ahead of the flops at slow | 0.914 ns after the tree; 0.557 ns on the means of the routed block, SRAM arrivals within 0.157 ns | `after_clock_tree.tcl`, `make check-clocks`, 52db1df |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,204 | bench run `workload`, 1833063; `signoff run`, `runs/signoff_second.rst`, 52db1df |
-| 1,500-byte packet followed by twenty 64-byte packets | 3,938 (1.3% under 3,990, listed open) | bench run `long_short`, 1833063 |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 with the packet buffer's new split; 4,204 before | bench run `workload`, `runs/long_short_trace.rst`; `signoff run`, `runs/signoff_second.rst`, 52db1df |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380 on the RTL with the packet buffer's new split (3,938 before) | bench run `long_short`, `runs/long_short_trace.rst` |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short`, 1833063 |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 58,331 logic cells besides buffers and ties, 64,670 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines) | `signoff run`, `runs/signoff_second.rst`, 52db1df; `runs/synth_engine_count.rst`, 3a6430f |
 | 48% starting utilization, 1.5:1, long side east-west | 48.01% at the floorplan, 56.94% on the routed block; core 2,711.04 x 1,806.84 um | `make check-utilization`, 52db1df |
@@ -87,7 +92,6 @@ Open, each with its figure in `signoff/pending`:
 - ECO 1 fits the limit only through the SRAM BIST port, whose timing the SRAM's Liberty does not give, and counts 390
   cells on the current netlist, 10 under the limit. No spare-gate pool is placed. Neither ECO has been applied to a
   routed database.
-- The 1,500 + 20 x 64-byte run reaches 3,938 bytes per 1,000 cycles.
 - The locked planned size of 66,000 cells is twice the requirements' 33,000 per netlist.
 - The floorplan script sizes the core from the netlist instead of holding the frozen outline.
 
@@ -95,8 +99,8 @@ Open, each with its figure in `signoff/pending`:
 
 | Finding (`doc/design_review.rst`) | Where it stands |
 | --- | --- |
-| R1 short packets | covered: workload 4,204 against 3,990, short lengths 3,803 against the stated 3,766 |
-| R2 release records | covered: the `long_short` run checks order and ICVs; its figure 3,938 stays open |
+| R1 short packets | covered: workload 4,231 against 3,990, short lengths 3,803 against the stated 3,766 |
+| R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 once the raw ring has 448 beats and the records 64 slots (`runs/long_short_trace.rst`) |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
 | R4 engine loop | single-engine trial met (+0.217 ns at global route); on the second pass the engines are off the worst paths after their regions went to 60% and closed to the glue (global route -2.08 ns after repair against -6.89 ns); the routed block misses by 5.39 ns in the dispatch region (`runs/route_second.rst`, `runs/signoff_second.rst`) |
 | R5 SRAM hold | the SRAM branch leads by 0.914 ns after the tree and 0.557 ns on the routed block, but hold misses by 0.45 ns at slow on the K2 SRAM data pins, with no hold repair after global route (`runs/signoff_second.rst`) |
