@@ -54,7 +54,10 @@ of 4,360 because the window does not hold a whole number of groups.
 Results
 -------
 
-All twelve bench runs pass before and after, on Verilator with the kit's SRAM and cell models.
+All twelve bench runs pass before and after, on Verilator with the kit's SRAM and cell models. After the change,
+``signoff run signoff/ah_transform.toml --only bench`` also passes its 16 items with the same three throughput figures.
+``runs/signoff.csv`` still holds 3,938 for ``long_short``, so the sign-off ``record`` check will differ by more than 2%
+until the next recorded run.
 
 .. list-table::
    :header-rows: 1
