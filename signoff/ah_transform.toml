@@ -123,8 +123,3 @@ input_ns = [0.0, 1.77]
 output_ns = [0.0, 1.77]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# The outline of the frozen netlist: a die of 2,732.64 x 1,833.30 um.
-[[goal]]
-figure = "die_area_um2"
-max = 5009750
