@@ -124,6 +124,16 @@ foreach pin $register_pins {
 check [expr {[llength $register_pins] > 0 && $unclocked == 0}] \
   "$mode $corner: [llength $register_pins] register clock pins, $unclocked reached by no clock"
 
+# BUDGETS
+# Per clock and corner: the largest spread of the flops' arrivals and of the SRAM clocks, the largest mean insertion,
+# and the window of the SRAM lead on the means (doc/plan.rst, Clock budgets). The shift mode holds the same tree.
+set budgets [dict create \
+  slow [dict create core_clk {spread 0.71 insertion 3.5} ctrl_clk {spread 0.50 insertion 3.5} \
+    sram_spread 0.20 sram_lead {0.8 1.0}] \
+  fast [dict create core_clk {spread 0.40 insertion 2.0} ctrl_clk {spread 0.30 insertion 2.0} \
+    sram_spread 0.12 sram_lead {0.35 0.65}]]
+set budget [dict get $budgets $corner]
+
 # The SRAMs are registers to the timer, the clock gates are not, so their clock pins are found by name.
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "lib_pin_name == CLK"]
@@ -167,6 +177,12 @@ foreach clock_name {core_clk ctrl_clk} {
   lassign [summary $flops] flop_min flop_mean flop_max
   puts [format "FIGURE  %s %s %s flops: insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
     $mode $corner $clock_name $flop_min $flop_mean $flop_max [expr {$flop_max - $flop_min}]]
+  set spread_budget [dict get $budget $clock_name spread]
+  set insertion_budget [dict get $budget $clock_name insertion]
+  check [expr {$flop_max - $flop_min <= $spread_budget}] [format "%s %s %s: flop arrivals spread over %.3f ns (budget %.2f)" \
+    $mode $corner $clock_name [expr {$flop_max - $flop_min}] $spread_budget]
+  check [expr {$flop_mean <= $insertion_budget}] [format "%s %s %s: mean insertion %.3f ns (budget %.2f)" \
+    $mode $corner $clock_name $flop_mean $insertion_budget]
 
   set gates [dict get $groups gates]
   if {[llength $gates] > 0} {
@@ -186,6 +202,13 @@ foreach clock_name {core_clk ctrl_clk} {
       $mode $corner $clock_name $sram_min $sram_mean $sram_max [expr {$sram_max - $sram_min}]]
     puts [format "FIGURE  %s %s %s SRAM lead on the flops: %.3f ns on the means, %.3f ns from the latest SRAM to the earliest flop" \
       $mode $corner $clock_name [expr {$flop_mean - $sram_mean}] [expr {$flop_min - $sram_max}]]
+    set sram_spread [dict get $budget sram_spread]
+    lassign [dict get $budget sram_lead] lead_low lead_high
+    set lead [expr {$flop_mean - $sram_mean}]
+    check [expr {$sram_max - $sram_min <= $sram_spread}] [format "%s %s core_clk: SRAM clocks spread over %.3f ns (budget %.2f)" \
+      $mode $corner [expr {$sram_max - $sram_min}] $sram_spread]
+    check [expr {$lead >= $lead_low && $lead <= $lead_high}] [format "%s %s core_clk: SRAM lead %.3f ns on the means (budget %.2f to %.2f)" \
+      $mode $corner $lead $lead_low $lead_high]
   }
 }
 

@@ -461,6 +461,41 @@ buffers until the SRAM clocks lie within about 0.2 ns of each other, and delay c
 between 0.8 and 1.0 ns ahead of the mean flop arrival at slow. That lead covers the SRAM input hold and adds to every
 read path, and it comes off every path into an SRAM.
 
+Clock budgets. The tree is held on the routed block, at each corner and in both modes, to the budgets below, and
+``checks/clock_check.tcl`` fails where one is exceeded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - fast
+   * - ``core_clk`` flop arrivals, latest less earliest
+     - 0.71 ns
+     - 0.40 ns
+   * - ``ctrl_clk`` flop arrivals, latest less earliest
+     - 0.50 ns
+     - 0.30 ns
+   * - mean insertion of either clock
+     - 3.5 ns
+     - 2.0 ns
+   * - SRAM clock pins, latest less earliest
+     - 0.20 ns
+     - 0.12 ns
+   * - SRAM lead on the flops' mean
+     - 0.8 to 1.0 ns
+     - 0.35 to 0.65 ns
+
+The port budgets count from the mean arrival at the registers, and sign-off allows a port register 0.5 ns from it. A
+spread of 0.71 ns, a tenth of the period, keeps a register within 0.36 ns of the mean and leaves the rest for the
+difference between corners. Every register-to-register path loses up to the spread, so it is also the most that the
+engine loop can give away. Hold on the scan chains is the other bound: neighbours in a chain lie within one 40 um band,
+and at the fast corner a flop's clock-to-output of about 0.14 ns covers only about 0.1 ns of skew, so any larger
+difference between neighbouring leaves is paid for with hold buffers on the shift path. The fast budgets scale the slow
+ones by the ratio of the tree's delays at the two corners, about 0.55. The 5% derate costs a tenth of the insertion
+that two registers do not share, which is why the insertion is bounded too. The ``ctrl_clk`` domain is small and sits
+in band A and under the spine, so it gets a tighter spread.
+
 Clock gates are ``sg13g2_slgcp_1`` behind ``ah_clock_gate``, with ``scan_en`` as the test enable. They gate the engine
 state and round-key registers, the key staging and capture registers and every SRAM capture register.
 
@@ -502,6 +537,11 @@ Each engine takes 16 bytes in 11 cycles, 1.4545 bytes per cycle. The requirement
 141 MHz, so three engines must be busy 91.5% of the time. An engine spends 11 cycles on every block, the short last one
 included, so the rate depends on the number of blocks. ``interface.rst`` gives the guarantee by packet length.
 ``NUM_ENGINES`` is 3 or 4 and is set from the first synthesis of the whole block to come nearest 33,000 cells.
+
+Size as built. The first synthesis gave 51,770 logic cells with three engines and 59,708 with four, and the netlist of
+the present RTL has 58,331 logic cells besides buffers and ties, so ``NUM_ENGINES`` stays 3. An engine is about 8,000
+of them. The count is well above the 33,000 of the requirements because the kit has no flop with an enable, so every
+register that holds its value carries a multiplexer of its own, and scan replaces every flop.
 
 ECO readiness
 -------------
