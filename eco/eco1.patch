@@ -443,7 +443,7 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
    logic        egress_q;
    logic [5:0]  l3_offset_q;
 +  logic        esn_q;
-   logic [15:0] carry_lanes_q;            // lanes of a block taken from the previous beat
+   logic [15:1] carry_lanes_q;            // lanes of a block taken from the previous beat
    logic        packet_start;
    logic        beat_kept;
 @@ -157,6 +167,7 @@
@@ -451,7 +451,7 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
        egress_q    <= head.egress;
        l3_offset_q <= head.l3_offset;
 +      esn_q       <= head.esn;
-       for (int lane = 0; lane < 16; lane++) begin
+       for (int lane = 1; lane < 16; lane++) begin
          carry_lanes_q[lane] <= (5'(lane) + {1'b0, head.l3_offset[3:0]}) < 5'd16;
        end
 @@ -418,9 +429,16 @@

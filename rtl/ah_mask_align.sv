@@ -136,7 +136,7 @@ module ah_mask_align (
   logic [7:0]  sa_index_q;
   logic        egress_q;
   logic [5:0]  l3_offset_q;
-  logic [15:0] carry_lanes_q;            // lanes of a block taken from the previous beat
+  logic [15:1] carry_lanes_q;            // lanes of a block taken from the previous beat
   logic        packet_start;
   logic        beat_kept;
 
@@ -157,7 +157,7 @@ module ah_mask_align (
       sa_index_q  <= head.sa_index;
       egress_q    <= head.egress;
       l3_offset_q <= head.l3_offset;
-      for (int lane = 0; lane < 16; lane++) begin
+      for (int lane = 1; lane < 16; lane++) begin
         carry_lanes_q[lane] <= (5'(lane) + {1'b0, head.l3_offset[3:0]}) < 5'd16;
       end
     end
@@ -244,8 +244,11 @@ module ah_mask_align (
     end
   end
 
+  // Lane 0 of a block always comes from the previous beat, since the offset
+  // within the beat is at most 15, so it takes no flag.
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
+    merged[127 -: 8] = lane_byte(carry_q, 0);
+    for (int lane = 1; lane < 16; lane++) begin
       merged[127 - 8*lane -: 8] = carry_lanes_q[lane] ? lane_byte(carry_q, lane) : lane_byte(head_data, lane);
     end
   end

@@ -26,7 +26,7 @@ database before it. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1833063, the last to change `rtl/`. From here an RTL change needs a reason from a report,
+The RTL is frozen at commit 1833063. From here an RTL change needs a reason from a report,
 a review or a failing test, and CI runs coverage on every landing. The frozen netlist has 1,051,755 um2 of synthesized
 cells besides 1,304,527 um2 of SRAM, so 48% starting utilization at 1.5:1 gives a core of 2,713.44 x 1,810.62 um and a
 die of 2,732.64 x 1,833.30 um (5.010 mm2). The locked limits do not carry the outline yet, so
@@ -37,6 +37,11 @@ Since freeze, synthesis maps register arrays word by word (d5a0230), so that sig
 with their RTL bits. The RTL did not change, but the netlist has 1,047,264 um2 of cells, and the floorplan script, which
 still sizes the core from the netlist, gives 2,711.04 x 1,806.84 um (48.01%) and a die of 2,730.24 x 1,829.52 um
 (4.995 mm2), inside the frozen outline but not equal to it. Holding the script to the frozen outline is open.
+
+One RTL change followed freeze, for the sign-off `rtl` check's unmatched registers. Mask and align kept a flag flop
+for lane 0 of the carry that only ever loaded 1. Synthesis removed it, and with that flop unpaired the check could not
+prove the 64 window flops of lane 0. Lane 0 now takes the carry without a flag, and the second pass's routed database
+passes the `rtl` check against the changed RTL.
 
 ## Targets and results
 
