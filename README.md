@@ -26,7 +26,7 @@ database before it. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1833063, the last to change `rtl/`. From here an RTL change needs a reason from a report,
+The RTL is frozen at commit 1833063. From here an RTL change needs a reason from a report,
 a review or a failing test, and CI runs coverage on every landing. The frozen netlist has 1,051,755 um2 of synthesized
 cells besides 1,304,527 um2 of SRAM, so 48% starting utilization at 1.5:1 gives a core of 2,713.44 x 1,810.62 um and a
 die of 2,732.64 x 1,833.30 um (5.010 mm2). The locked limits do not carry the outline yet, so
@@ -38,10 +38,12 @@ with their RTL bits. The RTL did not change, but the netlist has 1,047,264 um2 o
 still sizes the core from the netlist, gives 2,711.04 x 1,806.84 um (48.01%) and a die of 2,730.24 x 1,829.52 um
 (4.995 mm2), inside the frozen outline but not equal to it. Holding the script to the frozen outline is open.
 
-One RTL change followed freeze, for the `long_short` run that missed 3,990: the packet buffer splits its 512 addresses
-into a raw ring of 448 beats and 64 record slots instead of 384 and 128, and at most 64 packets are in flight instead
-of 127 (`runs/long_short_trace.rst`). The SRAMs, the engines and the tags are unchanged. The synthesized and routed
-figures in this file, and the coverage and mutant figures, are from the RTL before that change.
+Two RTL changes followed freeze, each for a failing check. For the `long_short` run that missed 3,990, the packet
+buffer splits its 512 addresses into a raw ring of 448 beats and 64 record slots instead of 384 and 128, and at most 64
+packets are in flight instead of 127 (`runs/long_short_trace.rst`). The SRAMs, the engines and the tags are unchanged.
+For the sign-off `rtl` check's unmatched registers, mask and align no longer keeps a flag flop for lane 0 of the carry
+that only ever loaded 1. Synthesis removed it, and with that flop unpaired the check could not prove the 64 window
+flops of lane 0. Lane 0 now takes the carry without a flag.
 
 ## Targets and results
 
