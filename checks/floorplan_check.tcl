@@ -80,6 +80,18 @@ proc um {value} {
 }
 
 # OUTLINE
+# The die and core frozen with the RTL: 2,732.64 x 1,833.30 um, with the core 20 sites and 3 rows inside it.
+set frozen_die {0 0 2732.64 1833.30}
+set frozen_core {9.60 11.34 2723.04 1821.96}
+set die_um [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_um [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set outline_ok 1
+foreach value [concat $die_um $core_um] frozen [concat $frozen_die $frozen_core] {
+  if {abs($value - $frozen) > 0.001} {
+    set outline_ok 0
+  }
+}
+check $outline_ok [format "frozen outline: die %s, core %s um (frozen %s, %s)" $die_um $core_um $frozen_die $frozen_core]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $synth_area / $core_area}]
 check [expr {abs($utilization - 48.0) <= 0.5}] [format "starting utilization %.2f%% (48 +- 0.5)" $utilization]
@@ -286,16 +298,18 @@ dict for {engine xs} $engine_xs {
 # global placement leaves them inside it. No two regions overlap, and none reaches into the spine channel.
 set unit_regions [dict create mask_align u_mask_align splice u_splice dispatch u_dispatch input_stage u_input_stage]
 foreach engine [dict keys $engine_xs] {
-  dict set unit_regions engine_$engine "gen_engine\\\[$engine\\\]"
+  dict set unit_regions engine_$engine [list "gen_engine\\\[$engine\\\]"]
 }
 set unit_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(gen_engine\\\[\d+\\\]|u_[a-z_]+)[./]} [$inst getName] -> prefix] && ![[$inst getMaster] isBlock]} {
+  # Registers fixed beside SRAM pins belong to no region.
+  if {[regexp {^(gen_engine\\\[\d+\\\]|u_[a-z_]+)[./]} [$inst getName] -> prefix] && ![[$inst getMaster] isBlock]
+      && [$inst getPlacementStatus] ne "FIRM"} {
     dict lappend unit_cells $prefix $inst
   }
 }
 set region_boxes {}
-dict for {name prefix} $unit_regions {
+dict for {name prefixes} $unit_regions {
   set region [$block findRegion $name]
   if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
     check 0 "region $name: missing or not one box"
@@ -309,7 +323,12 @@ dict for {name prefix} $unit_regions {
       dict set members [$inst getName] 1
     }
   }
-  set cells [expr {[dict exists $unit_cells $prefix] ? [dict get $unit_cells $prefix] : {}}]
+  set cells {}
+  foreach prefix $prefixes {
+    if {[dict exists $unit_cells $prefix]} {
+      lappend cells {*}[dict get $unit_cells $prefix]
+    }
+  }
   set missing 0
   set outside 0
   foreach inst $cells {

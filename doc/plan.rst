@@ -390,9 +390,10 @@ Floorplan
 
 Utilization is counted as the floorplan tool counts it: synthesized cell area plus macro area, over the core area. It
 starts at 48%. The macros alone are 14 x 784.48 x 118.78 um = 1.305 mm2. With A mm2 of synthesized cells the core is
-(1.305 + A) / 0.48 mm2, and at 1.5:1 its height is the square root of that over 1.5. The floorplan script takes A from
-the netlist, so the outline follows the design. For A between 0.55 and 0.9 mm2 the core is 2,400 to 2,620 um wide and
-1,600 to 1,750 um tall.
+(1.305 + A) / 0.48 mm2, and at 1.5:1 its height is the square root of that over 1.5. At RTL freeze A was 1.052 mm2,
+which gave a core of 2,713.44 x 1,810.62 um (5,653 sites by 479 rows) and, with 20 sites and 3 rows of margin for the
+pins, a die of 2,732.64 x 1,833.30 um. That outline is frozen. The floorplan script sets it as it stands, and the
+utilization is whatever the netlist gives inside it (47.87% for the netlist of the third pass).
 
 The macros stand in seven rows of two, a west macro flush with the west core edge and an east one flush with the east
 edge. The spine between them is the core width less 2 x 784.48 um, about 830 to 1,050 um. Rows stand back to back in
@@ -403,7 +404,7 @@ across their middles need the tracks, and band D holds only the K3 capture.
 
 .. code-block:: text
 
-   north   band D   K3 capture                                        engine in the spine
+   north   band D   K3 capture and key-commit flops                   engine in the spine
    row 7   MX  K3 lo            | spine |  K3 hi
    row 6   R0  packet bank 1 lo |       |  packet bank 1 hi
            band C   packet buffer, splice, output stage -> out_ on the east edge
@@ -412,8 +413,8 @@ across their middles need the tracks, and band D holds only the K3 capture.
            band B   in_ from the west edge -> input stage, parser, mask and align, copy writes
    row 3   MX  copy bank 0 lo   |       |  copy bank 0 hi              engine in the spine
    row 2   R0  K2 lo            |       |  K2 hi
-           band A   register port, crossing, key capture
-   row 1   MX  K1 lo            |       |  K1 hi
+           band A   K1 and K2 capture and key-commit flops
+   row 1   MX  K1 lo            | register port |  K1 hi
    south   clocks, resets, reg_, scan_ enter under the spine
 
 R0 puts a macro's pins on its south edge and MX on its north edge, so each band sees the pins of the rows above and
@@ -424,10 +425,21 @@ between the bands for the packet-buffer write data, the records and the key buse
 splice are byte crossbars and get room at low local density. Input pins are spread along the band B edge and output
 pins along the band C edge.
 
-The units with a region are placed first. The cells of no region (ties, port buffers, the memory wrappers' logic and
-the glue between units) are then placed again on their own, with every region member legalized and fixed. Placed
-together with the regions, they stood against the members' starting positions near the core's centre, up to 2 mm
-from their loads, and their nets crossed the macro rows where only Metal5 is free. With that pass and the present
+Region plan. Each region is sized from its unit's synthesized area at its own density: 60% for the engines, the
+dispatch and mask and align, 55% for the input stage and the splice, whose byte crossbars need the tracks. Five rows
+along every SRAM pin edge stay outside the regions. The first two hold the capture flops, each at its ``A_DOUT`` pin,
+and the next two hold the flops that drive SRAM inputs and nothing else, each beside the pin that it drives. These are
+378 of the 384 key-commit flops (six find no free site), which otherwise sat with the register port and sent the K3
+data 1.6 mm up the die. The copy buffer's write-data flops also feed the read bypass, so they stay with the glue. The register port and its
+crossing have no region. An inclusive region over the strip under the spine, at the ``reg_`` pins, made global
+placement diverge (GPL-0305) in four different sizes and positions, so the register port is placed as glue with the
+engine and dispatch regions closed to it, and lands in that strip and along the channel.
+
+The units with a region are placed first. The cells of no region (ties, port buffers, the register port, the memory
+wrappers' logic and the glue between units) are then placed again on their own, with every region member legalized and
+fixed and the engine and dispatch regions closed to them. Placed together with the regions, they stood against the
+members' starting positions near the core's centre, up to 2 mm from their loads, and their nets crossed the macro rows
+where only Metal5 is free. With that pass and the present
 band heights, global routing has no overflow, against about 17,900 tracks in the first floorplan
 (``runs/floorplan_second.rst``).
 

@@ -23,25 +23,68 @@ foreach saved $saved_regions {
   }
 }
 
-# The engine regions are closed to this pass. At a target of 70% it had filled them beyond their own 65% with key
-# store and glue cells, and global route then detoured 153 nets inside engine 0 (runs/route_second.rst). Hard
-# placement blockages over their boxes keep the glue outside, and go again after the pass.
-set engine_blockages {}
+# The engine and dispatch regions are closed to this pass. At a target of 70% it had filled the engine regions beyond
+# their own 65% with key store and glue cells, and global route then detoured 153 nets inside engine 0; with only the
+# engines closed, the register port filled the dispatch region to 85% and its nets held the worst setup paths
+# (runs/route_second.rst). Hard placement blockages over the region boxes keep the glue outside, and go again after
+# the pass. The band regions stay open: the input stage and the splice reach the in_ and out_ pin edges, and with them
+# closed the cells at those pins had nowhere to go and the pass diverged (GPL-0305, runs/route_third.rst).
+proc closed_region {name} {
+  return [expr {[string match engine_* $name] || $name eq "dispatch"}]
+}
+set region_blockages {}
 foreach saved $saved_regions {
-  if {[string match engine_* [lindex $saved 0]]} {
+  if {![closed_region [lindex $saved 0]]} {
+    continue
+  }
+  foreach box [lindex $saved 1] {
+    lappend region_blockages [odb::dbBlockage_create $block {*}$box]
+  }
+}
+if {[llength $region_blockages] == 0} {
+  utl::error FLW 931 "No engine or dispatch region found to close during the glue placement"
+}
+
+# Cells of no region that the first pass left inside a closed box start from the nearest point outside it, and the
+# pass starts from the positions as they are, since deep inside a closed box the density gives a cell no direction
+# out.
+set moved_out 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach saved $saved_regions {
+    if {![closed_region [lindex $saved 0]]} {
+      continue
+    }
     foreach box [lindex $saved 1] {
-      lappend engine_blockages [odb::dbBlockage_create $block {*}$box]
+      lassign $box x0 y0 x1 y1
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set exits [list [list [expr {$x - $x0 + $width}] [expr {$x0 - $width}] $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0 + $height}] $x [expr {$y0 - $height}]] [list [expr {$y1 - $y}] $x $y1]]
+      set core_box [$block getCoreArea]
+      set exits [lmap exit $exits {
+        lassign $exit distance exit_x exit_y
+        expr {$exit_x < [$core_box xMin] || $exit_x + $width > [$core_box xMax] || $exit_y < [$core_box yMin] ||
+          $exit_y + $height > [$core_box yMax] ? [continue] : $exit}
+      }]
+      lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+      $inst setLocation $x $y
+      incr moved_out
     }
   }
 }
-if {[llength $engine_blockages] == 0} {
-  utl::error FLW 931 "No engine region found to close during the glue placement"
-}
+puts "Cells of no region moved out of the region boxes: $moved_out"
 
-global_placement -density 0.70 -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+global_placement -skip_initial_place -density 0.70 -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
-foreach blockage $engine_blockages {
+foreach blockage $region_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
@@ -60,12 +103,9 @@ foreach saved $saved_regions {
 }
 puts "Cells outside the regions placed again, [llength $saved_regions] regions restored"
 
-# Cells of no region that stand inside an engine region after the pass, and their area against the region's.
+# Cells of no region that stand inside a region after the pass, and their area against the region's.
 foreach saved $saved_regions {
   lassign $saved name boxes group_name insts
-  if {![string match engine_* $name]} {
-    continue
-  }
   lassign [lindex $boxes 0] x0 y0 x1 y1
   set members [dict create]
   foreach inst $insts {
@@ -95,6 +135,34 @@ foreach saved $saved_regions {
   puts [format "Region %s: members %.1f%%, other cells %d (%.1f%%) of its area" $name \
     [expr {100.0 * $member_area / $box_area}] $foreign [expr {100.0 * $foreign_area / $box_area}]]
 }
+
+# Where the register port and its crossing landed: the strip under the spine between the K1 macros, over the reg_
+# pins, is theirs by the plan.
+set core [$block getCoreArea]
+set strip_top 0
+set strip_left [$core xMin]
+set strip_right [$core xMax]
+foreach inst [$block getInsts] {
+  if {[string match "u_key_store?u_ram_k1_lo?u_macro" [$inst getName]]} {
+    set strip_top [[$inst getBBox] yMax]
+    set strip_left [[$inst getBBox] xMax]
+  } elseif {[string match "u_key_store?u_ram_k1_hi?u_macro" [$inst getName]]} {
+    set strip_right [[$inst getBBox] xMin]
+  }
+}
+set register_cells 0
+set in_strip 0
+foreach inst [$block getInsts] {
+  if {![string match u_reg_* [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  incr register_cells
+  lassign [$inst getLocation] x y
+  if {$y < $strip_top && $x >= $strip_left && $x < $strip_right} {
+    incr in_strip
+  }
+}
+puts "Register port and crossing: $in_strip of $register_cells cells in the strip under the spine"
 
 # SPINE CHANNEL
 # The fill cells that held the channel during global placement give way to a soft blockage over the same ground. It

@@ -57,8 +57,8 @@ proc cell_area {insts} {
 # the two rows next to the pin edge.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# The two rows nearest the pin edge that run the full width of the macro.
-proc rows_beside {block macro} {
+# The rows nearest the pin edge that run the full width of the macro, nearest first.
+proc rows_beside {block macro count} {
   set box [$macro getBBox]
   set found {}
   foreach row [$block getRows] {
@@ -72,12 +72,12 @@ proc rows_beside {block macro} {
       lappend found [list [expr {[$box yMin] - [$span yMax]}] $row]
     }
   }
-  return [lmap pair [lrange [lsort -integer -index 0 $found] 0 1] {lindex $pair 1}]
+  return [lmap pair [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] {lindex $pair 1}]
 }
 
 set fixed 0
 foreach macro $macros {
-  set rows [rows_beside $block $macro]
+  set rows [rows_beside $block $macro 4]
   foreach iterm [$macro getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![regexp {^A_DOUT\[(\d+)\]$} $name -> bit] || [$iterm getNet] eq "NULL"} {
@@ -101,9 +101,121 @@ foreach macro $macros {
 }
 puts "Capture flops fixed at their pins: $fixed"
 
-# The regions below keep three rows clear of each pin edge: the two of capture flops and one for the pin escape.
-set capture_depth [expr {3 * $row_height}]
+# SRAM INPUT REGISTERS
+# A flop whose output goes only to SRAM input pins is fixed beside the pin of the first macro that it drives, in the
+# two rows behind the capture flops. These are the key-commit registers of the key macros and the copy buffer's write
+# data. Their paths have about 0.9 ns less than a period, since the SRAM clocks lead (runs/signoff_second.rst, SRAM
+# pins), and in the second pass the key data crossed up to 1.6 mm of the die from the register port to reach them.
+proc placed_free {occupied row left right} {
+  foreach span [dict get $occupied $row] {
+    lassign $span used_left used_right
+    if {$left < $used_right && $right > $used_left} {
+      return 0
+    }
+  }
+  return 1
+}
+set occupied [dict create]
+foreach row [$block getRows] {
+  dict set occupied $row {}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == [$box yMin]} {
+        dict lappend occupied $row [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set input_fixed 0
+set input_skipped 0
+foreach macro $macros {
+  set rows [lrange [rows_beside $block $macro 4] 2 3]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver {}
+    set only_macros 1
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[$other isOutputSignal]} {
+        set driver $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        set only_macros 0
+      }
+    }
+    if {$driver eq {} || !$only_macros || ![[$driver getMaster] isSequential]
+        || [$driver getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set width [[$driver getMaster] getWidth]
+    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+    set placed 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      foreach row $rows {
+        set x [expr {[$core xMin] + round(double($centre - [$core xMin]) / $site_width + $step * 4) * $site_width}]
+        set box [$macro getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax] || ![placed_free $occupied $row $x [expr {$x + $width}]]} {
+          continue
+        }
+        $driver setOrient [$row getOrient]
+        $driver setLocation $x [[$row getBBox] yMin]
+        $driver setPlacementStatus FIRM
+        dict lappend occupied $row [list $x [expr {$x + $width}]]
+        set placed 1
+        break
+      }
+      if {$placed} {
+        break
+      }
+    }
+    if {$placed} {
+      incr input_fixed
+    } else {
+      incr input_skipped
+    }
+  }
+}
+puts "SRAM input registers fixed beside their pins: $input_fixed, $input_skipped without room"
+
+# The regions below keep five rows clear of each pin edge: two of capture flops, two of input registers and one for
+# the pin escape.
+set capture_depth [expr {5 * $row_height}]
 set dbu [$block getDbUnitsPerMicron]
+
+# REGION DENSITIES
+# Every cell of a unit is a member of its region, since synthesis keeps the unit as a module. The engines get 60%: at
+# 65%, the density at which a lone engine closed its loop after repair, global route after repair detoured 153 nets
+# inside engine 0 and read -6.89 ns; at 60%, with the glue kept out of the engine regions, it read -2.08 ns before the
+# full route (runs/route_second.rst). The crossbars and the input stage get less, the input stage for the ECO that
+# captures the reserved sideband bits.
+set density [dict create engine 0.60 dispatch 0.60 mask_align 0.60 splice 0.55 input_stage 0.55]
+set units [dict create mask_align u_mask_align splice u_splice dispatch u_dispatch input_stage u_input_stage]
+set engine_count 0
+while {[llength [instances_under $block "gen_engine\\\[$engine_count\\\]"]] > 0} {
+  dict set units engine_$engine_count [list "gen_engine\\\[$engine_count\\\]"]
+  incr engine_count
+}
+set members [dict create]
+set needed [dict create]
+dict for {name prefixes} $units {
+  set insts {}
+  foreach prefix $prefixes {
+    lappend insts {*}[instances_under $block $prefix]
+  }
+  dict set members $name [lsearch -all -inline -not -exact \
+    [lmap inst $insts {expr {[$inst getPlacementStatus] eq "FIRM" ? "" : $inst}}] ""]
+  set kind [expr {[string match engine_* $name] ? "engine" : $name}]
+  dict set needed $name [expr {[cell_area [dict get $members $name]] / [dict get $density $kind]}]
+  if {[llength [dict get $members $name]] == 0} {
+    utl::error FLW 921 "No cells found for $name under $prefixes"
+  }
+}
 
 # SPINE CHANNEL
 # The channel is held by fixed fill cells during global placement, since the placer counts a blockage against every
@@ -130,30 +242,6 @@ foreach row [$block getRows] {
   }
 }
 puts "Spine channel held by $count placeholders"
-
-# REGION DENSITIES
-# Every cell of a unit is a member of its region, since synthesis keeps the unit as a module. The engines get 60%: at
-# 65%, the density at which a lone engine closed its loop after repair, global route after repair detoured 153 nets
-# inside engine 0 and read -6.89 ns; at 60%, with the glue kept out of the engine regions, it read -2.08 ns before the
-# full route (runs/route_second.rst). The crossbars and the input stage get less, the input stage for the ECO that
-# captures the reserved sideband bits.
-set density [dict create engine 0.60 dispatch 0.60 mask_align 0.60 splice 0.55 input_stage 0.55]
-set units [dict create mask_align u_mask_align splice u_splice dispatch u_dispatch input_stage u_input_stage]
-set engine_count 0
-while {[llength [instances_under $block "gen_engine\\\[$engine_count\\\]"]] > 0} {
-  dict set units engine_$engine_count "gen_engine\\\[$engine_count\\\]"
-  incr engine_count
-}
-set members [dict create]
-set needed [dict create]
-dict for {name prefix} $units {
-  dict set members $name [instances_under $block $prefix]
-  set kind [expr {[string match engine_* $name] ? "engine" : $name}]
-  dict set needed $name [expr {[cell_area [dict get $members $name]] / [dict get $density $kind]}]
-  if {[llength [dict get $members $name]] == 0} {
-    utl::error FLW 921 "No cells found for $name under $prefix"
-  }
-}
 
 # BANDS B AND C
 # The input stage stands at the west end of band B, next to the in_ pins, and mask and align beside it, towards the

@@ -1,5 +1,6 @@
 # DELIBERATE FAULTS
-# The west K2 macro is turned to MX, in_valid moves to the east edge, and 200 cells of the dispatch leave its region.
+# The west K2 macro is turned to MX, in_valid moves to the east edge, 200 cells of the dispatch leave its region, and
+# the die grows by one site to the east.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
@@ -29,5 +30,8 @@ set group [lindex [[$block findRegion dispatch] getGroups] 0]
 foreach inst [lrange [$group getInsts] 0 199] {
   $group removeInst $inst
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::Rect x [$die xMin] [$die yMin] [expr {[$die xMax] + 480}] [$die yMax]]
 
 write_db $::env(BAD_ODB)

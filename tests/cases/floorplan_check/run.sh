@@ -36,6 +36,7 @@ GOOD_ODB=$results/3_3_place_gp.odb BAD_ODB=$scratch/broken.odb \
   }
 expect_failure macro_orientation "row 2 west: .* MX \(want R0\)" FLOORPLAN_PLACED=$scratch/broken.odb
 expect_failure pin_side "pin sides: .*in_valid" FLOORPLAN_PLACED=$scratch/broken.odb
+expect_failure outline "frozen outline: die 0.0 0.0 2733.12"  FLOORPLAN_PLACED=$scratch/broken.odb
 expect_failure region_members "region dispatch: 200 of [0-9]+ cells not members" FLOORPLAN_PLACED=$scratch/broken.odb
 
 exit $status
