@@ -1,20 +1,7 @@
-diff -ruN a/doc/integration.rst b/doc/integration.rst
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -56,7 +56,8 @@
- 
- * Eight scan chains, seven on ``core_clk`` and one on ``ctrl_clk``. ``scan_mode`` = 1 takes the reset pins straight to
-   the flops, and ``scan_en`` = 1 shifts and opens the clock gates. Shift at 25 MHz.
--* The SRAM BIST pins are tied off inside the block. The SRAMs are tested through their functional ports.
-+* The SRAM BIST pins are tied off inside the block, except on the copy buffer's four macros, where the ESN writes use
-+  them. The SRAMs are tested through their functional ports.
- 
- Sideband reserved for later revisions
- -------------------------------------
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -96,10 +96,11 @@
+@@ -101,10 +101,11 @@
       - Bytes of the stream packet ahead of the IP header (0 to 63). Valid with ``in_sop``.
     * - ``in_esn``
       - 1
@@ -28,7 +15,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  ``in_valid`` may not depend on ``in_ready``, and once ``in_valid`` is high the beat and its flags stay unchanged until they
  are taken. Every packet ends with an ``in_eop`` beat before the next ``in_sop``. Beats outside a packet are taken and
-@@ -107,6 +108,10 @@
+@@ -112,6 +113,10 @@
  byte ``in_l3_offset`` of the stream packet. Bytes after the IP packet's length (link padding, for example) may follow it in
  the stream and are carried through to the output unchanged.
  
@@ -39,7 +26,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Packet output
  -------------
  
-@@ -227,9 +232,13 @@
+@@ -232,9 +237,13 @@
  Extension headers after AH and the payload are taken as they are. The mutable fields are zeroed, not predicted, so the
  IPv4 and IPv6 destination address is always taken as received.
  
@@ -56,7 +43,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Register port
  -------------
-@@ -370,6 +379,10 @@
+@@ -375,6 +384,10 @@
       - 94
       - 4.35
  
@@ -70,37 +57,86 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -205,6 +205,20 @@
+@@ -132,11 +132,13 @@
+      input  logic         in_valid,  output logic in_ready,
+      input  logic [127:0] in_data,   input logic in_sop, in_eop, input logic [3:0] in_last_bytes,
+      input  logic [7:0]   in_sa_index, input logic in_egress, input logic [5:0] in_l3_offset,
++     input  logic         in_esn,      input logic [31:0] in_seq_high,
+      output logic         raw_write,   output logic [127:0] raw_data,  input logic raw_full,
+      output logic         beat_valid,  input  logic beat_ready,
+      output logic [127:0] beat_data,   output logic beat_sop, beat_eop, output logic [3:0] beat_last_bytes,
+      output logic [7:0]   beat_sa_index, output logic beat_egress, output logic [5:0] beat_l3_offset,
+      output logic [6:0]   beat_tag,
++     output logic         beat_esn,    output logic [31:0] beat_seq_high, input logic esn_release,
+      input  logic         release_valid,
+      output logic         event_rx
+    );
+@@ -146,6 +148,8 @@
+ sideband is captured at ``in_sop`` and held on every beat of the packet. The tag counts packets from 0 and wraps at 128.
+ A new packet (a ``beat_sop`` beat) waits while 127 packets are in flight, a count that rises at each ``beat_sop``
+ transfer and falls at each ``release_valid`` pulse. ``event_rx`` pulses the cycle after each ``in_sop`` beat is taken at the port.
++``in_seq_high`` is held in one register from its ``in_sop`` beat. After a packet with ``in_esn`` set, the next ``in_sop``
++beat waits at the port until mask and align raises ``esn_release``, the cycle after that packet's descriptor is taken.
+ 
+ Parser and mask-and-align
+ ~~~~~~~~~~~~~~~~~~~~~~~~~
+@@ -159,6 +163,8 @@
+      input  logic         clk, rst_n,
+      input  logic         beat_valid, output logic beat_ready, ... (all beat_ fields of the input stage)
+      output logic         copy_wr_valid, input logic copy_wr_ready, output logic [127:0] copy_wr_data,
++     output logic         copy_wr_esn,   output logic copy_wr_spill,
++     output logic [31:0]  copy_esn_word, output logic [15:0] copy_esn_lanes, output logic esn_release,
+      input  logic [8:0]   copy_wr_ptr,
+      output logic         copy_live,     output logic [8:0] copy_ptr,
+      output logic         desc_valid,    input  logic desc_ready,
+@@ -168,7 +174,7 @@
+      output logic [95:0]  desc_icv_rx,   output logic [27:0] desc_info
+ 
+ * The copy of a packet is written block by block at ``copy_wr_ptr``, which the copy buffer advances by one at each
+-  write. ``desc_copy_base`` is its value at the packet's first block.
++  write. ``desc_copy_base`` is its value at the packet's first block. An ESN packet may add one block after its last.
+ * A packet that ends early (status 5 found at ``in_eop``) leaves the blocks it has written behind the write pointer.
+   No engine reads them, so the unit stops holding them when the descriptor goes out, and they count as free once no
+   holder points at them. A CPU-path packet writes no blocks.
+@@ -176,7 +182,7 @@
+   being written or whose descriptor waits), so that the copy buffer does not overwrite it.
+ * The descriptor goes out only after the packet's last input beat. ``desc_mac`` is 1 when the packet needs an engine,
+   and ``desc_status`` is the status of a packet that does not (3, 4 or 5). ``desc_blocks`` and ``desc_last_bytes``
+-  (1 to 16) give the MAC's length. ``desc_icv_rx`` is the received ICV, byte 0 in bits [95:88].
++  (1 to 16) give the MAC's length, with the ESN bytes if any. ``desc_icv_rx`` is the received ICV, byte 0 in bits [95:88].
+ * ``desc_info`` is ``{icv_offset[10:0], stream_beats[6:0], stream_last_bytes[3:0], 6'd0}``: the ICV's byte offset in
+   the stream packet and the stream packet's length for the splice.
+ * The mask register drives the copy-buffer write within 5 cycles, an assertion in ``ah_mask_align`` checks it.
+@@ -189,6 +195,7 @@
+    module ah_copy_buffer #(parameter int NUM_ENGINES = 3) (
+      input  logic clk, rst_n, scan_en,
+      input  logic copy_wr_valid, output logic copy_wr_ready, input logic [127:0] copy_wr_data,
++     input  logic copy_wr_esn, copy_wr_spill, input logic [31:0] copy_esn_word, input logic [15:0] copy_esn_lanes,
+      output logic [8:0] copy_wr_ptr,
+      input  logic [NUM_ENGINES+1:0]     hold_live,   // engines, then the dispatch queue, then mask and align
+      input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
+@@ -205,6 +212,21 @@
  that bank wait for it. A write has its bank to itself. One engine read is granted per cycle, round robin, to a request
  whose bank is not being written. ``rd_data_valid`` marks the engine granted two cycles before.
  
-+For a packet with ``in_esn`` set, mask and align makes one or two more writes after the packet's last block, with
-+``copy_wr_esn`` high. Their data is ``copy_esn_word`` in every word of the block, which goes in through the BIST port
-+of the written bank's two macros, and ``copy_wr_data`` is not used. ``copy_esn_word`` is ``in_seq_high`` rotated right by
-+L mod 4 bytes, L being the IP length, so that lane l holds ESN byte (l - L) mod 4.
++For a packet with ``in_esn`` set, the four ESN bytes go into the copy at IP offsets L to L + 3, L being the IP
++length. ``copy_esn_word`` is ``in_seq_high`` turned right by L mod 4 bytes, so that lane l of any block takes ESN byte
++(l - L) mod 4. The bytes are placed in ``write_data_q`` through its own load multiplexers. A lane that is not loaded
++from ``copy_wr_data`` takes ``copy_esn_word`` instead of holding, since the register is not read outside a write.
 +
-+* The first write has ``copy_wr_back`` high. It goes to the block written last, keeps ``copy_wr_ptr`` where it is, and
-+  writes only the lanes in ``copy_esn_lanes`` (lane L mod 16 on).
-+* The second write comes only when the four bytes do not fit (L mod 16 is 0 or above 12). It is an ordinary write at
-+  ``copy_wr_ptr`` and writes every lane.
++* The packet's last block has ``copy_wr_esn`` high. Its lanes from L mod 16 on (``copy_esn_lanes``) take the ESN word,
++  and the aligner writes them as zero in any case.
++* When the four bytes do not fit (L mod 16 is 0 or above 12), mask and align makes one more write with
++  ``copy_wr_esn`` and ``copy_wr_spill`` high. It is an ordinary write at ``copy_wr_ptr``, and every lane takes the ESN
++  word.
 +
-+``A_BIST_EN`` switches the macro's address, data, mask, enables and clock to the BIST pins, and ``A_BIST_CLK`` is
-+``clk`` on these four macros, so the macro sees the same clock either way. The Liberty gives ``A_BIST_EN`` no timing
-+arc, so STA does not check its switching in the cycle before a write.
++Both are written through the functional port like any other block, so every path to the macros is timed. The engine
++keeps only the bytes below the descriptor's last-block length, so the ESN word repeated past the fourth byte does no
++harm.
 +
  Packet buffer
  ~~~~~~~~~~~~~
  
-@@ -346,7 +360,8 @@
- --------
- 
- All fourteen macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um) behind ``ah_sram_256x64``. The
--wrapper ties ``A_DLY`` to 1 as the datasheet asks, ties the BIST inputs off and writes all 64 bits. The pins lie on one
-+wrapper ties ``A_DLY`` to 1 as the datasheet asks and writes all 64 bits at its functional port. It ties the BIST
-+inputs off, except in the copy buffer, whose ESN writes use them. The pins lie on one
- long edge on Metal2, and the macro blocks Metal1 to Metal4, so only Metal5 crosses it.
- 
- .. list-table::
 diff -ruN a/rtl/ah_copy_buffer.sv b/rtl/ah_copy_buffer.sv
 --- a/rtl/ah_copy_buffer.sv
 +++ b/rtl/ah_copy_buffer.sv
@@ -108,134 +144,44 @@ diff -ruN a/rtl/ah_copy_buffer.sv b/rtl/ah_copy_buffer.sv
    input  logic                         copy_wr_valid,
    output logic                         copy_wr_ready,
    input  logic [127:0]                 copy_wr_data,
-+  input  logic                         copy_wr_esn,     // write the ESN bytes instead of copy_wr_data
-+  input  logic                         copy_wr_back,    // that ESN write goes to the block written last
++  input  logic                         copy_wr_esn,
++  input  logic                         copy_wr_spill,
 +  input  logic [31:0]                  copy_esn_word,
-+  input  logic [15:0]                  copy_esn_lanes,  // lanes of the last block that take ESN bytes
++  input  logic [15:0]                  copy_esn_lanes,
    output logic [8:0]                   copy_wr_ptr,
    input  logic [NUM_ENGINES+1:0]       hold_live,
    input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
-@@ -22,13 +26,15 @@
- 
-   // WRITE POINTER
-   logic write_now;
-+  logic write_ahead;
- 
--  assign write_now = copy_wr_valid & copy_wr_ready;
-+  assign write_now   = copy_wr_valid & copy_wr_ready;
-+  assign write_ahead = write_now & ~copy_wr_back;
- 
+@@ -52,7 +56,30 @@
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       copy_wr_ptr <= '0;
--    end else if (write_now) begin
-+    end else if (write_ahead) begin
-       copy_wr_ptr <= copy_wr_ptr + 9'd1;
-     end
-   end
-@@ -38,20 +44,28 @@
-   // controls and the read grants start from flops here. A read of that bank
-   // waits for the write, so no read returns a block before it is written.
-   logic         write_q;
-+  logic         write_esn_q;
-+  logic         write_back_q;
-   logic [8:0]   write_addr_q;
-   logic [127:0] write_data_q;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      write_q <= 1'b0;
-+      write_q      <= 1'b0;
-+      write_esn_q  <= 1'b0;
-+      write_back_q <= 1'b0;
-     end else begin
--      write_q <= write_now;
-+      write_q      <= write_now;
-+      write_esn_q  <= write_now & copy_wr_esn;
-+      write_back_q <= write_now & copy_wr_back;
-     end
-   end
- 
-   always_ff @(posedge clk) begin
--    if (write_now) begin
-+    if (write_ahead) begin
+     if (write_now) begin
        write_addr_q <= copy_wr_ptr;
-+    end
-+    if (write_now) begin
-       write_data_q <= copy_wr_data;
-     end
-   end
-@@ -128,6 +142,23 @@
-     end
-   end
- 
-+  // ESN WRITE
-+  // An ESN write goes through the BIST port of the bank's macros, which
-+  // brings its own data and bit mask. A write back to the block written last
-+  // keeps write_addr_q and the pointer, and takes the lanes from the IP length
-+  // on. A write ahead takes every lane.
-+  logic [1:0]   esn_write;
-+  logic [127:0] esn_mask;
-+
-+  always_comb begin
-+    for (int b = 0; b < 2; b++) begin
-+      esn_write[b] = write_esn_q & bank_write[b];
-+    end
-+    for (int lane = 0; lane < 16; lane++) begin
-+      esn_mask[127 - 8*lane -: 8] = {8{~write_back_q | copy_esn_lanes[lane]}};
+-      write_data_q <= copy_wr_data;
 +    end
 +  end
 +
-   // READ RETURN
-   logic [NUM_ENGINES-1:0] grant_q;
-   logic                   read_q;
-@@ -162,6 +193,11 @@
-     .write      (bank_write[0]),
-     .address    (bank_address[0]),
-     .write_data (write_data_q[63:0]),
-+    .esn_clock  (clk),
-+    .esn_write  (esn_write[0]),
-+    .esn_address (bank_address[0]),
-+    .esn_data   ({2{copy_esn_word}}),
-+    .esn_mask   (esn_mask[63:0]),
-     .read_data  (bank_data[0][63:0])
-   );
- 
-@@ -172,6 +208,11 @@
-     .write      (bank_write[0]),
-     .address    (bank_address[0]),
-     .write_data (write_data_q[127:64]),
-+    .esn_clock  (clk),
-+    .esn_write  (esn_write[0]),
-+    .esn_address (bank_address[0]),
-+    .esn_data   ({2{copy_esn_word}}),
-+    .esn_mask   (esn_mask[127:64]),
-     .read_data  (bank_data[0][127:64])
-   );
- 
-@@ -182,6 +223,11 @@
-     .write      (bank_write[1]),
-     .address    (bank_address[1]),
-     .write_data (write_data_q[63:0]),
-+    .esn_clock  (clk),
-+    .esn_write  (esn_write[1]),
-+    .esn_address (bank_address[1]),
-+    .esn_data   ({2{copy_esn_word}}),
-+    .esn_mask   (esn_mask[63:0]),
-     .read_data  (bank_data[1][63:0])
-   );
- 
-@@ -192,6 +238,11 @@
-     .write      (bank_write[1]),
-     .address    (bank_address[1]),
-     .write_data (write_data_q[127:64]),
-+    .esn_clock  (clk),
-+    .esn_write  (esn_write[1]),
-+    .esn_address (bank_address[1]),
-+    .esn_data   ({2{copy_esn_word}}),
-+    .esn_mask   (esn_mask[127:64]),
-     .read_data  (bank_data[1][127:64])
-   );
++  // ESN LANES
++  // A lane of write_data_q that does not load from copy_wr_data takes the
++  // ESN word instead of holding, since the register is not used outside a
++  // write. The aligner marks the writes with ESN bytes: the last block, where
++  // they go into the lanes past the IP length, and the block after it, where
++  // every lane takes them.
++  logic [15:0] load_lane;
++
++  always_comb begin
++    for (int lane = 0; lane < 16; lane++) begin
++      load_lane[lane] = write_now & ~(copy_wr_esn & (copy_wr_spill | copy_esn_lanes[lane]));
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int lane = 0; lane < 16; lane++) begin
++      if (load_lane[lane]) begin
++        write_data_q[127 - 8*lane -: 8] <= copy_wr_data[127 - 8*lane -: 8];
++      end else begin
++        write_data_q[127 - 8*lane -: 8] <= copy_esn_word[31 - 8*(lane % 4) -: 8];
++      end
+     end
+   end
  
 diff -ruN a/rtl/ah_input_stage.sv b/rtl/ah_input_stage.sv
 --- a/rtl/ah_input_stage.sv
@@ -326,81 +272,6 @@ diff -ruN a/rtl/ah_input_stage.sv b/rtl/ah_input_stage.sv
  
    assign raw_write = take_out;
    assign raw_data  = main_q.data;
-diff -ruN a/rtl/ah_key_store.sv b/rtl/ah_key_store.sv
---- a/rtl/ah_key_store.sv
-+++ b/rtl/ah_key_store.sv
-@@ -64,6 +64,11 @@
-     .write      (commit_write),
-     .address    (ram_address),
-     .write_data (k1_write[63:0]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (k1[63:0])
-   );
- 
-@@ -74,6 +79,11 @@
-     .write      (commit_write),
-     .address    (ram_address),
-     .write_data (k1_write[127:64]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (k1[127:64])
-   );
- 
-@@ -84,6 +94,11 @@
-     .write      (commit_write),
-     .address    (ram_address),
-     .write_data (k2_write[63:0]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (k2[63:0])
-   );
- 
-@@ -94,6 +109,11 @@
-     .write      (commit_write),
-     .address    (ram_address),
-     .write_data (k2_write[127:64]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (k2[127:64])
-   );
- 
-@@ -104,6 +124,11 @@
-     .write      (commit_write),
-     .address    (ram_address),
-     .write_data (k3_write[63:0]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (k3[63:0])
-   );
- 
-@@ -114,6 +139,11 @@
-     .write      (commit_write),
-     .address    (ram_address),
-     .write_data (k3_write[127:64]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (k3[127:64])
-   );
- 
 diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 --- a/rtl/ah_mask_align.sv
 +++ b/rtl/ah_mask_align.sv
@@ -415,10 +286,10 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
    output logic         copy_wr_valid,
    input  logic         copy_wr_ready,
    output logic [127:0] copy_wr_data,
-+  output logic         copy_wr_esn,
-+  output logic         copy_wr_back,
++  output logic         copy_wr_esn,           // this write carries ESN bytes
++  output logic         copy_wr_spill,         // the block of its own after the last one
 +  output logic [31:0]  copy_esn_word,
-+  output logic [15:0]  copy_esn_lanes,
++  output logic [15:0]  copy_esn_lanes,        // lanes past the IP length in the last block
    input  logic [8:0]   copy_wr_ptr,
    output logic         copy_live,
    output logic [8:0]   copy_ptr,
@@ -454,62 +325,56 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
        for (int lane = 0; lane < 16; lane++) begin
          carry_lanes_q[lane] <= (5'(lane) + {1'b0, head.l3_offset[3:0]}) < 5'd16;
        end
-@@ -418,9 +429,16 @@
+@@ -418,9 +429,15 @@
    logic [15:0]  drain_zero;
    logic [8:0]   base_q;
    logic         live_q;
-+  logic         esn_back_q;              // ESN write into the last block to come
-+  logic         esn_ahead_q;             // ESN write into a block of its own to come
-+  logic         esn_take;
++  logic         spill_pending_q;         // the ESN block is still to be written
++  logic         spill_take;
 +  logic         copy_esn_q;
-+  logic         copy_back_q;
++  logic         copy_spill_q;
 +  logic         esn_spill;               // the ESN bytes need one more MAC block
  
    assign copy_free  = ~copy_valid_q | copy_wr_ready;
    assign drain_take = mask_final & behind_any_q & drain_more_q & copy_free;
-+  assign esn_take   = mask_final & (esn_back_q | esn_ahead_q) & copy_free;
++  assign spill_take = mask_final & spill_pending_q & copy_free;
  
    always_comb begin
      drain_block = '0;
-@@ -446,7 +464,7 @@
+@@ -446,7 +463,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        copy_valid_q <= 1'b0;
 -    end else if (drain_take) begin
-+    end else if (drain_take || esn_take) begin
++    end else if (drain_take || spill_take) begin
        copy_valid_q <= 1'b1;
      end else if (copy_wr_ready) begin
        copy_valid_q <= 1'b0;
-@@ -489,8 +507,50 @@
+@@ -489,8 +506,45 @@
        copy_nibble_q <= drain_first_q & mask_nibble;
        copy_first_q  <= drain_first_q;
      end
-+    if (drain_take || esn_take) begin
-+      copy_esn_q  <= esn_take;
-+      copy_back_q <= esn_back_q;
++    if (drain_take || spill_take) begin
++      copy_esn_q   <= spill_take | (drain_last_q & esn_q);
++      copy_spill_q <= spill_take;
 +    end
 +  end
 +
 +  // EXTENDED SEQUENCE NUMBER
-+  // An ESN packet makes one or two more copy writes after its last block. The
-+  // copy buffer writes the four bytes into the last block again, from the IP
-+  // length on, and then into a block of its own when they spill past it. Lane
-+  // l takes ESN byte (l - L) mod 4, L being the IP length. The buffer writes
-+  // in the cycle after the handshake, which can be the clear, and
-+  // ip_last_bytes and beat_seq_high still hold then.
++  // The copy buffer puts the four bytes into the lanes of the last block past
++  // the IP length, and into one more block when they spill past it. Lane l
++  // takes ESN byte (l - L) mod 4, L being the IP length, so the word is turned
++  // right by L mod 4 bytes. The copy buffer takes the word and the lanes at
++  // the handshake, which comes before the packet's clear.
 +  assign esn_spill = esn_q & (ip_last_bytes > 5'd12);
 +
 +  always_ff @(posedge clk) begin
 +    if (clear_q) begin
-+      esn_back_q  <= 1'b0;
-+      esn_ahead_q <= 1'b0;
++      spill_pending_q <= 1'b0;
 +    end else if (drain_take && drain_last_q) begin
-+      esn_back_q  <= esn_q;
-+      esn_ahead_q <= esn_spill;
-+    end else if (esn_take && esn_back_q) begin
-+      esn_back_q <= 1'b0;
-+    end else if (esn_take) begin
-+      esn_ahead_q <= 1'b0;
++      spill_pending_q <= esn_spill;
++    end else if (spill_take) begin
++      spill_pending_q <= 1'b0;
 +    end
    end
  
@@ -525,127 +390,44 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 +    end
 +  end
 +
-+  assign copy_wr_esn  = copy_esn_q;
-+  assign copy_wr_back = copy_back_q;
++  assign copy_wr_esn   = copy_esn_q;
++  assign copy_wr_spill = copy_spill_q;
 +
    // The copy buffer moves its write pointer only for this unit's writes, so
    // the pointer seen at block 0's drain is the packet's base.
    always_ff @(posedge clk) begin
-@@ -546,13 +606,14 @@
+@@ -545,14 +599,19 @@
+   logic packet_done;
    logic desc_free;
    logic packet_mac;
++  logic [4:0] esn_last_bytes;
  
 -  assign drain_finished = ~drain_more_q | (ended_q & ~behind_any_q);
-+  assign drain_finished = (~drain_more_q | (ended_q & ~behind_any_q)) & ~esn_back_q & ~esn_ahead_q;
++  assign drain_finished = (~drain_more_q | (ended_q & ~behind_any_q)) & ~spill_pending_q;
    // A packet waits one cycle when its last drained block still has an ICV word
    // to give up.
    assign packet_done    = status_valid & ~clear_q & (icv_hit_q == 3'd0) &
                            (~mask_final | (drain_finished & copy_free));
    assign desc_free      = ~desc_valid | desc_ready;
    assign release_packet = packet_done & desc_free;
-+  assign esn_release    = release_packet & esn_q;
++  assign esn_release    = clear_q & esn_q;
++
++  // L + 4 wraps to 1 to 4 in the spill block.
++  assign esn_last_bytes = {ip_last_bytes == 5'd12, ip_last_bytes[3:0] + 4'd4};
  
    // The clear of the packet's state reaches most registers of the unit, so
    // it comes from one flop, set in reset and in the cycle after the
-@@ -603,8 +664,8 @@
+@@ -603,8 +662,8 @@
        desc_sa_index_q     <= sa_index_q;
        desc_egress_q       <= egress_q;
        desc_copy_base_q    <= base_q;
 -      desc_blocks_q       <= ip_blocks;
 -      desc_last_bytes_q   <= ip_last_bytes;
 +      desc_blocks_q       <= ip_blocks + {6'd0, esn_spill};
-+      desc_last_bytes_q   <= ~esn_q ? ip_last_bytes : esn_spill ? ip_last_bytes - 5'd12 : ip_last_bytes + 5'd4;
++      desc_last_bytes_q   <= esn_q ? esn_last_bytes : ip_last_bytes;
        desc_icv_rx_q       <= {icv_q[0], icv_q[1], icv_q[2]};
        desc_icv_offset_q   <= {5'd0, l3_offset_q} + {4'd0, ah_offset} + 11'd12;
        desc_stream_beats_q <= stream_beats_q;
-diff -ruN a/rtl/ah_packet_buffer.sv b/rtl/ah_packet_buffer.sv
---- a/rtl/ah_packet_buffer.sv
-+++ b/rtl/ah_packet_buffer.sv
-@@ -205,6 +205,11 @@
-     .write      (bank_write[0]),
-     .address    (bank_address[0]),
-     .write_data (bank_write_data[0][63:0]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (bank_data[0][63:0])
-   );
- 
-@@ -215,6 +220,11 @@
-     .write      (bank_write[0]),
-     .address    (bank_address[0]),
-     .write_data (bank_write_data[0][127:64]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (bank_data[0][127:64])
-   );
- 
-@@ -225,6 +235,11 @@
-     .write      (bank_write[1]),
-     .address    (bank_address[1]),
-     .write_data (bank_write_data[1][63:0]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (bank_data[1][63:0])
-   );
- 
-@@ -235,6 +250,11 @@
-     .write      (bank_write[1]),
-     .address    (bank_address[1]),
-     .write_data (bank_write_data[1][127:64]),
-+    .esn_clock  (1'b0),
-+    .esn_write  (1'b0),
-+    .esn_address (8'd0),
-+    .esn_data   (64'd0),
-+    .esn_mask   (64'd0),
-     .read_data  (bank_data[1][127:64])
-   );
- 
-diff -ruN a/rtl/ah_sram_256x64.sv b/rtl/ah_sram_256x64.sv
---- a/rtl/ah_sram_256x64.sv
-+++ b/rtl/ah_sram_256x64.sv
-@@ -6,6 +6,11 @@
-   input  logic        write,
-   input  logic [7:0]  address,
-   input  logic [63:0] write_data,
-+  input  logic        esn_clock,             // clk where the BIST port is used
-+  input  logic        esn_write,             // write through the BIST port
-+  input  logic [7:0]  esn_address,
-+  input  logic [63:0] esn_data,
-+  input  logic [63:0] esn_mask,
-   output logic [63:0] read_data
- );
- 
-@@ -23,14 +28,14 @@
-     .A_DLY       (1'b1),
-     .A_DOUT      (macro_dout),
-     .A_BM        ({64{1'b1}}),
--    .A_BIST_CLK  (1'b0),
--    .A_BIST_EN   (1'b0),
--    .A_BIST_MEN  (1'b0),
--    .A_BIST_WEN  (1'b0),
-+    .A_BIST_CLK  (esn_clock),
-+    .A_BIST_EN   (esn_write),
-+    .A_BIST_MEN  (esn_write),
-+    .A_BIST_WEN  (esn_write),
-     .A_BIST_REN  (1'b0),
--    .A_BIST_ADDR (8'd0),
--    .A_BIST_DIN  (64'd0),
--    .A_BIST_BM   (64'd0)
-+    .A_BIST_ADDR (esn_address),
-+    .A_BIST_DIN  (esn_data),
-+    .A_BIST_BM   (esn_mask)
-   );
- 
-   // READ CAPTURE
 diff -ruN a/rtl/ah_transform.sv b/rtl/ah_transform.sv
 --- a/rtl/ah_transform.sv
 +++ b/rtl/ah_transform.sv
@@ -694,7 +476,7 @@ diff -ruN a/rtl/ah_transform.sv b/rtl/ah_transform.sv
    logic         copy_wr_ready;
    logic [127:0] copy_wr_data;
 +  logic         copy_wr_esn;
-+  logic         copy_wr_back;
++  logic         copy_wr_spill;
 +  logic [31:0]  copy_esn_word;
 +  logic [15:0]  copy_esn_lanes;
    logic [8:0]   copy_wr_ptr;
@@ -711,7 +493,7 @@ diff -ruN a/rtl/ah_transform.sv b/rtl/ah_transform.sv
      .copy_wr_ready   (copy_wr_ready),
      .copy_wr_data    (copy_wr_data),
 +    .copy_wr_esn     (copy_wr_esn),
-+    .copy_wr_back    (copy_wr_back),
++    .copy_wr_spill   (copy_wr_spill),
 +    .copy_esn_word   (copy_esn_word),
 +    .copy_esn_lanes  (copy_esn_lanes),
      .copy_wr_ptr     (copy_wr_ptr),
@@ -722,7 +504,7 @@ diff -ruN a/rtl/ah_transform.sv b/rtl/ah_transform.sv
      .copy_wr_ready   (copy_wr_ready),
      .copy_wr_data    (copy_wr_data),
 +    .copy_wr_esn     (copy_wr_esn),
-+    .copy_wr_back    (copy_wr_back),
++    .copy_wr_spill   (copy_wr_spill),
 +    .copy_esn_word   (copy_esn_word),
 +    .copy_esn_lanes  (copy_esn_lanes),
      .copy_wr_ptr     (copy_wr_ptr),
@@ -740,7 +522,7 @@ diff -ruN a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
      logic [95:0] icv;
      logic [95:0] icv_received;
      byte_queue_t packet;         // the stream packet as it must leave
-@@ -303,7 +303,10 @@
+@@ -314,7 +314,10 @@
        end
      endfunction
  
@@ -752,7 +534,7 @@ diff -ruN a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
        ah_outcome outcome = new();
        bit        zero[2048];
        byte unsigned value;
-@@ -321,6 +324,8 @@
+@@ -332,6 +335,8 @@
          else if (zero[i]) value = 0;
          outcome.authenticated.push_back(value);
        end
@@ -761,7 +543,7 @@ diff -ruN a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
        for (int i = 0; i < ICV_BYTES; i++)
          outcome.icv_received[95 - 8*i -: 8] = stream[l3_offset + outcome.ah_offset + 12 + i];
        outcome.icv = xcbc_mac_96(keys, outcome.authenticated);
-@@ -396,6 +401,15 @@
+@@ -407,6 +412,15 @@
        failures += check_block("IPv6 ICV bytes zeroed", {outcome.authenticated[51], outcome.authenticated[52],
                                                          outcome.authenticated[63], 32'(outcome.authenticated.size()), 72'd0},
                                {8'hf3, 8'h00, 8'h00, 32'd64, 72'd0});
@@ -795,26 +577,31 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        for (int row = 0; row < (bytes.size() + 15) / 16; row++) begin
          line = "";
          for (int i = 16 * row; i < 16 * row + 16 && i < bytes.size(); i++) line = {line, $sformatf(" %02x", bytes[i])};
-@@ -281,6 +284,7 @@
+@@ -285,6 +288,8 @@
      bit mutable_nibble;        // the traffic-class nibble of an IPv6 header
      bit mutable_df;            // the don't-fragment flag of an IPv4 header
      int packet_count = 0;
 +    int esn_percent = 0;       // packets sent with in_esn set
++    bit esn_sa[256];           // SAs whose every packet has in_esn set
  
      function automatic byte_queue_t random_bytes(int count);
        byte_queue_t bytes;
-@@ -472,6 +476,10 @@
+@@ -476,6 +481,14 @@
        packet.mutable_positions = mutable_positions;
        packet.mutable_nibble = mutable_nibble;
        packet.mutable_df = mutable_df;
-+      if (esn_percent > 0 && $urandom_range(0, 99) < esn_percent) begin
++      if (esn_sa[sa] || (esn_percent > 0 && $urandom_range(0, 99) < esn_percent)) begin
 +        packet.esn = 1;
-+        packet.seq_high = 32'($urandom);
++        case ($urandom_range(0, 3))
++          0: packet.seq_high = 32'h0000_0000;
++          1: packet.seq_high = 32'hffff_ffff;
++          default: packet.seq_high = 32'($urandom);
++        endcase
 +      end
        clear_marks();
        return packet;
      endfunction
-@@ -537,7 +545,7 @@
+@@ -541,7 +554,7 @@
        ah_outcome outcome;
        int        position;
        int        base = packet.l3_offset;
@@ -823,7 +610,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        if (!outcome.mac) return;
        packet.bytes = outcome.packet;
        foreach (packet.mutable_positions[i])
-@@ -575,7 +583,8 @@
+@@ -579,7 +592,8 @@
    function automatic void check_intent(bench_packet packet, int wanted);
      ah_outcome outcome;
      if (key_history[packet.sa].size() == 0) return;
@@ -833,7 +620,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      if (outcome.status != wanted) begin
        fail($sformatf("bench: the model gives status %0d for case '%s', meant to give %0d", outcome.status, packet.kind,
                       wanted));
-@@ -628,6 +637,10 @@
+@@ -632,6 +646,10 @@
      in_l3_offset = (send_beat == 0) ? 6'(sending.l3_offset) : 6'($urandom);
      in_esn = 1'($urandom);
      in_seq_high = 32'($urandom);
@@ -844,7 +631,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      in_offered = 1;
    endfunction
  
-@@ -672,7 +685,8 @@
+@@ -676,7 +694,8 @@
        return;
      end
      for (int version = packet.version_low; version < key_history[packet.sa].size(); version++) begin
@@ -854,7 +641,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        candidates.push_back(outcome);
        candidate_versions.push_back(version);
        if (!outcome.mac) break;
-@@ -1076,6 +1090,7 @@
+@@ -1080,6 +1099,7 @@
    localparam int MODE_LONG_SHORT = 2;
    localparam int MODE_SHORT_MIX  = 3;
    localparam int MODE_SHORT_147  = 4;
@@ -862,7 +649,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
  
    function automatic bench_packet random_error_packet(int sa, bit egress);
      bench_packet packet;
-@@ -1137,6 +1152,7 @@
+@@ -1141,6 +1161,7 @@
        MODE_LONG_SHORT: send(throughput_packet(pattern_step % 21 == 0 ? 1500 : 64));
        MODE_SHORT_MIX: send(throughput_packet(pattern_step % 2 == 0 ? 49 : 84));
        MODE_SHORT_147: send(throughput_packet(147));
@@ -870,13 +657,14 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        default: begin
          if ($urandom_range(0, 99) < traffic_error_percent) begin
            send(random_error_packet(sa, egress));
-@@ -1891,6 +1907,69 @@
+@@ -2030,6 +2051,76 @@
      check_counters();
    endtask
  
 +  // EXTENDED SEQUENCE NUMBERS
-+  // Every residue of the IP length modulo 16 with and without the ESN bytes, then mixed traffic, short ESN packets back
-+  // to back against their guaranteed rate, and ESN packets that wait at the port while the output is held.
++  // Six sweeps of the IP length modulo 16, in both directions and with high bits of zero, all ones and random, then an
++  // ESN SA and a non-ESN SA in one stream, short ESN packets back to back against their guaranteed rate, and ESN packets
++  // that wait at the port while the output is held.
 +  task automatic test_esn();
 +    bench_packet packet;
 +    longint      bytes;
@@ -888,10 +676,15 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
 +    ready_percent = 80;
 +
 +    for (int n = 0; n < 96; n++) begin
-+      bit egress = (n % 4 < 2);
++      int sweep = n / 16;
++      bit egress = (sweep % 2 == 0);
 +      packet = build.normal_packet(n % 2 ? 5 : 250, egress, 64 + n % 16 + 16 * $urandom_range(0, 6), n % 3 == 0 ? 2 : 0);
-+      packet.esn = (n % 8 != 7);
-+      packet.seq_high = 32'($urandom);
++      packet.esn = (n % 7 != 6);
++      case (sweep % 3)
++        0: packet.seq_high = 32'h0000_0000;
++        1: packet.seq_high = 32'hffff_ffff;
++        default: packet.seq_high = 32'($urandom);
++      endcase
 +      packet.kind = $sformatf("%s, IP length %0d mod 16, ESN %0d", packet.kind, packet.ip_length % 16, packet.esn);
 +      sign_packet(packet, (n % 5 == 4) ? SIGN_BAD_ICV : SIGN_GOOD);
 +      check_intent(packet, egress ? STATUS_EGRESS : (n % 5 == 4) ? STATUS_MISMATCH : STATUS_MATCH);
@@ -900,13 +693,14 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
 +    wait_drained();
 +    check_counters();
 +
-+    build.esn_percent = 50;
++    build.esn_sa[5] = 1;
 +    for (int n = 0; n < 150; n++) begin
-+      if (n % 7 == 6) send(random_error_packet(6, n % 2));
++      if (n % 7 == 6) send(random_error_packet(n % 2 ? 5 : 6, n % 3 == 0));
 +      else send_normal(n % 3 ? 5 : 6, $urandom_range(0, 1), $urandom_range(0, 9) == 0 ? SIGN_BAD_ICV : SIGN_GOOD);
 +    end
 +    wait_drained();
 +    check_counters();
++    build.esn_sa[5] = 0;
 +
 +    // 45 and 64-byte packets take 4 and 5 blocks with the ESN bytes
 +    build.esn_percent = 100;
@@ -940,7 +734,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
    // CAPACITY WITH THE OUTPUT HELD
    localparam int PACKET_LIMIT = 127;
    localparam int BEAT_LIMIT   = 382;
-@@ -2125,6 +2204,7 @@
+@@ -2264,6 +2355,7 @@
          "short": test_short();
          "capacity": test_capacity();
          "queue": test_queue();
