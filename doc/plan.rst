@@ -502,3 +502,13 @@ sequence numbers, since zero high-order bits cannot mean "no ESN". ECO 2 adds a 
 unrecognized IPv4 options to the exception path. The base ignores both sideband fields and reserves the register bit. We
 keep placement headroom near the input stage, the parser, the aligner's tail and each engine's loop input, and spare
 sinks on the clock leaves there.
+
+ECO 1 is kept as an RTL patch and writes the ESN bytes through the copy buffer's functional port. The copy buffer's
+write register takes the turned ESN word in the lanes of the packet's last block past the IP length, and in every lane
+of one more block when the bytes spill over. The padding and K2/K3 choice follow from the descriptor's block count and
+last-block length, so the engine itself is unchanged. Every path that the patch adds is timed, and the SRAM BIST
+inputs stay tied off. The patch counts 443 cells added or changed against the base netlist, which is 43 over the limit
+of 400. About 290 of them are set by the function: 128 write-register bits that can take an ESN byte, and 32 bits that
+are held and turned. An earlier form wrote the bytes through the BIST port and counted 390, but the Liberty gives
+``A_BIST_EN`` no timing arc, so that switch could not be signed off. ECO 2 counts 266 against the base and 246 on top of
+ECO 1.
