@@ -33,7 +33,8 @@ loaded from ``copy_wr_data`` takes the ESN word instead of holding, so no multip
 is not read outside a write. The macros, their pins and the bank controls are as in the base. The descriptor carries the
 MAC's own block count and last-block length, so the engine's final-block padding and its K2 or K3 choice follow from
 them and the engine is unchanged. The engine keeps only the bytes below that length, so the word repeated past the
-fourth byte does no harm.
+fourth byte does no harm. The patch also updates the interface (the ESN fields, the wait at the port, the MAC with the
+ESN bytes and the rate with them), the plan's input-stage, aligner and copy-buffer parts, and the integration notes.
 
 We did not use the bit mask (``A_BM``). With the functional port the ESN lanes need a multiplexer per bit in any form,
 and once the bytes ride on the last block's own write, they need neither a second write to that block, which would
@@ -200,7 +201,9 @@ adds to the bench covers:
      - 3,797
      - 3,298
 
-The 7:4:1 workload on the ECO 1 revision gives 4,202 IP bytes per 1,000 cycles against the 3,990 required. The same
+The ECO 1 build predates a comment of two lines in ``ah_mask_align.sv``, and the build of both patches has the
+sources as committed. The 7:4:1 workload on the ECO 1 revision gives 4,202 IP bytes per 1,000 cycles against the 3,990
+required. The same
 build passes ``esn`` with seeds 1 to 5 (3,282 to 3,309 on the short ESN packets), ``short`` with seed 6 (3,803) and
 ``workload`` with seed 7 (4,058). The BIST form gave 3,282 on the short ESN packets with seed 22 and the earlier
 bench. The engines set that rate, not the copy writes.
