@@ -166,12 +166,18 @@ puts "Clock buffers left without loads and removed: $clock_buffers_removed"
 # A root buffer at the clock port feeds one buffer beside each macro column, and each of those feeds the SRAM clock
 # pins of its column. Every path from the port to a pin passes the same number of buffers, at most 300 um apart, so
 # that cell delay rather than wire sets the branch's delay and its spread, and both scale alike with the corner. The
-# branch is then slowed at its root until the SRAM clocks lead the flops by about 0.9 ns at the slow corner. That
-# covers the SRAMs' input hold at slow and adds the same to every read path.
+# branch is then slowed at its root until the SRAM clocks lead the flops by about 0.9 ns at the slow corner on the
+# routed block. That covers the SRAMs' input hold at slow and adds the same to every read path.
+#
+# The lead is set here on estimated wires, and routing takes some of it away. In the second pass it was 0.914 ns after
+# the tree and 0.557 ns on the routed block: the branch's routed wires carried about twice the estimated capacitance and
+# its pins came 0.22 ns later, and the flops 0.09 ns earlier on average. The branch therefore aims at 1.2 ns here. With
+# 300 um between its buffers it led by only 0.914 ns with no delay cell at all, so the buffers now stand up to 400 um
+# apart, which leaves room to trim. after_global_route.tcl reports the lead again on the routed guides.
 set core [$block getCoreArea]
 set port_net [[$block findBTerm core_clk] getNet]
-set repeater_spacing [expr {300 * $units}]
-set target_lead 0.9
+set repeater_spacing [expr {400 * $units}]
+set target_lead 1.2
 set lead_tolerance 0.1
 
 proc sram_place {inst x y} {

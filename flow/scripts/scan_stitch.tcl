@@ -151,7 +151,25 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     [$buffer findITerm X] connect $scan_out
   }
 
-  set previous $scan_in
+  # The port reaches the chain through a buffer of its own, as every switching port must.
+  set in_buffer_name "scan_in_buffer_$index"
+  set in_buffer [$block findInst $in_buffer_name]
+  if {$in_buffer eq "NULL"} {
+    set in_buffer [odb::dbInst_create $block $buffer_master $in_buffer_name]
+    set scan_in_port [$block findBTerm "scan_in\[$index\]"]
+    set x [expr {max([$core xMin], min([$core xMax], [[$scan_in_port getBBox] xMin]))}]
+    $in_buffer setLocation $x [$core yMin]
+    $in_buffer setPlacementStatus PLACED
+    [$in_buffer findITerm A] connect $scan_in
+    [$in_buffer findITerm X] connect [odb::dbNet_create $block "scan_in_buffered_$index"]
+  }
+  foreach iterm [$scan_in getITerms] {
+    if {[$iterm getInst] ne $in_buffer} {
+      $iterm disconnect
+    }
+  }
+
+  set previous [[$in_buffer findITerm X] getNet]
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
