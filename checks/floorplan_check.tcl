@@ -302,9 +302,7 @@ foreach engine [dict keys $engine_xs] {
 }
 set unit_cells [dict create]
 foreach inst [$block getInsts] {
-  # Registers fixed beside SRAM pins belong to no region.
-  if {[regexp {^(gen_engine\\\[\d+\\\]|u_[a-z_]+)[./]} [$inst getName] -> prefix] && ![[$inst getMaster] isBlock]
-      && [$inst getPlacementStatus] ne "FIRM"} {
+  if {[regexp {^(gen_engine\\\[\d+\\\]|u_[a-z_]+)[./]} [$inst getName] -> prefix] && ![[$inst getMaster] isBlock]} {
     dict lappend unit_cells $prefix $inst
   }
 }

@@ -404,18 +404,18 @@ across their middles need the tracks, and band D holds only the K3 capture.
 
 .. code-block:: text
 
-   north   band D   K3 capture and key-commit flops                   engine in the spine
+   north   band D   K3 capture                                        engine in the spine
    row 7   MX  K3 lo            | spine |  K3 hi
    row 6   R0  packet bank 1 lo |       |  packet bank 1 hi
            band C   packet buffer, splice, output stage -> out_ on the east edge
-   row 5   MX  packet bank 0 lo | dispatch |  packet bank 0 hi         engine in the spine
+   row 5   MX  packet bank 0 lo |       |  packet bank 0 hi              engine in the spine
    row 4   R0  copy bank 1 lo   |       |  copy bank 1 hi
-           band B   in_ from the west edge -> input stage, parser, mask and align, copy writes
+           band B   in_ from the west edge -> input stage, parser, mask and align, copy writes; dispatch east
    row 3   MX  copy bank 0 lo   |       |  copy bank 0 hi              engine in the spine
    row 2   R0  K2 lo            |       |  K2 hi
-           band A   K1 and K2 capture and key-commit flops
-   row 1   MX  K1 lo            | register port |  K1 hi
-   south   clocks, resets, reg_, scan_ enter under the spine
+           band A   K1 and K2 capture, register port
+   row 1   MX  K1 lo            |       |  K1 hi
+   south   register port; clocks, resets, reg_, scan_ enter under the spine
 
 R0 puts a macro's pins on its south edge and MX on its north edge, so each band sees the pins of the rows above and
 below it. The engines are spread along the spine from band A to band D, each in a compact region of about 0.12 mm2,
@@ -427,13 +427,19 @@ pins along the band C edge.
 
 Region plan. Each region is sized from its unit's synthesized area at its own density: 60% for the engines, the
 dispatch and mask and align, 55% for the input stage and the splice, whose byte crossbars need the tracks. Five rows
-along every SRAM pin edge stay outside the regions. The first two hold the capture flops, each at its ``A_DOUT`` pin,
-and the next two hold the flops that drive SRAM inputs and nothing else, each beside the pin that it drives. These are
-378 of the 384 key-commit flops (six find no free site), which otherwise sat with the register port and sent the K3
-data 1.6 mm up the die. The copy buffer's write-data flops also feed the read bypass, so they stay with the glue. The register port and its
-crossing have no region. An inclusive region over the strip under the spine, at the ``reg_`` pins, made global
-placement diverge (GPL-0305) in four different sizes and positions, so the register port is placed as glue with the
-engine and dispatch regions closed to it, and lands in that strip and along the channel.
+along every SRAM pin edge stay outside the regions: two for the capture flops, each at its ``A_DOUT`` pin, and three
+for the ties of the other SRAM inputs and the pin escape. The input stage and mask and align fill band B west and run
+into the spine, the splice fills band C east, and the three engines stack along the spine. The dispatch stands in band
+B east at the spine, beside engines 0 and 1 and below the splice, which takes its done bits. It does not fit in the
+spine at its own density once the glue is kept out of it, and in the spine the glue (the register port, the memory
+wrappers' control and the key-store address logic) needs the ground that it leaves.
+
+The register port and its crossing have no region. An inclusive region for them, under the spine at the ``reg_`` pins
+or in the spine above the K1 row, made global placement diverge (GPL-0305) in five different sizes and positions
+(``runs/route_third.rst``), so they are placed as glue, with the engine and dispatch regions closed to them. They land
+at the south end of the spine and in band A, and the K3 key-commit bits beside the K3 macros. Fixing the key-commit
+flops at their SRAM pins was tried and dropped: it pulled the register port's staging and counters across the die,
+and setup after placement fell from -0.24 to -2.48 ns.
 
 The units with a region are placed first. The cells of no region (ties, port buffers, the register port, the memory
 wrappers' logic and the glue between units) are then placed again on their own, with every region member legalized and

@@ -77,7 +77,7 @@ proc rows_beside {block macro count} {
 
 set fixed 0
 foreach macro $macros {
-  set rows [rows_beside $block $macro 4]
+  set rows [rows_beside $block $macro 2]
   foreach iterm [$macro getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![regexp {^A_DOUT\[(\d+)\]$} $name -> bit] || [$iterm getNet] eq "NULL"} {
@@ -101,90 +101,8 @@ foreach macro $macros {
 }
 puts "Capture flops fixed at their pins: $fixed"
 
-# SRAM INPUT REGISTERS
-# A flop whose output goes only to SRAM input pins is fixed beside the pin of the first macro that it drives, in the
-# two rows behind the capture flops. These are the key-commit registers of the key macros and the copy buffer's write
-# data. Their paths have about 0.9 ns less than a period, since the SRAM clocks lead (runs/signoff_second.rst, SRAM
-# pins), and in the second pass the key data crossed up to 1.6 mm of the die from the register port to reach them.
-proc placed_free {occupied row left right} {
-  foreach span [dict get $occupied $row] {
-    lassign $span used_left used_right
-    if {$left < $used_right && $right > $used_left} {
-      return 0
-    }
-  }
-  return 1
-}
-set occupied [dict create]
-foreach row [$block getRows] {
-  dict set occupied $row {}
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    set box [$inst getBBox]
-    foreach row [$block getRows] {
-      if {[[$row getBBox] yMin] == [$box yMin]} {
-        dict lappend occupied $row [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-set input_fixed 0
-set input_skipped 0
-foreach macro $macros {
-  set rows [lrange [rows_beside $block $macro 4] 2 3]
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set driver {}
-    set only_macros 1
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {[$other isOutputSignal]} {
-        set driver $inst
-      } elseif {![[$inst getMaster] isBlock]} {
-        set only_macros 0
-      }
-    }
-    if {$driver eq {} || !$only_macros || ![[$driver getMaster] isSequential]
-        || [$driver getPlacementStatus] eq "FIRM"} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set width [[$driver getMaster] getWidth]
-    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
-    set placed 0
-    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-      foreach row $rows {
-        set x [expr {[$core xMin] + round(double($centre - [$core xMin]) / $site_width + $step * 4) * $site_width}]
-        set box [$macro getBBox]
-        if {$x < [$box xMin] || $x + $width > [$box xMax] || ![placed_free $occupied $row $x [expr {$x + $width}]]} {
-          continue
-        }
-        $driver setOrient [$row getOrient]
-        $driver setLocation $x [[$row getBBox] yMin]
-        $driver setPlacementStatus FIRM
-        dict lappend occupied $row [list $x [expr {$x + $width}]]
-        set placed 1
-        break
-      }
-      if {$placed} {
-        break
-      }
-    }
-    if {$placed} {
-      incr input_fixed
-    } else {
-      incr input_skipped
-    }
-  }
-}
-puts "SRAM input registers fixed beside their pins: $input_fixed, $input_skipped without room"
-
-# The regions below keep five rows clear of each pin edge: two of capture flops, two of input registers and one for
-# the pin escape.
+# The regions below keep five rows clear of each pin edge: two of capture flops, and three for the tie cells of the
+# other SRAM inputs and the pin escape.
 set capture_depth [expr {5 * $row_height}]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -208,8 +126,7 @@ dict for {name prefixes} $units {
   foreach prefix $prefixes {
     lappend insts {*}[instances_under $block $prefix]
   }
-  dict set members $name [lsearch -all -inline -not -exact \
-    [lmap inst $insts {expr {[$inst getPlacementStatus] eq "FIRM" ? "" : $inst}}] ""]
+  dict set members $name $insts
   set kind [expr {[string match engine_* $name] ? "engine" : $name}]
   dict set needed $name [expr {[cell_area [dict get $members $name]] / [dict get $density $kind]}]
   if {[llength [dict get $members $name]] == 0} {
@@ -247,7 +164,9 @@ puts "Spine channel held by $count placeholders"
 # The input stage stands at the west end of band B, next to the in_ pins, and mask and align beside it, towards the
 # copy-buffer pins on both sides of the band. Mask and align takes the rest of the band up to the channel if its
 # share at 60% would not fit there. The splice stands at the east end of band C, next to the out_ pins and along the
-# packet-buffer pins.
+# packet-buffer pins. The dispatch stands at the spine end of the east half of band B, beside engines 0 and 1 and
+# below the splice. In the spine, with its region closed to the glue, the glue that had filled it (the register port,
+# the memory wrappers' control) had no room left there.
 set band_b_low [expr {$band_b_bottom + $capture_depth}]
 set band_b_high [expr {$band_b_top - $capture_depth}]
 set band_c_low [expr {$band_c_bottom + $capture_depth}]
@@ -260,13 +179,15 @@ if {$mask_right == $channel_left} {
   utl::warn FLW 923 [format "Mask and align fills band B up to the channel at %.1f%%" $share]
 }
 set splice_left [expr {max($channel_right, [$core xMax] - [dict get $needed splice] / ($band_c_high - $band_c_low))}]
+set dispatch_right [expr {$spine_right + [dict get $needed dispatch] / ($band_b_high - $band_b_low)}]
 set boxes [dict create \
   input_stage [list [$core xMin] $band_b_low $input_right $band_b_high] \
   mask_align [list $input_right $band_b_low $mask_right $band_b_high] \
-  splice [list $splice_left $band_c_low [$core xMax] $band_c_high]]
+  splice [list $splice_left $band_c_low [$core xMax] $band_c_high] \
+  dispatch [list $spine_right $band_b_low $dispatch_right $band_b_high]]
 
 # SPINE
-# The engines and then the dispatch stack up the two sides of the channel from the top of the K1 row, so that the
+# The engines stack up the two sides of the channel from the top of the K1 row, so that the
 # first engines stand between the K1 and K2 capture registers in band A and the copy-buffer capture registers in band
 # B. Each region goes to the side where it stands lowest, clear of the regions placed before it, and is as near
 # square as the side allows.
@@ -290,7 +211,6 @@ set spine_units {}
 for {set engine 0} {$engine < $engine_count} {incr engine} {
   lappend spine_units engine_$engine
 }
-lappend spine_units dispatch
 foreach name $spine_units {
   set area [dict get $needed $name]
   set width [expr {min(sqrt($area), $side_width)}]
