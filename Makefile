@@ -42,7 +42,7 @@ place: floorplan
 
 # BACK END
 # Each stage target rebuilds what it needs; the do- targets rerun one stage from the saved database before it.
-.PHONY: grt final do-cts do-grt do-route do-final do-gds
+.PHONY: grt final do-cts do-grt do-route do-antenna do-final do-gds
 cts: place-timing
 	$(MAKE) --no-print-directory do-cts
 
@@ -68,7 +68,28 @@ do-grt:
 	$(ORFS) do-5_1_grt
 
 do-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(MAKE) --no-print-directory do-antenna
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Antenna repair on the routed block, under a time limit. Where the limit is reached, the block goes on as routed and
+# the step says so. On the second pass's routed block, on 4 threads, three rounds took the antenna nets from 973 to
+# 133, 35 and 10 in 38, 29 and 19 minutes, with no router violation left after any of them (runs/route_third.rst).
+# The third pass was released with no round, since three rounds would not have left time for its sign-off run.
+ANTENNA_ROUNDS     ?= 0
+ANTENNA_TIME_LIMIT ?= 90m
+do-antenna:
+	rm -f $(RESULTS)/5_2_route_antenna.odb
+	if [ "$(ANTENNA_ROUNDS)" = 0 ]; then echo "ANTENNA REPAIR NOT RUN: ANTENNA_ROUNDS is 0"; exit 0; fi; \
+	timeout $(ANTENNA_TIME_LIMIT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_repair.tcl \
+		RUN_LOG_NAME_STEM=5_2_antenna ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) > /dev/null 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ -f $(RESULTS)/5_2_route_antenna.odb ]; then \
+		cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_antenna.odb; \
+		mv $(RESULTS)/5_2_route_antenna.odb $(RESULTS)/5_2_route.odb; \
+		grep -h "Antenna" $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/base/5_2_antenna.log; \
+	else \
+		echo "ANTENNA REPAIR NOT APPLIED: exit $$status (124 is the time limit of $(ANTENNA_TIME_LIMIT)); the block goes on as routed"; \
+	fi
 
 do-final:
 	$(ORFS) do-finish

@@ -83,15 +83,20 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/after_global_route.tcl
 
-# Repair at global route follows the stock stage, and the block is then routed again in full (after_global_route.tcl).
-# Antenna repair is left out: at global route it inserted 1,210 diodes and then spent over 50 minutes in the router's
-# incremental maze routing (GlobalRouter::repairAntennas, updateDirtyRoutes) without finishing. The antennas stay open
-# in signoff/pending.
+# Repair at global route follows the stock stage. The block is then routed again in full where GRT_FULL_REROUTE is 1,
+# and hold is repaired on the guides where GRT_HOLD_REPAIR is 1 (after_global_route.tcl). The third pass took neither:
+# its incremental route read -0.174 ns, and the full route had cost placement B of the second pass 0.39 ns.
+# The stage's antenna repair is left out: at global route it inserted 1,210 diodes and then spent over 50 minutes in
+# the router's incremental maze routing (GlobalRouter::repairAntennas, updateDirtyRoutes) without finishing. Diodes go
+# in on the routed block instead (make do-antenna, flow/scripts/antenna_repair.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing stops after round 30. In the second pass the violations fell from 43,371 to 102 in the first twelve
 # rounds and then by a few dozen a round; the timing ECO stage's router rounds take what is left.
 export DETAILED_ROUTE_END_ITERATION = 30
+export GRT_FULL_REROUTE ?= 0
+export GRT_HOLD_REPAIR  ?= 0
+export GRT_HOLD_MARGIN  ?= 0.08
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -1,7 +1,8 @@
 # DETOURED NETS
 # Counts the signal nets whose global-route guides cover far more ground than their pins need: guides longer than three
 # times the half-perimeter of the pins' bounding box plus 300 um, the measure of the second routing pass. Ports count
-# as pins. Sourced by after_global_route.tcl; DETOURED_ODB names a database to count on its own.
+# as pins. They are counted by the unit of their driver too (glue where it has none). Sourced by
+# after_global_route.tcl; DETOURED_ODB names a database to count on its own.
 if {[info exists ::env(DETOURED_ODB)]} {
   read_db $::env(DETOURED_ODB)
 }
@@ -9,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set detoured 0
 set worst {}
+set by_unit [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
     continue
@@ -42,6 +44,12 @@ foreach net [$block getNets] {
   set limit [expr {3 * (($x1 - $x0) + ($y1 - $y0)) + 300 * $dbu}]
   if {$length > $limit} {
     incr detoured
+    set unit glue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      regexp {^(gen_engine\\\[\d+\\\]|u_[a-z_]+)[./]} [[$driver getInst] getName] -> unit
+    }
+    dict incr by_unit $unit
     if {$worst eq {} || $length > [lindex $worst 1]} {
       set worst [list [$net getName] $length [expr {($x1 - $x0) + ($y1 - $y0)}]]
     }
@@ -50,3 +58,4 @@ foreach net [$block getNets] {
 puts [format "Detoured nets: %d%s" $detoured [expr {$worst eq {} ? "" : [format \
   " (longest %s, %.0f um of guides for pins %.0f um apart)" [lindex $worst 0] \
   [expr {double([lindex $worst 1]) / $dbu}] [expr {double([lindex $worst 2]) / $dbu}]]}]]
+puts "Detoured nets by the unit of their driver: [lsort -stride 2 -index 0 $by_unit]"
