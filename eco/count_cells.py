@@ -294,7 +294,11 @@ def simulate(cells, ports, anchors, liberty):
             key = (kind, pin)
             if key not in compiled:
                 compiled[key] = compile_function(liberty[kind][1].get(pin, ""))
-            values[current] = eval(compiled[key], {"__builtins__": {}}, {p: values[s] for p, s in inputs}) & MASK
+            if liberty[kind][1].get(pin) in ("0", "1"):
+                # A tie cell's "1" is every pattern, as for a constant in the netlist.
+                values[current] = MASK if liberty[kind][1][pin] == "1" else 0
+            else:
+                values[current] = eval(compiled[key], {"__builtins__": {}}, {p: values[s] for p, s in inputs}) & MASK
             expanding.discard(current)
             stack.pop()
         return values[net]
