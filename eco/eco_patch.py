@@ -1,0 +1,550 @@
+#!/usr/bin/env python3
+"""Works out the edits that take a routed database's netlist to a patched synthesized netlist."""
+
+import argparse
+import collections
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import count_cells  # noqa: E402
+from count_cells import CountError  # noqa: E402
+
+LEAF_FANOUT = 8
+SCAN_PORTS = re.compile(r"^scan_out$")
+
+
+# NETLISTS
+def database_names(design):
+    """Real names of the nets of the flat database netlist, keyed as count_cells keys them."""
+    names = {}
+    module = design["modules"]["ah_transform"]
+    for name, net in sorted(module.get("netnames", {}).items(), key=lambda item: item[1].get("hide_name", 0)):
+        bits = net["bits"]
+        offset = net.get("offset", 0)
+        for index, bit in enumerate(bits):
+            if bit in ("0", "1", "x", "z"):
+                continue
+            position = offset + (len(bits) - 1 - index if net.get("upto") else index)
+            label = f"{name}[{position}]" if len(bits) > 1 else name
+            names.setdefault(f"#{bit}", label)
+    return names
+
+
+def load(path, liberty, liberty_paths, work, label):
+    design = count_cells.read_netlist(path, liberty_paths, work, label)
+    cells, ports, net_names = count_cells.flatten(design, liberty)
+    anchors = count_cells.name_anchors(cells, net_names, liberty)
+    return design, {"cells": cells, "ports": ports, "anchors": anchors, "net_names": net_names}
+
+
+def plain_types(cells):
+    return {path: (count_cells.base_type(kind).lstrip("s") if "dfrbp" in kind else kind, unit, pins)
+            for path, (kind, unit, pins) in cells.items()}
+
+
+def read_locations(path):
+    locations = {}
+    with open(path) as handle:
+        for line in handle:
+            name, x, y = line.rsplit(None, 2)
+            locations[name] = (int(x), int(y))
+    return locations
+
+
+def constant_of(kind, liberty):
+    functions = liberty[kind][1]
+    values = set(functions.values())
+    if functions and values <= {"0", "1"}:
+        return values.pop()
+    return None
+
+
+def clock_source(sim, cells, net):
+    """The port or clock gate behind a clock net, past buffers and gates."""
+    for _ in range(64):
+        driver = sim["drivers"].get(net)
+        if driver is None:
+            return None
+        path, pin, _ = driver
+        if path == "port":
+            return pin
+        pins = cells[path][2]
+        if path in sim["buffers"]:
+            net = sim["inputs_of"](path)[0][1]
+        elif "CLK" in pins:
+            net = pins["CLK"][1][0]
+        else:
+            return None
+    return None
+
+
+def distance(first, second):
+    if first is None or second is None:
+        return 0.0
+    return math.hypot(first[0] - second[0], first[1] - second[1])
+
+
+def mean(points):
+    points = [point for point in points if point is not None]
+    if not points:
+        return None
+    return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+
+# THE ECO
+class Patch:
+    def __init__(self, database, patched, liberty, locations, prefix):
+        self.db = database
+        self.new = patched
+        self.liberty = liberty
+        self.locations = locations
+        self.prefix = prefix
+        self.db_sim = database["sim"]
+        self.new_sim = patched["sim"]
+        self.db_anchor = {name: path for path, name in self.db_sim["anchors"].items()}
+
+        # Loads of every database net, and its driver's place.
+        self.db_loads = collections.defaultdict(list)
+        for path, (kind, unit, pins) in database["cells"].items():
+            for pin, (direction, nets) in pins.items():
+                if direction == "input":
+                    for net in nets:
+                        self.db_loads[net].append((path, pin))
+        self.fanout = {net: len(loads) for net, loads in self.db_loads.items()}
+
+        # Database nets by function. Tie cells stand for constants and are never shared.
+        self.by_value = collections.defaultdict(list)
+        for net, word in self.db_sim["values"].items():
+            driver = self.db_sim["drivers"].get(net)
+            if net.startswith("const:") or driver is None:
+                continue
+            if driver[0] != "port" and constant_of(database["cells"][driver[0]][0], liberty) is not None:
+                continue
+            if driver[0] != "port" and "GCLK" in database["cells"][driver[0]][2]:
+                continue
+            self.by_value[word].append(net)
+
+        self.new_load_index = collections.defaultdict(list)
+        for path, (kind, unit, pins) in patched["cells"].items():
+            for pin, (direction, nets) in pins.items():
+                if direction == "input" and nets:
+                    self.new_load_index[nets[0]].append((path, pin))
+
+        self.added = {}          # patched path: database name
+        self.added_order = []
+        self.new_nets = {}       # patched net: new net name
+        self.connections = []    # (cell, pin, net) with cell and net as database names or new names
+        self.ties = []           # (cell, pin, value)
+        self.rewired = []        # (database path, pin)
+        self.place = {}
+
+    # NAMES
+    def cell_name(self, path):
+        if path in self.new_sim["anchors"]:
+            kind, unit, pins = self.new["cells"][path]
+            if unit != "top":
+                return f"{unit}/{path[len(unit) + 1:]}"
+            return path
+        return f"{self.prefix}_cell_{len(self.added_order)}"
+
+    def net_for(self, path, pin):
+        key = (path, pin)
+        if key not in self.new_nets:
+            self.new_nets[key] = f"{self.prefix}_net_{len(self.new_nets)}"
+        return self.new_nets[key]
+
+    def net_place(self, net):
+        driver = self.db_sim["drivers"].get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return mean([self.locations.get(path) for path, _ in self.db_loads.get(net, [])[:8]])
+        return self.locations.get(driver[0])
+
+    # SOURCES
+    def choose(self, candidates, near):
+        """The nearest candidate net with room for one more load, else the nearest."""
+        def key(net):
+            full = self.fanout.get(net, 0) >= LEAF_FANOUT
+            return (full, distance(self.net_place(net), near))
+        return min(candidates, key=key)
+
+    def source(self, net, near):
+        """('db', net), ('new', path, pin) or ('tie', value) for a net of the patched netlist."""
+        sim = self.new_sim
+        for _ in range(1000):
+            if net.startswith("const:"):
+                return ("tie", "1" if net == "const:1" else "0")
+            driver = sim["drivers"].get(net)
+            if driver is None:
+                raise CountError(f"patched net {self.new['net_names'].get(net, net)} has no driver")
+            if driver[0] != "port" and driver[0] in sim["buffers"]:
+                net = sim["inputs_of"](driver[0])[0][1]
+                continue
+            break
+        path, pin, index = driver
+        if path != "port":
+            kind = self.new["cells"][path][0]
+            constant = constant_of(kind, self.liberty)
+            if constant is not None:
+                return ("tie", constant)
+            if path in self.added:
+                return ("new", path, pin)
+            if path in sim["anchors"]:
+                old = self.db_anchor.get(sim["anchors"][path])
+                if old is None:
+                    return ("new", path, pin)
+                return ("db", self.db["cells"][old][2][pin][1][index])
+        candidates = self.by_value.get(sim["values"].get(net))
+        if candidates:
+            return ("db", self.choose(candidates, near))
+        if path == "port":
+            raise CountError(f"no database net carries input port {pin}")
+        return ("new", path, pin)
+
+    # WORK LIST
+    def add_cell(self, path):
+        if path in self.added:
+            return
+        kind, unit, pins = self.new["cells"][path]
+        if path in self.new_sim["anchors"] and not kind.startswith("sg13g2_dfrbpq"):
+            raise CountError(f"new anchor {path} of type {kind}: only flops can be added")
+        self.added[path] = self.cell_name(path)
+        self.added_order.append(path)
+        for pin, (direction, nets) in sorted(pins.items()):
+            if direction == "input" and pin != "CLK":
+                self.need(nets[0])
+
+    def need(self, net):
+        found = self.source(net, None)
+        if found[0] == "new":
+            self.add_cell(found[1])
+
+    def build(self):
+        sim = self.new_sim
+        # Registers whose inputs compute something else, and new registers.
+        # A register that is new comes in only where a changed cone reads it, since the flow has already dropped
+        # registers that nothing reads.
+        for path, name in sorted(sim["anchors"].items()):
+            old = self.db_anchor.get(name)
+            if old is None:
+                continue
+            old_inputs = self.db_sim["anchor_inputs"][name][3]
+            for pin, words in sim["anchor_inputs"][name][3].items():
+                if pin in old_inputs and old_inputs[pin] != words:
+                    if pin == "CLK":
+                        raise CountError(f"register {name} changes its clock")
+                    self.rewired.append((old, pin, path))
+                    self.need(self.new["cells"][path][2][pin][1][0])
+        for name, words in sim["port_values"].items():
+            if self.db_sim["port_values"].get(name) != words and not SCAN_PORTS.match(name):
+                raise CountError(f"output port {name} changes: the ECO cannot redrive a port")
+
+    # PLACEMENT
+    # New cells start at the mean place of what they connect to, found again a few times as chains of new cells
+    # settle.
+    def places(self):
+        neighbours = collections.defaultdict(list)
+        for path in self.added_order:
+            for pin, (direction, nets) in self.new["cells"][path][2].items():
+                if pin == "CLK":
+                    continue
+                if direction == "input":
+                    neighbours[path].append(("net", nets[0]))
+                else:
+                    for load, _ in self.new_loads(nets[0]):
+                        neighbours[path].append(("cell", load))
+        place = {path: None for path in self.added_order}
+
+        def where(item):
+            kind, what = item
+            if kind == "cell":
+                if what in place:
+                    return place[what]
+                name = self.new_sim["anchors"].get(what)
+                old = self.db_anchor.get(name) if name else None
+                return self.locations.get(old) if old else None
+            found = self.source(what, None)
+            if found[0] == "db":
+                return self.net_place(found[1])
+            if found[0] == "new":
+                return place.get(found[1])
+            return None
+
+        for _ in range(8):
+            for path in self.added_order:
+                place[path] = mean([where(item) for item in neighbours[path]]) or place[path]
+        fallback = mean([self.locations.get(old) for old, _, _ in self.rewired])
+        for path in self.added_order:
+            if place[path] is None:
+                place[path] = fallback
+            if place[path] is None:
+                raise CountError(f"no place for {path}")
+        self.place = place
+
+    def new_loads(self, net):
+        return self.new_load_index.get(net, [])
+
+    # CONNECTIONS
+    def connect_source(self, cell, pin, net, near):
+        found = self.source(net, near)
+        if found[0] == "tie":
+            self.ties.append((cell, pin, found[1], near))
+        elif found[0] == "new":
+            self.connections.append((cell, pin, ("new", self.net_for(found[1], found[2]))))
+        else:
+            self.fanout[found[1]] = self.fanout.get(found[1], 0) + 1
+            self.connections.append((cell, pin, ("db", found[1])))
+
+    def wire(self):
+        for path in self.added_order:
+            kind, unit, pins = self.new["cells"][path]
+            name = self.added[path]
+            for pin, (direction, nets) in sorted(pins.items()):
+                if direction == "output":
+                    self.connections.append((("new", name), pin, ("new", self.net_for(path, pin))))
+                elif pin != "CLK":
+                    self.connect_source(("new", name), pin, nets[0], self.place[path])
+        for old, pin, path in self.rewired:
+            self.connect_source(("db", old), pin, self.new["cells"][path][2][pin][1][0], self.locations.get(old))
+
+    # CLOCK LEAVES
+    # A new register joins the nearest leaf of its own clock or gate that has fewer than eight sinks.
+    def clocks(self):
+        leaves = collections.defaultdict(list)
+        for path, (kind, unit, pins) in self.db["cells"].items():
+            if path in self.db_sim["anchors"] and "CLK" in pins and "Q" in pins:
+                net = pins["CLK"][1][0]
+                leaves[self.db_sim["values"].get(net)].append(net)
+        for path in self.added_order:
+            pins = self.new["cells"][path][2]
+            if "CLK" not in pins:
+                continue
+            word = self.new_sim["values"].get(pins["CLK"][1][0])
+            candidates = [net for net in set(leaves.get(word, [])) if self.fanout.get(net, 0) < LEAF_FANOUT]
+            if not candidates:
+                raise CountError(f"no clock leaf with room for {path}")
+            leaf = min(candidates, key=lambda net: distance(self.net_place(net), self.place[path]))
+            self.fanout[leaf] += 1
+            self.connections.append((("new", self.added[path]), "CLK", ("db", leaf)))
+
+    # SCAN CHAINS
+    # New registers go into a chain just ahead of the nearest scan register of the same clock that is not the second
+    # stage of a synchronizer. A new synchronizer's first stage goes in with its second stage right after it.
+    def scan(self):
+        cells = self.db["cells"]
+        sim = self.db_sim
+        chain_flops = collections.defaultdict(list)
+        for path, (kind, unit, pins) in cells.items():
+            if "SCD" not in pins or path not in sim["anchors"]:
+                continue
+            source = sim["drivers"].get(pins["SCD"][1][0])
+            while source and source[0] != "port" and source[0] in sim["buffers"]:
+                source = sim["drivers"].get(sim["inputs_of"](source[0])[0][1])
+            if source and source[0] != "port" and "stage1_q" in source[0]:
+                continue
+            chain_flops[clock_source(sim, cells, pins["CLK"][1][0])].append(path)
+
+        flops = [path for path in self.added_order if "CLK" in self.new["cells"][path][2]]
+        second_of = {}
+        for path in flops:
+            if "stage1_q" in path:
+                q_net = self.new["cells"][path][2]["Q"][1][0]
+                seconds = [load for load, pin in self.new_loads(q_net) if pin == "D" and load in flops]
+                if len(seconds) != 1:
+                    raise CountError(f"synchronizer {path} drives {len(seconds)} new registers")
+                second_of[path] = seconds[0]
+        seconds = set(second_of.values())
+        taken = set()
+        self.chain_links = []
+        for path in flops:
+            if path in seconds:
+                continue
+            group = [path] + ([second_of[path]] if path in second_of else [])
+            clock = clock_source(self.new_sim, self.new["cells"], self.new["cells"][path][2]["CLK"][1][0])
+            candidates = [flop for flop in chain_flops.get(clock, []) if flop not in taken]
+            if not candidates:
+                raise CountError(f"no scan register on the clock of {path}")
+            after = min(candidates, key=lambda flop: distance(self.locations.get(flop), self.place[path]))
+            taken.add(after)
+            after_pins = cells[after][2]
+            previous = ("db", after_pins["SCD"][1][0])
+            for flop in group:
+                name = self.added[flop]
+                self.connections.append((("new", name), "SCD", previous))
+                self.connections.append((("new", name), "SCE", ("db", after_pins["SCE"][1][0])))
+                previous = ("new", self.net_for(flop, "Q"))
+            self.connections.append((("db", after), "SCD", previous))
+            self.chain_links.append((group, after))
+
+    # DEAD LOGIC
+    # Cells whose every load went to new logic are removed, back from the rewired pins.
+    def sweep(self):
+        cells = self.db["cells"]
+        change = collections.Counter()
+        for cell, pin, (kind, net) in self.connections:
+            if cell[0] == "db":
+                change[cells[cell[1]][2][pin][1][0]] -= 1
+            if kind == "db":
+                change[net] += 1
+        loads = {net: len(self.db_loads.get(net, [])) + count for net, count in change.items()}
+        ports = {net for direction, nets in self.db["ports"].values() for net in nets}
+        removed = []
+        work = [net for net, count in loads.items() if count == 0]
+        while work:
+            net = work.pop()
+            if net in ports:
+                continue
+            driver = self.db_sim["drivers"].get(net)
+            if driver is None or driver[0] == "port" or driver[0] in self.db_sim["anchors"]:
+                continue
+            path = driver[0]
+            if path in removed:
+                continue
+            outputs = [nets[0] for direction, nets in cells[path][2].values() if direction == "output"]
+            if any(loads.get(output, len(self.db_loads.get(output, []))) > 0 for output in outputs):
+                continue
+            removed.append(path)
+            for pin, (direction, nets) in cells[path][2].items():
+                if direction == "input":
+                    source = nets[0]
+                    loads[source] = loads.get(source, len(self.db_loads.get(source, []))) - 1
+                    if loads[source] == 0:
+                        work.append(source)
+        self.removed = removed
+
+    # CHECK
+    # The edited database netlist is simulated again, and every register input and output port must now compute
+    # what the patched netlist computes.
+    def edited_netlist(self):
+        cells = {path: (kind, unit, {pin: (direction, list(nets)) for pin, (direction, nets) in pins.items()})
+                 for path, (kind, unit, pins) in self.db["cells"].items()}
+        anchors = dict(self.db_sim["anchors"])
+        names = {}
+        for path in self.added_order:
+            kind, unit, pins = self.new["cells"][path]
+            master = kind.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")
+            cells["new:" + self.added[path]] = (master, unit, {})
+            names[self.added[path]] = "new:" + self.added[path]
+            if path in self.new_sim["anchors"]:
+                anchors["new:" + self.added[path]] = self.new_sim["anchors"][path]
+        connections = list(self.connections)
+        for index, (cell, pin, value, near) in enumerate(self.ties):
+            tie = f"new:tie_{index}"
+            cells[tie] = ("sg13g2_tiehi" if value == "1" else "sg13g2_tielo", "top",
+                          {("L_HI" if value == "1" else "L_LO"): ("output", [f"tie:{index}"])})
+            connections.append((cell, pin, ("tienet", f"tie:{index}")))
+        for cell, pin, (kind, net) in connections:
+            key = cell[1] if cell[0] == "db" else names[cell[1]]
+            net_id = net if kind in ("db", "tienet") else "new:" + net
+            master = cells[key][0]
+            direction = "output" if pin in self.liberty[master][1] else "input"
+            cells[key][2][pin] = (direction, [net_id])
+        for path in self.removed:
+            del cells[path]
+        return cells, anchors
+
+    def check(self, cells, anchors):
+        self.left_out = []
+        sim = count_cells.simulate(cells, self.db["ports"], anchors, self.liberty)
+        wrong = []
+        for name, (path, kind, unit, inputs) in self.new_sim["anchor_inputs"].items():
+            edited = sim["anchor_inputs"].get(name)
+            if edited is None:
+                self.left_out.append(name)
+                continue
+            for pin, words in inputs.items():
+                if edited[3].get(pin) != words:
+                    wrong.append(f"{name}/{pin}")
+        for name, words in self.new_sim["port_values"].items():
+            if sim["port_values"].get(name) != words and not SCAN_PORTS.match(name):
+                wrong.append(f"port {name}")
+        extra = sorted(set(sim["anchor_inputs"]) - set(self.new_sim["anchor_inputs"]))
+        return wrong, extra
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--database", required=True, help="netlist written from the routed database")
+    parser.add_argument("--locations", required=True, help="instance name and place, one a line")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--edits", required=True)
+    args = parser.parse_args()
+
+    try:
+        liberty = count_cells.read_liberty(args.liberty)
+        design, database = load(args.database, liberty, args.liberty, args.work, "database")
+        database["real_names"] = database_names(design)
+        _, patched = load(args.patched, liberty, args.liberty, args.work, "patched")
+
+        # The database's hierarchy separator is '/' where synthesis kept a module, and its flops are scan flops of
+        # any size, so names and types are brought to the synthesized form before the registers are paired.
+        normal = {path.replace("/", "."): path for path in database["cells"]}
+        anchors = count_cells.name_anchors({name: database["cells"][path] for name, path in normal.items()},
+                                           database["net_names"], liberty)
+        database["anchors"] = {normal[name]: anchor.replace("/", ".") for name, anchor in anchors.items()}
+        count_cells.reconcile(database["anchors"], patched["anchors"], plain_types(database["cells"]),
+                              plain_types(patched["cells"]))
+        for netlist in (database, patched):
+            netlist["sim"] = count_cells.simulate(netlist["cells"], netlist["ports"], netlist["anchors"], liberty)
+        patch = Patch(database, patched, liberty, read_locations(args.locations), args.prefix)
+        patch.build()
+        patch.places()
+        patch.wire()
+        patch.clocks()
+        patch.scan()
+        patch.sweep()
+        wrong, extra = patch.check(*patch.edited_netlist())
+    except CountError as error:
+        print(f"eco_patch: ERROR {error}", file=sys.stderr)
+        return 2
+
+    kinds = collections.Counter(count_cells.base_type(patched["cells"][path][0]) for path in patch.added_order)
+    print(f"cells added {len(patch.added_order) + len(patch.ties)} ({len(patch.ties)} ties), "
+          f"removed {len(patch.removed)}, register pins rewired {len(patch.rewired)}")
+    print("added by type: " + ", ".join(f"{kind} {count}" for kind, count in kinds.most_common()))
+    for group, after in patch.chain_links:
+        print(f"scan: {' '.join(patch.added[path] for path in group)} ahead of {after}")
+    if extra:
+        print(f"registers of the database that the patched netlist lacks: {len(extra)}: {' '.join(extra[:20])}")
+    if patch.left_out:
+        print(f"registers of the patched netlist that no output or register reads, left out: {len(patch.left_out)}: "
+              f"{' '.join(patch.left_out[:20])}")
+    if wrong:
+        print(f"eco_patch: ERROR the edited netlist differs at {len(wrong)} points: {' '.join(wrong[:20])}",
+              file=sys.stderr)
+        return 1
+    print("edited netlist: every register input and output port as in the patched netlist")
+
+    real = database["real_names"]
+    with open(args.edits, "w") as handle:
+        def tcl(*words):
+            handle.write(" ".join("{" + str(word) + "}" for word in words) + "\n")
+
+        def name_of(item):
+            kind, name = item
+            return real.get(name, name) if kind in ("db",) and name.startswith("#") else name
+
+        for path in patch.added_order:
+            kind = patched["cells"][path][0]
+            master = kind.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")
+            tcl("cell", patch.added[path], master, *patch.place[path])
+        for (path, pin), net in patch.new_nets.items():
+            tcl("net", net)
+        for cell, pin, net in patch.connections:
+            tcl("connect", name_of(cell), pin, name_of(net))
+        for cell, pin, value, near in patch.ties:
+            tcl("tie", name_of(cell), pin, value, *(near or (0, 0)))
+        for path in patch.removed:
+            tcl("remove", path)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
