@@ -63,3 +63,39 @@ eco-bench: eco-source
 		'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')) \
 		> $(ECO_BENCH)/build.log 2>&1 || { tail -n 30 $(ECO_BENCH)/build.log; exit 1; }
 	eco/run_bench.sh $(ECO_BENCH) '$(ECO_RUNS)'
+
+# ECO ON THE ROUTED DATABASE
+# eco_apply.tcl takes the patched synthesis (make eco-synth first) into a copy of the routed database it starts from:
+# the base's for ECO 1 and ECO 2 alone, ECO 1's for both. It writes 6_1_fill.odb of the flow variant eco_NAME, and
+# eco-final then makes the final reports and the GDS from it, as eco-timing-final does.
+ECO_START_1        = $(RESULTS)/6_final.odb
+ECO_START_2        = $(RESULTS)/6_final.odb
+ECO_START_both     = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_1/6_final.odb
+ECO_START_ODB     ?= $(ECO_START_$(ECO))
+ECO_START_SDC     ?= $(ECO_START_ODB:.odb=.sdc)
+ECO_VARIANT        = eco_$(ECO)
+ECO_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
+ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
+ECO_ANTENNA_ROUNDS ?= 2
+
+.PHONY: eco-apply eco-final eco-layout test-eco-patch
+eco-apply:
+	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
+		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
+	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of)' \
+		$(ECO_LOGS)/eco_apply.log
+
+eco-final:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+test-eco-patch:
+	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
+
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory eco-apply
+	$(MAKE) --no-print-directory eco-final

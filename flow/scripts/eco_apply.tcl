@@ -1,0 +1,377 @@
+proc timed {label body} {
+  set start [clock milliseconds]
+  uplevel 1 $body
+  puts [format "STEP %-30s %8.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Master and location of every instance, and the pins on every signal net.
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# The database escapes brackets and some slashes in names. The netlist and the edits use them plain.
+proc plain {name} {
+  return [regsub -all {\\(.)} $name {\1}]
+}
+
+proc escaped {name} {
+  return [string map {\[ \\\[ \] \\\]} $name]
+}
+
+set block_results $::env(ECO_RESULTS)
+set work $::env(ECO_WORK)
+set scripts [file dirname [file normalize [info script]]]
+file mkdir $work
+
+# ROUTED DATABASE
+timed "read database" {
+  foreach library $::env(ECO_LIBS) {
+    read_liberty $library
+  }
+  read_db $::env(ECO_ODB)
+  set block [ord::get_db_block]
+}
+
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fill_masters [[$inst getMaster] getName] 1
+  }
+}
+timed "antennas at the start" {
+  puts "Antenna nets of the block before the ECO: [check_antennas]"
+}
+timed "remove fillers" {
+  remove_fillers
+}
+
+# PATCH
+# The database's own netlist and places go to eco_patch.py, which matches it by function against the patched
+# synthesis and writes the edits.
+# Fill, diodes and other cells without logic stay out of the netlist.
+proc physical_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match "CORE_*" [$master getType]] && [$master getType] ne "CORE"} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
+}
+
+timed "write netlist" {
+  write_verilog -remove_cells [physical_masters] $work/database.v
+  set handle [open $work/locations.txt w]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    puts $handle "[plain [$inst getName]] [expr {([$box xMin] + [$box xMax]) / 2}]\
+      [expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
+  close $handle
+}
+timed "work out the patch" {
+  set liberty_args {}
+  foreach library $::env(ECO_LIBS) {
+    lappend liberty_args --liberty $library
+  }
+  exec $::env(PYTHON_EXE) $scripts/../../eco/eco_patch.py {*}$liberty_args --database $work/database.v \
+    --locations $work/locations.txt --patched $::env(ECO_NETLIST) --prefix $::env(ECO_PREFIX) \
+    --work $work/patch --edits $work/edits.tcl > $work/eco_patch.log 2>@1
+  puts [read [set handle [open $work/eco_patch.log]]]
+  close $handle
+}
+
+# INCREMENTAL ROUTING
+# Layers and capacities as in the flow's global route.
+source $scripts/fastroute.tcl
+source $scripts/before_global_route.tcl
+timed "global route start" {
+  global_route -start_incremental -allow_congestion
+}
+lassign [snapshot $block] cells_before nets_before
+
+# EDITS
+set insts [dict create]
+foreach inst [$block getInsts] {
+  dict set insts [plain [$inst getName]] $inst
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  dict set nets [plain [$net getName]] $net
+}
+set db [ord::get_db]
+
+proc find {table name} {
+  if {![dict exists $table $name]} {
+    utl::error FLW 950 "ECO edit names $name, which the database does not hold"
+  }
+  return [dict get $table $name]
+}
+
+proc place_at {inst x y} {
+  set box [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $box / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set handle [open $work/edits.tcl]
+set edits [split [string trim [read $handle]] "\n"]
+close $handle
+set ties 0
+set stale {}
+timed "edit netlist" {
+  foreach edit $edits {
+    set arguments [lassign $edit operation]
+    switch $operation {
+      cell {
+        lassign $arguments name master x y
+        set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+        place_at $inst $x $y
+        dict set insts $name $inst
+      }
+      net {
+        set name [lindex $arguments 0]
+        dict set nets $name [odb::dbNet_create $block $name]
+      }
+      connect {
+        lassign $arguments name pin net_name
+        set iterm [[find $insts $name] findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          lappend stale [$iterm getNet]
+          $iterm disconnect
+        }
+        $iterm connect [find $nets $net_name]
+      }
+      tie {
+        lassign $arguments name pin value x y
+        set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set tie [odb::dbInst_create $block [$db findMaster $master] "$::env(ECO_PREFIX)_tie_$ties"]
+        place_at $tie $x $y
+        set net [odb::dbNet_create $block "$::env(ECO_PREFIX)_tie_net_$ties"]
+        [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+        set iterm [[find $insts $name] findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+        incr ties
+      }
+      remove {
+        set inst [find $insts [lindex $arguments 0]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend stale [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+      }
+      default {
+        utl::error FLW 951 "Unknown ECO edit: $edit"
+      }
+    }
+  }
+
+  # Nets left with no pin at all go with their wires.
+  set dropped 0
+  foreach net [lsort -unique $stale] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr dropped
+    }
+  }
+  puts "Nets left without pins and removed: $dropped"
+  global_connect
+}
+
+# CHECK OF THE EDITED NETLIST
+# The edited database is matched against the patched synthesis once more, before any routing time is spent.
+timed "check edited netlist" {
+  write_verilog -remove_cells [physical_masters] $work/edited.v
+  exec $::env(PYTHON_EXE) $scripts/../../eco/eco_patch.py {*}$liberty_args --database $work/edited.v \
+    --locations $work/locations.txt --patched $::env(ECO_NETLIST) --prefix check --work $work/check \
+    --edits $work/check_edits.tcl > $work/check.log 2>@1
+  set handle [open $work/check.log]
+  set report [read $handle]
+  close $handle
+  puts $report
+  if {![regexp {cells added 0 \(0 ties\), removed 0, register pins rewired 0} $report]} {
+    utl::error FLW 952 "The edited database still differs from the patched netlist ($work/check.log)"
+  }
+}
+
+# LEGALIZE THE NEW CELLS
+# Unchanged cells are locked, so that only new cells move. Locked cells go back to PLACED afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+timed "detailed placement" {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# CHANGES
+lassign [snapshot $block] cells_after nets_after
+set added {}
+set moved {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[lrange [dict get $cells_before $name] 1 2] ne [lrange $cell 1 2]} {
+    lappend moved $name
+  }
+}
+set removed {}
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+puts "ECO cells: [llength $added] added, [llength $moved] moved, [llength $removed] removed,\
+  [expr {[llength $added] + [llength $moved]}] added or moved"
+
+# STALE WIRES
+# Every net whose pins changed, or that reaches a new cell, is routed again.
+set touched [dict create]
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Nets to route again: [dict size $touched], of which $destroyed still had a wire"
+
+# ROUTING
+timed "global route end" {
+  global_route -end_incremental -allow_congestion
+}
+timed "detailed route" {
+  detailed_route -output_drc $block_results/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+  write_db $work/routed.odb
+}
+
+# ANTENNAS
+# The base carries antenna violations of its own, which the ECO leaves as they are. Only the nets that it routed
+# again are checked, and each pin that breaks the rule gets a diode beside it. repair_antennas would work on every
+# violating net of the block.
+proc antenna_pins {net_names report} {
+  set pins {}
+  foreach name $net_names {
+    if {[check_antennas -net $name] == 0} {
+      continue
+    }
+    check_antennas -net $name -report_violating_nets -report_file $report
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        set current $pin
+      } elseif {[string match "*VIOLATED*" $line]} {
+        dict set pins $current $name
+      }
+    }
+    close $handle
+  }
+  return $pins
+}
+
+set routed_nets {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend routed_nets $name
+  }
+}
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set pins [antenna_pins $routed_nets $work/antenna_net.rpt]
+  puts "Antenna round $round: [llength [lsort -unique [dict values $pins]]] routed nets break the rule at\
+    [dict size $pins] pins"
+  if {[dict size $pins] == 0} {
+    break
+  }
+  timed "antenna round $round" {
+    global_route -start_incremental -allow_congestion
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    dict for {pin name} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      set diode [odb::dbInst_create $block $diode_master "$::env(ECO_PREFIX)_diode_$diodes"]
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$block findNet $name]
+      incr diodes
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name [lsort -unique [dict values $pins]] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $block_results/5_route_drc_eco_antenna_$round.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  }
+}
+puts "Antenna diodes added: $diodes"
+puts "Antenna nets of the block after the ECO: [check_antennas -report_file $block_results/eco_antennas.log]"
+
+# FILL AND SUPPLIES
+timed "fill" {
+  filler_placement [dict keys $fill_masters]
+  global_connect
+  check_placement
+}
+if {![design_is_routed]} {
+  utl::error FLW 953 "The ECO left unrouted nets"
+}
+timed "write database" {
+  write_db $block_results/6_1_fill.odb
+  file copy -force $::env(ECO_SDC) $block_results/6_1_fill.sdc
+}
