@@ -90,7 +90,7 @@ eco-apply:
 	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of)' \
 		$(ECO_LOGS)/eco_apply.log
 
-eco-final:
+eco-final: $(SRAM_LIBS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 test-eco-patch:
