@@ -78,6 +78,8 @@ Results
      - pass, 8.24 m of wire
    * - ``make check-scan`` on the ECO database
      - pass, 10,220 flops on 8 chains (1,389 to 1,392 on ``core_clk``, 489 on ``ctrl_clk``)
+   * - ``make eco-bench ECO=2`` on the patched RTL (12 base runs and ``exception``)
+     - 13 of 13 pass (4,204, 3,938 and 3,803 bytes per 1,000 cycles)
    * - register inputs rewired
      - 37
    * - nets routed again
@@ -136,6 +138,8 @@ Time of each step:
      - 74, 815, 144
    * - ``make check-scan``
      - 203
+   * - ``make eco-bench ECO=2`` (Verilator build and 13 runs)
+     - 1,161
 
 Each detailed route spends about ten minutes on pin access of the whole block and then sweeps every tile, however few
 nets changed.
@@ -172,5 +176,7 @@ What failed or was not checked
   has no repair buffers, since no timing repair ran. The worst path was not looked at.
 * The two synchronizer stages are placed independently, each at the centre of its own connections, so they can stand
   apart. They should be placed as a pair.
+* The bench ran on the patched RTL only, not on the ECO database's netlist, so it does not cover the equivalence
+  failure above.
 * Not run: the timing checks of sign-off, ``crossings`` (which needs an entry for the new ``CONTROL`` synchronizer),
   drc and lvs on the new GDS, and ECO 1 and ECO 1 plus 2.
