@@ -473,11 +473,12 @@ the tree that fed the gates. ``ctrl_clk`` has a small tree in band A, built the 
 
 The fourteen SRAM clock pins are taken off ``core_clk`` before the tree is built and get a branch of their own: a root
 buffer at the clock pin, a trunk to each macro column and a chain to every clock pin, with the same number of buffers on
-every path and at most 300 um of wire between two of them. Cell delay rather than wire then sets the branch's delay, so
+every path and at most 400 um of wire between two of them. Cell delay rather than wire then sets the branch's delay, so
 its lead over the flops scales with the corner. The earlier of the two columns and the earliest leaves get weaker
 buffers until the SRAM clocks lie within about 0.2 ns of each other, and delay cells at the branch root bring them to
-between 0.8 and 1.0 ns ahead of the mean flop arrival at slow. That lead covers the SRAM input hold and adds to every
-read path, and it comes off every path into an SRAM.
+between 0.8 and 1.0 ns ahead of the mean flop arrival at slow on the routed block. That lead covers the SRAM input hold
+and adds to every read path, and it comes off every path into an SRAM. The lead is set on estimated wires after the
+tree, where the second pass read 0.357 ns more than on its routed block, so the branch aims at 1.2 ns there.
 
 Clock budgets. The tree is held on the routed block, at each corner and in both modes, to the budgets below, and
 ``checks/clock_check.tcl`` fails where one is exceeded.
