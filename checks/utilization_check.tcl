@@ -73,10 +73,19 @@ set start [expr {100.0 * ($cell_area + $macro_area) / $core}]
 puts [format "NOTE  synthesized cells %.0f um2, macros %.0f um2, core %.0f um2" \
   [um2 $synth $cell_area] [um2 $synth $macro_area] [um2 $floorplan $core]]
 
-# The outline rounds the core width to a site and its height to a row, which moves the figure by at most 0.06 points
-# at this size. Anything beyond 0.1 is a sizing fault.
-check [expr {$cell_area > 0 && $macro_area > 0 && abs($start - 48.0) <= 0.1}] \
-  [format "starting utilization %.2f%% (48 +- 0.1)" $start]
+# The core is the one frozen with the RTL, and the utilization is whatever the netlist gives inside it.
+set frozen_core {9.60 11.34 2723.04 1821.96}
+set box [$floorplan getCoreArea]
+set dbu [$floorplan getDbUnitsPerMicron]
+set core_um [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+set frozen 1
+foreach value $core_um limit $frozen_core {
+  if {abs($value - $limit) > 0.001} {
+    set frozen 0
+  }
+}
+check [expr {$cell_area > 0 && $macro_area > 0 && $frozen}] \
+  [format "starting utilization %.2f%% in the frozen core %s um (%s)" $start $core_um $frozen_core]
 
 # FINAL FIGURE
 # Fill and the kit's decap cells are CORE SPACER, and neither counts.

@@ -59,7 +59,7 @@ $PYTHON_EXE $case_dir/add_topmetal2.py "$results/6_final.gds" "$scratch/topmetal
 }
 
 # UTILIZATION
-expect_failure core_too_small "starting utilization" \
+expect_failure core_too_small "starting utilization .* in the frozen core" \
   env UTILIZATION_RESULTS="$results" UTILIZATION_FLOORPLAN="$scratch/floorplan.odb" \
   openroad -no_init -no_splash -exit checks/utilization_check.tcl
 
