@@ -41,31 +41,32 @@ Each row stays open until the test or run in its last column has passed. The REA
      - Depth-16 S-box, merged output layers where it helps, a compact region per engine. One engine is synthesized and
        placed alone first.
      - the single-engine trial (``runs/engine_trial.rst``), the placed-timing run (``runs/placed_timing_final.rst``),
-       the clock-tree runs (``runs/flow_first_route.rst``), the global routes and slack of the second pass
-       (``runs/route_second.rst``) and the slack of its full sign-off run (``runs/signoff_second.rst``)
+       the clock-tree runs (``runs/flow_first_route.rst``), the global routes and slack of the second and third
+       passes (``runs/route_second.rst``, ``runs/route_third.rst``) and the slack of their full sign-off runs
+       (``runs/signoff_second.rst``, ``runs/signoff_third.rst``)
    * - R5
      - SRAM input hold is about 1.0 ns at slow against 0.37 ns of flop clock-to-output, so every data and address pin
        would miss hold.
      - medium
      - SRAM clock pins on their own branch about 0.9 ns ahead of the flops.
-     - the clock-tree runs (SRAM lead and hold cells, ``runs/flow_first_route.rst`` and ``runs/route_second.rst``),
-       ``make report-sram`` on the final database, and the full sign-off runs (``runs/signoff_first.rst``,
-       ``runs/signoff_second.rst``)
+     - the clock-tree runs (SRAM lead and hold cells, ``runs/flow_first_route.rst``, ``runs/route_second.rst`` and
+       ``runs/route_third.rst``), ``make check-clocks`` and ``make report-sram`` on the final database, and the full
+       sign-off runs (``runs/signoff_first.rst``, ``runs/signoff_second.rst``, ``runs/signoff_third.rst``)
    * - R6
      - The spine section between bands B and C is 0.20 to 0.25 mm2, and three engines and the dispatch need 0.33 mm2.
      - medium
      - Engines spread along the spine in compact regions, with a free north-south channel.
      - the region densities held by the floorplan check in CI; the global routes of ``runs/flow_first_route.rst``,
-       which overflow, and of ``runs/floorplan_second.rst`` and ``runs/route_second.rst``, which do not; the detoured
-       nets counted there, and ``make check-density`` on the final database
+       which overflow, and of ``runs/floorplan_second.rst``, ``runs/route_second.rst`` and ``runs/route_third.rst``,
+       which do not; the detoured nets counted there, and ``make check-density`` on the final database
    * - R7
      - ECO 1 builds the ESN capture, its carry to the aligner's tail and a four-byte placement at any lane, 350 to 450
        cells against the limit of 400.
      - medium
      - ECO 1 written as an RTL patch before RTL freeze and counted against the base netlist. Spare gates near the aligner
        tail and engine inputs if the count comes near 400.
-     - ``runs/eco_patch_count.rst`` (``make eco-count``), then the ECO run's added and moved cells, which has not run
-       on a routed database yet
+     - ``runs/eco_patch_count.rst`` (``make eco-count``), then the ECO run's added and moved cells on the routed
+       database (``runs/eco_stage_trial.rst``: ECO 2 only, and not yet equivalent)
    * - R8
      - An asynchronous core reset changes ``out_valid`` or ``in_ready`` inside the neighbour's input window, or cuts a
        key write inside the SRAM's setup and hold window.

@@ -34,3 +34,15 @@ route_second,52db1df,6_final,-4.37,-613.2,-0.459,0,0 (router),1484417,placement 
 eco_timing_second_a,8dab358,6_1_fill (eco_timing),-10.048,-1974.5,-0.107,,159 (router; 5 rounds),,routed database of route_second; hold repaired; incremental route detoured the changed nets (138 -> 368 detoured); not released
 eco_timing_second_b,8dab358,6_1_fill (eco_timing),-15.872,-1855.2,-0.189,,27 (router; 15 rounds),,script of 8dab358 with the adjustment setting of 3d2dd66 and an uncommitted marking of detoured nets; ECO adjustments 0.20 / 0.15 / 0.05 and the 138 detoured nets' wires taken off; worse; not released
 signoff_second,3d2dd66,6_final (base),-5.39,-1101,-0.455,0,0 (deck),1484417,full signoff run in both modes: SIGNOFF OPEN with 24 checks passed and rtl / antenna / slack / clocks / electrical on the pending list; routing / lvs / drc pass; 137.36 mW; IR drop 0.21% VSS and 0.19% VDD; runs/signoff_second.rst
+antenna_trial,55cd364,5_2_route (second pass),,,,,0 (router),,flow/scripts/antenna_repair.tcl on the second pass's routed block on 4 threads: 973 antenna nets -> 133 -> 35 -> 10 in three rounds of 38 / 29 / 19 min; 2582 diodes; not released; runs/route_third.rst
+place_third_register_region,ca6e91c,3_3_place_gp,,,,,,,six placements with an inclusive register-port region or with the band regions closed to the glue: global placement diverged (GPL-0305) at overflow 0.11 to 0.14; runs/route_third.rst
+place_third_keyflops,ca6e91c,3_6_place_repaired,-2.48,-18.45,-0.74,,,,engines and dispatch closed to the glue; key-commit flops fixed at their SRAM pins; dispatch in the spine; register-port counters spread up to 775 um; dropped
+place_third_keyflops_east,ca6e91c,3_6_place_repaired,-2.13,-31.66,-0.74,,,,the same with the dispatch in band B east; dropped
+place_third_spine,ca6e91c,3_6_place_repaired,-0.21,-1.09,-0.75,,,,engines and dispatch closed; no fixed key-commit flops; dispatch in the spine; trial
+place_third,f53343d,3_6_place_repaired,-0.24,-1.47,-0.74,,,,engines and dispatch closed; dispatch in band B east; taken
+cts_third,69f7011,4_cts,-0.35,-28.39,0.05,,,,SRAM clock lead 1.171 ns after the tree with no delay cell; 549 cells added by repair
+grt_third_hold,55cd364,5_1_grt (stopped),-0.174,-5.221,-1.299,0,,,hold repair on the guides: 1166 endpoints; 38 buffers in 4 min; stopped
+grt_third,55cd364,5_1_grt,-0.174,-5.221,-1.299,0,,,incremental route only; no hold repair; 1277 setup buffers; 189 detoured nets (dispatch 113); SRAM lead on the guides 1.236 ns; carried on
+route_third,55cd364,6_final,-2.09,-78.26,,0,0 (router),1479696,third pass; detailed routing 7 rounds on 13 threads in 27 min; no antenna repair (737 antenna nets); final report's figures; dispatch region 73.4% and mask and align 75.3% on the routed block; runs/route_third.rst
+antenna_trial_third,55cd364,5_2_route (third pass),,,,,0 (router),,make do-antenna ANTENNA_ROUNDS=3 on a copy on 3 threads: 737 antenna nets -> 132 after round 1 (1807 diodes; 33 min); not released
+signoff_third,55cd364,6_final (base),-2.85,-303.4,-0.83,0,0 (deck),1479696,full signoff run in both modes with --record: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; rtl passes; 137.7 mW; IR drop 0.14%; runs/signoff_third.rst
