@@ -228,6 +228,9 @@ What the next run changes
 - Setup and electrical. The worst paths run on nets that the global route detoured, driven by ``sg13g2_buf_1`` fanout
   trees. A repair of design rules on the routed block (or after the incremental route with the guides' lengths)
   should come first.
-- Antennas. ``make do-antenna`` with three rounds in the release path, which needs about 90 minutes of the run.
+- Antennas. ``make do-antenna`` with three rounds in the release path. On a copy of this pass's routed block, on 3
+  threads beside the sign-off run, it took the antenna nets from 737 to 132, 38 and 5 in 33, 26 and 27 minutes (2,037
+  diodes), with no router violation after any round, inside its 90-minute limit. The timing of that database was not
+  judged.
 - The SRAM input pins need registers beside the pins (an RTL change), since placing the existing flops there pulled
   the register port apart.

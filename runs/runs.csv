@@ -44,5 +44,5 @@ cts_third,69f7011,4_cts,-0.35,-28.39,0.05,,,,SRAM clock lead 1.171 ns after the 
 grt_third_hold,55cd364,5_1_grt (stopped),-0.174,-5.221,-1.299,0,,,hold repair on the guides: 1166 endpoints; 38 buffers in 4 min; stopped
 grt_third,55cd364,5_1_grt,-0.174,-5.221,-1.299,0,,,incremental route only; no hold repair; 1277 setup buffers; 189 detoured nets (dispatch 113); SRAM lead on the guides 1.236 ns; carried on
 route_third,55cd364,6_final,-2.09,-78.26,,0,0 (router),1479696,third pass; detailed routing 7 rounds on 13 threads in 27 min; no antenna repair (737 antenna nets); final report's figures; dispatch region 73.4% and mask and align 75.3% on the routed block; runs/route_third.rst
-antenna_trial_third,55cd364,5_2_route (third pass),,,,,0 (router),,make do-antenna ANTENNA_ROUNDS=3 on a copy on 3 threads: 737 antenna nets -> 132 after round 1 (1807 diodes; 33 min); not released
+antenna_trial_third,55cd364,5_2_route (third pass),,,,,0 (router),,make do-antenna ANTENNA_ROUNDS=3 on a copy on 3 threads: 737 antenna nets -> 132 -> 38 -> 5 in 33 / 26 / 27 min; 2037 diodes; timing not judged; not released
 signoff_third,55cd364,6_final (base),-2.85,-303.4,-0.83,0,0 (deck),1479696,full signoff run in both modes with --record: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; rtl passes; 137.7 mW; IR drop 0.14%; runs/signoff_third.rst

@@ -27,7 +27,8 @@ given.
 The RTL was frozen at commit 1833063. The frozen netlist had 1,051,755 um2 of synthesized cells besides 1,304,527 um2
 of SRAM, so 48% starting utilization at 1.5:1 gave a core of 2,713.44 x 1,810.62 um and a die of 2,732.64 x 1,833.30 um
 (5.010 mm2). The locked limits carry that outline as a goal on the die area, and the floorplan script sets it as it
-stands. The netlist of the third pass gives 47.87% inside it. The ECOs stand as patches in `eco/` and leave `rtl/` as it
+stands. The netlist of the third pass gives 47.87% inside it by the floorplan script's count and
+47.82% by the utilization check's. The ECOs stand as patches in `eco/` and leave `rtl/` as it
 is.
 
 Two RTL changes followed freeze, each for a failing check. For the `long_short` run that missed 3,990, the packet
@@ -80,8 +81,8 @@ Open, each with its figure in `signoff/pending`:
   off; the timing ECO stage on the routed block is the next step.
 - Clocks: port skew 0.971 ns, and the plan's clock budgets (spread 1.797 ns against 0.71); the tree is built without
   latency balancing and the east clusters arrive late (`runs/route_third.rst`).
-- Antennas: 737 nets. Repair on the routed block works (973 to 10 nets in three rounds on the second pass's block) but
-  was left out of this run for time.
+- Antennas: 737 nets. Repair on the routed block works (737 to 5 nets in three rounds on a copy of this block, 973 to
+  10 on the second pass's) but was left out of the released run for time.
 - SRAM pins: A_DIN misses setup by 1.76 ns and hold by 0.35 ns at slow; registers beside the pins need an RTL change.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
 - ECO 1 counts 443 cells in its timed form, over the limit; the spare-gate pool is not in the base. The ECO stage
@@ -117,7 +118,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count and
-ECO-patch checks. It took about 20 minutes on 8 threads (55cd364).
+ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 
 | Command | Does |
 | --- | --- |
