@@ -430,16 +430,16 @@ dispatch and mask and align, 55% for the input stage and the splice, whose byte 
 along every SRAM pin edge stay outside the regions: two for the capture flops, each at its ``A_DOUT`` pin, and three
 for the ties of the other SRAM inputs and the pin escape. The input stage and mask and align fill band B west and run
 into the spine, the splice fills band C east, and the three engines stack along the spine. The dispatch stands in band
-B east at the spine, beside engines 0 and 1 and below the splice, which takes its done bits. It does not fit in the
-spine at its own density once the glue is kept out of it, and in the spine the glue (the register port, the memory
-wrappers' control and the key-store address logic) needs the ground that it leaves.
+B east at the spine, beside engines 0 and 1 and below the splice, which takes its done bits. In the spine or there,
+placement repair gave the same setup (-0.21 and -0.24 ns), and the band was taken because the second pass's
+congestion was hottest in the spine while the band stood empty.
 
 The register port and its crossing have no region. An inclusive region for them, under the spine at the ``reg_`` pins
-or in the spine above the K1 row, made global placement diverge (GPL-0305) in five different sizes and positions
-(``runs/route_third.rst``), so they are placed as glue, with the engine and dispatch regions closed to them. They land
-at the south end of the spine and in band A, and the K3 key-commit bits beside the K3 macros. Fixing the key-commit
-flops at their SRAM pins was tried and dropped: it pulled the register port's staging and counters across the die,
-and setup after placement fell from -0.24 to -2.48 ns.
+or in the spine above the K1 row, made global placement diverge (GPL-0305) in six placements of different sizes and
+positions (``runs/route_third.rst``), so they are placed as glue, with the engine and dispatch regions closed to them.
+They land at the south end of the spine and in band A, and the K3 key-commit bits beside the K3 macros. Fixing the
+key-commit flops at their SRAM pins was tried and dropped: it pulled the register port's staging and counters across
+the die, and setup after placement fell from -0.24 to -2.48 ns.
 
 The units with a region are placed first. The cells of no region (ties, port buffers, the register port, the memory
 wrappers' logic and the glue between units) are then placed again on their own, with every region member legalized and

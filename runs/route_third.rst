@@ -71,8 +71,8 @@ traced further.
 Fixed beside their pins, the 378 key-commit flops pulled the register port's staging registers and its 32-bit counters
 towards the K1, K2 and K3 macros, up to 775 um apart, and the counters' own increment paths missed by up to 2.1 ns
 (``u_reg_cdc.cpu_packets_q``, ``icv_failures_q``). Without them the worst paths after placement repair are the engines'
-loops again, as on the second pass (-0.10 ns there). The dispatch went to band B east, because with its region closed
-the glue that had filled it needs the ground in the spine, and the east band was empty. The register port lands at
+loops again, as on the second pass (-0.10 ns there). At placement the dispatch gave the same setup in the spine and in band
+B east; it went to the band, because the second pass's congestion was hottest in the spine and the band was empty. The register port lands at
 the south end of the spine and in band A, and 295 of its 2,190 cells in the strip over the ``reg_`` pins.
 
 Clock tree

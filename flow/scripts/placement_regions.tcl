@@ -165,8 +165,7 @@ puts "Spine channel held by $count placeholders"
 # copy-buffer pins on both sides of the band. Mask and align takes the rest of the band up to the channel if its
 # share at 60% would not fit there. The splice stands at the east end of band C, next to the out_ pins and along the
 # packet-buffer pins. The dispatch stands at the spine end of the east half of band B, beside engines 0 and 1 and
-# below the splice. In the spine, with its region closed to the glue, the glue that had filled it (the register port,
-# the memory wrappers' control) had no room left there.
+# below the splice, out of the spine, where the second pass's congestion was hottest.
 set band_b_low [expr {$band_b_bottom + $capture_depth}]
 set band_b_high [expr {$band_b_top - $capture_depth}]
 set band_c_low [expr {$band_c_bottom + $capture_depth}]
