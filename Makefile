@@ -9,10 +9,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
-# The released layout is the routed database of the flow (base). The timing ECO stage (eco-timing below) writes a
-# variant of its own; on the second pass it made setup worse once its changes were routed (runs/route_second.rst), so
-# it stays out of the release. FINAL_VARIANT=eco_timing points the checks at it.
-FINAL_VARIANT ?= base
+# The released layout is the timing ECO stage's variant (eco_timing), made from the flow's routed block (base) by
+# make layout. FINAL_VARIANT=base points the checks and sign-off at the flow's block instead.
+FINAL_VARIANT ?= eco_timing
 FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
 
 # SRAM LIBERTY
@@ -97,6 +96,14 @@ do-final:
 do-gds:
 	$(ORFS) do-gds
 
+# The released layout: the flow's GDS, then the timing ECO stage and its final report and GDS.
+.PHONY: layout
+layout: gds
+ifeq ($(FINAL_VARIANT),eco_timing)
+	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory eco-timing-final
+endif
+
 # Outside CI: repair_design, detailed placement, then setup repair on the placed design.
 PLACED_REPAIR_PASSES ?= 5
 place-timing: place
@@ -108,11 +115,18 @@ place-timing: place
 		> $(WORK_HOME)/placed_timing.log 2>&1 || (tail -n 30 $(WORK_HOME)/placed_timing.log; exit 1)
 	sed -n '/^AFTER REPAIR/,/^violating/p' $(WORK_HOME)/placed_timing.log
 
+# LAYER CAPACITANCE
+# The wire capacitance of each routing layer fitted to the routed block's extraction (flow/scripts/layer_parasitics.tcl
+# takes its figures from this).
+fit-layer-rc:
+	$(PYTHON_EXE) flow/scripts/fit_layer_capacitance.py $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
+
 # LAYOUT PICTURE
 # Cells coloured by unit (every cell of a unit kept as a module, elsewhere only the flops; unnamed logic is grey),
 # macros in dark grey.
-PICTURE_STAGE ?= 3_3_place_gp
-picture: $(RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_STAGE   ?= 3_3_place_gp
+PICTURE_VARIANT ?= base
+picture: $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
 		openroad -no_init -no_splash -exit flow/scripts/dump_placement.tcl
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(WORK_HOME)/picture_boxes.txt runs/$(PICTURE_STAGE).png
@@ -199,9 +213,9 @@ clean-flow:
 .PHONY: signoff own-checks
 signoff:
 	rm -rf $(WORK_HOME)
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory layout
 	status=0; \
-	signoff run signoff/ah_transform.toml || status=1; \
+	signoff run signoff/ah_transform.toml -D layout=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -216,18 +230,22 @@ own-checks:
 # TIMING ECO
 # Setup and hold repair on the routed database at both corners, written as 6_1_fill.odb of its own flow variant.
 # eco-timing-final then makes the final reports and the GDS from it. The parasitics are the final report's
-# extraction, or sign-off's per corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name them. ECO_ROUTE_ITERATIONS limits
-# the detailed router's rounds, as DETAILED_ROUTE_END_ITERATION does in the flow.
+# extraction (ECO_SPEF), with its capacitance scaled for each corner as sign-off scales it. ECO_ROUTE_ITERATIONS
+# limits the detailed router's rounds, as DETAILED_ROUTE_END_ITERATION does in the flow.
 ECO_TIMING_VARIANT   ?= eco_timing
 ECO_TIMING_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)
 ECO_TIMING_LOG        = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)/eco_timing.log
-ECO_SPEF_SLOW        ?= $(RESULTS)/6_final.spef
-ECO_SPEF_FAST        ?= $(RESULTS)/6_final.spef
+ECO_SPEF             ?= $(RESULTS)/6_final.spef
 ECO_SETUP_PASSES     ?= 5
-ECO_HOLD_MARGIN      ?= 0.05
+ECO_HOLD_MARGIN      ?= 0.1
 ECO_ROUTE_ITERATIONS ?= 15
-ECO_REPAIR_DESIGN    ?= 1
-ECO_SETUP_SEQUENCE   ?= sizeup,swap,buffer
+# Antenna rounds inside the stage: on the fourth pass the first round's detailed route had not finished after 45
+# minutes on 12 threads (39,090 violations after its first pass, 2,789 after its fourth), so the release takes none.
+ECO_TIMING_ANTENNA_ROUNDS ?= 0
+# New nets have no parasitics in a session that reads extracted ones (EST-0027: wire load models, no wire), so the
+# stage sizes cells and swaps pins, which keeps every net's extraction, and inserts no buffer for setup or design rules.
+ECO_REPAIR_DESIGN    ?= 0
+ECO_SETUP_SEQUENCE   ?= sizeup,swap
 ECO_LAYER_ADJUSTMENTS ?=
 PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
@@ -235,11 +253,11 @@ PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 eco-timing: $(SRAM_LIBS)
 	mkdir -p $(ECO_TIMING_RESULTS) $(dir $(ECO_TIMING_LOG))
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=flow/constraints/ah_transform.flow.sdc ECO_RESULTS=$(ECO_TIMING_RESULTS) \
-	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	ECO_SPEF=$(ECO_SPEF) \
 	ECO_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
 	ECO_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
 	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_TIMING_ANTENNA_ROUNDS) \
 	ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \

@@ -77,15 +77,24 @@ export POST_CTS_TCL      = $(FLOW_SCRIPTS)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC       = $(PROJECT_ROOT)/flow/constraints/ah_transform.flow.sdc
 
+# LAYER PARASITICS
+# LAYER_RC_FITTED = 1 reads the wire capacitance fitted to the routed block and scaled for each corner
+# (layer_parasitics.tcl) in every stage instead of the platform's values. The released pass ran without it.
+export LAYER_RC_FITTED ?= 0
+ifeq ($(LAYER_RC_FITTED),1)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_parasitics.tcl
+endif
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/after_global_route.tcl
 
-# Repair at global route follows the stock stage. The block is then routed again in full where GRT_FULL_REROUTE is 1,
-# and hold is repaired on the guides where GRT_HOLD_REPAIR is 1 (after_global_route.tcl). The third pass took neither:
-# its incremental route read -0.174 ns, and the full route had cost placement B of the second pass 0.39 ns.
+# Repair at global route follows the stock stage, and then GRT_REPAIR_ROUNDS rounds of repair each on a full route of
+# the block, with a last full route for detailed routing to follow (after_global_route.tcl): the stage's estimate after
+# its incremental route does not read the routes that it keeps (runs/route_fourth.rst). Hold is repaired on the guides
+# only where GRT_HOLD_REPAIR is 1; on the third pass that placed 38 buffers in four minutes for 1,166 endpoints.
 # The stage's antenna repair is left out: at global route it inserted 1,210 diodes and then spent over 50 minutes in
 # the router's incremental maze routing (GlobalRouter::repairAntennas, updateDirtyRoutes) without finishing. Diodes go
 # in on the routed block instead (make do-antenna, flow/scripts/antenna_repair.tcl).
@@ -94,7 +103,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing stops after round 30. In the second pass the violations fell from 43,371 to 102 in the first twelve
 # rounds and then by a few dozen a round; the timing ECO stage's router rounds take what is left.
 export DETAILED_ROUTE_END_ITERATION = 30
-export GRT_FULL_REROUTE ?= 0
+export GRT_REPAIR_ROUNDS ?= 2
+export GRT_REPAIR_PASSES ?= 5
 export GRT_HOLD_REPAIR  ?= 0
 export GRT_HOLD_MARGIN  ?= 0.08
 export SKIP_ANTENNA_REPAIR = 1

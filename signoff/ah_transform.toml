@@ -5,10 +5,15 @@ design = "design.json"
 # default time-outs.
 patience = 4
 
+# The released layout is a flow variant: base, the flow's routed block, or eco_timing, the timing ECO stage's
+# (make signoff passes -D layout=$(FINAL_VARIANT)).
+[vars]
+layout = "base"
+
 [files]
 synth = "build/flow_main/results/ihp-sg13g2/ah_transform/base/1_2_yosys.v"
-odb = "build/flow_main/results/ihp-sg13g2/ah_transform/base/6_final.odb"
-gds = "build/flow_main/results/ihp-sg13g2/ah_transform/base/6_final.gds"
+odb = "build/flow_main/results/ihp-sg13g2/ah_transform/$layout/6_final.odb"
+gds = "build/flow_main/results/ihp-sg13g2/ah_transform/$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

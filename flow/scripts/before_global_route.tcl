@@ -6,6 +6,17 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
 
+# CUT RESISTANCE
+# The platform's estimate counts 2 ohm for each cut of Via1 to Via4, where the kit's technology LEF, and so the
+# extraction of the final report and of sign-off, count 20 (TopVia1 4, TopVia2 2.2). A route that changes layer
+# often, as the detours around the SRAM pairs do, was therefore read too fast at global route. The estimate takes the
+# LEF's values.
+foreach via {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via -resistance 20.0E-3
+}
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
+
 # CLOCK ROUTING RULES
 # The tree builder gives its upper nets a double-spacing rule. Global routing drops the rule one net per round of
 # rip-up where it cannot place it, so the rules go here at once and the clock nets route at the default width and

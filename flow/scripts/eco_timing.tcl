@@ -60,9 +60,34 @@ timed "read database" {
 }
 
 # EXTRACTED PARASITICS
+# The kit's extraction rules have one corner. Sign-off reads the slow corner with 1.12 times the extracted
+# capacitance and the fast corner with 0.88 times it (the C_UNIT of its parasitics), so the stage does the same.
+proc scaled_spef {source target scale} {
+  set in [open $source r]
+  set out [open $target w]
+  set done 0
+  while {[gets $in line] >= 0} {
+    if {!$done && [string match {\*C_UNIT *} $line]} {
+      lassign $line keyword value unit
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set done 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$done} {
+    utl::error FLW 961 "No C_UNIT line in $source"
+  }
+}
+proc read_corner_parasitics {spef results} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    scaled_spef $spef $results/parasitics_$corner.spef $scale
+    read_spef -corner $corner $results/parasitics_$corner.spef
+  }
+}
 timed "read parasitics" {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  read_corner_parasitics $::env(ECO_SPEF) $block_results
 }
 timed "timing before" {
   report_corners "BEFORE ECO (extracted parasitics)"
@@ -208,6 +233,21 @@ timed "detailed route" {
     -verbose 1
 }
 
+# ANTENNAS
+# Rerouted nets can break the antenna rule again, and the base may come with antenna nets left. Diodes go in for up to
+# ECO_ANTENNA_ROUNDS rounds, each followed by a detailed route of the nets that changed, as in antenna_repair.tcl.
+set antenna_nets [check_antennas]
+puts "Antenna nets after the ECO's detailed route: $antenna_nets"
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $antenna_nets > 0} {incr round} {
+  timed "antenna round $round" {
+    repair_antennas
+    detailed_route -output_drc $block_results/5_route_drc_eco_antenna_$round.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+    set antenna_nets [check_antennas]
+  }
+  puts "Antenna round $round: $antenna_nets nets left"
+}
+
 # FILL AND SUPPLIES
 timed "fill" {
   filler_placement [dict keys $fill_masters]
@@ -220,13 +260,11 @@ timed "write database" {
 }
 
 # TIMING ON THE NEW ROUTING
-# The kit's extraction rules give one set of parasitics for both corners, as in the flow's final report.
 timed "extraction" {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $block_results/6_1_fill.spef
-  read_spef -corner slow $block_results/6_1_fill.spef
-  read_spef -corner fast $block_results/6_1_fill.spef
+  read_corner_parasitics $block_results/6_1_fill.spef $block_results
 }
 timed "timing after" {
   report_corners "AFTER ECO (parasitics extracted from the new routing)"
