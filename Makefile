@@ -262,4 +262,63 @@ report-sram:
 		grep -A20 '^SRAM input pins' $(WORK_HOME)/reports/sram_pins_$$corner.log || exit 1; \
 	done
 
+# HAND-OFF VIEWS
+# The views of one revision, named by its flow variant (base, or eco_1, eco_2 and eco_both from the ECO stage). Each
+# timing session loads a single corner. The kit's extraction rules have one corner, so the three SPEF files are the
+# same extraction of the routed block, and each says so in its first line.
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(VIEWS_VARIANT)
+VIEWS_OUT     ?= $(WORK_HOME)/views/$(VIEWS_VARIANT)
+VIEWS_CASES   ?= $(VIEWS_OUT)_cases
+VIEWS_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_SRAM_slow_1p08V_125C = slow_1p08V_125C
+VIEWS_SRAM_typ_1p20V_25C   = typ_1p20V_25C
+VIEWS_SRAM_fast_1p32V_m40C = fast_1p32V_m55C
+VIEWS_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell_$(1).lib $(WORK_HOME)/kit/$(SRAM)_$(VIEWS_SRAM_$(1)).lib
+
+# Ports that the functional model leaves without an arc: the scan controls, which both modes hold by case analysis,
+# the two address bits that the register port ignores, and the ESN sideband where ECO 1 is not in.
+VIEWS_UNTIMED = scan_en scan_mode reg_addr[0] reg_addr[1] \
+	$(if $(filter eco_1 eco_both,$(VIEWS_VARIANT)),,in_esn in_seq_high*)
+
+# One openroad session, its log and its time: $(1) step, $(2) script, $(3) corner, $(4) more environment.
+VIEWS_STEP = start=$$(date +%s); \
+	VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_OUT)/ah_transform.$(3).spef VIEWS_OUT=$(VIEWS_OUT) \
+	VIEWS_CORNER=$(3) VIEWS_LIBS="$(call VIEWS_LIBS,$(3))" $(4) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/$(2) > $(VIEWS_OUT)/logs/$(1).log 2>&1 \
+	|| { tail -n 20 $(VIEWS_OUT)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_OUT)/logs/times.txt;
+
+.PHONY: views check-views test-views-check
+views: $(SRAM_LIBS)
+	for file in 6_final.odb 6_final.gds 6_final.spef 6_final.v; do \
+		test -s $(VIEWS_RESULTS)/$$file || { echo "missing or empty: $(VIEWS_RESULTS)/$$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_OUT)
+	mkdir -p $(VIEWS_OUT)/reports $(VIEWS_OUT)/logs $(VIEWS_OUT)/work
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/ah_transform.gds
+	@$(foreach corner,$(VIEWS_CORNERS),{ echo "// $(corner): the routed block's one extraction, the same for every corner"; \
+		cat $(VIEWS_RESULTS)/6_final.spef; } > $(VIEWS_OUT)/ah_transform.$(corner).spef || exit 1;)
+	@$(call VIEWS_STEP,layout,views_layout.tcl,typ_1p20V_25C)
+	@$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),\
+		$(call VIEWS_STEP,timing_$(mode)_$(corner),views_timing.tcl,$(corner),VIEWS_MODE=$(mode))))
+	grep -v '^set_driving_cell' $(VIEWS_OUT)/ah_transform.func.sdc > $(VIEWS_OUT)/work/model.func.sdc
+	@$(foreach corner,$(VIEWS_CORNERS),\
+		$(call VIEWS_STEP,liberty_$(corner),views_liberty.tcl,$(corner),VIEWS_MODEL_SDC=$(VIEWS_OUT)/work/model.func.sdc))
+	@$(call VIEWS_STEP,readback,views_readback.tcl,typ_1p20V_25C,VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+		VIEWS_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef)
+	@$(call VIEWS_STEP,ir_drop,views_ir.tcl,typ_1p20V_25C,VIEWS_SUPPLY=1.20)
+	sed -n '/^Group .*Internal/,/^ *[0-9.]*% *[0-9.]*%/p; /IR report/,/^#####*$$/p' $(VIEWS_OUT)/logs/ir_drop.log \
+		> $(VIEWS_OUT)/reports/ir_drop.rpt
+	@$(call VIEWS_STEP,congestion,views_congestion.tcl,slow_1p08V_125C)
+	sed -n '/GRT-0053/,/GRT-0014/p' $(VIEWS_OUT)/logs/congestion.log | grep -v GRT-0102 > $(VIEWS_OUT)/reports/congestion.rpt
+	$(MAKE) --no-print-directory check-views
+
+check-views:
+	$(PYTHON_EXE) checks/views_check.py $(VIEWS_OUT) --gds-source $(VIEWS_RESULTS)/6_final.gds \
+		--untimed $(foreach port,$(VIEWS_UNTIMED),'$(port)')
+
+test-views-check:
+	tests/cases/views_check/run.sh $(VIEWS_OUT) $(VIEWS_RESULTS)/6_final.gds $(VIEWS_CASES) $(foreach port,$(VIEWS_UNTIMED),'$(port)')
+
 include eco/eco.mk
