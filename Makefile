@@ -302,9 +302,10 @@ views: $(SRAM_LIBS)
 	@$(call VIEWS_STEP,layout,views_layout.tcl,typ_1p20V_25C)
 	@$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),\
 		$(call VIEWS_STEP,timing_$(mode)_$(corner),views_timing.tcl,$(corner),VIEWS_MODE=$(mode))))
-	grep -v '^set_driving_cell' $(VIEWS_OUT)/ah_transform.func.sdc > $(VIEWS_OUT)/work/model.func.sdc
+	$(foreach corner,$(VIEWS_CORNERS),grep -v '^set_driving_cell' $(VIEWS_OUT)/ah_transform.func.$(corner).sdc \
+		> $(VIEWS_OUT)/work/model.func.$(corner).sdc || exit 1;)
 	@$(foreach corner,$(VIEWS_CORNERS),\
-		$(call VIEWS_STEP,liberty_$(corner),views_liberty.tcl,$(corner),VIEWS_MODEL_SDC=$(VIEWS_OUT)/work/model.func.sdc))
+		$(call VIEWS_STEP,liberty_$(corner),views_liberty.tcl,$(corner),VIEWS_MODEL_SDC=$(VIEWS_OUT)/work/model.func.$(corner).sdc))
 	@$(call VIEWS_STEP,readback,views_readback.tcl,typ_1p20V_25C,VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 		VIEWS_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef)
 	@$(call VIEWS_STEP,ir_drop,views_ir.tcl,typ_1p20V_25C,VIEWS_SUPPLY=1.20)

@@ -248,7 +248,7 @@ views = arguments.views
 # PRESENCE
 expected = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v"]
 expected += [f"{TOP}.{corner}.lib" for corner in CORNERS] + [f"{TOP}.{corner}.spef" for corner in CORNERS]
-expected += [f"{TOP}.{mode}.sdc" for mode in MODES]
+expected += [f"{TOP}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
 expected += [f"reports/timing.{mode}.{corner}.rpt" for mode in MODES for corner in CORNERS]
 expected += ["reports/ir_drop.rpt", "reports/congestion.rpt"]
 present = set()
@@ -425,24 +425,25 @@ for corner in CORNERS:
 
 # SDC
 for mode, expectation in MODES.items():
-    name = f"{TOP}.{mode}.sdc"
-    if name not in present:
-        continue
-    sdc = read_sdc(views / name)
-    check(sdc["clocks"] == expectation["clocks"], f"{mode} SDC: clocks {sdc['clocks']}")
-    check(all(sdc["case"].get(port) == value for port, value in expectation["held"].items()),
-          f"{mode} SDC: case analysis {sdc['case']}")
-    inputs = {port for port in signals if ports[port] == "input"} - set(expectation["held"])
-    outputs = {port for port in ports if ports[port] == "output"}
-    unbounded = {port for port in inputs if port not in RESETS
-                 and not {port} <= sdc["input_max"] & sdc["input_min"]}
-    unbounded |= {port for port in RESETS if port not in sdc["max_delay_from"]}
-    unbounded |= {port for port in outputs if not {port} <= sdc["output_max"] & sdc["output_min"]}
-    undriven = {port for port, direction in ports.items() if direction == "input"} - sdc["driving_cell"]
-    check(not unbounded, f"{mode} SDC: every port has its budget or bound" +
-          (f"; none on {short(unbounded)}" if unbounded else ""))
-    check(not undriven, f"{mode} SDC: every input has its driving cell" +
-          (f"; none on {short(undriven)}" if undriven else ""))
+    for corner in CORNERS:
+        name = f"{TOP}.{mode}.{corner}.sdc"
+        if name not in present:
+            continue
+        sdc = read_sdc(views / name)
+        check(sdc["clocks"] == expectation["clocks"], f"{mode} {corner} SDC: clocks {sdc['clocks']}")
+        check(all(sdc["case"].get(port) == value for port, value in expectation["held"].items()),
+              f"{mode} {corner} SDC: case analysis {sdc['case']}")
+        inputs = {port for port in signals if ports[port] == "input"} - set(expectation["held"])
+        outputs = {port for port in ports if ports[port] == "output"}
+        unbounded = {port for port in inputs if port not in RESETS
+                     and not {port} <= sdc["input_max"] & sdc["input_min"]}
+        unbounded |= {port for port in RESETS if port not in sdc["max_delay_from"]}
+        unbounded |= {port for port in outputs if not {port} <= sdc["output_max"] & sdc["output_min"]}
+        undriven = {port for port, direction in ports.items() if direction == "input"} - sdc["driving_cell"]
+        check(not unbounded, f"{mode} {corner} SDC: every port has its budget or bound" +
+              (f"; none on {short(unbounded)}" if unbounded else ""))
+        check(not undriven, f"{mode} {corner} SDC: every input has its driving cell" +
+              (f"; none on {short(undriven)}" if undriven else ""))
 
 # REPORTS
 summary = re.compile(r"^(setup|hold)\s+worst slack\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+violating endpoints (\d+)")

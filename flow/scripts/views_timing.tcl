@@ -8,7 +8,10 @@ read_db $::env(VIEWS_ODB)
 
 # CONSTRAINTS AFTER THE TREE
 # With the tree marked built, each port budget counts from the register nearest the mean clock arrival of this
-# corner. Only one corner is loaded, since with several the latencies mix.
+# corner, so the parasitics are read first. The register differs between corners. The output loads that the
+# constraints set are timed only once the parasitics are read again. Only one corner is loaded, since with several
+# the latencies mix.
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc flow/constraints/ah_transform.$mode.sdc
 read_spef $::env(VIEWS_SPEF)
@@ -37,7 +40,4 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $path
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 >> $path
 
 # CONSTRAINTS VIEW
-# Written from the slow session, where setup binds. The mode's reference registers are printed above for each corner.
-if {[string match slow_* $corner]} {
-  write_sdc -no_timestamp $out/ah_transform.$mode.sdc
-}
+write_sdc -no_timestamp $out/ah_transform.$mode.$corner.sdc

@@ -93,9 +93,9 @@ head -c 50000000 "$views/ah_transform.typ_1p20V_25C.spef" >"$set_dir/ah_transfor
 expect_failure spef_cut "typ_1p20V_25C SPEF: .*complete"
 
 set_dir=$(broken_set sdc_unheld)
-rm "$set_dir/ah_transform.shift.sdc"
-grep -v 'set_case_analysis 1 \[get_ports {scan_en}\]' "$views/ah_transform.shift.sdc" >"$set_dir/ah_transform.shift.sdc"
-expect_failure sdc_unheld "shift SDC: case analysis"
+rm "$set_dir/ah_transform.shift.slow_1p08V_125C.sdc"
+grep -v 'set_case_analysis 1 \[get_ports {scan_en}\]' "$views/ah_transform.shift.slow_1p08V_125C.sdc" >"$set_dir/ah_transform.shift.slow_1p08V_125C.sdc"
+expect_failure sdc_unheld "shift slow_1p08V_125C SDC: case analysis"
 
 # GDS
 set_dir=$(broken_set gds_other)
