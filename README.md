@@ -132,6 +132,7 @@ ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; its result is not yet a valid ECO (`runs/eco_stage_trial.rst`) |
 | `make picture` | the layout picture in `runs/` |
+| `make views`, `make check-views`, `make test-views-check` | the hand-off views of one routed revision (`VIEWS_VARIANT`, base by default) in `VIEWS_OUT`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF and SDC per corner, timing, IR-drop and congestion reports, then the views check; its failing cases (17.7 minutes on one thread for the base, `runs/views_base.rst`) |
 | `make check-floorplan`, `make test-floorplan-check` | the floorplan check and its failing cases |
 
 Unit benches: `tests/engine/run.sh`, `make -C tests/front sim`, `make -C tests/back all`, `make -C tests/reg sim`.
