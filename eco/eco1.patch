@@ -1,20 +1,3 @@
-diff -ruN a/doc/integration.rst b/doc/integration.rst
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -58,8 +58,9 @@
-   the flops, and ``scan_en`` = 1 shifts and opens the clock gates. Shift at 25 MHz.
- * The SRAM BIST pins are tied off inside the block. The SRAMs are tested through their functional ports.
- 
--Sideband reserved for later revisions
---------------------------------------
-+ESN sideband
-+------------
- 
--``in_esn`` and ``in_seq_high`` are read by no logic in this revision. Tie them low, or drive them from the classifier's
--ESN fields so that the revision with extended sequence numbers needs no chip change. ``CONTROL`` bit 0 is reserved.
-+``in_esn`` and ``in_seq_high`` carry each packet's ESN setting and the high-order 32 bits of its sequence number, and
-+they are read at ``in_sop``. Drive them from the classifier's ESN fields, or tie ``in_esn`` low where no SA uses
-+extended sequence numbers. ``CONTROL`` bit 0 is reserved.
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
