@@ -310,7 +310,8 @@ if f"{TOP}.lef" in present:
     extra = set(pins) - set(ports) - set(SUPPLIES)
     check(ports and not missing and not extra,
           f"LEF: {len(pins)} pins, every netlist port and the supplies"
-          + (f"; missing {short(missing)}" if missing else "") + (f"; not in the netlist {short(extra)}" if extra else ""))
+          + (f"; missing {short(missing)}" if missing else "")
+          + (f"; not in the netlist {short(extra)}" if extra else ""))
     wrong_direction = {name for name in set(ports) & set(pins)
                        if pins[name]["direction"] != ports[name].upper()}
     check(not wrong_direction, f"LEF pin directions match the netlist" +
@@ -357,7 +358,8 @@ for corner, (voltage, temperature) in CORNERS.items():
     missing = set(ports) - set(pins)
     extra = set(pins) - set(ports) - set(SUPPLIES)
     check(ports and not missing and not extra, f"{corner}: {len(pins)} pins, every netlist port"
-          + (f"; missing {short(missing)}" if missing else "") + (f"; not in the netlist {short(extra)}" if extra else ""))
+          + (f"; missing {short(missing)}" if missing else "")
+          + (f"; not in the netlist {short(extra)}" if extra else ""))
     wrong_direction = {port for port in set(ports) & set(pins) if pins[port]["direction"] != ports[port]}
     check(not wrong_direction, f"{corner}: pin directions match the netlist"
           + (f"; not {short(wrong_direction)}" if wrong_direction else ""))

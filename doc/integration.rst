@@ -199,8 +199,8 @@ Resets
   pin changes.
 * The minimum assertion is 4 cycles of the domain's own clock (28.4 ns for ``core_rst_n``, 80 ns for
   ``ctrl_rst_n``).
-* At power-up both resets must be asserted, and ``core_rst_n`` must be held until ``ctrl_rst_n`` has been asserted for at
-  least 3 ``ctrl_clk`` cycles (60 ns). Later, either reset may be asserted alone, or both in any order.
+* At power-up both resets must be asserted, and ``core_rst_n`` must be held until ``ctrl_rst_n`` has been asserted for
+  at least 3 ``ctrl_clk`` cycles (60 ns). Later, either reset may be asserted alone, or both in any order.
 * The interface specification (Clocks and resets) says what each reset clears and what the ports do meanwhile.
 
 Test
@@ -262,8 +262,8 @@ the parasitics and the timing models differ.
        packet and are not sent.
    * - ``in_ready``
      - As the interface specification gives it.
-     - After an ``in_sop`` beat with ``in_esn`` set, also low ahead of the next ``in_sop`` until that packet is parsed and
-       its copy written.
+     - After an ``in_sop`` beat with ``in_esn`` set, also low ahead of the next ``in_sop`` until that packet is parsed
+       and its copy written.
    * - ``CONTROL`` bit 0
      - Reserved, reads 0.
      - Read and write, cleared by ``ctrl_rst_n`` only. When it is set, an IPv4 option that RFC 4302 does not list sends

@@ -109,8 +109,8 @@ and the 5% derate removed kept every value to five digits, so the models carry n
 
 The reference registers. The first complete run read the constraints before the parasitics, so the constraints chose the
 register nearest the mean arrival without wires: ``gen_engine[1].u_engine/k1_q[39]`` at every corner. Its slow TNS was
--91.26 ns against the flow's final report of -78.26 ns on the same extraction. The sessions now read the parasitics, then
-the constraints, then the parasitics again for the output loads. The register then differs by corner, as it does in
+-91.26 ns against the flow's final report of -78.26 ns on the same extraction. The sessions now read the parasitics,
+then the constraints, then the parasitics again for the output loads. The register then differs by corner, as it does in
 sign-off, and the SDC views are written for every mode and corner instead of once at slow.
 
 .. list-table::

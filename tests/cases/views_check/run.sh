@@ -65,7 +65,8 @@ expect_failure lef_pin_lost "LEF: .*missing in_data\[5\]"
 
 set_dir=$(broken_set lef_topmetal2)
 rm "$set_dir/ah_transform.lef"
-sed '/^  PIN VDD$/,/^  END VDD$/s/LAYER TopMetal1/LAYER TopMetal2/' "$views/ah_transform.lef" >"$set_dir/ah_transform.lef"
+sed '/^  PIN VDD$/,/^  END VDD$/s/LAYER TopMetal1/LAYER TopMetal2/' "$views/ah_transform.lef" \
+  >"$set_dir/ah_transform.lef"
 expect_failure lef_topmetal2 "LEF uses no TopMetal2"
 
 # LIBERTY
@@ -93,8 +94,9 @@ head -c 50000000 "$views/ah_transform.typ_1p20V_25C.spef" >"$set_dir/ah_transfor
 expect_failure spef_cut "typ_1p20V_25C SPEF: .*complete"
 
 set_dir=$(broken_set sdc_unheld)
-rm "$set_dir/ah_transform.shift.slow_1p08V_125C.sdc"
-grep -v 'set_case_analysis 1 \[get_ports {scan_en}\]' "$views/ah_transform.shift.slow_1p08V_125C.sdc" >"$set_dir/ah_transform.shift.slow_1p08V_125C.sdc"
+shift_sdc=ah_transform.shift.slow_1p08V_125C.sdc
+rm "$set_dir/$shift_sdc"
+grep -v 'set_case_analysis 1 \[get_ports {scan_en}\]' "$views/$shift_sdc" >"$set_dir/$shift_sdc"
 expect_failure sdc_unheld "shift slow_1p08V_125C SDC: case analysis"
 
 # GDS
