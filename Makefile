@@ -217,6 +217,7 @@ signoff:
 	status=0; \
 	signoff run signoff/ah_transform.toml -D layout=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views check-views VIEWS_VARIANT=$(FINAL_VARIANT) || status=1; \
 	exit $$status
 
 own-checks:
