@@ -284,7 +284,8 @@ report-sram:
 # HAND-OFF VIEWS
 # The views of one revision, named by its flow variant (base, or eco_1, eco_2 and eco_both from the ECO stage). Each
 # timing session loads a single corner. The kit's extraction rules have one corner, so the three SPEF files are the
-# same extraction of the routed block, and each says so in its first line.
+# same extraction of the routed block with sign-off's capacitance scale for the corner in C_UNIT (1.12 at slow, 0.88 at
+# fast), and each says so in its first line.
 VIEWS_VARIANT ?= base
 VIEWS_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(VIEWS_VARIANT)
 VIEWS_OUT     ?= $(WORK_HOME)/views/$(VIEWS_VARIANT)
@@ -294,6 +295,9 @@ VIEWS_SRAM_slow_1p08V_125C = slow_1p08V_125C
 VIEWS_SRAM_typ_1p20V_25C   = typ_1p20V_25C
 VIEWS_SRAM_fast_1p32V_m40C = fast_1p32V_m55C
 VIEWS_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell_$(1).lib $(WORK_HOME)/kit/$(SRAM)_$(VIEWS_SRAM_$(1)).lib
+VIEWS_CAP_slow_1p08V_125C = 1.12
+VIEWS_CAP_typ_1p20V_25C   = 1
+VIEWS_CAP_fast_1p32V_m40C = 0.88
 
 # Ports that the functional model leaves without an arc: the scan controls, which both modes hold by case analysis,
 # the two address bits that the register port ignores, and the ESN sideband where ECO 1 is not in.
@@ -316,8 +320,10 @@ views: $(SRAM_LIBS)
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)/reports $(VIEWS_OUT)/logs $(VIEWS_OUT)/work
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/ah_transform.gds
-	@$(foreach corner,$(VIEWS_CORNERS),{ echo "// $(corner): the routed block's one extraction, the same for every corner"; \
-		cat $(VIEWS_RESULTS)/6_final.spef; } > $(VIEWS_OUT)/ah_transform.$(corner).spef || exit 1;)
+	@$(foreach corner,$(VIEWS_CORNERS),{ echo "// $(corner): the routed block's one extraction, capacitance times $(VIEWS_CAP_$(corner))"; \
+		sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEWS_CAP_$(corner)) PF/' $(VIEWS_RESULTS)/6_final.spef; } \
+		> $(VIEWS_OUT)/ah_transform.$(corner).spef || exit 1; \
+		grep -q '^\*C_UNIT $(VIEWS_CAP_$(corner)) PF$$' $(VIEWS_OUT)/ah_transform.$(corner).spef || exit 1;)
 	@$(call VIEWS_STEP,layout,views_layout.tcl,typ_1p20V_25C)
 	@$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),\
 		$(call VIEWS_STEP,timing_$(mode)_$(corner),views_timing.tcl,$(corner),VIEWS_MODE=$(mode))))

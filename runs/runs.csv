@@ -47,3 +47,10 @@ route_third,55cd364,6_final,-2.09,-78.26,,0,0 (router),1479696,third pass; detai
 antenna_trial_third,55cd364,5_2_route (third pass),,,,,0 (router),,make do-antenna ANTENNA_ROUNDS=3 on a copy on 3 threads: 737 antenna nets -> 132 -> 38 -> 5 in 33 / 26 / 27 min; 2037 diodes; timing not judged; not released
 signoff_third,55cd364,6_final (base),-2.85,-303.4,-0.83,0,0 (deck),1479696,full signoff run in both modes with --record: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; rtl passes; 137.7 mW; IR drop 0.14%; runs/signoff_third.rst
 views_base,9c00628,6_final (base),-2.089,-78.253,-0.860,0,,,make views on one thread in 17.7 min on the third pass's routed base and the flow's single extraction: setup +1.309 ns at typical and +1.994 ns at fast; worst hold at fast; vectorless IR drop 8.74% at 0.947 W; global route of the final netlist 32.32% with no overflow; views check passes and fails on its nine broken sets; runs/views_base.rst
+grt_fourth,99ac9a3,5_1_grt,-0.601,-13.561,-1.219,0,,,third pass's tree; two repair rounds on full routes after the stage's own repair (stage's incremental estimate -0.234); full route 1 -2.073 / round 1 -0.093 / full route 2 -2.821 / round 2 -0.036 / last full route -0.601; 212 cells; 143 detoured nets (dispatch 94) of them 9 clock nets; 34 min on 8 threads; runs/route_fourth.rst
+route_fourth,99ac9a3,6_final (base),-1.41,-39.18,,0,0 (router),1483419,detailed routing 41 min on 8 threads to no violation; final report unscaled; with sign-off's corner scaling -2.104 (TNS -505.7) and hold -0.740 slow / -0.715 fast; runs/route_fourth.rst
+eco_timing_third_trial,99ac9a3,eco_size (third pass's 6_final),-1.125,-51.596,-0.008,,0 (router),,timing ECO stage on the third pass's routed block: 305 resized and 1036 delay cells; 2754 nets routed again in 20 min on 6 threads; extracted with sign-off's scaling; fast hold -0.008; not released
+eco_timing_fourth,99ac9a3,eco_timing 6_final,-0.971,-45.040,-0.018,,0 (router),1500399,timing ECO stage on the fourth pass: 231 resized and 988 delay cells; 2438 nets routed again in 13 min on 12 threads; slow hold +0.107 and fast hold -0.018; 754 antenna nets; the released layout; runs/route_fourth.rst
+eco_timing_fourth_antenna,99ac9a3,eco_timing (stopped),,,,,,,the same stage with three antenna rounds: round 1's detailed route at 2789 violations after 45 min on 12 threads; stopped
+grt_fitted_trial,99ac9a3,5_1_grt (LAYER_RC_FITTED=1),-6.222,-97.977,-3.409,0,,,copy from the same tree with the fitted layer capacitance; full route 1 -3.375 / round 1 -0.237 / full route 2 -3.886 / round 2 -0.275 / last full route -6.222; 13 clock nets detoured; not routed further
+signoff_fourth,99ac9a3,6_final (eco_timing),-0.971,-33.32,-0.018,0,0 (deck),1500398,full signoff run in both modes with --record on the released layout: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; port skew 0.833 ns; 754 antenna nets; 138.3 mW; IR drop 0.16%; runs/signoff_fourth.rst

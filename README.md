@@ -8,19 +8,21 @@ packets with the result of the check in their status. It is one flat block in IH
 
 ![Routed block, cells coloured by unit](runs/6_final.png)
 
-The picture is the routed block of the third pass, flow of commit 55cd364 (`make picture PICTURE_STAGE=6_final`,
-`runs/route_third.rst`): SRAMs in dark grey, the three engines in greens and purple, mask and align in cyan, input
-stage in blue, dispatch in pink (in band B east), splice in red, register port and crossing in orange, other logic in
-light grey. `runs/congestion_5_1_grt_third.png` is the congestion map of
-its global route (`make check-density`): no GCell over capacity.
+The picture is the released layout, the fourth pass's routed block after the timing ECO stage, flow of commit
+99ac9a3 (`make picture PICTURE_STAGE=6_final PICTURE_VARIANT=eco_timing`, `runs/route_fourth.rst`): SRAMs in dark
+grey, the three engines in greens and purple, mask and align in cyan, input stage in blue, dispatch in pink (in band B
+east), splice in red, register port and crossing in orange, other logic in light grey.
+`runs/congestion_5_1_grt_fourth.png` is the congestion map of its global route (`make check-density`): no GCell over
+capacity.
 
-**This design is not signed off.** The third pass routes the full block in the frozen outline clean: no
-global-route overflow, no detailed-routing violation, and sign-off's routing, LVS, DRC and rtl checks pass. The full
-`signoff` run on it, in both modes at every corner, ends in SIGNOFF OPEN: 25 checks pass, and the four that fail are
-listed open in `signoff/pending`: slack (setup -2.85 ns at slow, met at typical and fast; hold -0.83 ns), electrical
-limits on long nets, clocks (port skew 0.971 ns against 0.5), and 737 antenna nets with antenna repair not run
-(`runs/signoff_third.rst`). Only SIGNOFF PASS would be signed off. Figures below are from the runs named, at the commit
-given.
+**This design is not signed off.** The fourth pass keeps the third pass's placement and clock tree, repairs at global
+route on full routes of the block, routes clean, and then runs the timing ECO stage, which sizes cells and adds hold
+delay cells on the routed block with sign-off's parasitics. The full `signoff` run on the result, in both modes at
+every corner, ends in SIGNOFF OPEN: 25 checks pass, routing, LVS, DRC and rtl among them, and the four that fail are
+listed open in `signoff/pending`: slack (setup -0.971 ns at slow on 137 endpoints, met at typical and fast; hold met
+at slow and typical, -0.018 ns at fast on 2 endpoints), electrical limits on long nets, clocks (port skew 0.833 ns
+against 0.5), and 754 antenna nets with antenna repair not run (`runs/signoff_fourth.rst`). Only SIGNOFF PASS would be
+signed off. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
 
@@ -42,25 +44,25 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -2.85 ns worst setup slack on the routed block (813 of 21,527 endpoints miss), +1.31 ns at typical, +2.11 ns at fast; -5.39 ns on the second pass | `signoff run`, `runs/signoff_third.rst`, 55cd364; `runs/signoff_second.rst`, 52db1df |
-| hold at every corner, 50 ps uncertainty | -0.83 ns at slow, -0.82 ns at typical, -0.77 ns at fast (133, 254 and 507 endpoints), between clock branches about 1 ns apart; no hold repair after the tree | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
-| port registers within 0.5 ns of the mean clock arrival | 0.971 ns at slow (91 of 482 port registers over) | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
-| clock budgets of the plan | `core_clk` spread 1.797 ns at slow (budget 0.71), `ctrl_clk` 0.803 ns (0.50), SRAM clocks 0.249 ns (0.20); mean insertion 2.869 ns (3.5) | `make check-clocks`, 55cd364 |
-| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 1.171 ns after the tree; 0.912 ns on the routed block (0.534 ns at fast) | `after_clock_tree.tcl`, `make check-clocks`, 55cd364 |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run`, `runs/signoff_third.rst`, 55cd364 |
-| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run`, 55cd364 |
-| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short`, 55cd364 |
-| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); the planned size in `doc/plan.rst` | `signoff run`, `runs/signoff_third.rst`, 55cd364; `runs/synth_engine_count.rst`, 3a6430f |
-| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals, 55cd364; CI |
-| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 56.67% on the routed block; core 2,713.44 x 1,810.62 um | `make check-utilization`, 43e4019 on the 55cd364 run |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.971 ns worst setup slack on the released layout (137 of 21,527 endpoints miss), +1.35 ns at typical, +2.15 ns at fast; -2.85 ns on the third pass, -5.39 ns on the second | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3; `runs/signoff_third.rst`, 55cd364 |
+| hold at every corner, 50 ps uncertainty | +0.107 ns at slow, +0.104 ns at typical, -0.018 ns at fast (2 endpoints); -0.83 ns on the third pass before the timing ECO stage | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
+| port registers within 0.5 ns of the mean clock arrival | 0.833 ns at slow, 0.681 ns at typical, 0.564 ns at fast (90 to 91 of 482 port registers over) | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
+| clock budgets of the plan | `core_clk` spread 1.579 ns at slow (budget 0.71), `ctrl_clk` 0.815 ns (0.50), SRAM clocks 0.245 ns (0.20); mean insertion 2.797 ns (3.5) | `make check-clocks`, 99ac9a3 |
+| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.927 ns on the released layout (0.536 ns at fast) | `make check-clocks`, 99ac9a3 |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run`, 99ac9a3 |
+| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short`, 99ac9a3 |
+| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 87,352 placed cells on the released layout; the planned size in `doc/plan.rst` | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3; `runs/synth_engine_count.rst`, 3a6430f |
+| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals, 99ac9a3; CI |
+| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.09% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 99ac9a3 |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, `signoff run`, 55cd364 |
-| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench, 55cd364 |
-| static IR drop 3% per rail | 0.14% (1.7 mV) at 137.7 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops shift through on the routed netlist; shift-mode setup +26.40 ns | `make check-scan`, `signoff run`, 55cd364 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, `signoff run`, 99ac9a3 |
+| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench, 99ac9a3 |
+| static IR drop 3% per rail | 0.16% (1.9 mV) at 138.3 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.58 ns | `make check-scan`, `signoff run`, 99ac9a3 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
 | ECOs at most 400 cells added or moved each | ECO 1 in its timed form 443 against the base netlist (over the limit; no spare pool yet); ECO 2 266; ECO 2 on the second pass's routed base 310 added and none moved, but not yet equivalent | `runs/eco_patch_count.rst`, 3e533ea; `runs/eco_stage_trial.rst`, 82d7fbe |
-| base and base plus both ECOs signed off | not met; the base's third full run is in `runs/signoff_third.rst` | |
+| base and base plus both ECOs signed off | not met; the base's fourth full run is in `runs/signoff_fourth.rst`, and the revision with both ECOs has not been built | 99ac9a3 |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -70,24 +72,32 @@ Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.r
 `NUM_ENGINES` = 3, the reference model and the top-level bench (all runs pass on the RTL, the synthesized and the
 routed netlist), coverage and mutants above their bars, equivalence, the `rtl` pairing of every register, crossings,
 IR drop, the scan chains with a buffer on every scan port, the constraints for the functional and shift modes, the
-frozen outline, global routing without overflow, detailed routing without violations, and sign-off's routing, LVS and
-DRC checks. CI holds the sources, constraints and placed design to these on every landing.
+frozen outline, global routing without overflow, detailed routing without violations, sign-off's routing, LVS and DRC
+checks, setup at typical and fast, hold at slow and typical, and the hand-off views of the released layout
+(`make views`, `runs/views_eco_timing.rst`). CI holds the sources, constraints and placed design to these on every
+landing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: -2.85 ns at slow, on nets that global route detoured and that weak fanout buffers drive; met at typical and
-  fast. The slew and capacitance misses sit on the same kind of net.
-- Hold: -0.83 ns, between clock branches about 1 ns apart. Hold repair on the global-route guides was too slow and is
-  off; the timing ECO stage on the routed block is the next step.
-- Clocks: port skew 0.971 ns, and the plan's clock budgets (spread 1.797 ns against 0.71); the tree is built without
-  latency balancing and the east clusters arrive late (`runs/route_third.rst`).
-- Antennas: 737 nets. Repair on the routed block works (737 to 5 nets in three rounds on a copy of this block, 973 to
-  10 on the second pass's) but was left out of the released run for time.
-- SRAM pins: A_DIN misses setup by 1.76 ns and hold by 0.35 ns at slow; registers beside the pins need an RTL change.
+- Setup: -0.971 ns at slow on 137 endpoints, met at typical and fast. The timing ECO stage closed most of the third
+  pass's -2.85 ns by sizing, but it cannot buffer, since new nets get no parasitics in its session. Repair before
+  routing read the long nets too light: the platform counts Metal5 at 0.086 fF/um, and the routed block extracts at
+  0.197 (`make fit-layer-rc`). The fitted values are in `flow/scripts/layer_parasitics.tcl` (`LAYER_RC_FITTED`), but
+  the trial with them detoured clock nets in its last full route and did not go on (`runs/route_fourth.rst`).
+- Hold: -0.018 ns at fast on 2 endpoints, after the stage's 0.1 ns margin.
+- Electrical: 405 slew and 312 capacitance misses at slow on long nets.
+- Clocks: port skew 0.833 ns and the plan's clock budgets (spread 1.579 ns against 0.71). Global route detours tree
+  nets around the SRAM pairs (9 on this pass, 11 on the third), among them the trunks of the late east branches; the
+  clock nets need routing of their own ahead of the signal nets.
+- Antennas: 754 nets. Repair inside the timing ECO stage did not finish its first round in 45 minutes and was left
+  out of the released run; on the third pass's block three rounds took 737 nets to 5 in 86 minutes.
+- SRAM pins: every input meets setup and hold in `make report-sram`, which reads the extraction without sign-off's
+  corner scaling; no input is launched from a register beside its pin.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- ECO 1 counts 443 cells in its timed form, over the limit; the spare-gate pool is not in the base. The ECO stage
-  applies ECO 2 to a routed base within 310 cells, but its result is not equivalent yet, and neither ECO has a sign-off
-  configuration.
+- ECO 1 counts 452 cells with every reused net proved, over the limit; the spare-gate pool is not in the base. The ECO
+  stage now proves every net that it reuses, and ECO 2 on the third pass's routed base passes sign-off's equiv,
+  frozen and routing checks with 376 cells, but it left two new antenna nets. The stage cannot yet take ECO 1 (it reads
+  a port that the base leaves unread), and neither ECO has a sign-off configuration (`runs/eco_equivalence.rst`).
 
 ## Design review findings
 
@@ -96,9 +106,9 @@ Open, each with its figure in `signoff/pending`:
 | R1 short packets | covered: workload 4,231 against 3,990, short lengths 3,803 against the stated 3,766 |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
-| R4 engine loop | the engines are off the worst paths: -0.174 ns at global route on the third pass; the routed block misses by 2.85 ns on the packet buffer's input path (`runs/route_third.rst`, `runs/signoff_third.rst`) |
-| R5 SRAM hold | the SRAM branch leads by 0.912 ns on the routed block, inside the plan's window, but A_DIN still misses hold by 0.35 ns at slow |
-| R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 189 nets detoured at global route, 113 of them the dispatch's |
+| R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.971 ns in mask and align's parser, on weak gates that drive long Metal5 nets (`runs/route_fourth.rst`, `runs/signoff_fourth.rst`) |
+| R5 SRAM hold | the SRAM branch leads by 0.927 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast (A_DIN hold +0.088 ns at slow) on the unscaled extraction |
+| R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
 | R7 ECO 1 size | 443 cells in the timed form (`runs/eco_patch_count.rst`); the spare-gate pool is not in the base, and ECO 1 has not run on a routed database |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
@@ -126,8 +136,9 @@ ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 | `make place-timing` | repair_design, detailed placement and setup repair at placement, with the worst slack by register group |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it |
 | `make do-antenna` | diodes and detailed routing again on the routed block, `ANTENNA_ROUNDS` rounds (0 by default in this pass) under `ANTENNA_TIME_LIMIT`; `make do-route` runs it between routing and fill |
-| `make signoff` | the whole level from a clean build folder to GDS, then `signoff run` and `make own-checks` on the flow's routed database; fails where any of them fails (hours, outside CI) |
-| `make eco-timing`, `make eco-timing-final` | setup and hold repair on the routed database, written as the `eco_timing` flow variant, then its final report and GDS; not in the release, since its incremental route detours the changed nets (`runs/route_second.rst`) |
+| `make layout` | the released layout: the flow's GDS, then the timing ECO stage (`make eco-timing`: sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; `FINAL_VARIANT=base` takes the flow's block instead |
+| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=eco_timing`, `make own-checks` and the released revision's views; fails where any of them fails (hours, outside CI) |
+| `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; its result is not yet a valid ECO (`runs/eco_stage_trial.rst`) |
