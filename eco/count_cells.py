@@ -21,7 +21,12 @@ Method
   cells are constants.
   Logic is matched by function, since synthesis restructures logic that the RTL change does not touch. Every anchor
   output and input port drives a pseudo-random word of 4,096 patterns seeded by its name, and each net carries the
-  value of its function of those sources (Liberty functions, evaluated bitwise).
+  value of its function of those sources (Liberty functions, evaluated bitwise). The patterns only pick candidates.
+  Two nets compute the same function only when SAT sweeping (ABC &fraig, at most 10,000 conflicts a node) proves
+  them equal, with the anchor outputs and input ports of both netlists as free inputs shared by name. A pair that the
+  sweep leaves undecided, or every pair of a proof that runs out of time, counts as different. Anchor inputs and
+  output ports are compared the same way, so an input whose function differs only on values that the patterns miss
+  counts as changed.
   New logic is every patched logic cell whose function no net of the base computes, found from an anchor input or
   output port whose function changed, or from a new anchor, back through new logic only, since a net that the base
   computes already is taken from the base. Removed logic is found the same way from the base side.
@@ -273,12 +278,8 @@ def simulate(cells, ports, anchors, liberty):
                 stack.pop()
                 continue
             path, pin, index = driver
-            if path == "port":
-                values[current] = source_word(f"port:{pin}[{index}]")
-                stack.pop()
-                continue
-            if path in anchors:
-                values[current] = source_word(f"anchor:{anchors[path]}:{pin}[{index}]")
+            if path == "port" or path in anchors:
+                values[current] = source_word(source_name(driver, anchors))
                 stack.pop()
                 continue
             inputs = inputs_of(path)
@@ -303,7 +304,7 @@ def simulate(cells, ports, anchors, liberty):
             stack.pop()
         return values[net]
 
-    logic = {}
+    logic_cells = []
     buffers = set()
     for path, (kind, unit, pins) in cells.items():
         if path in anchors:
@@ -316,19 +317,247 @@ def simulate(cells, ports, anchors, liberty):
             continue
         if all(functions.get(pin, "") in ("0", "1") for pin, _ in outputs):
             continue
-        logic[path] = tuple(value(net) for _, net in outputs)
-
-    anchor_inputs = {}
-    for path, name in anchors.items():
-        kind, unit, pins = cells[path]
-        anchor_inputs[name] = (path, kind, unit, {pin: tuple(value(net) for net in nets)
-                                                  for pin, (direction, nets) in pins.items() if direction == "input"})
-    port_values = {}
-    for name, (direction, nets) in ports.items():
+        for _, net in outputs:
+            value(net)
+        logic_cells.append(path)
+    for path in anchors:
+        for direction, nets in cells[path][2].values():
+            if direction == "input":
+                for net in nets:
+                    value(net)
+    for direction, nets in ports.values():
         if direction == "output":
-            port_values[name] = tuple(value(net) for net in nets)
-    return {"drivers": drivers, "anchors": anchors, "logic": logic, "buffers": buffers, "values": values,
-            "anchor_inputs": anchor_inputs, "port_values": port_values, "inputs_of": inputs_of}
+            for net in nets:
+                value(net)
+
+    sim = {"drivers": drivers, "anchors": anchors, "buffers": buffers, "words": values, "logic_cells": logic_cells,
+           "cells": cells, "ports": ports, "inputs_of": inputs_of}
+    describe(sim, values)
+    return sim
+
+
+def describe(sim, functions):
+    """Sets the functions by which nets are compared: the words of the patterns, or the classes of the proof."""
+    cells = sim["cells"]
+    sim["values"] = functions
+    sim["logic"] = {path: tuple(functions[nets[0]] for pin, (direction, nets) in sorted(cells[path][2].items())
+                                if direction == "output")
+                    for path in sim["logic_cells"]}
+    anchor_inputs = {}
+    for path, name in sim["anchors"].items():
+        kind, unit, pins = cells[path]
+        anchor_inputs[name] = (path, kind, unit, {pin: tuple(functions[net] for net in nets)
+                                                  for pin, (direction, nets) in pins.items() if direction == "input"})
+    sim["anchor_inputs"] = anchor_inputs
+    sim["port_values"] = {name: tuple(functions[net] for net in nets)
+                          for name, (direction, nets) in sim["ports"].items() if direction == "output"}
+
+
+def source_name(driver, anchors):
+    """The name of the free input behind an input port or an anchor output, the same in both netlists."""
+    path, pin, index = driver
+    if path == "port":
+        return f"port:{pin}[{index}]"
+    return f"anchor:{anchors[path]}:{pin}[{index}]"
+
+
+# EXACT MATCHING
+# Equal words show only that two nets agree on the patterns, and a decode of a wide word is false on nearly all of
+# them. The nets whose words both netlists compute go into one network with the logic of both and shared free inputs,
+# and ABC's SAT sweep (&fraig) merges the nodes that it proves equal, so two outputs with the same literal are equal.
+# A node still undecided after PROOF_CONFLICTS conflicts stays apart, and a run past PROOF_SECONDS proves nothing.
+PROOF_CONFLICTS = 10000
+PROOF_SECONDS = 1800
+
+
+def truth_rows(function, pins):
+    """The rows of a BLIF cover for a Liberty function of the pins."""
+    code = compile_function(function)
+    width = 1 << len(pins)
+    variables = {}
+    for position, pin in enumerate(pins):
+        variables[pin] = sum(1 << row for row in range(width) if row >> position & 1)
+    table = eval(code, {"__builtins__": {}}, variables) & ((1 << width) - 1)
+    return ["".join("1" if row >> position & 1 else "0" for position in range(len(pins)))
+            for row in range(width) if table >> row & 1]
+
+
+def write_network(path, sims, outputs, liberty):
+    """Writes the fan-in of the outputs, (tag, net) pairs, as one BLIF network. Returns the number of free inputs."""
+    names = {}
+    inputs = {}
+    lines = []
+    rows = {}
+
+    def name(tag, net):
+        key = (tag, net)
+        if key not in names:
+            names[key] = f"{tag}{len(names)}"
+            pending.append(key)
+        return names[key]
+
+    pending = []
+    output_names = []
+    for index, (tag, net) in enumerate(outputs):
+        output_names.append(f"o{index}")
+        lines.append(f".names {name(tag, net)} o{index}\n1 1")
+    while pending:
+        tag, net = pending.pop()
+        sim = sims[tag]
+        own = names[(tag, net)]
+        driver = sim["drivers"].get(net)
+        if net == "const:1":
+            lines.append(f".names {own}\n1")
+            continue
+        if net.startswith("const:") or driver is None:
+            lines.append(f".names {own}")
+            continue
+        cell, pin, _ = driver
+        if cell == "port" or cell in sim["anchors"]:
+            source = source_name(driver, sim["anchors"])
+            if source not in inputs:
+                inputs[source] = f"i{len(inputs)}"
+            lines.append(f".names {inputs[source]} {own}\n1 1")
+            continue
+        if cell in sim["buffers"]:
+            lines.append(f".names {name(tag, sim['inputs_of'](cell)[0][1])} {own}\n1 1")
+            continue
+        kind = sim["cells"][cell][0]
+        function = liberty[kind][1].get(pin)
+        if function is None:
+            # An output without a function is left free, so nothing is proved through it.
+            source = f"free:{tag}:{net}"
+            inputs[source] = f"i{len(inputs)}"
+            lines.append(f".names {inputs[source]} {own}\n1 1")
+            continue
+        if function in ("0", "1"):
+            lines.append(f".names {own}" + ("\n1" if function == "1" else ""))
+            continue
+        connected = dict(sim["inputs_of"](cell))
+        pins = list(dict.fromkeys(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function)))
+        missing = [pin for pin in pins if pin not in connected]
+        if missing:
+            raise CountError(f"cell {cell} leaves input {missing[0]} of its function open")
+        if (kind, pin) not in rows:
+            rows[(kind, pin)] = truth_rows(function, pins)
+        fanin = " ".join(name(tag, connected[pin]) for pin in pins)
+        cover = "".join(f"\n{row} 1" for row in rows[(kind, pin)])
+        lines.append(f".names {fanin} {own}{cover}")
+    with open(path, "w") as handle:
+        handle.write(".model exact\n")
+        handle.write(".inputs " + " ".join(inputs.values()) + "\n")
+        handle.write(".outputs " + " ".join(output_names) + "\n")
+        handle.write("\n".join(lines) + "\n.end\n")
+    return len(inputs)
+
+
+def read_output_literals(path):
+    with open(path, "rb") as handle:
+        header = handle.readline().split()
+        if len(header) < 6 or header[0] not in (b"aig", b"aag"):
+            raise CountError(f"{path} is not an AIGER file")
+        latches, outputs = int(header[3]), int(header[4])
+        if header[0] == b"aag":
+            for _ in range(int(header[2])):
+                handle.readline()
+        for _ in range(latches):
+            handle.readline()
+        return [int(handle.readline().split()[0]) for _ in range(outputs)]
+
+
+def prove(netlists, liberty, work, label, conflicts=PROOF_CONFLICTS, seconds=PROOF_SECONDS):
+    """Returns ({tag: {net: function}}, figures) for two simulated netlists. Two nets share a function only where
+    their words agree and the sweep proves them equal."""
+    first, second = list(netlists)
+    words = {tag: netlist["sim"]["words"] for tag, netlist in netlists.items()}
+    shared = set(words[first].values()) & set(words[second].values())
+    outputs = [(tag, net) for tag in (first, second) for net, word in words[tag].items() if word in shared]
+    os.makedirs(work, exist_ok=True)
+    blif = os.path.join(work, f"{label}.blif")
+    aiger = os.path.join(work, f"{label}.aig")
+    log_path = os.path.join(work, f"{label}.abc.log")
+    sims = {tag: netlist["sim"] for tag, netlist in netlists.items()}
+    free = write_network(blif, sims, outputs, liberty)
+    if os.path.exists(aiger):
+        os.remove(aiger)
+    script = f"read_blif {blif}; strash; &get -n; &fraig -v -C {conflicts}; &w {aiger}"
+    literals = None
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(["yosys-abc", "-c", script], stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=seconds)
+            if result.returncode == 0 and os.path.exists(aiger):
+                literals = read_output_literals(aiger)
+        except subprocess.TimeoutExpired:
+            log.write(f"\nstopped after {seconds} s\n")
+        except OSError as error:
+            raise CountError(f"cannot run yosys-abc: {error}")
+    if literals is not None and len(literals) != len(outputs):
+        raise CountError(f"the proof network {aiger} has {len(literals)} outputs, not {len(outputs)}")
+
+    # The sweep must never join two nets that the patterns tell apart, since both read the same Liberty functions.
+    joined = {}
+    for (tag, net), literal in zip(outputs, literals or []):
+        if joined.setdefault(literal, words[tag][net]) != words[tag][net]:
+            raise CountError(f"the proof joins net {net} of the {tag} netlist to one that differs on the patterns")
+
+    # A net outside the proof, or every net when the proof did not finish, has a function of its own.
+    functions = {tag: {net: ("alone", tag, net) for net in words[tag]} for tag in (first, second)}
+    for (tag, net), literal in zip(outputs, literals or []):
+        functions[tag][net] = literal
+    classes = {tag: set(functions[tag].values()) for tag in (first, second)}
+    proved = sum(1 for tag, net in outputs if functions[tag][net] in classes[second if tag == first else first])
+    figures = {"matched": len(outputs), "proved": proved, "free": free, "finished": literals is not None,
+               "log": log_path}
+    return functions, figures
+
+
+def pattern_blind(first, second):
+    """Anchor input pins and output ports whose words agree while the proved functions differ."""
+    found = []
+    for name, (path, kind, unit, inputs) in first["sim"]["anchor_inputs"].items():
+        other = second["sim"]["anchor_inputs"].get(name)
+        if other is None:
+            continue
+        pins = first["cells"][path][2]
+        other_pins = second["cells"][other[0]][2]
+        for pin in inputs:
+            if pin not in other[3]:
+                continue
+            same_words = [first["sim"]["words"][net] for net in pins[pin][1]] == \
+                [second["sim"]["words"][net] for net in other_pins[pin][1]]
+            if same_words and inputs[pin] != other[3][pin]:
+                found.append(f"{name}/{pin}")
+    for name, (direction, nets) in first["ports"].items():
+        if direction != "output" or name not in second["ports"]:
+            continue
+        other_nets = second["ports"][name][1]
+        same_words = [first["sim"]["words"][net] for net in nets] == [second["sim"]["words"][net] for net in other_nets]
+        if same_words and first["sim"]["port_values"][name] != second["sim"]["port_values"][name]:
+            found.append(f"port {name}")
+    return sorted(found)
+
+
+def match_exactly(netlists, liberty, work, label, conflicts=PROOF_CONFLICTS, seconds=PROOF_SECONDS):
+    """Replaces the words of two simulated netlists by proved functions. Returns the figures of the proof and the
+    endpoints that only the proof tells apart."""
+    functions, figures = prove(netlists, liberty, work, label, conflicts, seconds)
+    for tag, netlist in netlists.items():
+        describe(netlist["sim"], functions[tag])
+    first, second = netlists.values()
+    figures["blind"] = pattern_blind(first, second)
+    return figures
+
+
+def proof_lines(figures, label):
+    lines = [f"{label}: {figures['matched']} nets equal on the patterns, {figures['proved']} proved equal to a net of "
+             f"the other netlist, {figures['matched'] - figures['proved']} not ({figures['free']} free inputs)"]
+    if not figures["finished"]:
+        lines.append(f"{label}: the proof did not finish, so no net counts as equal ({figures['log']})")
+    blind = figures["blind"]
+    lines.append(f"{label}: register inputs and ports equal on the patterns but not proved: {len(blind)}"
+                 + (f" ({', '.join(blind[:20])}{', ...' if len(blind) > 20 else ''})" if blind else ""))
+    return lines
 
 
 def cone(netlist, nets, new_logic):
@@ -538,6 +767,8 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--proof-conflicts", type=int, default=PROOF_CONFLICTS)
+    parser.add_argument("--proof-seconds", type=float, default=PROOF_SECONDS)
     args = parser.parse_args()
 
     try:
@@ -552,6 +783,7 @@ def main():
                   netlists["patched"]["cells"])
         for netlist in netlists.values():
             netlist["sim"] = simulate(netlist["cells"], netlist["ports"], netlist["anchors"], liberty)
+        figures = match_exactly(netlists, liberty, args.work, "proof", args.proof_conflicts, args.proof_seconds)
         rows, results = compare(netlists["base"], netlists["patched"])
     except CountError as error:
         print(f"count_cells: ERROR {error}", file=sys.stderr)
@@ -563,6 +795,8 @@ def main():
         netlist = netlists[label]
         print(f"{label:8s} {path}: {len(netlist['cells'])} cells, {len(netlist['sim']['buffers'])} buffers, "
               f"{len(netlist['sim']['anchors'])} anchors")
+    for line in proof_lines(figures, "proof"):
+        print(line)
     print()
     print(f"{'unit':32s} {'added':>7s} {'removed':>8s} {'changed':>8s} {'added+changed':>14s}")
     total = collections.Counter()

@@ -78,7 +78,7 @@ ECO_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
 
-.PHONY: eco-apply eco-final eco-layout test-eco-patch
+.PHONY: eco-apply eco-final eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -87,7 +87,7 @@ eco-apply:
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
-	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of)' \
+	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
 		$(ECO_LOGS)/eco_apply.log
 
 eco-final: $(SRAM_LIBS)
@@ -95,6 +95,9 @@ eco-final: $(SRAM_LIBS)
 
 test-eco-patch:
 	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
+
+test-eco-exact:
+	tests/cases/eco_exact/run.sh $(word 1,$(COUNT_LIBS))
 
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply

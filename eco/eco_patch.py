@@ -96,7 +96,8 @@ def mean(points):
 
 # THE ECO
 class Patch:
-    def __init__(self, database, patched, liberty, locations, prefix):
+    def __init__(self, database, patched, liberty, locations, prefix, proof_limits):
+        self.proof_limits = proof_limits
         self.db = database
         self.new = patched
         self.liberty = liberty
@@ -115,9 +116,9 @@ class Patch:
                         self.db_loads[net].append((path, pin))
         self.fanout = {net: len(loads) for net, loads in self.db_loads.items()}
 
-        # Database nets by function. Tie cells stand for constants and are never shared.
+        # Database nets by proved function. Tie cells stand for constants and are never shared.
         self.by_value = collections.defaultdict(list)
-        for net, word in self.db_sim["values"].items():
+        for net, function in self.db_sim["values"].items():
             driver = self.db_sim["drivers"].get(net)
             if net.startswith("const:") or driver is None:
                 continue
@@ -125,7 +126,7 @@ class Patch:
                 continue
             if driver[0] != "port" and "GCLK" in database["cells"][driver[0]][2]:
                 continue
-            self.by_value[word].append(net)
+            self.by_value[function].append(net)
 
         self.new_load_index = collections.defaultdict(list)
         for path, (kind, unit, pins) in patched["cells"].items():
@@ -233,14 +234,14 @@ class Patch:
             if old is None:
                 continue
             old_inputs = self.db_sim["anchor_inputs"][name][3]
-            for pin, words in sim["anchor_inputs"][name][3].items():
-                if pin in old_inputs and old_inputs[pin] != words:
+            for pin, function in sim["anchor_inputs"][name][3].items():
+                if pin in old_inputs and old_inputs[pin] != function:
                     if pin == "CLK":
                         raise CountError(f"register {name} changes its clock")
                     self.rewired.append((old, pin, path))
                     self.need(self.new["cells"][path][2][pin][1][0])
-        for name, words in sim["port_values"].items():
-            if self.db_sim["port_values"].get(name) != words and not SCAN_PORTS.match(name):
+        for name, function in sim["port_values"].items():
+            if self.db_sim["port_values"].get(name) != function and not SCAN_PORTS.match(name):
                 raise CountError(f"output port {name} changes: the ECO cannot redrive a port")
 
     # PLACEMENT
@@ -323,8 +324,8 @@ class Patch:
             pins = self.new["cells"][path][2]
             if "CLK" not in pins:
                 continue
-            word = self.new_sim["values"].get(pins["CLK"][1][0])
-            candidates = [net for net in set(leaves.get(word, [])) if self.fanout.get(net, 0) < LEAF_FANOUT]
+            clock = self.new_sim["values"].get(pins["CLK"][1][0])
+            candidates = [net for net in set(leaves.get(clock, [])) if self.fanout.get(net, 0) < LEAF_FANOUT]
             if not candidates:
                 raise CountError(f"no clock leaf with room for {path}")
             leaf = min(candidates, key=lambda net: distance(self.net_place(net), self.place[path]))
@@ -417,8 +418,8 @@ class Patch:
         self.removed = removed
 
     # CHECK
-    # The edited database netlist is simulated again, and every register input and output port must now compute
-    # what the patched netlist computes.
+    # The edited database netlist is simulated and proved again, and every register input and output port must now
+    # compute what the patched netlist computes.
     def edited_netlist(self):
         cells = {path: (kind, unit, {pin: (direction, list(nets)) for pin, (direction, nets) in pins.items()})
                  for path, (kind, unit, pins) in self.db["cells"].items()}
@@ -447,22 +448,27 @@ class Patch:
             del cells[path]
         return cells, anchors
 
-    def check(self, cells, anchors):
+    def check(self, cells, anchors, work):
         self.left_out = []
-        sim = count_cells.simulate(cells, self.db["ports"], anchors, self.liberty)
+        edited = {"cells": cells, "ports": self.db["ports"],
+                  "sim": count_cells.simulate(cells, self.db["ports"], anchors, self.liberty)}
+        patched = {"cells": self.new["cells"], "ports": self.new["ports"], "sim": dict(self.new_sim)}
+        self.check_figures = count_cells.match_exactly({"edited": edited, "patched": patched}, self.liberty, work,
+                                                       "check", *self.proof_limits)
+        sim = edited["sim"]
         wrong = []
-        for name, (path, kind, unit, inputs) in self.new_sim["anchor_inputs"].items():
-            edited = sim["anchor_inputs"].get(name)
-            if edited is None:
+        for name, (path, kind, unit, inputs) in patched["sim"]["anchor_inputs"].items():
+            found = sim["anchor_inputs"].get(name)
+            if found is None:
                 self.left_out.append(name)
                 continue
-            for pin, words in inputs.items():
-                if edited[3].get(pin) != words:
+            for pin, function in inputs.items():
+                if found[3].get(pin) != function:
                     wrong.append(f"{name}/{pin}")
-        for name, words in self.new_sim["port_values"].items():
-            if sim["port_values"].get(name) != words and not SCAN_PORTS.match(name):
+        for name, function in patched["sim"]["port_values"].items():
+            if sim["port_values"].get(name) != function and not SCAN_PORTS.match(name):
                 wrong.append(f"port {name}")
-        extra = sorted(set(sim["anchor_inputs"]) - set(self.new_sim["anchor_inputs"]))
+        extra = sorted(set(sim["anchor_inputs"]) - set(patched["sim"]["anchor_inputs"]))
         return wrong, extra
 
 
@@ -475,7 +481,10 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", required=True)
+    parser.add_argument("--proof-conflicts", type=int, default=count_cells.PROOF_CONFLICTS)
+    parser.add_argument("--proof-seconds", type=float, default=count_cells.PROOF_SECONDS)
     args = parser.parse_args()
+    limits = (args.proof_conflicts, args.proof_seconds)
 
     try:
         liberty = count_cells.read_liberty(args.liberty)
@@ -493,14 +502,16 @@ def main():
                               plain_types(patched["cells"]))
         for netlist in (database, patched):
             netlist["sim"] = count_cells.simulate(netlist["cells"], netlist["ports"], netlist["anchors"], liberty)
-        patch = Patch(database, patched, liberty, read_locations(args.locations), args.prefix)
+        figures = count_cells.match_exactly({"database": database, "patched": patched}, liberty, args.work, "proof",
+                                            *limits)
+        patch = Patch(database, patched, liberty, read_locations(args.locations), args.prefix, limits)
         patch.build()
         patch.places()
         patch.wire()
         patch.clocks()
         patch.scan()
         patch.sweep()
-        wrong, extra = patch.check(*patch.edited_netlist())
+        wrong, extra = patch.check(*patch.edited_netlist(), args.work)
     except CountError as error:
         print(f"eco_patch: ERROR {error}", file=sys.stderr)
         return 2
@@ -516,6 +527,8 @@ def main():
     if patch.left_out:
         print(f"registers of the patched netlist that no output or register reads, left out: {len(patch.left_out)}: "
               f"{' '.join(patch.left_out[:20])}")
+    for line in count_cells.proof_lines(figures, "proof") + count_cells.proof_lines(patch.check_figures, "check"):
+        print(line)
     if wrong:
         print(f"eco_patch: ERROR the edited netlist differs at {len(wrong)} points: {' '.join(wrong[:20])}",
               file=sys.stderr)
