@@ -78,7 +78,7 @@ ECO_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
 
-.PHONY: eco-apply eco-final eco-layout test-eco-patch test-eco-exact
+.PHONY: eco-apply eco-patch eco-final eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -89,6 +89,16 @@ eco-apply:
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
 	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
 		$(ECO_LOGS)/eco_apply.log
+
+# The patch alone, worked out on the start database without changing it.
+eco-patch:
+	test -f $(ECO_START_ODB) -a -f $(ECO_NETLIST)
+	mkdir -p $(ECO_LOGS)
+	ECO_PATCH_ONLY=1 ECO_ODB=$(ECO_START_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/patch ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
+		> $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	grep -E '^(STEP|cells added|scan:|registers of|proof:|check:|edited netlist)' $(ECO_LOGS)/eco_patch.log
 
 eco-final: $(SRAM_LIBS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -98,6 +98,11 @@ timed "work out the patch" {
   close $handle
 }
 
+# A dry run (make eco-patch) stops here and leaves the database as it was.
+if {[info exists ::env(ECO_PATCH_ONLY)]} {
+  exit
+}
+
 # INCREMENTAL ROUTING
 # Layers and capacities as in the flow's global route.
 source $scripts/fastroute.tcl
