@@ -383,7 +383,7 @@ def truth_rows(function, pins):
 
 
 def write_network(path, sims, outputs, liberty):
-    """Writes the fan-in of the outputs, (tag, net) pairs, as one BLIF network. Returns the number of free inputs."""
+    """Writes the fan-in of the outputs, (tag, net) pairs, as one BLIF network. Returns {free input: BLIF name}."""
     names = {}
     inputs = {}
     lines = []
@@ -448,7 +448,7 @@ def write_network(path, sims, outputs, liberty):
         handle.write(".inputs " + " ".join(inputs.values()) + "\n")
         handle.write(".outputs " + " ".join(output_names) + "\n")
         handle.write("\n".join(lines) + "\n.end\n")
-    return len(inputs)
+    return inputs
 
 
 def read_output_literals(path):
@@ -477,7 +477,7 @@ def prove(netlists, liberty, work, label, conflicts=PROOF_CONFLICTS, seconds=PRO
     aiger = os.path.join(work, f"{label}.aig")
     log_path = os.path.join(work, f"{label}.abc.log")
     sims = {tag: netlist["sim"] for tag, netlist in netlists.items()}
-    free = write_network(blif, sims, outputs, liberty)
+    free = len(write_network(blif, sims, outputs, liberty))
     if os.path.exists(aiger):
         os.remove(aiger)
     script = f"read_blif {blif}; strash; &get -n; &fraig -v -C {conflicts}; &w {aiger}"
@@ -546,6 +546,8 @@ def match_exactly(netlists, liberty, work, label, conflicts=PROOF_CONFLICTS, sec
         describe(netlist["sim"], functions[tag])
     first, second = netlists.values()
     figures["blind"] = pattern_blind(first, second)
+    with open(os.path.join(work, f"{label}_blind.txt"), "w") as handle:
+        handle.write("".join(f"{name}\n" for name in figures["blind"]))
     return figures
 
 
