@@ -163,6 +163,9 @@ in place but one of its inputs comes from another source. The script prints its 
 ``make test-eco-count`` passes on this worktree: a bad netlist and a missing one are refused, base against itself
 gives 0, and a small hand-made pair gives the expected 2 added and 1 changed.
 
+The figures of this record come from matching by the patterns alone. The count now proves every match by SAT and
+counts 452 for ECO 1 and 310 for ECO 2 against the third pass's netlist (``runs/eco_equivalence.rst``).
+
 Bench on the patched sources
 ----------------------------
 

@@ -59,7 +59,7 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.14% (1.7 mV) at 137.7 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops shift through on the routed netlist; shift-mode setup +26.40 ns | `make check-scan`, `signoff run`, 55cd364 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
-| ECOs at most 400 cells added or moved each | ECO 1 in its timed form 443 against the base netlist (over the limit; no spare pool yet); ECO 2 266; ECO 2 on the second pass's routed base 310 added and none moved, but not yet equivalent | `runs/eco_patch_count.rst`, 3e533ea; `runs/eco_stage_trial.rst`, 82d7fbe |
+| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; the patch builder's ECO 2 on the third pass's routed base 373 added; the stage's ECO 2 on the second pass's routed base, 310 added and none moved, was not equivalent | `runs/eco_equivalence.rst`, 814a6c3; `runs/eco_stage_trial.rst`, 82d7fbe |
 | base and base plus both ECOs signed off | not met; the base's third full run is in `runs/signoff_third.rst` | |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
@@ -85,8 +85,9 @@ Open, each with its figure in `signoff/pending`:
   10 on the second pass's) but was left out of the released run for time.
 - SRAM pins: A_DIN misses setup by 1.76 ns and hold by 0.35 ns at slow; registers beside the pins need an RTL change.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- ECO 1 counts 443 cells in its timed form, over the limit; the spare-gate pool is not in the base. The ECO stage
-  applies ECO 2 to a routed base within 310 cells, but its result is not equivalent yet, and neither ECO has a sign-off
+- ECO 1 counts 452 cells, over the limit; the spare-gate pool is not in the base. The count and the ECO stage's
+  patch builder now prove every net that they reuse, but the stage has not been run with them on a routed base, the
+  builder cannot yet take ECO 1 (it reads a port that the base leaves unread), and neither ECO has a sign-off
   configuration.
 
 ## Design review findings
@@ -99,7 +100,7 @@ Open, each with its figure in `signoff/pending`:
 | R4 engine loop | the engines are off the worst paths: -0.174 ns at global route on the third pass; the routed block misses by 2.85 ns on the packet buffer's input path (`runs/route_third.rst`, `runs/signoff_third.rst`) |
 | R5 SRAM hold | the SRAM branch leads by 0.912 ns on the routed block, inside the plan's window, but A_DIN still misses hold by 0.35 ns at slow |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 189 nets detoured at global route, 113 of them the dispatch's |
-| R7 ECO 1 size | 443 cells in the timed form (`runs/eco_patch_count.rst`); the spare-gate pool is not in the base, and ECO 1 has not run on a routed database |
+| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`); the spare-gate pool is not in the base, and ECO 1 has not run on a routed database |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
 
@@ -117,8 +118,8 @@ The test command, which `.ci/run` calls first:
 
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
-(`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count and
-ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
+(`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
+ECO-patch and exact-matching checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 
 | Command | Does |
 | --- | --- |
@@ -130,7 +131,9 @@ ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 | `make eco-timing`, `make eco-timing-final` | setup and hold repair on the routed database, written as the `eco_timing` flow variant, then its final report and GDS; not in the release, since its incremental route detours the changed nets (`runs/route_second.rst`) |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
-| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; its result is not yet a valid ECO (`runs/eco_stage_trial.rst`) |
+| `make eco-patch` | the ECO's patch worked out on a routed database (`ECO_START_ODB`) without changing it |
+| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; not yet run with the exact patch builder (`runs/eco_stage_trial.rst`, `runs/eco_equivalence.rst`) |
+| `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
 | `make picture` | the layout picture in `runs/` |
 | `make check-floorplan`, `make test-floorplan-check` | the floorplan check and its failing cases |
 
