@@ -66,7 +66,7 @@ Each row stays open until the test or run in its last column has passed. The REA
      - ECO 1 written as an RTL patch before RTL freeze and counted against the base netlist. Spare gates near the aligner
        tail and engine inputs if the count comes near 400.
      - ``runs/eco_patch_count.rst`` (``make eco-count``), then the ECO run's added and moved cells on the routed
-       database (``runs/eco_stage_trial.rst``: ECO 2 only, and not yet equivalent)
+       database (``runs/eco_equivalence.rst``: ECO 2 only, equivalent)
    * - R8
      - An asynchronous core reset changes ``out_valid`` or ``in_ready`` inside the neighbour's input window, or cuts a
        key write inside the SRAM's setup and hold window.

@@ -118,6 +118,65 @@ figure. We checked each of the 18 and 34 differences with a script that asks ABC
 the pair and evaluates both nets under it with the count's own Liberty evaluation. Every one differs. That script is
 not kept.
 
+ECO 2 on the routed base
+------------------------
+
+With the rest in place we ran the stage once, ``make eco-apply ECO=2 NUM_CORES=2`` on a copy of the third pass's
+``6_final.odb`` (its ``6_1_fill.sdc`` as the start SDC), and then sign-off on the result through a scratch
+configuration, ``signoff/ah_transform.toml`` with ``[files]`` on the ECO 2 synthesis and ``6_1_fill.odb`` of the
+variant ``eco_2``, and a ``[frozen]`` table against the copy. Sign-off's ``equiv`` now passes::
+
+    PASS  equiv        6 of 6 items passed, 38 s
+            note: compared only with scan_en = 0
+    PASS  frozen       4 of 4 items passed, 139 s
+    PASS  routing      6 of 6 items passed, 743 s
+
+The check of the edited database inside the stage found nothing more to add, remove or rewire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial on the second pass's base
+     - This run on the third pass's base
+   * - cells added by the stage (diodes among them)
+     - 310 (4)
+     - 376 (3)
+   * - sign-off ``frozen``: added, removed, resized, moved, nets rerouted
+     - 306, 198, 0, 0, 1,112
+     - 373, 276, 0, 0, 1,141
+   * - added plus moved, limit 400
+     - 310
+     - 376
+   * - register pins rewired
+     - 37
+     - 55
+   * - sign-off ``equiv`` against the ECO 2 synthesis
+     - FAIL, 35 of 10,220 registers
+     - pass
+   * - sign-off ``routing``
+     - pass, 8.24 m of wire
+     - pass, 7.63 m of wire
+   * - ``make check-scan`` on the ECO database
+     - pass, 10,220 flops
+     - pass, 10,219 flops on 8 chains (489 to 1,391)
+   * - antenna nets in the block, start and end
+     - 973, 972
+     - 737, 739
+
+The two new antenna nets (``core_keys[199]`` and ``net15857``) are not among the nets that the edits touch. The
+router moved them while it routed the ECO's nets or the diodes' nets, and the stage checks only the nets that it
+sent back to the router, so it did not see them. The second round's diode was not checked again, since the stage
+stops after two rounds.
+
+Times of this run on 2 threads, in seconds: patch 64, check of the edited database 65, incremental global route 6
+and 67, detailed placement 3, detailed route 2,291, antenna rounds 1,856 (2 diodes) and 2,168 (1 diode), fill 5,
+whole stage 6,714. Sign-off took 38 s for ``equiv``, 139 s for ``frozen`` and 743 s for ``routing``, and
+``make check-scan`` 198 s.
+
+We did not run ``make eco-final`` (final report and GDS), sign-off's timing, ``crossings``, ``drc`` or ``lvs``, or
+the bench on the ECO database's netlist.
+
 Times
 -----
 
@@ -173,8 +232,9 @@ What is not proved
   this loses nothing.
 * Scan outputs are not compared, and new flops take their scan enable from the neighbour whose chain they join,
   as before.
+* The ECO stage's antenna step checks only the nets that it routes again, and this run left two other nets over the
+  ratio.
 * ``make eco-patch ECO=1`` stops at once with ``no database net carries input port in_seq_high``. The base reads
   nothing from that port, and the builder finds a port only through a net that the base computes. The scripts of
   165e722 stop the same way. ECO 1 and both ECOs therefore have counts but no patch on the routed database yet.
-* The ECO stage has not been run again on a routed database with the exact builder, so sign-off's ``equiv`` has not
-  yet judged a database that it made.
+* Sign-off has judged only ECO 2 on the third pass's base, and only its ``equiv``, ``frozen`` and ``routing`` checks.

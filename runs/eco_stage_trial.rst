@@ -163,8 +163,9 @@ not rewired. The check of the edited netlist inside the stage has the same blind
 
 The fix is an exact test where the patterns cannot decide: every reused net and every register input of the changed
 units proved equal (SAT on the two cones, with the register outputs as free inputs) before it is taken, and the
-register inputs that fail it rewired. Both scripts now do that (``runs/eco_equivalence.rst``), but the database of
-this trial was made before, so it is not a valid ECO 2.
+register inputs that fail it rewired. Both scripts now do that, and ECO 2 made so on the third pass's base passes
+sign-off's equivalence (``runs/eco_equivalence.rst``). The database of this trial was made before, so it is not a
+valid ECO 2.
 
 What failed or was not checked
 ------------------------------

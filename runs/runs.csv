@@ -46,3 +46,4 @@ grt_third,55cd364,5_1_grt,-0.174,-5.221,-1.299,0,,,incremental route only; no ho
 route_third,55cd364,6_final,-2.09,-78.26,,0,0 (router),1479696,third pass; detailed routing 7 rounds on 13 threads in 27 min; no antenna repair (737 antenna nets); final report's figures; dispatch region 73.4% and mask and align 75.3% on the routed block; runs/route_third.rst
 antenna_trial_third,55cd364,5_2_route (third pass),,,,,0 (router),,make do-antenna ANTENNA_ROUNDS=3 on a copy on 3 threads: 737 antenna nets -> 132 -> 38 -> 5 in 33 / 26 / 27 min; 2037 diodes; timing not judged; not released
 signoff_third,55cd364,6_final (base),-2.85,-303.4,-0.83,0,0 (deck),1479696,full signoff run in both modes with --record: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; rtl passes; 137.7 mW; IR drop 0.14%; runs/signoff_third.rst
+eco_2_third,814a6c3,6_1_fill (eco_2),,,,,0 (router),,make eco-apply ECO=2 on a copy of the third pass's 6_final.odb with the exact patch builder; 373 cells and 3 diodes added / none moved / 276 removed; 55 register pins rewired; sign-off equiv / frozen / routing pass; antenna nets 737 -> 739; 112 min on 2 threads; runs/eco_equivalence.rst

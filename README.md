@@ -59,7 +59,7 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.14% (1.7 mV) at 137.7 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops shift through on the routed netlist; shift-mode setup +26.40 ns | `make check-scan`, `signoff run`, 55cd364 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_third.rst`, 55cd364 |
-| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; the patch builder's ECO 2 on the third pass's routed base 373 added; the stage's ECO 2 on the second pass's routed base, 310 added and none moved, was not equivalent | `runs/eco_equivalence.rst`, 814a6c3; `runs/eco_stage_trial.rst`, 82d7fbe |
+| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; the ECO stage's ECO 2 on the third pass's routed base 376 added (3 diodes) and none moved, and sign-off's equiv passes on it (it failed on 35 registers in the second pass's trial) | `make eco-apply`, `signoff run --only equiv,frozen,routing`, `runs/eco_equivalence.rst`, 814a6c3 |
 | base and base plus both ECOs signed off | not met; the base's third full run is in `runs/signoff_third.rst` | |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
@@ -85,9 +85,10 @@ Open, each with its figure in `signoff/pending`:
   10 on the second pass's) but was left out of the released run for time.
 - SRAM pins: A_DIN misses setup by 1.76 ns and hold by 0.35 ns at slow; registers beside the pins need an RTL change.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- ECO 1 counts 452 cells, over the limit; the spare-gate pool is not in the base. The count and the ECO stage's
-  patch builder now prove every net that they reuse, but the stage has not been run with them on a routed base, the
-  builder cannot yet take ECO 1 (it reads a port that the base leaves unread), and neither ECO has a sign-off
+- ECO 1 counts 452 cells, over the limit; the spare-gate pool is not in the base. The ECO stage now proves every net
+  that it reuses, and ECO 2 on the third pass's routed base passes sign-off's equiv, frozen and routing checks with
+  376 cells, but it left two new antenna nets. The stage cannot yet take ECO 1 (it reads a port that the base leaves
+  unread), and neither ECO has a sign-off
   configuration.
 
 ## Design review findings
@@ -107,8 +108,8 @@ Open, each with its figure in `signoff/pending`:
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator 5, Icarus Verilog 13, KLayout with its Python
-module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang, and `yosys-abc` for the ECO scripts' proofs), Verilator 5,
+Icarus Verilog 13, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Running
 
@@ -132,7 +133,7 @@ ECO-patch and exact-matching checks. It took about 20 minutes on 8 threads (55cd
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on a routed database (`ECO_START_ODB`) without changing it |
-| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; not yet run with the exact patch builder (`runs/eco_stage_trial.rst`, `runs/eco_equivalence.rst`) |
+| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; ECO 2 on the third pass's base passes sign-off's equiv (`runs/eco_equivalence.rst`) |
 | `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
 | `make picture` | the layout picture in `runs/` |
 | `make check-floorplan`, `make test-floorplan-check` | the floorplan check and its failing cases |
