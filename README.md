@@ -61,7 +61,7 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.16% (1.9 mV) at 138.3 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.58 ns | `make check-scan`, `signoff run`, 99ac9a3 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| ECOs at most 400 cells added or moved each | ECO 1 in its timed form 443 against the base netlist (over the limit; no spare pool yet); ECO 2 266; ECO 2 on the second pass's routed base 310 added and none moved, but not yet equivalent | `runs/eco_patch_count.rst`, 3e533ea; `runs/eco_stage_trial.rst`, 82d7fbe |
+| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; the ECO stage's ECO 2 on the third pass's routed base 376 added (3 diodes) and none moved, and sign-off's equiv passes on it (it failed on 35 registers in the second pass's trial) | `make eco-apply`, `signoff run --only equiv,frozen,routing`, `runs/eco_equivalence.rst`, 814a6c3 |
 | base and base plus both ECOs signed off | not met; the base's fourth full run is in `runs/signoff_fourth.rst`, and the revision with both ECOs has not been built | 99ac9a3 |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
@@ -109,15 +109,15 @@ Open, each with its figure in `signoff/pending`:
 | R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.971 ns in mask and align's parser, on weak gates that drive long Metal5 nets (`runs/route_fourth.rst`, `runs/signoff_fourth.rst`) |
 | R5 SRAM hold | the SRAM branch leads by 0.927 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast (A_DIN hold +0.088 ns at slow) on the unscaled extraction |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
-| R7 ECO 1 size | 443 cells in the timed form (`runs/eco_patch_count.rst`); the spare-gate pool is not in the base, and ECO 1 has not run on a routed database |
+| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`); the spare-gate pool is not in the base, and ECO 1 has not run on a routed database |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator 5, Icarus Verilog 13, KLayout with its Python
-module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang, and `yosys-abc` for the ECO scripts' proofs), Verilator 5,
+Icarus Verilog 13, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Running
 
@@ -127,8 +127,8 @@ The test command, which `.ci/run` calls first:
 
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
-(`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count and
-ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
+(`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
+ECO-patch and exact-matching checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 
 | Command | Does |
 | --- | --- |
@@ -141,7 +141,9 @@ ECO-patch checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
 | `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
-| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; its result is not yet a valid ECO (`runs/eco_stage_trial.rst`) |
+| `make eco-patch` | the ECO's patch worked out on a routed database (`ECO_START_ODB`) without changing it |
+| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; ECO 2 on the third pass's base passes sign-off's equiv (`runs/eco_equivalence.rst`) |
+| `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
 | `make picture` | the layout picture in `runs/` |
 | `make views`, `make check-views`, `make test-views-check` | the hand-off views of one routed revision (`VIEWS_VARIANT`, base by default) in `VIEWS_OUT`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF and SDC per corner, timing, IR-drop and congestion reports, then the views check; its failing cases (17.7 minutes on one thread for the base, `runs/views_base.rst`) |
 | `make check-floorplan`, `make test-floorplan-check` | the floorplan check and its failing cases |
