@@ -22,8 +22,8 @@ cells to the load enable of ``raw_pending_data_q[125]``::
 ``_6608_`` sits in the dispatch region in band B east and its single load beside the packet buffer's flops north of
 the SRAM pair. The pins are 328 um apart; the stage's guides run 1,447 um around the pair's west end, and the routed
 wire is 1,300 um. The SRAMs block Metal1 to Metal4, and signals route on Metal2 to Metal5, so over a macro only
-Metal5 runs, horizontally; a net from the band to the channel above the pair goes round the pair. The detours were therefore in the stage's own guides, yet its last
-estimate read -0.174 ns.
+Metal5 runs, horizontally, and a net from the band to the channel above the pair goes round the pair. The detours
+were therefore in the stage's own guides, yet its last estimate read -0.174 ns.
 
 Three sessions on the third pass's databases located the gap:
 

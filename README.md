@@ -128,7 +128,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch and exact-matching checks. It took about 20 minutes on 8 threads (55cd364, 12669a5).
+ECO-patch and exact-matching checks. It took 20 to 23 minutes on 8 threads (12669a5, 238ef39).
 
 | Command | Does |
 | --- | --- |
