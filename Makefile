@@ -101,6 +101,7 @@ do-gds:
 layout: gds
 ifeq ($(FINAL_VARIANT),eco_timing)
 	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory eco-antenna
 	$(MAKE) --no-print-directory eco-timing-final
 endif
 
@@ -180,10 +181,20 @@ SRAM_LIB_fast = $(WORK_HOME)/kit/$(SRAM)_fast_1p32V_m55C.lib
 check-utilization:
 	UTILIZATION_RESULTS=$(RESULTS) UTILIZATION_FINAL=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit checks/utilization_check.tcl
 
+# CORNER PARASITICS
+# The kit's extraction rules have one corner. Sign-off reads the slow corner with 1.12 times the extracted capacitance
+# and the fast corner with 0.88 times it, so the timing checks below read copies with that C_UNIT.
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_fast = 0.88
+$(FINAL_RESULTS)/6_final_slow.spef $(FINAL_RESULTS)/6_final_fast.spef: $(FINAL_RESULTS)/6_final_%.spef: $(FINAL_RESULTS)/6_final.spef
+	awk -v scale=$(SPEF_SCALE_$*) '!done && /^\*C_UNIT / { $$2 = $$2 * scale; done = 1 } { print } \
+		END { if (!done) { print "no C_UNIT line in $<" > "/dev/stderr"; exit 1 } }' $< > $@.partial
+	mv $@.partial $@
+
 # One session for each mode and corner, all of them run before the verdict.
 CLOCK_CHECK = CLOCKS_RESULTS=$(FINAL_RESULTS) CLOCKS_MODE=$(1) CLOCKS_CORNER=$(2) CLOCKS_SRAM_LIB=$(SRAM_LIB_$(2)) \
-	openroad -no_init -no_splash -exit checks/clock_check.tcl || status=1;
-check-clocks: $(SRAM_LIBS)
+	CLOCKS_SPEF=$(FINAL_RESULTS)/6_final_$(2).spef openroad -no_init -no_splash -exit checks/clock_check.tcl || status=1;
+check-clocks: $(SRAM_LIBS) $(FINAL_RESULTS)/6_final_slow.spef $(FINAL_RESULTS)/6_final_fast.spef
 	status=0; $(foreach mode,func shift,$(foreach corner,slow fast,$(call CLOCK_CHECK,$(mode),$(corner)))) exit $$status
 
 check-topmetal2:
@@ -230,51 +241,90 @@ own-checks:
 
 # TIMING ECO
 # Setup and hold repair on the routed database at both corners, written as 6_1_fill.odb of its own flow variant.
-# eco-timing-final then makes the final reports and the GDS from it. The parasitics are the final report's
-# extraction (ECO_SPEF), with its capacitance scaled for each corner as sign-off scales it. ECO_ROUTE_ITERATIONS
-# limits the detailed router's rounds, as DETAILED_ROUTE_END_ITERATION does in the flow.
+# eco-antenna then repairs antennas on it, and eco-timing-final makes the final reports and the GDS. The parasitics are
+# the final report's extraction (ECO_SPEF), with its capacitance scaled for each corner as sign-off scales it.
+# ECO_ROUTE_ITERATIONS limits the detailed router's rounds, as DETAILED_ROUTE_END_ITERATION does in the flow.
+# The stage runs ECO_TIMING_ROUNDS rounds, each an OpenROAD session of its own: round 1 starts from the flow's routed
+# block, every later round from the one before it and its extraction (kept as 6_1_fill_round<N>.odb and .spef).
 ECO_TIMING_VARIANT   ?= eco_timing
 ECO_TIMING_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)
-ECO_TIMING_LOG        = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)/eco_timing.log
+ECO_TIMING_LOGS       = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)
 ECO_SPEF             ?= $(RESULTS)/6_final.spef
+ECO_TIMING_ROUNDS    ?= 2
 ECO_SETUP_PASSES     ?= 5
 ECO_HOLD_MARGIN      ?= 0.1
 ECO_ROUTE_ITERATIONS ?= 15
 # Antenna rounds inside the stage: on the fourth pass the first round's detailed route had not finished after 45
-# minutes on 12 threads (39,090 violations after its first pass, 2,789 after its fourth), so the release takes none.
+# minutes on 12 threads (39,090 violations after its first pass, 2,789 after its fourth), so the stage takes none and
+# eco-antenna repairs antennas in a session of its own.
 ECO_TIMING_ANTENNA_ROUNDS ?= 0
-# New nets have no parasitics in a session that reads extracted ones (EST-0027: wire load models, no wire), so the
-# stage sizes cells and swaps pins, which keeps every net's extraction, and inserts no buffer for setup or design rules.
-ECO_REPAIR_DESIGN    ?= 0
+# Buffering for slew, capacitance and fanout: nets that the repair creates have no parasitics in a session that reads
+# extracted ones (EST-0027: no wire), so they read light until the next round reads their extraction. Setup repair
+# sizes cells and swaps pins only, which keeps every net's extraction.
+ECO_REPAIR_DESIGN    ?= 1
 ECO_SETUP_SEQUENCE   ?= sizeup,swap
 ECO_LAYER_ADJUSTMENTS ?=
 PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-.PHONY: eco-timing eco-timing-final
+.PHONY: eco-timing eco-antenna eco-timing-final
 eco-timing: $(SRAM_LIBS)
-	mkdir -p $(ECO_TIMING_RESULTS) $(dir $(ECO_TIMING_LOG))
-	ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=flow/constraints/ah_transform.flow.sdc ECO_RESULTS=$(ECO_TIMING_RESULTS) \
-	ECO_SPEF=$(ECO_SPEF) \
-	ECO_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
-	ECO_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
-	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_TIMING_ANTENNA_ROUNDS) \
-	ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
-		> $(ECO_TIMING_LOG) 2>&1 || { tail -n 30 $(ECO_TIMING_LOG); exit 1; }
-	grep -E '^(STEP|BEFORE|AFTER|ECO cells|Nets to route|  (slow|fast|added) )' $(ECO_TIMING_LOG)
+	mkdir -p $(ECO_TIMING_RESULTS) $(ECO_TIMING_LOGS)
+	set -e; \
+	for round in $$(seq 1 $(ECO_TIMING_ROUNDS)); do \
+		if [ $$round = 1 ]; then \
+			odb=$(RESULTS)/6_final.odb; spef=$(ECO_SPEF); \
+		else \
+			previous=$$((round - 1)); \
+			mv $(ECO_TIMING_RESULTS)/6_1_fill.odb $(ECO_TIMING_RESULTS)/6_1_fill_round$$previous.odb; \
+			mv $(ECO_TIMING_RESULTS)/6_1_fill.spef $(ECO_TIMING_RESULTS)/6_1_fill_round$$previous.spef; \
+			odb=$(ECO_TIMING_RESULTS)/6_1_fill_round$$previous.odb; spef=$(ECO_TIMING_RESULTS)/6_1_fill_round$$previous.spef; \
+		fi; \
+		log=$(ECO_TIMING_LOGS)/eco_timing_round$$round.log; \
+		echo "ECO ROUND $$round from $$odb"; \
+		ECO_ODB=$$odb ECO_SDC=flow/constraints/ah_transform.flow.sdc ECO_RESULTS=$(ECO_TIMING_RESULTS) \
+		ECO_SPEF=$$spef \
+		ECO_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
+		ECO_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
+		ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+		ECO_ANTENNA_ROUNDS=$(ECO_TIMING_ANTENNA_ROUNDS) ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
+			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
+	done
 	cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_TIMING_RESULTS)/6_final.sdc
+
+# ANTENNA REPAIR ON THE ECO STAGE'S BLOCK
+# Diodes and a detailed route of the nets that changed, for up to ECO_ANTENNA_ROUNDS rounds in a session of its own,
+# under a time limit, then fill again. Where the limit is reached or the session fails, the block goes on as the ECO
+# stage left it, and the step says so; sign-off's antenna check then reads the nets that are left.
+ECO_ANTENNA_ROUNDS     ?= 3
+ECO_ANTENNA_TIME_LIMIT ?= 100m
+eco-antenna:
+	rm -f $(ECO_TIMING_RESULTS)/6_1_fill_antenna.odb
+	if [ "$(ECO_ANTENNA_ROUNDS)" = 0 ]; then echo "ECO ANTENNA REPAIR NOT RUN: ECO_ANTENNA_ROUNDS is 0"; exit 0; fi; \
+	timeout $(ECO_ANTENNA_TIME_LIMIT) $(ORFS) FLOW_VARIANT=$(ECO_TIMING_VARIANT) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=6_1_antenna \
+		ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) > /dev/null 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ -f $(ECO_TIMING_RESULTS)/6_1_fill_antenna.odb ]; then \
+		cp $(ECO_TIMING_RESULTS)/6_1_fill.odb $(ECO_TIMING_RESULTS)/6_1_fill_before_antenna.odb; \
+		mv $(ECO_TIMING_RESULTS)/6_1_fill_antenna.odb $(ECO_TIMING_RESULTS)/6_1_fill.odb; \
+		grep -h "Antenna" $(ECO_TIMING_LOGS)/6_1_antenna.log; \
+	else \
+		echo "ECO ANTENNA REPAIR NOT APPLIED: exit $$status (124 is the time limit of $(ECO_ANTENNA_TIME_LIMIT)); the block goes on as the ECO stage left it"; \
+		tail -n 20 $(ECO_TIMING_LOGS)/6_1_antenna.log 2>/dev/null || true; \
+	fi
 
 eco-timing-final:
 	$(ORFS) FLOW_VARIANT=$(ECO_TIMING_VARIANT) do-6_report do-gds
 
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.
-report-sram:
+report-sram: $(FINAL_RESULTS)/6_final_slow.spef $(FINAL_RESULTS)/6_final_fast.spef
 	mkdir -p $(WORK_HOME)/reports
 	for corner in slow fast; do \
-		SRAM_CORNER=$$corner FINAL_ODB=$(FINAL_RESULTS)/6_final.odb FINAL_SPEF=$(FINAL_RESULTS)/6_final.spef \
+		SRAM_CORNER=$$corner FINAL_ODB=$(FINAL_RESULTS)/6_final.odb FINAL_SPEF=$(FINAL_RESULTS)/6_final_$$corner.spef \
 		FINAL_SDC=flow/constraints/ah_transform.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		SRAM_LIB_DIR=$(WORK_HOME)/kit openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		flow/scripts/report_sram_pins.tcl > $(WORK_HOME)/reports/sram_pins_$$corner.log 2>&1 || exit 1; \

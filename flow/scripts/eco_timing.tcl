@@ -127,9 +127,11 @@ lassign [snapshot $block] cells_before nets_before
 # DESIGN RULES, SETUP THEN HOLD
 # ECO_REPAIR_DESIGN set to 1 first buffers the nets over their slew, capacitance or fanout limit: on the second pass's
 # routed database the worst setup path crossed two such nets in the dispatch region, 0.16 and 0.25 pF on single
-# gates (runs/route_second.rst). ECO_SETUP_SEQUENCE lists setup repair's moves. On the first pass, whose global route
-# had overflow, buffering moves built trees along saved routes that reached only some of their pins (RSZ-0074, which
-# stops the repair), so that pass sized and swapped pins only.
+# gates (runs/route_second.rst), and the fourth pass's released block kept 405 slew and 312 capacitance misses on long
+# nets (runs/signoff_fourth.rst). The nets that the buffers create have no parasitics in this session (EST-0027), so
+# they read light until the next round of the stage reads their extraction. ECO_SETUP_SEQUENCE lists setup repair's
+# moves. On the first pass, whose global route had overflow, buffering moves built trees along saved routes that
+# reached only some of their pins (RSZ-0074, which stops the repair), so that pass sized and swapped pins only.
 if {$::env(ECO_REPAIR_DESIGN)} {
   timed "repair design" {
     repair_design -verbose

@@ -1,6 +1,7 @@
 # SRAM PIN TIMING
 # Worst setup and hold slack at every SRAM input pin, and on the read paths from A_DOUT, for one corner per session
-# (SRAM_CORNER = slow or fast), on the final database with the flow's extracted parasitics.
+# (SRAM_CORNER = slow or fast), on the final database with the flow's extracted parasitics at sign-off's scale for the
+# corner (FINAL_SPEF).
 set corner $::env(SRAM_CORNER)
 set corner_files [dict create \
   slow [list sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
