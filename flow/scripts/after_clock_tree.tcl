@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 proc is_clock_buffer {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]]
 }
 
 proc net_loads {net} {
@@ -81,6 +81,10 @@ proc clock_gates_of {net} {
   return $gates
 }
 
+if {$::env(CTS_BAND_TAPS)} {
+  source [file join [file dirname [info script]] clock_band_balance.tcl]
+}
+
 set ::tap_count 0
 foreach clock {core_clk ctrl_clk} {
   set clock_net [[$block findBTerm $clock] getNet]
@@ -110,6 +114,9 @@ foreach clock {core_clk ctrl_clk} {
       foreach tap $taps {
         lassign $tap net arrival x y
         if {$net eq [$clock_pin getNet] || [llength [net_loads $net]] >= 8} {
+          continue
+        }
+        if {$clock eq "core_clk" && [info commands ::same_band] ne "" && ![::same_band $x $y $gate_x $gate_y]} {
           continue
         }
         # The tap buffer takes about 0.1 ns. Each 500 um of new wire counts as 0.1 ns more, as a tie-break

@@ -17,3 +17,8 @@ foreach inst [$block getInsts] {
   lappend ::sram_clock_pins $pin
 }
 puts "SRAM clock pins taken off core_clk: [llength $::sram_clock_pins]"
+
+# BAND TAPS
+if {$::env(CTS_BAND_TAPS)} {
+  source [file join [file dirname [info script]] clock_band_taps.tcl]
+}
