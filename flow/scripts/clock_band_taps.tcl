@@ -20,9 +20,12 @@ foreach iterm [$clock_net getITerms] {
     lassign [[$iterm getInst] getLocation] x y
   }
 
-  # The tree builder moves a clock gate to the middle of its registers, so the gate joins the tap there.
+  # The tree builder moves a clock gate to the middle of its registers, so the gate joins a tap there. Gates get
+  # taps of their own, since their registers end a gate and a subtree later than the tap's own registers.
   set inst [$iterm getInst]
+  set group registers
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set group gates
     set xs {}
     set ys {}
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -35,7 +38,7 @@ foreach iterm [$clock_net getITerms] {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   }
-  dict lappend sinks [::clock_region $x $y] $iterm
+  dict lappend sinks [list {*}[::clock_region $x $y] $group] $iterm
 }
 
 # Gated nets need their own entry in the tree builder's list, and ctrl_clk keeps the tree it had.
@@ -133,20 +136,22 @@ foreach band $::bands {
   lassign $band name height
   set band_index [lsearch -index 0 $::bands $name]
   foreach side {west spine east} {
-    set region [list $side $band_index]
-    if {![dict exists $sinks $region]} {
-      continue
+    foreach group {registers gates} {
+      set region [list $side $band_index $group]
+      if {![dict exists $sinks $region]} {
+        continue
+      }
+      set tap_name clock_band_${name}_$side[expr {$group eq "gates" ? "_gates" : ""}]
+      set net [trunk_chain $tap_name [dict get $nodes $name] [list $trunk_x $height] \
+        [list [dict get $tap_points $side] $height] $spacing $tap_stages]
+      foreach iterm [dict get $sinks $region] {
+        $iterm connect $net
+        incr moved
+      }
+      lappend ::band_taps $tap_name
+      lappend tree_nets [$net getName]
+      puts [format "Tap %-28s %5d sinks" $tap_name [llength [dict get $sinks $region]]]
     }
-    set tap_name clock_band_${name}_$side
-    set net [trunk_chain $tap_name [dict get $nodes $name] [list $trunk_x $height] \
-      [list [dict get $tap_points $side] $height] $spacing $tap_stages]
-    foreach iterm [dict get $sinks $region] {
-      $iterm connect $net
-      incr moved
-    }
-    lappend ::band_taps $tap_name
-    lappend tree_nets [$net getName]
-    puts [format "Tap %-22s %5d sinks" $tap_name [llength [dict get $sinks $region]]]
   }
 }
 if {$moved != [llength $clock_iterms]} {
