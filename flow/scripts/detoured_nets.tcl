@@ -9,6 +9,7 @@ if {[info exists ::env(DETOURED_ODB)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set detoured 0
+set detoured_clock 0
 set worst {}
 set by_unit [dict create]
 foreach net [$block getNets] {
@@ -44,6 +45,9 @@ foreach net [$block getNets] {
   set limit [expr {3 * (($x1 - $x0) + ($y1 - $y0)) + 300 * $dbu}]
   if {$length > $limit} {
     incr detoured
+    if {[$net getSigType] eq "CLOCK"} {
+      incr detoured_clock
+    }
     set unit glue
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
@@ -59,3 +63,4 @@ puts [format "Detoured nets: %d%s" $detoured [expr {$worst eq {} ? "" : [format 
   " (longest %s, %.0f um of guides for pins %.0f um apart)" [lindex $worst 0] \
   [expr {double([lindex $worst 1]) / $dbu}] [expr {double([lindex $worst 2]) / $dbu}]]}]]
 puts "Detoured nets by the unit of their driver: [lsort -stride 2 -index 0 $by_unit]"
+puts "Detoured clock nets: $detoured_clock"
