@@ -55,3 +55,5 @@ eco_timing_fourth_antenna,99ac9a3,eco_timing (stopped),,,,,,,the same stage with
 grt_fitted_trial,99ac9a3,5_1_grt (LAYER_RC_FITTED=1),-6.222,-97.977,-3.409,0,,,copy from the same tree with the fitted layer capacitance; full route 1 -3.375 / round 1 -0.237 / full route 2 -3.886 / round 2 -0.275 / last full route -6.222; 13 clock nets detoured; not routed further
 signoff_fourth,99ac9a3,6_final (eco_timing),-0.971,-33.32,-0.018,0,0 (deck),1500398,full signoff run in both modes with --record on the released layout: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; port skew 0.833 ns; 754 antenna nets; 138.3 mW; IR drop 0.16%; runs/signoff_fourth.rst
 eco_2_third,814a6c3,6_1_fill (eco_2),,,,,0 (router),,make eco-apply ECO=2 on a copy of the third pass's 6_final.odb with the exact patch builder; 373 cells and 3 diodes added / none moved / 276 removed; 55 register pins rewired; sign-off equiv / frozen / routing pass; antenna nets 737 -> 739; 112 min on 2 threads; runs/eco_equivalence.rst
+clock_bands_first,55c02c9,5_1_grt (CTS_BAND_TAPS=1),-0.620,-1.523,-0.220,0,,,trial from the fourth pass's placement with a trunk up the spine and a tap for every band and side; no clock net with pins in two bands of one side (40 in the fourth pass) and no detoured clock net (9); core_clk flop spread 0.575 ns slow and 0.311 ns fast on the estimate; not routed further; runs/clock_bands_trial.rst
+clock_bands_gate_taps,c893ae0,5_1_grt (CTS_BAND_TAPS=1),-0.775,-2.760,-0.222,0,,,the same with taps of their own for the clock gates; core_clk flop spread 0.561 ns slow and 0.355 ns fast on the estimate (0.566 and 0.391 after the tree); port registers within 0.154 ns of the mean; 142 detoured nets and no clock net among them; 65 min on 1 thread; not routed further; runs/clock_bands_trial.rst
