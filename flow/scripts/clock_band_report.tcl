@@ -11,7 +11,7 @@ set cell_libs [dict create slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_s
 read_liberty $kit/lib/[dict get $cell_libs $corner]
 read_liberty $::env(BAND_SRAM_LIB)
 read_db $::env(BAND_ODB)
-read_sdc flow/constraints/ah_transform.func.sdc
+read_sdc flow/constraints/ah_transform.flow.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -29,6 +29,19 @@ if {$parasitics in {placement global_routing}} {
 } else {
   read_spef $parasitics
 }
+
+# SLACK
+# The constraints are read again, so that the port budgets count from the tree's mean arrival as in the stages.
+# Slack is read with the constraints' own derates, at this corner only.
+read_sdc flow/constraints/ah_transform.flow.sdc
+set_propagated_clock [all_clocks]
+puts "SLACK AT $corner"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Arrivals are read without the derates, as the clock check reads them.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
