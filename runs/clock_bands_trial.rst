@@ -83,6 +83,7 @@ Commands, on 3 threads at most::
     make do-grt CTS_BAND_TAPS=1 NUM_CORES=2
     make do-cts CTS_BAND_TAPS=1 NUM_CORES=1 FLOW_RUN=gates   # c893ae0, a second copy of the placement
     make do-grt CTS_BAND_TAPS=1 NUM_CORES=1 FLOW_RUN=gates
+    make do-cts NUM_CORES=3 FLOW_RUN=off                     # the released tree, for comparison
 
 and for each database, on 1 thread::
 
@@ -277,6 +278,6 @@ What failed or was not run
   nets and nearly all from the dispatch and the glue logic. They were not examined.
 * The trunk and the spine taps stand in the middle of the spine, where a channel is kept free of cells for the
   north-south nets. Their effect on that channel's congestion was not measured.
-* The released flow (``CTS_BAND_TAPS`` = 0) was not run again. Its hooks behave as before by construction: the only
-  change on its path is that ``is_clock_buffer`` also accepts the delay cells, which its tree does not hold at that
-  point, and ``detoured_nets.tcl`` prints one more line. CI was not run.
+* With ``CTS_BAND_TAPS`` = 0 the tree step ran again on the same placement (7 min on 3 threads) and wrote a
+  ``4_cts.odb`` identical to the fourth pass's (same SHA-1). Global route was not run again that way. Its only change
+  is one more line from ``detoured_nets.tcl``. CI was not run.
