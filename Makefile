@@ -263,6 +263,8 @@ ECO_TIMING_ANTENNA_ROUNDS ?= 0
 # sizes cells and swaps pins only, which keeps every net's extraction.
 ECO_REPAIR_DESIGN    ?= 1
 ECO_SETUP_SEQUENCE   ?= sizeup,swap
+# The released layout was made without reading the constraints again after the extraction (runs/eco_timing_rounds.rst).
+ECO_SDC_AFTER_PARASITICS ?= 0
 ECO_LAYER_ADJUSTMENTS ?=
 PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
@@ -288,6 +290,7 @@ eco-timing: $(SRAM_LIBS)
 		ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_TIMING_ANTENNA_ROUNDS) ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
+		ECO_SDC_AFTER_PARASITICS=$(ECO_SDC_AFTER_PARASITICS) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \

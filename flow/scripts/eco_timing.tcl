@@ -89,6 +89,15 @@ proc read_corner_parasitics {spef results} {
 timed "read parasitics" {
   read_corner_parasitics $::env(ECO_SPEF) $block_results
 }
+
+# PORT BUDGETS ON THE EXTRACTED TREE
+# The port constraints take their reference register from the clock arrivals at the time they are read, so with
+# ECO_SDC_AFTER_PARASITICS set they are read again once the extraction is in, as sign-off reads them. Without it the
+# stage read the fourth pass's out_ready hold at fast as +0.089 ns where sign-off read -0.046 ns.
+if {$::env(ECO_SDC_AFTER_PARASITICS)} {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
 timed "timing before" {
   report_corners "BEFORE ECO (extracted parasitics)"
 }
