@@ -162,8 +162,13 @@ class Patch:
         if driver is None:
             return None
         if driver[0] == "port":
-            return mean([self.locations.get(path) for path, _ in self.db_loads.get(net, [])[:8]])
+            place = mean([self.locations.get(path) for path, _ in self.db_loads.get(net, [])[:8]])
+            return place or self.locations.get(self.port_label(driver[1], driver[2]))
         return self.locations.get(driver[0])
+
+    def port_label(self, name, index):
+        width = len(self.db["ports"][name][1])
+        return f"port:{name}[{index}]" if width > 1 else f"port:{name}"
 
     # SOURCES
     def choose(self, candidates, near):
@@ -203,8 +208,18 @@ class Patch:
         if candidates:
             return ("db", self.choose(candidates, near))
         if path == "port":
-            raise CountError(f"no database net carries input port {pin}")
+            return ("db", self.port_net(pin, index))
         return ("new", path, pin)
+
+    def port_net(self, name, index):
+        """The database's own net on an input port that the base may leave unread."""
+        port = self.db["ports"].get(name)
+        if port is None or port[0] != "input" or index >= len(port[1]):
+            raise CountError(f"the database has no input port {name} bit {index}")
+        net = port[1][index]
+        if net.startswith("const:"):
+            raise CountError(f"input port {name} bit {index} of the database is tied to a constant")
+        return net
 
     # WORK LIST
     def add_cell(self, path):

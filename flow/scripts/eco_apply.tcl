@@ -84,6 +84,11 @@ timed "write netlist" {
     puts $handle "[plain [$inst getName]] [expr {([$box xMin] + [$box xMax]) / 2}]\
       [expr {([$box yMin] + [$box yMax]) / 2}]"
   }
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    puts $handle "port:[plain [$bterm getName]] [expr {([$box xMin] + [$box xMax]) / 2}]\
+      [expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
   close $handle
 }
 timed "work out the patch" {
@@ -123,6 +128,22 @@ foreach net [$block getNets] {
 }
 set db [ord::get_db]
 
+# An input port that the base leaves unread may carry no net. A new load on it then gets a net made on the port.
+proc port_net {name} {
+  global block nets
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    puts "Net made on input port $name"
+  }
+  dict set nets $name $net
+}
+
 proc find {table name} {
   if {![dict exists $table $name]} {
     utl::error FLW 950 "ECO edit names $name, which the database does not hold"
@@ -157,6 +178,9 @@ timed "edit netlist" {
       }
       connect {
         lassign $arguments name pin net_name
+        if {![dict exists $nets $net_name]} {
+          port_net $net_name
+        }
         set iterm [[find $insts $name] findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {
           lappend stale [$iterm getNet]

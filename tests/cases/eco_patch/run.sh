@@ -55,4 +55,21 @@ else
   echo "pass edited_wrong.v: $(head -n 1 "$work/edited_wrong.txt")"
 fi
 
+# An input port that the database leaves unread: third_q now loads a AND e, and the AND2 takes e from the database's
+# own port net. The port's place (port:e in locations.txt) draws third_q to the west leaf.
+patch "$1" database_port.v "$here/patched_port.v" port || { echo "FAIL the patch with an unread port did not run"; failed=1; }
+expect port.txt "cells added 4 (1 ties), removed 2, register pins rewired 1"
+expect port.edits "{connect} {test_cell_2} {B} {e}"
+expect port.edits "{connect} {third_q\$_DFF_P_} {CLK} {leaf_west}"
+patch "$1" edited_port.v "$here/patched_port.v" edited_port || { echo "FAIL edited_port.v did not run"; failed=1; }
+expect edited_port.txt "cells added 0 (0 ties), removed 0, register pins rewired 0"
+
+# A database without the port at all must be refused.
+if patch "$1" edited.v "$here/patched_port.v" no_port; then
+  echo "FAIL edited.v was patched to read a port that it lacks"
+  failed=1
+else
+  expect no_port.txt "eco_patch: ERROR the database has no input port e"
+fi
+
 exit $failed
