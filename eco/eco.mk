@@ -66,10 +66,11 @@ eco-bench: eco-source
 
 # ECO ON THE ROUTED DATABASE
 # eco_apply.tcl takes the patched synthesis (make eco-synth first) into a copy of the routed database it starts from:
-# the base's for ECO 1 and ECO 2 alone, ECO 1's for both. It writes 6_1_fill.odb of the flow variant eco_NAME, and
-# eco-final then makes the final reports and the GDS from it, as eco-timing-final does.
-ECO_START_1        = $(RESULTS)/6_final.odb
-ECO_START_2        = $(RESULTS)/6_final.odb
+# the released base layout (FINAL_RESULTS, the variant that make layout releases) for ECO 1 and ECO 2 alone, ECO 1's
+# for both. It writes 6_1_fill.odb of the flow variant eco_NAME, and eco-final then makes the final reports and the
+# GDS from it, as eco-timing-final does.
+ECO_START_1        = $(FINAL_RESULTS)/6_final.odb
+ECO_START_2        = $(FINAL_RESULTS)/6_final.odb
 ECO_START_both     = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_1/6_final.odb
 ECO_START_ODB     ?= $(ECO_START_$(ECO))
 ECO_START_SDC     ?= $(ECO_START_ODB:.odb=.sdc)
@@ -100,8 +101,10 @@ eco-patch:
 		> $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -E '^(STEP|cells added|scan:|registers of|proof:|check:|edited netlist)' $(ECO_LOGS)/eco_patch.log
 
+# The final report writes no 6_final.sdc, and ECO 2 on ECO 1 starts from it.
 eco-final: $(SRAM_LIBS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 test-eco-patch:
 	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
@@ -112,3 +115,9 @@ test-eco-exact:
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply
 	$(MAKE) --no-print-directory eco-final
+
+# The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both).
+.PHONY: eco-revision
+eco-revision:
+	$(MAKE) --no-print-directory eco-layout ECO=1
+	$(MAKE) --no-print-directory eco-layout ECO=both
