@@ -20,6 +20,16 @@ endif
 
 .PHONY: eco-source eco-synth eco-count eco-bench test-eco-count
 
+# Sign-off's design JSON of the revision names the patched copy and adds the ECO's bench runs. Sign-off takes twelve
+# runs, so the base runs that make room go to [[extra_bench]] in the revision's configuration.
+ESN_RUN       = +test=esn +seed=22
+EXCEPTION_RUN = +test=exception +seed=23
+ECO_DESIGN_base =
+ECO_DESIGN_1    = --run '$(ESN_RUN)' --aside '+test=queue +seed=21'
+ECO_DESIGN_2    = --run '$(EXCEPTION_RUN)' --aside '+test=queue +seed=21'
+ECO_DESIGN_both = --run '$(ESN_RUN)' --run '$(EXCEPTION_RUN)' --aside '+test=capacity +seed=20' \
+	--aside '+test=queue +seed=21'
+
 eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -29,6 +39,8 @@ eco-source:
 		patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
 	done
 	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	$(PYTHON_EXE) eco/design_json.py --source design.json --copy build/eco_$(ECO)/src $(ECO_DESIGN_$(ECO)) \
+		--out $(ECO_SRC)/design.json
 
 # SYNTHESIS
 # The same ORFS synthesis as the base, reading the patched copy of rtl/.
@@ -76,6 +88,9 @@ ECO_START_ODB     ?= $(ECO_START_$(ECO))
 ECO_START_SDC     ?= $(ECO_START_ODB:.odb=.sdc)
 ECO_VARIANT        = eco_$(ECO)
 ECO_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
+ECO_STAGES_1       = eco_1
+ECO_STAGES_2       = eco_2
+ECO_STAGES_both    = eco_1 eco_both
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
 
@@ -90,6 +105,8 @@ eco-apply:
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
 	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
 		$(ECO_LOGS)/eco_apply.log
+	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
+		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
 
 # The patch alone, worked out on the start database without changing it.
 eco-patch:

@@ -282,6 +282,19 @@ foreach name [dict keys $cells_before] {
 puts "ECO cells: [llength $added] added, [llength $moved] moved, [llength $removed] removed,\
   [expr {[llength $added] + [llength $moved]}] added or moved"
 
+# The revision's sign-off configuration excepts exactly these from its [frozen] table (eco/frozen_except.py).
+set handle [open $block_results/eco_changes.txt w]
+foreach name $removed {
+  puts $handle "removed [plain $name] [lindex [dict get $cells_before $name] 0]"
+}
+foreach name $added {
+  puts $handle "added [plain $name] [lindex [dict get $cells_after $name] 0]"
+}
+foreach name $moved {
+  puts $handle "moved [plain $name] [lindex [dict get $cells_after $name] 0]"
+}
+close $handle
+
 # STALE WIRES
 # Every net whose pins changed, or that reaches a new cell, is routed again.
 set touched [dict create]
