@@ -94,7 +94,7 @@ ECO_STAGES_both    = eco_1 eco_both
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
 
-.PHONY: eco-apply eco-patch eco-final eco-layout test-eco-patch test-eco-exact
+.PHONY: eco-apply eco-patch eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -123,6 +123,18 @@ eco-final: $(SRAM_LIBS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# Setup and hold of the final database at slow and fast, on the final report's extraction scaled per corner as
+# sign-off scales it. On the released base this reads sign-off's figures (-0.971 ns setup at slow, -0.018 ns hold at
+# fast).
+ECO_REPORT_SDC ?= flow/constraints/ah_transform.func.sdc
+eco-report: $(SRAM_LIBS)
+	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef REPORT_SDC=$(ECO_REPORT_SDC) \
+	REPORT_WORK=$(ECO_RESULTS) REPORT_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
+	REPORT_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_report.tcl \
+		> $(ECO_LOGS)/eco_report.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_report.log; exit 1; }
+	grep -A6 '^TIMING' $(ECO_LOGS)/eco_report.log
+
 test-eco-patch:
 	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
 
@@ -132,6 +144,7 @@ test-eco-exact:
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply
 	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-report
 
 # The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both).
 .PHONY: eco-revision
