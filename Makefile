@@ -218,6 +218,7 @@ signoff:
 	signoff run signoff/ah_transform.toml -D layout=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views check-views VIEWS_VARIANT=$(FINAL_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 own-checks:

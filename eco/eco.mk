@@ -151,3 +151,9 @@ eco-layout: eco-synth
 eco-revision:
 	$(MAKE) --no-print-directory eco-layout ECO=1
 	$(MAKE) --no-print-directory eco-layout ECO=both
+
+# The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-revision
+	signoff run signoff/ah_transform_eco.toml -D base=$(FINAL_VARIANT)
