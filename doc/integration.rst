@@ -272,10 +272,11 @@ the parasitics and the timing models differ.
      -
      - 3.99 bytes per cycle from an IP length of 207 bytes on.
 
-The ECO revision's patched interface specification (``make eco-source ECO=both``) gives these rules in full. Its routed
-database does not exist yet. The ECO stage has taken ECO 2 into the second pass's routed base, but that result fails
-equivalence, and ECO 1 counts 443 cells against the limit of 400 (``signoff/pending``). Its views are made with ``make
-views VIEWS_VARIANT=eco_both`` once ``make eco-layout`` has written that variant.
+The ECO revision's patched interface specification (``make eco-source ECO=both``) gives these rules in full. ``make
+eco-revision`` builds its routed database, the flow variant ``eco_both``, on the released layout, and
+``signoff/ah_transform_eco.toml`` signs it off. It is not signed off: setup misses by 26.46 ns at slow, and the two
+ECOs add 778 and 366 cells against the limit of 400 (``signoff/pending``). Its views are made with ``make views
+VIEWS_VARIANT=eco_both``, which has not been run.
 
 Hand-off views
 --------------
@@ -371,7 +372,7 @@ What was checked
 What was not checked
 --------------------
 
-* The ECO revision's views, since it has no routed database yet.
+* The ECO revision's views. Its routed database exists, but it misses setup by 26.46 ns.
 * The shift SDC views are written but not read back by a tool, and neither netlist is simulated. The netlist with
   supply pins has not been through a chip-level LVS.
 * No chip-level timing was run on the models, and the models' arcs were not compared with flat timing of the block

@@ -581,3 +581,8 @@ of 400. About 290 of them are set by the function: 128 write-register bits that 
 are held and turned. An earlier form wrote the bytes through the BIST port and counted 390, but the Liberty gives
 ``A_BIST_EN`` no timing arc, so that switch could not be signed off. ECO 2 counts 266 against the base and 246 on top of
 ECO 1.
+
+The revision is made on the released layout: ECO 1 on the base, then ECO 2 on ECO 1 (``make eco-revision``). Each new
+register joins an existing clock leaf and chain, and no base cell moves. Its sign-off configuration includes the same
+locked limits, holds the layout to the base in a ``[frozen]`` table with the removed cells and new registers as its
+only exceptions, and adds the crossing of the ``CONTROL`` synchronizer and the revision's own targets.

@@ -55,3 +55,5 @@ eco_timing_fourth_antenna,99ac9a3,eco_timing (stopped),,,,,,,the same stage with
 grt_fitted_trial,99ac9a3,5_1_grt (LAYER_RC_FITTED=1),-6.222,-97.977,-3.409,0,,,copy from the same tree with the fitted layer capacitance; full route 1 -3.375 / round 1 -0.237 / full route 2 -3.886 / round 2 -0.275 / last full route -6.222; 13 clock nets detoured; not routed further
 signoff_fourth,99ac9a3,6_final (eco_timing),-0.971,-33.32,-0.018,0,0 (deck),1500398,full signoff run in both modes with --record on the released layout: SIGNOFF OPEN with 25 checks passed and antenna / slack / clocks / electrical on the pending list; port skew 0.833 ns; 754 antenna nets; 138.3 mW; IR drop 0.16%; runs/signoff_fourth.rst
 eco_2_third,814a6c3,6_1_fill (eco_2),,,,,0 (router),,make eco-apply ECO=2 on a copy of the third pass's 6_final.odb with the exact patch builder; 373 cells and 3 diodes added / none moved / 276 removed; 55 register pins rewired; sign-off equiv / frozen / routing pass; antenna nets 737 -> 739; 112 min on 2 threads; runs/eco_equivalence.rst
+eco_1_released,8d5722c,eco_1 6_final,-24.759,-2868.346,-0.024,,0 (router),1505360,make eco-apply ECO=1 on a copy of the released layout (eco_timing of 99ac9a3); 778 cells (40 ties) and 33 diodes added / none moved / 524 removed; 289 register pins rewired; slack from make eco-report on the scaled extraction; an unbuffered new net of 289 loads sets it; sign-off equiv and frozen pass; 70 min on 4 threads; runs/eco_revision_trial.rst
+eco_both_released,8d5722c,eco_both 6_final,-26.459,-3923.019,-0.030,,0 (router),1506330,make eco-apply ECO=both on eco_1; 366 cells (3 ties) and 3 diodes added / none moved / 264 removed; 1144 added and 788 removed against the base; sign-off equiv and frozen pass / antenna fails on 754 nets (6 new) / bench fails on the exception run; 66 min on 4 threads; runs/eco_revision_trial.rst

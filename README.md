@@ -61,8 +61,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.16% (1.9 mV) at 138.3 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.58 ns | `make check-scan`, `signoff run`, 99ac9a3 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; the ECO stage's ECO 2 on the third pass's routed base 376 added (3 diodes) and none moved, and sign-off's equiv passes on it (it failed on 35 registers in the second pass's trial) | `make eco-apply`, `signoff run --only equiv,frozen,routing`, `runs/eco_equivalence.rst`, 814a6c3 |
-| base and base plus both ECOs signed off | not met; the base's fourth full run is in `runs/signoff_fourth.rst`, and the revision with both ECOs has not been built | 99ac9a3 |
+| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, this branch |
+| base and base plus both ECOs signed off | not met; the base's fourth full run is in `runs/signoff_fourth.rst`; the revision with both ECOs is built on the released layout and reads -26.46 ns of setup at slow, on an unbuffered net of 289 loads that ECO 1 copies from synthesis | `runs/eco_revision_trial.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -94,10 +94,10 @@ Open, each with its figure in `signoff/pending`:
 - SRAM pins: every input meets setup and hold in `make report-sram`, which reads the extraction without sign-off's
   corner scaling; no input is launched from a register beside its pin.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- ECO 1 counts 452 cells with every reused net proved, over the limit; the spare-gate pool is not in the base. The ECO
-  stage now proves every net that it reuses, and ECO 2 on the third pass's routed base passes sign-off's equiv,
-  frozen and routing checks with 376 cells, but it left two new antenna nets. The stage cannot yet take ECO 1 (it reads
-  a port that the base leaves unread), and neither ECO has a sign-off configuration (`runs/eco_equivalence.rst`).
+- The ECO revision is built on the released layout (`make eco-revision`) and has its own sign-off configuration,
+  `signoff/ah_transform_eco.toml`. ECO 1 adds 778 cells there and ECO 2 366 more, against 400 each, and the spare-gate
+  pool is not in the base. Setup fails by 26.46 ns at slow, since the stage copies a synthesized net of 289 loads
+  without buffers and runs no repair (`runs/eco_revision_trial.rst`).
 
 ## Design review findings
 
@@ -109,7 +109,7 @@ Open, each with its figure in `signoff/pending`:
 | R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.971 ns in mask and align's parser, on weak gates that drive long Metal5 nets (`runs/route_fourth.rst`, `runs/signoff_fourth.rst`) |
 | R5 SRAM hold | the SRAM branch leads by 0.927 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast (A_DIN hold +0.088 ns at slow) on the unscaled extraction |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
-| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`); the spare-gate pool is not in the base, and ECO 1 has not run on a routed database |
+| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`) and 778 added on the released layout (`runs/eco_revision_trial.rst`); the spare-gate pool is not in the base |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
 
@@ -137,12 +137,13 @@ ECO-patch and exact-matching checks. It took 20 to 23 minutes on 8 threads (1266
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it |
 | `make do-antenna` | diodes and detailed routing again on the routed block, `ANTENNA_ROUNDS` rounds (0 by default in this pass) under `ANTENNA_TIME_LIMIT`; `make do-route` runs it between routing and fill |
 | `make layout` | the released layout: the flow's GDS, then the timing ECO stage (`make eco-timing`: sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; `FINAL_VARIANT=base` takes the flow's block instead |
-| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=eco_timing`, `make own-checks` and the released revision's views; fails where any of them fails (hours, outside CI) |
+| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=eco_timing`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI) |
 | `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
-| `make eco-patch` | the ECO's patch worked out on a routed database (`ECO_START_ODB`) without changing it |
-| `make eco-apply`, `make eco-final`, `make eco-layout` | an ECO taken into a routed database (`ECO_START_ODB`), then its final report and GDS; ECO 2 on the third pass's base passes sign-off's equiv (`runs/eco_equivalence.rst`) |
+| `make eco-patch` | the ECO's patch worked out on its start database without changing it |
+| `make eco-apply`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
+| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout; with the ECO revision's sign-off run (`make signoff` runs it too) |
 | `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
 | `make picture` | the layout picture in `runs/` |
 | `make views`, `make check-views`, `make test-views-check` | the hand-off views of one routed revision (`VIEWS_VARIANT`, base by default) in `VIEWS_OUT`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF and SDC per corner, timing, IR-drop and congestion reports, then the views check; its failing cases (17.7 minutes on one thread for the base, `runs/views_base.rst`) |
