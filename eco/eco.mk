@@ -20,6 +20,16 @@ endif
 
 .PHONY: eco-source eco-synth eco-count eco-bench test-eco-count
 
+# Sign-off's design JSON of the revision names the patched copy and adds the ECO's bench runs. Sign-off takes twelve
+# runs, so the base runs that make room go to [[extra_bench]] in the revision's configuration.
+ESN_RUN       = +test=esn +seed=22
+EXCEPTION_RUN = +test=exception +seed=23
+ECO_DESIGN_base =
+ECO_DESIGN_1    = --run '$(ESN_RUN)' --aside '+test=queue +seed=21'
+ECO_DESIGN_2    = --run '$(EXCEPTION_RUN)' --aside '+test=queue +seed=21'
+ECO_DESIGN_both = --run '$(ESN_RUN)' --run '$(EXCEPTION_RUN)' --aside '+test=capacity +seed=20' \
+	--aside '+test=queue +seed=21'
+
 eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -29,6 +39,8 @@ eco-source:
 		patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
 	done
 	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	$(PYTHON_EXE) eco/design_json.py --source design.json --copy build/eco_$(ECO)/src $(ECO_DESIGN_$(ECO)) \
+		--out $(ECO_SRC)/design.json
 
 # SYNTHESIS
 # The same ORFS synthesis as the base, reading the patched copy of rtl/.
@@ -66,19 +78,23 @@ eco-bench: eco-source
 
 # ECO ON THE ROUTED DATABASE
 # eco_apply.tcl takes the patched synthesis (make eco-synth first) into a copy of the routed database it starts from:
-# the base's for ECO 1 and ECO 2 alone, ECO 1's for both. It writes 6_1_fill.odb of the flow variant eco_NAME, and
-# eco-final then makes the final reports and the GDS from it, as eco-timing-final does.
-ECO_START_1        = $(RESULTS)/6_final.odb
-ECO_START_2        = $(RESULTS)/6_final.odb
+# the released base layout (FINAL_RESULTS, the variant that make layout releases) for ECO 1 and ECO 2 alone, ECO 1's
+# for both. It writes 6_1_fill.odb of the flow variant eco_NAME, and eco-final then makes the final reports and the
+# GDS from it, as eco-timing-final does.
+ECO_START_1        = $(FINAL_RESULTS)/6_final.odb
+ECO_START_2        = $(FINAL_RESULTS)/6_final.odb
 ECO_START_both     = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_1/6_final.odb
 ECO_START_ODB     ?= $(ECO_START_$(ECO))
 ECO_START_SDC     ?= $(ECO_START_ODB:.odb=.sdc)
 ECO_VARIANT        = eco_$(ECO)
 ECO_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
+ECO_STAGES_1       = eco_1
+ECO_STAGES_2       = eco_2
+ECO_STAGES_both    = eco_1 eco_both
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
 
-.PHONY: eco-apply eco-patch eco-final eco-layout test-eco-patch test-eco-exact
+.PHONY: eco-apply eco-patch eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -89,6 +105,8 @@ eco-apply:
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
 	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
 		$(ECO_LOGS)/eco_apply.log
+	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
+		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
 
 # The patch alone, worked out on the start database without changing it.
 eco-patch:
@@ -100,8 +118,22 @@ eco-patch:
 		> $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -E '^(STEP|cells added|scan:|registers of|proof:|check:|edited netlist)' $(ECO_LOGS)/eco_patch.log
 
+# The final report writes no 6_final.sdc, and ECO 2 on ECO 1 starts from it.
 eco-final: $(SRAM_LIBS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Setup and hold of the final database at slow and fast, on the final report's extraction scaled per corner as
+# sign-off scales it. On the released base this reads sign-off's figures (-0.971 ns setup at slow, -0.018 ns hold at
+# fast).
+ECO_REPORT_SDC ?= flow/constraints/ah_transform.func.sdc
+eco-report: $(SRAM_LIBS)
+	REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef REPORT_SDC=$(ECO_REPORT_SDC) \
+	REPORT_WORK=$(ECO_RESULTS) REPORT_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
+	REPORT_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_report.tcl \
+		> $(ECO_LOGS)/eco_report.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_report.log; exit 1; }
+	grep -A6 '^TIMING' $(ECO_LOGS)/eco_report.log
 
 test-eco-patch:
 	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
@@ -112,3 +144,16 @@ test-eco-exact:
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply
 	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-report
+
+# The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both).
+.PHONY: eco-revision
+eco-revision:
+	$(MAKE) --no-print-directory eco-layout ECO=1
+	$(MAKE) --no-print-directory eco-layout ECO=both
+
+# The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-revision
+	signoff run signoff/ah_transform_eco.toml -D base=$(FINAL_VARIANT)

@@ -57,3 +57,5 @@ signoff_fourth,99ac9a3,6_final (eco_timing),-0.971,-33.32,-0.018,0,0 (deck),1500
 eco_2_third,814a6c3,6_1_fill (eco_2),,,,,0 (router),,make eco-apply ECO=2 on a copy of the third pass's 6_final.odb with the exact patch builder; 373 cells and 3 diodes added / none moved / 276 removed; 55 register pins rewired; sign-off equiv / frozen / routing pass; antenna nets 737 -> 739; 112 min on 2 threads; runs/eco_equivalence.rst
 clock_bands_first,55c02c9,5_1_grt (CTS_BAND_TAPS=1),-0.620,-1.523,-0.220,0,,,trial from the fourth pass's placement with a trunk up the spine and a tap for every band and side; no clock net with pins in two bands of one side (40 in the fourth pass) and no detoured clock net (9); core_clk flop spread 0.575 ns slow and 0.311 ns fast on the estimate; not routed further; runs/clock_bands_trial.rst
 clock_bands_gate_taps,c893ae0,5_1_grt (CTS_BAND_TAPS=1),-0.775,-2.760,-0.222,0,,,the same with taps of their own for the clock gates; core_clk flop spread 0.561 ns slow and 0.355 ns fast on the estimate (0.566 and 0.391 after the tree); port registers within 0.154 ns of the mean; 142 detoured nets and no clock net among them; 65 min on 1 thread; not routed further; runs/clock_bands_trial.rst
+eco_1_released,8d5722c,eco_1 6_final,-24.759,-2868.346,-0.024,,0 (router),1505360,make eco-apply ECO=1 on a copy of the released layout (eco_timing of 99ac9a3); 778 cells (40 ties) and 33 diodes added / none moved / 524 removed; 289 register pins rewired; slack from make eco-report on the scaled extraction; an unbuffered new net of 289 loads sets it; sign-off equiv and frozen pass; 70 min on 4 threads; runs/eco_revision_trial.rst
+eco_both_released,8d5722c,eco_both 6_final,-26.459,-3923.019,-0.030,,0 (router),1506330,make eco-apply ECO=both on eco_1; 366 cells (3 ties) and 3 diodes added / none moved / 264 removed; 1144 added and 788 removed against the base; sign-off equiv and frozen pass / antenna fails on 754 nets (6 new) / bench fails on the exception run; 66 min on 4 threads; runs/eco_revision_trial.rst
