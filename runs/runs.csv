@@ -59,3 +59,7 @@ clock_bands_first,55c02c9,5_1_grt (CTS_BAND_TAPS=1),-0.620,-1.523,-0.220,0,,,tri
 clock_bands_gate_taps,c893ae0,5_1_grt (CTS_BAND_TAPS=1),-0.775,-2.760,-0.222,0,,,the same with taps of their own for the clock gates; core_clk flop spread 0.561 ns slow and 0.355 ns fast on the estimate (0.566 and 0.391 after the tree); port registers within 0.154 ns of the mean; 142 detoured nets and no clock net among them; 65 min on 1 thread; not routed further; runs/clock_bands_trial.rst
 eco_1_released,8d5722c,eco_1 6_final,-24.759,-2868.346,-0.024,,0 (router),1505360,make eco-apply ECO=1 on a copy of the released layout (eco_timing of 99ac9a3); 778 cells (40 ties) and 33 diodes added / none moved / 524 removed; 289 register pins rewired; slack from make eco-report on the scaled extraction; an unbuffered new net of 289 loads sets it; sign-off equiv and frozen pass; 70 min on 4 threads; runs/eco_revision_trial.rst
 eco_both_released,8d5722c,eco_both 6_final,-26.459,-3923.019,-0.030,,0 (router),1506330,make eco-apply ECO=both on eco_1; 366 cells (3 ties) and 3 diodes added / none moved / 264 removed; 1144 added and 788 removed against the base; sign-off equiv and frozen pass / antenna fails on 754 nets (6 new) / bench fails on the exception run; 66 min on 4 threads; runs/eco_revision_trial.rst
+eco_timing_fifth_round1,2768971,eco_timing round 1 (fourth pass's 6_final),-2.114,-128.027,-0.225,,0 (router),,timing ECO round 1 with repair_design: 186 buffers / 1027 delay cells / 275 resized; 3084 nets routed again; incremental global route 430 s with congestion; detailed route 23 min on 8 threads; slow hold -0.225 and fast hold -0.152; release_tag[6] 164 -> 596 fF; runs/eco_timing_rounds.rst
+eco_timing_fifth_round2,2768971,eco_timing round 2,-0.493,-3.819,+0.089,,0 (router),,timing ECO round 2 on round 1's extraction: 40 buffers / 37 delay cells / 144 resized; 519 nets routed again in 13 min on 8 threads; slow hold +0.140 and fast hold +0.089; runs/eco_timing_rounds.rst
+eco_antenna_fifth,2768971,eco_timing 6_1_fill (eco-antenna),,,,,0 (router),,three antenna rounds on round 2's block: 724 -> 108 -> 32 -> 7 nets with 1937 diodes in 40 min on 8 threads; runs/eco_timing_rounds.rst
+signoff_fifth,2768971,6_final (eco_timing),-0.572,-3.735,-0.046,0,0 (deck),1514340,full signoff run in both modes with --record on the released layout: SIGNOFF OPEN with 25 checks passed and antenna (7 nets) / slack / clocks (port skew 0.921 ns) / electrical (40 slew and 144 capacitance misses at slow) on the pending list; 138.5 mW; IR drop 0.15%; 89591 placed cells; runs/eco_timing_rounds.rst

@@ -8,21 +8,23 @@ packets with the result of the check in their status. It is one flat block in IH
 
 ![Routed block, cells coloured by unit](runs/6_final.png)
 
-The picture is the released layout, the fourth pass's routed block after the timing ECO stage, flow of commit
-99ac9a3 (`make picture PICTURE_STAGE=6_final PICTURE_VARIANT=eco_timing`, `runs/route_fourth.rst`): SRAMs in dark
-grey, the three engines in greens and purple, mask and align in cyan, input stage in blue, dispatch in pink (in band B
-east), splice in red, register port and crossing in orange, other logic in light grey.
+The picture is the released layout: the fourth pass's routed block (flow of 99ac9a3) after the timing ECO stage's two
+rounds and its antenna repair (scripts of 2768971; `make picture PICTURE_STAGE=6_final PICTURE_VARIANT=eco_timing`,
+`runs/eco_timing_rounds.rst`). SRAMs are dark grey, the three engines green and purple, mask and align cyan, the input
+stage blue, the dispatch pink (in band B east), the splice red, the register port and crossing orange, and other logic
+light grey.
 `runs/congestion_5_1_grt_fourth.png` is the congestion map of its global route (`make check-density`): no GCell over
 capacity.
 
-**This design is not signed off.** The fourth pass keeps the third pass's placement and clock tree, repairs at global
-route on full routes of the block, routes clean, and then runs the timing ECO stage, which sizes cells and adds hold
-delay cells on the routed block with sign-off's parasitics. The full `signoff` run on the result, in both modes at
-every corner, ends in SIGNOFF OPEN: 25 checks pass, routing, LVS, DRC and rtl among them, and the four that fail are
-listed open in `signoff/pending`: slack (setup -0.971 ns at slow on 137 endpoints, met at typical and fast; hold met
-at slow and typical, -0.018 ns at fast on 2 endpoints), electrical limits on long nets, clocks (port skew 0.833 ns
-against 0.5), and 754 antenna nets with antenna repair not run (`runs/signoff_fourth.rst`). Only SIGNOFF PASS would be
-signed off. Figures below are from the runs named, at the commit given.
+**This design is not signed off.** The released layout keeps the fourth pass's placement, clock tree and routing, and
+the timing ECO stage then repairs it on the routed block with sign-off's parasitics, in two rounds that buffer long
+nets, size cells and add hold delay cells, followed by three rounds of antenna repair. The full `signoff` run on the
+result, in both modes at every corner, ends in SIGNOFF OPEN: 25 checks pass, routing, LVS, DRC and rtl among them, and
+the four that fail are listed open in `signoff/pending`. Setup misses by 0.572 ns at slow on 38 endpoints (met at
+typical and fast), hold by 0.046 ns at fast on one input-port path, 40 slew and 144 capacitance limits are broken at
+slow on long nets, 7 nets break the antenna rule, and the port skew is 0.921 ns against 0.5
+(`runs/eco_timing_rounds.rst`). Only SIGNOFF PASS would be signed off. Figures below are from the runs named, at the
+commit given.
 
 ## RTL freeze and outline
 
@@ -44,25 +46,25 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.971 ns worst setup slack on the released layout (137 of 21,527 endpoints miss), +1.35 ns at typical, +2.15 ns at fast; -2.85 ns on the third pass, -5.39 ns on the second | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3; `runs/signoff_third.rst`, 55cd364 |
-| hold at every corner, 50 ps uncertainty | +0.107 ns at slow, +0.104 ns at typical, -0.018 ns at fast (2 endpoints); -0.83 ns on the third pass before the timing ECO stage | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| port registers within 0.5 ns of the mean clock arrival | 0.833 ns at slow, 0.681 ns at typical, 0.564 ns at fast (90 to 91 of 482 port registers over) | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| clock budgets of the plan | `core_clk` spread 1.579 ns at slow (budget 0.71), `ctrl_clk` 0.815 ns (0.50), SRAM clocks 0.245 ns (0.20); mean insertion 2.797 ns (3.5) | `make check-clocks`, 99ac9a3 |
-| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.927 ns on the released layout (0.536 ns at fast) | `make check-clocks`, 99ac9a3 |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run`, 99ac9a3 |
-| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short`, 99ac9a3 |
-| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 87,352 placed cells on the released layout; the planned size in `doc/plan.rst` | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3; `runs/synth_engine_count.rst`, 3a6430f |
-| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals, 99ac9a3; CI |
-| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.09% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 99ac9a3 |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.572 ns worst setup slack on the released layout (38 of 21,527 endpoints miss, 3.7 ns in all), +1.53 ns at typical, +2.23 ns at fast; -0.971 ns on the fourth pass's release, -2.85 ns on the third pass | `signoff run` (signoff_fifth), `runs/eco_timing_rounds.rst`, 2768971; `runs/signoff_fourth.rst`, 99ac9a3 |
+| hold at every corner, 50 ps uncertainty | +0.151 ns at slow, +0.133 ns at typical, -0.046 ns at fast (1 endpoint, from the port `out_ready`) | `signoff run` (signoff_fifth), 2768971 |
+| port registers within 0.5 ns of the mean clock arrival | 0.921 ns at slow, 0.745 ns at typical, 0.617 ns at fast (90 to 91 of 482 port registers over); 0.833 ns on the fourth pass's release | `signoff run` (signoff_fifth), 2768971 |
+| clock budgets of the plan | `core_clk` spread 1.829 ns at slow (budget 0.71), `ctrl_clk` 0.865 ns (0.50), SRAM clocks 0.248 ns (0.20); mean insertion 2.951 ns (3.5); read at sign-off's capacitance scale. The band tree reads 0.561 ns at global route on the fourth pass's placement (`runs/clock_bands_trial.rst`) | `make check-clocks`, 412cb30 |
+| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.934 ns on the released layout (0.524 ns at fast) | `make check-clocks`, 412cb30 |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_fifth), 2768971 |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_fifth), 2768971 |
+| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_fifth), 2768971 |
+| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 89,591 placed cells on the released layout; the planned size in `doc/plan.rst` | `signoff run` (signoff_fifth), 2768971; `runs/synth_engine_count.rst`, 3a6430f |
+| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_fifth), 2768971; CI |
+| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.38% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 412cb30 |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, `signoff run`, 99ac9a3 |
-| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench, 99ac9a3 |
-| static IR drop 3% per rail | 0.16% (1.9 mV) at 138.3 mW on the workload, fed at the block's TopMetal1 pins | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.58 ns | `make check-scan`, `signoff run`, 99ac9a3 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run`, `runs/signoff_fourth.rst`, 99ac9a3 |
-| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, this branch |
-| base and base plus both ECOs signed off | not met; the base's fourth full run is in `runs/signoff_fourth.rst`; the revision with both ECOs is built on the released layout and reads -26.46 ns of setup at slow, on an unbuffered net of 289 loads that ECO 1 copies from synthesis | `runs/eco_revision_trial.rst` |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, `signoff run` (signoff_fifth), 2768971 |
+| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench, 2768971 |
+| static IR drop 3% per rail | 0.15% (1.85 mV) at 138.5 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_fifth), 2768971 |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.51 ns | `make check-scan`, `signoff run` (signoff_fifth), 2768971 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_fifth), 2768971 |
+| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, 6924e41 (on the fourth pass's release) |
+| base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/eco_timing_rounds.rst`; the revision with both ECOs was built on the fourth pass's release and reads -26.46 ns of setup at slow, on an unbuffered net of 289 loads that ECO 1 copies from synthesis | `runs/eco_revision_trial.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -79,25 +81,31 @@ landing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: -0.971 ns at slow on 137 endpoints, met at typical and fast. The timing ECO stage closed most of the third
-  pass's -2.85 ns by sizing, but it cannot buffer, since new nets get no parasitics in its session. Repair before
-  routing read the long nets too light: the platform counts Metal5 at 0.086 fF/um, and the routed block extracts at
-  0.197 (`make fit-layer-rc`). The fitted values are in `flow/scripts/layer_parasitics.tcl` (`LAYER_RC_FITTED`), but
-  the trial with them detoured clock nets in its last full route and did not go on (`runs/route_fourth.rst`).
-- Hold: -0.018 ns at fast on 2 endpoints, after the stage's 0.1 ns margin.
-- Electrical: 405 slew and 312 capacitance misses at slow on long nets.
-- Clocks: port skew 0.833 ns and the plan's clock budgets (spread 1.579 ns against 0.71). Global route detours tree
-  nets around the SRAM pairs (9 on this pass, 11 on the third), among them the trunks of the late east branches; the
-  clock nets need routing of their own ahead of the signal nets.
-- Antennas: 754 nets. Repair inside the timing ECO stage did not finish its first round in 45 minutes and was left
-  out of the released run; on the third pass's block three rounds took 737 nets to 5 in 86 minutes.
+- Setup: -0.572 ns at slow on 38 endpoints, met at typical and fast. The timing ECO stage now buffers long nets and
+  runs in two rounds, the second reading the extraction of the first's routing. What is left sits in mask and align's
+  parser, on gates of the smallest size that drive long nets. Repair before routing read the long nets too light: the
+  platform counts Metal5 at 0.086 fF/um, and the routed block extracts at 0.197 (`make fit-layer-rc`); the fitted
+  values are in `flow/scripts/layer_parasitics.tcl` (`LAYER_RC_FITTED`), not in the released pass
+  (`runs/route_fourth.rst`).
+- Hold: -0.046 ns at fast on one path from the input port `out_ready`. The stage read the port constraints before the
+  extraction and saw +0.09 ns there; `ECO_SDC_AFTER_PARASITICS` reads them after it, and the released layout was made
+  without it (`runs/eco_timing_rounds.rst`).
+- Electrical: 40 slew and 144 capacitance misses at slow on long nets (405 and 312 before the stage buffered).
+- Clocks: port skew 0.921 ns and the plan's clock budgets (spread 1.829 ns against 0.71). Eleven tree nets have their
+  driver and loads on two sides of an SRAM wall, which no layer crosses north to south, so their wires go round it.
+  The band tree (`CTS_BAND_TAPS=1`, a trunk up the spine with a tap for every band and side) has no such net, and at
+  global route on the fourth pass's placement its flop spread reads 0.561 ns at slow and 0.355 ns at fast
+  (`runs/clock_bands_trial.rst`); it has been routed without violations but not yet taken through the ECO stage and
+  sign-off.
+- Antennas: 7 nets after `make eco-antenna`'s three rounds (724 before, 40 minutes).
 - SRAM pins: every input meets setup and hold in `make report-sram`, which reads the extraction without sign-off's
   corner scaling; no input is launched from a register beside its pin.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision is built on the released layout (`make eco-revision`) and has its own sign-off configuration,
-  `signoff/ah_transform_eco.toml`. ECO 1 adds 778 cells there and ECO 2 366 more, against 400 each, and the spare-gate
-  pool is not in the base. Setup fails by 26.46 ns at slow, since the stage copies a synthesized net of 289 loads
-  without buffers and runs no repair (`runs/eco_revision_trial.rst`).
+- The ECO revision was built on the fourth pass's release (`make eco-revision`) and has its own sign-off
+  configuration, `signoff/ah_transform_eco.toml`. ECO 1 adds 778 cells there and ECO 2 366 more, against 400 each,
+  and the spare-gate pool is not in the base. Setup fails by 26.46 ns at slow, since the stage copies a synthesized
+  net of 289 loads without buffers and runs no repair, and the bench's exception run fails on the revision
+  (`runs/eco_revision_trial.rst`). It has not been built on the fifth layout.
 
 ## Design review findings
 
@@ -106,7 +114,7 @@ Open, each with its figure in `signoff/pending`:
 | R1 short packets | covered: workload 4,231 against 3,990, short lengths 3,803 against the stated 3,766 |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
-| R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.971 ns in mask and align's parser, on weak gates that drive long Metal5 nets (`runs/route_fourth.rst`, `runs/signoff_fourth.rst`) |
+| R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.572 ns in mask and align's parser, on gates of the smallest size that drive long nets (`runs/eco_timing_rounds.rst`) |
 | R5 SRAM hold | the SRAM branch leads by 0.927 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast (A_DIN hold +0.088 ns at slow) on the unscaled extraction |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
 | R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`) and 778 added on the released layout (`runs/eco_revision_trial.rst`); the spare-gate pool is not in the base |
@@ -134,9 +142,9 @@ ECO-patch and exact-matching checks. It took 20 to 23 minutes on 8 threads (1266
 | --- | --- |
 | `make synth`, `make floorplan`, `make place` | the flow to synthesis, floorplan, global placement (`FLOW_RUN=name` picks the build folder) |
 | `make place-timing` | repair_design, detailed placement and setup repair at placement, with the worst slack by register group |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it; `CTS_BAND_TAPS=1` builds the band tree (`runs/clock_bands_trial.rst`) |
 | `make do-antenna` | diodes and detailed routing again on the routed block, `ANTENNA_ROUNDS` rounds (0 by default in this pass) under `ANTENNA_TIME_LIMIT`; `make do-route` runs it between routing and fill |
-| `make layout` | the released layout: the flow's GDS, then the timing ECO stage (`make eco-timing`: sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; `FINAL_VARIANT=base` takes the flow's block instead |
+| `make layout` | the released layout: the flow's GDS, then the timing ECO stage (`make eco-timing`: `ECO_TIMING_ROUNDS` rounds of buffering, sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it, each round in a session of its own), antenna repair on its block (`make eco-antenna`, `ECO_ANTENNA_ROUNDS` under `ECO_ANTENNA_TIME_LIMIT`) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; `FINAL_VARIANT=base` takes the flow's block instead |
 | `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=eco_timing`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI) |
 | `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
