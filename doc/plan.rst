@@ -471,6 +471,14 @@ registers to match the clock gates. Instead the hook after the tree moves each c
 to the tap on the register tree that lands the gate's registers nearest the free registers' mean arrival, and removes
 the tree that fed the gates. ``ctrl_clk`` has a small tree in band A, built the same way.
 
+The SRAM pairs stand back to back, so each side of the spine has walls 238 um tall that no routing layer crosses north
+to south. A tree net with its driver on one side of a wall and loads on the other is routed round the wall's spine
+end, and on the fourth pass eleven such nets set the latest branches. With ``CTS_BAND_TAPS`` set, the trunk is built
+first as planned above: ``buf_16`` stages up the middle of the spine, a tap at the spine end of every band and side,
+and taps of their own for the clock gates. Every sink joins the tap of its region, the tree builder works below the
+taps only, and delay cells ahead of the early taps line them up. No tree net then crosses a wall
+(``runs/clock_bands_trial.rst``).
+
 The fourteen SRAM clock pins are taken off ``core_clk`` before the tree is built and get a branch of their own: a root
 buffer at the clock pin, a trunk to each macro column and a chain to every clock pin, with the same number of buffers on
 every path and at most 400 um of wire between two of them. Cell delay rather than wire then sets the branch's delay, so

@@ -145,6 +145,40 @@ and the latest port register's clock arrives 0.13 ns later than on the fourth pa
 sign-off's scale reads the ``core_clk`` flop spread at 1.829 ns at slow, against 1.705 ns on the fourth pass's
 release read the same way.
 
+Own checks and views
+--------------------
+
+``make own-checks`` on the released layout passes every check but ``check-clocks``. The clock check and
+``make report-sram`` now read the extraction at sign-off's capacitance scale (Makefile, 2768971):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow / fast)
+     - Budget
+     - This layout
+     - Fourth pass's release, read the same way
+   * - ``core_clk`` flop spread
+     - 0.71 / 0.40 ns
+     - 1.829 / 1.166 ns
+     - 1.705 ns at slow
+   * - ``ctrl_clk`` flop spread
+     - 0.50 / 0.30 ns
+     - 0.865 / 0.339 ns
+     - 0.873 ns at slow
+   * - SRAM clock spread
+     - 0.20 / 0.12 ns
+     - 0.248 / 0.104 ns
+     - 0.265 ns at slow
+   * - SRAM lead on the flops
+     - 0.80 to 1.00 / 0.35 to 0.65 ns
+     - 0.934 / 0.524 ns
+     - 0.944 ns at slow
+
+Every SRAM input meets setup and hold (A_ADDR setup +0.099 ns and A_DIN hold +0.151 ns at slow, A_DIN hold +0.104 ns
+at fast). Utilization is 57.38% on the same core. ``make views`` and ``make check-views`` pass, and the views' own
+timing sessions read the sign-off figures above (``runs/views_eco_timing.rst``).
+
 Clock nets that cross an SRAM wall
 ----------------------------------
 

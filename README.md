@@ -98,8 +98,9 @@ Open, each with its figure in `signoff/pending`:
   (`runs/clock_bands_trial.rst`); it has been routed without violations but not yet taken through the ECO stage and
   sign-off.
 - Antennas: 7 nets after `make eco-antenna`'s three rounds (724 before, 40 minutes).
-- SRAM pins: every input meets setup and hold in `make report-sram`, which reads the extraction without sign-off's
-  corner scaling; no input is launched from a register beside its pin.
+- SRAM pins: every input meets setup and hold in `make report-sram`, now read at sign-off's capacitance scale (A_ADDR
+  setup +0.099 ns at slow, A_DIN hold +0.151 ns at slow and +0.104 ns at fast); no input is launched from a register
+  beside its pin.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
 - The ECO revision was built on the fourth pass's release (`make eco-revision`) and has its own sign-off
   configuration, `signoff/ah_transform_eco.toml`. ECO 1 adds 778 cells there and ECO 2 366 more, against 400 each,
@@ -115,7 +116,7 @@ Open, each with its figure in `signoff/pending`:
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
 | R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.572 ns in mask and align's parser, on gates of the smallest size that drive long nets (`runs/eco_timing_rounds.rst`) |
-| R5 SRAM hold | the SRAM branch leads by 0.927 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast (A_DIN hold +0.088 ns at slow) on the unscaled extraction |
+| R5 SRAM hold | the SRAM branch leads by 0.934 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast at sign-off's capacitance scale (A_DIN hold +0.151 ns at slow, +0.104 ns at fast) |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
 | R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`) and 778 added on the released layout (`runs/eco_revision_trial.rst`); the spare-gate pool is not in the base |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
