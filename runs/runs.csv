@@ -63,3 +63,6 @@ eco_timing_fifth_round1,2768971,eco_timing round 1 (fourth pass's 6_final),-2.11
 eco_timing_fifth_round2,2768971,eco_timing round 2,-0.493,-3.819,+0.089,,0 (router),,timing ECO round 2 on round 1's extraction: 40 buffers / 37 delay cells / 144 resized; 519 nets routed again in 13 min on 8 threads; slow hold +0.140 and fast hold +0.089; runs/eco_timing_rounds.rst
 eco_antenna_fifth,2768971,eco_timing 6_1_fill (eco-antenna),,,,,0 (router),,three antenna rounds on round 2's block: 724 -> 108 -> 32 -> 7 nets with 1937 diodes in 40 min on 8 threads; runs/eco_timing_rounds.rst
 signoff_fifth,2768971,6_final (eco_timing),-0.572,-3.735,-0.046,0,0 (deck),1514340,full signoff run in both modes with --record on the released layout: SIGNOFF OPEN with 25 checks passed and antenna (7 nets) / slack / clocks (port skew 0.921 ns) / electrical (40 slew and 144 capacitance misses at slow) on the pending list; 138.5 mW; IR drop 0.15%; 89591 placed cells; runs/eco_timing_rounds.rst
+route_sixth,412cb30,6_final (base; CTS_BAND_TAPS=1),-3.394,-163.613,-0.153,0,0 (router),,band tree from the fourth pass's placement and the trial's global route (c893ae0); detailed route 45 min on 6 threads to 0 violations; 7.49 m of wire; read at sign-off's scale; core_clk flop spread 0.654 ns at slow and 0.258 at fast (budgets 0.71 and 0.40) in make check-clocks; runs/route_sixth.rst
+eco_timing_sixth_round1,412cb30,eco_timing round 1 (ECO_SDC_AFTER_PARASITICS=1),-1.038,-12.126,+0.054,,0 (router),,186 buffers / 418 delay cells / 225 resized; 1867 nets routed again; slow hold +0.128; runs/route_sixth.rst
+eco_timing_sixth_round2,412cb30,eco_timing round 2,-1.035,-3.541,+0.100,,0 (router),,27 buffers / 17 delay cells / 112 resized; 365 nets routed again in 11 min on 8 threads; worst path o21ai_1 into 385 fF across the west wall to packet bank 1's A_DIN[11]; runs/route_sixth.rst

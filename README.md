@@ -93,10 +93,11 @@ Open, each with its figure in `signoff/pending`:
 - Electrical: 40 slew and 144 capacitance misses at slow on long nets (405 and 312 before the stage buffered).
 - Clocks: port skew 0.921 ns and the plan's clock budgets (spread 1.829 ns against 0.71). Eleven tree nets have their
   driver and loads on two sides of an SRAM wall, which no layer crosses north to south, so their wires go round it.
-  The band tree (`CTS_BAND_TAPS=1`, a trunk up the spine with a tap for every band and side) has no such net, and at
-  global route on the fourth pass's placement its flop spread reads 0.561 ns at slow and 0.355 ns at fast
-  (`runs/clock_bands_trial.rst`); it has been routed without violations but not yet taken through the ECO stage and
-  sign-off.
+  The band tree (`CTS_BAND_TAPS=1`, a trunk up the spine with a tap for every band and side) has no such net. Taken
+  from the fourth pass's placement through detailed routing and the ECO stage as a sixth pass, it meets every
+  `core_clk` and SRAM clock budget on the routed block (spread 0.654 ns at slow and 0.258 ns at fast) and needs 435
+  hold delay cells instead of 1,064, but its setup stays at -1.035 ns after the stage, on a write-data net of the west
+  packet bank that crosses a wall (`runs/route_sixth.rst`). It is not released.
 - Antennas: 7 nets after `make eco-antenna`'s three rounds (724 before, 40 minutes).
 - SRAM pins: every input meets setup and hold in `make report-sram`, now read at sign-off's capacitance scale (A_ADDR
   setup +0.099 ns at slow, A_DIN hold +0.151 ns at slow and +0.104 ns at fast); no input is launched from a register
