@@ -156,4 +156,28 @@ eco-revision:
 .PHONY: signoff-eco
 signoff-eco:
 	$(MAKE) --no-print-directory eco-revision
-	signoff run signoff/ah_transform_eco.toml -D base=$(FINAL_VARIANT)
+	status=0; \
+	signoff run signoff/ah_transform_eco.toml -D base=$(FINAL_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-eco-counts || status=1; \
+	exit $$status
+
+# EACH ECO'S COUNT
+# Sign-off compares the revision with the base, so it sees both ECOs together. Its frozen check runs again for ECO 1
+# against the base and for both against ECO 1, each in a folder of its own, and the project's check sums cells added
+# and moved for each against the 400 of the statement of work. A missing report or figure fails the check.
+ECO_COUNT_OUT = $(WORK_HOME)/eco_counts
+.PHONY: check-eco-counts test-eco-limit
+check-eco-counts:
+	rm -rf $(ECO_COUNT_OUT)
+	signoff run signoff/ah_transform_eco.toml -D eco=1 -D base=$(FINAL_VARIANT) --only frozen \
+		--out $(ECO_COUNT_OUT)/eco_1 > /dev/null 2>&1 || true
+	mkdir -p $(ECO_COUNT_OUT)
+	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_COUNT_OUT)/eco_2_except.toml \
+		$(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_both/eco_changes.txt || true
+	signoff run signoff/ah_transform_eco.toml -D eco=both -D base=eco_1 -D except=$(ECO_COUNT_OUT)/eco_2_except.toml \
+		--only frozen --out $(ECO_COUNT_OUT)/eco_2 > /dev/null 2>&1 || true
+	$(PYTHON_EXE) eco/check_counts.py --limit 400 "ECO 1=$(ECO_COUNT_OUT)/eco_1/report.json" \
+		"ECO 2=$(ECO_COUNT_OUT)/eco_2/report.json"
+
+test-eco-limit:
+	tests/cases/eco_limit/run.sh

@@ -245,6 +245,24 @@ disagree, so the design is not involved. The same run passed with ECO 2 alone in
 ECO 1's patch changes the packet builder too. We did not trace the cause. The other eleven runs pass, with
 ``bytes_per_kcycle`` 4,396, ``long_short`` 4,380, ``short`` 3,797 and ``esn_short`` 3,282 (target 3,237).
 
+Count of each ECO
+-----------------
+
+Sign-off compares the revision with the base and sees both ECOs together. ``make check-eco-counts`` (``eco/check_counts.py``)
+runs sign-off's frozen check once more for ECO 1 against the base and for both against ECO 1, the latter with the
+frozen exceptions of the second stage alone (``-D except=``), and sums cells added and moved for each. On this
+revision::
+
+    FAIL  ECO 1: 778 added + 0 moved = 778 (at most 400)
+    PASS  ECO 2: 366 added + 0 moved = 366 (at most 400)
+    ECO COUNT CHECK FAIL
+
+With ECO 2's exceptions taken from both stages, the frozen check against ECO 1 failed on 564 names that match no
+change, which is why the second stage gets a list of its own. ``make test-eco-limit`` (``tests/cases/eco_limit``) runs
+the check on eight reports made for it: one ECO at exactly 400 passes, and one at 401, a failed frozen check, a missing
+figure, a broken or missing report, an unnamed report and a lower limit fail. With the moved cells left out of the sum,
+two of its cases fail.
+
 What failed or was not run
 --------------------------
 

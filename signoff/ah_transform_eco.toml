@@ -1,6 +1,6 @@
 include = [
   "signoff/ah_transform.limits.toml",
-  "build/flow_main/results/ihp-sg13g2/ah_transform/eco_$eco/frozen_except.toml",
+  "$except",
 ]
 design = "build/eco_$eco/src/design.json"
 
@@ -9,10 +9,12 @@ design = "build/eco_$eco/src/design.json"
 patience = 4
 
 # The ECO revision is the base with ECO 1 and then ECO 2 made on its released layout (make eco-revision). base names
-# the released layout that it starts from (make signoff passes -D base=$(FINAL_VARIANT)).
+# the released layout that it starts from (make signoff passes -D base=$(FINAL_VARIANT)). except names the frozen
+# exceptions, all stages' by default; make check-eco-counts gives ECO 2 its own against ECO 1.
 [vars]
 eco = "both"
 base = "eco_timing"
+except = "build/flow_main/results/ihp-sg13g2/ah_transform/eco_$eco/frozen_except.toml"
 
 [files]
 synth = "build/eco_$eco/flow/results/ihp-sg13g2/ah_transform/base/1_2_yosys.v"
@@ -153,8 +155,8 @@ reason = "CORE_COMMIT needs the synchronized request high at four core edges in 
 
 # TARGETS OF THE REVISION
 # Late changes in the statement of work: at most 400 cells added or moved by each ECO. Sign-off compares the revision
-# with the base, so it sees both ECOs together and can hold them only to twice that. Each ECO's own figure is the
-# stage's (ECO cells in make eco-apply). Sign-off counts no antenna diode.
+# with the base, so it sees both ECOs together and can hold them only to twice that. make check-eco-counts holds each
+# ECO to 400 on sign-off's frozen figures against its own start. Sign-off counts no antenna diode.
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"

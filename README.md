@@ -63,7 +63,7 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.15% (1.85 mV) at 138.5 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_fifth), 2768971 |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.51 ns | `make check-scan`, `signoff run` (signoff_fifth), 2768971 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_fifth), 2768971 |
-| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, 6924e41 (on the fourth pass's release) |
+| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision; `make check-eco-counts` fails on ECO 1 and passes ECO 2 | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, 6924e41 (on the fourth pass's release) |
 | base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/eco_timing_rounds.rst`; the revision with both ECOs was built on the fourth pass's release and reads -26.46 ns of setup at slow, on an unbuffered net of 289 loads that ECO 1 copies from synthesis | `runs/eco_revision_trial.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
@@ -138,7 +138,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch and exact-matching checks. It took 20 to 23 minutes on 8 threads (12669a5, 238ef39).
+ECO-patch, exact-matching and ECO-limit checks. It took 20 to 23 minutes on 8 threads (12669a5, 238ef39).
 
 | Command | Does |
 | --- | --- |
@@ -153,7 +153,8 @@ ECO-patch and exact-matching checks. It took 20 to 23 minutes on 8 threads (1266
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on its start database without changing it |
 | `make eco-apply`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
-| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout; with the ECO revision's sign-off run (`make signoff` runs it too) |
+| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout; with the ECO revision's sign-off run and `make check-eco-counts` (`make signoff` runs it too) |
+| `make check-eco-counts`, `make test-eco-limit` | cells added and moved by each ECO against its own start, from sign-off's frozen figures, against 400; its failing cases |
 | `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
 | `make picture` | the layout picture in `runs/` |
 | `make views`, `make check-views`, `make test-views-check` | the hand-off views of one routed revision (`VIEWS_VARIANT`, base by default) in `VIEWS_OUT`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF and SDC per corner, timing, IR-drop and congestion reports, then the views check; its failing cases (17.7 minutes on one thread for the base, `runs/views_base.rst`) |
