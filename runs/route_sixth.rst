@@ -116,3 +116,84 @@ The gate stands at (149, 903) in band B west and the buffer, placed by the flow'
 (142, 1463) in band C west, so the wire between them goes round the wall of copy bank 1 and packet bank 0 by its
 spine end. The stage's repair did not split this net in either round. The cure is at placement: the write-data
 logic of the west packet bank belongs in band C, beside its pins.
+
+Antenna repair and the final block
+----------------------------------
+
+``make eco-antenna`` took the stage's block from 693 antenna nets to 116, 31 and 6 in three rounds (1,908 diodes,
+39 minutes on 8 threads). The final report's own reading, unscaled, is -0.23 ns (TNS -0.40 ns). On the final block,
+at sign-off's scale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow / fast)
+     - Budget
+     - Sixth pass, final
+   * - ``core_clk`` flop spread
+     - 0.71 / 0.40 ns
+     - 0.677 / 0.266 ns
+   * - ``ctrl_clk`` flop spread
+     - 0.50 / 0.30 ns
+     - 0.735 / 0.290 ns
+   * - SRAM clock spread
+     - 0.20 / 0.12 ns
+     - 0.205 / 0.065 ns
+   * - SRAM lead on the flops
+     - 0.80 to 1.00 / 0.35 to 0.65 ns
+     - 0.891 / 0.443 ns
+
+The routes of the two ECO rounds and of the diodes moved the SRAM clock spread at slow 5 ps over its budget, and
+``ctrl_clk`` keeps its old tree. ``make report-sram`` reads A_DIN setup at -0.136 ns and hold at +0.101 ns at slow,
+A_ADDR setup at +0.248 ns, and every input met at fast. The path through ``_4124_`` to
+``A_DIN[11]`` arrives at 6.57 ns on the final block, against 10.24 ns after round 2, and meets setup by 2.73 ns in the
+functional mode; which of the later routes shortened it was not traced. The worst functional path at slow is again
+mask and align's parser (``read_offset[3]`` to ``read_q[7]``), at -0.758 ns in a session of our own.
+
+Sign-off, first checks
+----------------------
+
+``signoff run signoff/ah_transform.toml -D layout=eco_timing -j 7`` on the final block started at 08:52 from a
+checkout of 326795f with ``build`` on this build folder. Its lock check reads N/A there, since that checkout has no
+lock to compare with. When these notes were written, 30 minutes in, it had reported::
+
+    PASS  design, size, structure, equiv, bench, crossings, coverage, placement, parasitics, corners, grid, power,
+          lvs, exceptions, constrained, sdc
+    OPEN  antenna      fail nets: 6 nets break an antenna rule: done_bits[29] on Metal3 at u_splice/_10919_/A_N
+                       (ratio 391.25, at most 200.00) ...
+    OPEN  electrical   fail slew/func/slow_1p08V_125C: 50 pins over; worst wire15159/A 3.682 ns (at most 2.507)
+                       fail capacitance/func/slow_1p08V_125C: 149 pins over; worst wire24193/X 407.8 fF
+    OPEN  slack        29 of 30 items passed: setup/func/slow_1p08V_125C: -0.75795 ns,
+                       u_mask_align/u_parser.read_offset[3]$_SDFF_PP0_/Q to u_mask_align/u_parser.read_q[7]$_DFFE_PP_/D;
+                       37 of 21527 endpoints miss, by 3.918 ns in all
+    OPEN  clocks       14 of 16 items passed: slew/func/typ_1p20V_25C: 189.07 ps (at most 150),
+                       u_packet_buffer.rec_data_q[122]$_DFFE_PP_/CLK; 3 of 10216 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Released layout
+     - Sixth pass
+   * - setup at slow
+     - -0.572 ns, 38 endpoints
+     - -0.758 ns, 37 endpoints
+   * - hold at slow, typical and fast
+     - +0.151, +0.133, -0.046 ns
+     - +0.102, +0.111, +0.075 ns
+   * - port skew on core_clk, every corner
+     - 0.921 ns at slow (fails)
+     - within 0.5 ns (passes)
+   * - clock pins over 150 ps at typical
+     - 5, worst 482 ps
+     - 3, worst 189 ps
+   * - slew and capacitance misses at slow
+     - 40 and 144
+     - 50 and 149
+   * - antenna nets
+     - 7
+     - 6
+
+Hold and port skew pass for the first time. The run's routing, rtl, gatesim, mutants, macros, IR and DRC checks had
+not reported yet, and it was left to finish after these notes; its folder is ``signoff_sixth`` in the build folder.
+The sixth pass is not released: the released layout has the recorded full run, and this one has not ended.

@@ -66,3 +66,4 @@ signoff_fifth,2768971,6_final (eco_timing),-0.572,-3.735,-0.046,0,0 (deck),15143
 route_sixth,412cb30,6_final (base; CTS_BAND_TAPS=1),-3.394,-163.613,-0.153,0,0 (router),,band tree from the fourth pass's placement and the trial's global route (c893ae0); detailed route 45 min on 6 threads to 0 violations; 7.49 m of wire; read at sign-off's scale; core_clk flop spread 0.654 ns at slow and 0.258 at fast (budgets 0.71 and 0.40) in make check-clocks; runs/route_sixth.rst
 eco_timing_sixth_round1,412cb30,eco_timing round 1 (ECO_SDC_AFTER_PARASITICS=1),-1.038,-12.126,+0.054,,0 (router),,186 buffers / 418 delay cells / 225 resized; 1867 nets routed again; slow hold +0.128; runs/route_sixth.rst
 eco_timing_sixth_round2,412cb30,eco_timing round 2,-1.035,-3.541,+0.100,,0 (router),,27 buffers / 17 delay cells / 112 resized; 365 nets routed again in 11 min on 8 threads; worst path o21ai_1 into 385 fF across the west wall to packet bank 1's A_DIN[11]; runs/route_sixth.rst
+signoff_sixth_partial,326795f,6_final (eco_timing; CTS_BAND_TAPS=1),-0.758,-3.918,+0.075,0,,,signoff run on the sixth pass's final block without --record; first 30 minutes: slack (setup only) / clocks (clock slew 3 pins at typical; port skew passes) / electrical (50 slew and 149 capacitance misses at slow) / antenna (6 nets) open and 16 checks passed; hold met at every corner; the run had not ended; runs/route_sixth.rst

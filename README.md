@@ -49,7 +49,7 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.572 ns worst setup slack on the released layout (38 of 21,527 endpoints miss, 3.7 ns in all), +1.53 ns at typical, +2.23 ns at fast; -0.971 ns on the fourth pass's release, -2.85 ns on the third pass | `signoff run` (signoff_fifth), `runs/eco_timing_rounds.rst`, 2768971; `runs/signoff_fourth.rst`, 99ac9a3 |
 | hold at every corner, 50 ps uncertainty | +0.151 ns at slow, +0.133 ns at typical, -0.046 ns at fast (1 endpoint, from the port `out_ready`) | `signoff run` (signoff_fifth), 2768971 |
 | port registers within 0.5 ns of the mean clock arrival | 0.921 ns at slow, 0.745 ns at typical, 0.617 ns at fast (90 to 91 of 482 port registers over); 0.833 ns on the fourth pass's release | `signoff run` (signoff_fifth), 2768971 |
-| clock budgets of the plan | `core_clk` spread 1.829 ns at slow (budget 0.71), `ctrl_clk` 0.865 ns (0.50), SRAM clocks 0.248 ns (0.20); mean insertion 2.951 ns (3.5); read at sign-off's capacitance scale. The band tree reads 0.561 ns at global route on the fourth pass's placement (`runs/clock_bands_trial.rst`) | `make check-clocks`, 412cb30 |
+| clock budgets of the plan | `core_clk` spread 1.829 ns at slow (budget 0.71), `ctrl_clk` 0.865 ns (0.50), SRAM clocks 0.248 ns (0.20); mean insertion 2.951 ns (3.5); read at sign-off's capacitance scale. The band tree, not released, reads 0.654 ns at slow and 0.258 ns at fast on the sixth pass's routed block (`runs/route_sixth.rst`) | `make check-clocks`, 412cb30 |
 | SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.934 ns on the released layout (0.524 ns at fast) | `make check-clocks`, 412cb30 |
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_fifth), 2768971 |
 | 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_fifth), 2768971 |
@@ -94,10 +94,11 @@ Open, each with its figure in `signoff/pending`:
 - Clocks: port skew 0.921 ns and the plan's clock budgets (spread 1.829 ns against 0.71). Eleven tree nets have their
   driver and loads on two sides of an SRAM wall, which no layer crosses north to south, so their wires go round it.
   The band tree (`CTS_BAND_TAPS=1`, a trunk up the spine with a tap for every band and side) has no such net. Taken
-  from the fourth pass's placement through detailed routing and the ECO stage as a sixth pass, it meets every
-  `core_clk` and SRAM clock budget on the routed block (spread 0.654 ns at slow and 0.258 ns at fast) and needs 435
-  hold delay cells instead of 1,064, but its setup stays at -1.035 ns after the stage, on a write-data net of the west
-  packet bank that crosses a wall (`runs/route_sixth.rst`). It is not released.
+  from the fourth pass's placement through detailed routing, the ECO stage and antenna repair as a sixth pass, it
+  meets the `core_clk` budgets on the final block (spread 0.677 ns at slow) and needs 435 hold delay cells instead of
+  1,064. Sign-off's first checks on it pass hold at every corner and port skew, and leave setup at -0.758 ns at slow,
+  3 clock pins over 150 ps, 50 slew and 149 capacitance misses and 6 antenna nets (`runs/route_sixth.rst`). Its full
+  run had not ended, so it is not released.
 - Antennas: 7 nets after `make eco-antenna`'s three rounds (724 before, 40 minutes).
 - SRAM pins: every input meets setup and hold in `make report-sram`, now read at sign-off's capacitance scale (A_ADDR
   setup +0.099 ns at slow, A_DIN hold +0.151 ns at slow and +0.104 ns at fast); no input is launched from a register
@@ -138,7 +139,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch, exact-matching and ECO-limit checks. It took 20 to 23 minutes on 8 threads (12669a5, 238ef39).
+ECO-patch, exact-matching and ECO-limit checks. It took 20 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890), beside other runs in the last two.
 
 | Command | Does |
 | --- | --- |
