@@ -264,6 +264,19 @@ ECO_TIMING_ANTENNA_ROUNDS ?= 0
 # sizes cells and swaps pins only, which keeps every net's extraction.
 ECO_REPAIR_DESIGN    ?= 1
 ECO_SETUP_SEQUENCE   ?= sizeup,swap
+# With ECO_ESTIMATE_CHANGED=placement the nets that the repair creates or changes are read from their placement
+# estimate at the fitted layer values (ECO_LAYER_RC_FITTED) instead of as bare pins, so buffering can be judged in the
+# same round. global_routing stopped setup repair with RSZ-0074 on the sixth pass's final block. The long-net,
+# weak-driver and clock-sink steps are described in flow/scripts/eco_timing.tcl.
+ECO_ESTIMATE_CHANGED ?=
+ECO_LAYER_RC_FITTED  ?= 0
+ECO_LONG_NET_ROUNDS  ?= 0
+ECO_LONG_NET_BUFFER  ?= sg13g2_buf_4
+ECO_DESIGN_MARGIN    ?=
+ECO_CLOCK_SINK_SLEW  ?=
+ECO_WEAK_DRIVER_SLEW ?=
+ECO_WEAK_DRIVER_BUFFER ?= sg13g2_buf_4
+ECO_CLOCK_SINK_BUFFER ?= sg13g2_buf_8
 # The released layout was made without reading the constraints again after the extraction (runs/eco_timing_rounds.rst).
 ECO_SDC_AFTER_PARASITICS ?= 0
 ECO_LAYER_ADJUSTMENTS ?=
@@ -292,6 +305,11 @@ eco-timing: $(SRAM_LIBS)
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_TIMING_ANTENNA_ROUNDS) ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
 		ECO_SDC_AFTER_PARASITICS=$(ECO_SDC_AFTER_PARASITICS) \
+		ECO_ESTIMATE_CHANGED="$(ECO_ESTIMATE_CHANGED)" ECO_LAYER_RC_FITTED=$(ECO_LAYER_RC_FITTED) \
+		ECO_DESIGN_MARGIN="$(ECO_DESIGN_MARGIN)" \
+		ECO_LONG_NET_ROUNDS=$(ECO_LONG_NET_ROUNDS) ECO_LONG_NET_BUFFER=$(ECO_LONG_NET_BUFFER) \
+		ECO_CLOCK_SINK_SLEW="$(ECO_CLOCK_SINK_SLEW)" ECO_CLOCK_SINK_BUFFER=$(ECO_CLOCK_SINK_BUFFER) \
+		ECO_WEAK_DRIVER_SLEW="$(ECO_WEAK_DRIVER_SLEW)" ECO_WEAK_DRIVER_BUFFER=$(ECO_WEAK_DRIVER_BUFFER) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \

@@ -55,7 +55,11 @@ timed "read database" {
   set ::clock_tree_built 1
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$::env(ECO_LAYER_RC_FITTED)} {
+    source $scripts/layer_parasitics.tcl
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
@@ -85,21 +89,6 @@ proc read_corner_parasitics {spef results} {
     scaled_spef $spef $results/parasitics_$corner.spef $scale
     read_spef -corner $corner $results/parasitics_$corner.spef
   }
-}
-timed "read parasitics" {
-  read_corner_parasitics $::env(ECO_SPEF) $block_results
-}
-
-# PORT BUDGETS ON THE EXTRACTED TREE
-# The port constraints take their reference register from the clock arrivals at the time they are read, so with
-# ECO_SDC_AFTER_PARASITICS set they are read again once the extraction is in, as sign-off reads them. Without it the
-# stage read the fourth pass's out_ready hold at fast as +0.089 ns where sign-off read -0.046 ns.
-if {$::env(ECO_SDC_AFTER_PARASITICS)} {
-  read_sdc $::env(ECO_SDC)
-  set_propagated_clock [all_clocks]
-}
-timed "timing before" {
-  report_corners "BEFORE ECO (extracted parasitics)"
 }
 
 # The same fill masters go back in at the end.
@@ -131,6 +120,32 @@ if {[info exists ::env(ECO_LAYER_ADJUSTMENTS)] && $::env(ECO_LAYER_ADJUSTMENTS) 
 timed "global route start" {
   global_route -start_incremental -allow_congestion
 }
+
+# ESTIMATES FOR CHANGED NETS
+# With ECO_ESTIMATE_CHANGED set to placement, every net first gets that estimate and then its extraction, so that a
+# net which the repair creates or changes is read from its estimate at the layers' wire values. Without it such a net
+# has no parasitics at all (EST-0027) and reads as if it had no wire, which made the first round of the fifth and sixth
+# passes worse once its buffers were routed and extracted. The estimate goes in after the incremental route has
+# started, since repair stopped with EST-0104 the other way round.
+timed "read parasitics" {
+  if {$::env(ECO_ESTIMATE_CHANGED) ne ""} {
+    estimate_parasitics -$::env(ECO_ESTIMATE_CHANGED)
+  }
+  read_corner_parasitics $::env(ECO_SPEF) $block_results
+}
+
+# PORT BUDGETS ON THE EXTRACTED TREE
+# The port constraints take their reference register from the clock arrivals at the time they are read, so with
+# ECO_SDC_AFTER_PARASITICS set they are read again once the extraction is in, as sign-off reads them. Without it the
+# stage read the fourth pass's out_ready hold at fast as +0.089 ns where sign-off read -0.046 ns.
+if {$::env(ECO_SDC_AFTER_PARASITICS)} {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+timed "timing before" {
+  report_corners "BEFORE ECO (extracted parasitics)"
+}
+
 lassign [snapshot $block] cells_before nets_before
 
 # DESIGN RULES, SETUP THEN HOLD
@@ -138,17 +153,160 @@ lassign [snapshot $block] cells_before nets_before
 # routed database the worst setup path crossed two such nets in the dispatch region, 0.16 and 0.25 pF on single
 # gates (runs/route_second.rst), and the fourth pass's released block kept 405 slew and 312 capacitance misses on long
 # nets (runs/signoff_fourth.rst). The nets that the buffers create have no parasitics in this session (EST-0027), so
-# they read light until the next round of the stage reads their extraction. ECO_SETUP_SEQUENCE lists setup repair's
-# moves. On the first pass, whose global route had overflow, buffering moves built trees along saved routes that
-# reached only some of their pins (RSZ-0074, which stops the repair), so that pass sized and swapped pins only.
+# they read light until the next round of the stage reads their extraction, unless ECO_ESTIMATE_CHANGED is set.
+# ECO_SETUP_SEQUENCE lists setup repair's moves. On the first pass, whose global route had overflow, buffering moves
+# built trees along saved routes that reached only some of their pins (RSZ-0074, which stops the repair), so that pass
+# sized and swapped pins only. ECO_DESIGN_MARGIN keeps slew and capacitance that many percent under their limits.
 if {$::env(ECO_REPAIR_DESIGN)} {
+  set design_args {}
+  if {$::env(ECO_DESIGN_MARGIN) ne ""} {
+    lappend design_args -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+  }
   timed "repair design" {
-    repair_design -verbose
+    repair_design -verbose {*}$design_args
   }
 }
+
+# LONG NETS
+# repair_design judges a net by its Steiner tree, so a net whose route went round an SRAM wall keeps its extracted
+# capacitance: flop outputs of the dispatch's done_bits read 0.35 to 0.40 pF against 0.30 after it. Each net that is
+# still over its slew or capacitance limit gets a repeater halfway between its driver and its loads, ECO_LONG_NET_ROUNDS
+# times.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators -scene slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 962 "Unparsed violator line: $line"
+    }
+  }
+  return $pins
+}
+proc pin_location {pin} {
+  if {[get_cells -quiet -of_objects $pin] eq ""} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    return [lrange [$bterm getFirstPinLocation] 1 2]
+  }
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set round 1} {$round <= $::env(ECO_LONG_NET_ROUNDS)} {incr round} {
+  timed "long nets $round" {
+    set nets [dict create]
+    foreach name [limit_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set nets [get_full_name $net] $net
+    }
+    set count 0
+    dict for {name net} $nets {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$driver eq ""} {
+        set driver [get_ports -quiet -of_objects $net -filter "direction==input"]
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {[llength $driver] != 1 || [llength $loads] == 0} {
+        continue
+      }
+      lassign [pin_location $driver] x0 y0
+      set x1 0
+      set y1 0
+      foreach load $loads {
+        lassign [pin_location $load] x y
+        set x1 [expr {$x1 + $x / double([llength $loads])}]
+        set y1 [expr {$y1 + $y / double([llength $loads])}]
+      }
+      set x [expr {($x0 + $x1) / 2000.0}]
+      set y [expr {($y0 + $y1) / 2000.0}]
+      insert_buffer -buffer_cell $::env(ECO_LONG_NET_BUFFER) -net $net -location [list $x $y] \
+        -buffer_name long_net_buffer_${round}_$count -net_name long_net_${round}_$count
+      incr count
+    }
+    puts "Long nets, round $round: $count repeaters"
+  }
+}
+
 timed "repair setup" {
   repair_timing -setup -sequence $::env(ECO_SETUP_SEQUENCE) -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
 }
+
+# WEAK DRIVERS
+# The sixth pass's parser paths end in gates of size 1 that drive 150 to 160 fF of wire to their register, with 1.6 to
+# 1.9 ns of delay and a slew of 2 ns, under every limit, and setup repair's moves left them (no larger size in the
+# kit, and one load). Each cell output on a failing path with a slew at slow over ECO_WEAK_DRIVER_SLEW gets a buffer
+# beside it that takes over its loads, and setup repair then runs again.
+if {$::env(ECO_WEAK_DRIVER_SLEW) ne ""} {
+  timed "weak drivers" {
+    set drivers {}
+    set registers [dict create]
+    foreach cell [all_registers] {
+      dict set registers [get_full_name $cell] 1
+    }
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $registers [get_full_name $cell]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      set slew [get_property $pin slew_max]
+      if {$slack ne "" && $slack < 0 && $slew ne "" && $slew > $::env(ECO_WEAK_DRIVER_SLEW)} {
+        lappend drivers $pin
+      }
+    }
+    set count 0
+    foreach pin $drivers {
+      set net [get_nets -of_objects $pin]
+      puts "Weak driver [get_full_name $pin]: slew [get_property $pin slew_max] ns, slack [get_property $pin slack_max] ns"
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_WEAK_DRIVER_BUFFER) -net $net \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name weak_driver_buffer_$count -net_name weak_driver_net_$count
+      incr count
+    }
+    puts "Weak drivers buffered: $count"
+  }
+  timed "repair setup again" {
+    repair_timing -setup -sequence $::env(ECO_SETUP_SEQUENCE) -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES)
+  }
+}
+
+# CLOCK SINKS
+# A register that the tree hung on one of its upper nets can sit hundreds of microns from that net's driver, and the
+# wire's slew at its clock pin then breaks the limit of 150 ps (3 pins of the sixth pass at typical, the worst 189 ps
+# at 380 um). Each register clock pin over ECO_CLOCK_SINK_SLEW at slow gets a buffer of its own beside it, ahead of
+# hold repair, which takes the extra insertion into account.
+if {$::env(ECO_CLOCK_SINK_SLEW) ne ""} {
+  timed "clock sinks" {
+    set sinks {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $::env(ECO_CLOCK_SINK_SLEW)} {
+        lappend sinks $pin
+      }
+    }
+    set count 0
+    foreach pin $sinks {
+      puts "Clock sink [get_full_name $pin]: [get_property $pin slew_max] ns at slow"
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_SINK_BUFFER) -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+      incr count
+    }
+    puts "Clock sinks buffered: $count"
+  }
+}
+
 timed "repair hold" {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
