@@ -315,20 +315,31 @@ timed "timing after repair" {
 }
 
 # LEGALIZE THE CHANGED CELLS
-# Unchanged cells are locked, so that only new and resized cells move. Locked cells go back to PLACED afterwards.
+# Unchanged cells are locked, so that only new and resized cells move. Locked cells go back to PLACED afterwards. A
+# resized cell that the floorplan fixed (FIRM, the SRAM input and capture registers) is freed for the legalization, or
+# it keeps its place and overlaps its neighbours (two such flops of the sixth pass's routed block, DPL-0033).
 set locked {}
+set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  set same [expr {[dict exists $cells_before $name] &&
+    [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]}]
+  if {[$inst getPlacementStatus] eq "PLACED" && $same} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && !$same} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
   }
 }
+puts "Resized or new cells freed from FIRM for the legalization: [llength $freed]"
 timed "detailed placement" {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $freed {
+    $inst setPlacementStatus FIRM
   }
   check_placement
 }
