@@ -277,6 +277,10 @@ ECO_CLOCK_SINK_SLEW  ?=
 ECO_WEAK_DRIVER_SLEW ?=
 ECO_WEAK_DRIVER_BUFFER ?= sg13g2_buf_4
 ECO_CLOCK_SINK_BUFFER ?= sg13g2_buf_8
+ECO_BALANCE_CLOCKS   ?=
+ECO_BALANCE_SPREAD   ?= 0.40
+ECO_BALANCE_ROUNDS   ?= 4
+ECO_BALANCE_BUFFER   ?= sg13g2_buf_8
 # The released layout was made without reading the constraints again after the extraction (runs/eco_timing_rounds.rst).
 ECO_SDC_AFTER_PARASITICS ?= 0
 ECO_LAYER_ADJUSTMENTS ?=
@@ -310,6 +314,8 @@ eco-timing: $(SRAM_LIBS)
 		ECO_LONG_NET_ROUNDS=$(ECO_LONG_NET_ROUNDS) ECO_LONG_NET_BUFFER=$(ECO_LONG_NET_BUFFER) \
 		ECO_CLOCK_SINK_SLEW="$(ECO_CLOCK_SINK_SLEW)" ECO_CLOCK_SINK_BUFFER=$(ECO_CLOCK_SINK_BUFFER) \
 		ECO_WEAK_DRIVER_SLEW="$(ECO_WEAK_DRIVER_SLEW)" ECO_WEAK_DRIVER_BUFFER=$(ECO_WEAK_DRIVER_BUFFER) \
+		ECO_BALANCE_CLOCKS="$(ECO_BALANCE_CLOCKS)" ECO_BALANCE_SPREAD=$(ECO_BALANCE_SPREAD) \
+		ECO_BALANCE_ROUNDS=$(ECO_BALANCE_ROUNDS) ECO_BALANCE_BUFFER=$(ECO_BALANCE_BUFFER) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \

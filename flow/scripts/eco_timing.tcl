@@ -280,8 +280,52 @@ if {$::env(ECO_WEAK_DRIVER_SLEW) ne ""} {
   }
 }
 
+# CLOCK BALANCE
+# The tree builder balances gated branches against free ones only coarsely. On the sixth pass the register port's
+# gated stages take ctrl_clk to their flops at 1.70 to 2.06 ns at slow and its free flops at 1.33 to 1.44 ns, 0.735 ns
+# apart against the plan's 0.50. For each clock in ECO_BALANCE_CLOCKS, every tree net whose sinks all arrive more than
+# ECO_BALANCE_SPREAD before the latest sink gets a buffer between its driver and its sinks, for up to
+# ECO_BALANCE_ROUNDS rounds.
+proc sink_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+foreach clock $::env(ECO_BALANCE_CLOCKS) {
+  for {set round 1} {$round <= $::env(ECO_BALANCE_ROUNDS)} {incr round} {
+    set arrivals [sink_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    puts [format "Clock %s, round %d: sinks from %.3f to %.3f ns at slow" $clock $round $earliest $latest]
+    set nets [dict create]
+    dict for {name arrival} $arrivals {
+      dict lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]] $arrival
+    }
+    set count 0
+    dict for {name values} $nets {
+      if {[tcl::mathfunc::max {*}$values] < $latest - $::env(ECO_BALANCE_SPREAD)} {
+        set net [get_nets $name]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+        insert_buffer -buffer_cell $::env(ECO_BALANCE_BUFFER) -net $net \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_balance_${clock}_${round}_$count -net_name clock_balance_net_${clock}_${round}_$count
+        incr count
+      }
+    }
+    puts "Clock $clock, round $round: $count nets delayed"
+    if {$count == 0} {
+      break
+    }
+  }
+}
+
 # CLOCK SINKS
-# A register that the tree hung on one of its upper nets can sit hundreds of microns from that net's driver, and the
+# After the balance buffers, so that their sinks are judged too. A register that the tree hung on one of its upper nets can sit hundreds of microns from that net's driver, and the
 # wire's slew at its clock pin then breaks the limit of 150 ps (3 pins of the sixth pass at typical, the worst 189 ps
 # at 380 um). Each register clock pin over ECO_CLOCK_SINK_SLEW at slow gets a buffer of its own beside it, ahead of
 # hold repair, which takes the extra insertion into account.
