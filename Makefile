@@ -9,9 +9,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
-# The released layout is the timing ECO stage's variant (eco_timing), made from the flow's routed block (base) by
-# make layout. FINAL_VARIANT=base points the checks and sign-off at the flow's block instead.
-FINAL_VARIANT ?= eco_timing
+# The released layout is the last repairs' variant (eco_last), made by make layout from the flow's routed block (base)
+# through the timing ECO stage (eco_timing). FINAL_VARIANT=base or eco_timing points the checks and sign-off at an
+# earlier block instead.
+FINAL_VARIANT ?= eco_last
 FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
 
 # SRAM LIBERTY
@@ -99,10 +100,13 @@ do-gds:
 # The released layout: the flow's GDS, then the timing ECO stage and its final report and GDS.
 .PHONY: layout
 layout: gds
-ifeq ($(FINAL_VARIANT),eco_timing)
+ifneq ($(FINAL_VARIANT),base)
 	$(MAKE) --no-print-directory eco-timing
 	$(MAKE) --no-print-directory eco-antenna
 	$(MAKE) --no-print-directory eco-timing-final
+endif
+ifeq ($(FINAL_VARIANT),eco_last)
+	$(MAKE) --no-print-directory eco-last
 endif
 
 # Outside CI: repair_design, detailed placement, then setup repair on the placed design.
@@ -250,6 +254,7 @@ own-checks:
 ECO_TIMING_VARIANT   ?= eco_timing
 ECO_TIMING_RESULTS    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)
 ECO_TIMING_LOGS       = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_TIMING_VARIANT)
+ECO_START_ODB        ?= $(RESULTS)/6_final.odb
 ECO_SPEF             ?= $(RESULTS)/6_final.spef
 ECO_TIMING_ROUNDS    ?= 2
 ECO_SETUP_PASSES     ?= 5
@@ -281,8 +286,8 @@ ECO_BALANCE_CLOCKS   ?=
 ECO_BALANCE_SPREAD   ?= 0.40
 ECO_BALANCE_ROUNDS   ?= 4
 ECO_BALANCE_BUFFER   ?= sg13g2_buf_8
-# The released layout was made without reading the constraints again after the extraction (runs/eco_timing_rounds.rst).
-ECO_SDC_AFTER_PARASITICS ?= 0
+# The constraints are read again after the extraction, as sign-off reads them (runs/eco_timing_rounds.rst).
+ECO_SDC_AFTER_PARASITICS ?= 1
 ECO_LAYER_ADJUSTMENTS ?=
 PLATFORM_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
@@ -292,7 +297,7 @@ eco-timing: $(SRAM_LIBS)
 	set -e; \
 	for round in $$(seq 1 $(ECO_TIMING_ROUNDS)); do \
 		if [ $$round = 1 ]; then \
-			odb=$(RESULTS)/6_final.odb; spef=$(ECO_SPEF); \
+			odb=$(ECO_START_ODB); spef=$(ECO_SPEF); \
 		else \
 			previous=$$((round - 1)); \
 			mv $(ECO_TIMING_RESULTS)/6_1_fill.odb $(ECO_TIMING_RESULTS)/6_1_fill_round$$previous.odb; \
@@ -346,6 +351,22 @@ eco-antenna:
 
 eco-timing-final:
 	$(ORFS) FLOW_VARIANT=$(ECO_TIMING_VARIANT) do-6_report do-gds
+
+# LAST REPAIRS
+# One more session of the stage on eco_timing's final block, with repairs that stay beside the cells they serve: a
+# buffer after each weak driver on a failing path, a buffer beside each clock pin over its slew, the ctrl_clk balance,
+# sizing and hold. None of them starts a new long route, because a new net's estimate does not see the SRAM walls
+# (runs/route_seventh.rst). It is written as the flow variant eco_last, then antennas and the final report follow.
+ECO_LAST_VARIANT ?= eco_last
+ECO_LAST_SETTINGS = ECO_TIMING_VARIANT=$(ECO_LAST_VARIANT) ECO_START_ODB=$(ECO_TIMING_RESULTS)/6_final.odb \
+	ECO_SPEF=$(ECO_TIMING_RESULTS)/6_final.spef ECO_TIMING_ROUNDS=1 ECO_ESTIMATE_CHANGED=placement \
+	ECO_LAYER_RC_FITTED=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_LONG_NET_ROUNDS=0 \
+	ECO_WEAK_DRIVER_SLEW=1.0 ECO_CLOCK_SINK_SLEW=0.15 ECO_BALANCE_CLOCKS=ctrl_clk
+.PHONY: eco-last
+eco-last:
+	$(MAKE) --no-print-directory eco-timing $(ECO_LAST_SETTINGS)
+	$(MAKE) --no-print-directory eco-antenna $(ECO_LAST_SETTINGS)
+	$(MAKE) --no-print-directory eco-timing-final $(ECO_LAST_SETTINGS)
 
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.

@@ -74,8 +74,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 6 -distance_betw
 export HOLD_SLACK_MARGIN = 0.05
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/before_clock_tree.tcl
 # CTS_BAND_TAPS = 1 gives core_clk a trunk up the spine and a tap for every band and side, and the tree builder
-# builds below the taps only (clock_band_taps.tcl, runs/clock_bands_trial.rst). The released pass ran without it.
-export CTS_BAND_TAPS ?= 0
+# builds below the taps only (clock_band_taps.tcl, runs/clock_bands_trial.rst), so that no tree net crosses an SRAM
+# wall (runs/route_sixth.rst).
+export CTS_BAND_TAPS ?= 1
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC       = $(PROJECT_ROOT)/flow/constraints/ah_transform.flow.sdc
