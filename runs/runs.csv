@@ -67,3 +67,7 @@ route_sixth,412cb30,6_final (base; CTS_BAND_TAPS=1),-3.394,-163.613,-0.153,0,0 (
 eco_timing_sixth_round1,412cb30,eco_timing round 1 (ECO_SDC_AFTER_PARASITICS=1),-1.038,-12.126,+0.054,,0 (router),,186 buffers / 418 delay cells / 225 resized; 1867 nets routed again; slow hold +0.128; runs/route_sixth.rst
 eco_timing_sixth_round2,412cb30,eco_timing round 2,-1.035,-3.541,+0.100,,0 (router),,27 buffers / 17 delay cells / 112 resized; 365 nets routed again in 11 min on 8 threads; worst path o21ai_1 into 385 fF across the west wall to packet bank 1's A_DIN[11]; runs/route_sixth.rst
 signoff_sixth_partial,326795f,6_final (eco_timing; CTS_BAND_TAPS=1),-0.758,-3.918,+0.075,0,,,signoff run on the sixth pass's final block without --record; first 30 minutes: slack (setup only) / clocks (clock slew 3 pins at typical; port skew passes) / electrical (50 slew and 149 capacitance misses at slow) / antenna (6 nets) open and 16 checks passed; hold met at every corner; the run had not ended; runs/route_sixth.rst
+eco_trial_b,1490b37,eco_timing round 1 on the sixth pass's final block (placement estimates; repair_design 10% margin; long-net repeaters; weak drivers; clock pins),-2.652,-216.138,+0.090,,0 (router),,stage's estimate +0.004 ns; 433 added / 57 resized; 1015 nets routed again; repair_design buffered 74 nets whose fanout excess is antenna diodes and the buffers went beyond an SRAM wall (fanout24968 buf_1 into 591 fF); stopped; runs/route_seventh.rst
+eco_trial_a_round1,7075031,eco_timing round 1 on the sixth pass's routed block (settings of eco_trial_b and ctrl_clk balance),-1.875,-20.875,+0.082,,0 (router),,stage's estimate +0.003 ns; 940 added / 266 resized; 2703 nets routed again; stopped after round 1; runs/route_seventh.rst
+eco_last_seventh,7075031,eco_last (one session on the sixth pass's final block: sizing; weak-driver / ctrl_clk balance / clock-pin buffers; hold),-0.146,-0.417,+0.090,,0 (router),,stage's estimate 0.000 ns; 197 added (145 buf_8 / 7 buf_4 / 45 delay cells) / 53 resized; 470 nets routed again in 21 min on 4 threads; antenna 9 -> 2 -> 1 -> 0 nets with 20 diodes; final report +0.107 / +0.090 ns (one extraction for both corners); runs/route_seventh.rst
+signoff_seventh,417e72f,6_final (eco_last; CTS_BAND_TAPS=1),-0.147,-0.431,+0.090,0,0 (drc check passes),1499980,recorded signoff run on the released layout: SIGNOFF FAIL with 25 passed; open slack (setup at slow only; 9 endpoints) and electrical (45 slew and 144 capacitance misses at slow); antenna (0 nets) and clocks (worst clock pin 87 ps at typical; port skew passes) failed only on their stale pending rows; 135.2 mW; 93 minutes on 8 threads beside other runs; runs/route_seventh.rst

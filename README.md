@@ -8,23 +8,23 @@ packets with the result of the check in their status. It is one flat block in IH
 
 ![Routed block, cells coloured by unit](runs/6_final.png)
 
-The picture is the released layout: the fourth pass's routed block (flow of 99ac9a3) after the timing ECO stage's two
-rounds and its antenna repair (scripts of 2768971; `make picture PICTURE_STAGE=6_final PICTURE_VARIANT=eco_timing`,
-`runs/eco_timing_rounds.rst`). SRAMs are dark grey, the three engines green and purple, mask and align cyan, the input
-stage blue, the dispatch pink (in band B east), the splice red, the register port and crossing orange, and other logic
-light grey.
-`runs/congestion_5_1_grt_fourth.png` is the congestion map of its global route (`make check-density`): no GCell over
-capacity.
+The picture is the released layout (flow variant `eco_last`, `make picture PICTURE_STAGE=6_final
+PICTURE_VARIANT=eco_last`). It keeps the fourth pass's placement, and its clock tree is the band tree
+(`CTS_BAND_TAPS=1`), a trunk up the spine with a tap for every band and side, so that no tree net crosses an SRAM pair.
+The routed block went through two rounds of the timing ECO stage and three of antenna repair (`runs/route_sixth.rst`),
+then through the last repairs (`make eco-last`, `runs/route_seventh.rst`). SRAMs are dark grey, the three engines
+green and purple, mask and align cyan, the input stage blue, the dispatch pink (in band B east), the splice red, the
+register port and crossing orange, and other logic light grey.
+`runs/congestion_5_1_grt_fourth.png` is the congestion map of the fourth pass's global route (`make check-density`):
+no GCell over capacity.
 
-**This design is not signed off.** The released layout keeps the fourth pass's placement, clock tree and routing, and
-the timing ECO stage then repairs it on the routed block with sign-off's parasitics, in two rounds that buffer long
-nets, size cells and add hold delay cells, followed by three rounds of antenna repair. The full `signoff` run on the
-result, in both modes at every corner, ends in SIGNOFF OPEN: 25 checks pass, routing, LVS, DRC and rtl among them, and
-the four that fail are listed open in `signoff/pending`. Setup misses by 0.572 ns at slow on 38 endpoints (met at
-typical and fast), hold by 0.046 ns at fast on one input-port path, 40 slew and 144 capacitance limits are broken at
-slow on long nets, 7 nets break the antenna rule, and the port skew is 0.921 ns against 0.5
-(`runs/eco_timing_rounds.rst`). Only SIGNOFF PASS would be signed off. Figures below are from the runs named, at the
-commit given.
+**This design is not signed off.** The recorded `signoff` run on the released layout, in both modes at every corner,
+ends in SIGNOFF FAIL with 25 checks passed, two open and two failed (`runs/route_seventh.rst`). Open, and listed in
+`signoff/pending`: setup misses by 0.147 ns at slow on 9 endpoints, in an engine's key schedule, and is met at typical
+and fast, and 45 slew and 144 capacitance limits are broken at slow on long nets. The antenna and clocks checks find
+nothing wrong on the layout (no antenna net, no clock pin over 150 ps, port skew within 0.5 ns) and failed only
+because the pending list of that run still held their rows, which are gone since. Hold is met at every corner. Only
+SIGNOFF PASS would be signed off. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
 
@@ -46,23 +46,24 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.572 ns worst setup slack on the released layout (38 of 21,527 endpoints miss, 3.7 ns in all), +1.53 ns at typical, +2.23 ns at fast; -0.971 ns on the fourth pass's release, -2.85 ns on the third pass | `signoff run` (signoff_fifth), `runs/eco_timing_rounds.rst`, 2768971; `runs/signoff_fourth.rst`, 99ac9a3 |
-| hold at every corner, 50 ps uncertainty | +0.151 ns at slow, +0.133 ns at typical, -0.046 ns at fast (1 endpoint, from the port `out_ready`) | `signoff run` (signoff_fifth), 2768971 |
-| port registers within 0.5 ns of the mean clock arrival | 0.921 ns at slow, 0.745 ns at typical, 0.617 ns at fast (90 to 91 of 482 port registers over); 0.833 ns on the fourth pass's release | `signoff run` (signoff_fifth), 2768971 |
-| clock budgets of the plan | `core_clk` spread 1.829 ns at slow (budget 0.71), `ctrl_clk` 0.865 ns (0.50), SRAM clocks 0.248 ns (0.20); mean insertion 2.951 ns (3.5); read at sign-off's capacitance scale. The band tree, not released, reads 0.654 ns at slow and 0.258 ns at fast on the sixth pass's routed block (`runs/route_sixth.rst`) | `make check-clocks`, 412cb30 |
-| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.934 ns on the released layout (0.524 ns at fast) | `make check-clocks`, 412cb30 |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_fifth), 2768971 |
-| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_fifth), 2768971 |
-| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_fifth), 2768971 |
-| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 89,591 placed cells on the released layout; the planned size in `doc/plan.rst` | `signoff run` (signoff_fifth), 2768971; `runs/synth_engine_count.rst`, 3a6430f |
-| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_fifth), 2768971; CI |
-| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.38% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 412cb30 |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.147 ns worst setup slack on the released layout (9 of 21,527 endpoints miss, 0.43 ns in all, an engine's key schedule), +1.39 ns at typical, +2.14 ns at fast; -0.758 ns before the last repairs, -0.572 ns on the fifth layout | `signoff run` (signoff_seventh), `runs/route_seventh.rst`, 417e72f |
+| hold at every corner, 50 ps uncertainty | +0.101 ns at slow, +0.111 ns at typical, +0.090 ns at fast | `signoff run` (signoff_seventh), 417e72f |
+| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (0.921 ns at slow on the fifth layout, before the band tree) | `signoff run` (signoff_seventh), 417e72f |
+| clock budgets of the plan | `core_clk` spread 0.676 ns at slow and 0.266 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.393 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.203 ns at slow (0.20, 3 ps over) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks`, 417e72f |
+| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.890 ns on the released layout (0.442 ns at fast) | `make check-clocks`, 417e72f |
+| clock pins at most 150 ps of slew at typical | 87 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_seventh), 417e72f |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_seventh), 417e72f |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_seventh), 417e72f |
+| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_seventh), 417e72f |
+| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 88,724 instances on the released layout; the planned size in `doc/plan.rst` | final report of `eco_last`, 417e72f; `runs/synth_engine_count.rst`, 3a6430f |
+| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_seventh), 417e72f; CI |
+| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.08% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 417e72f |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, `signoff run` (signoff_fifth), 2768971 |
-| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench, 2768971 |
-| static IR drop 3% per rail | 0.15% (1.85 mV) at 138.5 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_fifth), 2768971 |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.51 ns | `make check-scan`, `signoff run` (signoff_fifth), 2768971 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_fifth), 2768971 |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 417e72f; `signoff run` (signoff_seventh), 417e72f |
+| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_seventh), 417e72f |
+| static IR drop 3% per rail | 0.14% (1.66 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_seventh), 417e72f |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.22 ns | `make check-scan`, `signoff run` (signoff_seventh), 417e72f |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_seventh), 417e72f |
 | ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision; `make check-eco-counts` fails on ECO 1 and passes ECO 2 | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, 6924e41 (on the fourth pass's release) |
 | base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/eco_timing_rounds.rst`; the revision with both ECOs was built on the fourth pass's release and reads -26.46 ns of setup at slow, on an unbuffered net of 289 loads that ECO 1 copies from synthesis | `runs/eco_revision_trial.rst` |
 
@@ -75,34 +76,28 @@ Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.r
 routed netlist), coverage and mutants above their bars, equivalence, the `rtl` pairing of every register, crossings,
 IR drop, the scan chains with a buffer on every scan port, the constraints for the functional and shift modes, the
 frozen outline, global routing without overflow, detailed routing without violations, sign-off's routing, LVS and DRC
-checks, setup at typical and fast, hold at slow and typical, and the hand-off views of the released layout
-(`make views`, `runs/views_eco_timing.rst`). CI holds the sources, constraints and placed design to these on every
-landing.
+checks, antennas, clock slew and port skew, hold at every corner, setup at typical and fast, the `core_clk` and
+`ctrl_clk` budgets of the plan, and every SRAM input's setup and hold in `make report-sram`. CI holds the sources,
+constraints and placed design to these on every landing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: -0.572 ns at slow on 38 endpoints, met at typical and fast. The timing ECO stage now buffers long nets and
-  runs in two rounds, the second reading the extraction of the first's routing. What is left sits in mask and align's
-  parser, on gates of the smallest size that drive long nets. Repair before routing read the long nets too light: the
-  platform counts Metal5 at 0.086 fF/um, and the routed block extracts at 0.197 (`make fit-layer-rc`); the fitted
-  values are in `flow/scripts/layer_parasitics.tcl` (`LAYER_RC_FITTED`), not in the released pass
-  (`runs/route_fourth.rst`).
-- Hold: -0.046 ns at fast on one path from the input port `out_ready`. The stage read the port constraints before the
-  extraction and saw +0.09 ns there; `ECO_SDC_AFTER_PARASITICS` reads them after it, and the released layout was made
-  without it (`runs/eco_timing_rounds.rst`).
-- Electrical: 40 slew and 144 capacitance misses at slow on long nets (405 and 312 before the stage buffered).
-- Clocks: port skew 0.921 ns and the plan's clock budgets (spread 1.829 ns against 0.71). Eleven tree nets have their
-  driver and loads on two sides of an SRAM wall, which no layer crosses north to south, so their wires go round it.
-  The band tree (`CTS_BAND_TAPS=1`, a trunk up the spine with a tap for every band and side) has no such net. Taken
-  from the fourth pass's placement through detailed routing, the ECO stage and antenna repair as a sixth pass, it
-  meets the `core_clk` budgets on the final block (spread 0.677 ns at slow) and needs 435 hold delay cells instead of
-  1,064. Sign-off's first checks on it pass hold at every corner and port skew, and leave setup at -0.758 ns at slow,
-  3 clock pins over 150 ps, 50 slew and 149 capacitance misses and 6 antenna nets (`runs/route_sixth.rst`). Its full
-  run had not ended, so it is not released.
-- Antennas: 7 nets after `make eco-antenna`'s three rounds (724 before, 40 minutes).
-- SRAM pins: every input meets setup and hold in `make report-sram`, now read at sign-off's capacitance scale (A_ADDR
-  setup +0.099 ns at slow, A_DIN hold +0.151 ns at slow and +0.104 ns at fast); no input is launched from a register
-  beside its pin.
+- Setup: -0.147 ns at slow on 9 endpoints (0.43 ns in all), met at typical and fast. The worst path is engine 1's key
+  schedule (`round_key_q[31]` to `round_key_q[5]`). The last repairs took mask and align's parser paths, -0.758 ns on
+  the sixth pass, out of the list with a buffer after each gate of size 1 that drove a long wire
+  (`runs/route_seventh.rst`).
+- Electrical: 45 slew and 144 capacitance misses at slow, on long nets whose routes go round the SRAM walls (the worst
+  a buffer into 410 fF, then the dispatch's `done_bits` outputs at 0.35 to 0.40 pF). Buffering them on a placement
+  estimate put buffers beyond a wall and made setup worse once routed (-2.65 ns in one trial), so the last repairs
+  leave them.
+- Clock budgets: the SRAM clocks spread over 0.203 ns at slow against 0.20. The `core_clk` and `ctrl_clk` budgets are
+  met, `ctrl_clk` since the last repairs delay its free flops to the register port's gated stages (0.735 ns to
+  0.393 ns at slow).
+- Density: the regions stand at 67.4 to 75.6% on the released layout (mask and align 75.6%) against their 55 to 60%
+  targets, with no GCell over capacity at global route.
+- SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
+  +0.064 ns and A_DIN hold +0.101 ns at slow, the smallest).
+- The released layout's hand-off views: `make views` ran on the fifth layout (`runs/views_eco_timing.rst`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
 - The ECO revision was built on the fourth pass's release (`make eco-revision`) and has its own sign-off
   configuration, `signoff/ah_transform_eco.toml`. ECO 1 adds 778 cells there and ECO 2 366 more, against 400 each,
@@ -117,8 +112,8 @@ Open, each with its figure in `signoff/pending`:
 | R1 short packets | covered: workload 4,231 against 3,990, short lengths 3,803 against the stated 3,766 |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
-| R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.572 ns in mask and align's parser, on gates of the smallest size that drive long nets (`runs/eco_timing_rounds.rst`) |
-| R5 SRAM hold | the SRAM branch leads by 0.934 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast at sign-off's capacitance scale (A_DIN hold +0.151 ns at slow, +0.104 ns at fast) |
+| R4 engine loop | the released layout misses setup by 0.147 ns at slow on 9 endpoints, the worst in engine 1's key schedule (`round_key_q[31]` to `round_key_q[5]`, the round-key update of one cycle) (`runs/route_seventh.rst`) |
+| R5 SRAM hold | the SRAM branch leads by 0.890 ns at slow on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast at sign-off's capacitance scale (A_DIN hold +0.101 ns at slow, +0.118 ns at fast) |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
 | R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`) and 778 added on the released layout (`runs/eco_revision_trial.rst`); the spare-gate pool is not in the base |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
@@ -147,8 +142,8 @@ ECO-patch, exact-matching and ECO-limit checks. It took 20 to 25 minutes on 8 th
 | `make place-timing` | repair_design, detailed placement and setup repair at placement, with the worst slack by register group |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it; `CTS_BAND_TAPS=1` builds the band tree (`runs/clock_bands_trial.rst`) |
 | `make do-antenna` | diodes and detailed routing again on the routed block, `ANTENNA_ROUNDS` rounds (0 by default in this pass) under `ANTENNA_TIME_LIMIT`; `make do-route` runs it between routing and fill |
-| `make layout` | the released layout: the flow's GDS, then the timing ECO stage (`make eco-timing`: `ECO_TIMING_ROUNDS` rounds of buffering, sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it, each round in a session of its own), antenna repair on its block (`make eco-antenna`, `ECO_ANTENNA_ROUNDS` under `ECO_ANTENNA_TIME_LIMIT`) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; `FINAL_VARIANT=base` takes the flow's block instead |
-| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=eco_timing`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI) |
+| `make layout` | the released layout: the flow's GDS with the band tree, then the timing ECO stage (`make eco-timing`: `ECO_TIMING_ROUNDS` rounds of buffering, sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it, each round in a session of its own), antenna repair on its block (`make eco-antenna`, `ECO_ANTENNA_ROUNDS` under `ECO_ANTENNA_TIME_LIMIT`) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant, then the last repairs on that block (`make eco-last`: one more session with placement estimates for the nets it changes, a buffer after each weak driver on a failing path, the `ctrl_clk` balance, a buffer beside each clock pin over its slew, sizing and hold, then antennas and the final report), the `eco_last` variant; `FINAL_VARIANT=base` or `eco_timing` stops earlier |
+| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=eco_last`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI) |
 | `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
