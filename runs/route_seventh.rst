@@ -186,5 +186,5 @@ The run ended in 93 minutes, beside other runs::
 
 Its antenna and clocks checks each failed on one item only, "nothing fails under the pending row: remove the
 row", since the pending list still held their rows when the run began. The rows are gone since a251529, and a second
-full run from that commit (folder ``signoff_seventh_b``) had passed antenna and every check it had reached, all but
-routing and DRC, when these notes were written. The released layout's hand-off views were not rebuilt.
+full run from that commit (folder ``signoff_seventh_b``) had passed antenna, clocks and every other check it had
+reached, with slack and electrical open, when these notes were written; its routing and DRC checks had not reported. The released layout's hand-off views were not rebuilt.
