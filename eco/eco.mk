@@ -93,14 +93,16 @@ ECO_STAGES_2       = eco_2
 ECO_STAGES_both    = eco_1 eco_both
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
+ECO_REPAIR         ?= 1
 
-.PHONY: eco-apply eco-patch eco-final eco-report eco-layout test-eco-patch test-eco-exact
+.PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
 	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
@@ -117,6 +119,17 @@ eco-patch:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -E '^(STEP|cells added|scan:|registers of|proof:|check:|edited netlist)' $(ECO_LOGS)/eco_patch.log
+
+# The patch applied and placed on the start database, with setup on the placement estimate, without routing.
+eco-placed:
+	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
+	mkdir -p $(ECO_LOGS)
+	ECO_PLACED_TIMING=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
+	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
+	ECO_PREFIX=$(ECO_VARIANT) ECO_RESULTS=$(ECO_HOME)/placed ECO_WORK=$(ECO_HOME)/placed ECO_LIBS="$(COUNT_LIBS)" \
+	PYTHON_EXE=$(PYTHON_EXE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
+		> $(ECO_LOGS)/eco_placed.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_placed.log; exit 1; }
+	grep -E -A2 "^(STEP|cells|buffers|edited netlist|PLACED)" $(ECO_LOGS)/eco_placed.log
 
 # The final report writes no 6_final.sdc, and ECO 2 on ECO 1 starts from it.
 eco-final: $(SRAM_LIBS)

@@ -15,6 +15,23 @@ from count_cells import CountError  # noqa: E402
 LEAF_FANOUT = 8
 SCAN_PORTS = re.compile(r"^scan_out$")
 
+# Net limits for the ECO's own nets: the kit's fanout of 8 and each driver's max_capacitance in the Liberty (0.3 pF
+# on a size 1 cell, where the slow corner's slew comes near its limit of 2.5 ns). Buffers are sized, and new drivers
+# sized up where the family allows, to 0.05 pF for each unit of drive, which keeps the slew near 0.5 ns. Wire
+# capacitance is the flow's signal estimate on the minimum-spanning tree of the pins.
+DBU_PER_UM = 1000
+NET_FANOUT = 8
+CAP_PER_DRIVE = 0.05
+LARGEST_SIZE_UP = 4
+WIRE_CAP_PER_UM = 1.8e-4
+BUFFERS = ("sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16")
+LONG_WIRE_CAP = 0.03
+LONG_WIRE_RATIO = 2.5
+TIE_FANOUT = 8
+TIE_RADIUS_UM = 25
+FREED_BUFFER_RADIUS_UM = 30
+DONT_USE = {"sg13g2_lgcp_1", "sg13g2_sighold", "sg13g2_slgcp_1", "sg13g2_dfrbp_2"}
+
 
 # NETLISTS
 def database_names(design):
@@ -94,6 +111,71 @@ def mean(points):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
 
+def read_pin_capacitance(paths):
+    """Pin capacitance in pF, {cell: {pin: value}}, from the first Liberty file that defines the cell. An output pin
+    gives its max_capacitance."""
+    found = {}
+    for path in paths:
+        cell = None
+        pin = None
+        own = {}
+        with open(path) as handle:
+            for line in handle:
+                header = count_cells.CELL_HEADER.match(line)
+                if header:
+                    cell = header.group(1) if header.group(1) not in found else None
+                    if cell:
+                        own[cell] = {}
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                pin_match = re.match(r"^\s*pin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if pin_match:
+                    pin = pin_match.group(1)
+                    continue
+                value = re.match(r"^\s*(max_)?capacitance\s*:\s*([0-9.eE+-]+)", line)
+                if value and pin and (pin not in own[cell] or value.group(1)):
+                    own[cell][pin] = float(value.group(2))
+        for cell, pins in own.items():
+            found.setdefault(cell, pins)
+    return found
+
+
+def spanning_length(points):
+    """Length in um of the rectilinear minimum spanning tree of the points."""
+    points = [point for point in points if point is not None]
+    if len(points) < 2:
+        return 0.0
+    best = {index: abs(points[index][0] - points[0][0]) + abs(points[index][1] - points[0][1])
+            for index in range(1, len(points))}
+    total = 0
+    while best:
+        index = min(best, key=best.get)
+        total += best.pop(index)
+        x, y = points[index]
+        for other in best:
+            step = abs(points[other][0] - x) + abs(points[other][1] - y)
+            if step < best[other]:
+                best[other] = step
+    return total / DBU_PER_UM
+
+
+def drive(master):
+    found = re.search(r"_(\d+)$", master)
+    return int(found.group(1)) if found else 1
+
+
+def median(points):
+    """The point that minimizes the rectilinear distance to the points, coordinate by coordinate."""
+    points = [point for point in points if point is not None]
+    if not points:
+        return None
+    xs = sorted(point[0] for point in points)
+    ys = sorted(point[1] for point in points)
+    return (xs[(len(xs) - 1) // 2] + xs[len(xs) // 2]) // 2, (ys[(len(ys) - 1) // 2] + ys[len(ys) // 2]) // 2
+
+
 # THE ECO
 class Patch:
     def __init__(self, database, patched, liberty, locations, prefix, proof_limits):
@@ -141,6 +223,14 @@ class Patch:
         self.ties = []           # (cell, pin, value)
         self.rewired = []        # (database path, pin)
         self.place = {}
+        self.reused = {}         # patched path: database path of the freed cell that takes it
+        self.master_of = {}      # patched path: master, where a new cell is sized up for its load
+        self.buffer_cells = {}   # new buffer name: (master, place)
+        self.buffer_nets = 0
+        self.repeaters = 0
+        self.reused_buffers = []
+        self.reused_ties = []
+        self.tie_groups = []     # (value, place) of each new tie cell
 
     # NAMES
     def cell_name(self, path):
@@ -260,9 +350,11 @@ class Patch:
                 raise CountError(f"output port {name} changes: the ECO cannot redrive a port")
 
     # PLACEMENT
-    # New cells start at the mean place of what they connect to, found again a few times as chains of new cells
-    # settle.
-    def places(self):
+    # New cells start at the median place of what they connect to, found again a few times as chains of new cells
+    # settle. The median keeps a cell with one far connection among its near ones, so that a chain of new cells
+    # crosses a long distance once instead of in every stage.
+    def places(self, fixed=None):
+        fixed = fixed or {}
         neighbours = collections.defaultdict(list)
         for path in self.added_order:
             for pin, (direction, nets) in self.new["cells"][path][2].items():
@@ -273,7 +365,7 @@ class Patch:
                 else:
                     for load, _ in self.new_loads(nets[0]):
                         neighbours[path].append(("cell", load))
-        place = {path: None for path in self.added_order}
+        place = {path: fixed.get(path) for path in self.added_order}
 
         def where(item):
             kind, what = item
@@ -292,7 +384,8 @@ class Patch:
 
         for _ in range(8):
             for path in self.added_order:
-                place[path] = mean([where(item) for item in neighbours[path]]) or place[path]
+                if path not in fixed:
+                    place[path] = median([where(item) for item in neighbours[path]]) or place[path]
         fallback = mean([self.locations.get(old) for old, _, _ in self.rewired])
         for path in self.added_order:
             if place[path] is None:
@@ -432,6 +525,255 @@ class Patch:
                         work.append(source)
         self.removed = removed
 
+    # FREED CELLS
+    # A new logic cell takes the place of a removed cell of the same master where one is free, nearest first, and
+    # then of a cell of the same function and at least its drive. The freed cell stays where it stands and only its
+    # pins are connected again, as a spare cell would be.
+    def reuse(self):
+        cells = self.db["cells"]
+        freed = collections.defaultdict(list)
+        for path in self.removed:
+            freed[count_cells.base_type(cells[path][0])].append(path)
+        wanted = [path for path in self.added_order if path not in self.new_sim["anchors"]]
+        taken = set()
+        for same_master in (True, False):
+            pairs = []
+            for path in wanted:
+                if path in self.reused:
+                    continue
+                kind, unit, pins = self.new["cells"][path]
+                for old in freed.get(count_cells.base_type(kind), []):
+                    if old in taken or set(cells[old][2]) != set(pins):
+                        continue
+                    if (cells[old][0] == kind) != same_master or drive(cells[old][0]) < drive(kind):
+                        continue
+                    pairs.append((distance(self.place[path], self.locations.get(old)), path, old))
+            for _, path, old in sorted(pairs):
+                if path not in self.reused and old not in taken:
+                    self.reused[path] = old
+                    taken.add(old)
+        self.path_of = {name: path for path, name in self.added.items()}
+        names = {self.added[path]: old for path, old in self.reused.items()}
+        self.connections = [(("db", names[cell[1]]) if cell[0] == "new" and cell[1] in names else cell, pin, net)
+                            for cell, pin, net in self.connections]
+        self.removed = [path for path in self.removed if path not in taken]
+        self.places({path: self.locations.get(old) for path, old in self.reused.items()})
+
+    # TIES
+    # New registers close together share a tie cell, and a tie cell that the patch frees serves first.
+    def share_ties(self):
+        cells = self.db["cells"]
+        groups = []
+        for path in self.removed:
+            value = constant_of(cells[path][0], self.liberty)
+            if value is not None:
+                output = [nets[0] for direction, nets in cells[path][2].values() if direction == "output"][0]
+                groups.append({"value": value, "place": self.locations.get(path), "members": [], "cell": path,
+                               "net": output})
+        ties = [(cell, pin, value, self.cell_place(cell) or near) for cell, pin, value, near in self.ties]
+        for cell, pin, value, near in sorted(ties, key=lambda tie: (tie[2], tie[3] or (0, 0))):
+            room = [group for group in groups if group["value"] == value and len(group["members"]) < TIE_FANOUT
+                    and distance(group["place"], near) <= TIE_RADIUS_UM * DBU_PER_UM]
+            if room:
+                group = min(room, key=lambda group: distance(group["place"], near))
+            else:
+                group = {"value": value, "place": near, "members": [], "cell": None}
+                groups.append(group)
+            group["members"].append((cell, pin, near))
+        for group in groups:
+            if not group["members"]:
+                continue
+            if group["cell"]:
+                self.removed.remove(group["cell"])
+                self.reused_ties.append(group["cell"])
+                target = ("db", group["net"])
+            else:
+                target = ("tie", len(self.tie_groups))
+                self.tie_groups.append((group["value"], mean([near for _, _, near in group["members"]])))
+            for cell, pin, _ in group["members"]:
+                self.connections.append((cell, pin, target))
+
+    # BUFFERS
+    # Every net that the ECO drives, and every net of the base that it loads anew, is held to the fanout of 8 and to
+    # CAP_PER_DRIVE of its driver on the estimate. Loads over that go behind buffers placed at the middle of each
+    # group, a freed buffer of the base where one is close enough. A new driver is sized up before a tree is built.
+    # Nets of the base keep their own loads and driver.
+    def master(self, cell):
+        kind, name = cell
+        if kind == "db":
+            return self.db["cells"][name][0]
+        if name in self.buffer_cells:
+            return self.buffer_cells[name][0]
+        path = self.path_of[name]
+        return self.master_of.get(path, self.new["cells"][path][0].replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq"))
+
+    def cell_place(self, cell):
+        kind, name = cell
+        if kind == "db":
+            return self.locations.get(name)
+        if name in self.buffer_cells:
+            return self.buffer_cells[name][1]
+        return self.place.get(self.path_of[name])
+
+    def estimate(self, driver, items):
+        return sum(cap for _, _, cap in items) + WIRE_CAP_PER_UM * spanning_length(
+            [driver] + [place for _, place, _ in items])
+
+    def family(self, kind):
+        """Masters of the same function as a new cell, weakest first."""
+        pins = set(self.pin_caps.get(kind, {}))
+        masters = [master for master in self.liberty if master.startswith("sg13g2_") and master not in DONT_USE
+                   and count_cells.base_type(master) == count_cells.base_type(kind)
+                   and set(self.pin_caps.get(master, {})) == pins and drive(master) <= LARGEST_SIZE_UP
+                   and self.liberty[master][1] == self.liberty[kind][1]]
+        return sorted(masters, key=drive) or [kind]
+
+    def max_load(self, master):
+        outputs = self.liberty.get(master, (False, {}))[1]
+        limits = [self.pin_caps.get(master, {}).get(pin) for pin in outputs]
+        limits = [limit for limit in limits if limit]
+        return min(limits) if limits else CAP_PER_DRIVE * drive(master)
+
+    def groups(self, items, count):
+        """count groups of the items, split across the longer side of their box in proportion."""
+        if count <= 1 or len(items) <= 1:
+            return [items]
+        xs = [place[0] for _, place, _ in items if place]
+        ys = [place[1] for _, place, _ in items if place]
+        axis = 0 if (max(xs, default=0) - min(xs, default=0)) >= (max(ys, default=0) - min(ys, default=0)) else 1
+        ordered = sorted(items, key=lambda item: (item[1] or (0, 0))[axis])
+        first = count // 2
+        cut = max(1, min(len(ordered) - 1, round(len(ordered) * first / count)))
+        return self.groups(ordered[:cut], first) + self.groups(ordered[cut:], count - first)
+
+    def fitting_groups(self, items):
+        work = self.groups(items, math.ceil(len(items) / NET_FANOUT))
+        done = []
+        limit = CAP_PER_DRIVE * drive(BUFFERS[-1])
+        while work:
+            group = work.pop()
+            centre = mean([place for _, place, _ in group])
+            if len(group) > 1 and (len(group) > NET_FANOUT or self.estimate(centre, group) > limit):
+                work += self.groups(group, 2)
+            else:
+                done.append(group)
+        return done
+
+    def new_buffer(self, group, freed, at=None):
+        centre = at or mean([place for _, place, _ in group])
+        load = self.estimate(centre, group)
+        near = [path for path in freed if distance(self.locations.get(path), centre)
+                <= FREED_BUFFER_RADIUS_UM * DBU_PER_UM
+                and CAP_PER_DRIVE * drive(self.db["cells"][path][0]) >= load]
+        net = f"{self.prefix}_buffer_net_{len(self.buffer_net_names)}"
+        self.buffer_net_names.append(net)
+        if near:
+            path = min(near, key=lambda path: distance(self.locations.get(path), centre))
+            freed.remove(path)
+            self.reused_buffers.append(path)
+            self.removed.remove(path)
+            cell = ("db", path)
+            master = self.db["cells"][path][0]
+            centre = self.locations.get(path)
+        else:
+            master = next((master for master in BUFFERS if CAP_PER_DRIVE * drive(master) >= load), BUFFERS[-1])
+            name = f"{self.prefix}_buffer_{len(self.buffer_cells)}"
+            self.buffer_cells[name] = (master, centre)
+            cell = ("new", name)
+        self.connections.append((cell, "X", ("new", net)))
+        for item, _, _ in group:
+            self.attach(item, ("new", net))
+        return (("cell", cell), centre, self.pin_caps.get(master, {}).get("A", 0.0))
+
+    def attach(self, item, net):
+        kind, what = item
+        if kind == "load":
+            cell, pin, _ = self.connections[what]
+            self.connections[what] = (cell, pin, net)
+        else:
+            self.connections.append((what, "A", net))
+
+    def tree(self, driver, fanout, cap, items, freed):
+        """Buffers in front of the items until the driver sees at most fanout loads and cap pF. Returns the items
+        that the driver then sees."""
+        while len(items) > 1:
+            if len(items) <= fanout and self.estimate(driver, items) <= cap:
+                break
+            groups = self.fitting_groups(items)
+            if len(groups) >= len(items):
+                break
+            items = [self.new_buffer(group, freed) for group in groups]
+        return items
+
+    def buffer(self):
+        cells = self.db["cells"]
+        self.buffer_net_names = []
+        freed = [path for path in self.removed if count_cells.base_type(cells[path][0]) == "buf"]
+        reconnected = {(cell[1], pin) for cell, pin, _ in self.connections if cell[0] == "db"}
+        removed = set(self.removed)
+        drivers = {}
+        loads = collections.defaultdict(list)
+        for index, (cell, pin, net) in enumerate(self.connections):
+            if net[0] == "tie":
+                continue
+            if pin in self.liberty[self.master(cell)][1]:
+                drivers[net] = cell
+            elif pin != "CLK":
+                caps = self.pin_caps.get(self.master(cell), {})
+                loads[net].append((("load", index), self.cell_place(cell), caps.get(pin, 0.0)))
+
+        for net, items in sorted(loads.items()):
+            if net[0] == "new":
+                driver = drivers[net]
+                place = self.cell_place(driver)
+                base_items = []
+                masters = [self.master(driver)]
+                path = self.path_of.get(driver[1]) if driver[0] == "new" else None
+                if path is not None and driver[1] not in self.buffer_cells:
+                    masters = self.family(masters[0])
+                    masters = [master for master in masters if drive(master) >= drive(self.master(driver))]
+            else:
+                found = self.db_sim["drivers"].get(net[1])
+                if found is None or found[0] != "port" and found[0] in self.db_sim["anchors"] and \
+                        "GCLK" in cells[found[0]][2]:
+                    continue
+                if found[0] == "port":
+                    place = self.locations.get(self.port_label(found[1], found[2]))
+                    masters = ["sg13g2_buf_4"]
+                else:
+                    place = self.locations.get(found[0])
+                    masters = [cells[found[0]][0]]
+                base_items = [(None, self.locations.get(path), self.pin_caps.get(cells[path][0], {}).get(pin, 0.0))
+                              for path, pin in self.db_loads.get(net[1], [])
+                              if path not in removed and (path, pin) not in reconnected]
+                if len(items) < 2:
+                    continue
+            limit = self.max_load(masters[-1])
+            if len(base_items) + len(items) > NET_FANOUT or self.estimate(place, base_items + items) > limit:
+                fanout = max(1, NET_FANOUT - len(base_items))
+                cap = max(limit - self.estimate(place, base_items), 0.0) if base_items else limit
+                count = len(self.buffer_cells) + len(self.reused_buffers)
+                items = self.tree(place, fanout, cap, items, freed)
+                if len(self.buffer_cells) + len(self.reused_buffers) > count:
+                    self.buffer_nets += 1
+
+            # A long wire from a driver that cannot be sized for it gets a buffer beside the driver.
+            load = self.estimate(place, items)
+            if net[0] == "new":
+                long_wire = LONG_WIRE_RATIO * CAP_PER_DRIVE * drive(masters[-1]) < load
+            else:
+                long_wire = found[0] != "port" and load - sum(cap for _, _, cap in items) > LONG_WIRE_CAP
+            if long_wire:
+                items = [self.new_buffer(items, freed, at=place)]
+                self.repeaters += 1
+                load = self.estimate(place, items)
+            for item, _, _ in items:
+                if item[0] == "cell":
+                    self.attach(item, net)
+            if len(masters) > 1:
+                self.master_of[path] = next((master for master in masters if CAP_PER_DRIVE * drive(master) >= load),
+                                            masters[-1])
+
     # CHECK
     # The edited database netlist is simulated and proved again, and every register input and output port must now
     # compute what the patched netlist computes.
@@ -441,21 +783,23 @@ class Patch:
         anchors = dict(self.db_sim["anchors"])
         names = {}
         for path in self.added_order:
+            if path in self.reused:
+                continue
             kind, unit, pins = self.new["cells"][path]
-            master = kind.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")
+            master = self.master(("new", self.added[path]))
             cells["new:" + self.added[path]] = (master, unit, {})
             names[self.added[path]] = "new:" + self.added[path]
             if path in self.new_sim["anchors"]:
                 anchors["new:" + self.added[path]] = self.new_sim["anchors"][path]
-        connections = list(self.connections)
-        for index, (cell, pin, value, near) in enumerate(self.ties):
-            tie = f"new:tie_{index}"
-            cells[tie] = ("sg13g2_tiehi" if value == "1" else "sg13g2_tielo", "top",
-                          {("L_HI" if value == "1" else "L_LO"): ("output", [f"tie:{index}"])})
-            connections.append((cell, pin, ("tienet", f"tie:{index}")))
-        for cell, pin, (kind, net) in connections:
+        for name, (master, place) in self.buffer_cells.items():
+            cells["new:" + name] = (master, "top", {})
+            names[name] = "new:" + name
+        for index, (value, place) in enumerate(self.tie_groups):
+            cells[f"new:tie_{index}"] = ("sg13g2_tiehi" if value == "1" else "sg13g2_tielo", "top",
+                                         {("L_HI" if value == "1" else "L_LO"): ("output", [f"tie:{index}"])})
+        for cell, pin, (kind, net) in self.connections:
             key = cell[1] if cell[0] == "db" else names[cell[1]]
-            net_id = net if kind in ("db", "tienet") else "new:" + net
+            net_id = {"db": net, "tie": f"tie:{net}"}.get(kind, "new:" + str(net))
             master = cells[key][0]
             direction = "output" if pin in self.liberty[master][1] else "input"
             cells[key][2][pin] = (direction, [net_id])
@@ -520,21 +864,37 @@ def main():
         figures = count_cells.match_exactly({"database": database, "patched": patched}, liberty, args.work, "proof",
                                             *limits)
         patch = Patch(database, patched, liberty, read_locations(args.locations), args.prefix, limits)
+        patch.pin_caps = read_pin_capacitance(args.liberty)
         patch.build()
         patch.places()
         patch.wire()
         patch.clocks()
         patch.scan()
         patch.sweep()
+        patch.reuse()
+        patch.share_ties()
+        patch.buffer()
         wrong, extra = patch.check(*patch.edited_netlist(), args.work)
     except CountError as error:
         print(f"eco_patch: ERROR {error}", file=sys.stderr)
         return 2
 
-    kinds = collections.Counter(count_cells.base_type(patched["cells"][path][0]) for path in patch.added_order)
-    print(f"cells added {len(patch.added_order) + len(patch.ties)} ({len(patch.ties)} ties), "
-          f"removed {len(patch.removed)}, register pins rewired {len(patch.rewired)}")
+    placed = [path for path in patch.added_order if path not in patch.reused]
+    added = len(placed) + len(patch.buffer_cells) + len(patch.tie_groups)
+    kinds = collections.Counter(count_cells.base_type(patch.master(("new", patch.added[path]))) for path in placed)
+    kinds.update(count_cells.base_type(master) for master, _ in patch.buffer_cells.values())
+    reused = collections.Counter(count_cells.base_type(database["cells"][old][0])
+                                 for old in list(patch.reused.values()) + patch.reused_buffers + patch.reused_ties)
+    print(f"cells added {added} ({len(patch.tie_groups)} ties), removed {len(patch.removed)}, "
+          f"register pins rewired {len(patch.rewired)}")
     print("added by type: " + ", ".join(f"{kind} {count}" for kind, count in kinds.most_common()))
+    print(f"cells reused {sum(reused.values())} (freed base cells rewired in place): "
+          + ", ".join(f"{kind} {count}" for kind, count in reused.most_common()))
+    sized = sum(1 for path, master in patch.master_of.items()
+                if drive(master) > drive(patched["cells"][path][0]))
+    print(f"buffers added {len(patch.buffer_cells)}, {patch.repeaters} of them beside the driver of a long wire and the "
+          f"rest in trees on {patch.buffer_nets} nets, freed buffers reused "
+          f"{len(patch.reused_buffers)}, new cells sized up {sized}, tie requests {len(patch.ties)}")
     for group, after in patch.chain_links:
         print(f"scan: {' '.join(patch.added[path] for path in group)} ahead of {after}")
     if extra:
@@ -559,16 +919,20 @@ def main():
             kind, name = item
             return real.get(name, name) if kind in ("db",) and name.startswith("#") else name
 
-        for path in patch.added_order:
-            kind = patched["cells"][path][0]
-            master = kind.replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")
-            tcl("cell", patch.added[path], master, *patch.place[path])
+        for path in placed:
+            tcl("cell", patch.added[path], patch.master(("new", patch.added[path])), *patch.place[path])
+        for name, (master, place) in patch.buffer_cells.items():
+            tcl("cell", name, master, *place)
         for (path, pin), net in patch.new_nets.items():
             tcl("net", net)
+        for net in patch.buffer_net_names:
+            tcl("net", net)
+        for index, (value, place) in enumerate(patch.tie_groups):
+            tcl("tie", index, value, *(place or (0, 0)))
         for cell, pin, net in patch.connections:
+            if net[0] == "tie":
+                net = ("new", f"{patch.prefix}_tie_net_{net[1]}")
             tcl("connect", name_of(cell), pin, name_of(net))
-        for cell, pin, value, near in patch.ties:
-            tcl("tie", name_of(cell), pin, value, *(near or (0, 0)))
         for path in patch.removed:
             tcl("remove", path)
     return 0

@@ -189,17 +189,13 @@ timed "edit netlist" {
         $iterm connect [find $nets $net_name]
       }
       tie {
-        lassign $arguments name pin value x y
+        lassign $arguments index value x y
         set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-        set tie [odb::dbInst_create $block [$db findMaster $master] "$::env(ECO_PREFIX)_tie_$ties"]
+        set tie [odb::dbInst_create $block [$db findMaster $master] "$::env(ECO_PREFIX)_tie_$index"]
         place_at $tie $x $y
-        set net [odb::dbNet_create $block "$::env(ECO_PREFIX)_tie_net_$ties"]
+        set net [odb::dbNet_create $block "$::env(ECO_PREFIX)_tie_net_$index"]
         [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
-        set iterm [[find $insts $name] findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-        }
-        $iterm connect $net
+        dict set nets "$::env(ECO_PREFIX)_tie_net_$index" $net
         incr ties
       }
       remove {
@@ -227,6 +223,46 @@ timed "edit netlist" {
   }
   puts "Nets left without pins and removed: $dropped"
   global_connect
+}
+
+# TIMING OF THE NEW LOGIC
+# The ECO's own cells are sized for setup on the placement estimate, with every cell and net of the start database
+# held as it is. The patch builder has buffered the new nets already. Buffering and pin swaps are left out, since
+# they disconnect pins from nets of the start database, which the resizer refuses on a held net (ODB-0372). The
+# constraints are the functional mode's, as in make eco-report.
+proc read_timing {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_TIMING_SDC)
+  set_propagated_clock [all_clocks]
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.80E-04 * 1.12}]
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * 1.12}]
+  estimate_parasitics -placement
+}
+
+if {$::env(ECO_REPAIR)} {
+  timed "repair new logic" {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells_before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    foreach net [$block getNets] {
+      if {[dict exists $nets_before [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    read_timing
+    puts "Setup before the repair of the new logic: [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+    repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_last_gasp \
+      -repair_tns 100
+    puts "Setup after it: [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+  }
 }
 
 # CHECK OF THE EDITED NETLIST
@@ -260,6 +296,20 @@ timed "detailed placement" {
     $inst setPlacementStatus PLACED
   }
   check_placement
+}
+
+# PLACED TIMING
+# A dry run to the placed edits (make eco-placed) reads setup at slow on the placement estimate, with the wire
+# capacitance scaled as sign-off scales its extraction, and stops there.
+if {[info exists ::env(ECO_PLACED_TIMING)]} {
+  read_timing
+  puts "PLACED setup"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -format end -group_path_count 20
+  report_checks -path_delay max -fields {slew cap fanout}
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  exit
 }
 
 # CHANGES

@@ -50,11 +50,14 @@ expect timeout.txt "the proof did not finish, so no net counts as equal"
 expect timeout.txt "proved equal to a net of the other netlist, 102 not"
 
 # The patch builder rewires hit_q, where the patterns alone would leave base.v as it is. The check that eco_apply.tcl
-# makes of its edited database must therefore refuse base.v.
+# makes of its edited database must therefore refuse base.v. The two AND4 cells of the old decode are freed and take
+# the new one's, so only the inverter of q[0] is added.
 patch "$1" base.v patch || { echo "FAIL the patch did not run"; failed=1; }
-expect patch.txt "cells added 3 (0 ties), removed 2, register pins rewired 1"
+expect patch.txt "cells added 1 (0 ties), removed 0, register pins rewired 1"
+expect patch.txt "cells reused 2 (freed base cells rewired in place): and4 2"
 expect patch.edits "{connect} {hit_q\$_DFF_P_} {D} {test_net_1}"
 expect patch.edits "{connect} {test_cell_2} {A} {q[0]}"
+expect patch.edits "{connect} {_d0} {D} {test_net_2}"
 if grep -qF "cells added 0 (0 ties), removed 0, register pins rewired 0" "$work/patch.txt"; then
   echo "FAIL base.v: the old decode of hit_q was taken as the patched one"
   failed=1

@@ -11,7 +11,7 @@ failed=0
 
 patch() {
   "${PYTHON_EXE:-python3}" "$root/eco/eco_patch.py" --liberty "$1" --database "$here/$2" \
-    --locations "$here/locations.txt" --patched "$3" --prefix test --work "$work/$4" --edits "$work/$4.edits" \
+    --locations "$here/${5:-locations.txt}" --patched "$3" --prefix test --work "$work/$4" --edits "$work/$4.edits" \
     > "$work/$4.txt" 2>&1
 }
 
@@ -70,6 +70,42 @@ if patch "$1" edited.v "$here/patched_port.v" no_port; then
   failed=1
 else
   expect no_port.txt "eco_patch: ERROR the database has no input port e"
+fi
+
+# A freed cell of the same master: second_q now reads a NAND2 of c and third_q, and the NAND2 _5_ that the change
+# frees takes it where it stands, so only the inverter _6_ goes and no NAND2 is added.
+patch "$1" database.v "$here/patched_reuse.v" reuse || { echo "FAIL the patch with a freed NAND2 did not run"; failed=1; }
+expect reuse.txt "cells added 2 (1 ties), removed 1, register pins rewired 1"
+expect reuse.txt "cells reused 1 (freed base cells rewired in place): nand2 1"
+expect reuse.edits "{connect} {_5_} {B} {test_net_0}"
+expect reuse.edits "{connect} {second_q\$_DFF_P_} {D} {test_net_1}"
+expect reuse.edits "{remove} {_6_}"
+if grep -qE "^\{remove\} \{_5_\}|^\{cell\} \{[^}]*\} \{sg13g2_nand2" "$work/reuse.edits"; then
+  echo "FAIL reuse.edits: the freed NAND2 was removed and a new one added"
+  failed=1
+fi
+patch "$1" edited_reuse.v "$here/patched_reuse.v" edited_reuse || { echo "FAIL edited_reuse.v did not run"; failed=1; }
+expect edited_reuse.txt "cells added 0 (0 ties), removed 0, register pins rewired 0"
+
+# A new net of ten loads: the NAND3 drives two buffers, one for each group of five registers, and the scan enable,
+# which three new registers join on a net that already has ten loads, gets one buffer for them. s_q[0] and s_q[2]
+# stand together and share one tie cell.
+patch "$1" database_fanout.v "$here/patched_fanout.v" fanout locations_fanout.txt \
+  || { echo "FAIL the patch with a ten-load net did not run"; failed=1; }
+expect fanout.txt "cells added 9 (2 ties), removed 0, register pins rewired 10"
+expect fanout.txt "buffers added 3, 0 of them beside the driver of a long wire and the rest in trees on 2 nets"
+expect fanout.txt "edited netlist: every register input and output port as in the patched netlist"
+expect fanout.edits "{connect} {r_q[0]\$_DFF_P_} {D} {test_buffer_net_2}"
+expect fanout.edits "{connect} {r_q[9]\$_DFF_P_} {D} {test_buffer_net_1}"
+expect fanout.edits "{connect} {test_buffer_1} {A} {test_net_3}"
+expect fanout.edits "{connect} {s_q[2]\$_DFF_P_} {RESET_B} {test_tie_net_1}"
+expect fanout.edits "{connect} {s_q[0]\$_DFF_P_} {RESET_B} {test_tie_net_1}"
+loads=$(grep -c "^{connect} {[^}]*} {[A-Z]*} {test_net_3}$" "$work/fanout.edits")
+if [ "$loads" -ne 3 ]; then
+  echo "FAIL fanout.edits: test_net_3 has $loads pins, not its driver and two buffers"
+  failed=1
+else
+  echo "pass fanout.edits: test_net_3 has its driver and two buffers"
 fi
 
 exit $failed

@@ -1,0 +1,26 @@
+module ah_transform (clk, a, b, scan_en, scan_in, scan_out);
+  input clk;
+  input a;
+  input b;
+  input scan_en;
+  input scan_in;
+  output scan_out;
+  wire [9:0] q;
+  wire [2:0] s;
+  wire n;
+  sg13g2_dfrbpq_1 \s_q[0]$_DFF_P_ (.CLK(clk), .D(a), .RESET_B(1'b1), .Q(s[0]));
+  sg13g2_dfrbpq_1 \s_q[1]$_DFF_P_ (.CLK(clk), .D(b), .RESET_B(1'b1), .Q(s[1]));
+  sg13g2_dfrbpq_1 \s_q[2]$_DFF_P_ (.CLK(clk), .D(a), .RESET_B(1'b1), .Q(s[2]));
+  sg13g2_nand3_1 _1_ (.A(s[0]), .B(s[1]), .C(s[2]), .Y(n));
+  sg13g2_dfrbpq_1 \r_q[0]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[0]));
+  sg13g2_dfrbpq_1 \r_q[1]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[1]));
+  sg13g2_dfrbpq_1 \r_q[2]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[2]));
+  sg13g2_dfrbpq_1 \r_q[3]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[3]));
+  sg13g2_dfrbpq_1 \r_q[4]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[4]));
+  sg13g2_dfrbpq_1 \r_q[5]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[5]));
+  sg13g2_dfrbpq_1 \r_q[6]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[6]));
+  sg13g2_dfrbpq_1 \r_q[7]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[7]));
+  sg13g2_dfrbpq_1 \r_q[8]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[8]));
+  sg13g2_dfrbpq_1 \r_q[9]$_DFF_P_ (.CLK(clk), .D(n), .RESET_B(1'b1), .Q(q[9]));
+  sg13g2_tielo _2_ (.L_LO(scan_out));
+endmodule

@@ -1,0 +1,24 @@
+module ah_transform (clk, a, b, c, scan_en, scan_in, scan_out, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input scan_en;
+  input scan_in;
+  output scan_out;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire q1;
+  wire q2;
+  wire q3;
+  sg13g2_nand2_1 _7_ (.A(b), .B(a), .Y(n3));
+  sg13g2_buf_1 _8_ (.A(n3), .X(n1));
+  sg13g2_dfrbpq_1 \first_q$_DFFE_PP_ (.CLK(clk), .D(n1), .RESET_B(1'b1), .Q(q1));
+  sg13g2_nand2_1 _9_ (.A(c), .B(q3), .Y(n2));
+  sg13g2_dfrbpq_1 \second_q$_DFF_P_ (.CLK(clk), .D(n2), .RESET_B(1'b1), .Q(q2));
+  sg13g2_dfrbpq_1 \third_q$_DFF_P_ (.CLK(clk), .D(a), .RESET_B(1'b1), .Q(q3));
+  sg13g2_xor2_1 _10_ (.A(q2), .B(q1), .X(y));
+  sg13g2_tielo _11_ (.L_LO(scan_out));
+endmodule
