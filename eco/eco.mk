@@ -61,13 +61,14 @@ test-eco-count:
 # Verilator as the sign-off command builds the top-level bench, with the kit's SRAM model. ECO_RUNS lists the runs.
 KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_BENCH = $(ECO_HOME)/bench
+ECO_BENCH_JOBS ?= 2
 ECO_RUNS ?= +test=model;+test=egress +seed=11;+test=ingress +seed=12;+test=registers +seed=13;+test=reset_core +seed=14;+test=reset_ctrl +seed=15;+test=reset_both +seed=16;+test=workload +seed=17;+test=long_short +seed=18;+test=short +seed=19;+test=capacity +seed=20;+test=queue +seed=21
 
 eco-bench: eco-source
 	rm -rf $(ECO_BENCH)
 	mkdir -p $(ECO_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 2 --x-initial unique --x-assign unique \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j $(ECO_BENCH_JOBS) --x-initial unique --x-assign unique \
 		--Mdir $(ECO_BENCH)/obj --top-module ah_transform_tb -o bench \
 		$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 		$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -109,6 +110,23 @@ eco-apply:
 		$(ECO_LOGS)/eco_apply.log
 	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
 		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
+
+# Violations that the router leaves after its last round: their nets, and every net on a cell within
+# ECO_REROUTE_HALO_UM of them, are routed again on the written database, before eco-final. The newest router report
+# counts.
+ECO_REROUTE_HALO_UM ?= 5
+.PHONY: eco-reroute
+eco-reroute:
+	report=$$(ls -t $(ECO_RESULTS)/5_route_drc_eco*.rpt | head -n 1); \
+	if grep -q '^violation type' $$report; then \
+		ECO_RESULTS=$(ECO_RESULTS) ECO_DRC_REPORT=$$report ECO_REROUTE_HALO_UM=$(ECO_REROUTE_HALO_UM) \
+		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+			flow/scripts/eco_reroute.tcl > $(ECO_LOGS)/eco_reroute.log 2>&1 \
+			|| { tail -n 30 $(ECO_LOGS)/eco_reroute.log; exit 1; }; \
+		grep -E '^(STEP|Violations|Nets routed|Router violations|Antenna)' $(ECO_LOGS)/eco_reroute.log; \
+	else \
+		echo "no router violations in $$report"; \
+	fi
 
 # The patch alone, worked out on the start database without changing it.
 eco-patch:
