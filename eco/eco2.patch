@@ -241,7 +241,48 @@ diff -u a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
 diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
 --- a/tb/ah_transform_tb.sv
 +++ b/tb/ah_transform_tb.sv
-@@ -1463,7 +1463,9 @@ module ah_transform_tb;
+@@ -308,6 +308,8 @@ module ah_transform_tb;
+       return {bytes, random_bytes(length - 2)};
+     endfunction
+ 
++    bit unlisted_option;       // the last normal packet has an IPv4 option that RFC 4302 does not list
++
+     function automatic int unknown_ipv4_option_type();
+       int option_type;
+       do option_type = $urandom_range(2, 255);
+@@ -359,6 +361,8 @@ module ah_transform_tb;
+         end else begin
+           if (!ah_model::ipv4_option_kept(8'(option_type)))
+             for (int i = 2; i < length; i++) mutable_positions.push_back(20 + options.size() + i);
++          if (!ah_model::ipv4_option_kept(8'(option_type)) && !ah_model::ipv4_option_listed(8'(option_type)))
++            unlisted_option = 1;
+           options = {options, ipv4_option(option_type, length)};
+         end
+       end
+@@ -491,6 +495,7 @@ module ah_transform_tb;
+       int          header_end;
+       int          ah_position;
+       clear_marks();
++      unlisted_option = 0;
+       if (kind < 0) kind = $urandom_range(0, 6);
+       case (kind)
+         0: begin
+@@ -591,10 +596,13 @@ module ah_transform_tb;
+     send_queue.push_back(packet);
+   endfunction
+ 
++  // While CONTROL bit 0 is set, an ordinary packet with an unlisted IPv4 option goes to the CPU path.
+   function automatic void send_normal(int sa, bit egress, sign_t how = SIGN_GOOD);
+     bench_packet packet = build.normal_packet(sa, egress);
++    int          wanted = egress ? STATUS_EGRESS : (how == SIGN_GOOD) ? STATUS_MATCH : STATUS_MISMATCH;
++    if (ah_model::options_to_cpu && build.unlisted_option) wanted = STATUS_NOT_HANDLED;
+     sign_packet(packet, how);
+-    check_intent(packet, egress ? STATUS_EGRESS : (how == SIGN_GOOD) ? STATUS_MATCH : STATUS_MISMATCH);
++    check_intent(packet, wanted);
+     send(packet);
+   endfunction
+ 
+@@ -1556,7 +1564,9 @@ module ah_transform_tb;
      expect_register(ADDRESS_ID | 16'h3, ID_VALUE, "ID with address bits 1:0 set");
      expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL");
      reg_write_checked(ADDRESS_CONTROL, 32'hffff_ffff);
@@ -252,7 +293,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      expect_register(ADDRESS_STATUS, 32'h0, "STATUS");
      latencies.push_back(last_latency);
      reg_write_checked(ADDRESS_STATUS, 32'hffff_ffff);
-@@ -1558,6 +1560,92 @@ module ah_transform_tb;
+@@ -1672,6 +1682,92 @@ module ah_transform_tb;
      check_counters();
    endtask
  
@@ -345,7 +386,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
    task automatic expect_counters_zero();
      logic [31:0] value;
      for (int i = 0; i < 5; i++) begin
-@@ -2117,6 +2205,7 @@ module ah_transform_tb;
+@@ -2256,6 +2352,7 @@ module ah_transform_tb;
          "egress": test_egress();
          "ingress": test_ingress();
          "registers": test_registers();
