@@ -590,6 +590,15 @@ are held and turned. An earlier form wrote the bytes through the BIST port and c
 ``A_BIST_EN`` no timing arc, so that switch could not be signed off. ECO 2 counts 266 against the base and 246 on top of
 ECO 1.
 
+On the routed database the stage reuses the base cells that a change frees. Where the patch removes a base cell and
+needs a new cell of the same master, or failing that of the same function and at least its drive, the freed cell is
+connected again where it stands, as a spare cell would be. It is neither added nor moved, so sign-off's ``[frozen]``
+figures do not count it, and the record lists it beside the count. New registers close together share a tie cell.
+Every net that an ECO drives or loads anew is held to the kit's fanout of 8 and to its driver's Liberty capacitance
+by buffers placed at its loads, which count as added cells, and the new cells are then sized for setup with the base
+held. On the sixth pass's final block ECO 1 adds 354 cells (55 buffers and 11 ties among them) and reuses 492, and
+ECO 2 on it would add 155 and reuse 242 (``runs/eco_revision_seventh.rst``).
+
 The revision is made on the released layout: ECO 1 on the base, then ECO 2 on ECO 1 (``make eco-revision``). Each new
 register joins an existing clock leaf and chain, and no base cell moves. Its sign-off configuration includes the same
 locked limits, holds the layout to the base in a ``[frozen]`` table with the removed cells and new registers as its

@@ -67,3 +67,4 @@ route_sixth,412cb30,6_final (base; CTS_BAND_TAPS=1),-3.394,-163.613,-0.153,0,0 (
 eco_timing_sixth_round1,412cb30,eco_timing round 1 (ECO_SDC_AFTER_PARASITICS=1),-1.038,-12.126,+0.054,,0 (router),,186 buffers / 418 delay cells / 225 resized; 1867 nets routed again; slow hold +0.128; runs/route_sixth.rst
 eco_timing_sixth_round2,412cb30,eco_timing round 2,-1.035,-3.541,+0.100,,0 (router),,27 buffers / 17 delay cells / 112 resized; 365 nets routed again in 11 min on 8 threads; worst path o21ai_1 into 385 fF across the west wall to packet bank 1's A_DIN[11]; runs/route_sixth.rst
 signoff_sixth_partial,326795f,6_final (eco_timing; CTS_BAND_TAPS=1),-0.758,-3.918,+0.075,0,,,signoff run on the sixth pass's final block without --record; first 30 minutes: slack (setup only) / clocks (clock slew 3 pins at typical; port skew passes) / electrical (50 slew and 149 capacitance misses at slow) / antenna (6 nets) open and 16 checks passed; hold met at every corner; the run had not ended; runs/route_sixth.rst
+eco_1_seventh,9122cff,eco_1 6_final (routed.odb filled; antenna round stopped),-1.526,-41.690,-0.041,,10 (router),1501104,make eco-apply ECO=1 on a copy of the sixth pass's final block (eco_timing of 6e76365); 354 cells added (11 ties / 55 buffers) / 492 freed base cells reused in place / none moved / 33 removed; detailed route 107 min on 4 threads left 9 Metal2 shorts and 1 spacing error in the aligner; antenna round stopped after 36 min so no diodes (17 antenna nets); base reads -0.758 in the same report; sign-off frozen 354 added 0 moved and equiv pass; area is the final report's design area less the 14 macros; runs/eco_revision_seventh.rst

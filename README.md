@@ -63,8 +63,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.15% (1.85 mV) at 138.5 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_fifth), 2768971 |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +26.51 ns | `make check-scan`, `signoff run` (signoff_fifth), 2768971 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_fifth), 2768971 |
-| ECOs at most 400 cells added or moved each | counted against the third pass's netlist with every reused net proved: ECO 1 452 (over the limit; no spare pool yet), ECO 2 310; on the released layout the ECO stage adds 778 cells for ECO 1 (33 diodes besides) and 366 for ECO 2 on it (3 diodes), moves none, and sign-off's equiv, frozen and routing pass on the revision; `make check-eco-counts` fails on ECO 1 and passes ECO 2 | `make eco-revision`, `signoff run signoff/ah_transform_eco.toml --only ...`, `runs/eco_revision_trial.rst`, 6924e41 (on the fourth pass's release) |
-| base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/eco_timing_rounds.rst`; the revision with both ECOs was built on the fourth pass's release and reads -26.46 ns of setup at slow, on an unbuffered net of 289 loads that ECO 1 copies from synthesis | `runs/eco_revision_trial.rst` |
+| ECOs at most 400 cells added or moved each | ECO 1 on the sixth pass's final block: 354 added, 0 moved on sign-off's frozen figures, with 492 freed base cells reused in place (778 added in the trial on the fourth pass's release); ECO 2 on it worked out at 155 added and 242 reused but not routed, so `make check-eco-counts` fails on ECO 2 | `make eco-apply`, `make eco-patch`, `signoff run signoff/ah_transform_eco.toml -D eco=1 --only frozen`, `runs/eco_revision_seventh.rst` |
+| base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/eco_timing_rounds.rst`; ECO 1 on the sixth pass's final block reads -1.526 ns of setup at slow (the base -0.758 ns in the same report), its route left 10 violations and 17 antenna nets, and the revision with both ECOs is not built on it | `runs/eco_revision_seventh.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -105,10 +105,10 @@ Open, each with its figure in `signoff/pending`:
   beside its pin.
 - The register port has no placement region: every inclusive region for it made global placement diverge.
 - The ECO revision was built on the fourth pass's release (`make eco-revision`) and has its own sign-off
-  configuration, `signoff/ah_transform_eco.toml`. ECO 1 adds 778 cells there and ECO 2 366 more, against 400 each,
-  and the spare-gate pool is not in the base. Setup fails by 26.46 ns at slow, since the stage copies a synthesized
-  net of 289 loads without buffers and runs no repair, and the bench's exception run fails on the revision
-  (`runs/eco_revision_trial.rst`). It has not been built on the fifth layout.
+  configuration, `signoff/ah_transform_eco.toml`. The patch builder now reuses the cells that a change frees, in
+  place, and buffers the ECO's own nets. On the sixth pass's final block ECO 1 adds 354 cells and reuses 492, and
+  setup at slow reads -1.526 ns against the base's -0.758 ns, but its route left 10 violations and its antenna round
+  was stopped, and ECO 2 has not been routed on it (`runs/eco_revision_seventh.rst`).
 
 ## Design review findings
 
@@ -120,7 +120,7 @@ Open, each with its figure in `signoff/pending`:
 | R4 engine loop | the engines are off the worst paths; the released layout misses setup by 0.572 ns in mask and align's parser, on gates of the smallest size that drive long nets (`runs/eco_timing_rounds.rst`) |
 | R5 SRAM hold | the SRAM branch leads by 0.934 ns on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast at sign-off's capacitance scale (A_DIN hold +0.151 ns at slow, +0.104 ns at fast) |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
-| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`) and 778 added on the released layout (`runs/eco_revision_trial.rst`); the spare-gate pool is not in the base |
+| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`); on the sixth pass's final block the stage adds 354 and reuses 492 freed base cells in place, and sign-off's frozen check counts 354 added and 0 moved (`runs/eco_revision_seventh.rst`) |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
 
