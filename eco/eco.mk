@@ -61,13 +61,14 @@ test-eco-count:
 # Verilator as the sign-off command builds the top-level bench, with the kit's SRAM model. ECO_RUNS lists the runs.
 KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_BENCH = $(ECO_HOME)/bench
+ECO_BENCH_JOBS ?= 2
 ECO_RUNS ?= +test=model;+test=egress +seed=11;+test=ingress +seed=12;+test=registers +seed=13;+test=reset_core +seed=14;+test=reset_ctrl +seed=15;+test=reset_both +seed=16;+test=workload +seed=17;+test=long_short +seed=18;+test=short +seed=19;+test=capacity +seed=20;+test=queue +seed=21
 
 eco-bench: eco-source
 	rm -rf $(ECO_BENCH)
 	mkdir -p $(ECO_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 2 --x-initial unique --x-assign unique \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j $(ECO_BENCH_JOBS) --x-initial unique --x-assign unique \
 		--Mdir $(ECO_BENCH)/obj --top-module ah_transform_tb -o bench \
 		$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 		$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -93,20 +94,39 @@ ECO_STAGES_2       = eco_2
 ECO_STAGES_both    = eco_1 eco_both
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
+ECO_REPAIR         ?= 1
 
-.PHONY: eco-apply eco-patch eco-final eco-report eco-layout test-eco-patch test-eco-exact
+.PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) \
+	ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
 	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
 		$(ECO_LOGS)/eco_apply.log
 	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
 		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
+
+# Violations that the router leaves after its last round: their nets, and every net on a cell within
+# ECO_REROUTE_HALO_UM of them, are routed again on the written database, before eco-final. The newest router report
+# counts.
+ECO_REROUTE_HALO_UM ?= 5
+.PHONY: eco-reroute
+eco-reroute:
+	report=$$(ls -t $(ECO_RESULTS)/5_route_drc_eco*.rpt | head -n 1); \
+	if grep -q '^violation type' $$report; then \
+		ECO_RESULTS=$(ECO_RESULTS) ECO_DRC_REPORT=$$report ECO_REROUTE_HALO_UM=$(ECO_REROUTE_HALO_UM) \
+		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+			flow/scripts/eco_reroute.tcl > $(ECO_LOGS)/eco_reroute.log 2>&1 \
+			|| { tail -n 30 $(ECO_LOGS)/eco_reroute.log; exit 1; }; \
+		grep -E '^(STEP|Violations|Nets routed|Router violations|Antenna)' $(ECO_LOGS)/eco_reroute.log; \
+	else \
+		echo "no router violations in $$report"; \
+	fi
 
 # The patch alone, worked out on the start database without changing it.
 eco-patch:
@@ -117,6 +137,17 @@ eco-patch:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -E '^(STEP|cells added|scan:|registers of|proof:|check:|edited netlist)' $(ECO_LOGS)/eco_patch.log
+
+# The patch applied and placed on the start database, with setup on the placement estimate, without routing.
+eco-placed:
+	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
+	mkdir -p $(ECO_LOGS)
+	ECO_PLACED_TIMING=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
+	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
+	ECO_PREFIX=$(ECO_VARIANT) ECO_RESULTS=$(ECO_HOME)/placed ECO_WORK=$(ECO_HOME)/placed ECO_LIBS="$(COUNT_LIBS)" \
+	PYTHON_EXE=$(PYTHON_EXE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
+		> $(ECO_LOGS)/eco_placed.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_placed.log; exit 1; }
+	grep -E -A2 "^(STEP|cells|buffers|edited netlist|PLACED)" $(ECO_LOGS)/eco_placed.log
 
 # The final report writes no 6_final.sdc, and ECO 2 on ECO 1 starts from it.
 eco-final: $(SRAM_LIBS)
