@@ -104,8 +104,8 @@ Open, each with its figure in `signoff/pending`:
   place, and buffers the ECO's own nets. On the sixth pass's final block ECO 1 adds 354 cells and reuses 492, and
   setup at slow reads -1.526 ns against the base's -0.758 ns, but its route left 10 violations and its antenna round
   was stopped, and ECO 2 has not been routed on it (`runs/eco_revision_seventh.rst`). That block is the released
-  layout's start (`eco_timing`); no ECO has been made on the released layout itself (`eco_last`), and
-  `signoff/ah_transform_eco.toml` still names `eco_timing` as its base.
+  layout's start (`eco_timing`); no ECO has been made on the released layout itself (`eco_last`), from which
+  `make eco-revision` now starts.
 
 ## Design review findings
 
