@@ -184,7 +184,11 @@ The run ended in 93 minutes, beside other runs::
 
     SIGNOFF FAIL ah_transform (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical
 
-Its antenna and clocks checks each failed on one item only, "nothing fails under the pending row: remove the
-row", since the pending list still held their rows when the run began. The rows are gone since a251529, and a second
-full run from that commit (folder ``signoff_seventh_b``) had passed antenna, clocks and every other check it had
-reached, with slack and electrical open, when these notes were written; its routing and DRC checks had not reported. The released layout's hand-off views were not rebuilt.
+Its antenna and clocks checks each failed on one item only, "nothing fails under the pending row: remove the row",
+since the pending list still held their rows when the run began. The rows were taken out (a251529), and a second full
+run from that commit, ``signoff run signoff/ah_transform.toml -D layout=eco_last -j 6 --record`` (folder
+``signoff_seventh_b``, 86 minutes beside the first run and an ECO run), gave the same figures and::
+
+    SIGNOFF OPEN ah_transform (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The released layout's hand-off views were not rebuilt; ``make views`` last ran on the fifth layout.

@@ -72,3 +72,4 @@ eco_trial_a_round1,7075031,eco_timing round 1 on the sixth pass's routed block (
 eco_last_seventh,7075031,eco_last (one session on the sixth pass's final block: sizing; weak-driver / ctrl_clk balance / clock-pin buffers; hold),-0.146,-0.417,+0.090,,0 (router),,stage's estimate 0.000 ns; 197 added (145 buf_8 / 7 buf_4 / 45 delay cells) / 53 resized; 470 nets routed again in 21 min on 4 threads; antenna 9 -> 2 -> 1 -> 0 nets with 20 diodes; final report +0.107 / +0.090 ns (one extraction for both corners); runs/route_seventh.rst
 signoff_seventh,417e72f,6_final (eco_last; CTS_BAND_TAPS=1),-0.147,-0.431,+0.090,0,0 (drc check passes),1499980,recorded signoff run on the released layout: SIGNOFF FAIL with 25 passed; open slack (setup at slow only; 9 endpoints) and electrical (45 slew and 144 capacitance misses at slow); antenna (0 nets) and clocks (worst clock pin 87 ps at typical; port skew passes) failed only on their stale pending rows; 135.2 mW; 93 minutes on 8 threads beside other runs; runs/route_seventh.rst
 eco_1_seventh,9122cff,eco_1 6_final (routed.odb filled; antenna round stopped),-1.526,-41.690,-0.041,,10 (router),1501104,make eco-apply ECO=1 on a copy of the sixth pass's final block (eco_timing of 6e76365); 354 cells added (11 ties / 55 buffers) / 492 freed base cells reused in place / none moved / 33 removed; detailed route 107 min on 4 threads left 9 Metal2 shorts and 1 spacing error in the aligner; antenna round stopped after 36 min so no diodes (17 antenna nets); base reads -0.758 in the same report; sign-off frozen 354 added 0 moved and equiv pass; area is the final report's design area less the 14 macros; runs/eco_revision_seventh.rst
+signoff_seventh_b,a251529,6_final (eco_last; CTS_BAND_TAPS=1),-0.147,-0.431,+0.090,0,0 (drc check passes),1499980,recorded signoff run on the released layout after the stale pending rows were removed: SIGNOFF OPEN with 27 passed; open slack (setup at slow only; 9 endpoints) and electrical (45 slew and 144 capacitance misses at slow); the same figures as signoff_seventh; 86 minutes on 6 threads beside other runs; runs/route_seventh.rst

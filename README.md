@@ -19,12 +19,11 @@ register port and crossing orange, and other logic light grey.
 no GCell over capacity.
 
 **This design is not signed off.** The recorded `signoff` run on the released layout, in both modes at every corner,
-ends in SIGNOFF FAIL with 25 checks passed, two open and two failed (`runs/route_seventh.rst`). Open, and listed in
-`signoff/pending`: setup misses by 0.147 ns at slow on 9 endpoints, in an engine's key schedule, and is met at typical
-and fast, and 45 slew and 144 capacitance limits are broken at slow on long nets. The antenna and clocks checks find
-nothing wrong on the layout (no antenna net, no clock pin over 150 ps, port skew within 0.5 ns) and failed only
-because the pending list of that run still held their rows, which are gone since. Hold is met at every corner. Only
-SIGNOFF PASS would be signed off. Figures below are from the runs named, at the commit given.
+ends in SIGNOFF OPEN with 27 checks passed and two open, both listed in `signoff/pending` (`runs/route_seventh.rst`).
+Setup misses by 0.147 ns at slow on 9 endpoints, in an engine's key schedule, and is met at typical and fast. 45 slew
+and 144 capacitance limits are broken at slow on long nets. Hold is met at every corner, and antennas, clock slew,
+port skew, LVS, DRC and routing pass. Only SIGNOFF PASS would be signed off. Figures below are from the runs named,
+at the commit given.
 
 ## RTL freeze and outline
 
@@ -46,24 +45,24 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.147 ns worst setup slack on the released layout (9 of 21,527 endpoints miss, 0.43 ns in all, an engine's key schedule), +1.39 ns at typical, +2.14 ns at fast; -0.758 ns before the last repairs, -0.572 ns on the fifth layout | `signoff run` (signoff_seventh), `runs/route_seventh.rst`, 417e72f |
-| hold at every corner, 50 ps uncertainty | +0.101 ns at slow, +0.111 ns at typical, +0.090 ns at fast | `signoff run` (signoff_seventh), 417e72f |
-| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (0.921 ns at slow on the fifth layout, before the band tree) | `signoff run` (signoff_seventh), 417e72f |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.147 ns worst setup slack on the released layout (9 of 21,527 endpoints miss, 0.43 ns in all, an engine's key schedule), +1.39 ns at typical, +2.14 ns at fast; -0.758 ns before the last repairs, -0.572 ns on the fifth layout | `signoff run` (signoff_seventh_b), `runs/route_seventh.rst`, a251529 |
+| hold at every corner, 50 ps uncertainty | +0.101 ns at slow, +0.111 ns at typical, +0.090 ns at fast | `signoff run` (signoff_seventh_b), a251529 |
+| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (0.921 ns at slow on the fifth layout, before the band tree) | `signoff run` (signoff_seventh_b), a251529 |
 | clock budgets of the plan | `core_clk` spread 0.676 ns at slow and 0.266 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.393 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.203 ns at slow (0.20, 3 ps over) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks`, 417e72f |
 | SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.890 ns on the released layout (0.442 ns at fast) | `make check-clocks`, 417e72f |
-| clock pins at most 150 ps of slew at typical | 87 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_seventh), 417e72f |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_seventh), 417e72f |
-| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_seventh), 417e72f |
-| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_seventh), 417e72f |
+| clock pins at most 150 ps of slew at typical | 87 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_seventh_b), a251529 |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_seventh_b), a251529 |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_seventh_b), a251529 |
+| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_seventh_b), a251529 |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 88,724 instances on the released layout; the planned size in `doc/plan.rst` | final report of `eco_last`, 417e72f; `runs/synth_engine_count.rst`, 3a6430f |
-| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_seventh), 417e72f; CI |
+| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_seventh_b), a251529; CI |
 | 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.08% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 417e72f |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 417e72f; `signoff run` (signoff_seventh), 417e72f |
-| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_seventh), 417e72f |
-| static IR drop 3% per rail | 0.14% (1.66 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_seventh), 417e72f |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.22 ns | `make check-scan`, `signoff run` (signoff_seventh), 417e72f |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_seventh), 417e72f |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 417e72f; `signoff run` (signoff_seventh_b), a251529 |
+| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_seventh_b), a251529 |
+| static IR drop 3% per rail | 0.14% (1.66 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_seventh_b), a251529 |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.22 ns | `make check-scan`, `signoff run` (signoff_seventh_b), a251529 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_seventh_b), a251529 |
 | ECOs at most 400 cells added or moved each | ECO 1 on the sixth pass's final block: 354 added, 0 moved on sign-off's frozen figures, with 492 freed base cells reused in place (778 added in the trial on the fourth pass's release); ECO 2 on it worked out at 155 added and 242 reused but not routed, so `make check-eco-counts` fails on ECO 2 | `make eco-apply`, `make eco-patch`, `signoff run signoff/ah_transform_eco.toml -D eco=1 --only frozen`, `runs/eco_revision_seventh.rst` |
 | base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/route_seventh.rst`; ECO 1 on the sixth pass's final block reads -1.526 ns of setup at slow (the base -0.758 ns in the same report), its route left 10 violations and 17 antenna nets, and the revision with both ECOs is not built on it | `runs/eco_revision_seventh.rst` |
 
@@ -136,7 +135,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch, exact-matching and ECO-limit checks. It took 20 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890), beside other runs in the last two.
+ECO-patch, exact-matching and ECO-limit checks. It took 20 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c), beside other runs in the last three.
 
 | Command | Does |
 | --- | --- |
