@@ -286,6 +286,8 @@ ECO_BALANCE_CLOCKS   ?=
 ECO_BALANCE_SPREAD   ?= 0.40
 ECO_BALANCE_ROUNDS   ?= 4
 ECO_BALANCE_BUFFER   ?= sg13g2_buf_8
+ECO_SIZE_DRIVER_ROUNDS ?= 0
+ECO_SIZE_DRIVER_MARGIN ?= 1.15
 # The constraints are read again after the extraction, as sign-off reads them (runs/eco_timing_rounds.rst).
 ECO_SDC_AFTER_PARASITICS ?= 1
 ECO_LAYER_ADJUSTMENTS ?=
@@ -321,10 +323,11 @@ eco-timing: $(SRAM_LIBS)
 		ECO_WEAK_DRIVER_SLEW="$(ECO_WEAK_DRIVER_SLEW)" ECO_WEAK_DRIVER_BUFFER=$(ECO_WEAK_DRIVER_BUFFER) \
 		ECO_BALANCE_CLOCKS="$(ECO_BALANCE_CLOCKS)" ECO_BALANCE_SPREAD=$(ECO_BALANCE_SPREAD) \
 		ECO_BALANCE_ROUNDS=$(ECO_BALANCE_ROUNDS) ECO_BALANCE_BUFFER=$(ECO_BALANCE_BUFFER) \
+		ECO_SIZE_DRIVER_ROUNDS=$(ECO_SIZE_DRIVER_ROUNDS) ECO_SIZE_DRIVER_MARGIN=$(ECO_SIZE_DRIVER_MARGIN) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
+		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
 	done
 	cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_TIMING_RESULTS)/6_final.sdc
 
@@ -367,6 +370,22 @@ eco-last:
 	$(MAKE) --no-print-directory eco-timing $(ECO_LAST_SETTINGS)
 	$(MAKE) --no-print-directory eco-antenna $(ECO_LAST_SETTINGS)
 	$(MAKE) --no-print-directory eco-timing-final $(ECO_LAST_SETTINGS)
+
+# DRIVER SIZING
+# One more session of the stage on eco_last's final block: the drivers of the remaining slew and capacitance misses
+# take a larger size of their own family in place (a buffer beside a driver that has none), then the last repairs'
+# setup, weak-driver, clock-sink and hold steps run again. Written as the flow variant eco_sized.
+ECO_SIZED_VARIANT ?= eco_sized
+ECO_SIZED_START    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_LAST_VARIANT)
+ECO_SIZED_SETTINGS = ECO_TIMING_VARIANT=$(ECO_SIZED_VARIANT) ECO_START_ODB=$(ECO_SIZED_START)/6_final.odb \
+	ECO_SPEF=$(ECO_SIZED_START)/6_final.spef ECO_TIMING_ROUNDS=1 ECO_ESTIMATE_CHANGED=placement \
+	ECO_LAYER_RC_FITTED=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_LONG_NET_ROUNDS=0 \
+	ECO_WEAK_DRIVER_SLEW=1.0 ECO_CLOCK_SINK_SLEW=0.15 ECO_BALANCE_CLOCKS=ctrl_clk ECO_SIZE_DRIVER_ROUNDS=2
+.PHONY: eco-sized
+eco-sized:
+	$(MAKE) --no-print-directory eco-timing $(ECO_SIZED_SETTINGS)
+	$(MAKE) --no-print-directory eco-antenna $(ECO_SIZED_SETTINGS)
+	$(MAKE) --no-print-directory eco-timing-final $(ECO_SIZED_SETTINGS)
 
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.

@@ -60,7 +60,8 @@ timed "read database" {
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
   }
-  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set ::eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+  set_dont_use $::eco_dont_use
 }
 
 # EXTRACTED PARASITICS
@@ -233,6 +234,135 @@ for {set round 1} {$round <= $::env(ECO_LONG_NET_ROUNDS)} {incr round} {
       incr count
     }
     puts "Long nets, round $round: $count repeaters"
+  }
+}
+
+# DRIVER SIZING
+# On the seventh pass the remaining slew and capacitance misses are drivers of size 1 (buffers, inverters and
+# registers, 0.30 pF at slow in the kit's Liberty) on nets whose routes go round the SRAM walls (0.35 to 0.41 pF once
+# extracted). Size 2 doubles the limit. For ECO_SIZE_DRIVER_ROUNDS rounds, each limit violator's driver takes the
+# smallest larger size of its own family whose limit is at least ECO_SIZE_DRIVER_MARGIN times the net's capacitance,
+# and, for a slew miss, whose drive is at least that many times the slew's excess over the limit. The cell stays where
+# it stands and the net keeps its route, so the extraction still holds. A driver with no larger size gets a buffer
+# beside it that takes over its loads (sized by the same rule).
+proc liberty_limits {library} {
+  set limits [dict create]
+  set cell ""
+  set stream [open $library]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
+        dict set limits $cell $value
+      }
+    }
+  }
+  close $stream
+  return $limits
+}
+proc limit_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators -scene slow
+  set text [sta::redirect_string_end]
+  set violations {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (capacitance|slew)} $line -> section]} {
+      set kind $section
+    } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit value]} {
+      if {$kind eq ""} {
+        utl::error FLW 963 "Violator line before a section header: $line"
+      }
+      lappend violations [list $kind $name $limit $value]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 964 "Unparsed violator line: $line"
+    }
+  }
+  return $violations
+}
+if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
+  set cap_limits [liberty_limits [lindex $::env(ECO_SLOW_LIBS) 0]]
+  set margin $::env(ECO_SIZE_DRIVER_MARGIN)
+  for {set round 1} {$round <= $::env(ECO_SIZE_DRIVER_ROUNDS)} {incr round} {
+    timed "driver sizing $round" {
+      # Needed drive of each driver, as a factor over its present size.
+      set need [dict create]
+      set violations [limit_violations]
+      foreach violation $violations {
+        lassign $violation kind name limit value
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          set pin [get_ports -quiet $name]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+          continue
+        }
+        set factor [expr {$margin * $value / $limit}]
+        set key [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $need $key] || [lindex [dict get $need $key] 0] < $factor} {
+          dict set need $key [list $factor $kind [get_full_name $net]]
+        }
+      }
+      set sized 0
+      set buffered 0
+      dict for {name entry} $need {
+        lassign $entry factor kind net_name
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set choice ""
+        if {[regexp {^(.+)_([0-9]+)$} $master -> family size] && [dict exists $cap_limits $master]} {
+          set base_limit [dict get $cap_limits $master]
+          set sizes {}
+          dict for {cell limit} $cap_limits {
+            if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $cell -> other] && $other > $size &&
+                [llength [get_lib_cells -quiet */$cell]] > 0 && [lsearch -exact $::eco_dont_use $cell] < 0} {
+              lappend sizes [list $other $cell $limit]
+            }
+          }
+          foreach candidate [lsort -integer -index 0 $sizes] {
+            lassign $candidate other cell limit
+            if {$limit >= $factor * $base_limit} {
+              set choice $cell
+              break
+            }
+          }
+          if {$choice eq "" && [llength $sizes] > 0} {
+            set choice [lindex [lsort -integer -index 0 $sizes] end 1]
+          }
+        }
+        if {$choice ne ""} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$choice] 0]
+          incr sized
+          puts "  sized $name $master -> $choice ($kind, factor [format %.2f $factor])"
+        } else {
+          set strength [expr {int(ceil($factor))}]
+          set buffer sg13g2_buf_2
+          foreach size {2 4 8} {
+            set buffer sg13g2_buf_$size
+            if {$size >= 2 * $strength} {
+              break
+            }
+          }
+          set net [get_nets $net_name]
+          set driver [get_pins -of_objects $net -filter "direction==output"]
+          lassign [pin_location $driver] x y
+          insert_buffer -buffer_cell $buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name driver_buffer_${round}_$buffered -net_name driver_net_${round}_$buffered
+          incr buffered
+          puts "  buffered $name $master with $buffer ($kind, factor [format %.2f $factor])"
+        }
+      }
+      puts "Driver sizing, round $round: [llength $violations] violations, $sized drivers sized, $buffered buffered"
+    }
   }
 }
 
