@@ -85,8 +85,9 @@ eco-bench: eco-source
 ECO_START_1        = $(FINAL_RESULTS)/6_final.odb
 ECO_START_2        = $(FINAL_RESULTS)/6_final.odb
 ECO_START_both     = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_1/6_final.odb
-ECO_START_ODB     ?= $(ECO_START_$(ECO))
-ECO_START_SDC     ?= $(ECO_START_ODB:.odb=.sdc)
+# Named apart from the timing stage's ECO_START_ODB, which the Makefile sets first to the flow's routed block.
+ECO_PATCH_START   ?= $(ECO_START_$(ECO))
+ECO_PATCH_START_SDC ?= $(ECO_PATCH_START:.odb=.sdc)
 ECO_VARIANT        = eco_$(ECO)
 ECO_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_STAGES_1       = eco_1
@@ -98,9 +99,9 @@ ECO_REPAIR         ?= 1
 
 .PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
-	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
+	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
+	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) \
 	ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
@@ -130,9 +131,9 @@ eco-reroute:
 
 # The patch alone, worked out on the start database without changing it.
 eco-patch:
-	test -f $(ECO_START_ODB) -a -f $(ECO_NETLIST)
+	test -f $(ECO_PATCH_START) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_LOGS)
-	ECO_PATCH_ONLY=1 ECO_ODB=$(ECO_START_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
+	ECO_PATCH_ONLY=1 ECO_ODB=$(ECO_PATCH_START) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/patch ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch.log; exit 1; }
@@ -140,10 +141,10 @@ eco-patch:
 
 # The patch applied and placed on the start database, with setup on the placement estimate, without routing.
 eco-placed:
-	test -f $(ECO_START_ODB) -a -f $(ECO_START_SDC) -a -f $(ECO_NETLIST)
+	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_LOGS)
 	ECO_PLACED_TIMING=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
-	ECO_ODB=$(ECO_START_ODB) ECO_SDC=$(ECO_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
+	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
 	ECO_PREFIX=$(ECO_VARIANT) ECO_RESULTS=$(ECO_HOME)/placed ECO_WORK=$(ECO_HOME)/placed ECO_LIBS="$(COUNT_LIBS)" \
 	PYTHON_EXE=$(PYTHON_EXE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_placed.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_placed.log; exit 1; }
