@@ -481,6 +481,70 @@ if {$::env(ECO_CLOCK_SINK_SLEW) ne ""} {
   }
 }
 
+# SRAM CLOCKS
+# The plan holds the SRAM clock pins within 0.20 ns of each other at slow; the seventh pass's read 0.203 ns, from the
+# copy buffer's SRAMs (earliest, 1.622 ns) to the key store's (latest, 1.825 ns), each at the end of its own branch.
+# While the spread at slow is over ECO_SRAM_CLOCK_SPREAD, the latest SRAM's last branch cell takes whichever size of
+# its family gives that pin the earliest arrival, tried in place on the extraction, without raising the pin's slew
+# over its bound below; it stops when no size gains a picosecond.
+proc sram_clock_arrivals {} {
+  set arrivals {}
+  foreach inst [get_cells -hierarchical *] {
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      set pin [get_pins -quiet [get_full_name $inst]/A_CLK]
+      if {$pin ne ""} {
+        lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 965 "No SRAM clock pin found"
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+if {$::env(ECO_SRAM_CLOCK_SPREAD) ne ""} {
+  timed "sram clocks" {
+    for {set step 1} {$step <= 4} {incr step} {
+      set arrivals [sram_clock_arrivals]
+      set earliest [lindex $arrivals 0 1]
+      lassign [lindex $arrivals end] latest_pin latest
+      puts [format "SRAM clocks, step %d: %.3f to %.3f ns at slow, latest %s" $step $earliest $latest $latest_pin]
+      if {$latest - $earliest <= $::env(ECO_SRAM_CLOCK_SPREAD)} {
+        break
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $latest_pin]] -filter "direction==output"]
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.+)_([0-9]+)$} $master -> family size]} {
+        break
+      }
+      set best $master
+      set best_arrival $latest
+      # No size may leave the pin's slew at slow above its present one or 0.15 ns, whichever is larger.
+      set slew_bound [expr {max([get_property [get_pins $latest_pin] slew_max], 0.15)}]
+      foreach lib_cell [get_lib_cells */${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}_\[0-9\]+\$" $name] || [lsearch -exact $::eco_dont_use $name] >= 0} {
+          continue
+        }
+        replace_cell $cell $lib_cell
+        set value [get_property [get_pins $latest_pin] arrival_max_rise]
+        set slew [get_property [get_pins $latest_pin] slew_max]
+        if {$value < $best_arrival - 0.001 && $slew <= $slew_bound} {
+          set best $name
+          set best_arrival $value
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      puts [format "  %s: %s -> %s, %.3f -> %.3f ns, slew %.3f ns" [get_full_name $cell] $master $best $latest \
+        $best_arrival [get_property [get_pins $latest_pin] slew_max]]
+      if {$best eq $master} {
+        break
+      }
+    }
+  }
+}
+
 timed "repair hold" {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
