@@ -289,6 +289,7 @@ ECO_BALANCE_BUFFER   ?= sg13g2_buf_8
 ECO_SIZE_DRIVER_ROUNDS ?= 0
 ECO_SIZE_DRIVER_MARGIN ?= 1.15
 ECO_SRAM_CLOCK_SPREAD  ?=
+ECO_KEEP_GUIDES        ?= 0
 # The constraints are read again after the extraction, as sign-off reads them (runs/eco_timing_rounds.rst).
 ECO_SDC_AFTER_PARASITICS ?= 1
 ECO_LAYER_ADJUSTMENTS ?=
@@ -325,11 +326,11 @@ eco-timing: $(SRAM_LIBS)
 		ECO_BALANCE_CLOCKS="$(ECO_BALANCE_CLOCKS)" ECO_BALANCE_SPREAD=$(ECO_BALANCE_SPREAD) \
 		ECO_BALANCE_ROUNDS=$(ECO_BALANCE_ROUNDS) ECO_BALANCE_BUFFER=$(ECO_BALANCE_BUFFER) \
 		ECO_SIZE_DRIVER_ROUNDS=$(ECO_SIZE_DRIVER_ROUNDS) ECO_SIZE_DRIVER_MARGIN=$(ECO_SIZE_DRIVER_MARGIN) \
-		ECO_SRAM_CLOCK_SPREAD="$(ECO_SRAM_CLOCK_SPREAD)" \
+		ECO_SRAM_CLOCK_SPREAD="$(ECO_SRAM_CLOCK_SPREAD)" ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|SRAM clocks|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
+		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|SRAM clocks|Nets that keep|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
 	done
 	cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_TIMING_RESULTS)/6_final.sdc
 
@@ -383,7 +384,7 @@ ECO_SIZED_SETTINGS = ECO_TIMING_VARIANT=$(ECO_SIZED_VARIANT) ECO_START_ODB=$(ECO
 	ECO_SPEF=$(ECO_SIZED_START)/6_final.spef ECO_TIMING_ROUNDS=1 ECO_ESTIMATE_CHANGED=placement \
 	ECO_LAYER_RC_FITTED=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_LONG_NET_ROUNDS=0 \
 	ECO_WEAK_DRIVER_SLEW=1.0 ECO_CLOCK_SINK_SLEW=0.15 ECO_BALANCE_CLOCKS=ctrl_clk ECO_SIZE_DRIVER_ROUNDS=2 \
-	ECO_SRAM_CLOCK_SPREAD=0.18
+	ECO_SRAM_CLOCK_SPREAD=0.18 ECO_KEEP_GUIDES=1
 .PHONY: eco-sized
 eco-sized:
 	$(MAKE) --no-print-directory eco-timing $(ECO_SIZED_SETTINGS)

@@ -281,6 +281,7 @@ proc limit_violations {} {
   }
   return $violations
 }
+set ::driver_buffer_nets [dict create]
 if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
   set cap_limits [liberty_limits [lindex $::env(ECO_SLOW_LIBS) 0]]
   set margin $::env(ECO_SIZE_DRIVER_MARGIN)
@@ -357,6 +358,7 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
           lassign [pin_location $driver] x y
           insert_buffer -buffer_cell $buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name driver_buffer_${round}_$buffered -net_name driver_net_${round}_$buffered
+          dict set ::driver_buffer_nets driver_net_${round}_$buffered $net_name
           incr buffered
           puts "  buffered $name $master with $buffer ($kind, factor [format %.2f $factor])"
         }
@@ -642,9 +644,94 @@ foreach name [dict keys $touched] {
 }
 puts "Nets to route again: [dict size $touched], of which $destroyed still had a wire"
 
+# KEPT ROUTES
+# On the seventh pass's block the incremental global route is congested where nets cross the SRAM channels, so a long
+# net routed again for a resized driver came back round the walls (the dispatch's done_bits from 0.28 to 0.50 pF).
+# With ECO_KEEP_GUIDES set, a net whose pins are unchanged, and the load net of a buffer that the driver sizing put
+# beside a driver, keep the guides of their old route. Each changed cell on them adds Metal1 to Metal3 guides over
+# its old and new place and one GCell around, so that the router reaches the moved pins.
+set kept_guides [dict create]
+if {$::env(ECO_KEEP_GUIDES)} {
+  set sources [dict create]
+  dict for {name pins} $nets_after {
+    if {[dict exists $touched $name] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+      dict set sources $name $name
+    }
+  }
+  dict for {name source} $::driver_buffer_nets {
+    if {[dict exists $touched $name]} {
+      dict set sources $name $source
+    }
+  }
+  dict for {name source} $sources {
+    set guides {}
+    foreach guide [[$block findNet $source] getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    if {[llength $guides] > 0} {
+      dict set kept_guides $name $guides
+    }
+  }
+  puts "Nets that keep their old guides: [dict size $kept_guides] of [dict size $sources]"
+}
+proc cell_box {name cells} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [dict get $cells $name] master x y
+  set master [[ord::get_db] findMaster $master]
+  set box [$inst getBBox]
+  return [list [expr {min($x, [$box xMin])}] [expr {min($y, [$box yMin])}] \
+    [expr {max($x + [$master getWidth], [$box xMax])}] [expr {max($y + [$master getHeight], [$box yMax])}]]
+}
+
 # ROUTING
 timed "global route end" {
   global_route -end_incremental -allow_congestion
+}
+if {[dict size $kept_guides] > 0} {
+  timed "kept routes" {
+    set grid_x [[$block getGCellGrid] getGridX]
+    set grid_y [[$block getGCellGrid] getGridY]
+    set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set tech [ord::get_db_tech]
+    set layers [lmap name {Metal1 Metal2 Metal3} {$tech findLayer $name}]
+    set changed [dict create]
+    foreach name [concat $added $resized $moved] {
+      dict set changed $name 1
+    }
+    dict for {name guides} $kept_guides {
+      set net [$block findNet $name]
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+      foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {![dict exists $changed $cell]} {
+          continue
+        }
+        if {[dict exists $cells_before $cell]} {
+          lassign [cell_box $cell $cells_before] x0 y0 x1 y1
+        } else {
+          set box [[$iterm getInst] getBBox]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        }
+        set x0 [expr {max([lindex $grid_x 0], (($x0 - [lindex $grid_x 0]) / $pitch_x - 1) * $pitch_x + [lindex $grid_x 0])}]
+        set y0 [expr {max([lindex $grid_y 0], (($y0 - [lindex $grid_y 0]) / $pitch_y - 1) * $pitch_y + [lindex $grid_y 0])}]
+        set x1 [expr {(($x1 - [lindex $grid_x 0]) / $pitch_x + 2) * $pitch_x + [lindex $grid_x 0]}]
+        set y1 [expr {(($y1 - [lindex $grid_y 0]) / $pitch_y + 2) * $pitch_y + [lindex $grid_y 0]}]
+        for {set index 0} {$index < 3} {incr index} {
+          set via_layer [lindex $layers [expr {min($index + 1, 2)}]]
+          odb::dbGuide_create $net [lindex $layers $index] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+      }
+    }
+  }
 }
 timed "detailed route" {
   detailed_route -output_drc $block_results/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
