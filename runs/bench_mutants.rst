@@ -68,7 +68,116 @@ Survivors
      - the copy ring's space is counted from the live holders, so blocks that are not rewound are free anyway; the rewind
        changed no output, and it was removed for timing in a later commit
    * - a constant bit of ``copy_wr_ptr + 1`` in the copy buffer's full test inverted (60e631d)
-     - the full test compares the pointer plus 1, 2 or 3 with the oldest holder; the case needs the ring within three
-       blocks of full, and the workload never fills the 512-block ring (not yet shown by a test)
+     - the mutant differs from the design only with a live holder 511 blocks behind the write pointer, or level with it
+       in a cycle without a write. Both need the ring within three blocks of full, but the ring never holds more blocks
+       than the raw ring holds beats, which is at most 446, and it was measured at 411 at most (see Copy ring occupancy)
    * - lost reset of the packet buffer's ``rec_pending_q`` (60e631d)
      - like the key store's ``read_q``, it reloads within the minimum reset of 4 cycles
+
+Copy ring occupancy
+-------------------
+
+The surviving mutant in the copy buffer's full test turns ``copy_wr_ptr + 9'd1`` into ``copy_wr_ptr + 9'd0``. In a
+cycle without a write, the design drops ``copy_wr_ready`` when a live holder is 510 or 511 blocks behind the write
+pointer, and the mutant when it is 510 blocks behind or level with it. With a write the two tests are the same.
+
+Neither state can be reached from the ports:
+
+* A holder is live only for a packet that has not been released (an engine with blocks left to fetch, a queued
+  descriptor, or the packet that mask and align is writing or whose descriptor waits). The splice reads a packet's raw
+  beats only after its done bit, so the raw beats of that packet and of every later one are still in the raw ring.
+* Copy blocks are written in arrival order, and each one holds IP bytes of a beat that the raw ring has already taken.
+  The ring distance from the oldest live holder to the write pointer is therefore at most the raw ring's level, and
+  ``raw_full`` stops the input at 446 beats.
+* A live holder level with the write pointer is mask and align in the cycle after it drains a packet's first block.
+  That block is written in the same cycle unless ``copy_wr_ready`` is low, which needs another holder 509 blocks behind.
+
+The ring therefore stays at least 63 blocks short of 509, the level at which the full test first acts.
+
+The bench now counts, in every run, the copy blocks that the packets taken and not yet begun at the output can fill
+(the IP bytes of their beats taken, in blocks), prints the peak and fails when the count reaches 509. The count rests
+only on the ports, so it is an upper bound on the ring. With the limit lowered to 400 in a scratch copy, the capacity
+run failed with ``ERROR the waiting packets can fill 400 copy blocks, near full at 400``.
+
+To measure the ring itself we bound a scratch probe into the copy buffer and the packet buffer, which the sign-off bench
+may not do, and ran the twelve runs on the sources and on a copy with the mutation made by hand. A scratch test of
+1,500-byte packets at offset 0 without gaps, with ``out_ready`` held low and then high, at 30% and at 5%, was added to
+push the ring as far as it goes. Neither the probe nor that test is committed. The peaks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench count at the ports
+     - Copy ring (probe)
+     - Raw ring (probe)
+   * - ``capacity``
+     - 450
+     - 392
+     - 446
+   * - ``queue``
+     - 445
+     - 400
+     - 446
+   * - ``ingress``
+     - 434
+     - 318
+     - 446
+   * - ``reset_ctrl``
+     - 432
+     - 373
+     - 446
+   * - ``egress``
+     - 427
+     - 347
+     - 446
+   * - ``workload``
+     - 422
+     - 345
+     - 446
+   * - ``reset_both``
+     - 401
+     - 283
+     - 430
+   * - ``long_short``
+     - 372
+     - 252
+     - 446
+   * - ``reset_core``
+     - 363
+     - 277
+     - 391
+   * - ``registers``
+     - 198
+     - 117
+     - 216
+   * - ``short``
+     - 114
+     - 84
+     - 134
+   * - scratch 1,500-byte test, seeds 1 and 2
+     - 453
+     - 411
+     - 446
+
+In every cycle of every run on the sources the ring held no more than the raw ring and no more than the bench's
+count, and no live holder was level with the write pointer without a write. The probe also evaluated the mutant's full
+test beside the design's, and the two never differed. On the mutated copy every run passed, with the same figures and
+cycle counts as on the sources, so the mutant stays a survivor.
+
+With the count in the bench we ran the sign-off command again::
+
+    signoff run signoff/ah_transform.toml --only lock,design,bench,mutants -j 2
+
+All twelve bench runs pass (190 s), with the figures unchanged at 4,231, 4,380 and 3,803. The mutant check caught 27 of
+30 over all modules and 18 of 20 in control logic (661 s on 2 threads), and it reports this mutant as survivor 5:
+
+.. code-block:: text
+
+    note: survivor 5 (all): rtl/ah_copy_buffer.sv:72: bit 0 of a constant inverted in 'copy_wr_ptr + 9'd1', in the logic of u_copy_buffer.holder_full
+
+The lock check had nothing to compare in this checkout.
+
+Not checked: the argument is not proved formally, since it spans the aligner, the dispatch, the engines and the splice.
+It does not carry over to the ECO revision as it stands, because ECO 1 appends four ESN bytes to the copy, so that a
+packet's copy can be one block longer than its beats, and the ECO revision was not measured.

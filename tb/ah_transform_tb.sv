@@ -107,6 +107,7 @@ module ah_transform_tb;
 
   localparam longint NEVER       = 64'h3fff_ffff_ffff_ffff;
   localparam int     STALL_LIMIT = 6000;
+  localparam int     COPY_NEAR_FULL = 509;  // three blocks short of the 512-block copy ring
 
   // BENCH STATE
   class bench_packet;
@@ -119,6 +120,7 @@ module ah_transform_tb;
     int          ip_length;
     int          version_low;  // oldest key version of the SA that the packet may meet
     longint      sop_edge;
+    int          copy_blocks;  // copy blocks that its beats taken so far can fill
     int          mutable_positions[$];
     bit          mutable_nibble;
     bit          mutable_df;
@@ -191,6 +193,8 @@ module ah_transform_tb;
   longint ah_bytes_released = 0;
   longint beats_accepted = 0;
   longint packets_released = 0;
+  int     copy_blocks_held = 0;
+  int     copy_blocks_peak = 0;
   int     status_seen[16] = '{default: 0};
   longint last_sop_edge = 0;
   int     core_reset_count = 0;
@@ -220,6 +224,7 @@ module ah_transform_tb;
     $display("checked %0d packets (status 0 to 5: %0d %0d %0d %0d %0d %0d), %0d core and %0d ctrl resets, %0d commits cut (%0d written)",
              packets_released, status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5],
              core_reset_count, ctrl_reset_count, commits_cut, commits_cut_written);
+    $display("copy ring: at most %0d blocks of waiting packets, near full at %0d", copy_blocks_peak, COPY_NEAR_FULL);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s", first_error);
     $finish;
@@ -235,6 +240,14 @@ module ah_transform_tb;
 
   function automatic int beats_of(bench_packet packet);
     return (packet.bytes.size() + 15) / 16;
+  endfunction
+
+  // Only a packet that has not begun to leave can hold copy blocks, since its MAC is done once it leaves. Each block it
+  // writes holds IP bytes of beats already taken, so this bounds the blocks it holds.
+  function automatic int copy_blocks_of(bench_packet packet, int beats);
+    int stream_bytes = (16 * beats < packet.bytes.size()) ? 16 * beats : packet.bytes.size();
+    int ip_bytes = stream_bytes - packet.l3_offset;
+    return (ip_bytes > 0) ? (ip_bytes + 15) / 16 : 0;
   endfunction
 
   // The pin is taken in through two flops, so the ports are surely quiet from the third edge after it falls. They must stay
@@ -636,6 +649,7 @@ module ah_transform_tb;
   endfunction
 
   function automatic void input_taken();
+    int blocks;
     beats_accepted++;
     if (send_beat == 0) begin
       sending.sop_edge = core_edges;
@@ -645,6 +659,15 @@ module ah_transform_tb;
       last_sop_edge = core_edges;
     end
     send_beat++;
+
+    // copy ring bound
+    blocks = copy_blocks_of(sending, send_beat);
+    copy_blocks_held += blocks - sending.copy_blocks;
+    sending.copy_blocks = blocks;
+    if (copy_blocks_held > copy_blocks_peak) copy_blocks_peak = copy_blocks_held;
+    if (copy_blocks_held >= COPY_NEAR_FULL)
+      fail($sformatf("the waiting packets can fill %0d copy blocks, near full at %0d", copy_blocks_held, COPY_NEAR_FULL));
+
     if (send_beat == beats_of(sending)) sending = null;
   endfunction
 
@@ -741,6 +764,7 @@ module ah_transform_tb;
       end
       receiving = expected.pop_front();
       receive_beat = 0;
+      copy_blocks_held -= receiving.copy_blocks;
       build_candidates(receiving);
     end else if (receiving == null) begin
       fail("an output beat without out_sop");
@@ -775,6 +799,7 @@ module ah_transform_tb;
     expected = {};
     receiving = null;
     candidates = {};
+    copy_blocks_held = 0;
     foreach (model_counts[i]) model_counts[i] = 0;
   endfunction
 
