@@ -290,6 +290,10 @@ ECO_SIZE_DRIVER_ROUNDS ?= 0
 ECO_SIZE_DRIVER_MARGIN ?= 1.15
 ECO_SRAM_CLOCK_SPREAD  ?=
 ECO_KEEP_GUIDES        ?= 0
+ECO_USEFUL_SKEW        ?= 0
+ECO_USEFUL_SKEW_BUFFER ?= sg13g2_buf_2
+ECO_USEFUL_SKEW_DELAY  ?= 0.12
+ECO_USEFUL_SKEW_MARGIN ?= 0.03
 # The constraints are read again after the extraction, as sign-off reads them (runs/eco_timing_rounds.rst).
 ECO_SDC_AFTER_PARASITICS ?= 1
 ECO_LAYER_ADJUSTMENTS ?=
@@ -327,10 +331,12 @@ eco-timing: $(SRAM_LIBS)
 		ECO_BALANCE_ROUNDS=$(ECO_BALANCE_ROUNDS) ECO_BALANCE_BUFFER=$(ECO_BALANCE_BUFFER) \
 		ECO_SIZE_DRIVER_ROUNDS=$(ECO_SIZE_DRIVER_ROUNDS) ECO_SIZE_DRIVER_MARGIN=$(ECO_SIZE_DRIVER_MARGIN) \
 		ECO_SRAM_CLOCK_SPREAD="$(ECO_SRAM_CLOCK_SPREAD)" ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) \
+		ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_USEFUL_SKEW_BUFFER=$(ECO_USEFUL_SKEW_BUFFER) \
+		ECO_USEFUL_SKEW_DELAY=$(ECO_USEFUL_SKEW_DELAY) ECO_USEFUL_SKEW_MARGIN=$(ECO_USEFUL_SKEW_MARGIN) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|SRAM clocks|Nets that keep|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
+		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|SRAM clocks|Nets that keep|Useful skew|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
 	done
 	cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_TIMING_RESULTS)/6_final.sdc
 
@@ -390,6 +396,20 @@ eco-sized:
 	$(MAKE) --no-print-directory eco-timing $(ECO_SIZED_SETTINGS)
 	$(MAKE) --no-print-directory eco-antenna $(ECO_SIZED_SETTINGS)
 	$(MAKE) --no-print-directory eco-timing-final $(ECO_SIZED_SETTINGS)
+
+# USEFUL SKEW
+# A second session of the same repairs on eco_sized's final block, with a clock buffer ahead of each failing register
+# endpoint whose launched paths and hold leave room, then setup repair again. Written as the flow variant eco_skew.
+ECO_SKEW_VARIANT ?= eco_skew
+ECO_SKEW_START    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_SIZED_VARIANT)
+ECO_SKEW_SETTINGS = $(filter-out ECO_TIMING_VARIANT=% ECO_START_ODB=% ECO_SPEF=%,$(ECO_SIZED_SETTINGS)) \
+	ECO_TIMING_VARIANT=$(ECO_SKEW_VARIANT) ECO_START_ODB=$(ECO_SKEW_START)/6_final.odb \
+	ECO_SPEF=$(ECO_SKEW_START)/6_final.spef ECO_USEFUL_SKEW=1
+.PHONY: eco-skew
+eco-skew:
+	$(MAKE) --no-print-directory eco-timing $(ECO_SKEW_SETTINGS)
+	$(MAKE) --no-print-directory eco-antenna $(ECO_SKEW_SETTINGS)
+	$(MAKE) --no-print-directory eco-timing-final $(ECO_SKEW_SETTINGS)
 
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.

@@ -358,13 +358,69 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
           lassign [pin_location $driver] x y
           insert_buffer -buffer_cell $buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name driver_buffer_${round}_$buffered -net_name driver_net_${round}_$buffered
-          dict set ::driver_buffer_nets driver_net_${round}_$buffered $net_name
+          dict set ::driver_buffer_nets $net_name $net_name
           incr buffered
           puts "  buffered $name $master with $buffer ($kind, factor [format %.2f $factor])"
         }
       }
       puts "Driver sizing, round $round: [llength $violations] violations, $sized drivers sized, $buffered buffered"
     }
+  }
+}
+
+# USEFUL SKEW
+# The seventh pass's last misses are engine 1's round paths, whose capture flops are clocked 0.28 ns before their
+# launch flops. Ahead of setup repair, each register endpoint that fails setup at slow gets a buffer ahead of its clock
+# pin (ECO_USEFUL_SKEW_BUFFER, beside the flop, about 0.09 ns at slow for sg13g2_buf_2), where the paths that the
+# register launches and its hold check have ECO_USEFUL_SKEW_DELAY plus ECO_USEFUL_SKEW_MARGIN of slack. One buffer a
+# flop: a second round on the same pins left the timer's worst slack at -3.2 ns with no such path reported.
+if {$::env(ECO_USEFUL_SKEW)} {
+  timed "useful skew" {
+    set registers [dict create]
+    foreach register [all_registers] {
+      dict set registers [get_full_name $register] 1
+    }
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || ![dict exists $registers [get_full_name $cell]]} {
+        continue
+      }
+      lappend candidates [list [get_full_name $pin] [get_property $path slack]]
+    }
+    set inserted 0
+    foreach candidate $candidates {
+      lassign $candidate name slack
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+      if {[llength $clock_pin] != 1 || [llength $outputs] == 0} {
+        continue
+      }
+      set launch 1e9
+      foreach output $outputs {
+        set value [get_property $output slack_max]
+        if {$value ne "" && $value < $launch} {
+          set launch $value
+        }
+      }
+      set hold [get_property $pin slack_min]
+      set need [expr {max(-$slack, $::env(ECO_USEFUL_SKEW_DELAY)) + $::env(ECO_USEFUL_SKEW_MARGIN)}]
+      if {$launch < $need || $hold eq "" || $hold < $need} {
+        puts [format "  useful skew %s: %.3f ns short, launch %.3f, hold %.3f, left" $name $slack $launch $hold]
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_USEFUL_SKEW_BUFFER) -load_pins [list $clock_pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name useful_skew_buffer_$inserted -net_name useful_skew_net_$inserted
+      set after [get_property $pin slack_max]
+      puts [format "  useful skew %s: %.3f -> %.3f ns, launch %.3f, hold %.3f" $name $slack $after $launch $hold]
+      incr inserted
+    }
+    puts "Useful skew: [llength $candidates] failing register endpoints, $inserted clock buffers"
   }
 }
 
@@ -647,8 +703,8 @@ puts "Nets to route again: [dict size $touched], of which $destroyed still had a
 # KEPT ROUTES
 # On the seventh pass's block the incremental global route is congested where nets cross the SRAM channels, so a long
 # net routed again for a resized driver came back round the walls (the dispatch's done_bits from 0.28 to 0.50 pF).
-# With ECO_KEEP_GUIDES set, a net whose pins are unchanged, and the load net of a buffer that the driver sizing put
-# beside a driver, keep the guides of their old route. Each changed cell on them adds Metal1 to Metal3 guides over
+# With ECO_KEEP_GUIDES set, a net whose pins are unchanged, and the net that a buffer put beside its driver by the
+# driver sizing now drives (the old net, which keeps its name and loads), keep the guides of their old route. Each changed cell on them adds Metal1 to Metal3 guides over
 # its old and new place and one GCell around, so that the router reaches the moved pins.
 set kept_guides [dict create]
 if {$::env(ECO_KEEP_GUIDES)} {
