@@ -237,6 +237,64 @@ for {set round 1} {$round <= $::env(ECO_LONG_NET_ROUNDS)} {incr round} {
   }
 }
 
+# USEFUL SKEW
+# The seventh pass's last misses are engine 1's round paths, whose capture flops are clocked 0.28 ns before their
+# launch flops. Ahead of the other repairs, each register endpoint that fails setup at slow gets a buffer ahead of its clock
+# pin (ECO_USEFUL_SKEW_BUFFER, beside the flop, about 0.09 ns at slow for sg13g2_buf_2), where the paths that the
+# register launches and its hold check have ECO_USEFUL_SKEW_DELAY plus ECO_USEFUL_SKEW_MARGIN of slack. One buffer a
+# flop: a second round on the same pins left the timer's worst slack at -3.2 ns with no such path reported.
+if {$::env(ECO_USEFUL_SKEW)} {
+  timed "useful skew" {
+    set registers [dict create]
+    foreach register [all_registers] {
+      dict set registers [get_full_name $register] 1
+    }
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set cell [get_cells -quiet -of_objects $pin]
+      # Scan enables fail only in the flow's constraints, which leave scan_en free.
+      if {$cell eq "" || ![dict exists $registers [get_full_name $cell]] ||
+          [lindex [split [get_full_name $pin] /] end] in {SCE SCD}} {
+        continue
+      }
+      lappend candidates [list [get_full_name $pin] [get_property $path slack]]
+    }
+    set inserted 0
+    foreach candidate $candidates {
+      lassign $candidate name slack
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+      if {[llength $clock_pin] != 1 || [llength $outputs] == 0} {
+        continue
+      }
+      set launch 1e9
+      foreach output $outputs {
+        set value [get_property $output slack_max]
+        if {$value ne "" && $value < $launch} {
+          set launch $value
+        }
+      }
+      set hold [get_property $pin slack_min]
+      set need [expr {max(-$slack, $::env(ECO_USEFUL_SKEW_DELAY)) + $::env(ECO_USEFUL_SKEW_MARGIN)}]
+      if {$launch < $need || $hold eq "" || $hold < $need} {
+        puts [format "  useful skew %s: %.3f ns short, launch %.3f, hold %.3f, left" $name $slack $launch $hold]
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_USEFUL_SKEW_BUFFER) -load_pins [list $clock_pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name useful_skew_buffer_$inserted -net_name useful_skew_net_$inserted
+      set after [get_property $pin slack_max]
+      puts [format "  useful skew %s: %.3f -> %.3f ns, launch %.3f, hold %.3f" $name $slack $after $launch $hold]
+      incr inserted
+    }
+    puts "Useful skew: [llength $candidates] failing register endpoints, $inserted clock buffers"
+  }
+}
+
 # DRIVER SIZING
 # On the seventh pass the remaining slew and capacitance misses are drivers of size 1 (buffers, inverters and
 # registers, 0.30 pF at slow in the kit's Liberty) on nets whose routes go round the SRAM walls (0.35 to 0.41 pF once
@@ -310,8 +368,8 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
           dict set need $key [list $factor $kind [get_full_name $net]]
         }
       }
-      set sized 0
-      set buffered 0
+      set sizes {}
+      set buffers {}
       dict for {name entry} $need {
         lassign $entry factor kind net_name
         set inst [sta::sta_to_db_inst [get_cells $name]]
@@ -322,105 +380,66 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
         set choice ""
         if {[regexp {^(.+)_([0-9]+)$} $master -> family size] && [dict exists $cap_limits $master]} {
           set base_limit [dict get $cap_limits $master]
-          set sizes {}
+          set sizes_found {}
           dict for {cell limit} $cap_limits {
             if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $cell -> other] && $other > $size &&
                 [llength [get_lib_cells -quiet */$cell]] > 0 && [lsearch -exact $::eco_dont_use $cell] < 0} {
-              lappend sizes [list $other $cell $limit]
+              lappend sizes_found [list $other $cell $limit]
             }
           }
-          foreach candidate [lsort -integer -index 0 $sizes] {
+          foreach candidate [lsort -integer -index 0 $sizes_found] {
             lassign $candidate other cell limit
             if {$limit >= $factor * $base_limit} {
               set choice $cell
               break
             }
           }
-          if {$choice eq "" && [llength $sizes] > 0} {
-            set choice [lindex [lsort -integer -index 0 $sizes] end 1]
+          if {$choice eq "" && [llength $sizes_found] > 0} {
+            set choice [lindex [lsort -integer -index 0 $sizes_found] end 1]
           }
         }
         if {$choice ne ""} {
-          replace_cell [get_cells $name] [lindex [get_lib_cells */$choice] 0]
-          incr sized
-          puts "  sized $name $master -> $choice ($kind, factor [format %.2f $factor])"
+          lappend sizes [list $name $master $choice $kind $factor]
         } else {
-          set strength [expr {int(ceil($factor))}]
-          set buffer sg13g2_buf_2
-          foreach size {2 4 8} {
-            set buffer sg13g2_buf_$size
-            if {$size >= 2 * $strength} {
-              break
-            }
-          }
-          set net [get_nets $net_name]
-          set driver [get_pins -of_objects $net -filter "direction==output"]
-          lassign [pin_location $driver] x y
-          insert_buffer -buffer_cell $buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name driver_buffer_${round}_$buffered -net_name driver_net_${round}_$buffered
-          dict set ::driver_buffer_nets $net_name $net_name
-          incr buffered
-          puts "  buffered $name $master with $buffer ($kind, factor [format %.2f $factor])"
+          lappend buffers [list $name $master $net_name $kind $factor]
         }
+      }
+
+      # Buffers go in first: once a cell is resized in a session, insert_buffer stops with EST-0104 until the next
+      # repair, and the net is then left as it is.
+      set buffered 0
+      foreach entry $buffers {
+        lassign $entry name master net_name kind factor
+        set strength [expr {int(ceil($factor))}]
+        set buffer sg13g2_buf_2
+        foreach size {2 4 8} {
+          set buffer sg13g2_buf_$size
+          if {$size >= 2 * $strength} {
+            break
+          }
+        }
+        set net [get_nets $net_name]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        lassign [pin_location $driver] x y
+        if {[catch {insert_buffer -buffer_cell $buffer -net $net \
+              -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+              -buffer_name driver_buffer_${round}_$buffered -net_name driver_net_${round}_$buffered} message]} {
+          puts "  left $name $master ($kind, factor [format %.2f $factor]): $message"
+          continue
+        }
+        dict set ::driver_buffer_nets $net_name $net_name
+        incr buffered
+        puts "  buffered $name $master with $buffer ($kind, factor [format %.2f $factor])"
+      }
+      set sized 0
+      foreach entry $sizes {
+        lassign $entry name master choice kind factor
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$choice] 0]
+        incr sized
+        puts "  sized $name $master -> $choice ($kind, factor [format %.2f $factor])"
       }
       puts "Driver sizing, round $round: [llength $violations] violations, $sized drivers sized, $buffered buffered"
     }
-  }
-}
-
-# USEFUL SKEW
-# The seventh pass's last misses are engine 1's round paths, whose capture flops are clocked 0.28 ns before their
-# launch flops. Ahead of setup repair, each register endpoint that fails setup at slow gets a buffer ahead of its clock
-# pin (ECO_USEFUL_SKEW_BUFFER, beside the flop, about 0.09 ns at slow for sg13g2_buf_2), where the paths that the
-# register launches and its hold check have ECO_USEFUL_SKEW_DELAY plus ECO_USEFUL_SKEW_MARGIN of slack. One buffer a
-# flop: a second round on the same pins left the timer's worst slack at -3.2 ns with no such path reported.
-if {$::env(ECO_USEFUL_SKEW)} {
-  timed "useful skew" {
-    set registers [dict create]
-    foreach register [all_registers] {
-      dict set registers [get_full_name $register] 1
-    }
-    set candidates {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || ![dict exists $registers [get_full_name $cell]]} {
-        continue
-      }
-      lappend candidates [list [get_full_name $pin] [get_property $path slack]]
-    }
-    set inserted 0
-    foreach candidate $candidates {
-      lassign $candidate name slack
-      set pin [get_pins $name]
-      set cell [get_cells -of_objects $pin]
-      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
-      set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
-      if {[llength $clock_pin] != 1 || [llength $outputs] == 0} {
-        continue
-      }
-      set launch 1e9
-      foreach output $outputs {
-        set value [get_property $output slack_max]
-        if {$value ne "" && $value < $launch} {
-          set launch $value
-        }
-      }
-      set hold [get_property $pin slack_min]
-      set need [expr {max(-$slack, $::env(ECO_USEFUL_SKEW_DELAY)) + $::env(ECO_USEFUL_SKEW_MARGIN)}]
-      if {$launch < $need || $hold eq "" || $hold < $need} {
-        puts [format "  useful skew %s: %.3f ns short, launch %.3f, hold %.3f, left" $name $slack $launch $hold]
-        continue
-      }
-      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-      insert_buffer -buffer_cell $::env(ECO_USEFUL_SKEW_BUFFER) -load_pins [list $clock_pin] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name useful_skew_buffer_$inserted -net_name useful_skew_net_$inserted
-      set after [get_property $pin slack_max]
-      puts [format "  useful skew %s: %.3f -> %.3f ns, launch %.3f, hold %.3f" $name $slack $after $launch $hold]
-      incr inserted
-    }
-    puts "Useful skew: [llength $candidates] failing register endpoints, $inserted clock buffers"
   }
 }
 
