@@ -9,10 +9,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
-# The released layout is the last repairs' variant (eco_last), made by make layout from the flow's routed block (base)
-# through the timing ECO stage (eco_timing). FINAL_VARIANT=base or eco_timing points the checks and sign-off at an
-# earlier block instead.
-FINAL_VARIANT ?= eco_last
+# The released layout is the useful-skew session's variant (eco_skew), made by make layout from the flow's routed block
+# (base) through the timing ECO stage (eco_timing), the last repairs (eco_last) and the driver sizing (eco_sized).
+# FINAL_VARIANT names an earlier block to point the checks and sign-off at it instead.
+FINAL_VARIANT ?= eco_skew
 FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
 
 # SRAM LIBERTY
@@ -105,8 +105,14 @@ ifneq ($(FINAL_VARIANT),base)
 	$(MAKE) --no-print-directory eco-antenna
 	$(MAKE) --no-print-directory eco-timing-final
 endif
-ifeq ($(FINAL_VARIANT),eco_last)
+ifneq ($(filter eco_last eco_sized eco_skew,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-last
+endif
+ifneq ($(filter eco_sized eco_skew,$(FINAL_VARIANT)),)
+	$(MAKE) --no-print-directory eco-sized
+endif
+ifeq ($(FINAL_VARIANT),eco_skew)
+	$(MAKE) --no-print-directory eco-skew
 endif
 
 # Outside CI: repair_design, detailed placement, then setup repair on the placed design.

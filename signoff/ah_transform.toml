@@ -5,7 +5,7 @@ design = "design.json"
 # default time-outs.
 patience = 4
 
-# The released layout is a flow variant: base, the flow's routed block, or eco_timing, the timing ECO stage's
+# The released layout is a flow variant: base, the flow's routed block, or one of the timing ECO stage's sessions
 # (make signoff passes -D layout=$(FINAL_VARIANT)).
 [vars]
 layout = "base"

@@ -1,0 +1,92 @@
+Eighth pass: driver sizing, kept routes and useful skew
+======================================================
+
+The seventh pass's release (``eco_last``) missed setup by 0.147 ns at slow on 9 endpoints and broke 45 slew and 144
+capacitance limits at slow, and its SRAM clocks spread over 0.203 ns against 0.20 (``runs/route_seventh.rst``). This
+pass adds three steps to the timing ECO stage and runs two more sessions of it on that block, ``make eco-sized`` and
+``make eco-skew``. Every run used 4 threads, beside other jobs, in the release's build folder.
+
+Electrical misses
+-----------------
+
+Sign-off's capacitance limit at slow is the kit's Liberty figure, 0.30 pF for every cell of size 1 and 0.60 pF for size
+2. The misses are drivers of size 1 on nets that run round the SRAM walls::
+
+    wire24193/X                                300.000  410.028  -110.028 (VIOLATED)   sg13g2_buf_1
+    u_dispatch/done_bits[108]$_SDFFE_PN0P_/Q   300.000  398.738   -98.738 (VIOLATED)   sg13g2_sdfrbpq_1
+    _4109_/Y                                   300.000  365.534   -65.534 (VIOLATED)   sg13g2_inv_1
+
+The flow's repairs judged these nets on placement estimates, which do not see the walls, and the seventh pass kept new
+buffers off them. The new driver sizing step gives each violator's driver the smallest larger size of its own family
+whose limit covers 1.15 times the net's extracted capacitance at slow (or, for a slew miss, whose drive is that much
+larger), in place. A driver with no larger size (o21ai_1, a21oi_2) gets a buffer beside it. On ``eco_last`` it sized
+153 drivers (most of them sdfrbpq_1 to sdfrbpq_2 and buf_1 to buf_2) and buffered 8, and no violator was left on the
+extraction.
+
+Kept routes
+-----------
+
+The first routed trial of the step (D, scripts of d85a285) read +0.005 ns in the session and -0.735 ns once routed and
+extracted. The 665 nets of the resized cells had been routed again by the incremental global route, which reported
+congestion (GRT-0115), and came back round the walls. Comparing the two extractions, 122 nets grew by more than
+20 fF::
+
+    done_bits[70]                        0.2854 -> 0.5778 pF
+    u_packet_buffer.bank_write_data[242] 0.1784 -> 0.5292 pF
+    gen_engine[1].u_engine/net21958      0.065  -> 0.197  pF  (an engine net of the worst path)
+
+A resized cell keeps its connections, so its nets' old routes are still good apart from the last few microns to the
+new pin. With ``ECO_KEEP_GUIDES`` the stage keeps each such net's old guides and adds Metal1 to Metal3 guides over the
+cell's old and new place and one GCell round them, and the detailed router then routes the net along its old path.
+Run E (``make eco-sized``, scripts of 6162156) kept the guides of 617 of the 665 nets; 34 nets grew by more than 20 fF,
+among them the three that got a driver buffer, which still went through the global route (their guides are kept from
+4f54fe1 on).
+
+Useful skew and SRAM clocks
+---------------------------
+
+After E the worst paths are engine 1's round paths, whose capture flops are clocked 0.28 ns before their launch flops::
+
+     2.834 ^ gen_engine[1].u_engine/state_q[74]$_DFF_P_/CLK   (launch)
+     2.557   clock network delay at state_q[3]$_DFF_P_/CLK     (capture)
+    -0.107   slack (VIOLATED)
+
+The useful skew step puts a buf_2 (about 0.09 ns at slow) ahead of the clock pin of each failing register endpoint
+whose launched paths and hold check have 0.15 ns of slack to spare, ahead of the other repairs. It leaves scan-enable
+endpoints, which fail only in the flow's constraints. A second buffer on the same pin left the timer's worst slack at
+-3.2 ns with no such path reported, so each flop gets one.
+
+The SRAM clock step sizes the last branch cell of the latest SRAM (``u_key_store.u_ram_k2_hi``) to the size of its
+family that gives its clock pin the earliest arrival, within a slew bound. buf_1 gave 1.801 ns against 1.825 ns with
+buf_4, and the spread at slow fell to 0.177 ns.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Session at slow, after repair
+     - Routed and extracted at slow
+     - Electrical at slow
+   * - D: driver sizing and SRAM clock step on ``eco_last``, without kept routes
+     - +0.005 ns
+     - -0.735 ns, TNS -1.694 ns (stopped)
+     - not read
+   * - E: ``make eco-sized`` (the same with kept routes)
+     - +0.005 ns
+     - -0.107 ns, TNS -0.246 ns; hold +0.117 ns at slow, +0.090 ns at fast
+     - 6 slew, 11 capacitance misses
+   * - F: ``make eco-skew`` on E's final block (useful skew, sizing again)
+     - +0.009 ns
+     - see below
+     - see below
+
+E's detailed route took 854 s with no violation left, and one antenna round took its 12 nets to none with 14 diodes.
+``make check-clocks`` on E passes every budget (SRAM clocks 0.177 ns at slow, ``core_clk`` 0.678 ns, ``ctrl_clk``
+0.381 ns) and ``make report-sram`` finds every SRAM input met (A_REN setup +0.065 ns and A_DIN hold +0.112 ns at slow
+the smallest).
+
+F added 6 cells (3 useful-skew buffers, 1 driver buffer and 2 hold cells) and resized 17, and 73 nets were routed
+again, 59 of them on their old guides.
