@@ -73,3 +73,6 @@ eco_last_seventh,7075031,eco_last (one session on the sixth pass's final block: 
 signoff_seventh,417e72f,6_final (eco_last; CTS_BAND_TAPS=1),-0.147,-0.431,+0.090,0,0 (drc check passes),1499980,recorded signoff run on the released layout: SIGNOFF FAIL with 25 passed; open slack (setup at slow only; 9 endpoints) and electrical (45 slew and 144 capacitance misses at slow); antenna (0 nets) and clocks (worst clock pin 87 ps at typical; port skew passes) failed only on their stale pending rows; 135.2 mW; 93 minutes on 8 threads beside other runs; runs/route_seventh.rst
 eco_1_seventh,9122cff,eco_1 6_final (routed.odb filled; antenna round stopped),-1.526,-41.690,-0.041,,10 (router),1501104,make eco-apply ECO=1 on a copy of the sixth pass's final block (eco_timing of 6e76365); 354 cells added (11 ties / 55 buffers) / 492 freed base cells reused in place / none moved / 33 removed; detailed route 107 min on 4 threads left 9 Metal2 shorts and 1 spacing error in the aligner; antenna round stopped after 36 min so no diodes (17 antenna nets); base reads -0.758 in the same report; sign-off frozen 354 added 0 moved and equiv pass; area is the final report's design area less the 14 macros; runs/eco_revision_seventh.rst
 signoff_seventh_b,a251529,6_final (eco_last; CTS_BAND_TAPS=1),-0.147,-0.431,+0.090,0,0 (drc check passes),1499980,recorded signoff run on the released layout after the stale pending rows were removed: SIGNOFF OPEN with 27 passed; open slack (setup at slow only; 9 endpoints) and electrical (45 slew and 144 capacitance misses at slow); the same figures as signoff_seventh; 86 minutes on 6 threads beside other runs; runs/route_seventh.rst
+eco_sized_trial_d,d85a285,eco_sized (driver sizing and SRAM clock step on eco_last; changed nets through the incremental global route),-0.735,-1.694,+0.090,,0 (router),,stage's estimate +0.005 ns; 153 drivers sized / 8 buffered; 665 nets routed again and 122 of them grew by more than 20 fF round the SRAM walls (GRT-0115); stopped before antenna repair; runs/route_eighth.rst
+eco_sized_eighth,6162156,eco_sized (the same with kept routes),-0.107,-0.246,+0.090,,0 (router),,stage's estimate +0.005 ns; 10 added / 157 resized; 617 of 665 nets kept their old guides; detailed route 854 s on 4 threads; antenna 12 -> 0 nets with 14 diodes; 6 slew and 11 capacitance misses at slow; SRAM clocks 0.177 ns; runs/route_eighth.rst
+eco_skew_eighth,4e271e7,eco_skew (useful skew and driver sizing again on eco_sized's final block),+0.009,0.000,+0.090,,0 (router),,stage's estimate +0.009 ns; 6 added (3 useful-skew buf_2 / 1 driver buffer / 2 hold) / 17 resized; 73 nets routed again (59 on their old guides); antenna 2 -> 0 nets with 3 diodes; no slew or capacitance miss at any corner in a session read as sign-off reads it; SRAM clocks 0.174 ns; runs/route_eighth.rst

@@ -368,6 +368,37 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
           dict set need $key [list $factor $kind [get_full_name $net]]
         }
       }
+      # Nets within ECO_SIZE_DRIVER_NEAR of their driver's limit count too: sign-off's own extraction read one
+      # done_bits output at 300.7 fF that this session read under 300.
+      if {$::env(ECO_SIZE_DRIVER_NEAR) ne ""} {
+        set scene [sta::cmd_scene]
+        set near 0
+        foreach net [get_nets -hierarchical *] {
+          if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+          }
+          set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+          if {[llength $driver] != 1} {
+            continue
+          }
+          set cell [get_cells -of_objects $driver]
+          set master [get_property $cell ref_name]
+          if {![dict exists $cap_limits $master]} {
+            continue
+          }
+          set limit [expr {[dict get $cap_limits $master] * 1e-12}]
+          set value [$net capacitance $scene max]
+          if {$value >= $::env(ECO_SIZE_DRIVER_NEAR) * $limit} {
+            set factor [expr {$margin * $value / $limit}]
+            set key [get_full_name $cell]
+            if {![dict exists $need $key] || [lindex [dict get $need $key] 0] < $factor} {
+              dict set need $key [list $factor capacitance [get_full_name $net]]
+              incr near
+            }
+          }
+        }
+        puts "Driver sizing, round $round: $near drivers within [expr {100 - round(100 * $::env(ECO_SIZE_DRIVER_NEAR))}]% of their limit"
+      }
       set sizes {}
       set buffers {}
       dict for {name entry} $need {
