@@ -295,6 +295,7 @@ ECO_BALANCE_BUFFER   ?= sg13g2_buf_8
 ECO_SIZE_DRIVER_ROUNDS ?= 0
 ECO_SIZE_DRIVER_MARGIN ?= 1.15
 ECO_SIZE_DRIVER_NEAR   ?=
+ECO_SIZE_DRIVER_NEAR_SLACK ?= 0.3
 ECO_SRAM_CLOCK_SPREAD  ?=
 ECO_KEEP_GUIDES        ?= 0
 ECO_USEFUL_SKEW        ?= 0
@@ -337,7 +338,7 @@ eco-timing: $(SRAM_LIBS)
 		ECO_BALANCE_CLOCKS="$(ECO_BALANCE_CLOCKS)" ECO_BALANCE_SPREAD=$(ECO_BALANCE_SPREAD) \
 		ECO_BALANCE_ROUNDS=$(ECO_BALANCE_ROUNDS) ECO_BALANCE_BUFFER=$(ECO_BALANCE_BUFFER) \
 		ECO_SIZE_DRIVER_ROUNDS=$(ECO_SIZE_DRIVER_ROUNDS) ECO_SIZE_DRIVER_MARGIN=$(ECO_SIZE_DRIVER_MARGIN) \
-		ECO_SIZE_DRIVER_NEAR="$(ECO_SIZE_DRIVER_NEAR)" \
+		ECO_SIZE_DRIVER_NEAR="$(ECO_SIZE_DRIVER_NEAR)" ECO_SIZE_DRIVER_NEAR_SLACK=$(ECO_SIZE_DRIVER_NEAR_SLACK) \
 		ECO_SRAM_CLOCK_SPREAD="$(ECO_SRAM_CLOCK_SPREAD)" ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) \
 		ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_USEFUL_SKEW_BUFFER=$(ECO_USEFUL_SKEW_BUFFER) \
 		ECO_USEFUL_SKEW_DELAY=$(ECO_USEFUL_SKEW_DELAY) ECO_USEFUL_SKEW_MARGIN=$(ECO_USEFUL_SKEW_MARGIN) \
@@ -412,12 +413,27 @@ ECO_SKEW_VARIANT ?= eco_skew
 ECO_SKEW_START    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_SIZED_VARIANT)
 ECO_SKEW_SETTINGS = $(filter-out ECO_TIMING_VARIANT=% ECO_START_ODB=% ECO_SPEF=%,$(ECO_SIZED_SETTINGS)) \
 	ECO_TIMING_VARIANT=$(ECO_SKEW_VARIANT) ECO_START_ODB=$(ECO_SKEW_START)/6_final.odb \
-	ECO_SPEF=$(ECO_SKEW_START)/6_final.spef ECO_USEFUL_SKEW=1 ECO_SIZE_DRIVER_NEAR=0.95
+	ECO_SPEF=$(ECO_SKEW_START)/6_final.spef ECO_USEFUL_SKEW=1
 .PHONY: eco-skew
 eco-skew:
 	$(MAKE) --no-print-directory eco-timing $(ECO_SKEW_SETTINGS)
 	$(MAKE) --no-print-directory eco-antenna $(ECO_SKEW_SETTINGS)
 	$(MAKE) --no-print-directory eco-timing-final $(ECO_SKEW_SETTINGS)
+
+# NEAR-LIMIT SIZING
+# A third session on eco_skew's final block: the drivers of nets within 5% of their capacitance limit take a larger size
+# too (sign-off's extraction read one done_bits output at 300.7 fF that the stage read under 300), except registers
+# whose data pins have under ECO_SIZE_DRIVER_NEAR_SLACK of setup slack. Written as the flow variant eco_near.
+ECO_NEAR_VARIANT ?= eco_near
+ECO_NEAR_START    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_SKEW_VARIANT)
+ECO_NEAR_SETTINGS = $(filter-out ECO_TIMING_VARIANT=% ECO_START_ODB=% ECO_SPEF=%,$(ECO_SKEW_SETTINGS)) \
+	ECO_TIMING_VARIANT=$(ECO_NEAR_VARIANT) ECO_START_ODB=$(ECO_NEAR_START)/6_final.odb \
+	ECO_SPEF=$(ECO_NEAR_START)/6_final.spef ECO_SIZE_DRIVER_NEAR=0.95
+.PHONY: eco-near
+eco-near:
+	$(MAKE) --no-print-directory eco-timing $(ECO_NEAR_SETTINGS)
+	$(MAKE) --no-print-directory eco-antenna $(ECO_NEAR_SETTINGS)
+	$(MAKE) --no-print-directory eco-timing-final $(ECO_NEAR_SETTINGS)
 
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.

@@ -373,6 +373,10 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
       if {$::env(ECO_SIZE_DRIVER_NEAR) ne ""} {
         set scene [sta::cmd_scene]
         set near 0
+        set near_registers [dict create]
+        foreach register [all_registers] {
+          dict set near_registers [get_full_name $register] 1
+        }
         foreach net [get_nets -hierarchical *] {
           if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
             continue
@@ -389,6 +393,22 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
           set limit [expr {[dict get $cap_limits $master] * 1e-12}]
           set value [$net capacitance $scene max]
           if {$value >= $::env(ECO_SIZE_DRIVER_NEAR) * $limit} {
+            # A register of size 2 has a longer setup time and a larger data pin, which cost 0.27 ns on the aligner's
+            # desc_mac in one trial, so a register whose data pins have little slack keeps its size.
+            if {[dict exists $near_registers [get_full_name $cell]]} {
+              set data_slack 1e9
+              foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+                set pin_slack [get_property $input slack_max]
+                if {$pin_slack ne "" && $pin_slack < $data_slack} {
+                  set data_slack $pin_slack
+                }
+              }
+              if {$data_slack < $::env(ECO_SIZE_DRIVER_NEAR_SLACK)} {
+                puts [format "  kept %s %s (%.1f fF, data slack %.3f ns)" [get_full_name $cell] $master \
+                  [expr {$value * 1e15}] $data_slack]
+                continue
+              }
+            }
             set factor [expr {$margin * $value / $limit}]
             set key [get_full_name $cell]
             if {![dict exists $need $key] || [lindex [dict get $need $key] 0] < $factor} {
