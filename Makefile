@@ -296,6 +296,7 @@ ECO_SIZE_DRIVER_ROUNDS ?= 0
 ECO_SIZE_DRIVER_MARGIN ?= 1.15
 ECO_SIZE_DRIVER_NEAR   ?=
 ECO_SIZE_DRIVER_NEAR_SLACK ?= 0.3
+ECO_SIZE_DRIVERS_LAST  ?= 0
 ECO_SRAM_CLOCK_SPREAD  ?=
 ECO_KEEP_GUIDES        ?= 0
 ECO_USEFUL_SKEW        ?= 0
@@ -339,6 +340,7 @@ eco-timing: $(SRAM_LIBS)
 		ECO_BALANCE_ROUNDS=$(ECO_BALANCE_ROUNDS) ECO_BALANCE_BUFFER=$(ECO_BALANCE_BUFFER) \
 		ECO_SIZE_DRIVER_ROUNDS=$(ECO_SIZE_DRIVER_ROUNDS) ECO_SIZE_DRIVER_MARGIN=$(ECO_SIZE_DRIVER_MARGIN) \
 		ECO_SIZE_DRIVER_NEAR="$(ECO_SIZE_DRIVER_NEAR)" ECO_SIZE_DRIVER_NEAR_SLACK=$(ECO_SIZE_DRIVER_NEAR_SLACK) \
+		ECO_SIZE_DRIVERS_LAST=$(ECO_SIZE_DRIVERS_LAST) \
 		ECO_SRAM_CLOCK_SPREAD="$(ECO_SRAM_CLOCK_SPREAD)" ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) \
 		ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_USEFUL_SKEW_BUFFER=$(ECO_USEFUL_SKEW_BUFFER) \
 		ECO_USEFUL_SKEW_DELAY=$(ECO_USEFUL_SKEW_DELAY) ECO_USEFUL_SKEW_MARGIN=$(ECO_USEFUL_SKEW_MARGIN) \
@@ -423,12 +425,14 @@ eco-skew:
 # NEAR-LIMIT SIZING
 # A third session on eco_skew's final block: the drivers of nets within 5% of their capacitance limit take a larger size
 # too (sign-off's extraction read one done_bits output at 300.7 fF that the stage read under 300), except registers
-# whose data pins have under ECO_SIZE_DRIVER_NEAR_SLACK of setup slack. Written as the flow variant eco_near.
+# whose data pins have under ECO_SIZE_DRIVER_NEAR_SLACK of setup slack. The sizing runs after hold repair, and the SRAM
+# clock step, whose trials resize a cell, is left out (the SRAM clocks are inside their budget already), for EST-0104.
+# Written as the flow variant eco_near.
 ECO_NEAR_VARIANT ?= eco_near
 ECO_NEAR_START    = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_SKEW_VARIANT)
-ECO_NEAR_SETTINGS = $(filter-out ECO_TIMING_VARIANT=% ECO_START_ODB=% ECO_SPEF=%,$(ECO_SKEW_SETTINGS)) \
-	ECO_TIMING_VARIANT=$(ECO_NEAR_VARIANT) ECO_START_ODB=$(ECO_NEAR_START)/6_final.odb \
-	ECO_SPEF=$(ECO_NEAR_START)/6_final.spef ECO_SIZE_DRIVER_NEAR=0.95
+ECO_NEAR_SETTINGS = $(filter-out ECO_TIMING_VARIANT=% ECO_START_ODB=% ECO_SPEF=% ECO_SRAM_CLOCK_SPREAD=%,\
+	$(ECO_SKEW_SETTINGS)) ECO_TIMING_VARIANT=$(ECO_NEAR_VARIANT) ECO_START_ODB=$(ECO_NEAR_START)/6_final.odb \
+	ECO_SPEF=$(ECO_NEAR_START)/6_final.spef ECO_SIZE_DRIVER_NEAR=0.95 ECO_SIZE_DRIVERS_LAST=1 ECO_SRAM_CLOCK_SPREAD=
 .PHONY: eco-near
 eco-near:
 	$(MAKE) --no-print-directory eco-timing $(ECO_NEAR_SETTINGS)

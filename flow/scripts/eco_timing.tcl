@@ -340,7 +340,7 @@ proc limit_violations {} {
   return $violations
 }
 set ::driver_buffer_nets [dict create]
-if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
+set size_drivers_body {
   set cap_limits [liberty_limits [lindex $::env(ECO_SLOW_LIBS) 0]]
   set margin $::env(ECO_SIZE_DRIVER_MARGIN)
   for {set round 1} {$round <= $::env(ECO_SIZE_DRIVER_ROUNDS)} {incr round} {
@@ -492,6 +492,9 @@ if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0} {
       puts "Driver sizing, round $round: [llength $violations] violations, $sized drivers sized, $buffered buffered"
     }
   }
+}
+if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0 && !$::env(ECO_SIZE_DRIVERS_LAST)} {
+  eval $size_drivers_body
 }
 
 timed "repair setup" {
@@ -675,6 +678,13 @@ if {$::env(ECO_SRAM_CLOCK_SPREAD) ne ""} {
 
 timed "repair hold" {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# With ECO_SIZE_DRIVERS_LAST the driver sizing runs here instead, after the last buffer is in: once a cell has been
+# resized in a session that has inserted nothing, insert_buffer and hold repair stop with EST-0104. A larger driver
+# only brings its loads' arrivals earlier by a few picoseconds, inside the hold margin.
+if {$::env(ECO_SIZE_DRIVER_ROUNDS) > 0 && $::env(ECO_SIZE_DRIVERS_LAST)} {
+  eval $size_drivers_body
 }
 timed "timing after repair" {
   report_corners "AFTER REPAIR (extracted parasitics, estimates on changed nets)"
