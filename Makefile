@@ -11,7 +11,7 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
 # The released layout is the useful-skew session's variant (eco_skew), made by make layout from the flow's routed block
 # (base) through the timing ECO stage (eco_timing), the last repairs (eco_last) and the driver sizing (eco_sized).
-# FINAL_VARIANT names an earlier block to point the checks and sign-off at it instead.
+# FINAL_VARIANT names another block to point the checks and sign-off at it instead (eco_near is one more session).
 FINAL_VARIANT ?= eco_skew
 FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
 
@@ -105,14 +105,17 @@ ifneq ($(FINAL_VARIANT),base)
 	$(MAKE) --no-print-directory eco-antenna
 	$(MAKE) --no-print-directory eco-timing-final
 endif
-ifneq ($(filter eco_last eco_sized eco_skew,$(FINAL_VARIANT)),)
+ifneq ($(filter eco_last eco_sized eco_skew eco_near,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-last
 endif
-ifneq ($(filter eco_sized eco_skew,$(FINAL_VARIANT)),)
+ifneq ($(filter eco_sized eco_skew eco_near,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-sized
 endif
-ifeq ($(FINAL_VARIANT),eco_skew)
+ifneq ($(filter eco_skew eco_near,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-skew
+endif
+ifeq ($(FINAL_VARIANT),eco_near)
+	$(MAKE) --no-print-directory eco-near
 endif
 
 # Outside CI: repair_design, detailed placement, then setup repair on the placed design.

@@ -80,13 +80,53 @@ Runs
      - 6 slew, 11 capacitance misses
    * - F: ``make eco-skew`` on E's final block (useful skew, sizing again)
      - +0.009 ns
-     - see below
-     - see below
+     - +0.009 ns; hold +0.106 ns at slow, +0.090 ns at fast
+     - 1 capacitance miss in sign-off (300.7 fF against 300)
+   * - G: F's session again with near-limit sizing (nets over 95% of their limit), scripts of 48d0fe0
+     - +0.009 ns
+     - -0.267 ns, TNS -0.518 ns (stopped)
+     - not read
+   * - H: ``make eco-near`` on F's final block (near-limit sizing after hold repair, registers with under 0.3 ns of
+       data slack kept)
+     - +0.006 ns
+     - NEAR_ROUTED
+     - NEAR_ELECTRICAL
 
 E's detailed route took 854 s with no violation left, and one antenna round took its 12 nets to none with 14 diodes.
 ``make check-clocks`` on E passes every budget (SRAM clocks 0.177 ns at slow, ``core_clk`` 0.678 ns, ``ctrl_clk``
 0.381 ns) and ``make report-sram`` finds every SRAM input met (A_REN setup +0.065 ns and A_DIN hold +0.112 ns at slow
 the smallest).
 
-F added 6 cells (3 useful-skew buffers, 1 driver buffer and 2 hold cells) and resized 17, and 73 nets were routed
-again, 59 of them on their old guides.
+F added 6 cells (3 useful-skew buffers, 1 driver buffer and 2 hold buffers) and resized 17, and 73 nets were routed
+again, 59 of them on their old guides. Its detailed route took 694 s, and one antenna round took 2 nets to none with
+3 diodes. ``make check-clocks`` passes (SRAM clocks 0.174 ns at slow) and ``make report-sram`` finds every SRAM input
+met (A_REN setup +0.066 ns, A_DIN hold +0.106 ns at slow).
+
+Sign-off on F
+-------------
+
+``signoff run signoff/ah_transform.toml -D layout=eco_skew --record -j 6`` from c4a0ae8 (53 minutes, beside other
+runs) ended::
+
+    FAIL  electrical   17 of 19 items passed, 816 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_dispatch/done_bits[82]$_SDFFE_PN0P_/Q 300.7 fF (at most 300)
+    PASS  slack        30 of 30 items passed, 816 s
+    SIGNOFF FAIL ah_transform (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is met at every corner (+0.009 ns at slow), hold at every corner (+0.090 ns at fast the least), and drc, lvs,
+antenna, routing, clocks, ir and power pass. The one miss is a flop of size 1 whose net the stage read at 0.3003 to
+0.3007 pF and counted as met: OpenSTA's violator list leaves out a pin over its limit by so little, while its worst
+capacitance slack (-0.24%) and sign-off show it. The pending list did not name electrical, since the stage's reading
+had none, so the run fails rather than stays open.
+
+Near-limit sizing
+-----------------
+
+The driver sizing now also takes every net within 5% of its driver's limit, read from the net's capacitance and not
+from the violator list. In G, inside F's session, it sized 65 drivers, among them the aligner's ``desc_mac`` register.
+The resized register has a larger data pin, and with its data net routed again (0.023 pF) the a21oi_1 that drives it
+gave a slew of 0.526 ns and a setup time of 0.484 ns, so that path went from met to -0.267 ns. The step now keeps a register whose
+data pins have under 0.3 ns of setup slack, which left ``desc_mac`` at 299.2 fF. H runs the step on F's final block,
+after hold repair: in a session whose first change is a resized cell, insert_buffer and hold repair stop with EST-0104,
+so the step comes last there and the SRAM clock step, whose trials resize a cell, is left out (the SRAM clocks are
+already at 0.174 ns).
