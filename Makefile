@@ -427,8 +427,8 @@ eco-skew:
 
 # NEAR-LIMIT SIZING
 # A third session on eco_skew's final block: the drivers of nets within 5% of their capacitance limit take a larger size
-# too (sign-off's extraction read one done_bits output at 300.7 fF that the stage read under 300), except registers
-# whose data pins have under ECO_SIZE_DRIVER_NEAR_SLACK of setup slack. The sizing runs after hold repair, and the SRAM
+# too (sign-off's extraction read one done_bits output at 300.7 fF that the stage read under 300), except drivers whose
+# input pins have under ECO_SIZE_DRIVER_NEAR_SLACK of setup slack. The sizing runs after hold repair, and the SRAM
 # clock step, whose trials resize a cell, is left out (the SRAM clocks are inside their budget already), for EST-0104.
 # Written as the flow variant eco_near.
 ECO_NEAR_VARIANT ?= eco_near

@@ -393,21 +393,23 @@ set size_drivers_body {
           set limit [expr {[dict get $cap_limits $master] * 1e-12}]
           set value [$net capacitance $scene max]
           if {$value >= $::env(ECO_SIZE_DRIVER_NEAR) * $limit} {
-            # A register of size 2 has a longer setup time and a larger data pin, which cost 0.27 ns on the aligner's
-            # desc_mac in one trial, so a register whose data pins have little slack keeps its size.
-            if {[dict exists $near_registers [get_full_name $cell]]} {
-              set data_slack 1e9
-              foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
-                set pin_slack [get_property $input slack_max]
-                if {$pin_slack ne "" && $pin_slack < $data_slack} {
-                  set data_slack $pin_slack
-                }
-              }
-              if {$data_slack < $::env(ECO_SIZE_DRIVER_NEAR_SLACK)} {
-                puts [format "  kept %s %s (%.1f fF, data slack %.3f ns)" [get_full_name $cell] $master \
-                  [expr {$value * 1e15}] $data_slack]
+            # A larger cell has larger input pins, and a larger register a slower data pin: a resized desc_mac cost
+            # 0.27 ns in one trial, and a resized buffer after an engine register 0.02 ns in another. A driver whose
+            # inputs have little setup slack keeps its size.
+            set input_slack 1e9
+            foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+              if {[dict exists $near_registers [get_full_name $cell]] && [get_property $input is_register_clock]} {
                 continue
               }
+              set pin_slack [get_property $input slack_max]
+              if {$pin_slack ne "" && $pin_slack < $input_slack} {
+                set input_slack $pin_slack
+              }
+            }
+            if {$input_slack < $::env(ECO_SIZE_DRIVER_NEAR_SLACK)} {
+              puts [format "  kept %s %s (%.1f fF, input slack %.3f ns)" [get_full_name $cell] $master \
+                [expr {$value * 1e15}] $input_slack]
+              continue
             }
             set factor [expr {$margin * $value / $limit}]
             set key [get_full_name $cell]
