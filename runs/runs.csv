@@ -76,3 +76,6 @@ signoff_seventh_b,a251529,6_final (eco_last; CTS_BAND_TAPS=1),-0.147,-0.431,+0.0
 eco_sized_trial_d,d85a285,eco_sized (driver sizing and SRAM clock step on eco_last; changed nets through the incremental global route),-0.735,-1.694,+0.090,,0 (router),,stage's estimate +0.005 ns; 153 drivers sized / 8 buffered; 665 nets routed again and 122 of them grew by more than 20 fF round the SRAM walls (GRT-0115); stopped before antenna repair; runs/route_eighth.rst
 eco_sized_eighth,6162156,eco_sized (the same with kept routes),-0.107,-0.246,+0.090,,0 (router),,stage's estimate +0.005 ns; 10 added / 157 resized; 617 of 665 nets kept their old guides; detailed route 854 s on 4 threads; antenna 12 -> 0 nets with 14 diodes; 6 slew and 11 capacitance misses at slow; SRAM clocks 0.177 ns; runs/route_eighth.rst
 eco_skew_eighth,4e271e7,eco_skew (useful skew and driver sizing again on eco_sized's final block),+0.009,0.000,+0.090,,0 (router),,stage's estimate +0.009 ns; 6 added (3 useful-skew buf_2 / 1 driver buffer / 2 hold) / 17 resized; 73 nets routed again (59 on their old guides); antenna 2 -> 0 nets with 3 diodes; no slew or capacitance miss at any corner in a session read as sign-off reads it; SRAM clocks 0.174 ns; runs/route_eighth.rst
+signoff_eighth,c4a0ae8,6_final (eco_skew; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500650,recorded signoff run on the released layout: SIGNOFF FAIL with 28 passed; failed electrical only (u_dispatch/done_bits[82] Q 300.7 fF against 300 at slow; not on the pending list); setup met at every corner; hold +0.106 / +0.114 / +0.090 ns; clock pins 87 ps; IR 0.14%; 135.2 mW; 53 minutes on 6 threads beside other runs; runs/route_eighth.rst
+eco_skew_near_trial,48d0fe0,eco_skew (F's session with near-limit sizing at 95%),-0.267,-0.518,+0.090,,0 (router),,65 drivers sized within 5% of their limit among them u_mask_align/desc_mac (data pin slew 0.526 ns and setup 0.484 ns after its net was routed again); stopped in its antenna round; runs/route_eighth.rst
+eco_near_trial,a3b0d09,eco_near (near-limit sizing after hold repair on eco_skew; registers with under 0.3 ns of data slack kept),-0.009,-0.061,+0.090,,0 (router),,64 drivers sized / 0 added; 270 nets routed again on their old guides; worst engine 1 state_q[89] to state_q[64]; stopped in its antenna round; runs/route_eighth.rst

@@ -8,22 +8,23 @@ packets with the result of the check in their status. It is one flat block in IH
 
 ![Routed block, cells coloured by unit](runs/6_final.png)
 
-The picture is the released layout (flow variant `eco_last`, `make picture PICTURE_STAGE=6_final
-PICTURE_VARIANT=eco_last`). It keeps the fourth pass's placement, and its clock tree is the band tree
+The picture is the released layout (flow variant `eco_skew`, `make picture PICTURE_STAGE=6_final
+PICTURE_VARIANT=eco_skew`). It keeps the fourth pass's placement, and its clock tree is the band tree
 (`CTS_BAND_TAPS=1`), a trunk up the spine with a tap for every band and side, so that no tree net crosses an SRAM pair.
 The routed block went through two rounds of the timing ECO stage and three of antenna repair (`runs/route_sixth.rst`),
-then through the last repairs (`make eco-last`, `runs/route_seventh.rst`). SRAMs are dark grey, the three engines
+the last repairs (`make eco-last`, `runs/route_seventh.rst`), the driver sizing and the useful skew (`make eco-sized`,
+`make eco-skew`, `runs/route_eighth.rst`). SRAMs are dark grey, the three engines
 green and purple, mask and align cyan, the input stage blue, the dispatch pink (in band B east), the splice red, the
 register port and crossing orange, and other logic light grey.
 `runs/congestion_5_1_grt_fourth.png` is the congestion map of the fourth pass's global route (`make check-density`):
 no GCell over capacity.
 
-**This design is not signed off.** The recorded `signoff` run on the released layout, in both modes at every corner,
-ends in SIGNOFF OPEN with 27 checks passed and two open, both listed in `signoff/pending` (`runs/route_seventh.rst`).
-Setup misses by 0.147 ns at slow on 9 endpoints, in an engine's key schedule, and is met at typical and fast. 45 slew
-and 144 capacitance limits are broken at slow on long nets. Hold is met at every corner, and antennas, clock slew,
-port skew, LVS, DRC and routing pass. Only SIGNOFF PASS would be signed off. Figures below are from the runs named,
-at the commit given.
+**This design is not signed off.** The recorded `signoff` runs on the released layout, in both modes at every corner,
+pass 28 checks and fail one: a single register output drives 300.7 fF against its limit of 300 fF at slow
+(`runs/route_eighth.rst`). The first run (signoff_eighth, c4a0ae8) ended SIGNOFF FAIL because the pending list did
+not name that miss; the second (signoff_eighth_b, fc49dec) runs with it listed. Setup is met at every corner
+(+0.009 ns at slow), and hold, antennas, clock slew, port skew, LVS, DRC, routing and IR drop pass. Only SIGNOFF PASS
+would be signed off. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
 
@@ -45,26 +46,26 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | -0.147 ns worst setup slack on the released layout (9 of 21,527 endpoints miss, 0.43 ns in all, an engine's key schedule), +1.39 ns at typical, +2.14 ns at fast; -0.758 ns before the last repairs, -0.572 ns on the fifth layout | `signoff run` (signoff_seventh_b), `runs/route_seventh.rst`, a251529 |
-| hold at every corner, 50 ps uncertainty | +0.101 ns at slow, +0.111 ns at typical, +0.090 ns at fast | `signoff run` (signoff_seventh_b), a251529 |
-| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (0.921 ns at slow on the fifth layout, before the band tree) | `signoff run` (signoff_seventh_b), a251529 |
-| clock budgets of the plan | `core_clk` spread 0.676 ns at slow and 0.266 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.393 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.203 ns at slow (0.20, 3 ps over) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks`, 417e72f |
-| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.890 ns on the released layout (0.442 ns at fast) | `make check-clocks`, 417e72f |
-| clock pins at most 150 ps of slew at typical | 87 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_seventh_b), a251529 |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_seventh_b), a251529 |
-| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_seventh_b), a251529 |
-| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_seventh_b), a251529 |
-| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 88,724 instances on the released layout; the planned size in `doc/plan.rst` | final report of `eco_last`, 417e72f; `runs/synth_engine_count.rst`, 3a6430f |
-| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_seventh_b), a251529; CI |
-| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.08% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, 417e72f |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | +0.009 ns worst setup slack on the released layout (engine 1, `state_q[89]` to `state_q[64]`), +1.39 ns at typical, +2.14 ns at fast; -0.147 ns on the seventh pass's release, -0.758 ns before its last repairs | `signoff run` (signoff_eighth), c4a0ae8, `runs/route_eighth.rst` |
+| hold at every corner, 50 ps uncertainty | +0.106 ns at slow, +0.114 ns at typical, +0.090 ns at fast | `signoff run` (signoff_eighth), c4a0ae8 |
+| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (`core_clk` 0.219 ns, `ctrl_clk` 0.155 ns at slow) | `signoff run` (signoff_eighth), c4a0ae8 |
+| clock budgets of the plan | `core_clk` spread 0.678 ns at slow and 0.267 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.381 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.174 ns at slow (0.20) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks`, c4a0ae8 |
+| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.892 ns on the released layout (0.444 ns at fast) | `make check-clocks`, c4a0ae8 |
+| clock pins at most 150 ps of slew at typical | 87 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_eighth), c4a0ae8 |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_eighth), c4a0ae8 |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_eighth), c4a0ae8 |
+| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_eighth), c4a0ae8 |
+| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 88,757 instances on the released layout; the planned size in `doc/plan.rst` | final report of `eco_skew`, 4e271e7; `runs/synth_engine_count.rst`, 3a6430f |
+| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_eighth), c4a0ae8; CI |
+| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.10% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, c4a0ae8 |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 417e72f; `signoff run` (signoff_seventh_b), a251529 |
-| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_seventh_b), a251529 |
-| static IR drop 3% per rail | 0.14% (1.66 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_seventh_b), a251529 |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.22 ns | `make check-scan`, `signoff run` (signoff_seventh_b), a251529 |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_seventh_b), a251529 |
-| ECOs at most 400 cells added or moved each | ECO 1 on the sixth pass's final block: 354 added, 0 moved on sign-off's frozen figures, with 492 freed base cells reused in place (778 added in the trial on the fourth pass's release); ECO 2 on it worked out at 155 added and 242 reused but not routed, so `make check-eco-counts` fails on ECO 2 | `make eco-apply`, `make eco-patch`, `signoff run signoff/ah_transform_eco.toml -D eco=1 --only frozen`, `runs/eco_revision_seventh.rst` |
-| base and base plus both ECOs signed off | not met; the base's full run on the released layout is in `runs/route_seventh.rst`; ECO 1 on the sixth pass's final block reads -1.526 ns of setup at slow (the base -0.758 ns in the same report), its route left 10 violations and 17 antenna nets, and the revision with both ECOs is not built on it | `runs/eco_revision_seventh.rst` |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2` (on the seventh pass's release), 417e72f; `signoff run` (signoff_eighth), c4a0ae8 |
+| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_eighth), c4a0ae8 |
+| static IR drop 3% per rail | 0.14% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_eighth), c4a0ae8 |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.22 ns | `make check-scan` (on the seventh pass's release), `signoff run` (signoff_eighth), c4a0ae8 |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_eighth), c4a0ae8 |
+| ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe |
+| base and base plus both ECOs signed off | not met; the base fails one capacitance limit by 0.7 fF; the revision with both ECOs, built on the seventh pass's release, misses setup by 11.17 ns at slow (ECO 1 alone 1.49 ns), and its sign-off run was stopped after its first checks | `runs/route_eighth.rst`, `runs/eco_revision_eighth.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -73,38 +74,29 @@ Flat timing across a hierarchy does not apply: the block is a single flat level.
 Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the whole RTL at full size with
 `NUM_ENGINES` = 3, the reference model and the top-level bench (all runs pass on the RTL, the synthesized and the
 routed netlist), coverage and mutants above their bars, equivalence, the `rtl` pairing of every register, crossings,
-IR drop, the scan chains with a buffer on every scan port, the constraints for the functional and shift modes, the
-frozen outline, global routing without overflow, detailed routing without violations, sign-off's routing, LVS and DRC
-checks, antennas, clock slew and port skew, hold at every corner, setup at typical and fast, the `core_clk` and
-`ctrl_clk` budgets of the plan, and every SRAM input's setup and hold in `make report-sram`. CI holds the sources,
-constraints and placed design to these on every landing.
+IR drop and power, the scan chains with a buffer on every scan port, the constraints for the functional and shift
+modes, the frozen outline, global routing without overflow, detailed routing without violations, sign-off's routing,
+LVS and DRC checks, antennas, clock slew and port skew, setup and hold at every corner, every slew limit and every
+capacitance limit but one, the plan's clock budgets (`core_clk`, `ctrl_clk`, the SRAM clock spread and lead), every
+SRAM input's setup and hold in `make report-sram`, and the hand-off views of the released layout (`make views`,
+`runs/views_eighth.rst`). CI holds the sources, constraints and placed design to these on every landing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: -0.147 ns at slow on 9 endpoints (0.43 ns in all), met at typical and fast. The worst path is engine 1's key
-  schedule (`round_key_q[31]` to `round_key_q[5]`). The last repairs took mask and align's parser paths, -0.758 ns on
-  the sixth pass, out of the list with a buffer after each gate of size 1 that drove a long wire
-  (`runs/route_seventh.rst`).
-- Electrical: 45 slew and 144 capacitance misses at slow, on long nets whose routes go round the SRAM walls (the worst
-  a buffer into 410 fF, then the dispatch's `done_bits` outputs at 0.35 to 0.40 pF). Buffering them on a placement
-  estimate put buffers beyond a wall and made setup worse once routed (-2.65 ns in one trial), so the last repairs
-  leave them.
-- Clock budgets: the SRAM clocks spread over 0.203 ns at slow against 0.20. The `core_clk` and `ctrl_clk` budgets are
-  met, `ctrl_clk` since the last repairs delay its free flops to the register port's gated stages (0.735 ns to
-  0.393 ns at slow).
-- Density: the regions stand at 67.4 to 75.6% on the released layout (mask and align 75.6%) against their 55 to 60%
-  targets, with no GCell over capacity at global route.
+- Electrical: one register output, `u_dispatch/done_bits[82]`, drives 300.7 fF against 300 at slow. The driver sizing
+  took every pin in the timer's violator list, which leaves out a pin over by 0.24%. A fourth session that sizes every
+  driver within 5% of its limit (`make eco-near`) is written; its first trial resized drivers on the engines' critical
+  paths and read -0.009 ns, and it now keeps drivers whose inputs have under 0.3 ns of slack
+  (`runs/route_eighth.rst`).
+- Density: the regions stand at 67.4 to 75.6% on the seventh pass's release against their 55 to 60% targets, with no
+  GCell over capacity at global route.
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
-  +0.064 ns and A_DIN hold +0.101 ns at slow, the smallest).
-- The released layout's hand-off views: `make views` ran on the fifth layout (`runs/views_eco_timing.rst`).
+  +0.066 ns and A_DIN hold +0.106 ns at slow, the smallest).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision was built on the fourth pass's release (`make eco-revision`) and has its own sign-off
-  configuration, `signoff/ah_transform_eco.toml`. The patch builder now reuses the cells that a change frees, in
-  place, and buffers the ECO's own nets. On the sixth pass's final block ECO 1 adds 354 cells and reuses 492, and
-  setup at slow reads -1.526 ns against the base's -0.758 ns, but its route left 10 violations and its antenna round
-  was stopped, and ECO 2 has not been routed on it (`runs/eco_revision_seventh.rst`). That block is the released
-  layout's start (`eco_timing`); no ECO has been made on the released layout itself (`eco_last`), from which
-  `make eco-revision` now starts.
+- The ECO revision: both ECOs were made and routed on the seventh pass's release (`eco_last`), within 400 cells each
+  (354 and 155 added, none moved), and `make check-eco-counts` passes. The revision misses setup by 11.17 ns at slow
+  (ECO 2's option checks in the parser, driven by gates of size 1 and 2 over long wires), its sign-off run was
+  stopped, it has no views, and it has not been built on the present release (`runs/eco_revision_eighth.rst`).
 
 ## Design review findings
 
@@ -113,10 +105,10 @@ Open, each with its figure in `signoff/pending`:
 | R1 short packets | covered: workload 4,231 against 3,990, short lengths 3,803 against the stated 3,766 |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
-| R4 engine loop | the released layout misses setup by 0.147 ns at slow on 9 endpoints, the worst in engine 1's key schedule (`round_key_q[31]` to `round_key_q[5]`, the round-key update of one cycle) (`runs/route_seventh.rst`) |
-| R5 SRAM hold | the SRAM branch leads by 0.890 ns at slow on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast at sign-off's capacitance scale (A_DIN hold +0.101 ns at slow, +0.118 ns at fast) |
+| R4 engine loop | setup is met at slow by 0.009 ns on the released layout; the worst path is engine 1's round (`state_q[89]` to `state_q[64]`), whose capture flops the useful-skew step clocks about 0.09 ns later (`runs/route_eighth.rst`) |
+| R5 SRAM hold | the SRAM branch leads by 0.892 ns at slow on the released layout, inside the plan's window, and `make report-sram` finds every SRAM input met at slow and fast at sign-off's capacitance scale (A_DIN hold +0.106 ns at slow, +0.118 ns at fast) |
 | R6 engines in the spine | the third floorplan routes without overflow or violations; the dispatch moved to band B east; 143 nets detoured at global route on the fourth pass, 94 of them the dispatch's and 9 of them clock nets |
-| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`); on the sixth pass's final block the stage adds 354 and reuses 492 freed base cells in place, and sign-off's frozen check counts 354 added and 0 moved (`runs/eco_revision_seventh.rst`) |
+| R7 ECO 1 size | 452 cells against the third pass's netlist (`runs/eco_equivalence.rst`); on the seventh pass's release the stage adds 354 and reuses 492 freed base cells in place, and sign-off's frozen check counts 354 added and 0 moved (`runs/eco_revision_eighth.rst`) |
 | R8, S1, S3 resets and lengths | covered by the reset, ingress and egress runs and `checks/reset_pins.py` |
 | S2 per-SA ESN | `in_esn` is in the ports; the ECO 1 patch uses it and its `esn` bench run passes on the patched copy |
 
