@@ -86,11 +86,12 @@ Runs
      - +0.009 ns
      - -0.267 ns, TNS -0.518 ns (stopped)
      - not read
-   * - H: ``make eco-near`` on F's final block (near-limit sizing after hold repair, registers with under 0.3 ns of
-       data slack kept)
+   * - H: ``make eco-near`` on F's final block (near-limit sizing after hold repair, drivers with under 0.3 ns of
+       input slack kept), scripts of 59e1a76
      - +0.006 ns
-     - NEAR_ROUTED
-     - NEAR_ELECTRICAL
+     - +0.008 ns in the functional constraints (-0.009 ns in the flow's, which leave scan_en free); stopped in its
+       antenna round
+     - 1 capacitance miss: ``u_dispatch/done_bits[68]`` at 0.32 pF
 
 E's detailed route took 854 s with no violation left, and one antenna round took its 12 nets to none with 14 diodes.
 ``make check-clocks`` on E passes every budget (SRAM clocks 0.177 ns at slow, ``core_clk`` 0.678 ns, ``ctrl_clk``
@@ -130,3 +131,30 @@ data pins have under 0.3 ns of setup slack, which left ``desc_mac`` at 299.2 fF.
 after hold repair: in a session whose first change is a resized cell, insert_buffer and hold repair stop with EST-0104,
 so the step comes last there and the SRAM clock step, whose trials resize a cell, is left out (the SRAM clocks are
 already at 0.174 ns).
+
+H sized 63 drivers and kept two (``desc_mac`` at 299.2 fF and a buf_1 at 293.7 fF, both on paths with under 0.1 ns of
+slack). Its routed block read no setup miss in the functional constraints, but ``done_bits[68]``, under 95% of its
+limit before, came back at 0.32 pF: one of its loads had been resized, and the net, routed again on its old guides and
+the new cell's, took a longer path. We stopped H and kept F as the release.
+
+Sign-off on F with the miss listed
+----------------------------------
+
+The same command from fc49dec, whose pending list names the miss (``signoff_eighth_b``, 57 minutes beside the
+near-limit trial and CI), gave the same figures and::
+
+    OPEN  electrical   17 of 19 items passed
+    SIGNOFF OPEN ah_transform (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+What failed or was not run
+--------------------------
+
+* One capacitance limit stays open on the release, by 0.7 fF. Sizing a driver reroutes its net and its loads' nets,
+  which moves other nets near their limit, and the stage cannot see a net's new route until it has routed it. The
+  next step is to size the last few drivers with no change to their nets' guides (the pin of the larger cell sits
+  inside the old guide), or to read the margin against the extraction after the route and repeat the session.
+* ``make check-density`` (regions at 67.4 to 75.6%, as before), ``make check-scan`` (8 chains, 10,216 flops, no
+  mismatch) and ``make check-topmetal2`` (no shape) were run on F at 10dd1e4 and pass.
+* The released pass ran its sessions on 4 threads and E with the scripts of 6162156, so ``make layout`` from the present
+  scripts (which keep the guides of the driver buffers' nets and insert them before resizing) will not repeat it
+  exactly.

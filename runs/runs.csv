@@ -79,3 +79,4 @@ eco_skew_eighth,4e271e7,eco_skew (useful skew and driver sizing again on eco_siz
 signoff_eighth,c4a0ae8,6_final (eco_skew; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500650,recorded signoff run on the released layout: SIGNOFF FAIL with 28 passed; failed electrical only (u_dispatch/done_bits[82] Q 300.7 fF against 300 at slow; not on the pending list); setup met at every corner; hold +0.106 / +0.114 / +0.090 ns; clock pins 87 ps; IR 0.14%; 135.2 mW; 53 minutes on 6 threads beside other runs; runs/route_eighth.rst
 eco_skew_near_trial,48d0fe0,eco_skew (F's session with near-limit sizing at 95%),-0.267,-0.518,+0.090,,0 (router),,65 drivers sized within 5% of their limit among them u_mask_align/desc_mac (data pin slew 0.526 ns and setup 0.484 ns after its net was routed again); stopped in its antenna round; runs/route_eighth.rst
 eco_near_trial,a3b0d09,eco_near (near-limit sizing after hold repair on eco_skew; registers with under 0.3 ns of data slack kept),-0.009,-0.061,+0.090,,0 (router),,64 drivers sized / 0 added; 270 nets routed again on their old guides; worst engine 1 state_q[89] to state_q[64]; stopped in its antenna round; runs/route_eighth.rst
+signoff_eighth_b,fc49dec,6_final (eco_skew; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500650,recorded signoff run on the released layout with the capacitance miss on the pending list: SIGNOFF OPEN with 28 passed; open electrical (u_dispatch/done_bits[82] Q 300.7 fF against 300 at slow); the same figures as signoff_eighth; 57 minutes on 6 threads beside other runs; runs/route_eighth.rst

@@ -22,7 +22,7 @@ no GCell over capacity.
 **This design is not signed off.** The recorded `signoff` runs on the released layout, in both modes at every corner,
 pass 28 checks and fail one: a single register output drives 300.7 fF against its limit of 300 fF at slow
 (`runs/route_eighth.rst`). The first run (signoff_eighth, c4a0ae8) ended SIGNOFF FAIL because the pending list did
-not name that miss; the second (signoff_eighth_b, fc49dec) runs with it listed. Setup is met at every corner
+not name that miss; the second (signoff_eighth_b, fc49dec), with it listed, ended SIGNOFF OPEN with the same figures. Setup is met at every corner
 (+0.009 ns at slow), and hold, antennas, clock slew, port skew, LVS, DRC, routing and IR drop pass. Only SIGNOFF PASS
 would be signed off. Figures below are from the runs named, at the commit given.
 
@@ -59,10 +59,10 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_eighth), c4a0ae8; CI |
 | 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.10% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, c4a0ae8 |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2` (on the seventh pass's release), 417e72f; `signoff run` (signoff_eighth), c4a0ae8 |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 10dd1e4; `signoff run` (signoff_eighth), c4a0ae8 |
 | mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_eighth), c4a0ae8 |
 | static IR drop 3% per rail | 0.14% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_eighth), c4a0ae8 |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.22 ns | `make check-scan` (on the seventh pass's release), `signoff run` (signoff_eighth), c4a0ae8 |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` (10dd1e4), `signoff run` (signoff_eighth), c4a0ae8 |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_eighth), c4a0ae8 |
 | ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe |
 | base and base plus both ECOs signed off | not met; the base fails one capacitance limit by 0.7 fF; the revision with both ECOs, built on the seventh pass's release, misses setup by 11.17 ns at slow (ECO 1 alone 1.49 ns), and its sign-off run was stopped after its first checks | `runs/route_eighth.rst`, `runs/eco_revision_eighth.rst` |
@@ -88,8 +88,8 @@ Open, each with its figure in `signoff/pending`:
   driver within 5% of its limit (`make eco-near`) is written; its first trial resized drivers on the engines' critical
   paths and read -0.009 ns, and it now keeps drivers whose inputs have under 0.3 ns of slack
   (`runs/route_eighth.rst`).
-- Density: the regions stand at 67.4 to 75.6% on the seventh pass's release against their 55 to 60% targets, with no
-  GCell over capacity at global route.
+- Density: the regions stand at 67.4 to 75.6% on the released layout against their 55 to 60% targets, with no GCell
+  over capacity at global route (`make check-density`).
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
   +0.066 ns and A_DIN hold +0.106 ns at slow, the smallest).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
@@ -127,7 +127,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch, exact-matching and ECO-limit checks. It took 20 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c), beside other runs in the last three.
+ECO-patch, exact-matching and ECO-limit checks. It took 14 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4), beside other runs in the last four.
 
 | Command | Does |
 | --- | --- |
