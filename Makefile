@@ -105,17 +105,20 @@ ifneq ($(FINAL_VARIANT),base)
 	$(MAKE) --no-print-directory eco-antenna
 	$(MAKE) --no-print-directory eco-timing-final
 endif
-ifneq ($(filter eco_last eco_sized eco_skew eco_near,$(FINAL_VARIANT)),)
+ifneq ($(filter eco_last eco_sized eco_skew eco_near eco_cap,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-last
 endif
-ifneq ($(filter eco_sized eco_skew eco_near,$(FINAL_VARIANT)),)
+ifneq ($(filter eco_sized eco_skew eco_near eco_cap,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-sized
 endif
-ifneq ($(filter eco_skew eco_near,$(FINAL_VARIANT)),)
+ifneq ($(filter eco_skew eco_near eco_cap,$(FINAL_VARIANT)),)
 	$(MAKE) --no-print-directory eco-skew
 endif
 ifeq ($(FINAL_VARIANT),eco_near)
 	$(MAKE) --no-print-directory eco-near
+endif
+ifeq ($(FINAL_VARIANT),eco_cap)
+	$(MAKE) --no-print-directory eco-cap
 endif
 
 # Outside CI: repair_design, detailed placement, then setup repair on the placed design.
@@ -441,6 +444,20 @@ eco-near:
 	$(MAKE) --no-print-directory eco-timing $(ECO_NEAR_SETTINGS)
 	$(MAKE) --no-print-directory eco-antenna $(ECO_NEAR_SETTINGS)
 	$(MAKE) --no-print-directory eco-timing-final $(ECO_NEAR_SETTINGS)
+
+# LIMIT SIZING
+# The near-limit session with only the drivers at 99.5% of their capacitance limit or over on the session's own
+# extraction: sign-off read u_dispatch/done_bits[82] at 300.7 fF against 300 on eco_skew, which the stage's violator
+# list left out, and the near-limit trial at 95% resized 63 drivers and rerouted a load's net into a new miss
+# (runs/route_eighth.rst). Written as the flow variant eco_cap.
+ECO_CAP_VARIANT ?= eco_cap
+ECO_CAP_SETTINGS = $(filter-out ECO_TIMING_VARIANT=% ECO_SIZE_DRIVER_NEAR=%,$(ECO_NEAR_SETTINGS)) \
+	ECO_TIMING_VARIANT=$(ECO_CAP_VARIANT) ECO_SIZE_DRIVER_NEAR=0.995
+.PHONY: eco-cap
+eco-cap:
+	$(MAKE) --no-print-directory eco-timing $(ECO_CAP_SETTINGS)
+	$(MAKE) --no-print-directory eco-antenna $(ECO_CAP_SETTINGS)
+	$(MAKE) --no-print-directory eco-timing-final $(ECO_CAP_SETTINGS)
 
 # SRAM PIN TIMING
 # Setup and hold at every SRAM pin, slow and fast, on the final database.
