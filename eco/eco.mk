@@ -96,6 +96,11 @@ ECO_STAGES_both    = eco_1 eco_both
 ECO_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_VARIANT)
 ECO_ANTENNA_ROUNDS ?= 2
 ECO_REPAIR         ?= 1
+# A routed-again net whose global-route guides run longer than twice its pins' half-perimeter plus 50 um is routed
+# inside its pins' box instead (eco_apply.tcl, DIRECT GUIDES). Empty leaves the global route's guides.
+ECO_DETOUR_RATIO    ?= 2
+ECO_DETOUR_SLACK_UM ?= 50
+ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM)
 
 .PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
@@ -104,10 +109,10 @@ eco-apply:
 	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) \
-	ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
+	ECO_TIMING_SDC=$(ECO_REPORT_SDC) $(ECO_APPLY_ENV) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_apply.log; exit 1; }
-	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Antenna nets|edited netlist|registers of|proof:|check:)' \
+	grep -E '^(STEP|ECO cells|cells added|scan:|Nets to route|Direct guides|Antenna nets|edited netlist|registers of|proof:|check:)' \
 		$(ECO_LOGS)/eco_apply.log
 	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
 		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
@@ -149,6 +154,19 @@ eco-placed:
 	PYTHON_EXE=$(PYTHON_EXE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
 		> $(ECO_LOGS)/eco_placed.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_placed.log; exit 1; }
 	grep -E -A2 "^(STEP|cells|buffers|edited netlist|PLACED)" $(ECO_LOGS)/eco_placed.log
+
+# The patch applied, placed and globally routed on the start database, with the direct guides counted, without
+# detailed routing.
+.PHONY: eco-guides
+eco-guides:
+	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
+	mkdir -p $(ECO_LOGS)
+	ECO_GUIDES_ONLY=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) $(ECO_APPLY_ENV) \
+	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
+	ECO_PREFIX=$(ECO_VARIANT) ECO_RESULTS=$(ECO_HOME)/guides ECO_WORK=$(ECO_HOME)/guides ECO_LIBS="$(COUNT_LIBS)" \
+	PYTHON_EXE=$(PYTHON_EXE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
+		> $(ECO_LOGS)/eco_guides.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_guides.log; exit 1; }
+	grep -E "^(STEP|ECO cells|Nets to route|Direct guides)" $(ECO_LOGS)/eco_guides.log
 
 # The final report writes no 6_final.sdc, and ECO 2 on ECO 1 starts from it.
 eco-final: $(SRAM_LIBS)
