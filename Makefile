@@ -9,10 +9,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/base
 
-# The released layout is the useful-skew session's variant (eco_skew), made by make layout from the flow's routed block
-# (base) through the timing ECO stage (eco_timing), the last repairs (eco_last) and the driver sizing (eco_sized).
+# The released layout is the limit-sizing session's variant (eco_cap), made by make layout from the flow's routed block
+# (base) through the timing ECO stage (eco_timing), the last repairs (eco_last), the driver sizing (eco_sized) and the
+# useful skew (eco_skew).
 # FINAL_VARIANT names another block to point the checks and sign-off at it instead (eco_near is one more session).
-FINAL_VARIANT ?= eco_skew
+FINAL_VARIANT ?= eco_cap
 FINAL_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(FINAL_VARIANT)
 
 # SRAM LIBERTY
@@ -309,6 +310,10 @@ ECO_USEFUL_SKEW        ?= 0
 ECO_USEFUL_SKEW_BUFFER ?= sg13g2_buf_2
 ECO_USEFUL_SKEW_DELAY  ?= 0.12
 ECO_USEFUL_SKEW_MARGIN ?= 0.03
+# An ECO revision's session: resized cells keep their places, and detoured nets are routed in their pins' box.
+ECO_KEEP_PLACES        ?= 0
+ECO_TIMING_DETOUR_RATIO ?=
+ECO_TIMING_DETOUR_SLACK_UM ?= 50
 # The constraints are read again after the extraction, as sign-off reads them (runs/eco_timing_rounds.rst).
 ECO_SDC_AFTER_PARASITICS ?= 1
 ECO_LAYER_ADJUSTMENTS ?=
@@ -350,10 +355,12 @@ eco-timing: $(SRAM_LIBS)
 		ECO_SRAM_CLOCK_SPREAD="$(ECO_SRAM_CLOCK_SPREAD)" ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) \
 		ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_USEFUL_SKEW_BUFFER=$(ECO_USEFUL_SKEW_BUFFER) \
 		ECO_USEFUL_SKEW_DELAY=$(ECO_USEFUL_SKEW_DELAY) ECO_USEFUL_SKEW_MARGIN=$(ECO_USEFUL_SKEW_MARGIN) \
+		ECO_KEEP_PLACES=$(ECO_KEEP_PLACES) ECO_DETOUR_RATIO="$(ECO_TIMING_DETOUR_RATIO)" \
+		ECO_DETOUR_SLACK_UM=$(ECO_TIMING_DETOUR_SLACK_UM) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 			openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_timing.tcl \
 			> $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|SRAM clocks|Nets that keep|Useful skew|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
+		grep -E '^(STEP|BEFORE|AFTER|ECO cells|Driver sizing|SRAM clocks|Nets that keep|Direct guides|Cells of the start|Useful skew|Nets to route|Antenna|RSZ-00(39|40|41|43)|\[INFO RSZ-00(39|40|41|43)\]|  (slow|fast|added) )' $$log; \
 	done
 	cp $(ECO_TIMING_RESULTS)/6_1_fill.sdc $(ECO_TIMING_RESULTS)/6_final.sdc
 

@@ -196,11 +196,34 @@ eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-report
 
-# The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both).
+# REVISION TIMING
+# A session of the timing ECO stage on the revision's final block (variant eco_both), written back to the same
+# variant, then antennas and the final report: setup repair by sizes and pin swaps, a buffer after each weak driver on
+# a failing path, hold repair and the sizing of drivers at their capacitance limit. The frozen check lets no start cell
+# move and the clock tree stay as built, so a resized cell that the legalization would move keeps its old size and
+# place (ECO_KEEP_PLACES), and no clock step runs. Its buffers count as ECO 2's cells, since make check-eco-counts
+# compares eco_both with eco_1.
+ECO_REVISION_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_both
+ECO_REVISION_TIMING_SETTINGS = ECO_TIMING_VARIANT=eco_both ECO_START_ODB=$(ECO_REVISION_RESULTS)/6_final.odb \
+	ECO_SPEF=$(ECO_REVISION_RESULTS)/6_final.spef ECO_TIMING_ROUNDS=1 ECO_ESTIMATE_CHANGED=placement \
+	ECO_LAYER_RC_FITTED=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_LONG_NET_ROUNDS=0 \
+	ECO_WEAK_DRIVER_SLEW=1.0 ECO_CLOCK_SINK_SLEW= ECO_BALANCE_CLOCKS= ECO_USEFUL_SKEW=0 ECO_SRAM_CLOCK_SPREAD= \
+	ECO_SIZE_DRIVER_ROUNDS=2 ECO_SIZE_DRIVER_NEAR=0.995 ECO_SIZE_DRIVERS_LAST=1 ECO_KEEP_GUIDES=1 \
+	ECO_KEEP_PLACES=1 ECO_TIMING_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_TIMING_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM)
+.PHONY: eco-revision-timing
+eco-revision-timing:
+	cp $(ECO_REVISION_RESULTS)/6_final.odb $(ECO_REVISION_RESULTS)/6_final_before_timing.odb
+	$(MAKE) --no-print-directory eco-timing $(ECO_REVISION_TIMING_SETTINGS)
+	$(MAKE) --no-print-directory eco-antenna $(ECO_REVISION_TIMING_SETTINGS)
+	$(MAKE) --no-print-directory eco-timing-final $(ECO_REVISION_TIMING_SETTINGS)
+	$(MAKE) --no-print-directory eco-report ECO=both
+
+# The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both), then its timing session.
 .PHONY: eco-revision
 eco-revision:
 	$(MAKE) --no-print-directory eco-layout ECO=1
 	$(MAKE) --no-print-directory eco-layout ECO=both
+	$(MAKE) --no-print-directory eco-revision-timing
 
 # The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration.
 .PHONY: signoff-eco

@@ -13,7 +13,7 @@ patience = 4
 # exceptions, all stages' by default; make check-eco-counts gives ECO 2 its own against ECO 1.
 [vars]
 eco = "both"
-base = "eco_skew"
+base = "eco_cap"
 except = "build/flow_main/results/ihp-sg13g2/ah_transform/eco_$eco/frozen_except.toml"
 
 [files]

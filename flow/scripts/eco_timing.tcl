@@ -719,6 +719,26 @@ timed "detailed placement" {
   foreach inst $freed {
     $inst setPlacementStatus FIRM
   }
+  # With ECO_KEEP_PLACES set (an ECO revision, whose frozen check lets no start cell move), a resized cell that the
+  # legalization moved takes its old size and place again.
+  if {$::env(ECO_KEEP_PLACES)} {
+    set restored 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]} {
+        continue
+      }
+      lassign [dict get $cells_before $name] master x y
+      if {[lrange [$inst getLocation] 0 1] ne [list $x $y]} {
+        if {$master ne [[$inst getMaster] getName]} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        $inst setLocation $x $y
+        incr restored
+      }
+    }
+    puts "Cells of the start that the legalization moved, back at their old size and place: $restored"
+  }
   check_placement
 }
 
@@ -869,6 +889,20 @@ if {[dict size $kept_guides] > 0} {
         }
       }
     }
+  }
+}
+# Nets routed again without kept guides are held to their pins' box where the global route detoured them
+# (direct_guides.tcl), with ECO_DETOUR_RATIO set.
+if {[info exists ::env(ECO_DETOUR_RATIO)] && $::env(ECO_DETOUR_RATIO) ne ""} {
+  source $scripts/direct_guides.tcl
+  timed "direct guides" {
+    set unkept {}
+    foreach name [dict keys $touched] {
+      if {![dict exists $kept_guides $name]} {
+        lappend unkept $name
+      }
+    }
+    direct_guides $unkept
   }
 }
 timed "detailed route" {
