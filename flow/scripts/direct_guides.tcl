@@ -1,10 +1,24 @@
 # DIRECT GUIDES
-# Sourced by eco_apply.tcl and eco_timing.tcl. The incremental global route sees the aligner and the parser full (75% placed) and sent ECO 2's new nets round them:
-# on the seventh pass's release a 75 um net of two pins was extracted at 193 fF, and the worst path of the revision
-# ran through nets of 0.25 to 0.49 pF that the placement estimate read at a fraction of that (runs/eco_revision_ninth.rst).
+# Sourced by eco_apply.tcl and eco_timing.tcl. The incremental global route sees the aligner and the parser full (75%
+# placed) and sent ECO 2's new nets round them: on the seventh pass's release a 75 um net of two pins was extracted at
+# 193 fF, and the worst path of the revision ran through nets of 0.25 to 0.49 pF that the placement estimate read at a
+# fraction of that (runs/eco_revision_ninth.rst).
 # A routed-again net whose guides run longer than ECO_DETOUR_RATIO times the half-perimeter of its pins plus
-# ECO_DETOUR_SLACK_UM gets new guides instead: the pins' bounding box, one GCell wider all round, on Metal2 to Metal5,
-# and a GCell around each pin on Metal1 for pin access. The detailed router then routes it inside that box.
+# ECO_DETOUR_SLACK_UM gets new guides instead: a rectilinear tree over its pins, three GCells wide, with a trunk on
+# Metal3 and Metal5 across the pins' span at their median height and a branch on Metal2 and Metal4 from the trunk to
+# each pin, and a GCell around each pin on Metal1 for pin access. Guides over the pins' whole box, the first form,
+# left the detailed router's guide-tile round on one tile for over half an hour (runs/eco_revision_ninth.rst).
+
+# A box from (x0, y0) to (x1, y1) in database units, widened to whole GCells and one GCell more on each side.
+proc guide_box {grid x0 y0 x1 y1} {
+  lassign $grid grid_x grid_y pitch_x pitch_y die
+  return [odb::new_Rect \
+    [expr {max([$die xMin], (($x0 - [lindex $grid_x 0]) / $pitch_x - 1) * $pitch_x + [lindex $grid_x 0])}] \
+    [expr {max([$die yMin], (($y0 - [lindex $grid_y 0]) / $pitch_y - 1) * $pitch_y + [lindex $grid_y 0])}] \
+    [expr {min([$die xMax], (($x1 - [lindex $grid_x 0]) / $pitch_x + 2) * $pitch_x + [lindex $grid_x 0])}] \
+    [expr {min([$die yMax], (($y1 - [lindex $grid_y 0]) / $pitch_y + 2) * $pitch_y + [lindex $grid_y 0])}]]
+}
+
 proc direct_guides {net_names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +29,7 @@ proc direct_guides {net_names} {
   set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
   set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
   set die [$block getDieArea]
+  set grid [list $grid_x $grid_y $pitch_x $pitch_y $die]
   set replaced 0
   set before 0
   set after 0
@@ -60,23 +75,22 @@ proc direct_guides {net_names} {
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    set gx0 [expr {max([$die xMin], (($x0 - [lindex $grid_x 0]) / $pitch_x - 1) * $pitch_x + [lindex $grid_x 0])}]
-    set gy0 [expr {max([$die yMin], (($y0 - [lindex $grid_y 0]) / $pitch_y - 1) * $pitch_y + [lindex $grid_y 0])}]
-    set gx1 [expr {min([$die xMax], (($x1 - [lindex $grid_x 0]) / $pitch_x + 2) * $pitch_x + [lindex $grid_x 0])}]
-    set gy1 [expr {min([$die yMax], (($y1 - [lindex $grid_y 0]) / $pitch_y + 2) * $pitch_y + [lindex $grid_y 0])}]
-    for {set index 1} {$index < 5} {incr index} {
-      set via_layer [lindex $layers [expr {min($index + 1, 4)}]]
-      odb::dbGuide_create $net [lindex $layers $index] $via_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+    set ys [lsort -integer [lmap {x y} $points {set y}]]
+    set trunk_y [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach index {2 4} {
+      odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {min($index + 1, 4)}]] \
+        [guide_box $grid $x0 $trunk_y $x1 $trunk_y] 0
     }
-    set after [expr {$after + ($gx1 - $gx0) + ($gy1 - $gy0)}]
+    set after [expr {$after + ($x1 - $x0)}]
     foreach {x y} $points {
-      set px0 [expr {max([$die xMin], (($x - [lindex $grid_x 0]) / $pitch_x - 1) * $pitch_x + [lindex $grid_x 0])}]
-      set py0 [expr {max([$die yMin], (($y - [lindex $grid_y 0]) / $pitch_y - 1) * $pitch_y + [lindex $grid_y 0])}]
-      set px1 [expr {min([$die xMax], (($x - [lindex $grid_x 0]) / $pitch_x + 2) * $pitch_x + [lindex $grid_x 0])}]
-      set py1 [expr {min([$die yMax], (($y - [lindex $grid_y 0]) / $pitch_y + 2) * $pitch_y + [lindex $grid_y 0])}]
-      odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] [odb::new_Rect $px0 $py0 $px1 $py1] 0
+      foreach index {1 3} {
+        odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {min($index + 1, 4)}]] \
+          [guide_box $grid $x [expr {min($y, $trunk_y)}] $x [expr {max($y, $trunk_y)}]] 0
+      }
+      odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] [guide_box $grid $x $y $x $y] 0
+      set after [expr {$after + abs($y - $trunk_y)}]
     }
   }
-  puts [format "Direct guides: %d nets detoured by the global route (%.0f um of guides), routed in their pins' box\
-    (%.0f um of half-perimeter)" $replaced [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
+  puts [format "Direct guides: %d nets detoured by the global route (%.0f um of guides), given a tree\
+    of %.0f um" $replaced [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
 }
