@@ -80,3 +80,5 @@ signoff_eighth,c4a0ae8,6_final (eco_skew; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0
 eco_skew_near_trial,48d0fe0,eco_skew (F's session with near-limit sizing at 95%),-0.267,-0.518,+0.090,,0 (router),,65 drivers sized within 5% of their limit among them u_mask_align/desc_mac (data pin slew 0.526 ns and setup 0.484 ns after its net was routed again); stopped in its antenna round; runs/route_eighth.rst
 eco_near_trial,a3b0d09,eco_near (near-limit sizing after hold repair on eco_skew; registers with under 0.3 ns of data slack kept),-0.009,-0.061,+0.090,,0 (router),,64 drivers sized / 0 added; 270 nets routed again on their old guides; worst engine 1 state_q[89] to state_q[64]; stopped in its antenna round; runs/route_eighth.rst
 signoff_eighth_b,fc49dec,6_final (eco_skew; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500650,recorded signoff run on the released layout with the capacitance miss on the pending list: SIGNOFF OPEN with 28 passed; open electrical (u_dispatch/done_bits[82] Q 300.7 fF against 300 at slow); the same figures as signoff_eighth; 57 minutes on 6 threads beside other runs; runs/route_eighth.rst
+eco_cap_ninth,d6ee904,eco_cap (limit sizing on eco_skew: drivers at 99.5% of their capacitance limit or over),+0.005,0.000,+0.090,,0 (router),,stage's estimate after extraction; 0 added / 5 resized (sdfrbpq_1 to sdfrbpq_2: done_bits[82] and [105] / key_commit_keys[109] and [236] / write_data_q[8]); 30 nets routed again all on their old guides; no antenna net; runs/route_ninth.rst
+signoff_ninth,e047f7c,6_final (eco_cap; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500661,recorded signoff run on the released layout: SIGNOFF PASS with 29 passed; worst capacitance u_mask_align/desc_mac 299.2 fF against 300 at slow; hold +0.106 / +0.114 / +0.090 ns; clock pins 86.9 ps; port skew 0.219 / 0.155 ns; IR 0.139%; 135.2 mW; about 60 minutes on 6 threads beside other runs; runs/route_ninth.rst

@@ -2,7 +2,7 @@ name,figure,value
 ah_transform,bench_bytes_per_kcycle,4231
 ah_transform,bench_long_short_bytes_per_kcycle,4380
 ah_transform,bench_short_bytes_per_kcycle,3803
-ah_transform,cell_area_um2,1.50065e+06
+ah_transform,cell_area_um2,1.50066e+06
 ah_transform,core_area_um2,4.91301e+06
 ah_transform,die_area_um2,5.00975e+06
 ah_transform,excepted_endpoints,4184
@@ -10,8 +10,8 @@ ah_transform,exceptions,11
 ah_transform,hold_slack_ns,0.090076
 ah_transform,max_delays_ns,67.09
 ah_transform,period_ns,7.09
-ah_transform,power_mw,135.246
+ah_transform,power_mw,135.245
 ah_transform,setup_slack_ns,0.009222
 ah_transform,synth_cells,64247
 ah_transform,timed_endpoints,43429
-ah_transform,wire_length_um,7.55661e+06
+ah_transform,wire_length_um,7.55665e+06
