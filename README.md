@@ -49,20 +49,20 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | +0.009 ns worst setup slack on the released layout (engine 1, `state_q[89]` to `state_q[64]`), +1.39 ns at typical, +2.14 ns at fast; -0.147 ns on the seventh pass's release, -0.758 ns before its last repairs | `signoff run` (signoff_ninth), e047f7c, `runs/route_ninth.rst` |
 | hold at every corner, 50 ps uncertainty | +0.106 ns at slow, +0.114 ns at typical, +0.090 ns at fast | `signoff run` (signoff_ninth), e047f7c |
 | port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (`core_clk` 0.219 ns, `ctrl_clk` 0.155 ns at slow) | `signoff run` (signoff_ninth), e047f7c |
-| clock budgets of the plan | `core_clk` spread 0.678 ns at slow and 0.267 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.381 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.174 ns at slow (0.20) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks`, c4a0ae8 |
-| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.892 ns on the released layout (0.444 ns at fast) | `make check-clocks`, c4a0ae8 |
+| clock budgets of the plan | `core_clk` spread 0.678 ns at slow and 0.267 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.381 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.174 ns at slow (0.20) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks` in `make own-checks` on `eco_cap`, 8e6f319 |
+| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.892 ns on the released layout (0.444 ns at fast) | `make check-clocks` in `make own-checks` on `eco_cap`, 8e6f319 |
 | clock pins at most 150 ps of slew at typical | 86.9 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_ninth), e047f7c |
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_ninth), e047f7c |
 | 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_ninth), e047f7c |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_ninth), e047f7c |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 88,757 instances on the released layout (`eco_cap` resized five registers of `eco_skew` and added none); the planned size in `doc/plan.rst` | final report of `eco_skew`, 4e271e7; `runs/synth_engine_count.rst`, 3a6430f |
 | frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_ninth), e047f7c; CI |
-| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.10% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization`, c4a0ae8 |
+| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.10% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization` in `make own-checks` on `eco_cap`, 8e6f319 |
 | pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2`, 10dd1e4; `signoff run` (signoff_ninth), e047f7c |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2` in `make own-checks` on `eco_cap`, 8e6f319; `signoff run` (signoff_ninth), e047f7c |
 | mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_ninth), e047f7c |
 | static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` (10dd1e4), `signoff run` (signoff_ninth), e047f7c |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
 | ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe |
 | base and base plus both ECOs signed off | not met; the base fails one capacitance limit by 0.7 fF; the revision with both ECOs, built on the seventh pass's release, misses setup by 11.17 ns at slow (ECO 1 alone 1.49 ns), and its sign-off run was stopped after its first checks | `runs/route_eighth.rst`, `runs/eco_revision_eighth.rst` |
@@ -87,7 +87,7 @@ Open, each with its figure in `signoff/pending`:
 - Density: the regions stand at 67.4 to 75.6% on the released layout against their 55 to 60% targets, with no GCell
   over capacity at global route (`make check-density`).
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
-  +0.066 ns and A_DIN hold +0.106 ns at slow, the smallest).
+  +0.065 ns and A_DIN hold +0.106 ns at slow, the smallest, on `eco_cap`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
 - The ECO revision: both ECOs were made and routed on the seventh pass's release (`eco_last`), within 400 cells each
   (354 and 155 added, none moved), and `make check-eco-counts` passes. The revision misses setup by 11.17 ns at slow
