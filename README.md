@@ -79,7 +79,7 @@ modes, the frozen outline, global routing without overflow, detailed routing wit
 LVS and DRC checks, antennas, clock slew and port skew, setup and hold at every corner, every slew and capacitance
 limit, and with them SIGNOFF PASS for the base block (signoff_ninth, e047f7c); the plan's clock budgets (`core_clk`,
 `ctrl_clk`, the SRAM clock spread and lead), every SRAM input's setup and hold in `make report-sram`, and the hand-off
-views of the released layout (`make views`). CI holds the sources, constraints and placed design to these on every
+views of the released layout (`make views`, `runs/views_ninth.rst`). CI holds the sources, constraints and placed design to these on every
 landing.
 
 Open, each with its figure in `signoff/pending`:
