@@ -204,19 +204,25 @@ eco-layout: eco-synth
 # place (ECO_KEEP_PLACES), and no clock step runs. Its buffers count as ECO 2's cells, since make check-eco-counts
 # compares eco_both with eco_1.
 ECO_REVISION_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_both
-ECO_REVISION_TIMING_SETTINGS = ECO_TIMING_VARIANT=eco_both ECO_START_ODB=$(ECO_REVISION_RESULTS)/6_final.odb \
-	ECO_SPEF=$(ECO_REVISION_RESULTS)/6_final.spef ECO_TIMING_ROUNDS=1 ECO_ESTIMATE_CHANGED=placement \
+# The variant written; another name than eco_both leaves the revision as ECO 2 left it, for a trial.
+ECO_REVISION_TIMING_VARIANT ?= eco_both
+ECO_REVISION_TIMING_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(ECO_REVISION_TIMING_VARIANT)
+ECO_REVISION_TIMING_SETTINGS = ECO_TIMING_VARIANT=$(ECO_REVISION_TIMING_VARIANT) \
+	ECO_START_ODB=$(ECO_REVISION_RESULTS)/6_final_patched.odb ECO_SPEF=$(ECO_REVISION_RESULTS)/6_final_patched.spef \
+	ECO_TIMING_ROUNDS=1 ECO_ESTIMATE_CHANGED=placement \
 	ECO_LAYER_RC_FITTED=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=sizeup,swap ECO_LONG_NET_ROUNDS=0 \
 	ECO_WEAK_DRIVER_SLEW=1.0 ECO_CLOCK_SINK_SLEW= ECO_BALANCE_CLOCKS= ECO_USEFUL_SKEW=0 ECO_SRAM_CLOCK_SPREAD= \
 	ECO_SIZE_DRIVER_ROUNDS=2 ECO_SIZE_DRIVER_NEAR=0.995 ECO_SIZE_DRIVERS_LAST=1 ECO_KEEP_GUIDES=1 \
 	ECO_KEEP_PLACES=1 ECO_TIMING_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_TIMING_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM)
 .PHONY: eco-revision-timing
 eco-revision-timing:
-	cp $(ECO_REVISION_RESULTS)/6_final.odb $(ECO_REVISION_RESULTS)/6_final_before_timing.odb
+	cp $(ECO_REVISION_RESULTS)/6_final.odb $(ECO_REVISION_RESULTS)/6_final_patched.odb
+	cp $(ECO_REVISION_RESULTS)/6_final.spef $(ECO_REVISION_RESULTS)/6_final_patched.spef
 	$(MAKE) --no-print-directory eco-timing $(ECO_REVISION_TIMING_SETTINGS)
 	$(MAKE) --no-print-directory eco-antenna $(ECO_REVISION_TIMING_SETTINGS)
 	$(MAKE) --no-print-directory eco-timing-final $(ECO_REVISION_TIMING_SETTINGS)
-	$(MAKE) --no-print-directory eco-report ECO=both
+	$(MAKE) --no-print-directory eco-report ECO=both ECO_RESULTS=$(ECO_REVISION_TIMING_RESULTS) \
+		ECO_LOGS=$(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_REVISION_TIMING_VARIANT)
 
 # The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both), then its timing session.
 .PHONY: eco-revision
