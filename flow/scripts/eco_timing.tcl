@@ -730,10 +730,13 @@ timed "detailed placement" {
       }
       lassign [dict get $cells_before $name] master x y
       if {[lrange [$inst getLocation] 0 1] ne [list $x $y]} {
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
         if {$master ne [[$inst getMaster] getName]} {
           $inst swapMaster [[ord::get_db] findMaster $master]
         }
         $inst setLocation $x $y
+        $inst setPlacementStatus $status
         incr restored
       }
     }
