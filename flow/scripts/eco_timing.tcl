@@ -795,6 +795,20 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
+# A net whose wire the repair took off while its pins and cells stayed as they were (a resized cell that took its old
+# size and place again, ECO_KEEP_PLACES) is routed again too, on its old guides. Left out, such nets were routed by the
+# incremental global route alone and came back round the aligner (runs/eco_revision_ninth.rst).
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set touched [$net getName] 1
+    incr unwired
+  }
+}
+puts "Nets without a wire though unchanged, routed again: $unwired"
 set destroyed 0
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
@@ -816,6 +830,12 @@ if {$::env(ECO_KEEP_GUIDES)} {
   set sources [dict create]
   dict for {name pins} $nets_after {
     if {[dict exists $touched $name] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+      dict set sources $name $name
+    } elseif {$::env(ECO_KEEP_PLACES) && [dict exists $touched $name] && [dict exists $nets_before $name] &&
+              [lsort [lmap pin $pins {file dirname $pin}]] eq
+              [lsort [lmap pin [dict get $nets_before $name] {file dirname $pin}]]} {
+      # In an ECO revision's session, a net whose pins moved only between inputs of the same cells (a pin swap) keeps
+      # its old guides too: its cells stand where they stood.
       dict set sources $name $name
     }
   }
