@@ -914,18 +914,14 @@ if {[dict size $kept_guides] > 0} {
     }
   }
 }
-# Nets routed again without kept guides are held to their pins' box where the global route detoured them
-# (direct_guides.tcl), with ECO_DETOUR_RATIO set.
+# With ECO_DETOUR_RATIO set, every net routed again whose guides, kept or new, run far longer than its pins need gets
+# a direct tree (direct_guides.tcl). Kept guides can be detours too: the global route of an ECO's antenna round writes
+# its own detoured guides back for nets that the detailed router had routed on direct ones, and the revision's first
+# sessions routed ECO 2's nets along them again (eco_both_net_73 from 34 to 205 fF, runs/eco_revision_ninth.rst).
 if {[info exists ::env(ECO_DETOUR_RATIO)] && $::env(ECO_DETOUR_RATIO) ne ""} {
   source $scripts/direct_guides.tcl
   timed "direct guides" {
-    set unkept {}
-    foreach name [dict keys $touched] {
-      if {![dict exists $kept_guides $name]} {
-        lappend unkept $name
-      }
-    }
-    direct_guides $unkept
+    direct_guides [dict keys $touched]
   }
 }
 timed "detailed route" {
