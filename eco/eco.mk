@@ -201,8 +201,8 @@ eco-layout: eco-synth
 # variant, then antennas and the final report: setup repair by sizes and pin swaps, a buffer after each weak driver on
 # a failing path, hold repair and the sizing of drivers at their capacitance limit. The frozen check lets no start cell
 # move and the clock tree stay as built, so a resized cell that the legalization would move keeps its old size and
-# place (ECO_KEEP_PLACES), and no clock step runs. Its buffers count as ECO 2's cells, since make check-eco-counts
-# compares eco_both with eco_1.
+# place (ECO_KEEP_PLACES), and no clock step runs. Its buffers would count as ECO 2's cells, since make
+# check-eco-counts compares eco_both with eco_1. A trial, not yet part of make eco-revision.
 ECO_REVISION_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/eco_both
 # The variant written; another name than eco_both leaves the revision as ECO 2 left it, for a trial.
 ECO_REVISION_TIMING_VARIANT ?= eco_both
@@ -224,12 +224,13 @@ eco-revision-timing:
 	$(MAKE) --no-print-directory eco-report ECO=both ECO_RESULTS=$(ECO_REVISION_TIMING_RESULTS) \
 		ECO_LOGS=$(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(ECO_REVISION_TIMING_VARIANT)
 
-# The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both), then its timing session.
+# The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both). The timing session above is
+# not part of it: its four trials read worse once routed than the revision they started from, or did not route
+# (runs/eco_revision_ninth.rst).
 .PHONY: eco-revision
 eco-revision:
 	$(MAKE) --no-print-directory eco-layout ECO=1
 	$(MAKE) --no-print-directory eco-layout ECO=both
-	$(MAKE) --no-print-directory eco-revision-timing
 
 # The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration.
 .PHONY: signoff-eco

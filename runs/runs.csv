@@ -82,3 +82,9 @@ eco_near_trial,a3b0d09,eco_near (near-limit sizing after hold repair on eco_skew
 signoff_eighth_b,fc49dec,6_final (eco_skew; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500650,recorded signoff run on the released layout with the capacitance miss on the pending list: SIGNOFF OPEN with 28 passed; open electrical (u_dispatch/done_bits[82] Q 300.7 fF against 300 at slow); the same figures as signoff_eighth; 57 minutes on 6 threads beside other runs; runs/route_eighth.rst
 eco_cap_ninth,d6ee904,eco_cap (limit sizing on eco_skew: drivers at 99.5% of their capacitance limit or over),+0.005,0.000,+0.090,,0 (router),,stage's estimate after extraction; 0 added / 5 resized (sdfrbpq_1 to sdfrbpq_2: done_bits[82] and [105] / key_commit_keys[109] and [236] / write_data_q[8]); 30 nets routed again all on their old guides; no antenna net; runs/route_ninth.rst
 signoff_ninth,e047f7c,6_final (eco_cap; CTS_BAND_TAPS=1),+0.009,0.000,+0.090,0,0 (drc check passes),1500661,recorded signoff run on the released layout: SIGNOFF PASS with 29 passed; worst capacitance u_mask_align/desc_mac 299.2 fF against 300 at slow; hold +0.106 / +0.114 / +0.090 ns; clock pins 86.9 ps; port skew 0.219 / 0.155 ns; IR 0.139%; 135.2 mW; about 60 minutes on 6 threads beside other runs; runs/route_ninth.rst
+eco2_direct_guides,8e6f319,eco_both (ECO 2 on eco_last's ECO 1; direct trees for 379 detoured nets),-1.483,-37.696,+0.022,,0 (router),,make eco-report; 155 added / 0 moved; detailed route 3253 s on 4 threads; 1 antenna diode / 2 antenna nets left by the stage's count; worst ECO 1's desc_icv_offset_q[5]; -11.174 ns on the global route's guides; runs/eco_revision_ninth.rst
+eco2_box_guides,17a6a8f,eco_both (ECO 2 with guides over the pins' whole box),,,,,,,stopped: detailed route's guide-tile round at 10% for over half an hour after 80 violations; runs/eco_revision_ninth.rst
+eco_revision_timing_trial2,5588901,eco_both_trial (timing session on the eco_last revision),-2.555,-130.931,+0.089,,,,session estimate 0.000; 50 added / 221 resized (126 taken back); pin-swapped nets on the global route's guides; runs/eco_revision_ninth.rst
+eco_revision_timing_trial3,e251e00,eco_both_trial,-5.128,-201.654,+0.089,,,,kept guides were the antenna round's detoured guides (eco_both_net_73 34 to 205 fF); runs/eco_revision_ninth.rst
+eco_revision_timing_trial4,fae7c25,eco_both_trial,,,,,1381 (router; stopped in round 10),,309 direct trees; detailed route stuck at 1381 to 1387 violations for six rounds; runs/eco_revision_ninth.rst
+eco1_release_ninth,8e6f319,eco_1 (ECO 1 on eco_cap with direct trees),,,,,28 after detailed route,,352 added / 0 moved / 31 removed; 223 nets on direct trees; detailed route 8472 s on 4 threads; antenna round 3453 s with 9 diodes; 4 antenna nets by the stage's count; runs/eco_revision_ninth.rst

@@ -64,8 +64,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
-| ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe |
-| base and base plus both ECOs signed off | not met; the base fails one capacitance limit by 0.7 fF; the revision with both ECOs, built on the seventh pass's release, misses setup by 11.17 ns at slow (ECO 1 alone 1.49 ns), and its sign-off run was stopped after its first checks | `runs/route_eighth.rst`, `runs/eco_revision_eighth.rst` |
+| ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes; with direct guides ECO 2 adds the same 155; on the present release ECO 1 adds 352 and moves none (the stage's count) | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe; `runs/eco_revision_ninth.rst`, 8e6f319 |
+| base and base plus both ECOs signed off | the base: SIGNOFF PASS (29 checks). The revision with both ECOs: not signed off. Built on the seventh pass's release, it missed setup by 11.17 ns at slow; with ECO 2 routed on direct guides it misses by 1.48 ns (ECO 1's descriptor paths, as ECO 1 alone); on the present release ECO 1 is being rebuilt and ECO 2 is not yet made; no sign-off run on it | signoff_ninth, e047f7c; `runs/eco_revision_ninth.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -89,10 +89,13 @@ Open, each with its figure in `signoff/pending`:
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
   +0.065 ns and A_DIN hold +0.106 ns at slow, the smallest, on `eco_cap`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision: both ECOs were made and routed on the seventh pass's release (`eco_last`), within 400 cells each
-  (354 and 155 added, none moved), and `make check-eco-counts` passes. The revision misses setup by 11.17 ns at slow
-  (ECO 2's option checks in the parser, driven by gates of size 1 and 2 over long wires), its sign-off run was
-  stopped, it has no views, and it has not been built on the present release (`runs/eco_revision_eighth.rst`).
+- The ECO revision is not signed off. ECO 2's 11.17 ns miss was its new nets routed round the aligner by the
+  incremental global route (extracted at 5 to 13 times their pins' span); the ECO stage now gives every net that the
+  global route detours a direct tree of guides, and with it the revision on the seventh pass's release misses setup by
+  1.48 ns at slow, on ECO 1's descriptor paths, as ECO 1 alone does. A timing session on the revision
+  (`make eco-revision-timing`) is not part of `make eco-revision`: of its four trials two read worse once routed and two did not route. On the
+  present release ECO 1 is routed (352 cells added, none moved) and ECO 2 is not yet made; no sign-off run and no
+  views of the revision exist (`runs/eco_revision_ninth.rst`). Release 1.0 is not made.
 
 ## Design review findings
 
@@ -131,14 +134,15 @@ ECO-patch, exact-matching and ECO-limit checks. It took 14 to 25 minutes on 8 th
 | `make place-timing` | repair_design, detailed placement and setup repair at placement, with the worst slack by register group |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it; `CTS_BAND_TAPS=1` builds the band tree (`runs/clock_bands_trial.rst`) |
 | `make do-antenna` | diodes and detailed routing again on the routed block, `ANTENNA_ROUNDS` rounds (0 by default in this pass) under `ANTENNA_TIME_LIMIT`; `make do-route` runs it between routing and fill |
-| `make layout` | the released layout: the flow's GDS with the band tree, then the timing ECO stage (`make eco-timing`: `ECO_TIMING_ROUNDS` rounds of buffering, sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it, each round in a session of its own), antenna repair on its block (`make eco-antenna`, `ECO_ANTENNA_ROUNDS` under `ECO_ANTENNA_TIME_LIMIT`) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; then four more sessions of the stage, each followed by antennas and the final report: the last repairs (`make eco-last`: placement estimates for the nets it changes, a buffer after each weak driver on a failing path, the `ctrl_clk` balance, a buffer beside each clock pin over its slew, sizing and hold, `eco_last`), the driver sizing (`make eco-sized`: a larger size for each driver over its slew or capacitance limit, old routes kept for the nets of resized cells, the SRAM clock step, `eco_sized`), useful skew (`make eco-skew`: a clock buffer ahead of each failing register endpoint, `eco_skew`) and near-limit sizing (`make eco-near`, `eco_near`); `FINAL_VARIANT` names an earlier variant to stop there |
+| `make layout` | the released layout: the flow's GDS with the band tree, then the timing ECO stage (`make eco-timing`: `ECO_TIMING_ROUNDS` rounds of buffering, sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it, each round in a session of its own), antenna repair on its block (`make eco-antenna`, `ECO_ANTENNA_ROUNDS` under `ECO_ANTENNA_TIME_LIMIT`) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; then five more sessions of the stage, each followed by antennas and the final report: the last repairs (`make eco-last`: placement estimates for the nets it changes, a buffer after each weak driver on a failing path, the `ctrl_clk` balance, a buffer beside each clock pin over its slew, sizing and hold, `eco_last`), the driver sizing (`make eco-sized`: a larger size for each driver over its slew or capacitance limit, old routes kept for the nets of resized cells, the SRAM clock step, `eco_sized`), useful skew (`make eco-skew`: a clock buffer ahead of each failing register endpoint, `eco_skew`) near-limit sizing (`make eco-near`, `eco_near`, not released) and limit sizing (`make eco-cap`: every driver at 99.5% of its capacitance limit or over, `eco_cap`, the release); `FINAL_VARIANT` names an earlier variant to stop there |
 | `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=$(FINAL_VARIANT)`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI) |
 | `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on its start database without changing it |
 | `make eco-apply`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
-| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout; with the ECO revision's sign-off run and `make check-eco-counts` (`make signoff` runs it too) |
+| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run and `make check-eco-counts` (`make signoff` runs it too) |
+| `make eco-guides`, `make eco-revision-timing` | the patch applied and globally routed, with the detoured nets counted, without detailed routing; a timing session of the stage on the revision (`ECO_REVISION_TIMING_VARIANT` names a trial's variant; see `runs/eco_revision_ninth.rst` for what it does and does not yet do) |
 | `make check-eco-counts`, `make test-eco-limit` | cells added and moved by each ECO against its own start, from sign-off's frozen figures, against 400; its failing cases |
 | `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
 | `make picture` | the layout picture in `runs/` |
