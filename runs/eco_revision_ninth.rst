@@ -141,9 +141,22 @@ folder, beside other runs::
 
 The detailed route took 141 minutes and left 28 violations after its last round (on ``eco_last`` without the trees it
 took 63 minutes on 6 threads and left 7; ECO 2's route cleared them then). Its antenna round took 3,453 s and added 9
-diodes, and the stage counts 4 antenna nets on the block after it. ``make eco-final ECO=1`` was running when this
-record was written; ECO 2 on it, ``make eco-report`` on both, ``make check-eco-counts`` and sign-off's run on the
-revision have not been made on the release.
+diodes, and the stage counts 4 antenna nets on the block after it. Then, on 8 threads from 366af2c::
+
+    make eco-report ECO=1
+      slow setup worst slack   -1.569 ns   TNS    -48.202 ns
+      slow hold  worst slack    0.026 ns   TNS      0.000 ns
+      fast setup worst slack    2.040 ns   TNS      0.000 ns
+      fast hold  worst slack    0.020 ns   TNS      0.000 ns
+    violating endpoints, setup, both corners: 241
+
+    signoff run signoff/ah_transform_eco.toml -D eco=1 -D base=eco_cap --only frozen --out build/eco_counts_ninth/eco_1
+    PASS  frozen       7 of 7 items passed, 104 s
+    cells_added 352, cells_removed 31, cells_resized 0, cells_moved 0, nets_rerouted 2730
+
+The worst endpoints are again the descriptor's (``desc_icv_offset_q[5]`` at -1.57 ns, ``desc_blocks[5]`` at -1.04 ns).
+ECO 2 on it was started after this record was written; its figures, ``make check-eco-counts`` on both and sign-off's
+run on the revision on the release do not exist yet.
 
 What was not run
 ----------------
@@ -152,7 +165,8 @@ What was not run
 * ECO 2 on the present release, and so the revision's figures on it; the figures above with both ECOs are on
   ``eco_last``.
 * ``make check-eco-counts`` on the revision with direct guides; the builder's count for ECO 2 (155 added, none moved)
-  is the same as in the eighth pass, and ECO 1 on ``eco_cap`` adds 352, none moved.
+  is the same as in the eighth pass, and sign-off's frozen figures for ECO 1 on ``eco_cap`` are 352 added and none
+  moved (above).
 * The revision's setup miss of 1.48 ns stays open, with the attempts above and in the seventh and eighth passes'
   records: sizing only the new cells (seventh), the builder's buffering and median placement (seventh), and the
   timing session's four trials here.

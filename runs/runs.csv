@@ -88,3 +88,4 @@ eco_revision_timing_trial2,5588901,eco_both_trial (timing session on the eco_las
 eco_revision_timing_trial3,e251e00,eco_both_trial,-5.128,-201.654,+0.089,,,,kept guides were the antenna round's detoured guides (eco_both_net_73 34 to 205 fF); runs/eco_revision_ninth.rst
 eco_revision_timing_trial4,fae7c25,eco_both_trial,,,,,1381 (router; stopped in round 10),,309 direct trees; detailed route stuck at 1381 to 1387 violations for six rounds; runs/eco_revision_ninth.rst
 eco1_release_ninth,8e6f319,eco_1 (ECO 1 on eco_cap with direct trees),,,,,28 after detailed route,,352 added / 0 moved / 31 removed; 223 nets on direct trees; detailed route 8472 s on 4 threads; antenna round 3453 s with 9 diodes; 4 antenna nets by the stage's count; runs/eco_revision_ninth.rst
+eco1_release_ninth_report,366af2c,eco_1 (ECO 1 on eco_cap; make eco-report and signoff --only frozen),-1.569,-48.202,+0.020,,,,241 endpoints; worst desc_icv_offset_q[5]; frozen passes with cells_added 352 / cells_moved 0 / cells_removed 31; runs/eco_revision_ninth.rst

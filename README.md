@@ -64,8 +64,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
-| ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes; with direct guides ECO 2 adds the same 155; on the present release ECO 1 adds 352 and moves none (the stage's count) | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe; `runs/eco_revision_ninth.rst`, 8e6f319 |
-| base and base plus both ECOs signed off | the base: SIGNOFF PASS (29 checks). The revision with both ECOs: not signed off. Built on the seventh pass's release, it missed setup by 11.17 ns at slow; with ECO 2 routed on direct guides it misses by 1.48 ns (ECO 1's descriptor paths, as ECO 1 alone); on the present release ECO 1 is being rebuilt and ECO 2 is not yet made; no sign-off run on it | signoff_ninth, e047f7c; `runs/eco_revision_ninth.rst` |
+| ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes; with direct guides ECO 2 adds the same 155; on the present release ECO 1 adds 352 and moves none (sign-off's frozen figures) | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe; `signoff run --only frozen` (eco_counts_ninth), 366af2c, `runs/eco_revision_ninth.rst` |
+| base and base plus both ECOs signed off | the base: SIGNOFF PASS (29 checks). The revision with both ECOs: not signed off. Built on the seventh pass's release, it missed setup by 11.17 ns at slow; with ECO 2 routed on direct guides it misses by 1.48 ns (ECO 1's descriptor paths, as ECO 1 alone); on the present release ECO 1 is routed (-1.57 ns at slow, hold met) and ECO 2 is not yet made; no sign-off run on the revision | signoff_ninth, e047f7c; `make eco-report`, 366af2c, `runs/eco_revision_ninth.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -94,8 +94,9 @@ Open, each with its figure in `signoff/pending`:
   global route detours a direct tree of guides, and with it the revision on the seventh pass's release misses setup by
   1.48 ns at slow, on ECO 1's descriptor paths, as ECO 1 alone does. A timing session on the revision
   (`make eco-revision-timing`) is not part of `make eco-revision`: of its four trials two read worse once routed and two did not route. On the
-  present release ECO 1 is routed (352 cells added, none moved) and ECO 2 is not yet made; no sign-off run and no
-  views of the revision exist (`runs/eco_revision_ninth.rst`). Release 1.0 is not made.
+  present release ECO 1 is routed (352 cells added and none moved by sign-off's frozen figures; setup -1.57 ns at
+  slow, hold met) and ECO 2 is not yet made; no sign-off run and no views of the revision exist
+  (`runs/eco_revision_ninth.rst`). Release 1.0 is not made.
 
 ## Design review findings
 
