@@ -22,7 +22,9 @@ no GCell over capacity.
 **The base block is signed off: SIGNOFF PASS.** The recorded `signoff` run on the released layout (signoff_ninth,
 e047f7c), in both modes at every corner, passed all 29 checks that apply (`runs/route_ninth.rst`): setup +0.009 ns at
 slow, hold +0.090 ns at fast the least, every slew and capacitance limit, antennas, clock slew, port skew, LVS, DRC,
-routing and IR drop. The own checks' figures below are from `make own-checks` on the same layout. **The revision with
+routing and IR drop. That run read the layout in the release's build folder, made by the sessions that `runs/`
+records; `make signoff` from a clean checkout, which rebuilds every stage, has not been run on it. The own checks'
+figures below are from `make own-checks` on the same layout. **The revision with
 both ECOs is not signed off** (see What is closed and what is open), so release 1.0 has not been made. Figures below
 are from the runs named, at the commit given.
 
