@@ -35,11 +35,11 @@ synth: $(SRAM_LIBS)
 	$(ORFS) synth
 
 floorplan: synth
-	$(ORFS) do-floorplan
+	$(MAKE) --no-print-directory do-floorplan
 
 # Global placement is the last stage that CI runs.
 place: floorplan
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory do-place
 
 # BACK END
 # Each stage target rebuilds what it needs; the do- targets rerun one stage from the saved database before it.
@@ -98,33 +98,81 @@ do-final:
 do-gds:
 	$(ORFS) do-gds
 
-# The released layout: the flow's GDS, then the timing ECO stage and its final report and GDS.
-.PHONY: layout
-layout: gds
+# The released layout: the flow's GDS, then the timing ECO stage and its final report and GDS, as a chain of stages
+# (flow/stages.mk). Its inputs are LAYOUT_INPUTS: a change of content there makes every stage again, and a stage that
+# was made from the same content, in this build folder, is kept.
+include flow/stages.mk
+# The ECO stage's own scripts are no inputs of the layout (the ECO revision's chain reads them).
+ECO_SCRIPTS   = flow/scripts/eco_apply.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_report.tcl \
+	flow/scripts/direct_guides.tcl
+LAYOUT_INPUTS = Makefile flow rtl $(addprefix --exclude ,$(ECO_SCRIPTS))
+LAYOUT_LAST_STAGE_base     = gds
+LAYOUT_LAST_STAGE_eco_cap  = eco_cap
+LAYOUT_LAST_STAGE_eco_near = eco_near
+LAYOUT_LAST_STAGE_eco_skew = eco_skew
+LAYOUT_LAST_STAGE_eco_sized = eco_sized
+LAYOUT_LAST_STAGE_eco_last = eco_last
+LAYOUT_LAST_STAGE_eco_timing = eco_timing_final
+LAYOUT_LAST_STAGE = $(LAYOUT_LAST_STAGE_$(FINAL_VARIANT))
+.PHONY: layout layout-stages do-synth do-floorplan do-place do-place-timing
+layout:
+	@test -n "$(LAYOUT_LAST_STAGE)" || { echo "make layout: no chain for FINAL_VARIANT $(FINAL_VARIANT)"; exit 1; }
+	key=$$($(call STAGE_KEY_OF,$(LAYOUT_INPUTS))) || exit 1; \
+	$(MAKE) --no-print-directory layout-stages STAGE_KEY=$$key
+
+layout-stages: $(SRAM_LIBS)
+	$(call RUN_STAGE,synth,,do-synth)
+	$(call RUN_STAGE,floorplan,synth,do-floorplan)
+	$(call RUN_STAGE,place,floorplan,do-place)
+	$(call RUN_STAGE,place_timing,place,do-place-timing)
+	$(call RUN_STAGE,cts,place_timing,do-cts)
+	$(call RUN_STAGE,grt,cts,do-grt)
+	$(call RUN_STAGE,route,grt,do-route)
+	$(call RUN_STAGE,final,route,do-final)
+	$(call RUN_STAGE,gds,final,do-gds)
 ifneq ($(FINAL_VARIANT),base)
-	$(MAKE) --no-print-directory eco-timing
-	$(MAKE) --no-print-directory eco-antenna
-	$(MAKE) --no-print-directory eco-timing-final
+	$(call RUN_STAGE,eco_timing,gds,eco-timing)
+	$(call RUN_STAGE,eco_antenna,eco_timing,eco-antenna)
+	$(call RUN_STAGE,eco_timing_final,eco_antenna,eco-timing-final)
 endif
 ifneq ($(filter eco_last eco_sized eco_skew eco_near eco_cap,$(FINAL_VARIANT)),)
-	$(MAKE) --no-print-directory eco-last
+	$(call RUN_STAGE,eco_last,eco_timing_final,eco-last)
 endif
 ifneq ($(filter eco_sized eco_skew eco_near eco_cap,$(FINAL_VARIANT)),)
-	$(MAKE) --no-print-directory eco-sized
+	$(call RUN_STAGE,eco_sized,eco_last,eco-sized)
 endif
 ifneq ($(filter eco_skew eco_near eco_cap,$(FINAL_VARIANT)),)
-	$(MAKE) --no-print-directory eco-skew
+	$(call RUN_STAGE,eco_skew,eco_sized,eco-skew)
 endif
 ifeq ($(FINAL_VARIANT),eco_near)
-	$(MAKE) --no-print-directory eco-near
+	$(call RUN_STAGE,eco_near,eco_skew,eco-near)
 endif
 ifeq ($(FINAL_VARIANT),eco_cap)
-	$(MAKE) --no-print-directory eco-cap
+	$(call RUN_STAGE,eco_cap,eco_skew,eco-cap)
 endif
+
+# The stage stamps' cases on a chain of three small stages.
+.PHONY: test-stages
+test-stages:
+	tests/cases/stages/run.sh
+
+# The stages' own targets. Synthesis is made again from nothing, whatever the dates of its results.
+do-synth: $(SRAM_LIBS)
+	rm -f $(RESULTS)/1_*
+	$(ORFS) synth
+
+do-floorplan:
+	$(ORFS) do-floorplan
+
+do-place:
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Outside CI: repair_design, detailed placement, then setup repair on the placed design.
 PLACED_REPAIR_PASSES ?= 5
 place-timing: place
+	$(MAKE) --no-print-directory do-place-timing
+
+do-place-timing:
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
 	PLACED_ODB=$(RESULTS)/3_5_place_dp.odb PLACED_SDC=$(CURDIR)/flow/constraints/ah_transform.func.sdc \
 	PLACED_REPAIRED_ODB=$(RESULTS)/3_6_place_repaired.odb PLACED_REPAIR_PASSES=$(PLACED_REPAIR_PASSES) \
@@ -236,11 +284,12 @@ clean-flow:
 	rm -rf $(WORK_HOME)
 
 # SIGN-OFF
-# The whole level from a clean checkout to GDS, then the sign-off command and our own checks. Every step runs, and
-# the target fails if any of them failed.
+# The whole level from a clean checkout to GDS, then the sign-off command and our own checks. The layout and the ECO
+# revision are chains of stages (flow/stages.mk): from an empty build folder every stage is made, and in a build folder
+# that holds stages made from the same content they are kept, so that a run that was stopped goes on where it
+# stopped. Sign-off, the own checks and the views run every time, and the target fails if any step failed.
 .PHONY: signoff own-checks
 signoff:
-	rm -rf $(WORK_HOME)
 	$(MAKE) --no-print-directory layout
 	status=0; \
 	signoff run signoff/ah_transform.toml -D layout=$(FINAL_VARIANT) || status=1; \

@@ -227,10 +227,17 @@ eco-revision-timing:
 # The ECO revision: ECO 1 on the released base, then ECO 2 on ECO 1 (variant eco_both). The timing session above is
 # not part of it: its four trials read worse once routed than the revision they started from, or did not route
 # (runs/eco_revision_ninth.rst).
-.PHONY: eco-revision
+# It runs as a chain of two stages after the layout's last one (flow/stages.mk), on the layout's inputs and the ECO
+# patches, the bench and the design description that its copies take.
+ECO_INPUTS = Makefile flow rtl eco tb doc design.json
+.PHONY: eco-revision eco-revision-stages
 eco-revision:
-	$(MAKE) --no-print-directory eco-layout ECO=1
-	$(MAKE) --no-print-directory eco-layout ECO=both
+	key=$$($(call STAGE_KEY_OF,$(ECO_INPUTS))) || exit 1; \
+	$(MAKE) --no-print-directory eco-revision-stages STAGE_KEY=$$key
+
+eco-revision-stages:
+	$(call RUN_STAGE,eco_1,$(LAYOUT_LAST_STAGE),eco-layout ECO=1)
+	$(call RUN_STAGE,eco_both,eco_1,eco-layout ECO=both)
 
 # The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration.
 .PHONY: signoff-eco
