@@ -100,7 +100,19 @@ ECO_REPAIR         ?= 1
 # inside its pins' box instead (eco_apply.tcl, DIRECT GUIDES). Empty leaves the global route's guides.
 ECO_DETOUR_RATIO    ?= 2
 ECO_DETOUR_SLACK_UM ?= 50
-ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM)
+# Timing of the new logic (eco_apply.tcl, TIMING OF THE NEW LOGIC): the nets that the ECO leaves read the start's
+# extraction (ECO_REPAIR_SPEF, empty for the placement estimate on every net), each new or changed net's driver on a
+# failing path with a slew over ECO_NEW_WEAK_SLEW ns gets an ECO_NEW_WEAK_BUFFER after it (empty for none), and with
+# ECO_REPAIR_AFTER_PLACE set the new cells are sized again on their legal places. On the release, ECO 1's setup on
+# the placed estimate went from -1.122 ns without them to -0.296 ns with them, for two more cells
+# (runs/eco_revision_tenth.rst).
+ECO_REPAIR_SPEF        ?= $(ECO_PATCH_START:.odb=.spef)
+ECO_NEW_WEAK_SLEW      ?= 0.6
+ECO_NEW_WEAK_BUFFER    ?= sg13g2_buf_8
+ECO_REPAIR_AFTER_PLACE ?= 1
+ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
+	ECO_REPAIR_SPEF=$(ECO_REPAIR_SPEF) ECO_NEW_WEAK_SLEW=$(ECO_NEW_WEAK_SLEW) \
+	ECO_NEW_WEAK_BUFFER=$(ECO_NEW_WEAK_BUFFER) ECO_REPAIR_AFTER_PLACE=$(ECO_REPAIR_AFTER_PLACE)
 
 .PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
@@ -148,7 +160,7 @@ eco-patch:
 eco-placed:
 	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
 	mkdir -p $(ECO_LOGS)
-	ECO_PLACED_TIMING=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) \
+	ECO_PLACED_TIMING=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) $(ECO_APPLY_ENV) \
 	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
 	ECO_PREFIX=$(ECO_VARIANT) ECO_RESULTS=$(ECO_HOME)/placed ECO_WORK=$(ECO_HOME)/placed ECO_LIBS="$(COUNT_LIBS)" \
 	PYTHON_EXE=$(PYTHON_EXE) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
@@ -187,6 +199,10 @@ eco-report: $(SRAM_LIBS)
 
 test-eco-patch:
 	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
+
+.PHONY: test-spef-without
+test-spef-without:
+	tests/cases/spef_without/run.sh
 
 test-eco-exact:
 	tests/cases/eco_exact/run.sh $(word 1,$(COUNT_LIBS))

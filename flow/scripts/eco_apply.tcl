@@ -230,6 +230,41 @@ timed "edit netlist" {
 # held as it is. The patch builder has buffered the new nets already. Buffering and pin swaps are left out, since
 # they disconnect pins from nets of the start database, which the resizer refuses on a held net (ODB-0372). The
 # constraints are the functional mode's, as in make eco-report.
+# With ECO_REPAIR_SPEF naming the start database's extraction, every net that the ECO leaves as it was reads that
+# extraction, at sign-off's slow-corner scale, and only the nets that it changes or creates read the estimate: on the
+# placement estimate alone the start's own paths read up to 0.5 ns worse than extracted and hid the ECO's paths.
+proc changed_nets {} {
+  set names [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::cells_before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set names [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::nets_before $name]} {
+      dict set names $name 1
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[lsort $pins] ne [dict get $::nets_before $name]} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
 proc read_timing {} {
   set ::clock_tree_built 1
   read_sdc $::env(ECO_TIMING_SDC)
@@ -237,31 +272,91 @@ proc read_timing {} {
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.80E-04 * 1.12}]
   set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * 1.12}]
   estimate_parasitics -placement
+  if {[info exists ::env(ECO_REPAIR_SPEF)] && $::env(ECO_REPAIR_SPEF) ne ""} {
+    set changed [changed_nets]
+    set handle [open $::work/estimated_nets.txt w]
+    puts $handle [join $changed "\n"]
+    close $handle
+    exec $::env(PYTHON_EXE) $::scripts/../../eco/spef_without.py --spef $::env(ECO_REPAIR_SPEF) \
+      --nets $::work/estimated_nets.txt --scale 1.12 --out $::work/unchanged_slow.spef >@ stdout 2>@ stderr
+    read_spef $::work/unchanged_slow.spef
+    puts "Parasitics: extraction of the start for unchanged nets, placement estimate for [llength $changed] nets"
+  }
+}
+
+# WEAK NEW DRIVERS
+# With ECO_NEW_WEAK_SLEW set, each driver of a changed or new net that lies on a failing path with a slew at slow over
+# that figure gets a buffer (ECO_NEW_WEAK_BUFFER) beside it that takes over its loads. On the release the worst ECO 1
+# path ran through a new nand2 of size 2, the kit's largest, driving 0.26 pF with 1.24 ns of delay.
+if {$::env(ECO_REPAIR) && [info exists ::env(ECO_NEW_WEAK_SLEW)] && $::env(ECO_NEW_WEAK_SLEW) ne ""} {
+  timed "weak new drivers" {
+    read_timing
+    puts "Setup before the weak new drivers: [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+    set changed [dict create]
+    foreach name [changed_nets] {
+      dict set changed $name 1
+    }
+    set drivers {}
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack >= 0} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::env(ECO_NEW_WEAK_SLEW)} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $changed [[$iterm getNet] getName]]} {
+        continue
+      }
+      lappend drivers [list $pin $inst $slew $slack]
+    }
+    set count 0
+    foreach driver $drivers {
+      lassign $driver pin inst slew slack
+      puts "Weak new driver [get_full_name $pin] ([[$inst getMaster] getName]): slew $slew ns, slack $slack ns"
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_NEW_WEAK_BUFFER) -net [get_nets -of_objects $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $::env(ECO_PREFIX)_weak_buffer_$count -net_name $::env(ECO_PREFIX)_weak_net_$count
+      incr count
+    }
+    puts "Weak new drivers buffered: $count"
+  }
+}
+
+proc repair_new_logic {label} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::cells_before [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[dict exists $::nets_before [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  read_timing
+  puts "Setup before the repair of the new logic ($label): [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_last_gasp \
+    -repair_tns 100
+  puts "Setup after it: [sta::format_time [sta::worst_slack_cmd max] 3] ns"
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
 }
 
 if {$::env(ECO_REPAIR)} {
   timed "repair new logic" {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $cells_before [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
-    }
-    foreach net [$block getNets] {
-      if {[dict exists $nets_before [$net getName]]} {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-    read_timing
-    puts "Setup before the repair of the new logic: [sta::format_time [sta::worst_slack_cmd max] 3] ns"
-    repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_last_gasp \
-      -repair_tns 100
-    puts "Setup after it: [sta::format_time [sta::worst_slack_cmd max] 3] ns"
-    foreach object $held {
-      $object setDoNotTouch 0
-    }
+    repair_new_logic placed
   }
 }
 
@@ -296,6 +391,22 @@ timed "detailed placement" {
     $inst setPlacementStatus PLACED
   }
   check_placement
+}
+
+# With ECO_REPAIR_AFTER_PLACE set, the new logic is sized again on its legal places, and placed again. On the release
+# the legalization of ECO 1's cells took its setup on the estimate from -0.705 to -1.122 ns.
+if {$::env(ECO_REPAIR) && [info exists ::env(ECO_REPAIR_AFTER_PLACE)] && $::env(ECO_REPAIR_AFTER_PLACE) ne ""} {
+  timed "repair new logic, legal" {
+    repair_new_logic legal
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+  }
 }
 
 # PLACED TIMING
