@@ -109,10 +109,13 @@ ECO_DETOUR_SLACK_UM ?= 50
 ECO_REPAIR_SPEF        ?= $(ECO_PATCH_START:.odb=.spef)
 ECO_NEW_WEAK_SLEW      ?= 0.6
 ECO_NEW_WEAK_BUFFER    ?= sg13g2_buf_8
+# Any driver of a new or changed net over this slew at slow (60% of the 2.507 ns limit) gets the same buffer.
+ECO_NEW_LIMIT_SLEW     ?= 1.5
 ECO_REPAIR_AFTER_PLACE ?= 1
 ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
 	ECO_REPAIR_SPEF=$(ECO_REPAIR_SPEF) ECO_NEW_WEAK_SLEW=$(ECO_NEW_WEAK_SLEW) \
-	ECO_NEW_WEAK_BUFFER=$(ECO_NEW_WEAK_BUFFER) ECO_REPAIR_AFTER_PLACE=$(ECO_REPAIR_AFTER_PLACE)
+	ECO_NEW_WEAK_BUFFER=$(ECO_NEW_WEAK_BUFFER) ECO_NEW_LIMIT_SLEW=$(ECO_NEW_LIMIT_SLEW) \
+	ECO_REPAIR_AFTER_PLACE=$(ECO_REPAIR_AFTER_PLACE)
 
 .PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
@@ -207,8 +210,11 @@ test-spef-without:
 test-eco-exact:
 	tests/cases/eco_exact/run.sh $(word 1,$(COUNT_LIBS))
 
+# The router's leftover violations are routed again (make eco-reroute) before the final report: ECO 2 on the release
+# left 8 (6 shorts), and sign-off's lvs check found one of them as a short between two nets (runs/eco_revision_tenth.rst).
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply
+	$(MAKE) --no-print-directory eco-reroute
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-report
 

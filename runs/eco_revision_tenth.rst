@@ -89,3 +89,47 @@ been routed yet: ECO 1 takes about three and a half hours to route and repair an
 For ECO 2 on the present ECO 1 (``make eco-placed ECO=both``), the placed estimate reads -1.033 ns with the ninth
 pass's step and -1.330 ns with B's, and the worst paths in both are ECO 1's ``desc_*`` registers, which ECO 2's step
 holds; B buffers two ECO 2 drivers.
+
+ECO 2 on the release and the revision's first sign-off run
+----------------------------------------------------------
+
+ECO 2 was routed on the ninth pass's ECO 1 of the release (``make eco-apply eco-final eco-report ECO=both``, the
+scripts of 366af2c, 6 threads, the release's build folder): 155 cells added, 0 moved, 22 removed; 703 nets routed
+again, 388 of them on direct trees (182,938 um of detoured guides replaced by 42,443 um of tree); detailed route
+5,322 s, one antenna round 2,942 s; 8 router violations left (6 shorts, 2 spacing, all on Metal2 in the aligner
+near (960..995, 656..675) um); 6 antenna nets by the stage's count. ``make eco-report``: setup -1.564 ns at slow (TNS
+-49.9 ns), hold +0.023 ns at slow and +0.020 ns at fast.
+
+``signoff run signoff/ah_transform_eco.toml -D base=eco_cap --record -j 6`` (signoff_eco_tenth, from 6806b0f with
+the revision above; about 1 h 48 min): SIGNOFF FAIL, 23 checks passed. Failed or open:
+
+* ``slack``: setup -1.564 ns at slow, ``u_mask_align/clear_q`` to ``desc_icv_offset_q[5]`` (ECO 1's path above), 171
+  endpoints, TNS -42.3 ns; hold -0.029 ns at fast, ``in_seq_high[7]`` to ``u_input_stage/beat_seq_high[7]``, 26
+  endpoints (ECO 1's new input port into its new registers; ``make eco-report`` read the hold at fast as +0.020 ns).
+* ``electrical``: 41 pins over the slew limit at slow (worst 4.04 ns at ``eco_both_cell_30/B``, on a net driven by
+  ``u_mask_align/_21904_``, a base NOR4 of size 1 that the patch builder reused in place, far from its new loads), 24
+  over the capacitance limit (worst 350.1 fF at ``u_mask_align/desc_icv_rx[78]`` against 300: a base register that
+  ECO 1 gave new loads), one fanout of 9.
+* ``routing`` and ``lvs``: one short on Metal2, ``eco_1_net_119`` with ``u_mask_align/_08996_`` at (981.6, 671.2) um,
+  one of the router's eight leftovers. ``make eco-layout`` did not call ``make eco-reroute``.
+* ``antenna``: 6 nets over the ratio (worst 496.7 on ``desc_copy_base[1]``, Metal3).
+* ``bench`` and ``goals`` failed only on their pending rows, which nothing fails under any more: every bench run
+  passes on the patched copy (the exception run included), the 7:4:1 workload reaches 4,396 bytes per 1,000 cycles
+  on the revision (3,990 needed), and the revision's cell figure (507 added or moved for both ECOs) is within its goal.
+  Both rows are taken out.
+
+Passed besides: lock, design, size, structure, crossings, equiv, frozen (the revision against ``eco_cap``),
+placement, power (135.97 mW), grid, parasitics, corners, coverage, constrained, exceptions, clocks, sdc, ir, macros,
+rtl, gatesim, mutants, drc.
+
+Changes that follow
+-------------------
+
+* ``make eco-layout`` now calls ``make eco-reroute`` between ``eco-apply`` and ``eco-final``: the router's leftover
+  violations, their nets and every net on a cell within 5 um, are routed again.
+* ``ECO_NEW_LIMIT_SLEW`` (1.5 ns, 60% of the 2.507 ns limit at slow): every driver of a new or changed net, registers
+  included, whose slew at slow on the placement estimate is over it gets the same buffer as a weak driver, on any
+  path. ``make eco-placed ECO=1`` on the release buffers 41 drivers with it (35 of them base registers such as
+  ``desc_icv_rx[*]``, read at 1.51 to 1.68 ns on the estimate), which takes ECO 1 to 393 cells added against the 400
+  of the requirements; setup on the placed estimate stays at -0.296 ns. ``make eco-placed ECO=both`` buffers 4, among
+  them ``_21904_`` (3.08 ns) and ``_5710_`` (2.06 ns). The hold miss at the new ports is not yet repaired by the stage.

@@ -287,7 +287,11 @@ proc read_timing {} {
 # WEAK NEW DRIVERS
 # With ECO_NEW_WEAK_SLEW set, each driver of a changed or new net that lies on a failing path with a slew at slow over
 # that figure gets a buffer (ECO_NEW_WEAK_BUFFER) beside it that takes over its loads. On the release the worst ECO 1
-# path ran through a new nand2 of size 2, the kit's largest, driving 0.26 pF with 1.24 ns of delay.
+# path ran through a new nand2 of size 2, the kit's largest, driving 0.26 pF with 1.24 ns of delay. With
+# ECO_NEW_LIMIT_SLEW set, so does each such driver, a register too, whose slew at slow is over that figure on any path:
+# sign-off's run on the revision found 41 pins over the slew limit (4.04 ns at eco_both_cell_30, behind a base nor4
+# reused in place far from its new loads) and 24 over the capacitance limit (350 fF on a base register's output that
+# the ECO gave new loads), none of them on a failing path.
 if {$::env(ECO_REPAIR) && [info exists ::env(ECO_NEW_WEAK_SLEW)] && $::env(ECO_NEW_WEAK_SLEW) ne ""} {
   timed "weak new drivers" {
     read_timing
@@ -296,18 +300,24 @@ if {$::env(ECO_REPAIR) && [info exists ::env(ECO_NEW_WEAK_SLEW)] && $::env(ECO_N
     foreach name [changed_nets] {
       dict set changed $name 1
     }
+    set limit_slew ""
+    if {[info exists ::env(ECO_NEW_LIMIT_SLEW)] && $::env(ECO_NEW_LIMIT_SLEW) ne ""} {
+      set limit_slew $::env(ECO_NEW_LIMIT_SLEW)
+    }
     set drivers {}
     foreach pin [get_pins -hierarchical * -filter "direction==output"] {
       set slack [get_property $pin slack_max]
-      if {$slack eq "" || $slack >= 0} {
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
         continue
       }
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $::env(ECO_NEW_WEAK_SLEW)} {
+      set weak [expr {$slack ne "" && $slack < 0 && $slew > $::env(ECO_NEW_WEAK_SLEW)}]
+      set near_limit [expr {$limit_slew ne "" && $slew > $limit_slew}]
+      if {!$weak && !$near_limit} {
         continue
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      if {[[$inst getMaster] isBlock] || ($weak && !$near_limit && [[$inst getMaster] isSequential])} {
         continue
       }
       set iterm [$inst findITerm [get_property $pin lib_pin_name]]
