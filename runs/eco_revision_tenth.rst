@@ -133,3 +133,32 @@ Changes that follow
   ``desc_icv_rx[*]``, read at 1.51 to 1.68 ns on the estimate), which takes ECO 1 to 393 cells added against the 400
   of the requirements; setup on the placed estimate stays at -0.296 ns. ``make eco-placed ECO=both`` buffers 4, among
   them ``_21904_`` (3.08 ns) and ``_5710_`` (2.06 ns). The hold miss at the new ports is not yet repaired by the stage.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make layout`` and ``make eco-revision`` now run as chains of stages with stamps keyed on their inputs' content
+(``flow/stages.mk``, ``flow/stage_key.sh``, cases in ``make test-stages``), and ``make signoff`` no longer empties the
+build folder first, so that a run stopped at the end of a session goes on from its first stage not made. It was
+started on a clean clone of 71807a6 with an empty build folder, 8 threads, beside the runs above (stage log times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - made
+     - against the release
+   * - synth, floorplan, place, place_timing, cts, grt, route, final, gds
+     - 02:12 to 03:45 (1 h 33 min; global route 25 min, detailed route 43 min)
+     - ``base/6_final.odb`` byte for byte the same
+   * - eco_timing, eco_antenna, eco_timing_final, eco_last
+     - 03:45 to 05:52
+     - ``eco_timing`` and ``eco_last`` byte for byte the same
+   * - eco_sized, eco_skew
+     - 05:52 to 06:57
+     - different databases; the final report's setup +0.202278 ns against +0.202282 ns on ``eco_skew``
+   * - eco_cap
+     - from 06:57, not finished at this record's commit
+     -
+
+Its sign-off run, own checks, views and the ECO revision's chain had not been reached.

@@ -23,7 +23,14 @@ no GCell over capacity.
 e047f7c), in both modes at every corner, passed all 29 checks that apply (`runs/route_ninth.rst`): setup +0.009 ns at
 slow, hold +0.090 ns at fast the least, every slew and capacitance limit, antennas, clock slew, port skew, LVS, DRC,
 routing and IR drop. That run read the layout in the release's build folder, made by the sessions that `runs/`
-records; `make signoff` from a clean checkout, which rebuilds every stage, has not been run on it. The own checks'
+records. `make signoff` from a clean checkout is under way and not finished: it now runs the layout as a chain of
+stages with content-keyed stamps (`flow/stages.mk`), so that it goes on across sessions from its first stage not made.
+Started from a clean clone of 71807a6 with an empty build folder on 8 threads, it made synthesis through the GDS of
+the flow's routed block in 1 h 33 min, and that block (`base/6_final.odb`) is byte for byte the release's; the timing
+ECO stage's sessions followed: `eco_timing` and `eco_last` came out byte for byte the release's too, `eco_sized`
+and `eco_skew` differ from it (the release's `eco_sized` was made by older scripts) with the final report's setup at
++0.2023 ns on `eco_skew` in both, and the limit sizing (`eco_cap`) was being made at this commit. Its sign-off run has
+not been reached. The own checks'
 figures below are from `make own-checks` on the same layout. **The revision with
 both ECOs is not signed off** (see What is closed and what is open), so release 1.0 has not been made. Figures below
 are from the runs named, at the commit given.
@@ -66,8 +73,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
-| ECOs at most 400 cells added or moved each | on the seventh pass's release: ECO 1 354 added and 0 moved, with 492 freed base cells reused in place; ECO 2 on it 155 added and 0 moved, with 242 reused; `make check-eco-counts` passes; with direct guides ECO 2 adds the same 155; on the present release ECO 1 adds 352 and moves none (sign-off's frozen figures) | `make eco-revision`, `make check-eco-counts`, `runs/eco_revision_eighth.rst`, 39bc1fe; `signoff run --only frozen` (eco_counts_ninth), 366af2c, `runs/eco_revision_ninth.rst` |
-| base and base plus both ECOs signed off | the base: SIGNOFF PASS (29 checks). The revision with both ECOs: not signed off. Built on the seventh pass's release, it missed setup by 11.17 ns at slow; with ECO 2 routed on direct guides it misses by 1.48 ns (ECO 1's descriptor paths, as ECO 1 alone); on the present release ECO 1 is routed (-1.57 ns at slow, hold met) and ECO 2 is not yet made; no sign-off run on the revision | signoff_ninth, e047f7c; `make eco-report`, 366af2c, `runs/eco_revision_ninth.rst` |
+| ECOs at most 400 cells added or moved each | on the present release: ECO 1 352 added and 0 moved, ECO 2 on it 155 added and 0 moved (507 for both by sign-off's frozen check on the revision against `eco_cap`); the stage's new buffers for weak and slow drivers take ECO 1 to 393 on the placed estimate; on the seventh pass's release `make check-eco-counts` passed with 354 and 155 | `signoff run` on the revision (signoff_eco_tenth), 6806b0f, `runs/eco_revision_tenth.rst`; `make eco-placed`, 36531ad; `runs/eco_revision_eighth.rst`, 39bc1fe |
+| base and base plus both ECOs signed off | the base: SIGNOFF PASS (29 checks). The revision with both ECOs on the release: SIGNOFF FAIL, 23 checks passed; setup -1.564 ns at slow (ECO 1's descriptor paths), hold -0.029 ns at fast at ECO 1's new port, 41 slew and 24 capacitance pins over, one short, 6 antenna nets (`make eco-reroute` on it was running at this commit) | signoff_ninth, e047f7c; signoff_eco_tenth, 6806b0f, `runs/eco_revision_tenth.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -91,14 +98,17 @@ Open, each with its figure in `signoff/pending`:
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
   +0.065 ns and A_DIN hold +0.106 ns at slow, the smallest, on `eco_cap`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision is not signed off. ECO 2's 11.17 ns miss was its new nets routed round the aligner by the
-  incremental global route (extracted at 5 to 13 times their pins' span); the ECO stage now gives every net that the
-  global route detours a direct tree of guides, and with it the revision on the seventh pass's release misses setup by
-  1.48 ns at slow, on ECO 1's descriptor paths, as ECO 1 alone does. A timing session on the revision
-  (`make eco-revision-timing`) is not part of `make eco-revision`: of its four trials two read worse once routed and two did not route. On the
-  present release ECO 1 is routed (352 cells added and none moved by sign-off's frozen figures; setup -1.57 ns at
-  slow, hold met) and ECO 2 is not yet made; no sign-off run and no views of the revision exist
-  (`runs/eco_revision_ninth.rst`). Release 1.0 is not made.
+- The ECO revision is not signed off. It is now built on the present release (ECO 1 of the ninth pass, ECO 2 on it
+  with direct guides, the scripts of 366af2c), and sign-off's run on it (signoff_eco_tenth, 6806b0f) passes 23 checks,
+  the bench on the patched copy (7:4:1 workload 4,396 against 3,990) and the frozen check included, and fails on setup
+  (-1.564 ns at slow, ECO 1's descriptor paths through a new NAND2 of size 2 driving 0.26 pF), hold at fast at ECO 1's
+  new port `in_seq_high` (-0.029 ns), slew and capacitance on nets that the ECOs extended, one Metal2 short that the
+  ECO's router left, and 6 antenna nets. The ECO stage now reads the start's extraction for unchanged nets, buffers
+  weak and slow drivers of new and changed nets, sizes again after legalization and routes the router's leftovers
+  again: ECO 1 on the release then reads -0.296 ns on the placed estimate against -1.122 ns, for 393 cells. The
+  revision has not been built with these yet, the stage repairs no hold, no views of the revision exist, and release
+  1.0 is not made (`runs/eco_revision_tenth.rst`).
+- `make signoff` from a clean checkout has not finished (see the top of this file).
 
 ## Design review findings
 
@@ -129,7 +139,8 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch, exact-matching and ECO-limit checks. It took 14 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4), beside other runs in the last four.
+ECO-patch, exact-matching and ECO-limit checks, of the ECO stage's SPEF copy (`make test-spef-without`) and of the
+stage stamps (`make test-stages`). It took 14 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4), beside other runs in the last four.
 
 | Command | Does |
 | --- | --- |
@@ -144,8 +155,9 @@ ECO-patch, exact-matching and ECO-limit checks. It took 14 to 25 minutes on 8 th
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on its start database without changing it |
-| `make eco-apply`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
-| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run and `make check-eco-counts` (`make signoff` runs it too) |
+| `make eco-apply`, `make eco-reroute`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, its new logic timed on the start's extraction for unchanged nets, weak and slow drivers of new and changed nets buffered and the new cells sized before and after legalization; the router's leftover violations routed again; then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
+| `make eco-placed`, `make test-spef-without` | the ECO applied, repaired and legalized on its start database, with setup at slow on the placed estimate, nothing routed; the failing cases of the SPEF copy that the ECO's timing step reads |
+| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, as a chain of two stages after the layout's, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run and `make check-eco-counts` (`make signoff` runs it too) |
 | `make eco-guides`, `make eco-revision-timing` | the patch applied and globally routed, with the detoured nets counted, without detailed routing; a timing session of the stage on the revision (`ECO_REVISION_TIMING_VARIANT` names a trial's variant; see `runs/eco_revision_ninth.rst` for what it does and does not yet do) |
 | `make check-eco-counts`, `make test-eco-limit` | cells added and moved by each ECO against its own start, from sign-off's frozen figures, against 400; its failing cases |
 | `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
