@@ -109,13 +109,27 @@ ECO_DETOUR_SLACK_UM ?= 50
 ECO_REPAIR_SPEF        ?= $(ECO_PATCH_START:.odb=.spef)
 ECO_NEW_WEAK_SLEW      ?= 0.6
 ECO_NEW_WEAK_BUFFER    ?= sg13g2_buf_8
-# Any driver of a new or changed net over this slew at slow (60% of the 2.507 ns limit) gets the same buffer.
-ECO_NEW_LIMIT_SLEW     ?= 1.5
+# Any driver of a new or changed net over this slew at slow (70% of the 2.507 ns limit, on the estimate scaled by
+# ECO_ESTIMATE_CAP_FACTOR) gets the same buffer. At 1.5 ns on the scaled estimate, ECO 1 took 95 of them, mostly
+# registers of the descriptor between 1.5 and 1.9 ns, and went over the 400 cells (runs/eco_revision_eleventh.rst).
+ECO_NEW_LIMIT_SLEW     ?= 1.75
 ECO_REPAIR_AFTER_PLACE ?= 1
+# New loads on nets of the start (eco_apply.tcl, NEW LOADS ON START NETS): where the start's driver has under
+# ECO_ISOLATE_SLACK ns at slow on the estimate and a new load lies over ECO_ISOLATE_MIN_UM away, the new loads go
+# behind an ECO_ISOLATE_BUFFER of their own beside the driver. Empty ECO_ISOLATE_SLACK leaves them on the net. The
+# slack covers the 0.54 ns by which ECO 1's worst path read worse routed than placed (runs/eco_revision_eleventh.rst).
+ECO_ISOLATE_SLACK      ?= 0.5
+ECO_ISOLATE_MIN_UM     ?= 50
+ECO_ISOLATE_BUFFER     ?= sg13g2_buf_4
+# The estimate's wire capacitance of new and changed nets, on top of sign-off's slow-corner scale: routed, ECO 1's
+# own nets read about 13% over their estimate (runs/eco_revision_tenth.rst).
+ECO_ESTIMATE_CAP_FACTOR ?= 1.13
 ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
 	ECO_REPAIR_SPEF=$(ECO_REPAIR_SPEF) ECO_NEW_WEAK_SLEW=$(ECO_NEW_WEAK_SLEW) \
 	ECO_NEW_WEAK_BUFFER=$(ECO_NEW_WEAK_BUFFER) ECO_NEW_LIMIT_SLEW=$(ECO_NEW_LIMIT_SLEW) \
-	ECO_REPAIR_AFTER_PLACE=$(ECO_REPAIR_AFTER_PLACE)
+	ECO_REPAIR_AFTER_PLACE=$(ECO_REPAIR_AFTER_PLACE) ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) \
+	ECO_ISOLATE_MIN_UM=$(ECO_ISOLATE_MIN_UM) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) \
+	ECO_ESTIMATE_CAP_FACTOR=$(ECO_ESTIMATE_CAP_FACTOR)
 
 .PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
@@ -261,13 +275,15 @@ eco-revision-stages:
 	$(call RUN_STAGE,eco_1,$(LAYOUT_LAST_STAGE),eco-layout ECO=1)
 	$(call RUN_STAGE,eco_both,eco_1,eco-layout ECO=both)
 
-# The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration.
+# The ECO revision's part of make signoff: built from the released base, then its own sign-off configuration, the
+# count of each ECO and the revision's views.
 .PHONY: signoff-eco
 signoff-eco:
 	$(MAKE) --no-print-directory eco-revision
 	status=0; \
 	signoff run signoff/ah_transform_eco.toml -D base=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-eco-counts || status=1; \
+	$(MAKE) --no-print-directory views check-views VIEWS_VARIANT=eco_both || status=1; \
 	exit $$status
 
 # EACH ECO'S COUNT

@@ -396,11 +396,12 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
    // The copy buffer moves its write pointer only for this unit's writes, so
    // the pointer seen at block 0's drain is the packet's base.
    always_ff @(posedge clk) begin
-@@ -548,14 +602,19 @@
+@@ -548,14 +602,23 @@
    logic packet_done;
    logic desc_free;
    logic packet_mac;
 +  logic [4:0] esn_last_bytes;
++  logic [6:0] ip_blocks_spill;
  
 -  assign drain_finished = ~drain_more_q | (ended_q & ~behind_any_q);
 +  assign drain_finished = (~drain_more_q | (ended_q & ~behind_any_q)) & ~spill_pending_q;
@@ -414,16 +415,19 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 +
 +  // L + 4 wraps to 1 to 4 in the spill block.
 +  assign esn_last_bytes = {ip_last_bytes == 5'd12, ip_last_bytes[3:0] + 4'd4};
++  // The count with the spill block is formed beside the spill decision, which then only selects it: as the sum
++  // ip_blocks + esn_spill, the decision rode the whole carry chain (runs/eco_revision_eleventh.rst).
++  assign ip_blocks_spill = ip_blocks + 7'd1;
  
    // The clear of the packet's state reaches most registers of the unit, so
    // it comes from one flop, set in reset and in the cycle after the
-@@ -606,8 +665,8 @@
+@@ -606,8 +669,8 @@
        desc_sa_index_q     <= sa_index_q;
        desc_egress_q       <= egress_q;
        desc_copy_base_q    <= base_q;
 -      desc_blocks_q       <= ip_blocks;
 -      desc_last_bytes_q   <= ip_last_bytes;
-+      desc_blocks_q       <= ip_blocks + {6'd0, esn_spill};
++      desc_blocks_q       <= esn_spill ? ip_blocks_spill : ip_blocks;
 +      desc_last_bytes_q   <= esn_q ? esn_last_bytes : ip_last_bytes;
        desc_icv_rx_q       <= {icv_q[0], icv_q[1], icv_q[2]};
        desc_icv_offset_q   <= {5'd0, l3_offset_q} + {4'd0, ah_offset} + 11'd12;

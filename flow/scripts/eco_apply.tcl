@@ -265,11 +265,13 @@ proc changed_nets {} {
   return [dict keys $names]
 }
 
+# ECO_ESTIMATE_CAP_FACTOR scales the estimate's wire capacitance of the new and changed nets on top of sign-off's 1.12:
+# routed, ECO 1's own nets read about 13% over their placement estimate (runs/eco_revision_tenth.rst).
 proc read_timing {} {
   set ::clock_tree_built 1
   read_sdc $::env(ECO_TIMING_SDC)
   set_propagated_clock [all_clocks]
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.80E-04 * 1.12}]
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.80E-04 * 1.12 * $::env(ECO_ESTIMATE_CAP_FACTOR)}]
   set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * 1.12}]
   estimate_parasitics -placement
   if {[info exists ::env(ECO_REPAIR_SPEF)] && $::env(ECO_REPAIR_SPEF) ne ""} {
@@ -281,6 +283,91 @@ proc read_timing {} {
       --nets $::work/estimated_nets.txt --scale 1.12 --out $::work/unchanged_slow.spef >@ stdout 2>@ stderr
     read_spef $::work/unchanged_slow.spef
     puts "Parasitics: extraction of the start for unchanged nets, placement estimate for [llength $changed] nets"
+  }
+}
+
+# NEW LOADS ON START NETS
+# A net of the start database that the ECO gives new loads keeps its old loads on its driver, and the new ones go
+# behind a buffer of their own (ECO_ISOLATE_BUFFER) beside the driver, where the driver is a cell of the start whose
+# slack at slow on the estimate is under ECO_ISOLATE_SLACK ns and a new load lies over ECO_ISOLATE_MIN_UM from it
+# (Manhattan distance). Routed, ECO 1 of the weak-driver step on the release read -0.45 and -0.39 ns on paths of the
+# start that it had changed only by such a load: u_mask_align/skid_valid_q went from 0.02 to 0.17 pF, and a reset
+# buffer of engine 2 took loads of the aligner (runs/eco_revision_eleventh.rst). Clock nets are left alone, since new
+# registers join the tree's leaves.
+if {$::env(ECO_REPAIR) && [info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_ISOLATE_SLACK) ne ""} {
+  timed "new loads on start nets" {
+    read_timing
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_ISOLATE_MIN_UM) * $dbu}]
+    set isolated [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack >= $::env(ECO_ISOLATE_SLACK)} {
+        continue
+      }
+      set driver [sta::sta_to_db_pin $pin]
+      if {$driver eq "NULL" || $driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set net [$driver getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $isolated [$net getName]]
+          || ![dict exists $::cells_before [$inst getName]] || [[$inst getMaster] isBlock]
+          || ![dict exists $::nets_before [$net getName]]} {
+        continue
+      }
+      set before [dict get $::nets_before [$net getName]]
+      set clock 0
+      set new_loads [dict create]
+      lassign [$driver getAvgXY] found dx dy
+      if {!$found} {
+        lassign [$inst getLocation] dx dy
+      }
+      set far 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+        if {$iterm eq $driver} {
+          continue
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[lsearch -exact $before $name] >= 0} {
+          continue
+        }
+        dict set new_loads $name 1
+        lassign [$iterm getAvgXY] found lx ly
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] lx ly
+        }
+        if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
+          set far 1
+        }
+      }
+      if {$clock || !$far || ![dict size $new_loads]} {
+        continue
+      }
+      set load_pins {}
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set iterm [sta::sta_to_db_pin $load]
+        if {$iterm ne "NULL" && $iterm ne ""
+            && [dict exists $new_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+          lappend load_pins $load
+        }
+      }
+      if {[llength $load_pins] != [dict size $new_loads]} {
+        utl::error FLW 953 "New loads of [$net getName]: [dict size $new_loads] in the database,\
+          [llength $load_pins] found in timing"
+      }
+      set count [dict size $isolated]
+      puts "New loads on start net [$net getName] behind a buffer: [llength $load_pins] of\
+        [llength [$net getITerms]] pins, driver [get_full_name $pin] ([[$inst getMaster] getName]), slack $slack ns"
+      dict set isolated [$net getName] 1
+      insert_buffer -buffer_cell $::env(ECO_ISOLATE_BUFFER) -load_pins $load_pins \
+        -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+        -buffer_name $::env(ECO_PREFIX)_isolate_buffer_$count -net_name $::env(ECO_PREFIX)_isolate_net_$count
+    }
+    puts "Start nets whose new loads went behind a buffer: [dict size $isolated]"
   }
 }
 
@@ -506,6 +593,13 @@ if {$::env(ECO_DETOUR_RATIO) ne ""} {
 # A dry run to the guides (make eco-guides) stops here.
 if {[info exists ::env(ECO_GUIDES_ONLY)]} {
   exit
+}
+# The database with its guides, and the nets to route, as the router takes them.
+timed "write guided database" {
+  write_db $work/guided.odb
+  set handle [open $work/touched_nets.txt w]
+  puts $handle [join [lsort [dict keys $touched]] "\n"]
+  close $handle
 }
 timed "detailed route" {
   detailed_route -output_drc $block_results/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
