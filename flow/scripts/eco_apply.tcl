@@ -53,8 +53,33 @@ foreach inst [$block getInsts] {
     dict set fill_masters [[$inst getMaster] getName] 1
   }
 }
+# Each pin of the block that breaks the antenna rule, with its net, from check_antennas' report of violating nets.
+proc violating_antenna_pins {report} {
+  set pins [dict create]
+  check_antennas -report_violating_nets -report_file $report
+  set handle [open $report]
+  set net ""
+  set current ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+      set current ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$net eq "" || $current eq ""} {
+        utl::error FLW 954 "Antenna report $report: a violation outside a net and pin: $line"
+      }
+      dict set pins $current $net
+    }
+  }
+  close $handle
+  return $pins
+}
+
 timed "antennas at the start" {
-  puts "Antenna nets of the block before the ECO: [check_antennas]"
+  set start_antenna_nets [lsort -unique [dict values [violating_antenna_pins $work/antenna_start.rpt]]]
+  puts "Antenna nets of the block before the ECO: [llength $start_antenna_nets]"
 }
 timed "remove fillers" {
   remove_fillers
@@ -608,41 +633,26 @@ timed "detailed route" {
 }
 
 # ANTENNAS
-# The base carries antenna violations of its own, which the ECO leaves as they are. Only the nets that it routed
-# again are checked, and each pin that breaks the rule gets a diode beside it. repair_antennas would work on every
-# violating net of the block.
-proc antenna_pins {net_names report} {
-  set pins {}
-  foreach name $net_names {
-    if {[check_antennas -net $name] == 0} {
-      continue
+# The detailed router routes the whole block again from its guides, so that nets which the ECO did not touch can come
+# out of it breaking the rule too: sign-off found 7 such nets on the tenth pass's revision, among them nets of the
+# engines' key registers (runs/eco_revision_eleventh.rst). Every net of the block that breaks the rule after the
+# route, and did not before the ECO, gets a diode beside each pin that breaks it. repair_antennas would work on the
+# start's own violating nets too.
+proc antenna_pins {report} {
+  set pins [dict create]
+  dict for {pin net} [violating_antenna_pins $report] {
+    if {[lsearch -exact $::start_antenna_nets $net] < 0} {
+      dict set pins $pin $net
     }
-    check_antennas -net $name -report_violating_nets -report_file $report
-    set handle [open $report]
-    foreach line [split [read $handle] "\n"] {
-      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-        set current $pin
-      } elseif {[string match "*VIOLATED*" $line]} {
-        dict set pins $current $name
-      }
-    }
-    close $handle
   }
   return $pins
 }
 
-set routed_nets {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend routed_nets $name
-  }
-}
 set diode_master [$db findMaster sg13g2_antennanp]
 set diodes 0
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set pins [antenna_pins $routed_nets $work/antenna_net.rpt]
-  puts "Antenna round $round: [llength [lsort -unique [dict values $pins]]] routed nets break the rule at\
+  set pins [antenna_pins $work/antenna_net.rpt]
+  puts "Antenna round $round: [llength [lsort -unique [dict values $pins]]] nets break the rule at\
     [dict size $pins] pins"
   if {[dict size $pins] == 0} {
     break
