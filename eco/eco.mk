@@ -146,6 +146,28 @@ eco-apply:
 	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
 		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
 
+# A run of eco-apply that stopped after its detailed route, taken up from the routed database that it wrote
+# ($(ECO_HOME)/apply/routed.odb): antenna repair, fill and the written database (eco/eco_resume.tcl). The start's
+# antenna report and fill masters are written first where the earlier run left none. Then make eco-reroute,
+# eco-final and eco-report as in eco-layout.
+.PHONY: eco-resume
+eco-resume:
+	test -f $(ECO_HOME)/apply/routed.odb -a -f $(ECO_RESULTS)/eco_changes.txt -a -f $(ECO_PATCH_START)
+	mkdir -p $(ECO_LOGS)
+	if [ ! -f $(ECO_HOME)/apply/antenna_start.rpt -o ! -f $(ECO_HOME)/apply/fill_masters.txt ]; then \
+		ECO_START_FACTS=1 ECO_ODB=$(ECO_PATCH_START) ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply \
+		ECO_LIBS="$(COUNT_LIBS)" openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_apply.tcl \
+			> $(ECO_LOGS)/eco_start_facts.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_start_facts.log; exit 1; }; \
+	fi
+	ECO_ODB=$(ECO_HOME)/apply/routed.odb ECO_SDC=$(ECO_PATCH_START_SDC) ECO_PREFIX=$(ECO_VARIANT) \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(ECO_APPLY_ENV) \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/eco_resume.tcl \
+		> $(ECO_LOGS)/eco_resume.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_resume.log; exit 1; }
+	grep -E '^(STEP|Antenna)' $(ECO_LOGS)/eco_resume.log
+	$(PYTHON_EXE) eco/frozen_except.py --out $(ECO_RESULTS)/frozen_except.toml \
+		$(foreach stage,$(ECO_STAGES_$(ECO)),$(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(stage)/eco_changes.txt)
+
 # Violations that the router leaves after its last round: their nets, and every net on a cell within
 # ECO_REROUTE_HALO_UM of them, are routed again on the written database, before eco-final. The newest router report
 # counts.
@@ -216,6 +238,10 @@ eco-report: $(SRAM_LIBS)
 
 test-eco-patch:
 	tests/cases/eco_patch/run.sh $(word 1,$(COUNT_LIBS))
+
+.PHONY: test-eco-antennas
+test-eco-antennas:
+	tests/cases/eco_antennas/run.sh
 
 .PHONY: test-spef-without
 test-spef-without:

@@ -89,3 +89,6 @@ eco_revision_timing_trial3,e251e00,eco_both_trial,-5.128,-201.654,+0.089,,,,kept
 eco_revision_timing_trial4,fae7c25,eco_both_trial,,,,,1381 (router; stopped in round 10),,309 direct trees; detailed route stuck at 1381 to 1387 violations for six rounds; runs/eco_revision_ninth.rst
 eco1_release_ninth,8e6f319,eco_1 (ECO 1 on eco_cap with direct trees),,,,,28 after detailed route,,352 added / 0 moved / 31 removed; 223 nets on direct trees; detailed route 8472 s on 4 threads; antenna round 3453 s with 9 diodes; 4 antenna nets by the stage's count; runs/eco_revision_ninth.rst
 eco1_release_ninth_report,366af2c,eco_1 (ECO 1 on eco_cap; make eco-report and signoff --only frozen),-1.569,-48.202,+0.020,,,,241 endpoints; worst desc_icv_offset_q[5]; frozen passes with cells_added 352 / cells_moved 0 / cells_removed 31; runs/eco_revision_ninth.rst
+eco1_release_tenth,6806b0f,eco_1 (ECO 1 on eco_cap; weak new drivers buffered),-0.835,-22.3,+0.021,,45 after detailed route,,352 added; 161 endpoints; worst desc_blocks[6] through the spill carry chain; runs/eco_revision_eleventh.rst
+signoff_clean_eleventh,9f01004,eco_cap (clean clone; every layout stage kept from the 71807a6 clean run),+0.010,0,+0.090,,0,,SIGNOFF PASS 30 checks; make own-checks and make views check-views pass; revision part not run; runs/signoff_clean_eleventh.rst
+eco1_release_eleventh,359b639,eco_1 (ECO 1 on eco_cap; isolation buffers; slew bar 1.75 ns; make eco-resume after STA-0341),-0.387,-7.892,+0.021,,0 after the antenna round,,385 added / 0 moved / 30 removed; 10 diodes; 0 antenna nets; 95 endpoints; worst desc_icv_offset_q[2]; runs/eco_revision_eleventh.rst

@@ -53,33 +53,18 @@ foreach inst [$block getInsts] {
     dict set fill_masters [[$inst getMaster] getName] 1
   }
 }
-# Each pin of the block that breaks the antenna rule, with its net, from check_antennas' report of violating nets.
-proc violating_antenna_pins {report} {
-  set pins [dict create]
-  check_antennas -report_violating_nets -report_file $report
-  set handle [open $report]
-  set net ""
-  set current ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      set net $name
-      set current ""
-    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      set current $pin
-    } elseif {[string match "*VIOLATED*" $line]} {
-      if {$net eq "" || $current eq ""} {
-        utl::error FLW 954 "Antenna report $report: a violation outside a net and pin: $line"
-      }
-      dict set pins $current $net
-    }
-  }
-  close $handle
-  return $pins
-}
+source $scripts/../../eco/eco_antennas.tcl
 
 timed "antennas at the start" {
   set start_antenna_nets [lsort -unique [dict values [violating_antenna_pins $work/antenna_start.rpt]]]
   puts "Antenna nets of the block before the ECO: [llength $start_antenna_nets]"
+}
+# The fill masters and the start's antenna report are what a run resumed after its route takes up (eco_resume.tcl).
+set handle [open $work/fill_masters.txt w]
+puts $handle [join [dict keys $fill_masters] "\n"]
+close $handle
+if {[info exists ::env(ECO_START_FACTS)]} {
+  exit
 }
 timed "remove fillers" {
   remove_fillers
@@ -632,77 +617,4 @@ timed "detailed route" {
   write_db $work/routed.odb
 }
 
-# ANTENNAS
-# The detailed router routes the whole block again from its guides, so that nets which the ECO did not touch can come
-# out of it breaking the rule too: sign-off found 7 such nets on the tenth pass's revision, among them nets of the
-# engines' key registers (runs/eco_revision_eleventh.rst). Every net of the block that breaks the rule after the
-# route, and did not before the ECO, gets a diode beside each pin that breaks it. repair_antennas would work on the
-# start's own violating nets too.
-proc antenna_pins {report} {
-  set pins [dict create]
-  dict for {pin net} [violating_antenna_pins $report] {
-    if {[lsearch -exact $::start_antenna_nets $net] < 0} {
-      dict set pins $pin $net
-    }
-  }
-  return $pins
-}
-
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set pins [antenna_pins $work/antenna_net.rpt]
-  puts "Antenna round $round: [llength [lsort -unique [dict values $pins]]] nets break the rule at\
-    [dict size $pins] pins"
-  if {[dict size $pins] == 0} {
-    break
-  }
-  timed "antenna round $round" {
-    global_route -start_incremental -allow_congestion
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    dict for {pin name} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      set diode [odb::dbInst_create $block $diode_master "$::env(ECO_PREFIX)_diode_$diodes"]
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect [$block findNet $name]
-      incr diodes
-    }
-    global_connect
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach name [lsort -unique [dict values $pins]] {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -end_incremental -allow_congestion
-    if {$::env(ECO_DETOUR_RATIO) ne ""} {
-      direct_guides [lsort -unique [dict values $pins]]
-    }
-    detailed_route -output_drc $block_results/5_route_drc_eco_antenna_$round.rpt \
-      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-  }
-}
-puts "Antenna diodes added: $diodes"
-puts "Antenna nets of the block after the ECO: [check_antennas -report_file $block_results/eco_antennas.log]"
-
-# FILL AND SUPPLIES
-timed "fill" {
-  filler_placement [dict keys $fill_masters]
-  global_connect
-  check_placement
-}
-if {![design_is_routed]} {
-  utl::error FLW 953 "The ECO left unrouted nets"
-}
-timed "write database" {
-  write_db $block_results/6_1_fill.odb
-  file copy -force $::env(ECO_SDC) $block_results/6_1_fill.sdc
-}
+source $scripts/../../eco/eco_finish.tcl

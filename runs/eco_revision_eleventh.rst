@@ -1,0 +1,134 @@
+ECO revision, eleventh pass: ECO 1 routed with the new timing step, and what it showed
+=====================================================================================
+
+The tenth pass changed the ECO stage's timing step (the start's extraction for unchanged nets, a buffer after weak
+and slow new drivers, sizing again after legalization; ``runs/eco_revision_tenth.rst``) and had it on the placed
+estimate only. This pass reads it routed, finds the causes of what is left, changes the stage and ECO 1's patch, and
+routes ECO 1 again.
+
+The tenth pass's revision, routed again
+---------------------------------------
+
+After the tenth pass's landing, ``make eco-reroute ECO=both`` ran on its revision (ECO 1 of the ninth pass and ECO 2
+of 366af2c on the release, 6 threads): the router's 8 leftover violations and 117 nets around them routed again in
+2,969 s, 0 violations after. ``make eco-final`` and ``make eco-report`` followed: setup -1.576 ns at slow (TNS -51.1
+ns), hold +0.023 ns at slow and +0.020 ns at fast. ``signoff run signoff/ah_transform_eco.toml --only
+routing,lvs,antenna`` on it (build folder ``signoff_eco_tenth_reroute``, not a sign-off): routing and LVS passed, so
+the short is gone; antenna stayed open with 7 nets, among them ``net17855`` at ``gen_engine[0].u_engine/k1_q[31]`` and
+``net17835`` at ``gen_engine[2].u_engine/k1_q[4]``, nets far from both ECOs. The ECO's router routes the whole block
+again from its guides (730,396 guides, 12,796 violations after its first round on ECO 1), so that nets which the ECO
+did not touch come out of it with new wires; the stage had checked antennas only on the nets that it had touched.
+
+ECO 1 with the tenth pass's step, routed
+----------------------------------------
+
+ECO 1 on the release with the scripts of 6806b0f (weak drivers over 0.6 ns on failing paths buffered, no slew bar;
+``make eco-apply eco-final eco-report ECO=1``, 4 threads): 352 cells added, detailed route 7,256 s with 45 violations
+left after 15 rounds, one antenna round. ``make eco-report``: setup -0.835 ns at slow (TNS -22.3 ns, 161 endpoints),
+hold +0.026 ns at slow and +0.021 ns at fast. Against the ninth pass's ECO 1 (-1.569 ns) the step gained 0.73 ns; the
+placed estimate had read -0.296 ns.
+
+The worst endpoints, read on its final extraction at sign-off's slow scale, and the same endpoints on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - ECO 1 routed
+     - release
+     - cause
+   * - ``u_mask_align/desc_blocks[6]``
+     - -0.83 ns
+     - (new function)
+     - ``desc_blocks_q <= ip_blocks + esn_spill``: the spill decision (a compare of ``ip_last_bytes``) entered the
+       carry chain of the 7-bit sum at its first bit, so the path ran through a dozen new NOR2, inverter and NAND2 stages
+   * - ``u_mask_align/desc_icv_offset_q[5]``
+     - -0.58 ns
+     - +0.16 ns
+     - ECO 1's new NAND2 ``eco_1_cell_390`` and its buffer tree (0.24 to 0.33 pF per stage) on the path from
+       ``clear_q``
+   * - ``u_mask_align/stream_last_bytes_q[1]``
+     - -0.45 ns
+     - +0.19 ns
+     - no ECO cell on the path: ``u_mask_align/skid_valid_q`` took one new load far away, and its net went from 0.02
+       to 0.17 pF (0.40 to 0.74 ns on the register)
+   * - ``gen_engine[2].u_engine/load_select_q[1]``
+     - -0.39 ns
+     - +0.20 ns
+     - no ECO cell on the path: the reset buffers ``fanout15721`` and ``gen_engine[2].u_engine/fanout15075`` took
+       loads of new aligner registers (0.03 to 0.09 pF on the second)
+
+Changes
+-------
+
+* ECO 1's patch (``eco/eco1.patch``): the count with the spill block, ``ip_blocks + 1``, is formed beside the spill
+  decision, which only selects it (``esn_spill ? ip_blocks_spill : ip_blocks``). The function is the same; the patch
+  adds 351 cells instead of 352.
+* New loads on start nets (``eco_apply.tcl``, NEW LOADS ON START NETS; ``ECO_ISOLATE_SLACK`` 0.5 ns,
+  ``ECO_ISOLATE_MIN_UM`` 50, ``ECO_ISOLATE_BUFFER`` ``sg13g2_buf_4``): where a driver of the start has under 0.5 ns
+  at slow on the estimate and the ECO gives its net a load over 50 um away, the new loads go behind a buffer of their
+  own beside the driver, and the start's loads keep the net as it was. The 0.5 ns covers the 0.54 ns by which ECO 1
+  read worse routed than placed. On ECO 1 it buffers 10 nets, ``skid_valid_q``, ``fanout15721`` and
+  ``fanout15075`` among them.
+* The estimate of new and changed nets (``ECO_ESTIMATE_CAP_FACTOR`` 1.13 on top of sign-off's 1.12): routed, ECO 1's
+  own nets read about 13% over their estimate.
+* The slew bar for buffering (``ECO_NEW_LIMIT_SLEW``) is 1.75 ns on that estimate, 70% of the 2.507 ns limit: at 1.5
+  ns on the scaled estimate the stage buffered 95 drivers, mostly descriptor registers (``desc_icv_rx[*]``,
+  ``write_data_q[*]``) read at 1.5 to 1.9 ns, and ECO 1 went to 456 cells; at 1.75 ns it buffers 24.
+* Antennas (``eco_apply.tcl``, ANTENNAS): every net of the block that breaks the rule after the route, and did not
+  before the ECO, gets its diodes, not only the nets that the ECO touched.
+* ``make signoff-eco`` (and so ``make signoff``) writes the revision's views after its sign-off run and count.
+
+``make eco-placed ECO=1`` with the new patch and step, before the last three changes were settled (slew bar at 1.5 ns):
+10 start nets given a buffer, 95 slow drivers buffered, setup -0.066 ns on the scaled estimate. With the bar at 1.75
+ns, in ``make eco-layout ECO=1`` (8 threads, the scripts of 31910b1): 351 + 10 + 24 = 385 cells added before
+antennas; setup on the scaled estimate -0.066 ns placed, -0.611 ns after legalization and -0.153 ns after the second
+sizing.
+
+ECO 1 with the eleventh pass's step, routed
+-------------------------------------------
+
+``make eco-layout ECO=1`` on the release (``eco_cap``), 8 threads, with ``eco_apply.tcl`` as in 31910b1::
+
+    ECO cells: 385 added, 0 moved, 30 removed, 385 added or moved
+    Nets to route again: 1518, of which 608 still had a wire
+    Direct guides: 233 nets detoured by the global route (84226 um of guides), given a tree of 43205 um
+    STEP detailed route                   8194.8 s
+    STEP antenna round 1                  1676.5 s
+
+The detailed route went from 12,645 violations after its first round to 17 after its fifteenth; most of its 2 h 11 min
+went to rounds 3 to 12, which ran on one thread at a time (CPU time equal to elapsed time) in a few crowded regions.
+Its first antenna round added 8 diodes on the nets that it had touched and routed them again, and the run then
+stopped with STA-0341 (an incomplete command): ``eco_apply.tcl`` had been replaced in the build's checkout by the
+version with the whole-block antenna step while that run was still reading it. The routed database of the detailed
+route (``routed.odb``, written before antennas) was kept.
+
+``make eco-resume ECO=1`` (new here: ``eco/eco_resume.tcl``, with the antenna step and fill moved to
+``eco/eco_finish.tcl`` and the report reader to ``eco/eco_antennas.tcl``, so that ``eco_apply.tcl`` and the resume run
+the same code) took that database up: the start's antenna report written from ``eco_cap`` (0 nets), then::
+
+    Antenna round 1: 10 nets break the rule at 10 pins
+    STEP antenna round 1                  1046.7 s
+    Antenna round 2: 0 nets break the rule at 0 pins
+    Antenna diodes added: 10
+    Antenna nets of the block after the ECO: 0
+
+Among the 10 nets were copy-buffer write-data nets (``u_copy_buffer.u_ram_b0_hi.write_data[7]``, Metal4). The antenna
+round's detailed route began at 262 violations and ended at 0, so ``make eco-reroute`` had nothing to do. ``make
+eco-final`` and ``make eco-report ECO=1``::
+
+    slow setup worst slack   -0.387 ns   TNS     -7.892 ns
+    slow hold  worst slack    0.027 ns   TNS      0.000 ns
+    fast setup worst slack    2.041 ns   TNS      0.000 ns
+    fast hold  worst slack    0.021 ns   TNS      0.000 ns
+    violating endpoints, setup, both corners: 95
+
+Against the tenth pass's routed ECO 1 (-0.835 ns, TNS -22.3 ns, 161 endpoints) the changes gained 0.45 ns. The placed
+estimate had read -0.153 ns, so routing still takes 0.23 ns away. The worst path runs from ``u_mask_align/clear_q``
+through the base's reset-enable buffers (``fanout18877``, ``fanout18876``, ``fanout17431``, ``fanout17428``, all
+``buf_1`` at 0.43 to 0.45 ns of slew), the reused base ``_25204_`` (``nand2_1``) into ECO 1's two ``buf_8`` of the
+descriptor-write enable, then the reused base ``fanout14303`` (``buf_1`` driving 0.11 pF at 0.55 ns of slew, 0.65 ns)
+and ECO 1's ``inv_8``, ``buf_4``, ``nor2_1`` and ``a21oi_2`` to ``desc_icv_offset_q[2]`` (-0.39 ns). The next are
+``desc_status[3]`` (-0.24 ns), ``drain_last_q`` (-0.23 ns), ``u_splice/queue_count[0]`` (-0.23 ns) and
+``desc_blocks[0]`` (-0.22 ns). The ``buf_1`` cells on the path are base cells that the patch reuses in place at their
+base size.

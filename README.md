@@ -19,21 +19,17 @@ east), the splice red, the register port and crossing orange, and other logic li
 `runs/congestion_5_1_grt_fourth.png` is the congestion map of the fourth pass's global route (`make check-density`):
 no GCell over capacity.
 
-**The base block is signed off: SIGNOFF PASS.** The recorded `signoff` run on the released layout (signoff_ninth,
-e047f7c), in both modes at every corner, passed all 29 checks that apply (`runs/route_ninth.rst`): setup +0.009 ns at
-slow, hold +0.090 ns at fast the least, every slew and capacitance limit, antennas, clock slew, port skew, LVS, DRC,
-routing and IR drop. That run read the layout in the release's build folder, made by the sessions that `runs/`
-records. `make signoff` from a clean checkout is under way and not finished: it now runs the layout as a chain of
-stages with content-keyed stamps (`flow/stages.mk`), so that it goes on across sessions from its first stage not made.
-Started from a clean clone of 71807a6 with an empty build folder on 8 threads, it made synthesis through the GDS of
-the flow's routed block in 1 h 33 min, and that block (`base/6_final.odb`) is byte for byte the release's; the timing
-ECO stage's sessions followed: `eco_timing` and `eco_last` came out byte for byte the release's too, `eco_sized`
-and `eco_skew` differ from it (the release's `eco_sized` was made by older scripts) with the final report's setup at
-+0.2023 ns on `eco_skew` in both, and the limit sizing (`eco_cap`) was being made at this commit. Its sign-off run has
-not been reached. The own checks'
-figures below are from `make own-checks` on the same layout. **The revision with
-both ECOs is not signed off** (see What is closed and what is open), so release 1.0 has not been made. Figures below
-are from the runs named, at the commit given.
+**The base block is signed off: SIGNOFF PASS, from a clean checkout.** The base part of `make signoff` ran on a clean
+clone of 9f01004 (`runs/signoff_clean_eleventh.rst`): every stage of `make layout` was kept from the build folder that
+`make signoff` on a clean clone of 71807a6 had made from empty (same stage key: `Makefile`, `flow/` and `rtl/` are the
+same at both commits), then `signoff run -D layout=eco_cap` gave SIGNOFF PASS with all 30 checks that apply passed,
+in both modes at every corner (setup +0.010 ns at slow, hold +0.090 ns at fast the least, every slew and capacitance
+limit, antennas, clock slew, port skew, LVS, DRC, routing and IR drop), `make own-checks` passed, and `make views
+check-views` wrote and checked the hand-off views. That layout is not byte for byte the release's (`eco_sized` onward
+differ, made by newer scripts), and reads within 1 ps of it. The release's recorded run (signoff_ninth, e047f7c, on
+the release's own build folder) passed the same checks. The revision part of `make signoff` (`make signoff-eco`) has
+not run from a clean checkout. **The revision with both ECOs is not signed off** (see What is closed and what is
+open), so release 1.0 has not been made. Figures below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
 
@@ -73,8 +69,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
-| ECOs at most 400 cells added or moved each | on the present release: ECO 1 352 added and 0 moved, ECO 2 on it 155 added and 0 moved (507 for both by sign-off's frozen check on the revision against `eco_cap`); the stage's new buffers for weak and slow drivers take ECO 1 to 393 on the placed estimate; on the seventh pass's release `make check-eco-counts` passed with 354 and 155 | `signoff run` on the revision (signoff_eco_tenth), 6806b0f, `runs/eco_revision_tenth.rst`; `make eco-placed`, 36531ad; `runs/eco_revision_eighth.rst`, 39bc1fe |
-| base and base plus both ECOs signed off | the base: SIGNOFF PASS (29 checks). The revision with both ECOs on the release: SIGNOFF FAIL, 23 checks passed; setup -1.564 ns at slow (ECO 1's descriptor paths), hold -0.029 ns at fast at ECO 1's new port, 41 slew and 24 capacitance pins over, one short, 6 antenna nets (`make eco-reroute` on it was running at this commit) | signoff_ninth, e047f7c; signoff_eco_tenth, 6806b0f, `runs/eco_revision_tenth.rst` |
+| ECOs at most 400 cells added or moved each | ECO 1 with the eleventh pass's stage on the release: 385 added and 0 moved (351 of the patch, 10 buffers for new loads on start nets, 24 for slow new drivers; 10 antenna diodes besides); on the tenth pass's revision ECO 1 352 and ECO 2 on it 155, none moved (507 for both by sign-off's frozen check against `eco_cap`); ECO 2 on the new ECO 1 was being routed at this commit | `make eco-layout ECO=1` and `make eco-resume`, scripts of 359b639 and this commit, `runs/eco_revision_eleventh.rst`; `signoff run` on the revision (signoff_eco_tenth), 6806b0f, `runs/eco_revision_tenth.rst` |
+| base and base plus both ECOs signed off | the base: SIGNOFF PASS, 30 checks, from a clean checkout (29 on the release's own build folder). The revision with both ECOs: SIGNOFF FAIL on the tenth pass's revision, 23 checks passed (setup -1.564 ns at slow, hold -0.029 ns at fast at ECO 1's new port, slew, capacitance, one short, 6 antenna nets); ECO 1 with the eleventh pass's stage reads -0.387 ns of setup at slow on its final extraction (from -0.835 ns), hold +0.021 ns at fast, 0 antenna nets by the stage; no sign-off run on a revision built from it yet | `runs/signoff_clean_eleventh.rst`, 9f01004; signoff_ninth, e047f7c; signoff_eco_tenth, 6806b0f, `runs/eco_revision_tenth.rst`; `make eco-report ECO=1`, `runs/eco_revision_eleventh.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -98,17 +94,22 @@ Open, each with its figure in `signoff/pending`:
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
   +0.065 ns and A_DIN hold +0.106 ns at slow, the smallest, on `eco_cap`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision is not signed off. It is now built on the present release (ECO 1 of the ninth pass, ECO 2 on it
-  with direct guides, the scripts of 366af2c), and sign-off's run on it (signoff_eco_tenth, 6806b0f) passes 23 checks,
-  the bench on the patched copy (7:4:1 workload 4,396 against 3,990) and the frozen check included, and fails on setup
-  (-1.564 ns at slow, ECO 1's descriptor paths through a new NAND2 of size 2 driving 0.26 pF), hold at fast at ECO 1's
-  new port `in_seq_high` (-0.029 ns), slew and capacitance on nets that the ECOs extended, one Metal2 short that the
-  ECO's router left, and 6 antenna nets. The ECO stage now reads the start's extraction for unchanged nets, buffers
-  weak and slow drivers of new and changed nets, sizes again after legalization and routes the router's leftovers
-  again: ECO 1 on the release then reads -0.296 ns on the placed estimate against -1.122 ns, for 393 cells. The
-  revision has not been built with these yet, the stage repairs no hold, no views of the revision exist, and release
-  1.0 is not made (`runs/eco_revision_tenth.rst`).
-- `make signoff` from a clean checkout has not finished (see the top of this file).
+- The ECO revision is not signed off. Sign-off's last run on a revision (signoff_eco_tenth, 6806b0f: the ninth pass's
+  ECO 1 and ECO 2 on it, on the release) passed 23 checks, the bench on the patched copy (7:4:1 workload 4,396 against
+  3,990) and the frozen check included, and failed on setup (-1.564 ns at slow, ECO 1's descriptor paths), hold at
+  fast at ECO 1's new port `in_seq_high` (-0.029 ns), slew and capacitance on nets that the ECOs extended, one short
+  and 6 antenna nets (`runs/eco_revision_tenth.rst`). The ECO stage has since gained new loads of near-failing start
+  nets behind buffers of their own, an estimate scaled to what routing adds, a slew bar for new drivers and diodes
+  for every net of the block that the route leaves over the antenna ratio, and ECO 1's patch forms the spill count
+  beside the spill decision: ECO 1 routed with them reads -0.387 ns of setup at slow (from -0.835 ns), 385 cells,
+  no antenna net (`runs/eco_revision_eleventh.rst`). Its worst path runs through base buffers of size 1 that the
+  patch reuses at their base size. ECO 2 on it was being routed at this commit. The stage repairs no hold (the
+  `in_seq_high` miss would take 26 to 33 delay cells: past the 400 inside ECO 1, within it if ECO 2's session added
+  them, which it does not yet do), no views of a revision exist, and release 1.0
+  is not made.
+- `make signoff` from a clean checkout: its base part passed (SIGNOFF PASS, own checks, views; see the top of this
+  file) with the layout's stages kept from an earlier clean-checkout run of the same stage key; its revision part
+  (`make signoff-eco`) has not run from a clean checkout.
 
 ## Design review findings
 
@@ -139,7 +140,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch, exact-matching and ECO-limit checks, of the ECO stage's SPEF copy (`make test-spef-without`) and of the
+ECO-patch, exact-matching and ECO-limit checks, of the ECO stage's SPEF copy (`make test-spef-without`), antenna report reader and resume (`make test-eco-antennas`) and of the
 stage stamps (`make test-stages`). It took 14 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4), beside other runs in the last four.
 
 | Command | Does |
@@ -155,9 +156,10 @@ stage stamps (`make test-stages`). It took 14 to 25 minutes on 8 threads (12669a
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on its start database without changing it |
-| `make eco-apply`, `make eco-reroute`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, its new logic timed on the start's extraction for unchanged nets, weak and slow drivers of new and changed nets buffered and the new cells sized before and after legalization; the router's leftover violations routed again; then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
+| `make eco-apply`, `make eco-reroute`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, its new logic timed on the start's extraction for unchanged nets, new loads of start nets whose driver is near failing put behind a buffer of their own, weak and slow drivers of new and changed nets buffered and the new cells sized before and after legalization; diodes for every net of the block that breaks the antenna rule after the route and did not before; the router's leftover violations routed again; then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
+| `make eco-resume` | an `eco-apply` run that stopped after its detailed route taken up from the routed database that it wrote: antennas, fill and the written database (`eco/eco_resume.tcl`); then `make eco-reroute eco-final eco-report` |
 | `make eco-placed`, `make test-spef-without` | the ECO applied, repaired and legalized on its start database, with setup at slow on the placed estimate, nothing routed; the failing cases of the SPEF copy that the ECO's timing step reads |
-| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, as a chain of two stages after the layout's, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run and `make check-eco-counts` (`make signoff` runs it too) |
+| `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, as a chain of two stages after the layout's, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run, `make check-eco-counts` and the revision's views (`make signoff` runs it too) |
 | `make eco-guides`, `make eco-revision-timing` | the patch applied and globally routed, with the detoured nets counted, without detailed routing; a timing session of the stage on the revision (`ECO_REVISION_TIMING_VARIANT` names a trial's variant; see `runs/eco_revision_ninth.rst` for what it does and does not yet do) |
 | `make check-eco-counts`, `make test-eco-limit` | cells added and moved by each ECO against its own start, from sign-off's frozen figures, against 400; its failing cases |
 | `make test-eco-count`, `make test-eco-patch`, `make test-eco-exact` | the failing cases of the ECO count and patch builder |
