@@ -258,6 +258,45 @@ eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-report
 
+# PATH SIZING
+# Larger sizes for cells on the failing setup paths at slow, and for drivers over their slew or capacitance limit, on
+# an ECO's final block, each only where the larger cell fits beside it without moving it, so that the ECO adds and
+# moves no cell more (eco/eco_size_paths.tcl); the resized cells' nets routed again, antennas, the final report, GDS
+# and make eco-report. SIZE_FROM_VARIANT is the block sized (eco_$(ECO) by default) and SIZE_VARIANT the variant
+# written: the same name writes the result back, keeping the block before it as 6_final_presize.*; another name is a
+# trial. On ECO 1 of the eleventh pass, one size (u_mask_align/fanout14303 at buf_4) took the estimate from -0.387 to
+# -0.232 ns (runs/eco_revision_eleventh.rst).
+SIZE_TARGET_NS     ?= 0.05
+SIZE_MAX_CELLS     ?= 150
+SIZE_HOLD_FLOOR_NS ?= 0.02
+SIZE_FROM_VARIANT  ?= $(ECO_VARIANT)
+SIZE_VARIANT       ?= $(SIZE_FROM_VARIANT)
+SIZE_FROM_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(SIZE_FROM_VARIANT)
+SIZE_RESULTS        = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(SIZE_VARIANT)
+SIZE_LOGS           = $(WORK_HOME)/logs/ihp-sg13g2/ah_transform/$(SIZE_VARIANT)
+SIZE_INPUT          = $(if $(filter $(SIZE_VARIANT),$(SIZE_FROM_VARIANT)),6_final_presize,6_final)
+.PHONY: eco-size-paths
+eco-size-paths: $(SRAM_LIBS)
+	test -f $(SIZE_FROM_RESULTS)/6_final.odb -a -f $(SIZE_FROM_RESULTS)/6_final.spef -a -f $(SIZE_FROM_RESULTS)/6_final.sdc
+	mkdir -p $(SIZE_RESULTS) $(SIZE_LOGS)
+	if [ "$(SIZE_INPUT)" = 6_final_presize ]; then \
+		for ext in odb spef sdc; do cp $(SIZE_FROM_RESULTS)/6_final.$$ext $(SIZE_FROM_RESULTS)/6_final_presize.$$ext; done; \
+	fi
+	SIZE_ODB=$(SIZE_FROM_RESULTS)/$(SIZE_INPUT).odb SIZE_SPEF=$(SIZE_FROM_RESULTS)/$(SIZE_INPUT).spef \
+	SIZE_SDC=$(ECO_REPORT_SDC) ECO_SDC=$(SIZE_FROM_RESULTS)/$(SIZE_INPUT).sdc \
+	SIZE_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
+	SIZE_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
+	SIZE_TARGET_NS=$(SIZE_TARGET_NS) SIZE_MAX_CELLS=$(SIZE_MAX_CELLS) SIZE_HOLD_FLOOR_NS=$(SIZE_HOLD_FLOOR_NS) \
+	ECO_RESULTS=$(SIZE_RESULTS) ECO_WORK=$(CURDIR)/build/size_$(SIZE_VARIANT) ECO_PREFIX=$(SIZE_VARIANT)_sized \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/eco_size_paths.tcl \
+		> $(SIZE_LOGS)/eco_size_paths.log 2>&1 || { tail -n 30 $(SIZE_LOGS)/eco_size_paths.log; exit 1; }
+	grep -E '^(STEP|Path sizing|Nets to route|Direct guides|Antenna)' $(SIZE_LOGS)/eco_size_paths.log
+	$(ORFS) FLOW_VARIANT=$(SIZE_VARIANT) do-6_report do-gds
+	cp $(SIZE_RESULTS)/6_1_fill.sdc $(SIZE_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory eco-report ECO_RESULTS=$(SIZE_RESULTS) ECO_LOGS=$(SIZE_LOGS)
+
 # REVISION TIMING
 # A session of the timing ECO stage on the revision's final block (variant eco_both), written back to the same
 # variant, then antennas and the final report: setup repair by sizes and pin swaps, a buffer after each weak driver on

@@ -132,3 +132,64 @@ and ECO 1's ``inv_8``, ``buf_4``, ``nor2_1`` and ``a21oi_2`` to ``desc_icv_offse
 ``desc_status[3]`` (-0.24 ns), ``drain_last_q`` (-0.23 ns), ``u_splice/queue_count[0]`` (-0.23 ns) and
 ``desc_blocks[0]`` (-0.22 ns). The ``buf_1`` cells on the path are base cells that the patch reuses in place at their
 base size.
+
+ECO 2 on it
+-----------
+
+``make eco-apply eco-reroute eco-final eco-report ECO=both`` on that ECO 1 (8 threads, the scripts of 94eaba0, the
+ECO 2 copy synthesized by ``make eco-synth ECO=both`` beforehand)::
+
+    cells added 157 (3 ties), removed 15, register pins rewired 55
+    Start nets whose new loads went behind a buffer: 17
+    Weak new drivers buffered: 10
+    ECO cells: 184 added, 0 moved, 15 removed, 184 added or moved
+    Nets to route again: 802, of which 337 still had a wire
+    Direct guides: 464 nets detoured by the global route (279943 um of guides), given a tree of 50716 um
+    STEP detailed route                   1851.0 s
+    Antenna round 1: 1 nets break the rule at 1 pins
+    STEP antenna round 1                   490.4 s
+    Antenna nets of the block after the ECO: 0
+
+The detailed route went from 3,784 violations to 0 in nine rounds, in 31 minutes against ECO 1's 137, so that
+``make eco-reroute`` had nothing to do. ``make eco-report ECO=both``::
+
+    slow setup worst slack   -0.293 ns   TNS     -7.726 ns
+    slow hold  worst slack    0.027 ns   TNS      0.000 ns
+    fast setup worst slack    2.041 ns   TNS      0.000 ns
+    fast hold  worst slack    0.021 ns   TNS      0.000 ns
+    violating endpoints, setup, both corners: 95
+
+The worst path of the revision has no ECO cell on it: ``u_copy_buffer.copy_wr_ready`` through the base's
+``_15519_`` (``nand2_2`` driving 0.13 pF), two chains of ``buf_1`` fanout buffers (``fanout16138`` to
+``fanout16133`` and ``fanout15690`` to ``fanout15687``) and ``_15995_`` (``inv_4``, 0.17 pF) to
+``u_mask_align/drain_last_q`` (-0.29 ns); then ``u_parser.range_start_q[7]`` (-0.28 ns), ``copy_raw_q[28]``
+(-0.25 ns), ``u_parser.mask[3]`` (-0.24 ns) and ``u_splice/queue_count[0]`` (-0.23 ns). These are aligner nets that
+the ECOs gave new loads or whose wires the routes of both ECOs laid again. ECO 1's own worst endpoint of the
+step before (``desc_icv_offset_q[2]``) is not among the five.
+
+Path sizing, a trial
+--------------------
+
+``make eco-size-paths`` (new here, ``eco/eco_size_paths.tcl``) gives cells on the failing setup paths at slow, and
+drivers over their slew or capacitance limit, another size of the same function, each only where the cell fits
+beside its place without moving, so that the ECO's count of cells added or moved stays as it was (sign-off's frozen
+check reports sizes as ``cells_resized``). It judges each size on the block's own final extraction, scaled per corner
+as sign-off scales it, takes the best size where the worst setup slack at slow rises, or TNS rises with the worst
+slack kept, and routes the resized cells' nets again.
+
+On ECO 1 (``SIZE_VARIANT=eco_1_sized_trial``, 4 threads; the first form of the step, larger sizes of path drivers
+only and no TNS guard)::
+
+    Path sizing: 13 cells resized; on the estimate setup -0.387 -> -0.387 ns (TNS -7.892 -> -3.751 ns) at slow, hold
+      0.021 -> 0.021 ns at fast, slew violations 27 -> 27, capacitance violations 17 -> 11
+    Nets to route again: 28
+
+Routed (the session stopped after writing its database, since its script had been replaced under it; ``make
+eco-final eco-report ECO=1 ECO_VARIANT=eco_1_sized_trial`` finished it): setup -0.382 ns at slow, TNS -3.623 ns, 54
+endpoints (from 95), hold +0.021 ns at fast; the route of the 28 nets took about 12 minutes and left no violation and
+no antenna net. The routed figures followed the estimate. The worst path did not move: ``u_mask_align/fanout14303``
+at ``buf_4`` alone takes it to -0.232 ns on the estimate, but the cell has no room beside it, and a ``buf_8`` after
+it reads 0.056 ns worse (the long net stays as long). Closing that path needs the driver nearer its loads or a new
+driver placed among them, which the ECO stage's placement step has to do: the patch reuses freed base buffers in
+place at their base size (here a ``buf_1`` of the base driving ECO 1's new enable net), and a new buffer placed near
+the loads would count one cell.

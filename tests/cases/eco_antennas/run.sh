@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Cases of the ECO stage's antenna report reader (eco/eco_antennas.tcl) and of the checks with which a resumed ECO run
-# (eco/eco_resume.tcl) refuses to start: a real report excerpt read to its violating pins, a violation outside a net
-# refused, and a resume without the start's antenna report or with no fill master refused.
+# (eco/eco_resume.tcl) and the path sizing step (eco/eco_size_paths.tcl) refuse to start: a real report excerpt read
+# to its violating pins, a violation outside a net refused, a resume without the start's antenna report or with no
+# fill master refused, and path sizing without a number for one of its settings refused.
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -66,6 +67,16 @@ elif grep -q 'FLW-0956' "$work/no_fill.log"; then
   echo "pass a resume with no fill master refused (FLW-0956)"
 else
   echo "FAIL a resume with no fill master stopped without FLW-0956:"; cat "$work/no_fill.log"; failed=1
+fi
+
+# The path sizing step refuses to start without its numbers.
+if ECO_RESULTS="$work/results" ECO_WORK="$work/size" SIZE_TARGET_NS=0.05 SIZE_MAX_CELLS=lots SIZE_HOLD_FLOOR_NS=0.02 \
+    openroad -no_init -no_splash -exit "$root/eco/eco_size_paths.tcl" > "$work/size.log" 2>&1; then
+  echo "FAIL path sizing ran with SIZE_MAX_CELLS=lots"; failed=1
+elif grep -q 'FLW-0970' "$work/size.log"; then
+  echo "pass path sizing without a number for SIZE_MAX_CELLS refused (FLW-0970)"
+else
+  echo "FAIL path sizing stopped without FLW-0970:"; cat "$work/size.log"; failed=1
 fi
 
 exit $failed

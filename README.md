@@ -140,7 +140,7 @@ The test command, which `.ci/run` calls first:
 `.ci/run` then takes the block through global placement (`make place`), checks the constraints and the placed design
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
-ECO-patch, exact-matching and ECO-limit checks, of the ECO stage's SPEF copy (`make test-spef-without`), antenna report reader and resume (`make test-eco-antennas`) and of the
+ECO-patch, exact-matching and ECO-limit checks, of the ECO stage's SPEF copy (`make test-spef-without`), antenna report reader, resume and path sizing guards (`make test-eco-antennas`) and of the
 stage stamps (`make test-stages`). It took 14 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4), beside other runs in the last four.
 
 | Command | Does |
@@ -157,6 +157,7 @@ stage stamps (`make test-stages`). It took 14 to 25 minutes on 8 threads (12669a
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on its start database without changing it |
 | `make eco-apply`, `make eco-reroute`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, its new logic timed on the start's extraction for unchanged nets, new loads of start nets whose driver is near failing put behind a buffer of their own, weak and slow drivers of new and changed nets buffered and the new cells sized before and after legalization; diodes for every net of the block that breaks the antenna rule after the route and did not before; the router's leftover violations routed again; then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
+| `make eco-size-paths` | other sizes of the same function for cells on the failing setup paths at slow and for drivers over their slew or capacitance limit on an ECO's final block, each only where it fits without moving (`eco/eco_size_paths.tcl`), the resized cells' nets routed again, antennas, final report, GDS and `make eco-report`; `SIZE_VARIANT` names a trial's variant. A trial, not part of `make eco-revision` (`runs/eco_revision_eleventh.rst`) |
 | `make eco-resume` | an `eco-apply` run that stopped after its detailed route taken up from the routed database that it wrote: antennas, fill and the written database (`eco/eco_resume.tcl`); then `make eco-reroute eco-final eco-report` |
 | `make eco-placed`, `make test-spef-without` | the ECO applied, repaired and legalized on its start database, with setup at slow on the placed estimate, nothing routed; the failing cases of the SPEF copy that the ECO's timing step reads |
 | `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, as a chain of two stages after the layout's, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run, `make check-eco-counts` and the revision's views (`make signoff` runs it too) |
