@@ -252,11 +252,17 @@ test-eco-exact:
 
 # The router's leftover violations are routed again (make eco-reroute) before the final report: ECO 2 on the release
 # left 8 (6 shorts), and sign-off's lvs check found one of them as a short between two nets (runs/eco_revision_tenth.rst).
+# For each ECO named in ECO_SIZE_PATHS (none by default), the path sizing step (make eco-size-paths) follows and writes
+# its block back in place of the ECO's own, keeping that as 6_final_presize.*. On the revision it took setup at slow
+# from -0.293 to -0.122 ns on the estimate with 41 sizes, but the route of their 89 nets detoured nine nets of the
+# aligner by 0.05 to 0.34 pF and the routed block read -4.184 ns (runs/eco_revision_eleventh.rst), so it is left out.
+ECO_SIZE_PATHS ?=
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply
 	$(MAKE) --no-print-directory eco-reroute
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-report
+	$(if $(filter $(ECO),$(ECO_SIZE_PATHS)),$(MAKE) --no-print-directory eco-size-paths SIZE_VARIANT=$(ECO_VARIANT))
 
 # PATH SIZING
 # Larger sizes for cells on the failing setup paths at slow, and for drivers over their slew or capacitance limit, on
@@ -269,6 +275,9 @@ eco-layout: eco-synth
 SIZE_TARGET_NS     ?= 0.05
 SIZE_MAX_CELLS     ?= 150
 SIZE_HOLD_FLOOR_NS ?= 0.02
+# A delay cell ahead of each register pin under this hold at fast from an input port on the estimate (empty for
+# none): sign-off reads these paths about 0.06 ns worse than the flow's constraints (runs/eco_revision_eleventh.rst).
+SIZE_HOLD_PORT_NS  ?= 0.12
 SIZE_FROM_VARIANT  ?= $(ECO_VARIANT)
 SIZE_VARIANT       ?= $(SIZE_FROM_VARIANT)
 SIZE_FROM_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(SIZE_FROM_VARIANT)
@@ -287,12 +296,14 @@ eco-size-paths: $(SRAM_LIBS)
 	SIZE_SLOW_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_slow)" \
 	SIZE_FAST_LIBS="$(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_fast)" \
 	SIZE_TARGET_NS=$(SIZE_TARGET_NS) SIZE_MAX_CELLS=$(SIZE_MAX_CELLS) SIZE_HOLD_FLOOR_NS=$(SIZE_HOLD_FLOOR_NS) \
+	SIZE_HOLD_PORT_NS=$(SIZE_HOLD_PORT_NS) \
 	ECO_RESULTS=$(SIZE_RESULTS) ECO_WORK=$(CURDIR)/build/size_$(SIZE_VARIANT) ECO_PREFIX=$(SIZE_VARIANT)_sized \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/eco_size_paths.tcl \
 		> $(SIZE_LOGS)/eco_size_paths.log 2>&1 || { tail -n 30 $(SIZE_LOGS)/eco_size_paths.log; exit 1; }
 	grep -E '^(STEP|Path sizing|Nets to route|Direct guides|Antenna)' $(SIZE_LOGS)/eco_size_paths.log
+	$(MAKE) --no-print-directory eco-reroute ECO_RESULTS=$(SIZE_RESULTS) ECO_LOGS=$(SIZE_LOGS)
 	$(ORFS) FLOW_VARIANT=$(SIZE_VARIANT) do-6_report do-gds
 	cp $(SIZE_RESULTS)/6_1_fill.sdc $(SIZE_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-report ECO_RESULTS=$(SIZE_RESULTS) ECO_LOGS=$(SIZE_LOGS)

@@ -256,10 +256,12 @@ set sizes_log [open $work/sizes.txt w]
 # Tries every other size that fits ({inst which}: "larger", "smaller" or "all" sizes) for each candidate and returns the best as {inst master ws tns},
 # judged by the worst setup slack and then by TNS, or {} where none gains. Each try is taken back.
 proc best_size {candidates require_electrical} {
-  set best {}
   set base_ws [setup_ws]
   set base_tns [setup_tns]
   set base_electrical [electrical]
+  # Setup is read for every try; hold and the limit counts, which take a pass over the whole block, only for the
+  # gaining sizes, best first, until one keeps them.
+  set gains {}
   foreach candidate $candidates {
     lassign $candidate inst which
     set master [$inst getMaster]
@@ -270,32 +272,42 @@ proc best_size {candidates require_electrical} {
       resize $inst $other
       set ws [setup_ws]
       set tns [setup_tns]
-      set el [electrical]
-      set hold [hold_ws]
       resize $inst $master
-      if {$hold < $::hold_floor} {
-        continue
-      }
       if {$require_electrical} {
-        if {[lindex $el 0] + [lindex $el 1] >= [lindex $base_electrical 0] + [lindex $base_electrical 1]
-            || $ws < $base_ws - 1e-12 || $ws < min($base_ws, 0.0) - 1e-12} {
+        if {$ws < $base_ws - 1e-12} {
           continue
         }
-      } elseif {[lindex $el 0] > [lindex $base_electrical 0] || [lindex $el 1] > [lindex $base_electrical 1]} {
-        continue
       } elseif {!(($ws > $base_ws + 0.5e-12 && $tns > $base_tns - 1e-12)
                   || ($ws > $base_ws - 0.1e-12 && $tns > $base_tns + 5e-12))} {
         # A size gains where the worst slack rises with TNS no worse, or TNS rises with the worst slack kept: on ECO 1
         # of the eleventh pass, sizes that gained the worst slack alone took 7 ps for 1.3 ns of TNS.
         continue
       }
-      if {$best eq "" || $ws > [lindex $best 2] + 0.1e-12
-          || ($ws > [lindex $best 2] - 0.1e-12 && $tns > [lindex $best 3])} {
-        set best [list $inst $other $ws $tns]
-      }
+      # Sorted by the worst slack in steps of 0.1 ps, then by TNS.
+      lappend gains [list $inst $other $ws $tns [expr {round($ws * 1e13)}]]
     }
   }
-  return $best
+  set gains [lsort -decreasing -integer -index 4 [lsort -decreasing -real -index 3 $gains]]
+  foreach gain $gains {
+    lassign $gain inst other ws tns
+    set master [$inst getMaster]
+    resize $inst $other
+    set el [electrical]
+    set hold [hold_ws]
+    resize $inst $master
+    if {$hold < $::hold_floor} {
+      continue
+    }
+    if {$require_electrical} {
+      if {[lindex $el 0] + [lindex $el 1] >= [lindex $base_electrical 0] + [lindex $base_electrical 1]} {
+        continue
+      }
+    } elseif {[lindex $el 0] > [lindex $base_electrical 0] || [lindex $el 1] > [lindex $base_electrical 1]} {
+      continue
+    }
+    return [list $inst $other $ws $tns]
+  }
+  return {}
 }
 
 proc take {choice reason} {
@@ -322,7 +334,7 @@ proc path_candidates {path_end} {
   set on_path {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL"} {
       continue
     }
@@ -390,7 +402,7 @@ timed "size drivers over limits" {
       }
       set drivers {}
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         if {$inst ne "NULL"} {
           lappend drivers [list $inst larger]
         }
@@ -398,6 +410,102 @@ timed "size drivers over limits" {
       set choice [best_size $drivers 1]
       if {$choice ne ""} {
         take $choice limit
+      }
+    }
+  }
+}
+
+# HOLD AT INPUT PORTS
+# With SIZE_HOLD_PORT_NS set, a delay cell goes ahead of each register data pin whose hold at fast from an input port
+# reads under that figure on the estimate, the shortest of sg13g2_dlygate4sd1_1, 2 and 3 that reaches it without
+# taking setup at slow below the worst slack before it or the pin's own setup slack below 0.05 ns. Sign-off reads
+# these paths about 0.06 ns worse than the flow's constraints do: the revision's in_seq_high[30] to
+# u_input_stage/beat_seq_high[30] read +0.021 ns or more here and -0.030 ns at sign-off (runs/eco_revision_eleventh.rst).
+# These cells are added cells: they count against the ECO's 400, and the new cells alone are then legalized.
+set hold_cells {}
+if {[info exists ::env(SIZE_HOLD_PORT_NS)] && $::env(SIZE_HOLD_PORT_NS) ne ""} {
+  timed "hold at input ports" {
+    set target $::env(SIZE_HOLD_PORT_NS)
+    # The pins themselves are kept, since a name with brackets is a pattern to get_pins.
+    set endpoints [dict create]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -from [all_inputs] -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin direction] eq "input"} {
+        dict set endpoints [get_full_name $pin] $pin
+      }
+    }
+    puts "Register pins under $target ns of hold at fast from an input port: [dict size $endpoints]"
+    dict for {name pin} $endpoints {
+      set hold_before [get_property $pin slack_min]
+      set ws_before [setup_ws]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      # The first cell that reaches the target stays; where none does, the one that gained most with setup kept.
+      set kept ""
+      set best ""
+      foreach cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        set n [llength $hold_cells]
+        set added [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name $::env(ECO_PREFIX)_hold_$n -net_name $::env(ECO_PREFIX)_hold_net_$n]
+        set added_name [get_full_name $added]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        set ok [expr {[setup_ws] >= $ws_before - 0.5e-12 && $setup >= 0.05 && $hold > $hold_before}]
+        if {$ok && $hold >= $target} {
+          set kept [list $added_name $cell $hold]
+          break
+        }
+        if {$ok && ($best eq "" || $hold > [lindex $best 1])} {
+          set best [list $cell $hold]
+        }
+        if {[$block findInst $added_name] eq "NULL"} {
+          utl::error FLW 975 "Path sizing: the delay cell $added_name is not in the database"
+        }
+        remove_buffers $added_name
+        if {[$block findInst $added_name] ne "NULL"} {
+          utl::error FLW 976 "Path sizing: the delay cell $added_name could not be taken out"
+        }
+        if {!$ok && $best ne ""} {
+          break
+        }
+      }
+      if {$kept eq "" && $best ne ""} {
+        set cell [lindex $best 0]
+        set n [llength $hold_cells]
+        set added [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name $::env(ECO_PREFIX)_hold_$n -net_name $::env(ECO_PREFIX)_hold_net_$n]
+        set kept [list [get_full_name $added] $cell [get_property $pin slack_min]]
+      }
+      if {$kept eq ""} {
+        puts [format "Hold at %s: %.3f ns, no delay cell kept setup" $name $hold_before]
+        continue
+      }
+      lassign $kept added_name cell hold
+      lappend hold_cells $added_name
+      puts $sizes_log [format "hold %s %s before %s: hold %.3f -> %.3f ns" $added_name $cell $name $hold_before $hold]
+      puts [format "Hold at %s: %.3f -> %.3f ns with %s" $name $hold_before $hold $cell]
+    }
+  }
+  if {[llength $hold_cells] > 0} {
+    timed "legalize the delay cells" {
+      set new [dict create]
+      foreach name $hold_cells {
+        dict set new $name 1
+      }
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
       }
     }
   }
@@ -412,8 +520,9 @@ puts [format "Path sizing: %d cells resized; on the estimate setup %.3f -> %.3f 
   %.3f -> %.3f ns at fast, slew violations %d -> %d, capacitance violations %d -> %d" [dict size $resized] \
   [expr {$start_ws * 1e9}] [expr {$end_ws * 1e9}] [expr {$start_tns * 1e9}] [expr {$end_tns * 1e9}] \
   [expr {$start_hold * 1e9}] [expr {$end_hold * 1e9}] $start_slew $end_slew $start_cap $end_cap]
-if {[dict size $resized] == 0} {
-  utl::error FLW 974 "Path sizing: no size gained; nothing to write"
+puts "Path sizing: [llength $hold_cells] delay cells added for hold at input ports"
+if {[dict size $resized] == 0 && [llength $hold_cells] == 0} {
+  utl::error FLW 974 "Path sizing: no size gained and no delay cell added; nothing to write"
 }
 
 # ROUTING
@@ -422,6 +531,14 @@ timed "placement check" {
 }
 set touched [dict create]
 dict for {name old} $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $hold_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -167,6 +167,41 @@ The worst path of the revision has no ECO cell on it: ``u_copy_buffer.copy_wr_re
 the ECOs gave new loads or whose wires the routes of both ECOs laid again. ECO 1's own worst endpoint of the
 step before (``desc_icv_offset_q[2]``) is not among the five.
 
+The revision's sign-off run
+---------------------------
+
+``signoff run signoff/ah_transform_eco.toml -D base=eco_cap --record -j 6`` on that revision (signoff_eco_eleventh,
+from 94eaba0, the build folder of the runs above; 1 h 35 min): SIGNOFF FAIL, 26 checks passed, against 23 on the
+tenth pass's revision. Failed or open:
+
+* ``slack``: setup -0.293 ns at slow (the path above), 45 endpoints, TNS -3.654 ns (the tenth's: -1.564 ns, 171
+  endpoints); hold -0.030 ns at fast in both modes, ``in_seq_high[30]`` to ``u_input_stage/beat_seq_high[30]``, 26
+  endpoints, as on the tenth's revision.
+* ``electrical``: 29 pins over the slew limit at slow (worst 2.839 ns at ``u_mask_align/_21803_/A2``; the tenth's:
+  41, worst 4.04 ns), 17 over the capacitance limit at slow and 2 at typical (worst 343.1 fF at
+  ``u_mask_align/desc_copy_base[5]`` Q; the tenth's: 24, worst 350.1 fF) and ``u_mask_align/_14374_/Y`` with a
+  fanout of 9.
+* ``rtl``: 402 of 10,396 registers' next states differ from the patched RTL (``u_mask_align.u_parser.ah_offset[0]``
+  and on), and 7 registers of the final netlist have no partner (``u_mask_align.u_parser.state_q[4]`` to ``[10]`` among
+  them). The base netlist holds the parser state in the same 11 registers, the base's rtl check passes, and this check
+  passed on the tenth's revision; the difference is ECO 1's patch and the stage's new steps. The cause is not found
+  yet, and the row ``ah_transform_eco:rtl`` lists it.
+* ``antenna``: failed only on its pending row, which nothing fails under any more (no antenna net on the revision):
+  the row is taken out.
+
+Passed besides: lock, design, size, structure, crossings, frozen, equiv, lvs, routing (no short), parasitics,
+corners, bench (16 runs on the patched copy; 7:4:1 workload 4,396 bytes per 1,000 cycles), coverage, exceptions,
+constrained, clocks, sdc, power (135.95 mW), placement, grid, macros, gatesim, ir, mutants, drc and goals.
+
+``make check-eco-counts`` on it::
+
+    PASS  ECO 1: 385 added + 0 moved = 385 (at most 400)
+    PASS  ECO 2: 184 added + 0 moved = 184 (at most 400)
+
+``make views check-views VIEWS_VARIANT=eco_both`` (2 threads, 17 minutes): VIEWS CHECK PASS; 87,336 instances in the
+netlist, the flow's IR-drop report 7.47% worst case on VDD (the base's views: 7.64%), the congestion report 32.92%
+of the routing resource used with no overflow.
+
 Path sizing, a trial
 --------------------
 
@@ -193,3 +228,28 @@ it reads 0.056 ns worse (the long net stays as long). Closing that path needs th
 driver placed among them, which the ECO stage's placement step has to do: the patch reuses freed base buffers in
 place at their base size (here a ``buf_1`` of the base driving ECO 1's new enable net), and a new buffer placed near
 the loads would count one cell.
+
+The second form of the step (all sizes of the path's drivers, smaller sizes of the other loads on its nets, and the
+TNS guard) on the same ECO 1 (``eco_1_sized_trial2``): 15
+sizes, -0.384 ns on the estimate; routed -0.336 ns, TNS -3.044 ns, 53 endpoints.
+
+On the revision (``make eco-size-paths ECO=both SIZE_VARIANT=eco_both_sized``, 4 threads, the second form with hold
+and the limit counts read only for gaining sizes, which took the sizing from about 3.5 minutes a size to seconds)::
+
+    Path sizing: 41 cells resized; on the estimate setup -0.293 -> -0.122 ns (TNS -7.726 -> -0.494 ns) at slow, hold
+      0.021 -> 0.021 ns at fast, slew violations 29 -> 29, capacitance violations 17 -> 12
+    Nets to route again: 89
+    Direct guides: 27 nets detoured by the global route (19109 um of guides), given a tree of 4686 um
+    STEP detailed route                   1070.9 s
+
+Routed, after two antenna rounds: setup -4.184 ns at slow, TNS -633.6 ns, 266 endpoints; hold +0.021 ns at fast. The
+extraction against the revision's: 10,235 of 88,055 nets changed at all, 19 gained over 0.02 pF and 9 over 0.05 pF,
+all in the aligner: ``u_mask_align/eco_both_isolate_net_1224939`` 0.039 to 0.377 pF, ``eco_both_net_19`` 0.066 to
+0.320 pF, ``u_mask_align/ended_q`` 0.073 to 0.301 pF, ``eco_both_net_252`` 0.024 to 0.174 pF. None of their drivers
+was resized; they are nets on the resized cells' inputs and the antenna rounds' nets, which the detailed router laid
+again round the crowded aligner. The worst path now runs through ``_14754_`` (``nor2_2`` on ``eco_both_net_19``,
+1.73 ns) and ``_25387_`` (``nor2b_1`` on ``eco_both_net_252``, 1.97 ns). The step's estimate keeps every wire, so it
+cannot see this; the step is left out of ``make eco-layout`` (``ECO_SIZE_PATHS`` empty) until a resized cell's nets
+keep their routes, for instance sizes that keep the pin shapes' places, or the router held to the old wires.
+In the first form ``path_candidates`` also skipped every cell whose name has brackets (``findInst`` on the timing
+name); the script now maps cells through ``sta::sta_to_db_inst``.

@@ -92,3 +92,8 @@ eco1_release_ninth_report,366af2c,eco_1 (ECO 1 on eco_cap; make eco-report and s
 eco1_release_tenth,6806b0f,eco_1 (ECO 1 on eco_cap; weak new drivers buffered),-0.835,-22.3,+0.021,,45 after detailed route,,352 added; 161 endpoints; worst desc_blocks[6] through the spill carry chain; runs/eco_revision_eleventh.rst
 signoff_clean_eleventh,9f01004,eco_cap (clean clone; every layout stage kept from the 71807a6 clean run),+0.010,0,+0.090,,0,,SIGNOFF PASS 30 checks; make own-checks and make views check-views pass; revision part not run; runs/signoff_clean_eleventh.rst
 eco1_release_eleventh,359b639,eco_1 (ECO 1 on eco_cap; isolation buffers; slew bar 1.75 ns; make eco-resume after STA-0341),-0.387,-7.892,+0.021,,0 after the antenna round,,385 added / 0 moved / 30 removed; 10 diodes; 0 antenna nets; 95 endpoints; worst desc_icv_offset_q[2]; runs/eco_revision_eleventh.rst
+eco2_release_eleventh,94eaba0,eco_both (ECO 2 on eco1_release_eleventh),-0.293,-7.726,+0.021,,0 after detailed route,,184 added / 0 moved / 15 removed; 1 diode; detailed route 1851 s; worst u_copy_buffer.copy_wr_ready to drain_last_q (base cells); runs/eco_revision_eleventh.rst
+signoff_eco_eleventh,94eaba0,eco_both (revision on eco_cap),-0.293,-3.654,-0.030,,0,,SIGNOFF FAIL 26 passed; rtl (402 parser registers unproved) and electrical (29 slew / 17 cap / 1 fanout) fail; antenna and routing pass; check-eco-counts 385 and 184; views check passes; runs/eco_revision_eleventh.rst
+eco1_sized_trial_eleventh,c01b9c8,eco_1_sized_trial (path sizing on ECO 1),-0.382,-3.623,+0.021,,0,,13 sizes; 28 nets routed again; worst path unchanged (fanout14303 has no room); runs/eco_revision_eleventh.rst
+eco1_sized_trial2_eleventh,c01b9c8,eco_1_sized_trial2 (path sizing with smaller loads and TNS guard),-0.336,-3.044,+0.021,,0,,15 sizes; 32 nets routed again; runs/eco_revision_eleventh.rst
+eco_both_sized_eleventh,c01b9c8,eco_both_sized (path sizing on the revision),-4.184,-633.6,+0.021,,0,,41 sizes; estimate -0.122 ns; 89 nets routed again; nine aligner nets detoured by 0.05 to 0.34 pF; left out of make eco-layout; runs/eco_revision_eleventh.rst
