@@ -274,9 +274,12 @@ the parasitics and the timing models differ.
 
 The ECO revision's patched interface specification (``make eco-source ECO=both``) gives these rules in full. ``make
 eco-revision`` builds its routed database, the flow variant ``eco_both``, on the released layout, and
-``signoff/ah_transform_eco.toml`` signs it off. It is not signed off: setup misses by 26.46 ns at slow, and the two
-ECOs add 778 and 366 cells against the limit of 400 (``signoff/pending``). Its views are made with ``make views
-VIEWS_VARIANT=eco_both``, which has not been run.
+``signoff/ah_transform_eco.toml`` signs it off. It is not signed off: its last sign-off run (signoff_eco_eleventh,
+``runs/eco_revision_eleventh.rst``) misses setup by 0.293 ns at slow and hold by 0.030 ns at fast at the inputs
+``in_seq_high``, has 29 slew, 17 capacitance and one fanout pins over their limits, and its ``rtl`` check leaves 402
+registers of the parser unproved (``signoff/pending``). ECO 1 adds 385 cells and ECO 2 on it 184, none moved, against
+the limit of 400 each (``make check-eco-counts``). Its views are made with ``make views VIEWS_VARIANT=eco_both``; on
+that revision they were written and passed ``make check-views``.
 
 Hand-off views
 --------------
@@ -372,7 +375,9 @@ What was checked
 What was not checked
 --------------------
 
-* The ECO revision's views. Its routed database exists, but it misses setup by 26.46 ns.
+* The ECO revision's views were checked by ``make check-views`` on the revision of the eleventh pass, which is not
+  signed off (setup -0.293 ns at slow, hold -0.030 ns at fast at ``in_seq_high``); its timing models carry those
+  misses.
 * The shift SDC views are written but not read back by a tool, and neither netlist is simulated. The netlist with
   supply pins has not been through a chip-level LVS.
 * No chip-level timing was run on the models, and the models' arcs were not compared with flat timing of the block

@@ -184,8 +184,13 @@ tenth pass's revision. Failed or open:
 * ``rtl``: 402 of 10,396 registers' next states differ from the patched RTL (``u_mask_align.u_parser.ah_offset[0]``
   and on), and 7 registers of the final netlist have no partner (``u_mask_align.u_parser.state_q[4]`` to ``[10]`` among
   them). The base netlist holds the parser state in the same 11 registers, the base's rtl check passes, and this check
-  passed on the tenth's revision; the difference is ECO 1's patch and the stage's new steps. The cause is not found
-  yet, and the row ``ah_transform_eco:rtl`` lists it.
+  passed on the tenth's revision; the difference is ECO 1's patch and the stage's new steps. ``points.txt`` lists
+  205 registers that differ (all in ``u_mask_align.u_parser``: ``ah_offset``, ``header_end_q``, ``ip_blocks`` and
+  more), 197 unmatched (``u_mask_align.clear_q`` and the descriptor registers ``desc_blocks``, ``desc_copy_base``,
+  ``desc_icv_offset_q``, ``desc_icv_rx`` and more) and 127 undecided. The same run's ``equiv`` check (the final netlist
+  against the synthesis of the patched copy) and ``gatesim`` (the bench on the final netlist) pass, which points at
+  the pairing of these registers with the RTL rather than at their function; that is a reading, not a proof. The
+  cause is not found yet, and the row ``ah_transform_eco:rtl`` lists it.
 * ``antenna``: failed only on its pending row, which nothing fails under any more (no antenna net on the revision):
   the row is taken out.
 
@@ -253,3 +258,18 @@ cannot see this; the step is left out of ``make eco-layout`` (``ECO_SIZE_PATHS``
 keep their routes, for instance sizes that keep the pin shapes' places, or the router held to the old wires.
 In the first form ``path_candidates`` also skipped every cell whose name has brackets (``findInst`` on the timing
 name); the script now maps cells through ``sta::sta_to_db_inst``.
+
+With the hold step for input ports (``SIZE_HOLD_PORT_NS`` 0.12) and cells mapped through ``sta_to_db_inst``, on the
+revision (``make eco-size-paths ECO=both SIZE_VARIANT=eco_both_hold``, 4 threads, the scripts of 8ac3bc3)::
+
+    Path sizing: 42 cells resized; on the estimate setup -0.293 -> -0.122 ns (TNS -7.726 -> -0.473 ns) at slow
+    Register pins under 0.12 ns of hold at fast from an input port: 33
+    Hold at u_input_stage/beat_seq_high[30]$_DFFE_PP_/D: 0.062 ns, no delay cell kept setup
+    Hold at u_input_stage/beat_seq_high[29]$_DFFE_PP_/D: 0.066 -> 0.136 ns with sg13g2_dlygate4sd1_1
+    Path sizing: 12 delay cells added for hold at input ports
+    Nets to route again: 116
+
+The flow reads ``beat_seq_high[30]`` at +0.062 ns of hold at fast where sign-off reads -0.030 ns, 0.092 ns apart. At
+21 of the 33 pins no delay cell left the pin 0.05 ns of setup at slow with the worst slack kept, so the window at
+these ports is narrow in both directions and delay cells alone cannot close it. Routed, the block read -4.368 ns at
+slow (TNS -667.4 ns, 264 endpoints), the same detours as the sizing alone.

@@ -97,3 +97,4 @@ signoff_eco_eleventh,94eaba0,eco_both (revision on eco_cap),-0.293,-3.654,-0.030
 eco1_sized_trial_eleventh,c01b9c8,eco_1_sized_trial (path sizing on ECO 1),-0.382,-3.623,+0.021,,0,,13 sizes; 28 nets routed again; worst path unchanged (fanout14303 has no room); runs/eco_revision_eleventh.rst
 eco1_sized_trial2_eleventh,c01b9c8,eco_1_sized_trial2 (path sizing with smaller loads and TNS guard),-0.336,-3.044,+0.021,,0,,15 sizes; 32 nets routed again; runs/eco_revision_eleventh.rst
 eco_both_sized_eleventh,c01b9c8,eco_both_sized (path sizing on the revision),-4.184,-633.6,+0.021,,0,,41 sizes; estimate -0.122 ns; 89 nets routed again; nine aligner nets detoured by 0.05 to 0.34 pF; left out of make eco-layout; runs/eco_revision_eleventh.rst
+eco_both_hold_eleventh,8ac3bc3,eco_both_hold (path sizing and hold delay cells at input ports on the revision),-4.368,-667.4,+0.021,,0,,42 sizes and 12 delay cells; 116 nets routed again; 21 of 33 port pins had no delay cell that kept setup; same detours as eco_both_sized; runs/eco_revision_eleventh.rst
