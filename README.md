@@ -30,8 +30,9 @@ differ, made by newer scripts), and reads within 1 ps of it. The release's recor
 the release's own build folder) passed the same checks. The revision part of `make signoff` (`make signoff-eco`) has
 not run from a clean checkout. **The revision with both ECOs is not signed off**: its last sign-off run
 (signoff_eco_eleventh, 94eaba0, `runs/eco_revision_eleventh.rst`) passed 26 checks and failed on setup (-0.293 ns at
-slow), hold at ECO 1's new port (-0.030 ns at fast), slew, capacitance and one fanout, and the `rtl` check's pairing
-of the parser's registers (see What is closed and what is open), so release 1.0 has not been made. Figures below are from the runs named, at the commit given.
+slow), hold at ECO 1's new port (-0.030 ns at fast), slew, capacitance and one fanout, and the `rtl` check (402
+registers of the parser unproved; see What is closed and what is open), so release 1.0 has not been made. Figures
+below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
 
