@@ -124,7 +124,18 @@ ECO_ISOLATE_BUFFER     ?= sg13g2_buf_4
 # The estimate's wire capacitance of new and changed nets, on top of sign-off's slow-corner scale: routed, ECO 1's
 # own nets read about 13% over their estimate (runs/eco_revision_tenth.rst).
 ECO_ESTIMATE_CAP_FACTOR ?= 1.13
-ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
+# The state registers that synthesis recodes, which the stage's buffers leave alone (eco/fsm_registers.py).
+ECO_STATE_FILE = $(ECO_HOME)/state_registers.txt
+ECO_STATE_CELLS = eco/bench_cells.sv $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: eco-state-registers
+eco-state-registers:
+	test -f $(ECO_SRC)/design.json
+	$(PYTHON_EXE) eco/fsm_registers.py --design $(ECO_SRC)/design.json --out $(ECO_STATE_FILE) \
+		$(addprefix --cells ,$(ECO_STATE_CELLS))
+
+ECO_APPLY_ENV = ECO_STATE_REGISTERS=$(ECO_STATE_FILE) \
+	ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_DETOUR_SLACK_UM) \
 	ECO_REPAIR_SPEF=$(ECO_REPAIR_SPEF) ECO_NEW_WEAK_SLEW=$(ECO_NEW_WEAK_SLEW) \
 	ECO_NEW_WEAK_BUFFER=$(ECO_NEW_WEAK_BUFFER) ECO_NEW_LIMIT_SLEW=$(ECO_NEW_LIMIT_SLEW) \
 	ECO_REPAIR_AFTER_PLACE=$(ECO_REPAIR_AFTER_PLACE) ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) \
@@ -134,6 +145,7 @@ ECO_APPLY_ENV = ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) ECO_DETOUR_SLACK_UM=$(ECO_D
 .PHONY: eco-apply eco-patch eco-placed eco-final eco-report eco-layout test-eco-patch test-eco-exact
 eco-apply:
 	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-state-registers
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_PREFIX=$(ECO_VARIANT) \
 	ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_HOME)/apply ECO_LIBS="$(COUNT_LIBS)" PYTHON_EXE=$(PYTHON_EXE) \
@@ -198,6 +210,7 @@ eco-patch:
 # The patch applied and placed on the start database, with setup on the placement estimate, without routing.
 eco-placed:
 	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-state-registers
 	mkdir -p $(ECO_LOGS)
 	ECO_PLACED_TIMING=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) $(ECO_APPLY_ENV) \
 	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \
@@ -211,6 +224,7 @@ eco-placed:
 .PHONY: eco-guides
 eco-guides:
 	test -f $(ECO_PATCH_START) -a -f $(ECO_PATCH_START_SDC) -a -f $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-state-registers
 	mkdir -p $(ECO_LOGS)
 	ECO_GUIDES_ONLY=1 ECO_REPAIR=$(ECO_REPAIR) ECO_TIMING_SDC=$(ECO_REPORT_SDC) $(ECO_APPLY_ENV) \
 	ECO_ODB=$(ECO_PATCH_START) ECO_SDC=$(ECO_PATCH_START_SDC) ECO_NETLIST=$(ECO_NETLIST) \

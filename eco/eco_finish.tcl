@@ -63,6 +63,14 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 puts "Antenna diodes added: $diodes"
 puts "Antenna nets of the block after the ECO: [check_antennas -report_file $block_results/eco_antennas.log]"
 
+# FIXED WIRES
+# Where the route ran with the untouched nets' wires fixed (eco/eco_fixed_wires.tcl), they are routed wires again.
+if {[info exists ::fixed_wire_nets]} {
+  timed "release wires" {
+    release_wires $block $::fixed_wire_nets
+  }
+}
+
 # FILL AND SUPPLIES
 timed "fill" {
   filler_placement [dict keys $fill_masters]

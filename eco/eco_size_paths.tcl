@@ -416,44 +416,73 @@ timed "size drivers over limits" {
 }
 
 # HOLD AT INPUT PORTS
-# With SIZE_HOLD_PORT_NS set, a delay cell goes ahead of each register data pin whose hold at fast from an input port
-# reads under that figure on the estimate, the shortest of sg13g2_dlygate4sd1_1, 2 and 3 that reaches it without
-# taking setup at slow below the worst slack before it or the pin's own setup slack below 0.05 ns. Sign-off reads
-# these paths about 0.06 ns worse than the flow's constraints do: the revision's in_seq_high[30] to
-# u_input_stage/beat_seq_high[30] read +0.021 ns or more here and -0.030 ns at sign-off (runs/eco_revision_eleventh.rst).
+# With SIZE_HOLD_PORT_NS set, a delay cell goes on the net of each input port from which a register pin's hold at fast
+# reads under that figure on the estimate, in front of the port's loads, so that only the paths from the port are
+# delayed: the shortest of sg13g2_dlygate4sd1_1, 2 and 3 that reaches the figure without taking setup at slow below
+# the worst slack before it or any of the port's loads below 0.05 ns. The twelfth pass put it ahead of the register's
+# data pin instead, which delayed the input stage's enable paths (0.41 ns at slow from in_valid) as well, so that at 21
+# of 33 pins no delay cell kept setup (runs/eco_revision_eleventh.rst). The flow's session loads both corners and
+# reads these paths about 0.09 ns kinder than sign-off, which loads one: in_seq_high[30] to
+# u_input_stage/beat_seq_high[30] read +0.062 ns here and -0.030 ns at sign-off (runs/eco_revision_twelfth.rst).
 # These cells are added cells: they count against the ECO's 400, and the new cells alone are then legalized.
 set hold_cells {}
 if {[info exists ::env(SIZE_HOLD_PORT_NS)] && $::env(SIZE_HOLD_PORT_NS) ne ""} {
   timed "hold at input ports" {
     set target $::env(SIZE_HOLD_PORT_NS)
-    # The pins themselves are kept, since a name with brackets is a pattern to get_pins.
-    set endpoints [dict create]
+    # Each port once, with its worst endpoint; the objects are kept, since a name with brackets is a pattern.
+    set ports [dict create]
     foreach path_end [find_timing_paths -path_delay min -corner fast -from [all_inputs] -group_path_count 500 \
         -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
-      set pin [get_property $path_end endpoint]
-      if {[get_property $pin direction] eq "input"} {
-        dict set endpoints [get_full_name $pin] $pin
+      set start [get_property $path_end startpoint]
+      set endpoint [get_property $path_end endpoint]
+      if {[get_property $endpoint direction] ne "input"} {
+        continue
+      }
+      set port_name [get_full_name $start]
+      if {![dict exists $ports $port_name]} {
+        dict set ports $port_name [list $start $endpoint]
       }
     }
-    puts "Register pins under $target ns of hold at fast from an input port: [dict size $endpoints]"
-    dict for {name pin} $endpoints {
-      set hold_before [get_property $pin slack_min]
+    puts "Input ports with a register pin under $target ns of hold at fast: [dict size $ports]"
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {port_name objects} $ports {
+      lassign $objects port endpoint
+      # The timer gives a port's pin no net here, so the loads come from the database.
+      set bterm [$block findBTerm $port_name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        utl::error FLW 977 "Path sizing: input port $port_name has no net"
+      }
+      set loads {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin_name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set pin [get_pins -quiet $pin_name]
+          if {[llength $pin] != 1} {
+            utl::error FLW 979 "Path sizing: no single pin $pin_name on the net of $port_name"
+          }
+          lappend loads $pin
+        }
+      }
+      if {[llength $loads] == 0} {
+        utl::error FLW 978 "Path sizing: input port $port_name has no load pin"
+      }
+      set hold_before [get_property $endpoint slack_min]
       set ws_before [setup_ws]
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      # The cell goes beside the first load.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
       lassign [$inst getLocation] x y
-      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       # The first cell that reaches the target stays; where none does, the one that gained most with setup kept.
       set kept ""
       set best ""
       foreach cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
         set n [llength $hold_cells]
-        set added [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        set added [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
           -buffer_name $::env(ECO_PREFIX)_hold_$n -net_name $::env(ECO_PREFIX)_hold_net_$n]
         set added_name [get_full_name $added]
-        set hold [get_property $pin slack_min]
-        set setup [get_property $pin slack_max]
-        set ok [expr {[setup_ws] >= $ws_before - 0.5e-12 && $setup >= 0.05 && $hold > $hold_before}]
+        set hold [get_property $endpoint slack_min]
+        set load_setup [tcl::mathfunc::min {*}[lmap load $loads {get_property $load slack_max}]]
+        set ok [expr {[setup_ws] >= $ws_before - 0.5e-12 && $load_setup >= 0.05 && $hold > $hold_before}]
         if {$ok && $hold >= $target} {
           set kept [list $added_name $cell $hold]
           break
@@ -475,19 +504,20 @@ if {[info exists ::env(SIZE_HOLD_PORT_NS)] && $::env(SIZE_HOLD_PORT_NS) ne ""} {
       if {$kept eq "" && $best ne ""} {
         set cell [lindex $best 0]
         set n [llength $hold_cells]
-        set added [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        set added [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
           -buffer_name $::env(ECO_PREFIX)_hold_$n -net_name $::env(ECO_PREFIX)_hold_net_$n]
-        set kept [list [get_full_name $added] $cell [get_property $pin slack_min]]
+        set kept [list [get_full_name $added] $cell [get_property $endpoint slack_min]]
       }
+      set endpoint_name [get_full_name $endpoint]
       if {$kept eq ""} {
-        puts [format "Hold at %s: %.3f ns, no delay cell kept setup" $name $hold_before]
+        puts [format "Hold at %s from %s: %.3f ns, no delay cell kept setup" $endpoint_name $port_name $hold_before]
         continue
       }
       lassign $kept added_name cell hold
       lappend hold_cells $added_name
-      puts $sizes_log [format "hold %s %s before %s: hold %.3f -> %.3f ns" $added_name $cell $name $hold_before $hold]
-      puts [format "Hold at %s: %.3f -> %.3f ns with %s" $name $hold_before $hold $cell]
+      puts $sizes_log [format "hold %s %s after %s (%d loads): hold at %s %.3f -> %.3f ns" $added_name $cell \
+        $port_name [llength $loads] $endpoint_name $hold_before $hold]
+      puts [format "Hold at %s from %s: %.3f -> %.3f ns with %s" $endpoint_name $port_name $hold_before $hold $cell]
     }
   }
   if {[llength $hold_cells] > 0} {
@@ -559,6 +589,14 @@ timed "global route end" {
 if {$::env(ECO_DETOUR_RATIO) ne ""} {
   timed "direct guides" {
     direct_guides [dict keys $touched]
+  }
+}
+# With ECO_FIX_WIRES set, the nets that are not routed again keep their wires through the detailed route and the
+# antenna rounds (eco/eco_fixed_wires.tcl); eco/eco_finish.tcl releases them before fill.
+if {[info exists ::env(ECO_FIX_WIRES)] && $::env(ECO_FIX_WIRES) eq "1"} {
+  source $here/eco_fixed_wires.tcl
+  timed "fix wires" {
+    set ::fixed_wire_nets [fix_wires $block $touched]
   }
 }
 timed "detailed route" {

@@ -296,6 +296,39 @@ proc read_timing {} {
   }
 }
 
+# STATE REGISTERS
+# ECO_STATE_REGISTERS names a file of the state registers that synthesis recodes (eco/fsm_registers.py, one
+# u_mask_align.u_parser.state_q to a line). No buffer of the steps below goes on such a register's output: sign-off's
+# rtl check pairs a recoded state register with the RTL's, and on the twelfth pass's revision it paired none of
+# u_mask_align.u_parser.state_q once a buffer had taken two of state_q[0]'s loads, and found 402 registers differing
+# downstream; without that one buffer it passed (runs/eco_revision_twelfth.rst).
+set ::state_registers {}
+if {[info exists ::env(ECO_STATE_REGISTERS)] && $::env(ECO_STATE_REGISTERS) ne ""} {
+  set handle [open $::env(ECO_STATE_REGISTERS)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend ::state_registers [string trim $line]
+    }
+  }
+  close $handle
+  if {[llength $::state_registers] == 0} {
+    utl::error FLW 957 "No state register in $::env(ECO_STATE_REGISTERS)"
+  }
+  puts "State registers kept free of buffers: [join $::state_registers {, }]"
+}
+proc state_register {inst} {
+  if {![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  set name [string map {/ . \\ {}} [$inst getName]]
+  foreach register $::state_registers {
+    if {[string first "$register\[" $name] == 0 || [string first "$register\$" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # NEW LOADS ON START NETS
 # A net of the start database that the ECO gives new loads keeps its old loads on its driver, and the new ones go
 # behind a buffer of their own (ECO_ISOLATE_BUFFER) beside the driver, where the driver is a cell of the start whose
@@ -323,7 +356,7 @@ if {$::env(ECO_REPAIR) && [info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_I
       set net [$driver getNet]
       if {$net eq "NULL" || [$net isSpecial] || [dict exists $isolated [$net getName]]
           || ![dict exists $::cells_before [$inst getName]] || [[$inst getMaster] isBlock]
-          || ![dict exists $::nets_before [$net getName]]} {
+          || ![dict exists $::nets_before [$net getName]] || [state_register $inst]} {
         continue
       }
       set before [dict get $::nets_before [$net getName]]
@@ -414,7 +447,8 @@ if {$::env(ECO_REPAIR) && [info exists ::env(ECO_NEW_WEAK_SLEW)] && $::env(ECO_N
         continue
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] isBlock] || ($weak && !$near_limit && [[$inst getMaster] isSequential])} {
+      if {[[$inst getMaster] isBlock] || ($weak && !$near_limit && [[$inst getMaster] isSequential])
+          || [state_register $inst]} {
         continue
       }
       set iterm [$inst findITerm [get_property $pin lib_pin_name]]
