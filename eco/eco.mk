@@ -257,6 +257,13 @@ test-eco-patch:
 test-eco-antennas:
 	tests/cases/eco_antennas/run.sh
 
+.PHONY: test-fixed-wires test-fsm-registers
+test-fixed-wires:
+	tests/cases/fixed_wires/run.sh
+
+test-fsm-registers:
+	tests/cases/fsm_registers/run.sh
+
 .PHONY: test-spef-without
 test-spef-without:
 	tests/cases/spef_without/run.sh
@@ -270,13 +277,19 @@ test-eco-exact:
 # its block back in place of the ECO's own, keeping that as 6_final_presize.*. On the revision it took setup at slow
 # from -0.293 to -0.122 ns on the estimate with 41 sizes, but the route of their 89 nets detoured nine nets of the
 # aligner by 0.05 to 0.34 pF and the routed block read -4.184 ns (runs/eco_revision_eleventh.rst), so it is left out.
+# For each ECO named in ECO_PORT_HOLD, the same step follows with no size (SIZE_MAX_CELLS=0), for its delay cells
+# after the input ports alone: on ECO 2 these take the hold of ECO 1's port in_seq_high (-0.030 ns at fast at
+# sign-off on the eleventh pass's revision) up by one delay cell a port (runs/eco_revision_twelfth.rst).
 ECO_SIZE_PATHS ?=
+ECO_PORT_HOLD  ?= both
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory eco-apply
 	$(MAKE) --no-print-directory eco-reroute
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory eco-report
 	$(if $(filter $(ECO),$(ECO_SIZE_PATHS)),$(MAKE) --no-print-directory eco-size-paths SIZE_VARIANT=$(ECO_VARIANT))
+	$(if $(filter $(ECO),$(filter-out $(ECO_SIZE_PATHS),$(ECO_PORT_HOLD))),$(MAKE) --no-print-directory \
+		eco-size-paths SIZE_VARIANT=$(ECO_VARIANT) SIZE_MAX_CELLS=0)
 
 # PATH SIZING
 # Larger sizes for cells on the failing setup paths at slow, and for drivers over their slew or capacitance limit, on
@@ -289,9 +302,11 @@ eco-layout: eco-synth
 SIZE_TARGET_NS     ?= 0.05
 SIZE_MAX_CELLS     ?= 150
 SIZE_HOLD_FLOOR_NS ?= 0.02
-# A delay cell ahead of each register pin under this hold at fast from an input port on the estimate (empty for
-# none): sign-off reads these paths about 0.06 ns worse than the flow's constraints (runs/eco_revision_eleventh.rst).
-SIZE_HOLD_PORT_NS  ?= 0.12
+# A delay cell after each input port from which a register pin's hold at fast reads under this figure on the
+# estimate (empty for none): the flow's session, with both corners loaded, reads these paths about 0.09 ns kinder than
+# sign-off (in_seq_high[30]: +0.062 ns here, -0.030 ns at sign-off; runs/eco_revision_twelfth.rst), so 0.15 ns here
+# leaves about 0.06 ns at sign-off.
+SIZE_HOLD_PORT_NS  ?= 0.15
 SIZE_FROM_VARIANT  ?= $(ECO_VARIANT)
 SIZE_VARIANT       ?= $(SIZE_FROM_VARIANT)
 SIZE_FROM_RESULTS   = $(WORK_HOME)/results/ihp-sg13g2/ah_transform/$(SIZE_FROM_VARIANT)
