@@ -369,8 +369,11 @@ eco-revision-timing:
 # not part of it: its four trials read worse once routed than the revision they started from, or did not route
 # (runs/eco_revision_ninth.rst).
 # It runs as a chain of two stages after the layout's last one (flow/stages.mk), on the layout's inputs and the ECO
-# patches, the bench and the design description that its copies take.
-ECO_INPUTS = Makefile flow rtl eco tb doc design.json
+# patches, the bench, the specification (doc/interface.rst, which the revision's design description names) and the
+# design description that its copies take. The other documents are copied and patched, but nothing in the stage reads
+# them, so they are not among its inputs; CI applies the patches to the present documents (make eco-source), so that a
+# change there that breaks a patch fails at once.
+ECO_INPUTS = Makefile flow rtl eco tb doc/interface.rst design.json
 .PHONY: eco-revision eco-revision-stages
 eco-revision:
 	key=$$($(call STAGE_KEY_OF,$(ECO_INPUTS))) || exit 1; \
