@@ -274,10 +274,11 @@ the parasitics and the timing models differ.
 
 The ECO revision's patched interface specification (``make eco-source ECO=both``) gives these rules in full. ``make
 eco-revision`` builds its routed database, the flow variant ``eco_both``, on the released layout, and
-``signoff/ah_transform_eco.toml`` signs it off. It is not signed off: its last sign-off run (signoff_eco_eleventh,
-``runs/eco_revision_eleventh.rst``) misses setup by 0.293 ns at slow and hold by 0.030 ns at fast at the inputs
-``in_seq_high``, has 29 slew, 17 capacitance and one fanout pins over their limits, and its ``rtl`` check leaves 402
-registers of the parser unproved (``signoff/pending``). ECO 1 adds 385 cells and ECO 2 on it 184, none moved, against
+``signoff/ah_transform_eco.toml`` signs it off. It is not signed off: its last sign-off run (signoff_eco_twelfth,
+``runs/eco_revision_twelfth.rst``) misses setup by 0.312 ns at slow on aligner paths and has 27 slew, 20 capacitance
+and one fanout pins over their limits (``signoff/pending``); hold passes at every corner and its ``rtl`` check passes.
+Each of ECO 1's inputs ``in_seq_high`` and ``in_esn`` drives its loads through a delay cell that ECO 2's stage adds
+for hold. ECO 1 adds 385 cells and ECO 2 on it 216 (33 of them those delay cells), none moved, against
 the limit of 400 each (``make check-eco-counts``). Its views are made with ``make views VIEWS_VARIANT=eco_both``; on
 that revision they were written and passed ``make check-views``.
 
@@ -375,9 +376,8 @@ What was checked
 What was not checked
 --------------------
 
-* The ECO revision's views were checked by ``make check-views`` on the revision of the eleventh pass, which is not
-  signed off (setup -0.293 ns at slow, hold -0.030 ns at fast at ``in_seq_high``); its timing models carry those
-  misses.
+* The ECO revision's views were checked by ``make check-views`` on the revision of the twelfth pass, which is not
+  signed off (setup -0.312 ns at slow in the aligner); its timing models carry that miss.
 * The shift SDC views are written but not read back by a tool, and neither netlist is simulated. The netlist with
   supply pins has not been through a chip-level LVS.
 * No chip-level timing was run on the models, and the models' arcs were not compared with flat timing of the block

@@ -599,7 +599,10 @@ by buffers placed at its loads, which count as added cells, and the new cells ar
 held. On the sixth pass's final block ECO 1 adds 354 cells (55 buffers and 11 ties among them) and reuses 492, and
 ECO 2 on it would add 155 and reuse 242 (``runs/eco_revision_seventh.rst``). With the stage's later steps (new loads
 of near-failing start nets behind a buffer of their own, a buffer after slow new drivers), on the present release ECO
-1 adds 385 cells and ECO 2 on it 184, none moved (``runs/eco_revision_eleventh.rst``).
+1 adds 385 cells and ECO 2 on it 184, none moved (``runs/eco_revision_eleventh.rst``). The stage puts no such buffer
+on the output of a state register that synthesis recodes (sign-off's ``rtl`` check did not pair the parser's state
+once a buffer split it), and follows ECO 2 with a delay cell after each input port short of hold; ECO 2 then adds 216,
+33 of them delay cells (``runs/eco_revision_twelfth.rst``).
 
 The revision is made on the released layout: ECO 1 on the base, then ECO 2 on ECO 1 (``make eco-revision``). Each new
 register joins an existing clock leaf and chain, and no base cell moves. Its sign-off configuration includes the same

@@ -98,3 +98,8 @@ eco1_sized_trial_eleventh,c01b9c8,eco_1_sized_trial (path sizing on ECO 1),-0.38
 eco1_sized_trial2_eleventh,c01b9c8,eco_1_sized_trial2 (path sizing with smaller loads and TNS guard),-0.336,-3.044,+0.021,,0,,15 sizes; 32 nets routed again; runs/eco_revision_eleventh.rst
 eco_both_sized_eleventh,c01b9c8,eco_both_sized (path sizing on the revision),-4.184,-633.6,+0.021,,0,,41 sizes; estimate -0.122 ns; 89 nets routed again; nine aligner nets detoured by 0.05 to 0.34 pF; left out of make eco-layout; runs/eco_revision_eleventh.rst
 eco_both_hold_eleventh,8ac3bc3,eco_both_hold (path sizing and hold delay cells at input ports on the revision),-4.368,-667.4,+0.021,,0,,42 sizes and 12 delay cells; 116 nets routed again; 21 of 33 port pins had no delay cell that kept setup; same detours as eco_both_sized; runs/eco_revision_eleventh.rst
+eco_both_port_hold_twelfth,ce2d322,eco_both_port_hold (delay cells after input ports on the eleventh pass's revision),-0.293,-7.715,+0.021,,0,,33 delay cells; 66 nets routed again; 57 of 88057 wired nets changed; flow's estimate of in_seq_high[30] hold 0.062 to 0.173 ns; runs/eco_revision_twelfth.rst
+eco_both_port_hold_fixed_twelfth,ce2d322,eco_both_port_hold_fixed (as above with the untouched wires fixed),,,,,35,,detailed route left 35 violations; FLW-0982 (a fixed net without a wire) after the antenna round; run stopped; runs/eco_revision_twelfth.rst
+eco_both_twelfth,b49a809,eco_both (ECO 2 routed again without buffers on recoded state registers then the port hold step),-0.312,-7.695,+0.021,,0,,183 cells then 33 delay cells; detailed route 1801 s and 550 s; make eco-report; runs/eco_revision_twelfth.rst
+signoff_eco_twelfth,f670709,sign-off of eco_both_twelfth,-0.312,-3.626,pass,,pass,,SIGNOFF OPEN: 28 passed; open slack and electrical (27 slew 18+2 capacitance 1 fanout); rtl passes; runs/eco_revision_twelfth.rst
+eco_both_redo_twelfth,b49a809,eco_both_redo (58 nets laid longer by ECO 1 routed again; a trial),-0.320,-9.108,+0.019,,0,,detailed route 3897 s; capacitances barely moved; 46 of 58 nets still over; left out of the stage; runs/eco_revision_twelfth.rst

@@ -29,9 +29,9 @@ check-views` wrote and checked the hand-off views. That layout is not byte for b
 differ, made by newer scripts), and reads within 1 ps of it. The release's recorded run (signoff_ninth, e047f7c, on
 the release's own build folder) passed the same checks. The revision part of `make signoff` (`make signoff-eco`) has
 not run from a clean checkout. **The revision with both ECOs is not signed off**: its last sign-off run
-(signoff_eco_eleventh, 94eaba0, `runs/eco_revision_eleventh.rst`) passed 26 checks and failed on setup (-0.293 ns at
-slow), hold at ECO 1's new port (-0.030 ns at fast), slew, capacitance and one fanout, and the `rtl` check (402
-registers of the parser unproved; see What is closed and what is open), so release 1.0 has not been made. Figures
+(signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst`) passed every check but two: setup (-0.312 ns at slow,
+42 endpoints in the aligner) and electrical (27 slew, 18 capacitance and 1 fanout pins over). Its `rtl` check and hold
+at every corner now pass. Release 1.0 has not been made. Figures
 below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
@@ -72,8 +72,8 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 | static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
 | full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
 | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
-| ECOs at most 400 cells added or moved each | ECO 1 385 added and 0 moved (351 of the patch, 10 buffers for new loads on start nets, 24 for slow new drivers; 10 antenna diodes besides), ECO 2 on it 184 added and 0 moved (157, 17, 10; 1 diode), by `make check-eco-counts` from sign-off's frozen figures | `make check-eco-counts` after signoff_eco_eleventh, 94eaba0, `runs/eco_revision_eleventh.rst` |
-| base and base plus both ECOs signed off | the base: SIGNOFF PASS, 30 checks, from a clean checkout (29 on the release's own build folder). The revision with both ECOs: SIGNOFF FAIL, 26 checks passed; setup -0.293 ns at slow (45 endpoints; -1.564 ns on the tenth pass's revision), hold -0.030 ns at fast at ECO 1's new port, 29 slew, 17 capacitance and 1 fanout pins over, `rtl` 402 registers unproved in the parser; routing, LVS, antennas, DRC, IR drop, bench (7:4:1 workload 4,396) and gate-level runs pass; its views pass the views check | `runs/signoff_clean_eleventh.rst`, 9f01004; signoff_ninth, e047f7c; signoff_eco_eleventh, 94eaba0, `runs/eco_revision_eleventh.rst` |
+| ECOs at most 400 cells added or moved each | ECO 1 385 added and 0 moved (351 of the patch, 10 buffers for new loads on start nets, 24 for slow new drivers; 10 antenna diodes besides), ECO 2 on it 216 added and 0 moved (157 of the patch, 16 buffers for new loads, 10 for slow new drivers, 33 delay cells after input ports), by `make check-eco-counts` from sign-off's frozen figures | `make check-eco-counts` after signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst` |
+| base and base plus both ECOs signed off | the base: SIGNOFF PASS, 30 checks, from a clean checkout (29 on the release's own build folder). The revision with both ECOs: SIGNOFF OPEN, 28 checks passed; setup -0.312 ns at slow (42 endpoints, TNS -3.626 ns; -0.293 ns on the eleventh pass's revision), 27 slew, 18 capacitance and 1 fanout pins over; hold at every corner, `rtl`, equivalence, routing, LVS, antennas, DRC, IR drop, bench (7:4:1 workload 4,396) and gate-level runs pass; its views pass the views check | `runs/signoff_clean_eleventh.rst`, 9f01004; signoff_ninth, e047f7c; signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst` |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -97,16 +97,17 @@ Open, each with its figure in `signoff/pending`:
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
   +0.065 ns and A_DIN hold +0.106 ns at slow, the smallest, on `eco_cap`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision is not signed off. Sign-off's run on the revision that the present ECO stage builds on the release
-  (signoff_eco_eleventh, 94eaba0) passed 26 checks, routing, LVS, antennas, DRC, the bench on the patched copy
-  (7:4:1 workload 4,396 against 3,990), gate-level runs and the frozen check among them, with ECO 1 at 385 cells and
-  ECO 2 at 184. It fails on setup (-0.293 ns at slow through base fanout chains of the aligner that the ECOs loaded
-  or whose wires their routes laid again), hold at fast at ECO 1's new port `in_seq_high` (-0.030 ns, 26 endpoints;
-  the stage repairs no hold), 29 slew, 17 capacitance and one fanout pins over, and the `rtl` check, which finds 402
-  registers of the parser unproved and 7 without a partner (it passed on the tenth pass's revision; cause not found).
-  The path sizing step (`make eco-size-paths`) took setup to -0.122 ns on its estimate, but its route detoured nine
-  aligner nets and read -4.184 ns, so it is not part of the stage. The revision's views are written and checked;
-  release 1.0 is not made (`runs/eco_revision_eleventh.rst`).
+- The ECO revision is not signed off. Sign-off's run on the revision (signoff_eco_twelfth, f670709: ECO 1 of the
+  eleventh pass's stage, ECO 2 and its port hold step of the twelfth's) fails on two checks. Setup misses by 0.312 ns
+  at slow (42 endpoints) on aligner paths whose nets the ECOs loaded or whose wires their routes laid again: the
+  detailed router rips up and routes again every net where new wires break a rule. Electrical finds 27 slew, 18
+  capacitance and one fanout pins over, on base drivers of long nets that ECO 1's route laid longer and on base
+  registers that ECO 1 gave new loads. Everything else passes, hold at every corner and the `rtl` check among them
+  (the stage no longer puts a buffer on a recoded state register's output, which had kept the check from pairing the
+  parser's state). The path sizing step took setup to -0.122 ns on its estimate but read -4.184 ns routed, a route
+  with the untouched nets' wires fixed left 35 violations, and routing again the 58 nets that ECO 1 laid longer read
+  -0.320 ns and left 46 of them over; none is part of the stage. The revision's views
+  are written and checked; release 1.0 is not made (`runs/eco_revision_twelfth.rst`).
 - `make signoff` from a clean checkout: its base part passed (SIGNOFF PASS, own checks, views; see the top of this
   file) with the layout's stages kept from an earlier clean-checkout run of the same stage key; its revision part
   (`make signoff-eco`) has not run from a clean checkout.
@@ -157,7 +158,7 @@ stage stamps (`make test-stages`). It took 14 to 25 minutes on 8 threads (12669a
 | `make eco-synth ECO=1\|2\|both`, `make eco-count`, `make eco-bench` | the ECO patches applied to a copy, synthesized, counted against the base netlist and run on the bench |
 | `make eco-patch` | the ECO's patch worked out on its start database without changing it |
 | `make eco-apply`, `make eco-reroute`, `make eco-final`, `make eco-report`, `make eco-layout` | an ECO taken into a routed database, ECO 1 and ECO 2 alone on the released layout and both on ECO 1's, its new logic timed on the start's extraction for unchanged nets, new loads of start nets whose driver is near failing put behind a buffer of their own, weak and slow drivers of new and changed nets buffered and the new cells sized before and after legalization; diodes for every net of the block that breaks the antenna rule after the route and did not before; the router's leftover violations routed again; then its final report and GDS, and its setup and hold at slow and fast as sign-off reads them |
-| `make eco-size-paths` | other sizes of the same function for cells on the failing setup paths at slow and for drivers over their slew or capacitance limit on an ECO's final block, each only where it fits without moving (`eco/eco_size_paths.tcl`), the resized cells' nets routed again, antennas, final report, GDS and `make eco-report`; with `SIZE_HOLD_PORT_NS`, a delay cell ahead of each register pin short of that hold at fast from an input port; `SIZE_VARIANT` names a trial's variant. A trial, not part of `make eco-layout` (`ECO_SIZE_PATHS` empty): on the revision its route detoured nine nets and read -4.184 ns (`runs/eco_revision_eleventh.rst`) |
+| `make eco-size-paths` | other sizes of the same function for cells on the failing setup paths at slow and for drivers over their slew or capacitance limit on an ECO's final block, each only where it fits without moving (`eco/eco_size_paths.tcl`), the resized cells' nets routed again, antennas, final report, GDS and `make eco-report`; with `SIZE_HOLD_PORT_NS`, a delay cell on the net of each input port short of that hold at fast, in front of the port's loads, kept only where every load keeps its setup; `SIZE_VARIANT` names a trial's variant. Its sizes are a trial, not part of `make eco-layout` (`ECO_SIZE_PATHS` empty): on the revision their route detoured nine nets and read -4.184 ns (`runs/eco_revision_eleventh.rst`). Its delay cells alone (`SIZE_MAX_CELLS=0`) follow ECO 2 in `make eco-layout` (`ECO_PORT_HOLD = both`, `runs/eco_revision_twelfth.rst`) |
 | `make eco-resume` | an `eco-apply` run that stopped after its detailed route taken up from the routed database that it wrote: antennas, fill and the written database (`eco/eco_resume.tcl`); then `make eco-reroute eco-final eco-report` |
 | `make eco-placed`, `make test-spef-without` | the ECO applied, repaired and legalized on its start database, with setup at slow on the placed estimate, nothing routed; the failing cases of the SPEF copy that the ECO's timing step reads |
 | `make eco-revision`, `make signoff-eco` | ECO 1 and then both on the released layout, as a chain of two stages after the layout's, each routed with direct guides for nets that the incremental global route detours (`flow/scripts/direct_guides.tcl`); with the ECO revision's sign-off run, `make check-eco-counts` and the revision's views (`make signoff` runs it too) |
