@@ -162,3 +162,32 @@ What this pass left
   mapping of ``eco/eco_fixed_wires.tcl`` has not been exercised by a test.
 * ``u_mask_align/_14374_/Y`` (fanout 9 against 8) is a base net that ECO 1 gave a load; the new-load step buffers new
   loads only of near-failing start nets, so it leaves this one.
+
+The two worst paths, read after the sign-off run
+------------------------------------------------
+
+Read with OpenSTA on the revision and on the release, each with its final extraction scaled for slow as sign-off scales
+it (the revision's worst slack reads -0.312 ns there, as at sign-off):
+
+* ``u_copy_buffer.copy_wr_ready`` to ``u_mask_align/drain_last_q`` (-0.279 ns): the base ``nand2_2``
+  ``u_mask_align/_15519_`` drives ``u_mask_align/_10705_``, to which ECO 1 added two loads (``eco_1_cell_19`` and the
+  reused ``_28721_``), so that its net went from 3 to 5 pins and from 0.066 to 0.126 pF, and its delay from 0.313 to
+  0.635 ns. The release reads +0.228 ns through the same cell. The new-load step put no buffer in front of the two
+  loads, so its estimate at the time read 0.5 ns of slack or more there (``ECO_ISOLATE_SLACK``); the estimate's
+  slack is not logged, so how far it was off is not known.
+* ``u_mask_align/ended_q`` to ``u_mask_align/u_parser.mask[3]`` (-0.312 ns): the base register ``ended_q``
+  (``sdfrbpq_1``) drives 0.100 pF with 0.770 ns of clock-to-output, into a base ``inv_1`` on 0.096 pF (0.792 ns).
+
+``eco/register_swap_estimate.tcl`` (a trial, nothing written) looks for ``sdfrbpq_1`` registers that could become
+``sdfrbpq_2`` with no wire changed: the kit's LEF gives both sizes the same input pin shapes, the larger is one site
+wider, and its Q shapes overlap the smaller one's. On the revision (``SWAP_CAP_PF=0.28 SWAP_SLACK_NS=0.1``, the
+scaled slow extraction)::
+
+    Register swap before: setup -0.312 ns, TNS -7.695 ns, capacitance violations 18, slew violations 27
+    Register swap: 86 candidates, 23 swapped in the timing graph
+    Register swap after: setup -0.279 ns, TNS -6.114 ns, capacitance violations 17, slew violations 27
+
+``ended_q`` is among the 23 (its right site holds filler and its Q via lies inside the new Q shapes); of the six
+registers over the capacitance limit only ``desc_icv_rx[32]`` can be swapped, the others having a cell beside them or
+their Q via outside the new shapes. The estimate keeps the old extraction and has not been through a route, DRC or
+LVS. It would leave the ``copy_wr_ready`` path as the worst, so it is not made a step.
