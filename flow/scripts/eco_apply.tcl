@@ -345,7 +345,8 @@ if {$::env(ECO_REPAIR) && [info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_I
     set isolated [dict create]
     foreach pin [get_pins -hierarchical * -filter "direction==output"] {
       set slack [get_property $pin slack_max]
-      if {$slack eq "" || $slack >= $::env(ECO_ISOLATE_SLACK)} {
+      # Start nets with new far loads and up to 1 ns over the threshold are logged and left as they are.
+      if {$slack eq "" || $slack eq "INF" || $slack >= $::env(ECO_ISOLATE_SLACK) + 1.0} {
         continue
       }
       set driver [sta::sta_to_db_pin $pin]
@@ -388,6 +389,11 @@ if {$::env(ECO_REPAIR) && [info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_I
         }
       }
       if {$clock || !$far || ![dict size $new_loads]} {
+        continue
+      }
+      if {$slack >= $::env(ECO_ISOLATE_SLACK)} {
+        puts "New loads on start net [$net getName] left on its driver: [dict size $new_loads] of\
+          [llength [$net getITerms]] pins, driver [get_full_name $pin] ([[$inst getMaster] getName]), slack $slack ns"
         continue
       }
       set load_pins {}
