@@ -337,86 +337,94 @@ proc state_register {inst} {
 # start that it had changed only by such a load: u_mask_align/skid_valid_q went from 0.02 to 0.17 pF, and a reset
 # buffer of engine 2 took loads of the aligner (runs/eco_revision_eleventh.rst). Clock nets are left alone, since new
 # registers join the tree's leaves.
+# Returns the number of start nets whose new loads it put behind a buffer in this call. ::isolated holds every such
+# net of the run, so that a second call leaves them alone and numbers its buffers on.
+set ::isolated [dict create]
+proc isolate_new_loads {} {
+  set before_count [dict size $::isolated]
+  read_timing
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_ISOLATE_MIN_UM) * $dbu}]
+  foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    # Start nets with new far loads and up to 1 ns over the threshold are logged and left as they are.
+    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(ECO_ISOLATE_SLACK) + 1.0} {
+      continue
+    }
+    set driver [sta::sta_to_db_pin $pin]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set net [$driver getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $::isolated [$net getName]]
+        || ![dict exists $::cells_before [$inst getName]] || [[$inst getMaster] isBlock]
+        || ![dict exists $::nets_before [$net getName]] || [state_register $inst]} {
+      continue
+    }
+    set before [dict get $::nets_before [$net getName]]
+    set clock 0
+    set new_loads [dict create]
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} {
+      lassign [$inst getLocation] dx dy
+    }
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      if {$iterm eq $driver} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact $before $name] >= 0} {
+        continue
+      }
+      dict set new_loads $name 1
+      lassign [$iterm getAvgXY] found lx ly
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] lx ly
+      }
+      if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
+        set far 1
+      }
+    }
+    if {$clock || !$far || ![dict size $new_loads]} {
+      continue
+    }
+    if {$slack >= $::env(ECO_ISOLATE_SLACK)} {
+      puts "New loads on start net [$net getName] left on its driver: [dict size $new_loads] of\
+        [llength [$net getITerms]] pins, driver [get_full_name $pin] ([[$inst getMaster] getName]), slack $slack ns"
+      continue
+    }
+    set load_pins {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set iterm [sta::sta_to_db_pin $load]
+      if {$iterm ne "NULL" && $iterm ne ""
+          && [dict exists $new_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+        lappend load_pins $load
+      }
+    }
+    if {[llength $load_pins] != [dict size $new_loads]} {
+      utl::error FLW 953 "New loads of [$net getName]: [dict size $new_loads] in the database,\
+        [llength $load_pins] found in timing"
+    }
+    set count [dict size $::isolated]
+    puts "New loads on start net [$net getName] behind a buffer: [llength $load_pins] of\
+      [llength [$net getITerms]] pins, driver [get_full_name $pin] ([[$inst getMaster] getName]), slack $slack ns"
+    dict set ::isolated [$net getName] 1
+    insert_buffer -buffer_cell $::env(ECO_ISOLATE_BUFFER) -load_pins $load_pins \
+      -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+      -buffer_name $::env(ECO_PREFIX)_isolate_buffer_$count -net_name $::env(ECO_PREFIX)_isolate_net_$count
+  }
+  return [expr {[dict size $::isolated] - $before_count}]
+}
+
 if {$::env(ECO_REPAIR) && [info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_ISOLATE_SLACK) ne ""} {
   timed "new loads on start nets" {
-    read_timing
-    set dbu [$::block getDbUnitsPerMicron]
-    set reach [expr {$::env(ECO_ISOLATE_MIN_UM) * $dbu}]
-    set isolated [dict create]
-    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
-      set slack [get_property $pin slack_max]
-      # Start nets with new far loads and up to 1 ns over the threshold are logged and left as they are.
-      if {$slack eq "" || $slack eq "INF" || $slack >= $::env(ECO_ISOLATE_SLACK) + 1.0} {
-        continue
-      }
-      set driver [sta::sta_to_db_pin $pin]
-      if {$driver eq "NULL" || $driver eq ""} {
-        continue
-      }
-      set inst [$driver getInst]
-      set net [$driver getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $isolated [$net getName]]
-          || ![dict exists $::cells_before [$inst getName]] || [[$inst getMaster] isBlock]
-          || ![dict exists $::nets_before [$net getName]] || [state_register $inst]} {
-        continue
-      }
-      set before [dict get $::nets_before [$net getName]]
-      set clock 0
-      set new_loads [dict create]
-      lassign [$driver getAvgXY] found dx dy
-      if {!$found} {
-        lassign [$inst getLocation] dx dy
-      }
-      set far 0
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-          set clock 1
-        }
-        if {$iterm eq $driver} {
-          continue
-        }
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {[lsearch -exact $before $name] >= 0} {
-          continue
-        }
-        dict set new_loads $name 1
-        lassign [$iterm getAvgXY] found lx ly
-        if {!$found} {
-          lassign [[$iterm getInst] getLocation] lx ly
-        }
-        if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
-          set far 1
-        }
-      }
-      if {$clock || !$far || ![dict size $new_loads]} {
-        continue
-      }
-      if {$slack >= $::env(ECO_ISOLATE_SLACK)} {
-        puts "New loads on start net [$net getName] left on its driver: [dict size $new_loads] of\
-          [llength [$net getITerms]] pins, driver [get_full_name $pin] ([[$inst getMaster] getName]), slack $slack ns"
-        continue
-      }
-      set load_pins {}
-      foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
-        set iterm [sta::sta_to_db_pin $load]
-        if {$iterm ne "NULL" && $iterm ne ""
-            && [dict exists $new_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
-          lappend load_pins $load
-        }
-      }
-      if {[llength $load_pins] != [dict size $new_loads]} {
-        utl::error FLW 953 "New loads of [$net getName]: [dict size $new_loads] in the database,\
-          [llength $load_pins] found in timing"
-      }
-      set count [dict size $isolated]
-      puts "New loads on start net [$net getName] behind a buffer: [llength $load_pins] of\
-        [llength [$net getITerms]] pins, driver [get_full_name $pin] ([[$inst getMaster] getName]), slack $slack ns"
-      dict set isolated [$net getName] 1
-      insert_buffer -buffer_cell $::env(ECO_ISOLATE_BUFFER) -load_pins $load_pins \
-        -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
-        -buffer_name $::env(ECO_PREFIX)_isolate_buffer_$count -net_name $::env(ECO_PREFIX)_isolate_net_$count
-    }
-    puts "Start nets whose new loads went behind a buffer: [dict size $isolated]"
+    isolate_new_loads
+    puts "Start nets whose new loads went behind a buffer: [dict size $::isolated]"
   }
 }
 
@@ -553,6 +561,35 @@ if {$::env(ECO_REPAIR) && [info exists ::env(ECO_REPAIR_AFTER_PLACE)] && $::env(
       $inst setPlacementStatus PLACED
     }
     check_placement
+  }
+}
+
+# NEW LOADS ON START NETS, ON LEGAL PLACES
+# With ECO_ISOLATE_LEGAL set, the new-load step runs once more on the legal places, and its new buffers are legalized
+# with every other cell locked. The first call judges distance where the new cells were first put: on the twelfth
+# pass's ECO 1, eco_1_cell_19 stood 29 um from the base nand2_2 u_mask_align/_15519_ then (the estimate read -0.066 ns
+# there), legalization put it 65 um away, and routed, its net went from 0.066 to 0.126 pF and the path through it
+# read -0.279 ns at sign-off (runs/eco_revision_twelfth.rst).
+if {$::env(ECO_REPAIR) && [info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_ISOLATE_SLACK) ne ""
+    && [info exists ::env(ECO_ISOLATE_LEGAL)] && $::env(ECO_ISOLATE_LEGAL) ne ""} {
+  timed "new loads on start nets, legal" {
+    set more [isolate_new_loads]
+    puts "Start nets whose new loads went behind a buffer on the legal places: $more"
+    if {$more > 0} {
+      set held {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"
+            && ![string match "$::env(ECO_PREFIX)_isolate_buffer_*" [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+        }
+      }
+      detailed_placement
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement
+    }
   }
 }
 
