@@ -191,3 +191,17 @@ scaled slow extraction)::
 registers over the capacitance limit only ``desc_icv_rx[32]`` can be swapped, the others having a cell beside them or
 their Q via outside the new shapes. The estimate keeps the old extraction and has not been through a route, DRC or
 LVS. It would leave the ``copy_wr_ready`` path as the worst, so it is not made a step.
+
+New loads judged again on legal places, a trial
+-----------------------------------------------
+
+``make eco-placed ECO=1`` (6 threads, 49a1a70, a probe added by hand for this run only) showed why the new-load step
+left ``u_mask_align/_10705_`` alone: at that step the estimate read -0.066 ns of slack at ``_15519_/Y``, well under
+``ECO_ISOLATE_SLACK``, but ``eco_1_cell_19`` stood 29 um from the driver, inside ``ECO_ISOLATE_MIN_UM`` (50 um);
+legalization later put it 65 um away. ``flow/scripts/eco_apply.tcl`` now has the step as a procedure that runs once
+more on the legal places with ``ECO_ISOLATE_LEGAL`` set (off by default). With it, ``make eco-placed ECO=1``
+(92943d8) put 6 more start nets' new loads behind a buffer (``_10704_``, ``_10705_``, ``ip_last_bytes[1..3]``,
+``mask_final``), and setup on the placement estimate read -0.235 ns as before with TNS -0.539 ns against -0.787 ns.
+A routed trial of it (``ECO_ISOLATE_LEGAL=1 make eco-layout ECO=1``, 6 threads, its own build folder) added 391 cells
+for ECO 1 and was stopped in its detailed route (44 violations left at the tenth iteration) so that CI could run at
+the session's end; it gives no routed figure.

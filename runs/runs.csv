@@ -103,3 +103,5 @@ eco_both_port_hold_fixed_twelfth,ce2d322,eco_both_port_hold_fixed (as above with
 eco_both_twelfth,b49a809,eco_both (ECO 2 routed again without buffers on recoded state registers then the port hold step),-0.312,-7.695,+0.021,,0,,183 cells then 33 delay cells; detailed route 1801 s and 550 s; make eco-report; runs/eco_revision_twelfth.rst
 signoff_eco_twelfth,f670709,sign-off of eco_both_twelfth,-0.312,-3.626,pass,,pass,,SIGNOFF OPEN: 28 passed; open slack and electrical (27 slew 18+2 capacitance 1 fanout); rtl passes; runs/eco_revision_twelfth.rst
 eco_both_redo_twelfth,b49a809,eco_both_redo (58 nets laid longer by ECO 1 routed again; a trial),-0.320,-9.108,+0.019,,0,,detailed route 3897 s; capacitances barely moved; 46 of 58 nets still over; left out of the stage; runs/eco_revision_twelfth.rst
+signoff_clean_thirteenth_eco1,9130d44,eco_1 (clean-checkout make signoff; ECO 1 from empty),-0.245,-6.436,+0.021,,0,,385 cells; detailed route 8188 s; 10 diodes; make eco-report; revision part unfinished; runs/signoff_clean_thirteenth.rst
+eco1_placed_legal_thirteenth,92943d8,eco_1 placed (new-load step again on legal places; a trial),-0.235,-0.539,,,,,6 more start nets isolated (_10705_ among them); placement estimate; routed trial stopped unfinished; runs/eco_revision_twelfth.rst

@@ -31,7 +31,9 @@ the release's own build folder) passed the same checks. The revision part of `ma
 not run from a clean checkout. **The revision with both ECOs is not signed off**: its last sign-off run
 (signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst`) passed every check but two: setup (-0.312 ns at slow,
 42 endpoints in the aligner) and electrical (27 slew, 18 capacitance and 1 fanout pins over). Its `rtl` check and hold
-at every corner now pass. Release 1.0 has not been made. Figures
+at every corner now pass. Release 1.0 has not been made: `make signoff` on a clean clone of 9130d44 passed its base
+part again (SIGNOFF PASS, 30 checks, own checks and views) and made ECO 1 from empty (385 cells, -0.245 ns at slow on
+the flow's reading), and had not finished its revision part (`runs/signoff_clean_thirteenth.rst`). Figures
 below are from the runs named, at the commit given.
 
 ## RTL freeze and outline
@@ -108,9 +110,15 @@ Open, each with its figure in `signoff/pending`:
   with the untouched nets' wires fixed left 35 violations, and routing again the 58 nets that ECO 1 laid longer read
   -0.320 ns and left 46 of them over; none is part of the stage. The revision's views
   are written and checked; release 1.0 is not made (`runs/eco_revision_twelfth.rst`).
-- `make signoff` from a clean checkout: its base part passed (SIGNOFF PASS, own checks, views; see the top of this
-  file) with the layout's stages kept from an earlier clean-checkout run of the same stage key; its revision part
-  (`make signoff-eco`) has not run from a clean checkout.
+- `make signoff` from a clean checkout: its base part passed twice (9f01004 and 9130d44: SIGNOFF PASS, own checks,
+  views) with the layout's stages kept from an earlier clean-checkout run of the same stage key; its revision part
+  (`make signoff-eco`) has not ended from a clean checkout: the run of 9130d44 made ECO 1 in 3 hours 44 minutes
+  (`runs/signoff_clean_thirteenth.rst`).
+- The revision's two worst paths are understood but not mended: ECO 1 left two new loads on the base nand2_2
+  `u_mask_align/_15519_` (its net from 0.066 to 0.126 pF), because the new-load step judged their distance before
+  legalization moved one of them; a second pass on legal places (`ECO_ISOLATE_LEGAL`, off by default) catches it at
+  placement but has not been routed; and `ended_q`'s register could take the next size with no wire changed, which
+  alone would lift setup only to -0.279 ns (`runs/eco_revision_twelfth.rst`).
 
 ## Design review findings
 
