@@ -105,3 +105,6 @@ signoff_eco_twelfth,f670709,sign-off of eco_both_twelfth,-0.312,-3.626,pass,,pas
 eco_both_redo_twelfth,b49a809,eco_both_redo (58 nets laid longer by ECO 1 routed again; a trial),-0.320,-9.108,+0.019,,0,,detailed route 3897 s; capacitances barely moved; 46 of 58 nets still over; left out of the stage; runs/eco_revision_twelfth.rst
 signoff_clean_thirteenth_eco1,9130d44,eco_1 (clean-checkout make signoff; ECO 1 from empty),-0.245,-6.436,+0.021,,0,,385 cells; detailed route 8188 s; 10 diodes; make eco-report; revision part unfinished; runs/signoff_clean_thirteenth.rst
 eco1_placed_legal_thirteenth,92943d8,eco_1 placed (new-load step again on legal places; a trial),-0.235,-0.539,,,,,6 more start nets isolated (_10705_ among them); placement estimate; routed trial stopped unfinished; runs/eco_revision_twelfth.rst
+release_1_0_base,9130d44,sign-off of eco_cap (clean-checkout make signoff; every layout stage kept),+0.0097,0,+0.090,,pass,,SIGNOFF PASS 30 checks; own checks and views pass; runs/release_1_0.rst
+release_1_0_eco_both,9130d44,eco_both (clean-checkout make signoff; eco_1 kept; ECO 2 made),-0.294,-7.730,+0.021,,0,,183 cells then 33 delay cells; 4 diodes; 1 antenna net left; make eco-report; runs/release_1_0.rst
+release_1_0_eco,9130d44,sign-off of eco_both (clean-checkout make signoff),-0.294,-3.602,pass,,pass,,SIGNOFF FAIL: 27 passed; failed antenna (1 net 206.8 against 200) and record (601 against 569); open slack and electrical (29 slew 17 capacitance 1 fanout); counts 385 and 216; views pass; runs/release_1_0.rst

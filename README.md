@@ -19,22 +19,14 @@ east), the splice red, the register port and crossing orange, and other logic li
 `runs/congestion_5_1_grt_fourth.png` is the congestion map of the fourth pass's global route (`make check-density`):
 no GCell over capacity.
 
-**The base block is signed off: SIGNOFF PASS, from a clean checkout.** The base part of `make signoff` ran on a clean
-clone of 9f01004 (`runs/signoff_clean_eleventh.rst`): every stage of `make layout` was kept from the build folder that
-`make signoff` on a clean clone of 71807a6 had made from empty (same stage key: `Makefile`, `flow/` and `rtl/` are the
-same at both commits), then `signoff run -D layout=eco_cap` gave SIGNOFF PASS with all 30 checks that apply passed,
-in both modes at every corner (setup +0.010 ns at slow, hold +0.090 ns at fast the least, every slew and capacitance
-limit, antennas, clock slew, port skew, LVS, DRC, routing and IR drop), `make own-checks` passed, and `make views
-check-views` wrote and checked the hand-off views. That layout is not byte for byte the release's (`eco_sized` onward
-differ, made by newer scripts), and reads within 1 ps of it. The release's recorded run (signoff_ninth, e047f7c, on
-the release's own build folder) passed the same checks. The revision part of `make signoff` (`make signoff-eco`) has
-not run from a clean checkout. **The revision with both ECOs is not signed off**: its last sign-off run
-(signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst`) passed every check but two: setup (-0.312 ns at slow,
-42 endpoints in the aligner) and electrical (27 slew, 18 capacitance and 1 fanout pins over). Its `rtl` check and hold
-at every corner now pass. Release 1.0 has not been made: `make signoff` on a clean clone of 9130d44 passed its base
-part again (SIGNOFF PASS, 30 checks, own checks and views) and made ECO 1 from empty (385 cells, -0.245 ns at slow on
-the flow's reading), and had not finished its revision part (`runs/signoff_clean_thirteenth.rst`). Figures
-below are from the runs named, at the commit given.
+**Release 1.0 is not signed off.** `make signoff` on a clean clone of 9130d44 (run release_1_0,
+`runs/release_1_0.rst`) exited with an error. The base block passed: SIGNOFF PASS with all 30 checks that apply
+(setup +0.0097 ns at slow, hold +0.090 ns at fast), `make own-checks` and the views check. The revision with both
+ECOs failed: SIGNOFF FAIL, 27 checks passed, with setup (-0.294 ns at slow, 49 endpoints) and electrical (29 slew,
+17 capacitance, 1 fanout pins over) open and antenna (one net at a ratio of 206.8 against 200) and record (the ECO
+cell figure 601 against the 569 that the command recorded before) failed. Each ECO is within its 400 cells (385 and
+216 added, none moved) and the revision's views pass their check. Figures below are from the runs named, at the
+commit given; the release's own come from release_1_0 at 9130d44.
 
 ## RTL freeze and outline
 
@@ -54,28 +46,35 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 ## Targets and results
 
-| Target (specification) | Measured | Run, commit |
+Each cell gives the figure, then the run and the commit that made it. release_1_0 is `make signoff` on a clean clone
+of 9130d44 (`runs/release_1_0.rst`); the base column is the released layout `eco_cap`, the revision column is
+`eco_both` (ECO 1 on `eco_cap`, ECO 2 on ECO 1).
+
+| Target (specification) | Base (`eco_cap`) | Base plus both ECOs (`eco_both`) |
 | --- | --- | --- |
-| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | +0.009 ns worst setup slack on the released layout (engine 1, `state_q[89]` to `state_q[64]`), +1.39 ns at typical, +2.14 ns at fast; -0.147 ns on the seventh pass's release, -0.758 ns before its last repairs | `signoff run` (signoff_ninth), e047f7c, `runs/route_ninth.rst` |
-| hold at every corner, 50 ps uncertainty | +0.106 ns at slow, +0.114 ns at typical, +0.090 ns at fast | `signoff run` (signoff_ninth), e047f7c |
-| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes (`core_clk` 0.219 ns, `ctrl_clk` 0.155 ns at slow) | `signoff run` (signoff_ninth), e047f7c |
-| clock budgets of the plan | `core_clk` spread 0.678 ns at slow and 0.267 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.381 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.174 ns at slow (0.20) and 0.065 ns at fast (0.12); mean insertion 2.632 ns (3.5); read at sign-off's capacitance scale | `make check-clocks` in `make own-checks` on `eco_cap`, 8e6f319 |
-| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.892 ns on the released layout (0.444 ns at fast) | `make check-clocks` in `make own-checks` on `eco_cap`, 8e6f319 |
-| clock pins at most 150 ps of slew at typical | 86.9 ps at the worst of 10,216 register clock pins | `signoff run` (signoff_ninth), e047f7c |
-| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231 | bench run `workload` in `signoff run` (signoff_ninth), e047f7c |
-| 1,500-byte packet followed by twenty 64-byte packets | 4,380 (3,938 before the packet buffer's new split) | bench run `long_short`, `runs/long_short_trace.rst`, e5f6f9b; `signoff run` (signoff_ninth), e047f7c |
-| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766 | bench run `short` in `signoff run` (signoff_ninth), e047f7c |
-| about 33,000 cells, 3 to 4 engines | 3 engines; 57,878 logic cells besides buffers and ties, 64,247 synthesized (51,770 logic cells at the first synthesis, 59,708 with 4 engines); 88,757 instances on the released layout (`eco_cap` resized five registers of `eco_skew` and added none); the planned size in `doc/plan.rst` | final report of `eco_skew`, 4e271e7; `runs/synth_engine_count.rst`, 3a6430f |
-| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2), set by the floorplan script and held by the floorplan check | `signoff run` goals (signoff_ninth), e047f7c; CI |
-| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan (the netlist inside the frozen core), 57.10% on the released layout; core 2,713.44 x 1,810.62 um | `make check-utilization` in `make own-checks` on `eco_cap`, 8e6f319 |
-| pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check | CI |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | no shape on TopMetal2 in the database or the GDS, no signal wire above Metal5 | `make check-topmetal2` in `make own-checks` on `eco_cap`, 8e6f319; `signoff run` (signoff_ninth), e047f7c |
-| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run | bench in `signoff run` (signoff_ninth), e047f7c |
-| static IR drop 3% per rail | 0.139% (1.67 mV) at 135.2 mW on the workload, fed at the block's TopMetal1 pins | `signoff run` (signoff_ninth), e047f7c |
-| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains of 488 to 1,390 flops (10,216) shift through on the released netlist; shift-mode setup +27.24 ns | `make check-scan` in `make own-checks` on `eco_cap` (8e6f319), `signoff run` (signoff_ninth), e047f7c |
-| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.83%; mutants 90% | `signoff run` (signoff_ninth), e047f7c |
-| ECOs at most 400 cells added or moved each | ECO 1 385 added and 0 moved (351 of the patch, 10 buffers for new loads on start nets, 24 for slow new drivers; 10 antenna diodes besides), ECO 2 on it 216 added and 0 moved (157 of the patch, 16 buffers for new loads, 10 for slow new drivers, 33 delay cells after input ports), by `make check-eco-counts` from sign-off's frozen figures | `make check-eco-counts` after signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst` |
-| base and base plus both ECOs signed off | the base: SIGNOFF PASS, 30 checks, from a clean checkout (29 on the release's own build folder). The revision with both ECOs: SIGNOFF OPEN, 28 checks passed; setup -0.312 ns at slow (42 endpoints, TNS -3.626 ns; -0.293 ns on the eleventh pass's revision), 27 slew, 18 capacitance and 1 fanout pins over; hold at every corner, `rtl`, equivalence, routing, LVS, antennas, DRC, IR drop, bench (7:4:1 workload 4,396) and gate-level runs pass; its views pass the views check | `runs/signoff_clean_eleventh.rst`, 9f01004; signoff_ninth, e047f7c; signoff_eco_twelfth, f670709, `runs/eco_revision_twelfth.rst` |
+| core clock 7.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | met: +0.0097 ns at slow, +1.389 at typical, +2.143 at fast; release_1_0, 9130d44 | **missed**: -0.294 ns at slow (`u_copy_buffer.copy_wr_ready` to `u_mask_align/drain_last_q`, 49 endpoints, TNS -3.602 ns), +1.387 at typical, +2.142 at fast; release_1_0, 9130d44 |
+| hold at every corner, 50 ps uncertainty | met: +0.106, +0.114, +0.090 ns at slow, typical, fast; release_1_0, 9130d44 | met: +0.108, +0.115, +0.062 ns; release_1_0, 9130d44 |
+| slew, capacitance and fanout limits | met; release_1_0, 9130d44 | **missed**: 29 slew, 17 capacitance and 1 fanout (9 against 8) pins over; release_1_0, 9130d44 |
+| antenna rule | met; release_1_0, 9130d44 | **missed**: net17759, ratio 206.8 against 200; release_1_0, 9130d44 |
+| port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes; release_1_0, 9130d44 | met; release_1_0, 9130d44 |
+| clock budgets of the plan | `core_clk` spread 0.677 ns at slow and 0.267 ns at fast (budgets 0.71 and 0.40), `ctrl_clk` 0.381 and 0.149 ns (0.50 and 0.30), SRAM clocks 0.174 ns (0.20), mean insertion 2.632 ns (3.5); `make check-clocks` in release_1_0, 9130d44 | not run on the revision (no new clock tree; new flops join existing leaves) |
+| SRAM clocks 0.8 to 1.0 ns ahead of the flops at slow | 0.892 ns (0.444 ns at fast); `make check-clocks` in release_1_0, 9130d44 | not run on the revision |
+| clock pins at most 150 ps of slew at typical | met; release_1_0, 9130d44 | met; release_1_0, 9130d44 |
+| 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231; release_1_0, 9130d44 | 4,396; release_1_0, 9130d44 |
+| 1,500-byte packet followed by twenty 64-byte packets | 4,380; release_1_0, 9130d44 (3,938 before the packet buffer's new split, `runs/long_short_trace.rst`, e5f6f9b) | 4,380; release_1_0, 9130d44 |
+| worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766; release_1_0, 9130d44 | 3,797; ESN short 3,282 against 3,237; release_1_0, 9130d44 |
+| about 33,000 cells, 3 to 4 engines | 3 engines; 64,247 synthesized cells, 57,878 logic cells besides buffers and ties (`runs/synth_engine_count.rst`, 3a6430f); release_1_0, 9130d44 | 65,011 synthesized cells; release_1_0, 9130d44 |
+| ECOs at most 400 cells added or moved each | not applicable | ECO 1 385 added, 0 moved; ECO 2 216 added, 0 moved (`make check-eco-counts` in release_1_0, 9130d44) |
+| frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2); goals in release_1_0, 9130d44 | the same outline; frozen and goals pass in release_1_0, 9130d44 |
+| 48% starting utilization, 1.5:1, long side east-west | 47.82% at the floorplan, 57.10% final; `make check-utilization` in release_1_0, 9130d44 | not run on the revision |
+| pins: in_ west, out_ east, reg_/scan_/clocks south | held by the floorplan check; CI | unchanged (frozen check, release_1_0, 9130d44) |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | `make check-topmetal2` in release_1_0, 9130d44 | routing check passes; release_1_0, 9130d44 |
+| mask-and-align latency at most 5 cycles | 2 cycles by design; the RTL assertion holds in every bench run of release_1_0, 9130d44 | the same, on the patched bench; release_1_0, 9130d44 |
+| static IR drop 3% per rail | 0.139% at 135.25 mW on the workload; release_1_0, 9130d44 | passes at 135.97 mW; release_1_0, 9130d44 |
+| full scan with clock gating, 8 chains, shift at 25 MHz | 8 chains, 10,216 flops, shift through; `make check-scan` in release_1_0, 9130d44 | not run on the revision |
+| coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 100% and 99.8%; mutants pass; release_1_0, 9130d44 | 100% and 99.8%; mutants pass; release_1_0, 9130d44 |
+| views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, reports | VIEWS CHECK PASS; release_1_0, 9130d44 | VIEWS CHECK PASS; release_1_0, 9130d44 |
+| signed off | **SIGNOFF PASS**, 30 checks; release_1_0, 9130d44 | **SIGNOFF FAIL**, 27 passed; failed antenna, record; open slack, electrical; release_1_0, 9130d44 |
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -99,8 +98,10 @@ Open, each with its figure in `signoff/pending`:
 - SRAM pins: no input is launched from a register beside its pin; `make report-sram` finds every input met (A_REN setup
   +0.065 ns and A_DIN hold +0.106 ns at slow, the smallest, on `eco_cap`).
 - The register port has no placement region: every inclusive region for it made global placement diverge.
-- The ECO revision is not signed off. Sign-off's run on the revision (signoff_eco_twelfth, f670709: ECO 1 of the
-  eleventh pass's stage, ECO 2 and its port hold step of the twelfth's) fails on two checks. Setup misses by 0.312 ns
+- The ECO revision is not signed off. In release_1_0 (9130d44) setup misses by 0.294 ns at slow (49 endpoints) and
+  29 slew, 17 capacitance and one fanout pins are over. Sign-off's run of the twelfth pass (signoff_eco_twelfth,
+  f670709: ECO 1 of the eleventh pass's stage, ECO 2 and its port hold step of the twelfth's) failed on the same two
+  checks. Setup missed there by 0.312 ns
   at slow (42 endpoints) on aligner paths whose nets the ECOs loaded or whose wires their routes laid again: the
   detailed router rips up and routes again every net where new wires break a rule. Electrical finds 27 slew, 18
   capacitance and one fanout pins over, on base drivers of long nets that ECO 1's route laid longer and on base
@@ -110,15 +111,26 @@ Open, each with its figure in `signoff/pending`:
   with the untouched nets' wires fixed left 35 violations, and routing again the 58 nets that ECO 1 laid longer read
   -0.320 ns and left 46 of them over; none is part of the stage. The revision's views
   are written and checked; release 1.0 is not made (`runs/eco_revision_twelfth.rst`).
-- `make signoff` from a clean checkout: its base part passed twice (9f01004 and 9130d44: SIGNOFF PASS, own checks,
-  views) with the layout's stages kept from an earlier clean-checkout run of the same stage key; its revision part
-  (`make signoff-eco`) has not ended from a clean checkout: the run of 9130d44 made ECO 1 in 3 hours 44 minutes
-  (`runs/signoff_clean_thirteenth.rst`).
+- `make signoff` from a clean checkout ran to its end for release 1.0 (release_1_0, 9130d44) and failed on the
+  revision: besides setup and electrical, one net breaks the antenna rule (net17759, ratio 206.8 against 200; the
+  stage's own count after ECO 2 also left one net), and sign-off's record check finds the ECO cell figure at 601
+  against 569 from its previous run in that folder (`runs/release_1_0.rst`). Neither was attempted again here.
 - The revision's two worst paths are understood but not mended: ECO 1 left two new loads on the base nand2_2
   `u_mask_align/_15519_` (its net from 0.066 to 0.126 pF), because the new-load step judged their distance before
   legalization moved one of them; a second pass on legal places (`ECO_ISOLATE_LEGAL`, off by default) catches it at
   placement but has not been routed; and `ended_q`'s register could take the next size with no wire changed, which
   alone would lift setup only to -0.279 ns (`runs/eco_revision_twelfth.rst`).
+
+## Release 1.0
+
+Release 1.0 is `make signoff` on a clean clone of commit **9130d44**, run release_1_0 (09:20 to 13:13 UTC, 8 threads,
+`runs/release_1_0.rst`, rows `release_1_0_*` of `runs/runs.csv`). Every figure in the targets table's two revision
+columns comes from that run unless the cell names another. The layout stages and ECO 1 were kept from earlier runs of
+the same stage keys in the same build folder (a44b5497005914cd and 5ceadd6cdfdf4baf), and ECO 2, both sign-off runs,
+the own checks, the counts and both revisions' views ran in it. **The release is not signed off**: the base passes,
+and the revision fails four of sign-off's checks (slack, electrical, antenna, record). Commits after 9130d44 change
+the ECO stage's scripts (the new-load step's log and its optional second pass), so `make signoff` from them makes
+both ECOs again.
 
 ## Design review findings
 
