@@ -45,3 +45,18 @@ What the run did, as its log shows:
   overflow 0.
 
 Not done in this run: an antenna repair of net17759 and any new attempt at the revision's setup and electrical misses.
+
+Beside the release: the new-load step on legal places, routed
+-------------------------------------------------------------
+
+A trial at 92943d8 (worktree of that commit, 6 threads, ``ECO_ISOLATE_LEGAL=1``, ``make eco-layout ECO=1`` then
+``ECO=both`` on the same ``eco_cap``), 09:20 to 14:22 UTC beside the release run. ``make eco-report`` (the flow's
+reading, not sign-off's):
+
+* ECO 1: 391 cells added, 0 moved; setup -0.300 ns at slow (TNS -6.291 ns), hold +0.026 / +0.021 ns; no antenna net
+  left. The release's ECO 1 read -0.245 ns.
+* Both ECOs: 185 cells added for ECO 2, 0 moved; setup -0.275 ns at slow (TNS -7.466 ns, 96 endpoints over both
+  corners), hold +0.026 / +0.021 ns; the stage's own count left 2 antenna nets. The release's read -0.294 ns.
+
+The second pass does not close setup, and the difference from the release is within what the detailed route varies
+run to run (ECO 1 of the same commit read -0.387 and -0.245 ns in two runs). Sign-off was not run on the trial.

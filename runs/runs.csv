@@ -108,3 +108,5 @@ eco1_placed_legal_thirteenth,92943d8,eco_1 placed (new-load step again on legal 
 release_1_0_base,9130d44,sign-off of eco_cap (clean-checkout make signoff; every layout stage kept),+0.0097,0,+0.090,,pass,,SIGNOFF PASS 30 checks; own checks and views pass; runs/release_1_0.rst
 release_1_0_eco_both,9130d44,eco_both (clean-checkout make signoff; eco_1 kept; ECO 2 made),-0.294,-7.730,+0.021,,0,,183 cells then 33 delay cells; 4 diodes; 1 antenna net left; make eco-report; runs/release_1_0.rst
 release_1_0_eco,9130d44,sign-off of eco_both (clean-checkout make signoff),-0.294,-3.602,pass,,pass,,SIGNOFF FAIL: 27 passed; failed antenna (1 net 206.8 against 200) and record (601 against 569); open slack and electrical (29 slew 17 capacitance 1 fanout); counts 385 and 216; views pass; runs/release_1_0.rst
+eco_legal_trial_eco1,92943d8,eco_1 (ECO_ISOLATE_LEGAL=1; a trial),-0.300,-6.291,+0.021,,0,,391 cells; make eco-report; runs/release_1_0.rst
+eco_legal_trial_both,92943d8,eco_both on the trial's eco_1 (ECO_ISOLATE_LEGAL=1; a trial),-0.275,-7.466,+0.021,,,,185 cells for ECO 2; 2 antenna nets left by the stage's count; no sign-off run; runs/release_1_0.rst
