@@ -195,13 +195,13 @@ Resets
 ------
 
 * Both resets are active low and asynchronous at the pin. Each is taken into its own domain through a two-flop
-  synchronizer, so it may come from any source, and it acts and ends at an edge of its own clock two cycles after the
-  pin changes.
+  synchronizer, so it may come from any source.
 * The minimum assertion is 4 cycles of the domain's own clock (28.4 ns for ``core_rst_n``, 80 ns for
   ``ctrl_rst_n``).
 * At power-up both resets must be asserted, and ``core_rst_n`` must be held until ``ctrl_rst_n`` has been asserted for
   at least 3 ``ctrl_clk`` cycles (60 ns). Later, either reset may be asserted alone, or both in any order.
-* The interface specification (Clocks and resets) says what each reset clears and what the ports do meanwhile.
+* The interface specification (Clocks and resets) gives the clock edges at which each reset takes effect and ends, what
+  it clears and what the ports do meanwhile.
 
 Test
 ----

@@ -32,19 +32,20 @@ Clocks and resets
      - in
      - Register-port reset, active low, asynchronous at the pin.
 
-Both clocks must run while their reset is asserted. Each reset is taken into its own clock domain through a two-flop
-synchronizer, so it takes effect, and ends, at an edge of that clock two cycles after the pin changes. The minimum
-assertion is 4 cycles of the domain's own clock (28.4 ns for ``core_rst_n``, 80 ns for ``ctrl_rst_n``). Either reset may
-be asserted alone at any time, or both together in any order.
+Both clocks must run while their reset is asserted. ``ctrl_clk`` may stop between register accesses. Packet traffic does
+not need it. Each reset is taken into its own clock domain through a two-flop synchronizer. The minimum assertion is 4
+cycles of the domain's own clock (28.4 ns for ``core_rst_n``, 80 ns for ``ctrl_rst_n``). Either reset may be asserted
+alone at any time, or both together in any order.
 
 At power-up the register-port logic holds an unknown request until ``ctrl_rst_n`` has acted, and the core would
 serve a request that it sees for three cycles. Both resets must therefore be asserted at power-up, and
 ``core_rst_n`` must be held until ``ctrl_rst_n`` has been asserted for at least 3 ``ctrl_clk`` cycles (60 ns). Later
 resets of either domain alone need no such order.
 
-The ports of a domain in reset accept nothing: ``in_ready``, ``out_valid`` and ``reg_ack`` are low from the first
-``core_clk`` or ``ctrl_clk`` edge of the internal reset until two edges after the pin is released, and
-``out_sop``, ``out_eop``, ``out_data``, ``out_last_bytes``, ``out_status`` and ``reg_rdata`` are zero then.
+Each reset takes effect, and ends, at the third edge of its own clock after the pin changes (the fourth where the pin
+changes next to an edge). In the cycles between those two edges ``in_ready``, ``out_valid`` and ``reg_ack`` are low and
+``out_sop``, ``out_eop``, ``out_data``, ``out_last_bytes``, ``out_status`` and ``reg_rdata`` are zero. At the edge at
+which the reset ends, ``in_ready`` rises and ``reg_req`` is first sampled.
 
 .. list-table:: What a reset clears
    :header-rows: 1
@@ -192,14 +193,16 @@ first 128 bytes of the IP packet. A packet gets status 4 when any of the followi
 * the AH header's payload length field is not 4 (an ICV of other than 96 bits);
 * the AH header does not end within the first 128 bytes of the IP packet.
 
-The IPv4 protocol field starts the same chain of next-header values as the IPv6 base header. The routing and fragment
-headers are not read, so reaching one gives status 3 or 4 at once. An IPv4 source route option gives status 3 even when
-its length is wrong. An extension header that does not end within the first 128 bytes gives status 4.
+The IPv4 protocol field starts the same chain of next-header values as the IPv6 base header. Reaching a routing or
+fragment header gives status 3 or 4 at once. An IPv4 source route option gives status 3 even when its length is wrong.
+An extension header that does not end within the first 128 bytes gives status 4.
 
 Status 5 is given when the IP length (IPv4 total length, or 40 plus the IPv6 payload length) is over 1,500, is below the
-end of the AH header (its offset plus 24), or when ``in_eop`` comes before the IP packet ends or before a header that the
-walk reaches. Status 5 takes precedence over 3 and 4 once the length is known. A version other than 4 or 6 gives status 4,
-since the length is then unknown. Status 3 takes precedence over 4 when the source route comes first.
+end of the AH header (its offset plus 24), or when ``in_eop`` comes before the IP packet ends or before a header that
+the walk reads (routing and fragment headers are not read). Status 5 takes precedence over 3 and 4 once the length is
+known. A stream that ends before the IP length field, or holds no byte of the IP packet, gets status 5. A version other
+than 4 or 6 gives status 4, since the length is then unknown. Status 3 takes precedence over 4 when the source route
+comes first.
 
 Authenticated data
 ------------------
@@ -218,8 +221,9 @@ zeroed (RFC 4302, section 3.3.3.1):
    * - IPv4 options
      - the whole option, type and length included, for every option other than end of list (0), no operation (1),
        security (130), extended security (133), commercial security (134), router alert (148) and sender-directed
-       multi-destination delivery (149), which are kept (RFC 4302, Appendix A). Bytes after an end-of-list option are
-       kept. Loose (131) and strict (137) source routes give status 3.
+       multi-destination delivery (149), which are kept (RFC 4302, Appendix A). The walk ends at an end-of-list
+       option, and the bytes after it are kept and not checked. Loose (131) and strict (137) source routes give
+       status 3.
    * - IPv6 base header
      - the low nibble of byte 0 (the first traffic-class bits; the version nibble is kept), bytes 1 to 3 (traffic class
        and flow label), hop limit (byte 7)
@@ -267,9 +271,9 @@ Register port
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until the cycle in
 which ``reg_ack`` is high. The access completes in that cycle. The requester may then drop ``reg_req`` or, from the next
 cycle, present a new access. ``reg_req`` is not sampled in the ``reg_ack`` cycle, so an access takes at least two cycles.
-A register of the port alone answers two cycles after ``reg_req`` is first seen high. An access that needs the core (a key
-commit or a counter read) answers once the core has done it, which takes at least six ``ctrl_clk`` cycles, and waits
-while the core is in reset.
+A register of the port alone raises ``reg_ack`` in the second cycle after the first cycle in which ``reg_req`` is high.
+An access that needs the core (a key commit or a counter read) answers once the core has done it, which takes at least
+six ``ctrl_clk`` cycles, and waits while the core is in reset.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -343,9 +347,10 @@ Throughput
 ----------
 
 Each ICV engine takes 11 core cycles per 16-byte block, and this revision has three engines. For back-to-back AH packets
-of IP length L bytes, the block sustains 3L / (11 ceil(L/16) + 1) bytes per cycle (the extra cycle is the dispatch). The
-target of 4.5 Gb/s at 141 MHz is 3.99 bytes per cycle. It holds for every length from 163 bytes on. Of the lengths from
-44 to 162 bytes, 54 fall short (for example 49, 84 and 147) because their last block is short.
+of IP length L bytes, the block sustains 3L / (11 ceil(L/16) + 1) bytes per cycle (the extra cycle is the dispatch). A
+build with four engines (``NUM_ENGINES`` = 4) is guaranteed the same rate. The target of 4.5 Gb/s at 141 MHz is 3.99
+bytes per cycle. It holds for every length from 163 bytes on. Of the lengths from 44 to 162 bytes, 54 fall short (for
+example 49, 84 and 147) because their last block is short.
 
 .. list-table:: Guaranteed rate by IP packet length (three engines)
    :header-rows: 1
