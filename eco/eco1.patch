@@ -738,7 +738,25 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
    // CAPACITY WITH THE OUTPUT HELD
    localparam int PACKET_LIMIT = 64;
    localparam int BEAT_LIMIT   = 446;
-@@ -2264,6 +2355,7 @@
+@@ -2282,14 +2373,15 @@
+     bench_packet packets[$];
+     load_keys(RATE_SA, random_keys());
+     void'($value$plusargs("esn=%d", esn));
+-    if (esn) fail("bench: the ESN streams need the revision with ECO 1");
++    build.esn_sa[RATE_SA] = esn;
++    if (esn) $display("every packet with in_esn set");
+     gap_percent = 0;
+     ready_percent = 100;
+     $display("%-42s %5s %6s %9s %9s", "layout", "L", "blocks", "measured", "specified");
+ 
+     foreach (lengths[i]) begin
+       packets = {};
+-      blocks = (lengths[i] + 15) / 16;
++      blocks = (lengths[i] + 4 * esn + 15) / 16;
+       for (int n = 0; n < RATE_WARM + RATE_MEASURED + RATE_TAIL; n++) begin
+         packets.push_back(rate_packet(layouts[i], lengths[i], n % 2 == 0));
+         send(packets[n]);
+@@ -2336,6 +2428,7 @@
          "short": test_short();
          "capacity": test_capacity();
          "queue": test_queue();

@@ -120,6 +120,7 @@ module ah_transform_tb;
     int          ip_length;
     int          version_low;  // oldest key version of the SA that the packet may meet
     longint      sop_edge;
+    longint      release_edge;  // core edge at which its out_sop beat was taken
     int          copy_blocks;  // copy blocks that its beats taken so far can fill
     int          mutable_positions[$];
     bit          mutable_nibble;
@@ -763,6 +764,7 @@ module ah_transform_tb;
         return;
       end
       receiving = expected.pop_front();
+      receiving.release_edge = core_edges;
       receive_beat = 0;
       copy_blocks_held -= receiving.copy_blocks;
       build_candidates(receiving);
@@ -2259,6 +2261,77 @@ module ah_transform_tb;
     check_counters();
   endtask
 
+  // BACK-TO-BACK RATE
+  localparam int RATE_SA       = 30;
+  localparam int RATE_WARM     = 30;
+  localparam int RATE_MEASURED = 48;  // whole rounds of three engines, and of four
+  localparam int RATE_TAIL     = 9;
+  localparam string RATE_LAYOUTS[5] = '{"IPv4", "IPv4, router alert and security options", "IPv4, 8 bytes of NOP options",
+                                        "IPv4, 40 bytes of NOP options", "IPv6, hop-by-hop and destination options"};
+
+  // IPv6 options headers of 8 bytes, each with Pad1, PadN and the experimental type 0x1e, which is not changed en route
+  function automatic bench_packet rate_packet(int layout, int length, bit egress);
+    byte_queue_t ip;
+    byte_queue_t options;
+    byte_queue_t first;
+    byte_queue_t second;
+    bench_packet packet;
+    build.clear_marks();
+    case (layout)
+      1: options = {build.ipv4_option(148, 4), build.ipv4_option(130, 4)};
+      2: repeat (8) options.push_back(8'd1);
+      3: repeat (40) options.push_back(8'd1);
+      default: ;
+    endcase
+    if (layout == 4) begin
+      first = {8'd60, 8'd0, 8'd0, 8'd1, 8'd0, 8'h1e, 8'd1, 8'($urandom)};
+      second = {8'd51, 8'd0, 8'h1e, 8'd1, 8'($urandom), 8'd1, 8'd0, 8'd0};
+      ip = build.ipv6_packet(length, 8'($urandom), 20'($urandom), 0, {first, second, build.ah_header(6)});
+    end else begin
+      ip = build.ipv4_packet(length, options, 51, build.ipv4_flags(), build.ah_header(6));
+    end
+    packet = build.wrap_packet(RATE_LAYOUTS[layout], ip, length, RATE_SA, egress, 0, 0);
+    sign_packet(packet, SIGN_GOOD);
+    check_intent(packet, egress ? STATUS_EGRESS : STATUS_MATCH);
+    return packet;
+  endfunction
+
+  // Each stream starts from an empty block, and is measured from the out_sop of packet RATE_WARM over RATE_MEASURED
+  // packets. Three engines must release them within RATE_MEASURED / 3 times 11 cycles a block plus one.
+  task automatic test_rate();
+    int          layouts[15] = '{0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4};
+    int          lengths[15] = '{44, 48, 64, 80, 100, 128, 64, 100, 128, 84, 100, 128, 256, 80, 128};
+    bit          esn = 0;
+    int          blocks;
+    int          misses = 0;
+    longint      cycles;
+    bit          met;
+    bench_packet packets[$];
+    load_keys(RATE_SA, random_keys());
+    void'($value$plusargs("esn=%d", esn));
+    if (esn) fail("bench: the ESN streams need the revision with ECO 1");
+    gap_percent = 0;
+    ready_percent = 100;
+    $display("%-42s %5s %6s %9s %9s", "layout", "L", "blocks", "measured", "specified");
+
+    foreach (lengths[i]) begin
+      packets = {};
+      blocks = (lengths[i] + 15) / 16;
+      for (int n = 0; n < RATE_WARM + RATE_MEASURED + RATE_TAIL; n++) begin
+        packets.push_back(rate_packet(layouts[i], lengths[i], n % 2 == 0));
+        send(packets[n]);
+      end
+      wait_drained();
+      cycles = packets[RATE_WARM + RATE_MEASURED].release_edge - packets[RATE_WARM].release_edge;
+      met = (3 * cycles <= RATE_MEASURED * (11 * blocks + 1));
+      $display("%-42s %5d %6d %9.3f %9.3f %s", RATE_LAYOUTS[layouts[i]], lengths[i], blocks,
+               1.0 * RATE_MEASURED * lengths[i] / cycles, 3.0 * lengths[i] / (11 * blocks + 1), met ? "pass" : "MISS");
+      if (!met) misses++;
+    end
+    check_counters();
+    if (misses > 0) fail($sformatf("%0d of %0d back-to-back streams under the specified rate", misses, $size(lengths)));
+  endtask
+
   // MAIN
   initial begin
     real limit_us = 3000.0;
@@ -2286,6 +2359,7 @@ module ah_transform_tb;
         "reset_both": test_reset_both();
         "workload": test_workload();
         "long_short": test_long_short();
+        "rate": test_rate();
         "short": test_short();
         "capacity": test_capacity();
         "queue": test_queue();
