@@ -110,3 +110,4 @@ release_1_0_eco_both,9130d44,eco_both (clean-checkout make signoff; eco_1 kept; 
 release_1_0_eco,9130d44,sign-off of eco_both (clean-checkout make signoff),-0.294,-3.602,pass,,pass,,SIGNOFF FAIL: 27 passed; failed antenna (1 net 206.8 against 200) and record (601 against 569); open slack and electrical (29 slew 17 capacitance 1 fanout); counts 385 and 216; views pass; runs/release_1_0.rst
 eco_legal_trial_eco1,92943d8,eco_1 (ECO_ISOLATE_LEGAL=1; a trial),-0.300,-6.291,+0.021,,0,,391 cells; make eco-report; runs/release_1_0.rst
 eco_legal_trial_both,92943d8,eco_both on the trial's eco_1 (ECO_ISOLATE_LEGAL=1; a trial),-0.275,-7.466,+0.021,,,,185 cells for ECO 2; 2 antenna nets left by the stage's count; no sign-off run; runs/release_1_0.rst
+rate_first,607bfc4,bench run rate (RTL and both ECOs; Verilator),,,,,,,12 of 15 streams under the specified rate on the RTL; 10 of 15 with ESN on both ECOs; worst 40 bytes of NOP options at 84 bytes 0.875 against 3.761 bytes per cycle; runs/rate_first.rst

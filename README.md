@@ -25,7 +25,9 @@ no GCell over capacity.
 ECOs failed: SIGNOFF FAIL, 27 checks passed, with setup (-0.294 ns at slow, 49 endpoints) and electrical (29 slew,
 17 capacitance, 1 fanout pins over) open and antenna (one net at a ratio of 206.8 against 200) and record (the ECO
 cell figure 601 against the 569 that the command recorded before) failed. Each ECO is within its 400 cells (385 and
-216 added, none moved) and the revision's views pass their check. Figures below are from the runs named, at the
+216 added, none moved) and the revision's views pass their check. Both revisions also miss the specified rate for
+back-to-back short packets and for packets with options ahead of AH (the bench run `rate`, `runs/rate_first.rst`),
+which sign-off's bench runs do not measure. Figures below are from the runs named, at the
 commit given; the release's own come from release_1_0 at 9130d44.
 
 ## RTL freeze and outline
@@ -63,6 +65,7 @@ of 9130d44 (`runs/release_1_0.rst`); the base column is the released layout `eco
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231; release_1_0, 9130d44 | 4,396; release_1_0, 9130d44 |
 | 1,500-byte packet followed by twenty 64-byte packets | 4,380; release_1_0, 9130d44 (3,938 before the packet buffer's new split, `runs/long_short_trace.rst`, e5f6f9b) | 4,380; release_1_0, 9130d44 |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766; release_1_0, 9130d44 | 3,797; ESN short 3,282 against 3,237; release_1_0, 9130d44 |
+| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed**: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4 (RTL, `runs/rate_first.rst`) | **missed**: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4 (both ECOs' copy) |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 64,247 synthesized cells, 57,878 logic cells besides buffers and ties (`runs/synth_engine_count.rst`, 3a6430f); release_1_0, 9130d44 | 65,011 synthesized cells; release_1_0, 9130d44 |
 | ECOs at most 400 cells added or moved each | not applicable | ECO 1 385 added, 0 moved; ECO 2 216 added, 0 moved (`make check-eco-counts` in release_1_0, 9130d44) |
 | frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2); goals in release_1_0, 9130d44 | the same outline; frozen and goals pass in release_1_0, 9130d44 |
@@ -81,7 +84,7 @@ Flat timing across a hierarchy does not apply: the block is a single flat level.
 ## What is closed and what is open
 
 Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the whole RTL at full size with
-`NUM_ENGINES` = 3, the reference model and the top-level bench (all runs pass on the RTL, the synthesized and the
+`NUM_ENGINES` = 3, the reference model and the top-level bench (all of sign-off's runs pass on the RTL, the synthesized and the
 routed netlist), coverage and mutants above their bars, equivalence, the `rtl` pairing of every register, crossings,
 IR drop and power, the scan chains with a buffer on every scan port, the constraints for the functional and shift
 modes, the frozen outline, global routing without overflow, detailed routing without violations, sign-off's routing,
@@ -92,6 +95,13 @@ views of the released layout (`make views`, `runs/views_ninth.rst`). CI holds th
 landing.
 
 Open, each with its figure in `signoff/pending`:
+
+- Back-to-back rate: the interface specification's rate holds for no header layout in general. The `rate` run misses
+  12 of its 15 streams on the RTL and 10 of 15 with ESN on both ECOs, among them 44 and 48-byte IPv4 packets with no
+  options, 8 and 40 bytes of NOP options and IPv6 options headers (`runs/rate_first.rst`). Mask and align takes one
+  packet at a time and the parser spends two cycles on every header and option. The mend is an RTL change to both
+  and to the ECO 1 patch, followed by a new layout, both ECOs made again and sign-off of both revisions. None of it is
+  done, so release 1.0 carries the miss, and `rate` is not among sign-off's bench runs.
 
 - Density: the regions stand at 67.4 to 75.6% on the released layout against their 55 to 60% targets, with no GCell
   over capacity at global route (`make check-density`).
@@ -136,7 +146,7 @@ both ECOs again.
 
 | Finding (`doc/design_review.rst`) | Where it stands |
 | --- | --- |
-| R1 short packets | covered: workload 4,231 against 3,990, short lengths 3,803 against the stated 3,766 |
+| R1 short packets | the workload reaches 4,231 against 3,990 and the short lengths 3,803 against the stated 3,766, but back-to-back short packets and packets with options miss the specified rate (`runs/rate_first.rst`) |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
 | R4 engine loop | setup is met at slow by 0.009 ns on the released layout; the worst path is engine 1's round (`state_q[89]` to `state_q[64]`), whose capture flops the useful-skew step clocks about 0.09 ns later (`runs/route_eighth.rst`) |
@@ -188,6 +198,9 @@ stage stamps (`make test-stages`); it also applies both ECO patches to the prese
 | `make picture` | the layout picture in `runs/` |
 | `make views`, `make check-views`, `make test-views-check` | the hand-off views of one routed revision (`VIEWS_VARIANT`, base by default) in `VIEWS_OUT`: GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF and SDC per corner, timing, IR-drop and congestion reports, then the views check; its failing cases (17.7 minutes on one thread for the base, `runs/views_base.rst`) |
 | `make check-floorplan`, `make test-floorplan-check` | the floorplan check and its failing cases |
+
+The back-to-back rate run, which misses and is not among sign-off's runs: `make eco-bench ECO=base ECO_RUNS='+test=rate
++seed=24'`, and on both ECOs `make eco-bench ECO=both ECO_RUNS='+test=rate +seed=25 +esn=1'`.
 
 Unit benches: `tests/engine/run.sh`, `make -C tests/front sim`, `make -C tests/back all`, `make -C tests/reg sim`.
 
