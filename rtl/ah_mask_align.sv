@@ -39,8 +39,13 @@ module ah_mask_align (
     return block[127 - 8*lane -: 8];
   endfunction
 
-  logic release_packet;                  // the descriptor is taken in this cycle
-  logic clear_q;                         // the packet's state clears in this cycle
+  localparam logic [3:0] STATUS_MAC    = 4'd0;
+  localparam logic [3:0] STATUS_LENGTH = 4'd5;
+
+  logic       handoff;                   // the walked packet moves to the back context
+  logic       handoff_mac;               // and it writes a copy
+  logic       release_packet;            // the descriptor is taken in this cycle
+  logic [7:0] write_slot_q;              // one-hot window slot of the next block
 
   // INPUT SKID
   // beat_ready comes from a flop. A beat that arrives while the unit cannot
@@ -130,73 +135,48 @@ module ah_mask_align (
 
   assign beat_ready = ready_q;
 
-  // PACKET CONTEXT
-  logic        packet_active_q;
-  logic [6:0]  tag_q;
-  logic [7:0]  sa_index_q;
-  logic        egress_q;
-  logic [5:0]  l3_offset_q;
-  logic [15:1] carry_lanes_q;            // lanes of a block taken from the previous beat
-  logic        packet_start;
-  logic        beat_kept;
-
-  assign packet_start = head_take & head.sop & ~packet_active_q;
-  assign beat_kept    = head_take & (packet_active_q | head.sop);
-
-  always_ff @(posedge clk) begin
-    if (clear_q) begin
-      packet_active_q <= 1'b0;
-    end else if (packet_start) begin
-      packet_active_q <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (packet_start) begin
-      tag_q       <= head.tag;
-      sa_index_q  <= head.sa_index;
-      egress_q    <= head.egress;
-      l3_offset_q <= head.l3_offset;
-      for (int lane = 1; lane < 16; lane++) begin
-        carry_lanes_q[lane] <= (5'(lane) + {1'b0, head.l3_offset[3:0]}) < 5'd16;
-      end
-    end
-  end
-
   // BEAT INTAKE
+  // The stream always belongs to the newest packet. That is the walked packet
+  // while there is one, and otherwise the back context's, whose stream ends
+  // before the next packet can start. ended_q is also set between packets.
   // ip_beat_q is the index of the next beat counted from the beat that holds
   // IP byte 0, so the end-of-stream sums need no subtraction of the offset.
   logic [6:0]  beat_index_q;
   logic [7:0]  ip_beat_q;
   logic        ip_beat_zero_q;           // ip_beat_q is 0
-  logic        ip_started_q;
+  logic        ip_started_q;             // cleared at the end of the stream
   logic        flush_pending_q;
   logic        ended_q;
   logic [6:0]  block_count_q;
   logic [10:0] stream_ip_bytes_q;
   logic [6:0]  stream_beats_q;
   logic [3:0]  stream_last_bytes_q;
+  logic        stream_open;
+  logic        packet_start;
+  logic        beat_kept;
   logic [6:0]  beat_position;
   logic [7:0]  ip_beat;
   logic        beat_at_ip_start;
   logic        beat_loads_carry;
-  logic        beat_emits;
   logic        eop_needs_flush;
   logic [7:0]  eop_ip_beats;
   logic [7:0]  ip_beat_before;
   logic [7:0]  ip_beat_after;
 
-  assign beat_position    = packet_active_q ? beat_index_q : 7'd0;
-  assign ip_beat          = packet_active_q ? ip_beat_q : -{6'd0, head.l3_offset[5:4]};
-  assign beat_at_ip_start = packet_active_q ? ip_beat_zero_q : head.first_block;
+  assign stream_open  = ~ended_q;
+  assign packet_start = head_take & head.sop & ~stream_open;
+  assign beat_kept    = head_take & (stream_open | head.sop);
+
+  assign beat_position    = stream_open ? beat_index_q : 7'd0;
+  assign ip_beat          = stream_open ? ip_beat_q : -{6'd0, head.l3_offset[5:4]};
+  assign beat_at_ip_start = stream_open ? ip_beat_zero_q : head.first_block;
   assign beat_loads_carry = ip_started_q | beat_at_ip_start;
-  assign beat_emits       = packet_active_q & ip_started_q;
 
   // The IP bytes up to the end of the last beat are 16 ip_beat + eop_excess,
   // where eop_excess lies between -15 and 16, so the beat count moves by at
   // most one and its three values are formed in parallel.
-  assign ip_beat_before  = packet_active_q ? ip_beat_q - 8'd1 : -{6'd0, head.l3_offset[5:4]} - 8'd1;
-  assign ip_beat_after   = packet_active_q ? ip_beat_q + 8'd1 : 8'd1 - {6'd0, head.l3_offset[5:4]};
+  assign ip_beat_before  = stream_open ? ip_beat_q - 8'd1 : -{6'd0, head.l3_offset[5:4]} - 8'd1;
+  assign ip_beat_after   = stream_open ? ip_beat_q + 8'd1 : 8'd1 - {6'd0, head.l3_offset[5:4]};
   assign eop_needs_flush = beat_loads_carry & head.eop_spills;
 
   always_comb begin
@@ -207,40 +187,110 @@ module ah_mask_align (
     endcase
   end
 
+  // FRONT CONTEXT
+  // The packet whose headers are walked, from its first beat to the hand-off.
+  logic        front_active_q;
+  logic        front_clear_q;            // the walk's state clears in this cycle
+  logic [6:0]  tag_q;
+  logic [7:0]  sa_index_q;
+  logic        egress_q;
+  logic [5:0]  l3_offset_q;
+  logic [15:1] carry_lanes_q;            // lanes of a block taken from the previous beat
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_active_q <= 1'b0;
+    end else if (packet_start) begin
+      front_active_q <= 1'b1;
+    end else if (handoff) begin
+      front_active_q <= 1'b0;
+    end
+  end
+
+  // The walk's clear reaches most of the parser, so it comes from one flop,
+  // set in reset and in the cycle after the hand-off. The next packet's first
+  // beat may be taken in that cycle, since its block 0 enters a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_clear_q <= 1'b1;
+    end else begin
+      front_clear_q <= handoff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_start) begin
+      tag_q         <= head.tag;
+      sa_index_q    <= head.sa_index;
+      egress_q      <= head.egress;
+      l3_offset_q   <= head.l3_offset;
+      for (int lane = 1; lane < 16; lane++) begin
+        carry_lanes_q[lane] <= (5'(lane) + {1'b0, head.l3_offset[3:0]}) < 5'd16;
+      end
+    end
+  end
+
   // WINDOW SLOTS
+  // Block k of every packet sits in slot k mod 8, as in a window of its own,
+  // but the slots are shared with the back context: a block waits until the
+  // back context no longer holds its slot. That context drains its blocks in
+  // slot order from slot 0 as the next packet fills them from slot 0, so the
+  // next packet trails the drain and seldom waits. A slot is free once its
+  // block has drained, or once its packet writes no copy or its descriptor is
+  // taken.
   logic [127:0] window_q [8];
   logic [127:0] carry_q;
   logic [127:0] merged;
-  logic [7:0]   write_slot_q;            // one-hot slot of block_count_q
-  logic [6:0]   behind_q;                // blocks entered and not drained
-  logic         behind_any_q;            // behind_q is not 0
-  logic         slot_free_q;             // behind_q is below 8
+  logic [7:0]   front_hold_q;            // slots that hold blocks of the walked packet
+  logic [7:0]   back_hold_q;             // slots that hold blocks of the back context
+  logic [7:0]   front_hold_next;
+  logic [7:0]   back_hold_next;
+  logic [7:0]   write_slot_next;
+  logic [7:0]   drain_slot_next;
+  logic [7:0]   drain_slot_q;            // one-hot slot of the next block to drain
+  logic         slot_free_q;             // the next block's slot is free
+  logic         drain_ready_q;           // the next block to drain is in its slot
   logic         block_low_q;             // block_count_q is below 8
   logic         past_length_q;           // block_count_q has reached ip_blocks
   logic         walk_discard;
   logic         length_valid;
   logic [6:0]   ip_blocks;
-  logic         block_low;
+  logic         back_mac_q;
+  logic         back_length_valid_q;
+  logic [6:0]   back_ip_blocks_q;
+  logic         back_clear_q;            // the back context gives up its slots
+  logic         stream_length_valid;
+  logic [6:0]   stream_ip_blocks;
   logic         block_drop;
   logic         block_ok;
   logic         flush_take;
   logic         block_enter;
+  logic         block_write;
   logic         drain_take;
 
-  // Block k of the IP packet sits in slot k mod 8. Blocks past the first
-  // eight reuse a slot once its block has drained, and are dropped when the
-  // packet writes no copy or they lie past the IP length.
-  assign block_low   = block_low_q;
-  assign block_drop  = ~block_low & (walk_discard | past_length_q);
-  assign block_ok    = block_low | slot_free_q | walk_discard | past_length_q;
-  assign flush_take  = flush_pending_q & block_ok;
-  assign block_enter = (head_take & beat_emits) | flush_take;
+  // The walk needs the first eight blocks whatever it finds. Past them, and
+  // for the rest of a long packet after the hand-off, a block is dropped when
+  // the packet writes no copy or the block lies past the IP length.
+  always_comb begin
+    if (front_active_q) begin
+      block_drop = ~block_low_q & (walk_discard | past_length_q);
+    end else begin
+      block_drop = ~back_mac_q | past_length_q;
+    end
+  end
+
+  assign stream_length_valid = front_active_q ? length_valid : back_length_valid_q;
+  assign stream_ip_blocks    = front_active_q ? ip_blocks : back_ip_blocks_q;
+  assign block_ok            = slot_free_q | block_drop;
+  assign flush_take          = flush_pending_q & block_ok;
+  assign block_enter         = (head_take & ip_started_q) | flush_take;
+  assign block_write         = block_enter & ~block_drop;
 
   always_comb begin
-    if (packet_active_q) begin
-      head_accept = ~head.sop & ~ended_q & ~flush_pending_q & (~ip_started_q | block_ok);
+    if (stream_open) begin
+      head_accept = ~head.sop & ~flush_pending_q & (~ip_started_q | block_ok);
     end else begin
-      head_accept = 1'b1;
+      head_accept = ~head.sop | ~front_active_q;
     end
   end
 
@@ -257,70 +307,182 @@ module ah_mask_align (
     if (head_take && beat_loads_carry) begin
       carry_q <= head_data;
     end
-    // The next slot is written in every cycle in which it holds no live
-    // block, whether or not a block enters. That keeps the entry handshake off
-    // the enables of the window flops, and the slot only counts once it enters.
+    // The next slot is written in every cycle in which it is free, whether
+    // or not a block enters. That keeps the entry handshake off the enables
+    // of the window flops, and the slot only counts once it enters.
     for (int slot = 0; slot < 8; slot++) begin
-      if ((block_low | slot_free_q) && !block_drop && write_slot_q[slot]) begin
+      if (slot_free_q && !block_drop && write_slot_q[slot]) begin
         window_q[slot] <= merged;
       end
     end
   end
 
+  // Slot holds
+  logic [7:0] written;
+  logic [7:0] drained;
+
+  assign written = block_write ? write_slot_q : 8'd0;
+  assign drained = drain_take ? drain_slot_q : 8'd0;
+
+  always_comb begin
+    if (packet_start || handoff) begin
+      front_hold_next = 8'd0;
+    end else if (front_active_q) begin
+      front_hold_next = front_hold_q | written;
+    end else begin
+      front_hold_next = front_hold_q;
+    end
+    if (handoff) begin
+      back_hold_next = handoff_mac ? (front_hold_q | written) : 8'd0;
+    end else if (back_clear_q) begin
+      back_hold_next = 8'd0;
+    end else if (front_active_q) begin
+      back_hold_next = back_hold_q & ~drained;
+    end else begin
+      back_hold_next = (back_hold_q | written) & ~drained;
+    end
+  end
+
+  always_comb begin
+    if (packet_start) begin
+      write_slot_next = 8'd1;
+    end else if (block_write) begin
+      write_slot_next = {write_slot_q[6:0], write_slot_q[7]};
+    end else begin
+      write_slot_next = write_slot_q;
+    end
+    if (handoff) begin
+      drain_slot_next = 8'd1;
+    end else if (drain_take) begin
+      drain_slot_next = {drain_slot_q[6:0], drain_slot_q[7]};
+    end else begin
+      drain_slot_next = drain_slot_q;
+    end
+  end
+
+  // The two flags are worked out for both next slots from the registers,
+  // and the entry and the drain only pick one.
+  logic [7:0] write_turn;
+  logic [7:0] drain_turn;
+  logic [7:0] back_left;
+  logic       free_stay;
+  logic       free_move;
+  logic       back_write;
+  logic       ready_stay;
+  logic       ready_move;
+  logic       slot_free_next;
+  logic       drain_ready_next;
+
+  assign write_turn = {write_slot_q[6:0], write_slot_q[7]};
+  assign drain_turn = {drain_slot_q[6:0], drain_slot_q[7]};
+  assign back_left  = back_clear_q ? 8'd0 : (back_hold_q & ~drained);
+  assign free_stay  = ((front_hold_q | back_left) & write_slot_q) == 8'd0;
+  assign free_move  = ((front_hold_q | back_left) & write_turn) == 8'd0;
+  assign back_write = block_write & ~front_active_q;
+  assign ready_stay = ((back_hold_q & drain_slot_q) != 8'd0) | (back_write & ((write_slot_q & drain_slot_q) != 8'd0));
+  assign ready_move = ((back_hold_q & drain_turn) != 8'd0) | (back_write & ((write_slot_q & drain_turn) != 8'd0));
+
+  always_comb begin
+    if (packet_start) begin
+      slot_free_next = ~back_left[0];
+    end else if (handoff && !handoff_mac) begin
+      slot_free_next = 1'b1;
+    end else begin
+      slot_free_next = block_write ? free_move : free_stay;
+    end
+    if (handoff) begin
+      drain_ready_next = handoff_mac & (front_hold_q[0] | (block_write & write_slot_q[0]));
+    end else if (back_clear_q) begin
+      drain_ready_next = 1'b0;
+    end else begin
+      drain_ready_next = drain_take ? ready_move : ready_stay;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (clear_q) begin
-      beat_index_q    <= 7'd0;
+    if (!rst_n) begin
+      write_slot_q  <= 8'd1;
+      drain_slot_q  <= 8'd1;
+      front_hold_q  <= 8'd0;
+      back_hold_q   <= 8'd0;
+      slot_free_q   <= 1'b1;
+      drain_ready_q <= 1'b0;
+    end else begin
+      write_slot_q  <= write_slot_next;
+      drain_slot_q  <= drain_slot_next;
+      front_hold_q  <= front_hold_next;
+      back_hold_q   <= back_hold_next;
+      slot_free_q   <= slot_free_next;
+      drain_ready_q <= drain_ready_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Shortcuts against the slot holds
+  assert property (@(posedge clk) disable iff (!rst_n) slot_free_next == (((front_hold_next | back_hold_next) & write_slot_next) == 8'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) drain_ready_next == ((back_hold_next & drain_slot_next) != 8'd0));
+`endif
+
+  // Block 0 enters
+  logic       head_enter;
+  logic       head_pending_q;           // block 0 of the walked packet has not entered
+
+  assign head_enter = block_enter & head_pending_q & front_active_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_pending_q <= 1'b1;
+    end else if (packet_start) begin
+      head_pending_q <= 1'b1;
+    end else if (block_enter) begin
+      head_pending_q <= 1'b0;
+    end
+  end
+
+  // Stream state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ip_started_q    <= 1'b0;
       flush_pending_q <= 1'b0;
-      ended_q         <= 1'b0;
-      block_count_q   <= 7'd0;
-      write_slot_q    <= 8'd1;
-      behind_q        <= 7'd0;
-      behind_any_q    <= 1'b0;
-      slot_free_q     <= 1'b1;
-      block_low_q     <= 1'b1;
-      past_length_q   <= 1'b0;
+      ended_q         <= 1'b1;
     end else begin
-      if (head_take) begin
-        beat_index_q <= beat_position + 7'd1;
-        ip_beat_q      <= ip_beat + 8'd1;
-        ip_beat_zero_q <= (ip_beat == 8'hff);
-      end
-      if (beat_kept && beat_loads_carry) begin
-        ip_started_q <= 1'b1;
-      end
       if (beat_kept && head.eop) begin
+        ip_started_q    <= 1'b0;
         flush_pending_q <= eop_needs_flush;
         ended_q         <= ~eop_needs_flush;
-      end else if (flush_take) begin
-        flush_pending_q <= 1'b0;
-        ended_q         <= 1'b1;
+      end else begin
+        if (beat_kept && beat_loads_carry) begin
+          ip_started_q <= 1'b1;
+        end
+        if (flush_take) begin
+          flush_pending_q <= 1'b0;
+          ended_q         <= 1'b1;
+        end else if (packet_start) begin
+          ended_q <= 1'b0;
+        end
       end
-      // The counters move by one at most, so each flag is chosen from tests
-      // made on the registers, and the entry and drain only pick one.
+    end
+  end
+
+  // The counters move by one at most, so each flag is chosen from tests
+  // made on the registers, and the entry only picks one.
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      beat_index_q   <= beat_position + 7'd1;
+      ip_beat_q      <= ip_beat + 8'd1;
+      ip_beat_zero_q <= (ip_beat == 8'hff);
+    end
+    if (packet_start) begin
+      block_count_q <= 7'd0;
+      block_low_q   <= 1'b1;
+      past_length_q <= 1'b0;
+    end else begin
       if (block_enter) begin
         block_count_q <= block_count_q + 7'd1;
-        write_slot_q  <= {write_slot_q[6:0], write_slot_q[7]};
         block_low_q   <= (block_count_q < 7'd7);
-      end
-      case ({block_enter, drain_take})
-        2'b10: begin
-          behind_q     <= behind_q + 7'd1;
-          behind_any_q <= 1'b1;
-          slot_free_q  <= (behind_q < 7'd7);
-        end
-        2'b01: begin
-          behind_q     <= behind_q - 7'd1;
-          behind_any_q <= (behind_q != 7'd1);
-          slot_free_q  <= (behind_q < 7'd9);
-        end
-        default: begin
-        end
-      endcase
-      if (block_enter) begin
-        past_length_q <= length_valid & ({1'b0, block_count_q} + 8'd1 >= {1'b0, ip_blocks});
+        past_length_q <= stream_length_valid & ({1'b0, block_count_q} + 8'd1 >= {1'b0, stream_ip_blocks});
       end else begin
-        past_length_q <= length_valid & (block_count_q >= ip_blocks);
+        past_length_q <= stream_length_valid & (block_count_q >= stream_ip_blocks);
       end
     end
   end
@@ -335,25 +497,26 @@ module ah_mask_align (
 
   // PARSER
   logic [6:0]   read_offset;
-  logic [15:0]  read_low;
-  logic [15:0]  read_high;
-  logic [15:0]  read_pair;
+  logic [31:0]  read_bytes;
   logic [127:0] mask;
   logic         mask_nibble;
   logic         mask_final;
+  logic         walk_done;
+  logic [3:0]   outcome;
+  logic [10:0]  ip_length;
   logic [4:0]   ip_last_bytes;
   logic [6:0]   ah_offset;
-  logic         status_valid;
-  logic [3:0]   status;
+  logic [43:0]  option_nops;
 
   ah_parser u_parser (
     .clk             (clk),
-    .packet_active   (packet_active_q),
-    .clear           (clear_q),
-    .window_head     (window_q[0]),
-    .head_written    (block_count_q != 7'd0),
+    .packet_active   (front_active_q),
+    .clear           (front_clear_q),
+    .head_block      (merged),
+    .head_enter      (head_enter),
     .read_offset     (read_offset),
-    .read_pair       (read_pair),
+    .read_bytes      (read_bytes),
+    .option_nops     (option_nops),
     .received_blocks (block_count_q),
     .stream_bytes    (stream_ip_bytes_q),
     .stream_ended    (ended_q),
@@ -361,43 +524,128 @@ module ah_mask_align (
     .mask_nibble     (mask_nibble),
     .mask_final      (mask_final),
     .walk_discard    (walk_discard),
+    .walk_done       (walk_done),
+    .outcome         (outcome),
     .length_valid    (length_valid),
+    .ip_length       (ip_length),
     .ip_blocks       (ip_blocks),
     .ip_last_bytes   (ip_last_bytes),
-    .ah_offset       (ah_offset),
-    .status_valid    (status_valid),
-    .status          (status)
+    .ah_offset       (ah_offset)
   );
 
   // WINDOW READ
-  // A byte pair is read from each half of the window with one decoded
-  // select, and the offset's top bit picks the half.
-  logic [7:0]  window_byte [128];
-  logic [63:0] read_select;
+  // Four bytes from any offset: the block that holds the offset and the one
+  // after it are selected first, then the bytes within the pair. Bytes past
+  // the window are never used, so the pair of slot 7 wraps to slot 0.
+  logic [2:0]   read_slot;
+  logic [255:0] read_level_1 [4];
+  logic [255:0] read_level_2 [2];
+  logic [255:0] read_pair;
+  logic [7:0]   read_lane [19];
+
+  assign read_slot = read_offset[6:4];
 
   always_comb begin
-    for (int index = 0; index < 128; index++) begin
-      window_byte[index] = lane_byte(window_q[index / 16], index % 16);
+    for (int pair = 0; pair < 4; pair++) begin
+      read_level_1[pair] = read_slot[0] ? {window_q[2*pair + 1], window_q[(2*pair + 2) % 8]}
+                                        : {window_q[2*pair], window_q[2*pair + 1]};
     end
-    for (int index = 0; index < 64; index++) begin
-      read_select[index] = (read_offset[5:0] == 6'(index));
+    for (int pair = 0; pair < 2; pair++) begin
+      read_level_2[pair] = read_slot[1] ? read_level_1[2*pair + 1] : read_level_1[2*pair];
+    end
+    read_pair = read_slot[2] ? read_level_2[1] : read_level_2[0];
+    for (int lane = 0; lane < 19; lane++) begin
+      read_lane[lane] = read_pair[255 - 8*lane -: 8];
+    end
+    read_bytes = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (read_offset[3:0] == 4'(lane)) begin
+        read_bytes = {read_lane[lane], read_lane[lane + 1], read_lane[lane + 2], read_lane[lane + 3]};
+      end
     end
   end
 
+  // IPv4 no operations in IP bytes 16 to 59
   always_comb begin
-    read_low  = '0;
-    read_high = '0;
-    for (int index = 0; index < 64; index++) begin
-      if (read_select[index]) begin
-        read_low[15:8]  = read_low[15:8] | window_byte[index];
-        read_low[7:0]   = read_low[7:0] | window_byte[index + 1];
-        read_high[15:8] = read_high[15:8] | window_byte[index + 64];
-        if (index != 63) begin
-          read_high[7:0] = read_high[7:0] | window_byte[index + 65];
-        end
-      end
+    for (int index = 0; index < 44; index++) begin
+      option_nops[index] = (lane_byte(window_q[1 + index / 16], index % 16) == 8'd1);
     end
-    read_pair = read_offset[6] ? read_high : read_low;
+  end
+
+  // BACK CONTEXT
+  // A walked packet moves here once its walk is done and the context is
+  // free: the mask, the lengths and the outcome, and the stream's end as it
+  // comes. The drain, the ICV capture and the descriptor work from here
+  // while the next packet is taken and walked.
+  logic         back_active_q;
+  logic         back_ended_q;
+  logic [3:0]   back_outcome_q;
+  logic [10:0]  back_ip_length_q;
+  logic [4:0]   back_ip_last_bytes_q;
+  logic [127:0] back_mask_q;
+  logic         back_nibble_q;
+  logic [6:0]   back_tag_q;
+  logic [7:0]   back_sa_index_q;
+  logic         back_egress_q;
+  logic [10:0]  back_icv_offset_q;
+  logic [10:0]  back_stream_bytes_q;
+  logic [6:0]   back_stream_beats_q;
+  logic [3:0]   back_stream_last_q;
+  logic [3:0]   back_status;
+
+  assign handoff     = front_active_q & walk_done & ~back_active_q;
+  assign handoff_mac = (outcome == STATUS_MAC);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_active_q <= 1'b0;
+      back_clear_q  <= 1'b1;
+    end else begin
+      if (handoff) begin
+        back_active_q <= 1'b1;
+      end else if (release_packet) begin
+        back_active_q <= 1'b0;
+      end
+      back_clear_q <= release_packet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      back_mac_q           <= handoff_mac;
+      back_outcome_q       <= outcome;
+      back_length_valid_q  <= length_valid;
+      back_ip_length_q     <= ip_length;
+      back_ip_blocks_q     <= ip_blocks;
+      back_ip_last_bytes_q <= ip_last_bytes;
+      back_mask_q          <= mask;
+      back_nibble_q        <= mask_nibble;
+      back_tag_q           <= tag_q;
+      back_sa_index_q      <= sa_index_q;
+      back_egress_q        <= egress_q;
+      back_icv_offset_q    <= {5'd0, l3_offset_q} + {4'd0, ah_offset} + 11'd12;
+    end
+  end
+
+  // The stream's end reaches the back context in the cycle after it is
+  // registered, and the next packet cannot start before that cycle.
+  always_ff @(posedge clk) begin
+    if (handoff || (back_active_q && !back_ended_q)) begin
+      back_ended_q        <= ended_q;
+      back_stream_bytes_q <= stream_ip_bytes_q;
+      back_stream_beats_q <= stream_beats_q;
+      back_stream_last_q  <= stream_last_bytes_q;
+    end
+  end
+
+  // The stream length is exact once it has ended, so a short stream
+  // overrides whatever the walk found. The status is read only then.
+  always_comb begin
+    if (back_length_valid_q && back_ip_length_q > back_stream_bytes_q) begin
+      back_status = STATUS_LENGTH;
+    end else begin
+      back_status = back_outcome_q;
+    end
   end
 
   // DRAIN
@@ -405,7 +653,7 @@ module ah_mask_align (
   // and the IP length, and the first, low and last flags are kept in
   // registers of their own, so that the drain step starts from flops.
   logic [6:0]   drain_q;
-  logic [7:0]   drain_slot_q;
+  logic         drain_live_q;            // the back context drains a MAC packet
   logic         drain_first_q;
   logic         drain_low_q;
   logic         drain_more_q;            // drain_q < ip_blocks
@@ -423,7 +671,7 @@ module ah_mask_align (
   logic         live_q;
 
   assign copy_free  = ~copy_valid_q | copy_wr_ready;
-  assign drain_take = mask_final & behind_any_q & drain_more_q & copy_free;
+  assign drain_take = drain_live_q & drain_ready_q & drain_more_q & copy_free;
 
   always_comb begin
     drain_block = '0;
@@ -431,7 +679,9 @@ module ah_mask_align (
     for (int slot = 0; slot < 8; slot++) begin
       if (drain_slot_q[slot]) begin
         drain_block = drain_block | window_q[slot];
-        drain_mask  = drain_mask | mask[16*slot +: 16];
+      end
+      if (drain_slot_q[slot]) begin
+        drain_mask = drain_mask | back_mask_q[16*slot +: 16];
       end
     end
   end
@@ -442,46 +692,50 @@ module ah_mask_align (
   // taken from the register rather than from the window select.
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      drain_zero[lane] = (drain_low_q & drain_mask[lane]) | (drain_last_q & (5'(lane) >= ip_last_bytes));
+      drain_zero[lane] = (drain_low_q & drain_mask[lane]) | (drain_last_q & (5'(lane) >= back_ip_last_bytes_q));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_valid_q <= 1'b0;
-    end else if (drain_take) begin
-      copy_valid_q <= 1'b1;
-    end else if (copy_wr_ready) begin
-      copy_valid_q <= 1'b0;
+      drain_live_q <= 1'b0;
+    end else begin
+      if (drain_take) begin
+        copy_valid_q <= 1'b1;
+      end else if (copy_wr_ready) begin
+        copy_valid_q <= 1'b0;
+      end
+      if (handoff) begin
+        drain_live_q <= handoff_mac;
+      end else if (release_packet) begin
+        drain_live_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear_q) begin
+    if (handoff) begin
       drain_q       <= 7'd0;
-      drain_slot_q  <= 8'd1;
       drain_first_q <= 1'b1;
       drain_low_q   <= 1'b1;
-      live_q        <= 1'b0;
     end else if (drain_take) begin
       drain_q       <= drain_q + 7'd1;
-      drain_slot_q  <= {drain_slot_q[6:0], drain_slot_q[7]};
       drain_first_q <= 1'b0;
       drain_low_q   <= drain_low_q & ~drain_slot_q[7];
-      live_q        <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear_q) begin
+    if (handoff) begin
       drain_more_q <= (ip_blocks != 7'd0);
       drain_last_q <= (ip_blocks == 7'd1);
     end else if (drain_take) begin
-      drain_more_q <= ({1'b0, drain_q} + 8'd1 < {1'b0, ip_blocks});
-      drain_last_q <= ({1'b0, drain_q} + 8'd2 == {1'b0, ip_blocks});
+      drain_more_q <= ({1'b0, drain_q} + 8'd1 < {1'b0, back_ip_blocks_q});
+      drain_last_q <= ({1'b0, drain_q} + 8'd2 == {1'b0, back_ip_blocks_q});
     end else begin
-      drain_more_q <= (drain_q < ip_blocks);
-      drain_last_q <= ({1'b0, drain_q} + 8'd1 == {1'b0, ip_blocks});
+      drain_more_q <= (drain_q < back_ip_blocks_q);
+      drain_last_q <= ({1'b0, drain_q} + 8'd1 == {1'b0, back_ip_blocks_q});
     end
   end
 
@@ -489,7 +743,7 @@ module ah_mask_align (
     if (drain_take) begin
       copy_raw_q    <= drain_block;
       copy_zero_q   <= drain_zero;
-      copy_nibble_q <= drain_first_q & mask_nibble;
+      copy_nibble_q <= drain_first_q & back_nibble_q;
       copy_first_q  <= drain_first_q;
     end
   end
@@ -499,8 +753,16 @@ module ah_mask_align (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_q <= 9'd0;
-    end else if (drain_take && drain_first_q) begin
-      base_q <= copy_wr_ptr;
+      live_q <= 1'b0;
+    end else begin
+      if (drain_take && drain_first_q) begin
+        base_q <= copy_wr_ptr;
+      end
+      if (drain_take) begin
+        live_q <= 1'b1;
+      end else if (back_clear_q) begin
+        live_q <= 1'b0;
+      end
     end
   end
 
@@ -518,11 +780,10 @@ module ah_mask_align (
   // ICV CAPTURE
   // The AH header starts on a 4-byte boundary, so each ICV word is one word
   // of a block. It is taken from copy_raw_q in the cycle after its block
-  // drains. The AH offset holds still from the check before the drain, so
-  // the word's slot and position are registered from it.
+  // drains. The word's block and position are registered at the hand-off.
   logic [31:0] icv_q [3];
   logic [4:0]  icv_word_index [3];
-  logic [7:0]  icv_slot_q [3];
+  logic [7:0]  icv_block_q [3];
   logic [1:0]  icv_word_q [3];
   logic [2:0]  icv_hit_q;                // the word is in copy_raw_q
 
@@ -534,9 +795,11 @@ module ah_mask_align (
 
   always_ff @(posedge clk) begin
     for (int word = 0; word < 3; word++) begin
-      icv_slot_q[word] <= 8'd1 << icv_word_index[word][4:2];
-      icv_word_q[word] <= icv_word_index[word][1:0];
-      icv_hit_q[word]  <= drain_take & drain_low_q & ((drain_slot_q & icv_slot_q[word]) != 8'd0);
+      if (handoff) begin
+        icv_block_q[word] <= 8'd1 << icv_word_index[word][4:2];
+        icv_word_q[word]  <= icv_word_index[word][1:0];
+      end
+      icv_hit_q[word] <= drain_take & drain_low_q & ((drain_slot_q & icv_block_q[word]) != 8'd0);
       if (icv_hit_q[word]) begin
         icv_q[word] <= copy_raw_q[127 - 32*int'(icv_word_q[word]) -: 32];
       end
@@ -547,28 +810,14 @@ module ah_mask_align (
   logic drain_finished;
   logic packet_done;
   logic desc_free;
-  logic packet_mac;
 
-  assign drain_finished = ~drain_more_q | (ended_q & ~behind_any_q);
+  assign drain_finished = ~drain_more_q | (back_ended_q & ~drain_ready_q);
   // A packet waits one cycle when its last drained block still has an ICV word
   // to give up.
-  assign packet_done    = status_valid & ~clear_q & (icv_hit_q == 3'd0) &
-                          (~mask_final | (drain_finished & copy_free));
+  assign packet_done    = back_active_q & back_ended_q & (icv_hit_q == 3'd0) &
+                          (~drain_live_q | (drain_finished & copy_free));
   assign desc_free      = ~desc_valid | desc_ready;
   assign release_packet = packet_done & desc_free;
-
-  // The clear of the packet's state reaches most registers of the unit, so
-  // it comes from one flop, set in reset and in the cycle after the
-  // descriptor is taken. Nothing moves in between, because the stream has
-  // ended and the drain has finished. Only the port flops take rst_n itself.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_q <= 1'b1;
-    end else begin
-      clear_q <= release_packet;
-    end
-  end
-  assign packet_mac     = (status == 4'd0);
 
   // DESCRIPTOR
   logic        desc_valid_q;
@@ -592,7 +841,7 @@ module ah_mask_align (
     end else begin
       if (release_packet) begin
         desc_valid_q <= 1'b1;
-        desc_mac_q   <= packet_mac;
+        desc_mac_q   <= (back_status == STATUS_MAC);
       end else if (desc_ready) begin
         desc_valid_q <= 1'b0;
       end
@@ -601,17 +850,17 @@ module ah_mask_align (
 
   always_ff @(posedge clk) begin
     if (release_packet) begin
-      desc_status_q       <= status;
-      desc_tag_q          <= tag_q;
-      desc_sa_index_q     <= sa_index_q;
-      desc_egress_q       <= egress_q;
+      desc_status_q       <= back_status;
+      desc_tag_q          <= back_tag_q;
+      desc_sa_index_q     <= back_sa_index_q;
+      desc_egress_q       <= back_egress_q;
       desc_copy_base_q    <= base_q;
-      desc_blocks_q       <= ip_blocks;
-      desc_last_bytes_q   <= ip_last_bytes;
+      desc_blocks_q       <= back_ip_blocks_q;
+      desc_last_bytes_q   <= back_ip_last_bytes_q;
       desc_icv_rx_q       <= {icv_q[0], icv_q[1], icv_q[2]};
-      desc_icv_offset_q   <= {5'd0, l3_offset_q} + {4'd0, ah_offset} + 11'd12;
-      desc_stream_beats_q <= stream_beats_q;
-      desc_stream_last_q  <= stream_last_bytes_q;
+      desc_icv_offset_q   <= back_icv_offset_q;
+      desc_stream_beats_q <= back_stream_beats_q;
+      desc_stream_last_q  <= back_stream_last_q;
     end
   end
 
@@ -635,19 +884,21 @@ module ah_mask_align (
   assign copy_ptr  = (desc_valid_q & desc_mac_q) ? desc_copy_base_q : base_q;
 
   // MASK TO COPY LATENCY
-  // The mask is final from the first cycle of mask_final. Every cycle from
-  // then until the cycle that writes the first masked block counts, except
-  // those in which the copy buffer holds that write off. At most 5 may pass.
+  // The walk's mask is final from the first cycle of mask_final, and the
+  // hand-off takes it into the back context's mask register in the first
+  // such cycle in which that context is free. Every cycle from there until
+  // the cycle that writes the first masked block counts, except those in
+  // which the copy buffer holds that write off. At most 5 may pass.
   logic       first_written_q;
   logic       mask_waiting;
   logic [2:0] mask_wait_q;
 
-  assign mask_waiting = mask_final & ~first_written_q;
+  assign mask_waiting = drain_live_q & ~first_written_q;
 
   always_ff @(posedge clk) begin
-    if (clear_q) begin
+    if (handoff) begin
       first_written_q <= 1'b0;
-      mask_wait_q     <= 3'd0;
+      mask_wait_q     <= 3'd1;
     end else begin
       if (copy_valid_q && copy_wr_ready && copy_first_q) begin
         first_written_q <= 1'b1;
@@ -670,6 +921,7 @@ module ah_mask_align (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !mask_waiting || mask_wait_q < 3'd5);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !handoff || mask_final == handoff_mac);
 `endif
 
 endmodule

@@ -1,27 +1,29 @@
-// Header walk over the parse window that builds the byte mask and the packet status.
+// Header walk over the parse window that builds the byte mask and the packet outcome.
 module ah_parser (
   input  logic         clk,
 
   input  logic         packet_active,
-  input  logic         clear,             // reset, or the packet has been released
-  input  logic [127:0] window_head,       // block 0 of the window
-  input  logic         head_written,      // block 0 is in the window
+  input  logic         clear,             // reset, or the packet has been handed on
+  input  logic [127:0] head_block,        // IP block 0 while it enters the window
+  input  logic         head_enter,        // IP block 0 enters in this cycle
   output logic [6:0]   read_offset,
-  input  logic [15:0]  read_pair,         // window bytes read_offset and read_offset + 1
+  input  logic [31:0]  read_bytes,        // IP bytes read_offset to read_offset + 3
+  input  logic [43:0]  option_nops,       // bit i: IP byte 16 + i is 1, an IPv4 no operation
   input  logic [6:0]   received_blocks,   // IP blocks in the window so far
   input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
   input  logic         stream_ended,
 
-  output logic [127:0] mask,              // bit i zeroes window byte i
+  output logic [127:0] mask,              // bit i zeroes IP byte i
   output logic         mask_nibble,       // zero the low nibble of byte 0
   output logic         mask_final,
   output logic         walk_discard,
+  output logic         walk_done,
+  output logic [3:0]   outcome,           // status unless the stream proves short
   output logic         length_valid,
+  output logic [10:0]  ip_length,
   output logic [6:0]   ip_blocks,
   output logic [4:0]   ip_last_bytes,
-  output logic [6:0]   ah_offset,
-  output logic         status_valid,
-  output logic [3:0]   status
+  output logic [6:0]   ah_offset
 );
 
   localparam logic [3:0] STATUS_MAC    = 4'd0;
@@ -44,9 +46,27 @@ module ah_parser (
     V6_OPTION_CHECK,
     AH_READ,
     AH_CHECK,
+    CHAIN,
     FINISH,
     DONE
   } state_t;
+
+  // A step's result: go on to the next option, follow the header chain, or
+  // stop with status 3 or 4.
+  typedef enum logic [1:0] {
+    STEP_NEXT,
+    STEP_CHAIN,
+    STEP_SOURCE,
+    STEP_CPU
+  } action_t;
+
+  typedef struct packed {
+    action_t    action;
+    logic [6:0] offset;                  // next option
+    logic       range_valid;
+    logic [7:0] range_start;
+    logic [7:0] range_end;
+  } step_t;
 
   function automatic logic [7:0] head_byte(input logic [127:0] block, input int index);
     return block[127 - 8*index -: 8];
@@ -83,6 +103,47 @@ module ah_parser (
     return header == HEADER_ROUTING;
   endfunction
 
+  // Options kept in the MAC (RFC 4302, Appendix A). End of list and no
+  // operation are handled before this test.
+  function automatic logic option_kept(input logic [7:0] kind);
+    case (kind)
+      8'd130, 8'd133, 8'd134, 8'd148, 8'd149: return 1'b1;
+      default:                                return 1'b0;
+    endcase
+  endfunction
+
+  // One option, given its type and length. An IPv4 option starts at base,
+  // and an IPv6 option's data starts there. A pad (IPv4 no operation, IPv6
+  // Pad1) is a single byte.
+  function automatic step_t option_check(input logic v6, input logic [7:0] kind, input logic [7:0] length,
+                                         input logic [7:0] base, input logic [6:0] position_next,
+                                         input logic past_end, input logic last_byte, input logic [8:0] remaining);
+    step_t      step;
+    logic [7:0] option_end;
+    option_end       = base + length;
+    step.action      = STEP_NEXT;
+    step.offset      = option_end[6:0];
+    step.range_valid = 1'b0;
+    step.range_start = base;
+    step.range_end   = option_end;
+    if (!v6 && (kind == 8'd0)) begin
+      step.action = STEP_CHAIN;
+    end else if (v6 ? (kind == 8'd0) : (kind == 8'd1)) begin
+      step.offset = position_next;
+      step.action = last_byte ? STEP_CHAIN : STEP_NEXT;
+    end else if (!v6 && ((kind == 8'd131) || (kind == 8'd137))) begin
+      step.action = STEP_SOURCE;
+    end else if (past_end || ({1'b0, length} > remaining) || (!v6 && (length < 8'd2))) begin
+      step.action = STEP_CPU;
+    end else begin
+      step.range_valid = v6 ? kind[5] : ~option_kept(kind);
+      if ({1'b0, length} == remaining) begin
+        step.action = STEP_CHAIN;
+      end
+    end
+    return step;
+  endfunction
+
   // REGISTERS
   state_t       state_q;
   state_t       state_next;
@@ -91,7 +152,7 @@ module ah_parser (
   logic [6:0]   read_offset_q;           // copy of offset_q for the window read
   logic [11:0]  need_q;                  // bytes the current header must have
   logic [11:0]  need_next;
-  logic [15:0]  read_q;
+  logic [31:0]  read_q;
   logic [7:0]   header_end_q;
   logic [7:0]   header_end_next;
   logic [7:0]   next_header_q;
@@ -114,13 +175,14 @@ module ah_parser (
   logic         discard_q;
 
   // BASE HEADER FIELDS
-  // Block 0 stays in place for the whole walk, so its fields and the tests on
-  // them are registered and used one cycle after the block arrives.
+  // The fields of block 0 and the tests on them are registered as the block
+  // enters, and hold for the whole walk.
   logic [3:0]  version;
   logic [3:0]  header_words;
   logic [15:0] v4_total_length;
   logic [15:0] v6_payload_length;
   logic [7:0]  first_header;
+  logic [7:0]  first_header_q;
   logic        head_valid_q;
   logic        version4_q;
   logic        version6_q;
@@ -135,32 +197,42 @@ module ah_parser (
   logic        first_options_q;
   logic        first_routing_q;
 
-  assign version           = window_head[127:124];
-  assign header_words      = window_head[123:120];
-  assign v4_total_length   = window_head[111:96];
-  assign v6_payload_length = window_head[95:80];
-  assign first_header      = (version == 4'd6) ? head_byte(window_head, 6) : head_byte(window_head, 9);
+  assign version           = head_block[127:124];
+  assign header_words      = head_block[123:120];
+  assign v4_total_length   = head_block[111:96];
+  assign v6_payload_length = head_block[95:80];
+  assign first_header      = (version == 4'd6) ? head_byte(head_block, 6) : head_byte(head_block, 9);
 
   always_ff @(posedge clk) begin
-    head_valid_q    <= head_written & ~clear;
-    version4_q      <= (version == 4'd4);
-    version6_q      <= (version == 4'd6);
-    words_short_q   <= (header_words < 4'd5);
-    has_options_q   <= (header_words != 4'd5);
-    fragment_q      <= |window_head[77:64];
-    v4_header_end_q <= {2'b00, header_words, 2'b00};
-    first_ah_q      <= header_is_ah(first_header);
-    first_options_q <= header_is_options(first_header);
-    first_routing_q <= header_is_routing(first_header);
-    // An AH header right after the base header ends at byte 44 or 64.
-    if (version == 4'd6) begin
-      length_error_q <= (v6_payload_length > 16'd1460);
-      short_for_ah_q <= (v6_payload_length < 16'd24);
-      base_length_q  <= v6_payload_length[10:0] + 11'd40;
-    end else begin
-      length_error_q <= (v4_total_length > 16'd1500);
-      short_for_ah_q <= (v4_total_length < 16'd44);
-      base_length_q  <= v4_total_length[10:0];
+    if (clear) begin
+      head_valid_q <= 1'b0;
+    end else if (head_enter) begin
+      head_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_enter) begin
+      version4_q      <= (version == 4'd4);
+      version6_q      <= (version == 4'd6);
+      words_short_q   <= (header_words < 4'd5);
+      has_options_q   <= (header_words != 4'd5);
+      fragment_q      <= |head_block[77:64];
+      v4_header_end_q <= {2'b00, header_words, 2'b00};
+      first_header_q  <= first_header;
+      first_ah_q      <= header_is_ah(first_header);
+      first_options_q <= header_is_options(first_header);
+      first_routing_q <= header_is_routing(first_header);
+      // An AH header right after the base header ends at byte 44 or 64.
+      if (version == 4'd6) begin
+        length_error_q <= (v6_payload_length > 16'd1460);
+        short_for_ah_q <= (v6_payload_length < 16'd24);
+        base_length_q  <= v6_payload_length[10:0] + 11'd40;
+      end else begin
+        length_error_q <= (v4_total_length > 16'd1500);
+        short_for_ah_q <= (v4_total_length < 16'd44);
+        base_length_q  <= v4_total_length[10:0];
+      end
     end
   end
 
@@ -187,112 +259,254 @@ module ah_parser (
   // HEADER CHAIN
   // The tests on the next header are registered from next_header_q,
   // header_end_q and ip_length_q, which are set at least two cycles before a
-  // check state can follow the chain.
+  // check state can follow the chain. An extension header filled by its first
+  // option chains in the cycle after its check, so in that check they are
+  // taken from the header's bytes instead.
   logic        chain_ah_q;
   logic        chain_options_q;
   logic        chain_routing_q;
   logic        chain_short_q;
   logic        chain_far_q;
-  logic [11:0] chain_need_q;
+  logic [11:0] chain_need_q;             // bytes up to the next header's length byte
+  logic [11:0] chain_need_ext_q;         // bytes up to its first option's length byte
+  logic [7:0]  chain_header;
+  logic [7:0]  chain_end;
 
   always_ff @(posedge clk) begin
-    chain_ah_q      <= header_is_ah(next_header_q);
-    chain_options_q <= header_is_options(next_header_q);
-    chain_routing_q <= header_is_routing(next_header_q);
-    chain_short_q   <= (ip_length_q < ({3'd0, header_end_q} + 11'd24));
-    chain_far_q     <= (header_end_q > 8'd104);
-    chain_need_q    <= {4'd0, header_end_q} + 12'd2;
+    chain_ah_q       <= header_is_ah(chain_header);
+    chain_options_q  <= header_is_options(chain_header);
+    chain_routing_q  <= header_is_routing(chain_header);
+    chain_short_q    <= (ip_length_q < ({3'd0, chain_end} + 11'd24));
+    chain_far_q      <= (chain_end > 8'd104);
+    chain_need_q     <= {4'd0, chain_end} + 12'd2;
+    chain_need_ext_q <= {4'd0, chain_end} + 12'd4;
   end
 
-  logic       chain_ah;
-  logic       chain_options;
-  logic       chain_routing;
-  logic       chain_short;
-  logic       chain_far;
-  logic       chain_high;
-  logic [6:0] chain_offset;
+  logic        chain_ah;
+  logic        chain_options;
+  logic        chain_routing;
+  logic        chain_short;
+  logic        chain_far;
+  logic        chain_high;
+  logic [6:0]  chain_offset;
   logic [11:0] chain_need;
+  logic [11:0] chain_need_ext;
 
   always_comb begin
     if (state_q == BASE) begin
-      chain_ah      = first_ah_q;
-      chain_options = first_options_q;
-      chain_routing = first_routing_q;
-      chain_short   = short_for_ah_q;
-      chain_far     = 1'b0;
-      chain_high    = 1'b0;
-      chain_offset  = version6_q ? 7'd40 : 7'd20;
-      chain_need    = version6_q ? 12'd42 : 12'd22;
+      chain_ah       = first_ah_q;
+      chain_options  = first_options_q;
+      chain_routing  = first_routing_q;
+      chain_short    = short_for_ah_q;
+      chain_far      = 1'b0;
+      chain_high     = 1'b0;
+      chain_offset   = version6_q ? 7'd40 : 7'd20;
+      chain_need     = version6_q ? 12'd42 : 12'd22;
+      chain_need_ext = version6_q ? 12'd44 : 12'd24;
     end else begin
-      chain_ah      = chain_ah_q;
-      chain_options = chain_options_q;
-      chain_routing = chain_routing_q;
-      chain_short   = chain_short_q;
-      chain_far     = chain_far_q;
-      chain_high    = header_end_q[7];
-      chain_offset  = header_end_q[6:0];
-      chain_need    = chain_need_q;
+      chain_ah       = chain_ah_q;
+      chain_options  = chain_options_q;
+      chain_routing  = chain_routing_q;
+      chain_short    = chain_short_q;
+      chain_far      = chain_far_q;
+      chain_high     = header_end_q[7];
+      chain_offset   = header_end_q[6:0];
+      chain_need     = chain_need_q;
+      chain_need_ext = chain_need_ext_q;
     end
+  end
+
+  // NO-OPERATION RUN
+  // IPv4 options lie in bytes 20 to 59, taken here as eleven words from byte
+  // 16. Each word tells whether it holds a byte after offset_q that is not a
+  // no operation, and where the first one lies, and the first such word
+  // gives the end of the run. It is a tree rather than a chain, so that its
+  // depth stays that of a compare.
+  logic [43:0] nop_stop;                 // a byte after offset_q that is not a no operation
+  logic [43:0] before_end;               // a byte before header_end_q
+  logic [10:0] word_stop;
+  logic [10:0] word_first;
+  logic [1:0]  word_lane [11];
+  logic [6:0]  nop_end;
+  logic        nop_chain;
+
+  always_comb begin
+    for (int index = 0; index < 44; index++) begin
+      nop_stop[index]   = ~option_nops[index] & (7'(index + 16) > offset_q);
+      before_end[index] = (8'(index + 16) < header_end_q);
+    end
+    for (int word = 0; word < 11; word++) begin
+      word_stop[word] = |nop_stop[4*word +: 4];
+      if (nop_stop[4*word]) begin
+        word_lane[word] = 2'd0;
+      end else if (nop_stop[4*word + 1]) begin
+        word_lane[word] = 2'd1;
+      end else if (nop_stop[4*word + 2]) begin
+        word_lane[word] = 2'd2;
+      end else begin
+        word_lane[word] = 2'd3;
+      end
+    end
+    for (int word = 0; word < 11; word++) begin
+      word_first[word] = word_stop[word] & ~|(word_stop & 11'((11'd1 << word) - 11'd1));
+    end
+    nop_end = (word_stop == 11'd0) ? 7'd60 : 7'd0;
+    for (int word = 0; word < 11; word++) begin
+      nop_end = nop_end | ({7{word_first[word]}} & (7'(16 + 4*word) + {5'd0, word_lane[word]}));
+    end
+    nop_chain = ~|(nop_stop & before_end);
   end
 
   // STEP PRECOMPUTE
   // Registered while a header or option is read, from offset_q and
-  // header_end_q, which hold still until its check.
-  logic [8:0] remaining;
-  logic [8:0] remaining_v4_q;
-  logic [8:0] remaining_v6_q;
-  logic       past_end_q;                // no room for a length byte
-  logic       last_byte_q;               // the option is the header's last byte
-  logic [6:0] offset_plus_one_q;
-  logic [6:0] offset_plus_two_q;
-  logic [7:0] option_base_q;
+  // header_end_q, which hold still until its check. Index s belongs to an
+  // option s bytes after offset_q, the second one of a step. An IPv6 option's
+  // base and room count from its data, after its type and length.
+  logic       v6_read;
+  logic [8:0] remaining [3];
+  logic [8:0] remaining_q [3];           // header bytes from the option's base on
+  logic [7:0] base_q [3];
+  logic [2:0] past_end_q;                // no room for a length byte
+  logic [2:0] last_byte_q;               // the option is the header's last byte
+  logic [6:0] position_q [1:3];          // offset_q + s
   logic [7:0] extension_base_q;
   logic [4:0] extension_limit_q;         // largest length that ends within 128 bytes
   logic [7:0] extension_room;
+  logic [6:0] nop_end_q;
+  logic       nop_chain_q;               // the run reaches the end of the header
+  logic       room_two_q;                // a two-byte option ends before the header does
+  logic       v6_check_q;                // the check after this read is of IPv6 options
+  logic       ext_check_q;               // it is of an extension header
 
-  assign remaining      = {1'b0, header_end_q} - {2'b00, offset_q};
+  assign v6_read        = (state_q != V4_OPTION_READ);
   assign extension_room = 8'd120 - {1'b0, offset_q};
 
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      remaining[s] = {1'b0, header_end_q} - ({2'b00, offset_q} + 9'(s) + (v6_read ? 9'd2 : 9'd0));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    remaining_v4_q    <= remaining;
-    remaining_v6_q    <= remaining - 9'd2;
-    past_end_q        <= ({1'b0, offset_q} + 8'd1 >= header_end_q);
-    last_byte_q       <= ({1'b0, offset_q} + 8'd1 == header_end_q);
-    offset_plus_one_q <= offset_q + 7'd1;
-    offset_plus_two_q <= offset_q + 7'd2;
-    option_base_q     <= {1'b0, offset_q} + ((state_q == V6_OPTION_READ) ? 8'd2 : 8'd0);
+    for (int s = 0; s < 3; s++) begin
+      remaining_q[s] <= remaining[s];
+      base_q[s]      <= {1'b0, offset_q} + 8'(s) + (v6_read ? 8'd2 : 8'd0);
+      past_end_q[s]  <= ({1'b0, offset_q} + 8'(s + 1) >= header_end_q);
+      last_byte_q[s] <= ({1'b0, offset_q} + 8'(s + 1) == header_end_q);
+    end
+    for (int s = 1; s < 4; s++) begin
+      position_q[s] <= offset_q + 7'(s);
+    end
     extension_base_q  <= {1'b0, offset_q} + 8'd8;
     extension_limit_q <= extension_room[7] ? 5'h1f : {1'b0, extension_room[6:3]};
+    nop_end_q         <= nop_end;
+    nop_chain_q       <= nop_chain;
+    room_two_q        <= ({1'b0, offset_q} + 8'd2 < header_end_q);
+    v6_check_q        <= v6_read;
+    ext_check_q       <= (state_q == EXT_READ);
   end
 
   // WINDOW READ
   logic        read_ready;
-  logic [7:0]  option_type;
-  logic [7:0]  option_length;
-  logic [7:0]  option_end;
+  logic [7:0]  read_byte [4];
   logic [11:0] extension_end;
   logic        extension_over;
-  logic        option_kept;
-  logic        source_route;
+  logic [8:0]  first_option_room;        // data bytes that the header leaves its first option
+  step_t       option_step;
 
   // Both tests run from registers, and the end of the stream picks one.
-  assign read_ready     = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
-  assign option_type    = read_q[15:8];
-  assign option_length  = read_q[7:0];
-  assign option_end     = option_base_q + option_length;
-  assign extension_end  = {4'd0, extension_base_q} + {1'b0, option_length, 3'b000};
-  assign extension_over = extension_limit_q[4] | (option_length > {4'd0, extension_limit_q[3:0]});
+  assign read_ready = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
 
-  // Options kept in the MAC (RFC 4302, Appendix A). End of list and
-  // no operation are handled before this test.
   always_comb begin
-    case (option_type)
-      8'd130, 8'd133, 8'd134, 8'd148, 8'd149: option_kept = 1'b1;
-      default:                                option_kept = 1'b0;
-    endcase
+    for (int index = 0; index < 4; index++) begin
+      read_byte[index] = read_q[31 - 8*index -: 8];
+    end
   end
 
-  assign source_route = (option_type == 8'd131) || (option_type == 8'd137);
+  assign extension_end     = {4'd0, extension_base_q} + {1'b0, read_byte[1], 3'b000};
+  assign chain_header      = (state_q == EXT_CHECK) ? read_byte[0] : next_header_q;
+  assign chain_end         = (state_q == EXT_CHECK) ? extension_end[7:0] : header_end_q;
+  assign extension_over    = extension_limit_q[4] | (read_byte[1] > {4'd0, extension_limit_q[3:0]});
+  assign first_option_room = {read_byte[1][5:0], 3'b100};
+
+  // OPTION STEPS
+  // A step takes a second option when the first is one or two bytes long,
+  // a run of IPv4 no operations at once, and an extension header with its
+  // first option. The option at offset_q and the two candidates for the
+  // second are checked side by side, and one-hot terms known from the state
+  // and the first two bytes pick the result, so the step adds only a select
+  // to the check of one option.
+  step_t single;
+  step_t after_one;
+  step_t after_two;
+  step_t pair_step;
+  step_t run_step;
+  logic  v6_check;
+  logic  ext_check;
+  logic  option_check_state;
+  logic  pad_first;
+  logic  pair_one;
+  logic  pair_two;
+  logic  run;
+  logic  first_zeroed;
+
+  assign v6_check           = v6_check_q;
+  assign ext_check          = ext_check_q;
+  assign option_check_state = (state_q == V4_OPTION_CHECK) || (state_q == V6_OPTION_CHECK);
+
+  always_comb begin
+    single    = option_check(v6_check, read_byte[0], read_byte[1], base_q[0], position_q[1], past_end_q[0],
+                             last_byte_q[0], remaining_q[0]);
+    after_one = option_check(v6_check, read_byte[1], read_byte[2], base_q[1], position_q[2], past_end_q[1],
+                             last_byte_q[1], remaining_q[1]);
+    after_two = option_check(v6_check, read_byte[2], read_byte[3], base_q[2], position_q[3],
+                             past_end_q[2] & ~ext_check, last_byte_q[2] & ~ext_check,
+                             ext_check ? first_option_room : remaining_q[2]);
+  end
+
+  // The first option goes on to a second exactly when these hold, so the
+  // select is known before the first option's own length tests.
+  assign pad_first    = v6_check ? (read_byte[0] == 8'd0) : (read_byte[0] == 8'd1);
+  assign pair_one     = pad_first && !last_byte_q[0];
+  assign run          = pair_one && !v6_check && (read_byte[1] == 8'd1);
+  assign pair_two     = !pad_first && room_two_q && (v6_check ? (read_byte[1] == 8'd0) : (read_byte[1] == 8'd2)) &&
+                        (v6_check || ((read_byte[0] != 8'd0) && (read_byte[0] != 8'd131) && (read_byte[0] != 8'd137)));
+  assign first_zeroed = ~v6_check & ~option_kept(read_byte[0]);
+
+  // Two IPv4 options of a pair are adjacent, so one range covers both when
+  // both are zeroed. An IPv6 option of two bytes has no data to zero.
+  always_comb begin
+    run_step              = single;
+    run_step.action       = nop_chain_q ? STEP_CHAIN : STEP_NEXT;
+    run_step.offset       = nop_end_q;
+    run_step.range_valid  = 1'b0;
+    pair_step             = after_two;
+    pair_step.range_valid = first_zeroed | after_two.range_valid;
+    if (first_zeroed) begin
+      pair_step.range_start = {1'b0, offset_q};
+    end
+    if (!after_two.range_valid) begin
+      pair_step.range_end = base_q[2];
+    end
+  end
+
+  logic [3:0] step_select;
+  step_t      step_candidate [4];
+
+  always_comb begin
+    step_select[0]    = option_check_state & ~pair_one & ~pair_two;
+    step_select[1]    = option_check_state & pair_one & ~run;
+    step_select[2]    = option_check_state & run;
+    step_select[3]    = ext_check | (option_check_state & pair_two);
+    step_candidate[0] = single;
+    step_candidate[1] = after_one;
+    step_candidate[2] = run_step;
+    step_candidate[3] = pair_step;
+    option_step       = '0;
+    for (int index = 0; index < 4; index++) begin
+      option_step = option_step | ({$bits(step_t){step_select[index]}} & step_candidate[index]);
+    end
+  end
 
   // WALK
   logic chain_now;
@@ -327,7 +541,7 @@ module ah_parser (
           if (version4_q) begin
             need_next        = 12'd20;
             header_end_next  = v4_header_end_q;
-            next_header_next = head_byte(window_head, 9);
+            next_header_next = first_header_q;
             if (length_error_q) begin
               outcome_next = STATUS_LENGTH;
               state_next   = DONE;
@@ -381,74 +595,54 @@ module ah_parser (
         end
       end
 
-      V4_OPTION_CHECK: begin
-        if (option_type == 8'd0) begin
-          chain_now = 1'b1;
-        end else if (option_type == 8'd1) begin
-          offset_next = offset_plus_one_q;
-          if (last_byte_q) begin
-            chain_now = 1'b1;
-          end else begin
-            state_next = V4_OPTION_READ;
-          end
-        end else if (source_route) begin
-          outcome_next = STATUS_SOURCE;
-          state_next   = FINISH;
-        end else if (past_end_q || option_length < 8'd2 || {1'b0, option_length} > remaining_v4_q) begin
+      V4_OPTION_CHECK, V6_OPTION_CHECK, EXT_CHECK: begin
+        if (state_q == EXT_CHECK) begin
+          next_header_next = read_byte[0];
+          header_end_next  = extension_end[7:0];
+          need_next        = extension_end;
+        end
+        if (state_q == EXT_CHECK && extension_over) begin
           outcome_next = STATUS_CPU;
           state_next   = FINISH;
         end else begin
-          range_valid_next = ~option_kept;
-          range_start_next = {1'b0, offset_q};
-          range_end_next   = option_end;
-          offset_next      = option_end[6:0];
-          if ({1'b0, option_length} == remaining_v4_q) begin
-            chain_now = 1'b1;
-          end else begin
-            state_next = V4_OPTION_READ;
-          end
+          case (option_step.action)
+            STEP_NEXT: begin
+              range_valid_next = option_step.range_valid;
+              range_start_next = option_step.range_start;
+              range_end_next   = option_step.range_end;
+              offset_next      = option_step.offset;
+              state_next       = (state_q == V4_OPTION_CHECK) ? V4_OPTION_READ : V6_OPTION_READ;
+            end
+            STEP_CHAIN: begin
+              range_valid_next = option_step.range_valid;
+              range_start_next = option_step.range_start;
+              range_end_next   = option_step.range_end;
+              if (state_q == EXT_CHECK) begin
+                state_next = CHAIN;
+              end else begin
+                chain_now = 1'b1;
+              end
+            end
+            STEP_SOURCE: begin
+              outcome_next = STATUS_SOURCE;
+              state_next   = FINISH;
+            end
+            default: begin
+              outcome_next = STATUS_CPU;
+              state_next   = FINISH;
+            end
+          endcase
         end
       end
 
-      EXT_CHECK: begin
-        next_header_next = option_type;
-        header_end_next  = extension_end[7:0];
-        need_next        = extension_end;
-        if (extension_over) begin
-          outcome_next = STATUS_CPU;
-          state_next   = FINISH;
-        end else begin
-          offset_next = offset_plus_two_q;
-          state_next  = V6_OPTION_READ;
-        end
-      end
-
-      V6_OPTION_CHECK: begin
-        if (option_type == 8'd0) begin
-          offset_next = offset_plus_one_q;
-          if (last_byte_q) begin
-            chain_now = 1'b1;
-          end else begin
-            state_next = V6_OPTION_READ;
-          end
-        end else if (past_end_q || {1'b0, option_length} > remaining_v6_q) begin
-          outcome_next = STATUS_CPU;
-          state_next   = FINISH;
-        end else begin
-          range_valid_next = option_type[5];
-          range_start_next = {1'b0, offset_plus_two_q};
-          range_end_next   = option_end;
-          offset_next      = option_end[6:0];
-          if ({1'b0, option_length} == remaining_v6_q) begin
-            chain_now = 1'b1;
-          end else begin
-            state_next = V6_OPTION_READ;
-          end
-        end
+      // An extension header filled by its first option chains from here,
+      // once the tests on its next header are registered.
+      CHAIN: begin
+        chain_now = 1'b1;
       end
 
       AH_CHECK: begin
-        if (option_length != 8'd4) begin
+        if (read_byte[1] != 8'd4) begin
           outcome_next = STATUS_CPU;
           state_next   = FINISH;
         end else begin
@@ -490,7 +684,7 @@ module ah_parser (
           state_next   = FINISH;
         end else begin
           offset_next = chain_offset;
-          need_next   = chain_need;
+          need_next   = chain_need_ext;
           state_next  = EXT_READ;
         end
       end else if (chain_routing) begin
@@ -525,7 +719,7 @@ module ah_parser (
   always_ff @(posedge clk) begin
     state_q       <= state_next;
     range_valid_q <= range_valid_next & ~clear;
-    mask_final_q  <= ~clear & (mask_final_q | ((state_q == AH_CHECK) && (option_length == 8'd4)));
+    mask_final_q  <= ~clear & (mask_final_q | ((state_q == AH_CHECK) && (read_byte[1] == 8'd4)));
     discard_q     <= ~clear & ((state_q == FINISH) || ((state_q == DONE) && (outcome_q != STATUS_MAC)));
   end
 
@@ -538,7 +732,7 @@ module ah_parser (
     range_start_q    <= range_start_next;
     range_end_q      <= range_end_next;
     if (state_reading) begin
-      read_q <= read_pair;
+      read_q <= read_bytes;
     end
   end
 
@@ -602,20 +796,12 @@ module ah_parser (
   assign mask_nibble   = nibble_q;
   assign mask_final    = mask_final_q;
   assign walk_discard  = discard_q;
+  assign walk_done     = (state_q == DONE);
+  assign outcome       = outcome_q;
   assign length_valid  = length_valid_q;
+  assign ip_length     = ip_length_q;
   assign ip_blocks     = ip_blocks_q;
   assign ip_last_bytes = ip_last_bytes_q;
   assign ah_offset     = offset_q;
-  assign status_valid  = (state_q == DONE) && stream_ended;
-
-  // The stream length is exact once it has ended, so a short stream
-  // overrides whatever the walk found. The status is read only then.
-  always_comb begin
-    if (length_valid_q && ip_length_q > stream_bytes) begin
-      status = STATUS_LENGTH;
-    end else begin
-      status = outcome_q;
-    end
-  end
 
 endmodule

@@ -679,19 +679,23 @@ module ah_front_tb;
     int          length;
     int          l3_offset;
     int          first;
+    int          repeat_count;
     string       name;
     l3_offset = $urandom % 64;
     kind = $urandom % 10;
     name = $sformatf("random %0d", number);
     if (kind < 4) begin
       options.delete();
-      repeat ($urandom % 4) begin
-        case ($urandom % 6)
+      repeat ($urandom % 6) begin
+        case ($urandom % 9)
           0: options.push_back(8'd1);
           1: options = append(options, v4_option(148, 4));
           2: options = append(options, v4_option(7, 3 + 4 * ($urandom % 3)));
           3: options = append(options, v4_option(68, 4 + 4 * ($urandom % 3)));
           4: options = append(options, v4_option(130, 11));
+          5: repeat (1 + $urandom % 12) options.push_back(8'd1);
+          6: options = append(options, v4_option(($urandom % 2) ? 148 : 25 + $urandom % 100, 2));
+          7: options = append(options, v4_option(($urandom % 2) ? 133 : 25 + $urandom % 100, 3));
           default: options = append(options, v4_option(25 + $urandom % 100, 2 + $urandom % 6));
         endcase
       end
@@ -699,6 +703,26 @@ module ah_front_tb;
       if ($urandom % 4 == 0) options.push_back(8'd0);
       length = 44 + options.size() + $urandom % 200;
       ip = v4_ah(options, length);
+    end else if (kind < 6) begin
+      // Chains of up to four options headers with runs of short options
+      extensions.delete();
+      first = ($urandom % 2) ? 0 : 60;
+      repeat_count = 1 + $urandom % 4;
+      for (int header = 0; header < repeat_count; header++) begin
+        options.delete();
+        repeat ($urandom % 6) begin
+          case ($urandom % 5)
+            0: repeat (1 + $urandom % 5) options.push_back(8'd0);
+            1: options = append(options, v6_option(1, 0));
+            2: options = append(options, v6_option(1, $urandom % 6));
+            3: options = append(options, v6_option(8'h20 | ($urandom % 32), $urandom % 5));
+            default: options = append(options, v6_option(8'h05, 2));
+          endcase
+        end
+        extensions = append(extensions, extension_header((header == repeat_count - 1) ? 51 : 60, options));
+      end
+      length = 64 + extensions.size() + $urandom % 100;
+      ip = v6_ah(extensions, first, length);
     end else if (kind < 8) begin
       extensions.delete();
       first = 51;
@@ -851,6 +875,79 @@ module ah_front_tb;
     send_packet(make_packet("v6 shortest AH", v6_ah(no_bytes, 51, 64), 0, 3));
   endtask
 
+  // BACK-TO-BACK INTERVALS
+  // Twelve packets of one layout go back to back with every interface ready.
+  // The interval is taken between the first beats of the second and the last
+  // packet. Three engines take 11 cycles a block and one more a packet, so a
+  // packet of B blocks must come every (11 B + 1) / 3 cycles or faster.
+  // Layouts marked as not required are the slowest that the parser accepts,
+  // and their figures are printed without a check.
+  task automatic measure_interval(string name, byte_queue_t ip, bit required);
+    int  count;
+    int  blocks;
+    real interval;
+    real limit;
+    count = 12;
+    start_cycle.delete();
+    desc_cycle.delete();
+    for (int index = 0; index < count; index++) begin
+      send_packet(make_packet(name, ip, 14, 0));
+    end
+    idle_input();
+    wait_drained(5000);
+    blocks = (ip.size() + 15) / 16;
+    interval = real'(start_cycle[count - 1] - start_cycle[1]) / real'(count - 2);
+    limit = real'(11 * blocks + 1) / 3.0;
+    $display("FIGURE front_interval_%s %0.2f limit %0.2f", name, interval, limit);
+    if (required) begin
+      check(interval <= limit, $sformatf("%s: interval %0.2f cycles, limit %0.2f", name, interval, limit));
+    end
+  endtask
+
+  task automatic measure_intervals();
+    byte_queue_t options;
+    byte_queue_t extensions;
+    byte_queue_t header;
+
+    measure_interval("v4_44", v4_ah(no_bytes, 44), 1);
+    measure_interval("v4_48", v4_ah(no_bytes, 48), 1);
+    measure_interval("v4_64", v4_ah(no_bytes, 64), 1);
+    options = append(v4_option(148, 4), v4_option(130, 4));
+    measure_interval("v4_64_two_kept_options", v4_ah(options, 64), 1);
+    options.delete();
+    repeat (8) options.push_back(8'd1);
+    measure_interval("v4_64_eight_nops", v4_ah(options, 64), 1);
+    options.delete();
+    repeat (40) options.push_back(8'd1);
+    measure_interval("v4_84_forty_nops", v4_ah(options, 84), 1);
+    measure_interval("v4_256_forty_nops", v4_ah(options, 256), 1);
+    options = append(append(v4_option(7, 11), {8'd1}), v4_option(68, 12));
+    measure_interval("v4_84_three_options", v4_ah(options, 84), 1);
+
+    // Two options headers of two to four options each
+    extensions = extension_header(60, v6_option(5, 2));
+    extensions = append(extensions, extension_header(51, v6_option(8'hc2, 2)));
+    measure_interval("v6_80_two_headers", v6_ah(extensions, 0, 80), 1);
+    extensions = extension_header(60, append(append(v6_option(1, 2), v6_option(8'h3e, 5)), {8'd0}));
+    extensions = append(extensions, extension_header(51, append(v6_option(8'hc2, 4), v6_option(8'h25, 3))));
+    measure_interval("v6_96_two_headers", v6_ah(extensions, 0, 96), 1);
+    measure_interval("v6_128_two_headers", v6_ah(extensions, 0, 128), 1);
+
+    // Slowest accepted layouts
+    options.delete();
+    repeat (20) options = append(options, v4_option(25, 2));
+    measure_interval("v4_84_twenty_two_byte_options", v4_ah(options, 84), 0);
+    options = {8'd1};
+    repeat (13) options = append(options, v4_option(7, 3));
+    measure_interval("v4_84_thirteen_three_byte_options", v4_ah(options, 84), 0);
+    extensions.delete();
+    for (int index = 0; index < 8; index++) begin
+      header = extension_header((index == 7) ? 51 : 60, {8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0});
+      extensions = append(extensions, header);
+    end
+    measure_interval("v6_128_eight_headers", v6_ah(extensions, 0, 128), 0);
+  endtask
+
   // CORE RESET IN MID-PACKET
   // The packet is cut after three beats. Its remaining beats arrive after
   // the reset without a start of packet and must be dropped.
@@ -934,8 +1031,8 @@ module ah_front_tb;
           $sformatf("1500-byte packet: first beat to descriptor in %0d cycles", desc_cycle[0] - start_cycle[0]));
     $display("FIGURE front_occupancy_1500 %0d", desc_cycle[0] - start_cycle[0]);
 
-    // Walk rate over forty no-operation options at two cycles each. The other
-    // 16 cycles cover the stream, the base header, the AH header and the drain.
+    // Forty no-operation options take one walk step. The other cycles cover
+    // the stream, the base header, the AH header and the drain.
     desc_cycle.delete();
     start_cycle.delete();
     options.delete();
@@ -943,9 +1040,12 @@ module ah_front_tb;
     send_packet(make_packet("v4 forty no-operation options", v4_ah(options, 84), 14, 0));
     idle_input();
     wait_drained(1000);
-    check(desc_cycle[0] - start_cycle[0] <= 2 * 40 + 16,
+    check(desc_cycle[0] - start_cycle[0] <= 20,
           $sformatf("forty options: first beat to descriptor in %0d cycles", desc_cycle[0] - start_cycle[0]));
     $display("FIGURE front_occupancy_40_options %0d", desc_cycle[0] - start_cycle[0]);
+
+    // Back-to-back intervals against the three engines
+    measure_intervals();
 
     // Reset in mid-packet, then a packet in the first cycle after it
     reset_mid_packet();
