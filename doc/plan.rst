@@ -18,10 +18,14 @@ A packet goes through the block like this:
 #. The input stage takes the beat, numbers the packet with a 7-bit tag at ``in_sop`` and hands every beat both to the
    packet buffer, which keeps the raw packet, and to the aligner.
 #. The mask-and-align unit rotates the stream so that the IP header starts on a 16-byte block boundary and collects the
-   first 128 bytes of the IP packet in a window. The parser walks the headers in that window, one header or option every
-   two cycles (a registered window read, then the check), and sets the mask register: one bit for every byte of the window that must be zeroed.
-#. Once the walk is done, the window drains through the mask into the copy buffer, and the rest of the IP packet follows
-   without masking. Bytes past the IP length are dropped from the copy. The unit then hands a descriptor to the dispatch.
+   first 128 bytes of the IP packet in a window of eight block slots. The parser walks the headers in that window and
+   sets the mask register: one bit for every byte of the window that must be zeroed. A step takes two cycles (a
+   registered four-byte read, then the check) and takes one option or header, two options where the first is one or
+   two bytes long, an options header with its first option, or a whole run of IPv4 no-operation options.
+#. Once the walk is done, the packet's mask, lengths and outcome move to the unit's back context, which drains the
+   window through the mask into the copy buffer, lets the rest of the IP packet follow without masking, drops bytes past
+   the IP length and hands a descriptor to the dispatch. Meanwhile the next packet is taken and walked, and its blocks
+   fill the slots behind the drain.
 #. The dispatch reads the SA's keys and gives the packet to a free ICV engine. The engine reads the packet's blocks from
    the copy buffer, computes the MAC and hands a 128-bit release record (ICV, status, lengths) back to the dispatch, which
    writes it into the packet buffer and sets the packet's done bit.

@@ -2298,10 +2298,9 @@ module ah_transform_tb;
 
   // Each stream starts from an empty block, and is measured from the out_sop of packet RATE_WARM over RATE_MEASURED
   // packets. Three engines must release them within RATE_MEASURED / 3 times 11 cycles a block plus one.
-  task automatic test_rate();
+  task automatic test_rate(bit esn);
     int          layouts[15] = '{0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4};
     int          lengths[15] = '{44, 48, 64, 80, 100, 128, 64, 100, 128, 84, 100, 128, 256, 80, 128};
-    bit          esn = 0;
     int          blocks;
     int          misses = 0;
     longint      cycles;
@@ -2359,8 +2358,11 @@ module ah_transform_tb;
         "reset_both": test_reset_both();
         "workload": test_workload();
         "long_short": test_long_short();
-        "rate": test_rate();
-        "short": test_short();
+        "rate": test_rate(0);
+        "short": begin
+          test_short();
+          test_rate(0);
+        end
         "capacity": test_capacity();
         "queue": test_queue();
         default: fail($sformatf("unknown test %s", test_name));
