@@ -63,10 +63,69 @@ A 44-byte IPv4 packet takes 12 cycles against the 11.33 that three engines need,
 so 40 bytes of them hold a packet for about 290 cycles whatever its length. ECO 1 holds the next ``in_sop`` after an
 ESN packet until the clear as well, which makes the 44-byte stream 13 cycles a packet.
 
-What follows
-------------
+Fix
+---
 
-The mend is an RTL change in mask and align and in the parser, in the base and in the ECO 1 patch: the next packet
-must enter and be walked while the last one drains, and the walk must take several NOP or Pad1 bytes, or two short
-options, in one step. A new layout, both ECOs made again on it and sign-off of both revisions follow from it. Until
-then ``rate`` is not among sign-off's bench runs, and the miss stands in ``signoff/pending``.
+At 934e826 mask and align keeps two packets. The front context takes the beats and runs the walk, and once the walk is
+done the packet's mask, lengths, outcome and ICV position move in one cycle to a back context, which drains the
+blocks, captures the ICV words and issues the descriptor. The next packet's first beat can be taken in the cycle after
+that hand-off. Block k of every packet still sits in slot k mod 8, and a block of the next packet waits while the back
+context holds its slot, so the window read gained no adder. The parser still spends two cycles on a step, but it reads
+four bytes and takes a whole run of IPv4 no-operation options, two options where the first is one or two bytes long,
+or an options header with its first option. The 128-bit mask of the back context and the wider step cost about 12.6%
+more area in the unit on a no-wire mapping with the flow's area script (247,175 to 278,409 um2, 2,221 to 2,516 flops), and its deepest no-wire
+register-to-register path at slow went from 2.60 to 3.06 ns in OpenSTA (the parser's check step). The scripts of that
+mapping were scratch work and are not kept, and nothing of it has been laid out.
+
+The unit bench (``make -C tests/front sim``, 934e826) gives the interval between packets at ``in_l3_offset`` 14. The
+same unit bench on the RTL of d80f399 gives the before column, and fails there (10 of 30,202 checks):
+
+.. list-table:: Cycles per packet, unit bench (934e826)
+   :header-rows: 1
+
+   * - Layout
+     - Before
+     - After
+     - (11B + 1) / 3
+   * - IPv4, 44, 48 or 64 bytes
+     - 12
+     - 6
+     - 11.33 to 15
+   * - IPv4, two kept options, 64 bytes
+     - 17
+     - 10
+     - 15
+   * - IPv4, 8 NOP options, 64 bytes
+     - 29
+     - 8
+     - 15
+   * - IPv4, 40 NOP options, 84 bytes
+     - 96
+     - 10
+     - 22.33
+   * - IPv6, two options headers, 80 bytes
+     - 26
+     - 15
+     - 18.67
+   * - IPv4, twenty two-byte options, 84 bytes
+     - 56
+     - 28 (miss)
+     - 22.33
+   * - IPv4, thirteen three-byte options and a NOP, 84 bytes
+     - 44
+     - 34 (miss)
+     - 22.33
+   * - IPv6, eight 8-byte options headers of three PadN each, 128 bytes
+     - 81
+     - 39 (miss)
+     - 29.67
+
+The last three are the densest layouts that the parser accepts. The unit bench prints them without failing, and they
+stay a listed miss: a step of two cycles takes at most two options, so twenty two-byte options alone take 20 of the
+22.33 cycles.
+
+The bench run ``rate`` (``make eco-bench ECO=base ECO_RUNS='+test=rate +seed=24'`` on 934e826) passes all fifteen
+streams, from 3.822 against 3.761 bytes per cycle (40 bytes of NOP options at 84 bytes) to 4.389 against 4.235 (IPv4
+at 48 bytes). The sign-off bench's ``short`` run now runs the same streams after its own, since the bench may have no
+more than twelve runs. The layout, both ECOs and sign-off have not been made from this RTL, so the release keeps the
+miss.
