@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -101,10 +101,11 @@
+@@ -102,10 +102,11 @@
       - Bytes of the stream packet ahead of the IP header (0 to 63). Valid with ``in_sop``.
     * - ``in_esn``
       - 1
@@ -15,18 +15,18 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  ``in_valid`` may not depend on ``in_ready``, and once ``in_valid`` is high the beat and its flags stay unchanged until they
  are taken. Every packet ends with an ``in_eop`` beat before the next ``in_sop``. Beats outside a packet are taken and
-@@ -112,6 +113,10 @@
+@@ -113,6 +114,10 @@
  byte ``in_l3_offset`` of the stream packet. Bytes after the IP packet's length (link padding, for example) may follow it in
  the stream and are carried through to the output unchanged.
  
 +The block holds the ESN bits of one packet at a time. Once the ``in_sop`` beat of a packet with ``in_esn`` set has been
-+taken, the next ``in_sop`` beat is not taken until that packet has been parsed and its copy written, so ``in_ready`` can
-+stay low between packets. Beats inside a packet are never held back for this.
++taken, the next ``in_sop`` beat is not taken until that packet has been parsed and the copy of the packet before it
++has been written, so ``in_ready`` can stay low between packets. Beats inside a packet are never held back for this.
 +
  Packet output
  -------------
  
-@@ -232,9 +237,13 @@
+@@ -236,9 +241,13 @@
  Extension headers after AH and the payload are taken as they are. The mutable fields are zeroed, not predicted, so the
  IPv4 and IPv6 destination address is always taken as received.
  
@@ -43,7 +43,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Register port
  -------------
-@@ -375,6 +384,10 @@
+@@ -380,6 +389,10 @@
       - 94
       - 4.35
  
@@ -71,16 +71,17 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
       input  logic         release_valid,
       output logic         event_rx
     );
-@@ -147,6 +149,8 @@
+@@ -147,6 +149,9 @@
  sideband is captured at ``in_sop`` and held on every beat of the packet. The tag counts packets from 0 and wraps at 128.
  A new packet (a ``beat_sop`` beat) waits while 64 packets are in flight, a count that rises at each ``beat_sop``
  transfer and falls at each ``release_valid`` pulse. ``event_rx`` pulses the cycle after each ``in_sop`` beat is taken at the port.
 +``in_seq_high`` is held in one register from its ``in_sop`` beat. After a packet with ``in_esn`` set, the next ``in_sop``
-+beat waits at the port until mask and align raises ``esn_release``, the cycle after that packet's descriptor is taken.
++beat waits at the port until mask and align raises ``esn_release``, in the cycle in which that packet moves from the
++walk to the drain.
  
  Parser and mask-and-align
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -160,6 +164,8 @@
+@@ -160,6 +165,8 @@
       input  logic         clk, rst_n,
       input  logic         beat_valid, output logic beat_ready, ... (all beat_ fields of the input stage)
       output logic         copy_wr_valid, input logic copy_wr_ready, output logic [127:0] copy_wr_data,
@@ -89,7 +90,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
       input  logic [8:0]   copy_wr_ptr,
       output logic         copy_live,     output logic [8:0] copy_ptr,
       output logic         desc_valid,    input  logic desc_ready,
-@@ -169,7 +175,7 @@
+@@ -169,7 +176,7 @@
       output logic [95:0]  desc_icv_rx,   output logic [27:0] desc_info
  
  * The copy of a packet is written block by block at ``copy_wr_ptr``, which the copy buffer advances by one at each
@@ -98,7 +99,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * A packet that ends early (status 5 found at ``in_eop``) leaves the blocks it has written behind the write pointer.
    No engine reads them, so the unit stops holding them when the descriptor goes out, and they count as free once no
    holder points at them. A CPU-path packet writes no blocks.
-@@ -177,7 +183,7 @@
+@@ -177,7 +184,7 @@
    being written or whose descriptor waits), so that the copy buffer does not overwrite it.
  * The descriptor goes out only after the packet's last input beat. ``desc_mac`` is 1 when the packet needs an engine,
    and ``desc_status`` is the status of a packet that does not (3, 4 or 5). ``desc_blocks`` and ``desc_last_bytes``
@@ -107,7 +108,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * ``desc_info`` is ``{icv_offset[10:0], stream_beats[6:0], stream_last_bytes[3:0], 6'd0}``: the ICV's byte offset in
    the stream packet and the stream packet's length for the splice.
  * The mask register drives the copy-buffer write within 5 cycles, an assertion in ``ah_mask_align`` checks it.
-@@ -190,6 +196,7 @@
+@@ -190,6 +197,7 @@
     module ah_copy_buffer #(parameter int NUM_ENGINES = 3) (
       input  logic clk, rst_n, scan_en,
       input  logic copy_wr_valid, output logic copy_wr_ready, input logic [127:0] copy_wr_data,
@@ -115,7 +116,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
       output logic [8:0] copy_wr_ptr,
       input  logic [NUM_ENGINES+1:0]     hold_live,   // engines, then the dispatch queue, then mask and align
       input  logic [9*(NUM_ENGINES+2)-1:0] hold_ptr,
-@@ -206,6 +213,21 @@
+@@ -206,6 +214,21 @@
  that bank wait for it. A write has its bank to itself. One engine read is granted per cycle, round robin, to a request
  whose bank is not being written. ``rd_data_valid`` marks the engine granted two cycles before.
  
@@ -293,7 +294,7 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
    input  logic [8:0]   copy_wr_ptr,
    output logic         copy_live,
    output logic [8:0]   copy_ptr,
-@@ -46,6 +53,7 @@
+@@ -51,6 +58,7 @@
    // beat_ready comes from a flop. A beat that arrives while the unit cannot
    // take it waits here, already rotated, and is taken ahead of the input.
    typedef struct packed {
@@ -301,7 +302,7 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
      logic [127:0] data;                  // rotated so that IP byte 0 lands in lane 0
      logic         sop;
      logic         eop;
-@@ -92,6 +100,7 @@
+@@ -97,6 +105,7 @@
      in_head.eop_excess  = {1'b0, in_eop_bytes} - {2'b00, beat_l3_offset[3:0]};
      in_head.eop_spills  = (in_eop_bytes > {1'b0, beat_l3_offset[3:0]});
      in_head.first_block = (beat_l3_offset[5:4] == 2'd0);
@@ -309,23 +310,47 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
    end
  
    assign head       = skid_valid_q ? skid_q : in_head;
-@@ -136,6 +145,7 @@
+@@ -195,6 +204,7 @@
    logic [7:0]  sa_index_q;
    logic        egress_q;
    logic [5:0]  l3_offset_q;
 +  logic        esn_q;
    logic [15:1] carry_lanes_q;            // lanes of a block taken from the previous beat
-   logic        packet_start;
-   logic        beat_kept;
-@@ -157,6 +167,7 @@
-       sa_index_q  <= head.sa_index;
-       egress_q    <= head.egress;
-       l3_offset_q <= head.l3_offset;
-+      esn_q       <= head.esn;
+ 
+   always_ff @(posedge clk) begin
+@@ -224,6 +234,7 @@
+       sa_index_q    <= head.sa_index;
+       egress_q      <= head.egress;
+       l3_offset_q   <= head.l3_offset;
++      esn_q         <= head.esn;
        for (int lane = 1; lane < 16; lane++) begin
          carry_lanes_q[lane] <= (5'(lane) + {1'b0, head.l3_offset[3:0]}) < 5'd16;
        end
-@@ -421,9 +432,15 @@
+@@ -592,6 +603,8 @@
+   logic [6:0]   back_stream_beats_q;
+   logic [3:0]   back_stream_last_q;
+   logic [3:0]   back_status;
++  logic         back_esn_q;
++  logic [31:0]  back_seq_high_q;
+ 
+   assign handoff     = front_active_q & walk_done & ~back_active_q;
+   assign handoff_mac = (outcome == STATUS_MAC);
+@@ -624,9 +637,14 @@
+       back_sa_index_q      <= sa_index_q;
+       back_egress_q        <= egress_q;
+       back_icv_offset_q    <= {5'd0, l3_offset_q} + {4'd0, ah_offset} + 11'd12;
++      back_esn_q           <= esn_q;
+     end
+   end
+ 
++  // The input stage holds the high sequence bits only until their packet
++  // moves here, so that the next packet can enter the walk meanwhile.
++  assign esn_release = handoff & esn_q;
++
+   // The stream's end reaches the back context in the cycle after it is
+   // registered, and the next packet cannot start before that cycle.
+   always_ff @(posedge clk) begin
+@@ -669,9 +687,15 @@
    logic [15:0]  drain_zero;
    logic [8:0]   base_q;
    logic         live_q;
@@ -336,26 +361,35 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 +  logic         esn_spill;               // the ESN bytes need one more MAC block
  
    assign copy_free  = ~copy_valid_q | copy_wr_ready;
-   assign drain_take = mask_final & behind_any_q & drain_more_q & copy_free;
-+  assign spill_take = mask_final & spill_pending_q & copy_free;
+   assign drain_take = drain_live_q & drain_ready_q & drain_more_q & copy_free;
++  assign spill_take = spill_pending_q & copy_free;
  
    always_comb begin
      drain_block = '0;
-@@ -449,7 +466,7 @@
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
+@@ -701,7 +725,7 @@
        copy_valid_q <= 1'b0;
--    end else if (drain_take) begin
-+    end else if (drain_take || spill_take) begin
-       copy_valid_q <= 1'b1;
-     end else if (copy_wr_ready) begin
-       copy_valid_q <= 1'b0;
-@@ -492,8 +509,45 @@
-       copy_nibble_q <= drain_first_q & mask_nibble;
+       drain_live_q <= 1'b0;
+     end else begin
+-      if (drain_take) begin
++      if (drain_take || spill_take) begin
+         copy_valid_q <= 1'b1;
+       end else if (copy_wr_ready) begin
+         copy_valid_q <= 1'b0;
+@@ -723,6 +747,8 @@
+       drain_q       <= drain_q + 7'd1;
+       drain_first_q <= 1'b0;
+       drain_low_q   <= drain_low_q & ~drain_slot_q[7];
++    end else if (spill_take) begin
++      drain_q       <= drain_q + 7'd1;
+     end
+   end
+ 
+@@ -746,8 +772,53 @@
+       copy_nibble_q <= drain_first_q & back_nibble_q;
        copy_first_q  <= drain_first_q;
      end
 +    if (drain_take || spill_take) begin
-+      copy_esn_q   <= spill_take | (drain_last_q & esn_q);
++      copy_esn_q   <= spill_take | (drain_last_q & back_esn_q);
 +      copy_spill_q <= spill_take;
 +    end
 +  end
@@ -364,74 +398,88 @@ diff -ruN a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 +  // The copy buffer puts the four bytes into the lanes of the last block past
 +  // the IP length, and into one more block when they spill past it. Lane l
 +  // takes ESN byte (l - L) mod 4, L being the IP length, so the word is turned
-+  // right by L mod 4 bytes. The copy buffer takes the word and the lanes at
-+  // the handshake, which comes before the packet's clear.
-+  assign esn_spill = esn_q & (ip_last_bytes > 5'd12);
++  // right by L mod 4 bytes, one byte at each of the first drained blocks. A
++  // MAC packet has at least three blocks, so the turn is done before the last
++  // block's write, where the copy buffer takes the word and the lanes.
++  logic esn_turn;
++
++  assign esn_turn = drain_take & (drain_q < {5'd0, back_ip_last_bytes_q[1:0]});
 +
 +  always_ff @(posedge clk) begin
-+    if (clear_q) begin
++    if (handoff) begin
++      back_seq_high_q <= beat_seq_high;
++    end else if (esn_turn) begin
++      back_seq_high_q <= {back_seq_high_q[7:0], back_seq_high_q[31:8]};
++    end
+   end
+ 
++  assign esn_spill = back_esn_q & (back_ip_last_bytes_q > 5'd12);
++
++  always_ff @(posedge clk) begin
++    if (back_clear_q) begin
 +      spill_pending_q <= 1'b0;
 +    end else if (drain_take && drain_last_q) begin
 +      spill_pending_q <= esn_spill;
 +    end else if (spill_take) begin
 +      spill_pending_q <= 1'b0;
 +    end
-   end
- 
++  end
++
 +  always_comb begin
-+    case (ip_last_bytes[1:0])
-+      2'd1:    copy_esn_word = {beat_seq_high[7:0], beat_seq_high[31:8]};
-+      2'd2:    copy_esn_word = {beat_seq_high[15:0], beat_seq_high[31:16]};
-+      2'd3:    copy_esn_word = {beat_seq_high[23:0], beat_seq_high[31:24]};
-+      default: copy_esn_word = beat_seq_high;
-+    endcase
 +    for (int lane = 0; lane < 16; lane++) begin
-+      copy_esn_lanes[lane] = (5'(lane) >= ip_last_bytes);
++      copy_esn_lanes[lane] = (5'(lane) >= back_ip_last_bytes_q);
 +    end
 +  end
 +
++  assign copy_esn_word = back_seq_high_q;
 +  assign copy_wr_esn   = copy_esn_q;
 +  assign copy_wr_spill = copy_spill_q;
 +
    // The copy buffer moves its write pointer only for this unit's writes, so
    // the pointer seen at block 0's drain is the packet's base.
    always_ff @(posedge clk) begin
-@@ -548,14 +602,23 @@
+@@ -810,8 +881,9 @@
+   logic drain_finished;
    logic packet_done;
    logic desc_free;
-   logic packet_mac;
 +  logic [4:0] esn_last_bytes;
-+  logic [6:0] ip_blocks_spill;
  
--  assign drain_finished = ~drain_more_q | (ended_q & ~behind_any_q);
-+  assign drain_finished = (~drain_more_q | (ended_q & ~behind_any_q)) & ~spill_pending_q;
+-  assign drain_finished = ~drain_more_q | (back_ended_q & ~drain_ready_q);
++  assign drain_finished = (~drain_more_q | (back_ended_q & ~drain_ready_q)) & ~spill_pending_q;
    // A packet waits one cycle when its last drained block still has an ICV word
    // to give up.
-   assign packet_done    = status_valid & ~clear_q & (icv_hit_q == 3'd0) &
-                           (~mask_final | (drain_finished & copy_free));
+   assign packet_done    = back_active_q & back_ended_q & (icv_hit_q == 3'd0) &
+@@ -819,6 +891,9 @@
    assign desc_free      = ~desc_valid | desc_ready;
    assign release_packet = packet_done & desc_free;
-+  assign esn_release    = clear_q & esn_q;
-+
-+  // L + 4 wraps to 1 to 4 in the spill block.
-+  assign esn_last_bytes = {ip_last_bytes == 5'd12, ip_last_bytes[3:0] + 4'd4};
-+  // The count with the spill block is formed beside the spill decision, which then only selects it: as the sum
-+  // ip_blocks + esn_spill, the decision rode the whole carry chain (runs/eco_revision_eleventh.rst).
-+  assign ip_blocks_spill = ip_blocks + 7'd1;
  
-   // The clear of the packet's state reaches most registers of the unit, so
-   // it comes from one flop, set in reset and in the cycle after the
-@@ -606,8 +669,8 @@
-       desc_sa_index_q     <= sa_index_q;
-       desc_egress_q       <= egress_q;
++  // L + 4 wraps to 1 to 4 in the spill block.
++  assign esn_last_bytes = {back_ip_last_bytes_q == 5'd12, back_ip_last_bytes_q[3:0] + 4'd4};
++
+   // DESCRIPTOR
+   logic        desc_valid_q;
+   logic        desc_mac_q;
+@@ -848,6 +923,9 @@
+     end
+   end
+ 
++  // A MAC packet has drained every block and its spill block when it is
++  // released, so the drain count is its MAC length. Other packets' count is
++  // not read.
+   always_ff @(posedge clk) begin
+     if (release_packet) begin
+       desc_status_q       <= back_status;
+@@ -855,8 +933,8 @@
+       desc_sa_index_q     <= back_sa_index_q;
+       desc_egress_q       <= back_egress_q;
        desc_copy_base_q    <= base_q;
--      desc_blocks_q       <= ip_blocks;
--      desc_last_bytes_q   <= ip_last_bytes;
-+      desc_blocks_q       <= esn_spill ? ip_blocks_spill : ip_blocks;
-+      desc_last_bytes_q   <= esn_q ? esn_last_bytes : ip_last_bytes;
+-      desc_blocks_q       <= back_ip_blocks_q;
+-      desc_last_bytes_q   <= back_ip_last_bytes_q;
++      desc_blocks_q       <= drain_q;
++      desc_last_bytes_q   <= back_esn_q ? esn_last_bytes : back_ip_last_bytes_q;
        desc_icv_rx_q       <= {icv_q[0], icv_q[1], icv_q[2]};
-       desc_icv_offset_q   <= {5'd0, l3_offset_q} + {4'd0, ah_offset} + 11'd12;
-       desc_stream_beats_q <= stream_beats_q;
+       desc_icv_offset_q   <= back_icv_offset_q;
+       desc_stream_beats_q <= back_stream_beats_q;
 diff -ruN a/rtl/ah_transform.sv b/rtl/ah_transform.sv
 --- a/rtl/ah_transform.sv
 +++ b/rtl/ah_transform.sv
@@ -566,7 +614,7 @@ diff -ruN a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
 diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
 --- a/tb/ah_transform_tb.sv
 +++ b/tb/ah_transform_tb.sv
-@@ -122,11 +122,14 @@
+@@ -125,11 +125,14 @@
      int          mutable_positions[$];
      bit          mutable_nibble;
      bit          mutable_df;
@@ -581,7 +629,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        for (int row = 0; row < (bytes.size() + 15) / 16; row++) begin
          line = "";
          for (int i = 16 * row; i < 16 * row + 16 && i < bytes.size(); i++) line = {line, $sformatf(" %02x", bytes[i])};
-@@ -285,6 +288,8 @@
+@@ -299,6 +302,8 @@
      bit mutable_nibble;        // the traffic-class nibble of an IPv6 header
      bit mutable_df;            // the don't-fragment flag of an IPv4 header
      int packet_count = 0;
@@ -590,7 +638,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
  
      function automatic byte_queue_t random_bytes(int count);
        byte_queue_t bytes;
-@@ -476,6 +481,14 @@
+@@ -490,6 +495,14 @@
        packet.mutable_positions = mutable_positions;
        packet.mutable_nibble = mutable_nibble;
        packet.mutable_df = mutable_df;
@@ -605,7 +653,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        clear_marks();
        return packet;
      endfunction
-@@ -541,7 +554,7 @@
+@@ -555,7 +568,7 @@
        ah_outcome outcome;
        int        position;
        int        base = packet.l3_offset;
@@ -614,7 +662,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        if (!outcome.mac) return;
        packet.bytes = outcome.packet;
        foreach (packet.mutable_positions[i])
-@@ -579,7 +592,8 @@
+@@ -593,7 +606,8 @@
    function automatic void check_intent(bench_packet packet, int wanted);
      ah_outcome outcome;
      if (key_history[packet.sa].size() == 0) return;
@@ -624,7 +672,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      if (outcome.status != wanted) begin
        fail($sformatf("bench: the model gives status %0d for case '%s', meant to give %0d", outcome.status, packet.kind,
                       wanted));
-@@ -632,6 +646,10 @@
+@@ -646,6 +660,10 @@
      in_l3_offset = (send_beat == 0) ? 6'(sending.l3_offset) : 6'($urandom);
      in_esn = 1'($urandom);
      in_seq_high = 32'($urandom);
@@ -635,7 +683,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      in_offered = 1;
    endfunction
  
-@@ -676,7 +694,8 @@
+@@ -700,7 +718,8 @@
        return;
      end
      for (int version = packet.version_low; version < key_history[packet.sa].size(); version++) begin
@@ -645,7 +693,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        candidates.push_back(outcome);
        candidate_versions.push_back(version);
        if (!outcome.mac) break;
-@@ -1080,6 +1099,7 @@
+@@ -1107,6 +1126,7 @@
    localparam int MODE_LONG_SHORT = 2;
    localparam int MODE_SHORT_MIX  = 3;
    localparam int MODE_SHORT_147  = 4;
@@ -653,7 +701,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
  
    function automatic bench_packet random_error_packet(int sa, bit egress);
      bench_packet packet;
-@@ -1141,6 +1161,7 @@
+@@ -1168,6 +1188,7 @@
        MODE_LONG_SHORT: send(throughput_packet(pattern_step % 21 == 0 ? 1500 : 64));
        MODE_SHORT_MIX: send(throughput_packet(pattern_step % 2 == 0 ? 49 : 84));
        MODE_SHORT_147: send(throughput_packet(147));
@@ -661,7 +709,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        default: begin
          if ($urandom_range(0, 99) < traffic_error_percent) begin
            send(random_error_packet(sa, egress));
-@@ -2030,6 +2051,76 @@
+@@ -2057,6 +2078,76 @@
      check_counters();
    endtask
  
@@ -738,7 +786,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
    // CAPACITY WITH THE OUTPUT HELD
    localparam int PACKET_LIMIT = 64;
    localparam int BEAT_LIMIT   = 446;
-@@ -2282,14 +2373,15 @@
+@@ -2309,14 +2400,15 @@
      bench_packet packets[$];
      load_keys(RATE_SA, random_keys());
      void'($value$plusargs("esn=%d", esn));
@@ -756,7 +804,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        for (int n = 0; n < RATE_WARM + RATE_MEASURED + RATE_TAIL; n++) begin
          packets.push_back(rate_packet(layouts[i], lengths[i], n % 2 == 0));
          send(packets[n]);
-@@ -2336,6 +2428,7 @@
+@@ -2363,6 +2455,7 @@
          "short": test_short();
          "capacity": test_capacity();
          "queue": test_queue();
