@@ -1,7 +1,7 @@
 diff -u a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -184,6 +184,8 @@ first 128 bytes of the IP packet. A packet gets status 4 when any of the followi
+@@ -190,6 +190,8 @@ first 128 bytes of the IP packet. A packet gets status 4 when any of the followi
  * an IPv4 option's length is below 2 or runs past the header, or an IPv6 option runs past its extension header;
  * the protocol or next-header chain reaches neither AH (51) nor one of hop-by-hop options (0), destination options (60),
    routing (43) or fragment (44);
@@ -10,7 +10,7 @@ diff -u a/doc/interface.rst b/doc/interface.rst
  * the AH header's payload length field is not 4 (an ICV of other than 96 bits);
  * the AH header does not end within the first 128 bytes of the IP packet.
  
-@@ -279,9 +281,9 @@ while the core is in reset.
+@@ -288,9 +290,9 @@ six ``ctrl_clk`` cycles, and waits while the core is in reset.
       - 0x4148_0001.
     * - 0x0004
       - ``CONTROL``
@@ -23,7 +23,7 @@ diff -u a/doc/interface.rst b/doc/interface.rst
     * - 0x0008
       - ``STATUS``
       - RO
-@@ -317,6 +319,9 @@ while the core is in reset.
+@@ -326,6 +328,9 @@ six ``ctrl_clk`` cycles, and waits while the core is in reset.
       - RO
       - Packets sent with status 5.
  
@@ -47,7 +47,7 @@ diff -u a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
  );
  
    function automatic logic [7:0] lane_byte(input logic [127:0] block, input int lane);
-@@ -354,6 +356,7 @@ module ah_mask_align (
+@@ -520,6 +522,7 @@ module ah_mask_align (
      .received_blocks (block_count_q),
      .stream_bytes    (stream_ip_bytes_q),
      .stream_ended    (ended_q),
@@ -58,51 +58,83 @@ diff -u a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
 --- a/rtl/ah_parser.sv
 +++ b/rtl/ah_parser.sv
-@@ -11,6 +11,7 @@ module ah_parser (
+@@ -12,6 +12,7 @@ module ah_parser (
    input  logic [6:0]   received_blocks,   // IP blocks in the window so far
    input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
    input  logic         stream_ended,
 +  input  logic         options_to_cpu,    // unlisted IPv4 options go to the CPU path
  
-   output logic [127:0] mask,              // bit i zeroes window byte i
+   output logic [127:0] mask,              // bit i zeroes IP byte i
    output logic         mask_nibble,       // zero the low nibble of byte 0
-@@ -273,6 +274,8 @@ module ah_parser (
-   logic [11:0] extension_end;
-   logic        extension_over;
-   logic        option_kept;
-+  logic        option_listed;
-+  logic        option_unlisted;
-   logic        source_route;
- 
-   // Both tests run from registers, and the end of the stream picks one.
-@@ -294,6 +297,17 @@ module ah_parser (
- 
-   assign source_route = (option_type == 8'd131) || (option_type == 8'd137);
+@@ -112,6 +113,23 @@ module ah_parser (
+     endcase
+   endfunction
  
 +  // Options that RFC 4302, Appendix A lists as mutable or experimental, which
 +  // are zeroed whatever options_to_cpu says.
-+  always_comb begin
-+    case (option_type)
-+      8'd7, 8'd10, 8'd11, 8'd12, 8'd15, 8'd68, 8'd82, 8'd136, 8'd142, 8'd144, 8'd145, 8'd147, 8'd205: option_listed = 1'b1;
-+      default: option_listed = 1'b0;
++  function automatic logic option_listed(input logic [7:0] kind);
++    case (kind)
++      8'd7, 8'd10, 8'd11, 8'd12, 8'd15, 8'd68, 8'd82, 8'd136, 8'd142, 8'd144, 8'd145, 8'd147, 8'd205: return 1'b1;
++      default: return 1'b0;
 +    endcase
++  endfunction
++
++  // End of list, no operation and the source routes have outcomes of their own.
++  function automatic logic option_unlisted(input logic [7:0] kind);
++    case (kind)
++      8'd0, 8'd1, 8'd131, 8'd137: return 1'b0;
++      default:                    return ~option_kept(kind) & ~option_listed(kind);
++    endcase
++  endfunction
++
+   // One option, given its type and length. An IPv4 option starts at base,
+   // and an IPv6 option's data starts there. A pad (IPv4 no operation, IPv6
+   // Pad1) is a single byte.
+@@ -173,6 +191,8 @@ module ah_parser (
+   logic [4:0]   ip_last_bytes_q;
+   logic         mask_final_q;
+   logic         discard_q;
++  logic         unlisted_step;           // the step takes an unlisted IPv4 option
++  logic         unlisted_q;
+ 
+   // BASE HEADER FIELDS
+   // The fields of block 0 and the tests on them are registered as the block
+@@ -728,7 +748,7 @@ module ah_parser (
+     need_q           <= need_next;
+     header_end_q     <= header_end_next;
+     next_header_q    <= next_header_next;
+-    outcome_q        <= outcome_next;
++    outcome_q        <= (unlisted_step || unlisted_q) ? STATUS_CPU : outcome_next;
+     range_start_q    <= range_start_next;
+     range_end_q      <= range_end_next;
+     if (state_reading) begin
+@@ -790,11 +810,25 @@ module ah_parser (
+     end
+   end
+ 
++  // UNLISTED OPTIONS
++  // With options_to_cpu set, a walk that takes an unlisted IPv4 option ends in
++  // status 4. The walk goes on unchanged and only its outcome is replaced,
++  // which gives the same status: the whole IPv4 header is in before its
++  // options are checked, and anything that the walk finds after the option
++  // would have come later.
++  assign unlisted_step = options_to_cpu && (state_q == V4_OPTION_CHECK) &&
++                         (option_unlisted(read_byte[0]) || (pair_one && option_unlisted(read_byte[1])) ||
++                          (pair_two && option_unlisted(read_byte[2])));
++
++  always_ff @(posedge clk) begin
++    unlisted_q <= ~clear & (unlisted_q | unlisted_step);
 +  end
 +
-+  assign option_unlisted = options_to_cpu & ~option_kept & ~option_listed;
-+
-   // WALK
-   logic chain_now;
-   logic state_reading;
-@@ -394,7 +408,8 @@ module ah_parser (
-         end else if (source_route) begin
-           outcome_next = STATUS_SOURCE;
-           state_next   = FINISH;
--        end else if (past_end_q || option_length < 8'd2 || {1'b0, option_length} > remaining_v4_q) begin
-+        end else if (past_end_q || option_length < 8'd2 || {1'b0, option_length} > remaining_v4_q ||
-+                     option_unlisted) begin
-           outcome_next = STATUS_CPU;
-           state_next   = FINISH;
-         end else begin
+   // OUTPUTS
+   assign read_offset   = read_offset_q;
+   assign mask          = mask_q;
+   assign mask_nibble   = nibble_q;
+-  assign mask_final    = mask_final_q;
++  assign mask_final    = mask_final_q & ~unlisted_q;
+   assign walk_discard  = discard_q;
+   assign walk_done     = (state_q == DONE);
+   assign outcome       = outcome_q;
 diff -u a/rtl/ah_reg_port.sv b/rtl/ah_reg_port.sv
 --- a/rtl/ah_reg_port.sv
 +++ b/rtl/ah_reg_port.sv
@@ -227,7 +259,7 @@ diff -u a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
      // Walks the headers of the IP packet at stream byte l3_offset. Fills status, ip_length, ah_offset and the zero mask.
      static function automatic void ah_parse(byte_queue_t stream, int l3_offset, ah_outcome outcome, ref bit zero[2048]);
        byte unsigned ip[2048];
-@@ -219,6 +228,10 @@ package ah_ref_model_pkg;
+@@ -222,6 +231,10 @@ package ah_ref_model_pkg;
              cpu_status = STATUS_SOURCE_ROUTE;
              break;
            end
@@ -241,7 +273,7 @@ diff -u a/tb/ah_ref_model_pkg.sv b/tb/ah_ref_model_pkg.sv
 diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
 --- a/tb/ah_transform_tb.sv
 +++ b/tb/ah_transform_tb.sv
-@@ -308,6 +308,8 @@ module ah_transform_tb;
+@@ -322,6 +322,8 @@ module ah_transform_tb;
        return {bytes, random_bytes(length - 2)};
      endfunction
  
@@ -250,7 +282,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      function automatic int unknown_ipv4_option_type();
        int option_type;
        do option_type = $urandom_range(2, 255);
-@@ -359,6 +361,8 @@ module ah_transform_tb;
+@@ -373,6 +375,8 @@ module ah_transform_tb;
          end else begin
            if (!ah_model::ipv4_option_kept(8'(option_type)))
              for (int i = 2; i < length; i++) mutable_positions.push_back(20 + options.size() + i);
@@ -259,7 +291,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
            options = {options, ipv4_option(option_type, length)};
          end
        end
-@@ -491,6 +495,7 @@ module ah_transform_tb;
+@@ -505,6 +509,7 @@ module ah_transform_tb;
        int          header_end;
        int          ah_position;
        clear_marks();
@@ -267,7 +299,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
        if (kind < 0) kind = $urandom_range(0, 6);
        case (kind)
          0: begin
-@@ -591,10 +596,13 @@ module ah_transform_tb;
+@@ -605,10 +610,13 @@ module ah_transform_tb;
      send_queue.push_back(packet);
    endfunction
  
@@ -282,7 +314,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      send(packet);
    endfunction
  
-@@ -1556,7 +1564,9 @@ module ah_transform_tb;
+@@ -1583,7 +1591,9 @@ module ah_transform_tb;
      expect_register(ADDRESS_ID | 16'h3, ID_VALUE, "ID with address bits 1:0 set");
      expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL");
      reg_write_checked(ADDRESS_CONTROL, 32'hffff_ffff);
@@ -293,7 +325,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
      expect_register(ADDRESS_STATUS, 32'h0, "STATUS");
      latencies.push_back(last_latency);
      reg_write_checked(ADDRESS_STATUS, 32'hffff_ffff);
-@@ -1672,6 +1682,92 @@ module ah_transform_tb;
+@@ -1699,6 +1709,92 @@ module ah_transform_tb;
      check_counters();
    endtask
  
@@ -386,7 +418,7 @@ diff -u a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
    task automatic expect_counters_zero();
      logic [31:0] value;
      for (int i = 0; i < 5; i++) begin
-@@ -2256,6 +2352,7 @@ module ah_transform_tb;
+@@ -2354,6 +2450,7 @@ module ah_transform_tb;
          "egress": test_egress();
          "ingress": test_ingress();
          "registers": test_registers();
