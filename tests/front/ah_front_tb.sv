@@ -880,8 +880,12 @@ module ah_front_tb;
   // The interval is taken between the first beats of the second and the last
   // packet. Three engines take 11 cycles a block and one more a packet, so a
   // packet of B blocks must come every (11 B + 1) / 3 cycles or faster.
-  // Layouts marked as not required are the slowest that the parser accepts,
-  // and their figures are printed without a check.
+  // Layouts marked as not required are the slowest that the parser accepts.
+  // They miss the limit (a step takes at most two options), so the default run
+  // prints them as listed misses, and the run with +dense holds them to the
+  // limit like the rest and fails (make dense).
+  bit dense_required = 0;
+
   task automatic measure_interval(string name, byte_queue_t ip, bit required);
     int  count;
     int  blocks;
@@ -899,7 +903,10 @@ module ah_front_tb;
     interval = real'(start_cycle[count - 1] - start_cycle[1]) / real'(count - 2);
     limit = real'(11 * blocks + 1) / 3.0;
     $display("FIGURE front_interval_%s %0.2f limit %0.2f", name, interval, limit);
-    if (required) begin
+    if (!required && !dense_required && interval > limit) begin
+      $display("LISTED MISS front_interval_%s %0.2f cycles, limit %0.2f (make dense checks it)", name, interval, limit);
+    end
+    if (required || dense_required) begin
       check(interval <= limit, $sformatf("%s: interval %0.2f cycles, limit %0.2f", name, interval, limit));
     end
   endtask
@@ -989,6 +996,7 @@ module ah_front_tb;
     int          random_count;
 
     if (!$value$plusargs("random=%d", random_count)) random_count = 400;
+    dense_required = $test$plusargs("dense");
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
