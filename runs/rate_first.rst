@@ -66,7 +66,7 @@ ESN packet until the clear as well, which makes the 44-byte stream 13 cycles a p
 Fix
 ---
 
-At 934e826 mask and align keeps two packets. The front context takes the beats and runs the walk, and once the walk is
+At 09d3aab mask and align keeps two packets. The front context takes the beats and runs the walk, and once the walk is
 done the packet's mask, lengths, outcome and ICV position move in one cycle to a back context, which drains the
 blocks, captures the ICV words and issues the descriptor. The next packet's first beat can be taken in the cycle after
 that hand-off. Block k of every packet still sits in slot k mod 8, and a block of the next packet waits while the back
@@ -77,10 +77,10 @@ more area in the unit on a no-wire mapping with the flow's area script (247,175 
 register-to-register path at slow went from 2.60 to 3.06 ns in OpenSTA (the parser's check step). The scripts of that
 mapping were scratch work and are not kept, and nothing of it has been laid out.
 
-The unit bench (``make -C tests/front sim``, 934e826) gives the interval between packets at ``in_l3_offset`` 14. The
+The unit bench (``make -C tests/front sim``, 09d3aab) gives the interval between packets at ``in_l3_offset`` 14. The
 same unit bench on the RTL of d80f399 gives the before column, and fails there (10 of 30,202 checks):
 
-.. list-table:: Cycles per packet, unit bench (934e826)
+.. list-table:: Cycles per packet, unit bench (09d3aab)
    :header-rows: 1
 
    * - Layout
@@ -120,12 +120,19 @@ same unit bench on the RTL of d80f399 gives the before column, and fails there (
      - 39 (miss)
      - 29.67
 
-The last three are the densest layouts that the parser accepts. The unit bench prints them without failing, and they
-stay a listed miss: a step of two cycles takes at most two options, so twenty two-byte options alone take 20 of the
-22.33 cycles.
+The last three are the densest layouts that the parser accepts, and they stay a listed miss: a step of two cycles
+takes at most two options, so twenty two-byte options alone take 20 of the 22.33 cycles. ``make -C tests/front sim``
+prints them as listed misses, and ``make -C tests/front dense`` holds them to the limit like the rest and fails.
 
-The bench run ``rate`` (``make eco-bench ECO=base ECO_RUNS='+test=rate +seed=24'`` on 934e826) passes all fifteen
+The bench run ``rate`` (``make eco-bench ECO=base ECO_RUNS='+test=rate +seed=24'`` on 09d3aab) passes all fifteen
 streams, from 3.822 against 3.761 bytes per cycle (40 bytes of NOP options at 84 bytes) to 4.389 against 4.235 (IPv4
 at 48 bytes). The sign-off bench's ``short`` run now runs the same streams after its own, since the bench may have no
-more than twelve runs. The layout, both ECOs and sign-off have not been made from this RTL, so the release keeps the
-miss.
+more than twelve runs.
+
+Both ECO patches were carried to the new front end (96c92bb, 10a6d2c). ECO 1's input stage now holds the high
+sequence bits only until their packet moves to the back context, which takes them there. With ESN set on every packet
+(``make eco-bench ECO=both ECO_RUNS='+test=rate +seed=25 +esn=1'`` at 10a6d2c) all fifteen streams pass, from 3.495
+against 3.429 (two kept options at 64 bytes) to 4.110 against 4.085 (40 bytes of NOP options at 256 bytes), and the
+44-byte stream gives 4.000 against 3.882. Every sign-off bench run passes on the copy with both patches (``make eco-bench ECO=both`` at 10a6d2c).
+
+The layout, both ECOs and sign-off have not been made from this RTL, so the release keeps the miss.

@@ -111,3 +111,6 @@ release_1_0_eco,9130d44,sign-off of eco_both (clean-checkout make signoff),-0.29
 eco_legal_trial_eco1,92943d8,eco_1 (ECO_ISOLATE_LEGAL=1; a trial),-0.300,-6.291,+0.021,,0,,391 cells; make eco-report; runs/release_1_0.rst
 eco_legal_trial_both,92943d8,eco_both on the trial's eco_1 (ECO_ISOLATE_LEGAL=1; a trial),-0.275,-7.466,+0.021,,,,185 cells for ECO 2; 2 antenna nets left by the stage's count; no sign-off run; runs/release_1_0.rst
 rate_first,607bfc4,bench run rate (RTL and both ECOs; Verilator),,,,,,,12 of 15 streams under the specified rate on the RTL; 10 of 15 with ESN on both ECOs; worst 40 bytes of NOP options at 84 bytes 0.875 against 3.761 bytes per cycle; runs/rate_first.rst
+rtl_09d3aab,10a6d2c,signoff run --only lock design bench mutants coverage (RTL),,,,,,,passed 5 of 5; workload 4199 / long_short 4396 / short 3803 bytes per 1000 cycles; mutant survivors within the bars (113 in mask and align new: drain_ready_next stuck at 1); runs/rate_first.rst
+rate_09d3aab,09d3aab,bench run rate (RTL; Verilator),,,,,,,15 of 15 streams at or over the specified rate; 44-byte IPv4 4.023 against 3.882; 40 bytes of NOP options at 84 bytes 3.822 against 3.761; runs/rate_first.rst
+rate_esn_10a6d2c,10a6d2c,bench run rate with in_esn on both ECO patches (Verilator),,,,,,,15 of 15; 44-byte 4.000 against 3.882; make eco-bench ECO=both 12 of 12 runs pass (workload 4246 / long_short 4391 / short 3797); runs/rate_first.rst

@@ -26,9 +26,10 @@ ECOs failed: SIGNOFF FAIL, 27 checks passed, with setup (-0.294 ns at slow, 49 e
 17 capacitance, 1 fanout pins over) open and antenna (one net at a ratio of 206.8 against 200) and record (the ECO
 cell figure 601 against the 569 that the command recorded before) failed. Each ECO is within its 400 cells (385 and
 216 added, none moved) and the revision's views pass their check. Release 1.0's RTL also misses the specified rate for
-back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The front end of
-934e826 meets it for those layouts, but no layout, ECO or sign-off run has been made from that RTL yet, so every
-layout and sign-off figure below is of release 1.0's RTL. Figures below are from the runs named, at the
+back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (front end of
+09d3aab) meets it for those layouts and passes sign-off's lock, design, bench, mutants and coverage checks (run
+rtl_09d3aab), but no layout, ECO or sign-off of the layout has been recorded from it, so every layout and sign-off
+figure below, and everything closed below from synthesis on, is of release 1.0's RTL. Figures below are from the runs named, at the
 commit given; the release's own come from release_1_0 at 9130d44.
 
 ## RTL freeze and outline
@@ -47,7 +48,7 @@ For the sign-off `rtl` check's unmatched registers, mask and align no longer kee
 that only ever loaded 1. Synthesis removed it, and with that flop unpaired the check could not prove the 64 window
 flops of lane 0. Lane 0 now takes the carry without a flag.
 
-For the back-to-back rate that release 1.0 misses, mask and align keeps two packets at 934e826: a front context takes
+For the back-to-back rate that release 1.0 misses, mask and align keeps two packets at 09d3aab: a front context takes
 and walks the next packet while a back context drains the last one and issues its descriptor, and the parser's step
 reads four bytes and can take two short options or a run of no-operation options (`runs/rate_first.rst`). The unit
 grew by about 12.6% on a no-wire mapping. The layout, both ECOs and sign-off must be made again from this RTL, within
@@ -72,7 +73,7 @@ of 9130d44 (`runs/release_1_0.rst`); the base column is the released layout `eco
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231; release_1_0, 9130d44 | 4,396; release_1_0, 9130d44 |
 | 1,500-byte packet followed by twenty 64-byte packets | 4,380; release_1_0, 9130d44 (3,938 before the packet buffer's new split, `runs/long_short_trace.rst`, e5f6f9b) | 4,380; release_1_0, 9130d44 |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766; release_1_0, 9130d44 | 3,797; ESN short 3,282 against 3,237; release_1_0, 9130d44 |
-| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed** on release 1.0's RTL: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4. On the RTL of 934e826 (not laid out) all 15 pass, and the densest accepted layouts still miss in the unit bench (twenty two-byte IPv4 options at 84 bytes 28 cycles a packet against 22.33); rate_first, 934e826 (`runs/rate_first.rst`) | **missed** on release 1.0's RTL: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4. ESN_AFTER |
+| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed** on release 1.0's RTL: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4. On the RTL of 09d3aab (not laid out) all 15 pass, and the densest accepted layouts still miss in the unit bench (twenty two-byte IPv4 options at 84 bytes 28 cycles a packet against 22.33); rate_first, 09d3aab (`runs/rate_first.rst`) | **missed** on release 1.0's RTL: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4. With both ECO patches on the RTL of 09d3aab (not laid out) all 15 pass with ESN (44-byte 4.000 against 3.882); rate_first, 09d3aab |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 64,247 synthesized cells, 57,878 logic cells besides buffers and ties (`runs/synth_engine_count.rst`, 3a6430f); release_1_0, 9130d44 | 65,011 synthesized cells; release_1_0, 9130d44 |
 | ECOs at most 400 cells added or moved each | not applicable | ECO 1 385 added, 0 moved; ECO 2 216 added, 0 moved (`make check-eco-counts` in release_1_0, 9130d44) |
 | frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2); goals in release_1_0, 9130d44 | the same outline; frozen and goals pass in release_1_0, 9130d44 |
@@ -105,8 +106,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Back-to-back rate: on release 1.0's RTL the `rate` run misses 12 of its 15 streams, and 10 of 15 with ESN on both
   ECOs, among them 44 and 48-byte IPv4 packets with no options, 8 and 40 bytes of NOP options and IPv6 options headers
-  (`runs/rate_first.rst`). The RTL of 934e826 overlaps packets in mask and align and walks faster, and passes all 15
-  ESN_OPEN. Two things stay open: the densest layouts that the parser accepts (twenty two-byte IPv4 options at
+  (`runs/rate_first.rst`). The RTL of 09d3aab overlaps packets in mask and align and walks faster, and passes all 15
+  streams, with ESN on both ECO patches too. Two things stay open: the densest layouts that the parser accepts (twenty two-byte IPv4 options at
   84 bytes, thirteen three-byte ones, eight IPv6 options headers at 128 bytes) still miss in the unit bench, at 28, 34
   and 39 cycles a packet against 22.33, 22.33 and 29.67; and the new layout, both ECOs made again on it and sign-off of
   both revisions have not been run.
@@ -147,14 +148,14 @@ columns comes from that run unless the cell names another. The layout stages and
 the same stage keys in the same build folder (a44b5497005914cd and 5ceadd6cdfdf4baf), and ECO 2, both sign-off runs,
 the own checks, the counts and both revisions' views ran in it. **The release is not signed off**: the base passes,
 and the revision fails four of sign-off's checks (slack, electrical, antenna, record). Commits after 9130d44 change
-the ECO stage's scripts (the new-load step's log and its optional second pass) and, from 934e826, the RTL, so `make
+the ECO stage's scripts (the new-load step's log and its optional second pass) and, from 09d3aab, the RTL, so `make
 signoff` from them makes the layout and both ECOs again.
 
 ## Design review findings
 
 | Finding (`doc/design_review.rst`) | Where it stands |
 | --- | --- |
-| R1 short packets | the workload reaches 4,231 against 3,990 and the short lengths 3,803 against the stated 3,766 on release 1.0; back-to-back short packets and packets with options miss the specified rate there and meet it on the RTL of 934e826, which is not laid out (`runs/rate_first.rst`) |
+| R1 short packets | the workload reaches 4,231 against 3,990 and the short lengths 3,803 against the stated 3,766 on release 1.0; back-to-back short packets and packets with options miss the specified rate there and meet it on the RTL of 09d3aab, which is not laid out (`runs/rate_first.rst`) |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
 | R4 engine loop | setup is met at slow by 0.009 ns on the released layout; the worst path is engine 1's round (`state_q[89]` to `state_q[64]`), whose capture flops the useful-skew step clocks about 0.09 ns later (`runs/route_eighth.rst`) |
@@ -210,7 +211,7 @@ stage stamps (`make test-stages`); it also applies both ECO patches to the prese
 The back-to-back rate streams alone, which the `short` run also runs: `make eco-bench ECO=base ECO_RUNS='+test=rate
 +seed=24'`, and with ESN on both ECOs `make eco-bench ECO=both ECO_RUNS='+test=rate +seed=25 +esn=1'`.
 
-Unit benches: `tests/engine/run.sh`, `make -C tests/front sim`, `make -C tests/back all`, `make -C tests/reg sim`.
+Unit benches: `tests/engine/run.sh`, `make -C tests/front sim` (and `make -C tests/front dense`, a listed miss), `make -C tests/back all`, `make -C tests/reg sim`.
 
 ## Layout of the repository
 
