@@ -130,7 +130,7 @@ module ah_parser (
       step.action = STEP_CHAIN;
     end else if (v6 ? (kind == 8'd0) : (kind == 8'd1)) begin
       step.offset = position_next;
-      step.action = last_byte ? STEP_CHAIN : STEP_NEXT;
+      step.action = action_t'(last_byte ? STEP_CHAIN : STEP_NEXT);
     end else if (!v6 && ((kind == 8'd131) || (kind == 8'd137))) begin
       step.action = STEP_SOURCE;
     end else if (past_end || ({1'b0, length} > remaining) || (!v6 && (length < 8'd2))) begin
@@ -477,7 +477,7 @@ module ah_parser (
   // both are zeroed. An IPv6 option of two bytes has no data to zero.
   always_comb begin
     run_step              = single;
-    run_step.action       = nop_chain_q ? STEP_CHAIN : STEP_NEXT;
+    run_step.action       = action_t'(nop_chain_q ? STEP_CHAIN : STEP_NEXT);
     run_step.offset       = nop_end_q;
     run_step.range_valid  = 1'b0;
     pair_step             = after_two;
@@ -611,7 +611,7 @@ module ah_parser (
               range_start_next = option_step.range_start;
               range_end_next   = option_step.range_end;
               offset_next      = option_step.offset;
-              state_next       = (state_q == V4_OPTION_CHECK) ? V4_OPTION_READ : V6_OPTION_READ;
+              state_next       = state_t'((state_q == V4_OPTION_CHECK) ? V4_OPTION_READ : V6_OPTION_READ);
             end
             STEP_CHAIN: begin
               range_valid_next = option_step.range_valid;
