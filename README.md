@@ -190,7 +190,7 @@ stage stamps (`make test-stages`); it also applies both ECO patches to the prese
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the back end, each from a clean build; `make do-cts` and the other `do-` targets rerun one stage from the saved database before it; `CTS_BAND_TAPS=1` builds the band tree (`runs/clock_bands_trial.rst`) |
 | `make do-antenna` | diodes and detailed routing again on the routed block, `ANTENNA_ROUNDS` rounds (0 by default in this pass) under `ANTENNA_TIME_LIMIT`; `make do-route` runs it between routing and fill |
 | `make layout` | the released layout: the flow's GDS with the band tree, then the timing ECO stage (`make eco-timing`: `ECO_TIMING_ROUNDS` rounds of buffering, sizing, pin swaps and hold delay cells on the routed block with the final extraction scaled per corner as sign-off scales it, each round in a session of its own), antenna repair on its block (`make eco-antenna`, `ECO_ANTENNA_ROUNDS` under `ECO_ANTENNA_TIME_LIMIT`) and its final report and GDS (`make eco-timing-final`), the `eco_timing` flow variant; then five more sessions of the stage, each followed by antennas and the final report: the last repairs (`make eco-last`: placement estimates for the nets it changes, a buffer after each weak driver on a failing path, the `ctrl_clk` balance, a buffer beside each clock pin over its slew, sizing and hold, `eco_last`), the driver sizing (`make eco-sized`: a larger size for each driver over its slew or capacitance limit, old routes kept for the nets of resized cells, the SRAM clock step, `eco_sized`), useful skew (`make eco-skew`: a clock buffer ahead of each failing register endpoint, `eco_skew`) near-limit sizing (`make eco-near`, `eco_near`, not released) and limit sizing (`make eco-cap`: every driver at 99.5% of its capacitance limit or over, `eco_cap`, the release); `FINAL_VARIANT` names an earlier variant to stop there |
-| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=$(FINAL_VARIANT)`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI). The layout and the ECO revision run as chains of stages (`flow/stages.mk`): each stage made leaves a stamp keyed on the content of its chain's inputs (`flow/stage_key.sh`: `Makefile`, `flow/` and `rtl/` for the layout, with `eco/`, `tb/`, the specification `doc/interface.rst` and `design.json` for the ECO revision (CI applies the patches to the other documents), the thread count and the tools' versions), and a stage whose stamp matches is kept, so that a run that stopped goes on from its first stage not made, in a new checkout too; a change of content makes the whole chain again |
+| `make signoff` | the whole level from a clean build folder to the released layout, then `signoff run -D layout=$(FINAL_VARIANT)`, `make own-checks`, the released revision's views and the ECO revision with its own sign-off run; fails where any of them fails (hours, outside CI). The layout and the ECO revision run as chains of stages (`flow/stages.mk`): each stage made leaves a stamp keyed on the content of its chain's inputs (`flow/stage_key.sh`: `flow/` and `rtl/` for the base layout (`flow/layout.mk`) less the closing sessions and the scripts of the ECO revision, views and reports; the same with the closing sessions (`flow/closing.mk` and their scripts) for the stages after the base's GDS; `Makefile`, `flow/`, `rtl/`, `eco/`, `tb/`, the specification `doc/interface.rst` and `design.json` for the ECO revision (CI applies the patches to the other documents); each with the thread count and the tools' versions), and a stage whose stamp matches is kept, so that a run that stopped goes on from its first stage not made, in a new checkout too; a change of content makes its chain again from its first stage, and every stage after it |
 | `make test-stages` | the stage stamps' cases on a chain of three small stages: kept on the same content and on a changed date, made again on changed content, another thread count or a removed stamp, no stamp after a failure, no key for a missing input |
 | `make fit-layer-rc` | the wire capacitance of each routing layer fitted to the routed block's extraction; `LAYER_RC_FITTED=1` reads the fitted values (`flow/scripts/layer_parasitics.tcl`) in every stage, which the released pass does not |
 | `make own-checks` | scan shift through every chain, the four-state reset check, utilization, clock insertion, skew and SRAM lead against the plan's budgets, TopMetal2, region density and congestion map, SRAM pin timing, with the failing cases |
