@@ -114,3 +114,4 @@ rate_first,607bfc4,bench run rate (RTL and both ECOs; Verilator),,,,,,,12 of 15 
 rtl_09d3aab,10a6d2c,signoff run --only lock design bench mutants coverage (RTL),,,,,,,passed 5 of 5; workload 4199 / long_short 4396 / short 3803 bytes per 1000 cycles; mutant survivors within the bars (113 in mask and align new: drain_ready_next stuck at 1); runs/rate_first.rst
 rate_09d3aab,09d3aab,bench run rate (RTL; Verilator),,,,,,,15 of 15 streams at or over the specified rate; 44-byte IPv4 4.023 against 3.882; 40 bytes of NOP options at 84 bytes 3.822 against 3.761; runs/rate_first.rst
 rate_esn_10a6d2c,10a6d2c,bench run rate with in_esn on both ECO patches (Verilator),,,,,,,15 of 15; 44-byte 4.000 against 3.882; make eco-bench ECO=both 12 of 12 runs pass (workload 4246 / long_short 4391 / short 3797); runs/rate_first.rst
+ci_22f93bf,22f93bf,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,19 of 19 steps pass; sign-off lock design bench mutants coverage pass (lock not applicable outside the project); workload 4199 / long_short 4396 / short 3803 bytes per 1000 cycles; the four-state reset check passes on the RTL again; survivors 6 13 16 91 96 110 113 within the bars

@@ -27,8 +27,8 @@ ECOs failed: SIGNOFF FAIL, 27 checks passed, with setup (-0.294 ns at slow, 49 e
 cell figure 601 against the 569 that the command recorded before) failed. Each ECO is within its 400 cells (385 and
 216 added, none moved) and the revision's views pass their check. Release 1.0's RTL also misses the specified rate for
 back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (front end of
-09d3aab) meets it for those layouts and passes sign-off's lock, design, bench, mutants and coverage checks (run
-rtl_09d3aab), but no layout, ECO or sign-off of the layout has been recorded from it, so every layout and sign-off
+09d3aab) meets it for those layouts and passes sign-off's lock, design, bench, mutants and coverage checks (runs
+rtl_09d3aab and ci_22f93bf), but no layout, ECO or sign-off of the layout has been recorded from it, so every layout and sign-off
 figure below, and everything closed below from synthesis on, is of release 1.0's RTL. Figures below are from the runs named, at the
 commit given; the release's own come from release_1_0 at 9130d44.
 
@@ -50,7 +50,10 @@ flops of lane 0. Lane 0 now takes the carry without a flag.
 
 For the back-to-back rate that release 1.0 misses, mask and align keeps two packets at 09d3aab: a front context takes
 and walks the next packet while a back context drains the last one and issues its descriptor, and the parser's step
-reads four bytes and can take two short options or a run of no-operation options (`runs/rate_first.rst`). The unit
+reads four bytes and can take two short options or a run of no-operation options (`runs/rate_first.rst`). At 22f93bf
+the parser casts its three conditional choices between state and action values to their types, which Icarus needs to
+build the four-state reset check. Synthesis gives the same netlist as before the casts (`1_2_yosys.v`, sha256
+0734b08f..., compared on the two layout runs' synthesis). The unit
 grew by about 12.6% on a no-wire mapping. The layout, both ECOs and sign-off must be made again from this RTL, within
 the frozen outline, and have not been.
 
