@@ -251,13 +251,15 @@ module ah_transform_tb;
     return (ip_bytes > 0) ? (ip_bytes + 15) / 16 : 0;
   endfunction
 
-  // The pin is taken in through two flops, so the ports are surely quiet from the third edge after it falls. They must stay
-  // quiet until the second edge after it rises.
-  // In scan mode the pin reaches the flops directly, so the ports are quiet from the first edge after it falls and may
-  // wake at the first edge after it rises.
+  // A reset acts at the third edge after its pin falls and ends at the third edge after it rises, and the ports are quiet
+  // from the one edge up to the other. The reset tasks keep both pin changes clear of edges, which makes both edges exact.
+  // In scan mode the pin reaches the flops directly, so both edges are the first after the pin changes.
+  function automatic longint reset_acts(longint pin_edge);
+    return pin_edge + ((scan_mode === 1'b1) ? 1 : 3);
+  endfunction
+
   function automatic bit core_quiet();
-    if (scan_mode === 1'b1) return core_edges >= core_assert_edge + 1 && core_edges < core_release_edge + 1;
-    return core_edges >= core_assert_edge + 3 && core_edges < core_release_edge + 2;
+    return core_edges >= reset_acts(core_assert_edge) && core_edges < reset_acts(core_release_edge);
   endfunction
 
   function automatic bit core_settling();
@@ -265,8 +267,7 @@ module ah_transform_tb;
   endfunction
 
   function automatic bit ctrl_quiet();
-    if (scan_mode === 1'b1) return ctrl_edges >= ctrl_assert_edge + 1 && ctrl_edges < ctrl_release_edge + 1;
-    return ctrl_edges >= ctrl_assert_edge + 3 && ctrl_edges < ctrl_release_edge + 2;
+    return ctrl_edges >= reset_acts(ctrl_assert_edge) && ctrl_edges < reset_acts(ctrl_release_edge);
   endfunction
 
   function automatic bit ctrl_settling();
@@ -829,7 +830,10 @@ module ah_transform_tb;
     if (core_edges == core_assert_edge + 3) flush_core();
 
     if (checks_on && core_quiet()) check_core_quiet();
-    if (checks_on && !core_settling() && seen_out_valid && !out_ready_driven) check_output_held();
+    // a waiting beat is held until a reset acts
+    if (checks_on && !core_quiet() && seen_out_valid && !out_ready_driven) check_output_held();
+    if (checks_on && core_edges == reset_acts(core_release_edge) && in_ready !== 1'b1)
+      fail("in_ready did not rise at the edge at which the core reset ends");
 
     if (in_offered && in_ready !== 1'b1) input_waiting++;
     else input_waiting = 0;
@@ -916,7 +920,8 @@ module ah_transform_tb;
   endfunction
 
   // One process drives the port, so that the protocol exists once. A chained access leaves reg_req high so that the next
-  // one starts in the cycle after reg_ack. An access cut by a ctrl reset ends with acked low.
+  // one starts in the cycle after reg_ack. An access cut by a ctrl reset ends with acked low, and one raised after the
+  // reset has acted is held until it is answered.
   bit          request_pending = 0;
   bit          request_done = 0;
   bit          request_write;
@@ -926,12 +931,32 @@ module ah_transform_tb;
   bit          request_acked;
   logic [31:0] request_read_data;
 
+  function automatic bit port_register(logic [15:0] address);
+    logic [15:0] word = address & 16'hfffc;
+    return word inside {ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS} ||
+           (word >= ADDRESS_KEY_STAGE && word < ADDRESS_KEY_STAGE + 16'd48);
+  endfunction
+
+  // reg_req is first sampled at the edge at which a ctrl reset ends, so a port register then answers one edge later.
+  function automatic void check_port_latency(longint request_edge);
+    longint sampled = request_edge + 1;
+    if (!checks_on || !port_register(request_address)) return;
+    if (sampled >= reset_acts(ctrl_assert_edge) && sampled < reset_acts(ctrl_release_edge))
+      sampled = reset_acts(ctrl_release_edge);
+    if (ctrl_edges != sampled + LOCAL_ACK_CYCLES - 1)
+      fail($sformatf("reg_ack for %04h at ctrl edge %0d, expected %0d (request from edge %0d, ctrl reset ended at %0d)",
+                     request_address, ctrl_edges, sampled + LOCAL_ACK_CYCLES - 1, request_edge,
+                     reset_acts(ctrl_release_edge)));
+  endfunction
+
   always begin
-    int cycles;
+    int     cycles;
+    longint request_edge;
     @(posedge ctrl_clk);
     #1;
     if (request_pending) begin
       if (ctrl_rst_n === 1'b1) ctrl_abort = 0;
+      request_edge = ctrl_edges;
       reg_req = 1'b1;
       reg_write = request_write;
       reg_addr = request_address;
@@ -945,9 +970,10 @@ module ah_transform_tb;
         if (reg_ack === 1'b1) begin
           request_acked = 1;
           request_read_data = reg_rdata;
+          check_port_latency(request_edge);
           break;
         end
-        if (ctrl_abort) break;
+        if (ctrl_abort && request_edge < reset_acts(ctrl_assert_edge)) break;
         if (cycles > 2000) begin
           fail($sformatf("no reg_ack for the access to %04h", request_address));
           break;
@@ -1053,28 +1079,31 @@ module ah_transform_tb;
 
   // RESETS
   task automatic core_reset(real low_ns);
+    wait_clear_of_edges(1, 0);
     core_reset_count++;
     core_abort = 1;
     core_rst_n = 1'b0;
     core_assert_edge = core_edges;
     core_release_edge = NEVER;
     #(low_ns);
+    wait_clear_of_edges(1, 0);
     core_rst_n = 1'b1;
     core_release_edge = core_edges;
   endtask
 
   task automatic ctrl_reset(real low_ns);
+    wait_clear_of_edges(0, 1);
     ctrl_reset_count++;
     ctrl_abort = 1;
     ctrl_rst_n = 1'b0;
     ctrl_assert_edge = ctrl_edges;
     ctrl_release_edge = NEVER;
     #(low_ns);
+    wait_clear_of_edges(0, 1);
     ctrl_rst_n = 1'b1;
     ctrl_release_edge = ctrl_edges;
   endtask
 
-  // A length of whole cycles plus a fraction keeps the release clear of edges as well.
   function automatic real reset_length(real period, int cycles);
     return period * cycles + period * $urandom_range(10, 90) / 100.0;
   endfunction
@@ -1857,6 +1886,21 @@ module ah_transform_tb;
       endcase
       if (choice == 3 && !acked) resolve_keys(sa);
       core_cycles($urandom_range(50, 300));
+    end
+
+    // accesses raised while a ctrl reset is in effect, which are first sampled at the edge at which it ends
+    for (int n = 0; n < 8; n++) begin
+      int lag = $urandom_range(0, 1);
+      fork
+        ctrl_reset(reset_length(ctrl_period, $urandom_range(4, 8)));
+        begin
+          wait (ctrl_rst_n === 1'b0);
+          wait (ctrl_edges >= reset_acts(ctrl_assert_edge) + lag);
+          if (n % 2) expect_register(ADDRESS_ID, ID_VALUE, "ID raised in ctrl reset");
+          else expect_register(ADDRESS_KEY_STAGE + 16'(4 * $urandom_range(0, 11)), 32'h0, "KEY_STAGE raised in ctrl reset");
+        end
+      join
+      ctrl_cycles($urandom_range(2, 20));
     end
 
     // packets on the SAs whose commits were cut
