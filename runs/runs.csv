@@ -115,3 +115,5 @@ rtl_09d3aab,10a6d2c,signoff run --only lock design bench mutants coverage (RTL),
 rate_09d3aab,09d3aab,bench run rate (RTL; Verilator),,,,,,,15 of 15 streams at or over the specified rate; 44-byte IPv4 4.023 against 3.882; 40 bytes of NOP options at 84 bytes 3.822 against 3.761; runs/rate_first.rst
 rate_esn_10a6d2c,10a6d2c,bench run rate with in_esn on both ECO patches (Verilator),,,,,,,15 of 15; 44-byte 4.000 against 3.882; make eco-bench ECO=both 12 of 12 runs pass (workload 4246 / long_short 4391 / short 3797); runs/rate_first.rst
 ci_22f93bf,22f93bf,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,19 of 19 steps pass; sign-off lock design bench mutants coverage pass (lock not applicable outside the project); workload 4199 / long_short 4396 / short 3803 bytes per 1000 cycles; the four-state reset check passes on the RTL again; survivors 6 13 16 91 96 110 113 within the bars
+layout_front,aba9e1f,eco_cap (make layout NUM_CORES=8),-0.205,-0.241,0.087,,,,two-context front end; closing sessions' own extraction; not signed off; runs/route_tenth_front.rst
+so_eco_skew_front,aba9e1f,eco_skew (signoff run),-0.16635,,0.086858,,,1548800,SIGNOFF FAIL 27 passed; slack (3 endpoints round_key_q) electrical (1 capacitance 300.2 fF; 1 SRAM address slew at typical and fast) record (release 1.0 figures); runs/route_tenth_front.rst

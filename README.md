@@ -28,8 +28,11 @@ cell figure 601 against the 569 that the command recorded before) failed. Each E
 216 added, none moved) and the revision's views pass their check. Release 1.0's RTL also misses the specified rate for
 back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (front end of
 09d3aab) meets it for those layouts and passes sign-off's lock, design, bench, mutants and coverage checks (runs
-rtl_09d3aab and ci_22f93bf), but no layout, ECO or sign-off of the layout has been recorded from it, so every layout and sign-off
-figure below, and everything closed below from synthesis on, is of release 1.0's RTL. Figures below are from the runs named, at the
+rtl_09d3aab and ci_22f93bf). Its layout (`make layout` at aba9e1f, `runs/route_tenth_front.rst`) ends the closing
+sessions at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three
+engine key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record; eco_cap, both ECOs
+and the views have not been signed off from it. Every other layout and sign-off figure below, and everything closed
+below from synthesis on, is of release 1.0's RTL. Figures below are from the runs named, at the
 commit given; the release's own come from release_1_0 at 9130d44.
 
 ## RTL freeze and outline
