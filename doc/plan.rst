@@ -19,9 +19,10 @@ A packet goes through the block like this:
    packet buffer, which keeps the raw packet, and to the aligner.
 #. The mask-and-align unit rotates the stream so that the IP header starts on a 16-byte block boundary and collects the
    first 128 bytes of the IP packet in a window of eight block slots. The parser walks the headers in that window and
-   sets the mask register: one bit for every byte of the window that must be zeroed. A step takes two cycles (a
-   registered four-byte read, then the check) and takes one option or header, two options where the first is one or
-   two bytes long, an options header with its first option, or a whole run of IPv4 no-operation options.
+   sets the mask register: one bit for every byte of the window that must be zeroed. A step takes one cycle. It reads
+   four bytes of the window and checks them in the same cycle, and takes one option, up to three pads and the option
+   after them, four pads, a two-byte option and the one after it, or an options header with its first option. A pad
+   is an IPv4 no-operation option or an IPv6 Pad1. A step waits only for the bytes that it reads.
 #. Once the walk is done, the packet's mask, lengths and outcome move to the unit's back context, which drains the
    window through the mask into the copy buffer, lets the rest of the IP packet follow without masking, drops bytes past
    the IP length and hands a descriptor to the dispatch. Meanwhile the next packet is taken and walked, and its blocks

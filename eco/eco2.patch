@@ -58,7 +58,7 @@ diff -u a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
 --- a/rtl/ah_parser.sv
 +++ b/rtl/ah_parser.sv
-@@ -12,6 +12,7 @@ module ah_parser (
+@@ -11,6 +11,7 @@
    input  logic [6:0]   received_blocks,   // IP blocks in the window so far
    input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
    input  logic         stream_ended,
@@ -66,7 +66,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
  
    output logic [127:0] mask,              // bit i zeroes IP byte i
    output logic         mask_nibble,       // zero the low nibble of byte 0
-@@ -112,6 +113,23 @@ module ah_parser (
+@@ -107,6 +108,23 @@
      endcase
    endfunction
  
@@ -90,51 +90,35 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
    // One option, given its type and length. An IPv4 option starts at base,
    // and an IPv6 option's data starts there. A pad (IPv4 no operation, IPv6
    // Pad1) is a single byte.
-@@ -173,6 +191,8 @@ module ah_parser (
-   logic [4:0]   ip_last_bytes_q;
-   logic         mask_final_q;
-   logic         discard_q;
-+  logic         unlisted_step;           // the step takes an unlisted IPv4 option
-+  logic         unlisted_q;
- 
-   // BASE HEADER FIELDS
-   // The fields of block 0 and the tests on them are registered as the block
-@@ -728,7 +748,7 @@ module ah_parser (
-     need_q           <= need_next;
-     header_end_q     <= header_end_next;
-     next_header_q    <= next_header_next;
--    outcome_q        <= outcome_next;
-+    outcome_q        <= (unlisted_step || unlisted_q) ? STATUS_CPU : outcome_next;
-     range_start_q    <= range_start_next;
-     range_end_q      <= range_end_next;
-     if (state_reading) begin
-@@ -790,11 +810,25 @@ module ah_parser (
+@@ -459,6 +477,16 @@
      end
    end
  
 +  // UNLISTED OPTIONS
-+  // With options_to_cpu set, a walk that takes an unlisted IPv4 option ends in
-+  // status 4. The walk goes on unchanged and only its outcome is replaced,
-+  // which gives the same status: the whole IPv4 header is in before its
-+  // options are checked, and anything that the walk finds after the option
-+  // would have come later.
-+  assign unlisted_step = options_to_cpu && (state_q == V4_OPTION_CHECK) &&
-+                         (option_unlisted(read_byte[0]) || (pair_one && option_unlisted(read_byte[1])) ||
-+                          (pair_two && option_unlisted(read_byte[2])));
++  // With options_to_cpu set, a step that takes an unlisted IPv4 option ends
++  // the walk in status 4, as a source route does. FINISH still waits for the
++  // whole IPv4 header, so a stream that ends inside it gets status 5.
++  logic unlisted_step;
 +
-+  always_ff @(posedge clk) begin
-+    unlisted_q <= ~clear & (unlisted_q | unlisted_step);
-+  end
++  assign unlisted_step = options_to_cpu && (state_q == V4_OPTION) && step_ready &&
++                         (option_unlisted(read_byte[0]) || (step_select[1] && option_unlisted(read_byte[1])) ||
++                          (step_select[2] && option_unlisted(read_byte[2])));
 +
-   // OUTPUTS
-   assign read_offset   = read_offset_q;
-   assign mask          = mask_q;
-   assign mask_nibble   = nibble_q;
--  assign mask_final    = mask_final_q;
-+  assign mask_final    = mask_final_q & ~unlisted_q;
-   assign walk_discard  = discard_q;
-   assign walk_done     = (state_q == DONE);
-   assign outcome       = outcome_q;
+   // WALK
+   logic chain_now;
+ 
+@@ -637,6 +665,11 @@
+       end
+     end
+ 
++    if (unlisted_step) begin
++      outcome_next = STATUS_CPU;
++      state_next   = FINISH;
++    end
++
+     if (clear) begin
+       state_next = BASE;
+     end
 diff -u a/rtl/ah_reg_port.sv b/rtl/ah_reg_port.sv
 --- a/rtl/ah_reg_port.sv
 +++ b/rtl/ah_reg_port.sv

@@ -506,7 +506,6 @@ module ah_mask_align (
   logic [10:0]  ip_length;
   logic [4:0]   ip_last_bytes;
   logic [6:0]   ah_offset;
-  logic [43:0]  option_nops;
 
   ah_parser u_parser (
     .clk             (clk),
@@ -516,7 +515,6 @@ module ah_mask_align (
     .head_enter      (head_enter),
     .read_offset     (read_offset),
     .read_bytes      (read_bytes),
-    .option_nops     (option_nops),
     .received_blocks (block_count_q),
     .stream_bytes    (stream_ip_bytes_q),
     .stream_ended    (ended_q),
@@ -562,13 +560,6 @@ module ah_mask_align (
       if (read_offset[3:0] == 4'(lane)) begin
         read_bytes = {read_lane[lane], read_lane[lane + 1], read_lane[lane + 2], read_lane[lane + 3]};
       end
-    end
-  end
-
-  // IPv4 no operations in IP bytes 16 to 59
-  always_comb begin
-    for (int index = 0; index < 44; index++) begin
-      option_nops[index] = (lane_byte(window_q[1 + index / 16], index % 16) == 8'd1);
     end
   end
 

@@ -8,7 +8,6 @@ module ah_parser (
   input  logic         head_enter,        // IP block 0 enters in this cycle
   output logic [6:0]   read_offset,
   input  logic [31:0]  read_bytes,        // IP bytes read_offset to read_offset + 3
-  input  logic [43:0]  option_nops,       // bit i: IP byte 16 + i is 1, an IPv4 no operation
   input  logic [6:0]   received_blocks,   // IP blocks in the window so far
   input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
   input  logic         stream_ended,
@@ -36,16 +35,12 @@ module ah_parser (
   localparam logic [7:0] HEADER_AH          = 8'd51;
   localparam logic [7:0] HEADER_DESTINATION = 8'd60;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     BASE,
-    V4_OPTION_READ,
-    V4_OPTION_CHECK,
-    EXT_READ,
-    EXT_CHECK,
-    V6_OPTION_READ,
-    V6_OPTION_CHECK,
-    AH_READ,
-    AH_CHECK,
+    V4_OPTION,
+    EXT,
+    V6_OPTION,
+    AH,
     CHAIN,
     FINISH,
     DONE
@@ -152,7 +147,6 @@ module ah_parser (
   logic [6:0]   read_offset_q;           // copy of offset_q for the window read
   logic [11:0]  need_q;                  // bytes the current header must have
   logic [11:0]  need_next;
-  logic [31:0]  read_q;
   logic [7:0]   header_end_q;
   logic [7:0]   header_end_next;
   logic [7:0]   next_header_q;
@@ -257,11 +251,11 @@ module ah_parser (
   end
 
   // HEADER CHAIN
-  // The tests on the next header are registered from next_header_q,
-  // header_end_q and ip_length_q, which are set at least two cycles before a
-  // check state can follow the chain. An extension header filled by its first
-  // option chains in the cycle after its check, so in that check they are
-  // taken from the header's bytes instead.
+  // The tests on the next header are registered in every cycle. In the cycle
+  // after an extension header's step they hold its own next header, taken
+  // from the bytes read, and in the cycle after BASE they hold the base
+  // header's, so a step can follow the chain in any cycle but those two
+  // states. An extension header filled by its first option chains from CHAIN.
   logic        chain_ah_q;
   logic        chain_options_q;
   logic        chain_routing_q;
@@ -271,12 +265,13 @@ module ah_parser (
   logic [11:0] chain_need_ext_q;         // bytes up to its first option's length byte
   logic [7:0]  chain_header;
   logic [7:0]  chain_end;
+  logic [10:0] chain_length;
 
   always_ff @(posedge clk) begin
     chain_ah_q       <= header_is_ah(chain_header);
     chain_options_q  <= header_is_options(chain_header);
     chain_routing_q  <= header_is_routing(chain_header);
-    chain_short_q    <= (ip_length_q < ({3'd0, chain_end} + 11'd24));
+    chain_short_q    <= (chain_length < ({3'd0, chain_end} + 11'd24));
     chain_far_q      <= (chain_end > 8'd104);
     chain_need_q     <= {4'd0, chain_end} + 12'd2;
     chain_need_ext_q <= {4'd0, chain_end} + 12'd4;
@@ -316,192 +311,148 @@ module ah_parser (
     end
   end
 
-  // NO-OPERATION RUN
-  // IPv4 options lie in bytes 20 to 59, taken here as eleven words from byte
-  // 16. Each word tells whether it holds a byte after offset_q that is not a
-  // no operation, and where the first one lies, and the first such word
-  // gives the end of the run. It is a tree rather than a chain, so that its
-  // depth stays that of a compare.
-  logic [43:0] nop_stop;                 // a byte after offset_q that is not a no operation
-  logic [43:0] before_end;               // a byte before header_end_q
-  logic [10:0] word_stop;
-  logic [10:0] word_first;
-  logic [1:0]  word_lane [11];
-  logic [6:0]  nop_end;
-  logic        nop_chain;
-
-  always_comb begin
-    for (int index = 0; index < 44; index++) begin
-      nop_stop[index]   = ~option_nops[index] & (7'(index + 16) > offset_q);
-      before_end[index] = (8'(index + 16) < header_end_q);
-    end
-    for (int word = 0; word < 11; word++) begin
-      word_stop[word] = |nop_stop[4*word +: 4];
-      if (nop_stop[4*word]) begin
-        word_lane[word] = 2'd0;
-      end else if (nop_stop[4*word + 1]) begin
-        word_lane[word] = 2'd1;
-      end else if (nop_stop[4*word + 2]) begin
-        word_lane[word] = 2'd2;
-      end else begin
-        word_lane[word] = 2'd3;
-      end
-    end
-    for (int word = 0; word < 11; word++) begin
-      word_first[word] = word_stop[word] & ~|(word_stop & 11'((11'd1 << word) - 11'd1));
-    end
-    nop_end = (word_stop == 11'd0) ? 7'd60 : 7'd0;
-    for (int word = 0; word < 11; word++) begin
-      nop_end = nop_end | ({7{word_first[word]}} & (7'(16 + 4*word) + {5'd0, word_lane[word]}));
-    end
-    nop_chain = ~|(nop_stop & before_end);
-  end
-
-  // STEP PRECOMPUTE
-  // Registered while a header or option is read, from offset_q and
-  // header_end_q, which hold still until its check. Index s belongs to an
-  // option s bytes after offset_q, the second one of a step. An IPv6 option's
-  // base and room count from its data, after its type and length.
-  logic       v6_read;
-  logic [8:0] remaining [3];
-  logic [8:0] remaining_q [3];           // header bytes from the option's base on
-  logic [7:0] base_q [3];
-  logic [2:0] past_end_q;                // no room for a length byte
-  logic [2:0] last_byte_q;               // the option is the header's last byte
-  logic [6:0] position_q [1:3];          // offset_q + s
-  logic [7:0] extension_base_q;
-  logic [4:0] extension_limit_q;         // largest length that ends within 128 bytes
+  // STEP TERMS
+  // Worked out from offset_q beside the window read. Index s belongs to the
+  // byte s after offset_q. An IPv6 option's base and room count from its
+  // data, after its type and length.
+  logic       v6_check;
+  logic       ext_check;
+  logic       option_state;
+  logic [8:0] remaining [3];             // header bytes from the option's base on
+  logic [7:0] base [3];
+  logic [3:0] past_end;                  // no room for a length byte
+  logic [3:0] last_byte;                 // byte s is the header's last
+  logic [6:0] position [1:4];            // offset_q + s
+  logic [7:0] extension_base;
   logic [7:0] extension_room;
-  logic [6:0] nop_end_q;
-  logic       nop_chain_q;               // the run reaches the end of the header
-  logic       room_two_q;                // a two-byte option ends before the header does
-  logic       v6_check_q;                // the check after this read is of IPv6 options
-  logic       ext_check_q;               // it is of an extension header
+  logic [4:0] extension_limit;           // largest length that ends within 128 bytes
+  logic       room_two;                  // a two-byte option ends before the header does
 
-  assign v6_read        = (state_q != V4_OPTION_READ);
+  assign v6_check       = (state_q == V6_OPTION) || (state_q == EXT);
+  assign ext_check      = (state_q == EXT);
+  assign option_state   = (state_q == V4_OPTION) || (state_q == V6_OPTION);
+  assign extension_base = {1'b0, offset_q} + 8'd8;
   assign extension_room = 8'd120 - {1'b0, offset_q};
+  assign room_two       = ({1'b0, offset_q} + 8'd2 < header_end_q);
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      remaining[s] = {1'b0, header_end_q} - ({2'b00, offset_q} + 9'(s) + (v6_read ? 9'd2 : 9'd0));
+      remaining[s] = {1'b0, header_end_q} - ({2'b00, offset_q} + 9'(s) + (v6_check ? 9'd2 : 9'd0));
+      base[s]      = {1'b0, offset_q} + 8'(s) + (v6_check ? 8'd2 : 8'd0);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
-      remaining_q[s] <= remaining[s];
-      base_q[s]      <= {1'b0, offset_q} + 8'(s) + (v6_read ? 8'd2 : 8'd0);
-      past_end_q[s]  <= ({1'b0, offset_q} + 8'(s + 1) >= header_end_q);
-      last_byte_q[s] <= ({1'b0, offset_q} + 8'(s + 1) == header_end_q);
+    for (int s = 0; s < 4; s++) begin
+      past_end[s]  = ({1'b0, offset_q} + 8'(s + 1) >= header_end_q);
+      last_byte[s] = ({1'b0, offset_q} + 8'(s + 1) == header_end_q);
     end
-    for (int s = 1; s < 4; s++) begin
-      position_q[s] <= offset_q + 7'(s);
+    for (int s = 1; s < 5; s++) begin
+      position[s] = offset_q + 7'(s);
     end
-    extension_base_q  <= {1'b0, offset_q} + 8'd8;
-    extension_limit_q <= extension_room[7] ? 5'h1f : {1'b0, extension_room[6:3]};
-    nop_end_q         <= nop_end;
-    nop_chain_q       <= nop_chain;
-    room_two_q        <= ({1'b0, offset_q} + 8'd2 < header_end_q);
-    v6_check_q        <= v6_read;
-    ext_check_q       <= (state_q == EXT_READ);
+    extension_limit = extension_room[7] ? 5'h1f : {1'b0, extension_room[6:3]};
   end
 
   // WINDOW READ
+  // A step waits until the bytes that it reads have arrived, or the whole
+  // header, or the stream has ended short of them. need_q holds the end of
+  // the header being walked, or the bytes that the next read needs.
   logic        read_ready;
+  logic        window_ready;
+  logic        step_ready;
   logic [7:0]  read_byte [4];
+  logic [7:0]  read_end;
+  logic [7:0]  read_last;
   logic [11:0] extension_end;
   logic        extension_over;
   logic [8:0]  first_option_room;        // data bytes that the header leaves its first option
-  step_t       option_step;
 
-  // Both tests run from registers, and the end of the stream picks one.
-  assign read_ready = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
+  assign read_ready   = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
+  assign read_end     = {1'b0, offset_q} + 8'd4;
+  assign read_last    = {1'b0, offset_q} + 8'd3;
+  assign window_ready = stream_ended ? ({3'd0, read_end} <= stream_bytes) : ({3'd0, read_last[7:4]} < received_blocks);
+  assign step_ready   = read_ready | (option_state & window_ready);
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      read_byte[index] = read_q[31 - 8*index -: 8];
+      read_byte[index] = read_bytes[31 - 8*index -: 8];
     end
   end
 
-  assign extension_end     = {4'd0, extension_base_q} + {1'b0, read_byte[1], 3'b000};
-  assign chain_header      = (state_q == EXT_CHECK) ? read_byte[0] : next_header_q;
-  assign chain_end         = (state_q == EXT_CHECK) ? extension_end[7:0] : header_end_q;
-  assign extension_over    = extension_limit_q[4] | (read_byte[1] > {4'd0, extension_limit_q[3:0]});
+  assign extension_end     = {4'd0, extension_base} + {1'b0, read_byte[1], 3'b000};
+  assign chain_header      = ext_check ? read_byte[0] : ((state_q == BASE) ? first_header_q : next_header_q);
+  assign chain_end         = ext_check ? extension_end[7:0] :
+                             ((state_q == BASE) ? (version6_q ? 8'd40 : v4_header_end_q) : header_end_q);
+  assign chain_length      = (state_q == BASE) ? base_length_q : ip_length_q;
+  assign extension_over    = extension_limit[4] | (read_byte[1] > {4'd0, extension_limit[3:0]});
   assign first_option_room = {read_byte[1][5:0], 3'b100};
 
   // OPTION STEPS
-  // A step takes a second option when the first is one or two bytes long,
-  // a run of IPv4 no operations at once, and an extension header with its
-  // first option. The option at offset_q and the two candidates for the
-  // second are checked side by side, and one-hot terms known from the state
-  // and the first two bytes pick the result, so the step adds only a select
-  // to the check of one option.
+  // A step takes up to three pads and the option after them, a two-byte
+  // option and the one after it, four pads, or an extension header with its
+  // first option. The option at offset_q and the candidates at bytes 1 and 2
+  // are checked side by side, and one-hot terms from the pads pick the
+  // result, so the step adds only a select to the check of one option.
   step_t single;
   step_t after_one;
   step_t after_two;
   step_t pair_step;
-  step_t run_step;
-  logic  v6_check;
-  logic  ext_check;
-  logic  option_check_state;
-  logic  pad_first;
-  logic  pair_one;
+  step_t pad_step;
+  step_t option_step;
+  logic  [3:0] pad;
+  logic  [2:0] pad_inner;                // a pad that is not the header's last byte
   logic  pair_two;
-  logic  run;
   logic  first_zeroed;
 
-  assign v6_check           = v6_check_q;
-  assign ext_check          = ext_check_q;
-  assign option_check_state = (state_q == V4_OPTION_CHECK) || (state_q == V6_OPTION_CHECK);
-
   always_comb begin
-    single    = option_check(v6_check, read_byte[0], read_byte[1], base_q[0], position_q[1], past_end_q[0],
-                             last_byte_q[0], remaining_q[0]);
-    after_one = option_check(v6_check, read_byte[1], read_byte[2], base_q[1], position_q[2], past_end_q[1],
-                             last_byte_q[1], remaining_q[1]);
-    after_two = option_check(v6_check, read_byte[2], read_byte[3], base_q[2], position_q[3],
-                             past_end_q[2] & ~ext_check, last_byte_q[2] & ~ext_check,
-                             ext_check ? first_option_room : remaining_q[2]);
+    single    = option_check(v6_check, read_byte[0], read_byte[1], base[0], position[1], past_end[0],
+                             last_byte[0], remaining[0]);
+    after_one = option_check(v6_check, read_byte[1], read_byte[2], base[1], position[2], past_end[1],
+                             last_byte[1], remaining[1]);
+    after_two = option_check(v6_check, read_byte[2], read_byte[3], base[2], position[3],
+                             past_end[2] & ~ext_check, last_byte[2] & ~ext_check,
+                             ext_check ? first_option_room : remaining[2]);
   end
 
-  // The first option goes on to a second exactly when these hold, so the
-  // select is known before the first option's own length tests.
-  assign pad_first    = v6_check ? (read_byte[0] == 8'd0) : (read_byte[0] == 8'd1);
-  assign pair_one     = pad_first && !last_byte_q[0];
-  assign run          = pair_one && !v6_check && (read_byte[1] == 8'd1);
-  assign pair_two     = !pad_first && room_two_q && (v6_check ? (read_byte[1] == 8'd0) : (read_byte[1] == 8'd2)) &&
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      pad[index] = v6_check ? (read_byte[index] == 8'd0) : (read_byte[index] == 8'd1);
+    end
+    for (int index = 0; index < 3; index++) begin
+      pad_inner[index] = pad[index] & ~last_byte[index];
+    end
+  end
+
+  assign pair_two     = !pad[0] && room_two && (v6_check ? (read_byte[1] == 8'd0) : (read_byte[1] == 8'd2)) &&
                         (v6_check || ((read_byte[0] != 8'd0) && (read_byte[0] != 8'd131) && (read_byte[0] != 8'd137)));
   assign first_zeroed = ~v6_check & ~option_kept(read_byte[0]);
 
   // Two IPv4 options of a pair are adjacent, so one range covers both when
   // both are zeroed. An IPv6 option of two bytes has no data to zero.
   always_comb begin
-    run_step              = single;
-    run_step.action       = action_t'(nop_chain_q ? STEP_CHAIN : STEP_NEXT);
-    run_step.offset       = nop_end_q;
-    run_step.range_valid  = 1'b0;
     pair_step             = after_two;
     pair_step.range_valid = first_zeroed | after_two.range_valid;
     if (first_zeroed) begin
       pair_step.range_start = {1'b0, offset_q};
     end
     if (!after_two.range_valid) begin
-      pair_step.range_end = base_q[2];
+      pair_step.range_end = base[2];
     end
+    pad_step             = single;
+    pad_step.action      = action_t'((pad[3] && last_byte[3]) ? STEP_CHAIN : STEP_NEXT);
+    pad_step.offset      = pad[3] ? position[4] : position[3];
+    pad_step.range_valid = 1'b0;
   end
 
   logic [3:0] step_select;
   step_t      step_candidate [4];
 
   always_comb begin
-    step_select[0]    = option_check_state & ~pair_one & ~pair_two;
-    step_select[1]    = option_check_state & pair_one & ~run;
-    step_select[2]    = option_check_state & run;
-    step_select[3]    = ext_check | (option_check_state & pair_two);
+    step_select[0]    = option_state & (pad[0] ? last_byte[0] : ~pair_two);
+    step_select[1]    = option_state & pad_inner[0] & ~pad_inner[1];
+    step_select[2]    = ext_check | (option_state & (pad[0] ? (pad_inner[0] & pad_inner[1] & ~pad_inner[2]) : pair_two));
+    step_select[3]    = option_state & (&pad_inner);
     step_candidate[0] = single;
     step_candidate[1] = after_one;
-    step_candidate[2] = run_step;
-    step_candidate[3] = pair_step;
+    step_candidate[2] = ext_check ? after_two : (pad[0] ? after_two : pair_step);
+    step_candidate[3] = pad_step;
     option_step       = '0;
     for (int index = 0; index < 4; index++) begin
       option_step = option_step | ({$bits(step_t){step_select[index]}} & step_candidate[index]);
@@ -510,10 +461,6 @@ module ah_parser (
 
   // WALK
   logic chain_now;
-  logic state_reading;
-
-  assign state_reading = (state_q == V4_OPTION_READ) || (state_q == EXT_READ) ||
-                         (state_q == V6_OPTION_READ) || (state_q == AH_READ);
 
   always_comb begin
     state_next       = state_q;
@@ -555,7 +502,7 @@ module ah_parser (
             end else if (has_options_q) begin
               need_next   = {4'd0, v4_header_end_q};
               offset_next = 7'd20;
-              state_next  = V4_OPTION_READ;
+              state_next  = V4_OPTION;
             end else begin
               chain_now = 1'b1;
             end
@@ -574,75 +521,69 @@ module ah_parser (
         end
       end
 
-      V4_OPTION_READ, EXT_READ, V6_OPTION_READ, AH_READ: begin
-        if (read_ready) begin
-          case (state_q)
-            V4_OPTION_READ: state_next = V4_OPTION_CHECK;
-            EXT_READ:       state_next = EXT_CHECK;
-            V6_OPTION_READ: state_next = V6_OPTION_CHECK;
-            default:        state_next = AH_CHECK;
-          endcase
-        end else if (stream_ended) begin
-          outcome_next = STATUS_LENGTH;
-          state_next   = DONE;
-        end
-        // The ICV range goes in while the AH header is read, so the mask is
-        // final at the end of the check cycle.
-        if (state_q == AH_READ) begin
-          range_valid_next = 1'b1;
-          range_start_next = {1'b0, offset_q} + 8'd12;
-          range_end_next   = {1'b0, offset_q} + 8'd24;
-        end
-      end
-
-      V4_OPTION_CHECK, V6_OPTION_CHECK, EXT_CHECK: begin
-        if (state_q == EXT_CHECK) begin
-          next_header_next = read_byte[0];
-          header_end_next  = extension_end[7:0];
-          need_next        = extension_end;
-        end
-        if (state_q == EXT_CHECK && extension_over) begin
-          outcome_next = STATUS_CPU;
-          state_next   = FINISH;
+      V4_OPTION, V6_OPTION, EXT: begin
+        if (!step_ready) begin
+          if (stream_ended) begin
+            outcome_next = STATUS_LENGTH;
+            state_next   = DONE;
+          end
         end else begin
-          case (option_step.action)
-            STEP_NEXT: begin
-              range_valid_next = option_step.range_valid;
-              range_start_next = option_step.range_start;
-              range_end_next   = option_step.range_end;
-              offset_next      = option_step.offset;
-              state_next       = state_t'((state_q == V4_OPTION_CHECK) ? V4_OPTION_READ : V6_OPTION_READ);
-            end
-            STEP_CHAIN: begin
-              range_valid_next = option_step.range_valid;
-              range_start_next = option_step.range_start;
-              range_end_next   = option_step.range_end;
-              if (state_q == EXT_CHECK) begin
-                state_next = CHAIN;
-              end else begin
-                chain_now = 1'b1;
+          if (ext_check) begin
+            next_header_next = read_byte[0];
+            header_end_next  = extension_end[7:0];
+            need_next        = extension_end;
+          end
+          if (ext_check && extension_over) begin
+            outcome_next = STATUS_CPU;
+            state_next   = FINISH;
+          end else begin
+            case (option_step.action)
+              STEP_NEXT: begin
+                range_valid_next = option_step.range_valid;
+                range_start_next = option_step.range_start;
+                range_end_next   = option_step.range_end;
+                offset_next      = option_step.offset;
+                state_next       = state_t'((state_q == V4_OPTION) ? V4_OPTION : V6_OPTION);
               end
-            end
-            STEP_SOURCE: begin
-              outcome_next = STATUS_SOURCE;
-              state_next   = FINISH;
-            end
-            default: begin
-              outcome_next = STATUS_CPU;
-              state_next   = FINISH;
-            end
-          endcase
+              STEP_CHAIN: begin
+                range_valid_next = option_step.range_valid;
+                range_start_next = option_step.range_start;
+                range_end_next   = option_step.range_end;
+                if (ext_check) begin
+                  state_next = CHAIN;
+                end else begin
+                  chain_now = 1'b1;
+                end
+              end
+              STEP_SOURCE: begin
+                outcome_next = STATUS_SOURCE;
+                state_next   = FINISH;
+              end
+              default: begin
+                outcome_next = STATUS_CPU;
+                state_next   = FINISH;
+              end
+            endcase
+          end
         end
       end
 
-      // An extension header filled by its first option chains from here,
-      // once the tests on its next header are registered.
       CHAIN: begin
         chain_now = 1'b1;
       end
 
-      AH_CHECK: begin
-        if (read_byte[1] != 8'd4) begin
+      // The ICV range goes in with the check, and the mask output shows it in
+      // the next cycle, when the walk is done.
+      AH: begin
+        range_valid_next = 1'b1;
+        range_start_next = {1'b0, offset_q} + 8'd12;
+        range_end_next   = {1'b0, offset_q} + 8'd24;
+        if (!read_ready) begin
+          if (stream_ended) begin
+            outcome_next = STATUS_LENGTH;
+            state_next   = DONE;
+          end
+        end else if (read_byte[1] != 8'd4) begin
           outcome_next = STATUS_CPU;
           state_next   = FINISH;
         end else begin
@@ -676,7 +617,7 @@ module ah_parser (
         end else begin
           offset_next = chain_offset;
           need_next   = chain_need;
-          state_next  = AH_READ;
+          state_next  = AH;
         end
       end else if (chain_options) begin
         if (chain_high) begin
@@ -685,7 +626,7 @@ module ah_parser (
         end else begin
           offset_next = chain_offset;
           need_next   = chain_need_ext;
-          state_next  = EXT_READ;
+          state_next  = EXT;
         end
       end else if (chain_routing) begin
         outcome_next = STATUS_SOURCE;
@@ -719,7 +660,7 @@ module ah_parser (
   always_ff @(posedge clk) begin
     state_q       <= state_next;
     range_valid_q <= range_valid_next & ~clear;
-    mask_final_q  <= ~clear & (mask_final_q | ((state_q == AH_CHECK) && (read_byte[1] == 8'd4)));
+    mask_final_q  <= ~clear & (mask_final_q | ((state_q == AH) && read_ready && (read_byte[1] == 8'd4)));
     discard_q     <= ~clear & ((state_q == FINISH) || ((state_q == DONE) && (outcome_q != STATUS_MAC)));
   end
 
@@ -731,9 +672,6 @@ module ah_parser (
     outcome_q        <= outcome_next;
     range_start_q    <= range_start_next;
     range_end_q      <= range_end_next;
-    if (state_reading) begin
-      read_q <= read_bytes;
-    end
   end
 
   // LENGTH
@@ -779,20 +717,23 @@ module ah_parser (
     end
   end
 
-  assign range_mask = ~bytes_below(range_start_q) & bytes_below(range_end_q);
+  logic [127:0] mask_update;
+
+  assign range_mask  = ~bytes_below(range_start_q) & bytes_below(range_end_q);
+  assign mask_update = range_valid_q ? (mask_q | range_mask) : mask_q;
 
   always_ff @(posedge clk) begin
     if (base_taken) begin
       mask_q   <= base_mask;
       nibble_q <= version6_q;
-    end else if (range_valid_q) begin
-      mask_q <= mask_q | range_mask;
+    end else begin
+      mask_q <= mask_update;
     end
   end
 
   // OUTPUTS
   assign read_offset   = read_offset_q;
-  assign mask          = mask_q;
+  assign mask          = mask_update;
   assign mask_nibble   = nibble_q;
   assign mask_final    = mask_final_q;
   assign walk_discard  = discard_q;
