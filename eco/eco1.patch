@@ -787,7 +787,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
    localparam int PACKET_LIMIT = 64;
    localparam int BEAT_LIMIT   = 446;
 @@ -2309,14 +2400,15 @@
-     bench_packet packets[$];
+     expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL before the rate streams");
      load_keys(RATE_SA, random_keys());
      void'($value$plusargs("esn=%d", esn));
 -    if (esn) fail("bench: the ESN streams need the revision with ECO 1");
@@ -805,7 +805,7 @@ diff -ruN a/tb/ah_transform_tb.sv b/tb/ah_transform_tb.sv
          packets.push_back(rate_packet(layouts[i], lengths[i], n % 2 == 0));
          send(packets[n]);
 @@ -2363,6 +2455,7 @@
-         "short": test_short();
+         end
          "capacity": test_capacity();
          "queue": test_queue();
 +        "esn": test_esn();

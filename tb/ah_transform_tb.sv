@@ -2310,46 +2310,170 @@ module ah_transform_tb;
   localparam int RATE_WARM     = 30;
   localparam int RATE_MEASURED = 48;  // whole rounds of three engines, and of four
   localparam int RATE_TAIL     = 9;
-  localparam string RATE_LAYOUTS[5] = '{"IPv4", "IPv4, router alert and security options", "IPv4, 8 bytes of NOP options",
-                                        "IPv4, 40 bytes of NOP options", "IPv6, hop-by-hop and destination options"};
+  localparam int RATE_STREAMS  = 32;
+  localparam string RATE_LAYOUTS[22] = '{
+    "IPv4", "IPv4, router alert and security options", "IPv4, 8 bytes of NOP options", "IPv4, 40 bytes of NOP options",
+    "IPv6, hop-by-hop and destination options", "IPv4, five router alerts", "IPv4, ten 4-byte options",
+    "IPv4, twenty 2-byte options", "IPv4, NOP and thirteen 3-byte options", "IPv6, hop-by-hop of 14 Pad1",
+    "IPv6, hop-by-hop of 62 Pad1", "IPv6, hop-by-hop of 31 2-byte options", "IPv6, eight headers, a PadN each",
+    "IPv6, eight headers, three PadN each", "IPv4, 3- and 2-byte options alternating", "IPv4, one 40-byte option",
+    "IPv6, hop-by-hop of 3-byte options", "IPv6, Pad1 runs between short options",
+    "IPv6, eight headers, 3-byte option, Pad1", "IPv4, twelve 2-byte options",
+    "IPv6, five headers, 3-byte option, Pad1", "IPv4, 40 option bytes, five headers"};
 
-  // IPv6 options headers of 8 bytes, each with Pad1, PadN and the experimental type 0x1e, which is not changed en route
+  // The data of an option that is zeroed in the MAC may change in transit, so ingress packets get it changed.
+  function automatic void add_ipv4_option(ref byte_queue_t options, input int option_type, input int length);
+    if (!ah_model::ipv4_option_kept(8'(option_type)))
+      for (int i = 2; i < length; i++) build.mutable_positions.push_back(20 + options.size() + i);
+    options = {options, build.ipv4_option(option_type, length)};
+  endfunction
+
+  // Pad1 for type 0, otherwise type, length and data. The header starts at IP byte position.
+  function automatic void add_ipv6_option(ref byte_queue_t header, input int position, input int option_type,
+                                          input int data_length);
+    if (option_type == 0) begin
+      header.push_back(8'd0);
+      return;
+    end
+    if (option_type[5])
+      for (int i = 0; i < data_length; i++) build.mutable_positions.push_back(position + header.size() + 2 + i);
+    header = {header, 8'(option_type), 8'(data_length), build.random_bytes(data_length)};
+  endfunction
+
+  function automatic void add_pad1(ref byte_queue_t header, input int count);
+    repeat (count) header.push_back(8'd0);
+  endfunction
+
+  // Runs of 1 to 7 Pad1 between 2-byte and 3-byte options, filling the header to its size
+  function automatic byte_queue_t pad1_runs_header(int next_header, int position, int size, int first_run);
+    byte_queue_t header = {8'(next_header), 8'(size / 8 - 1)};
+    int          run = first_run;
+    int          option = 0;
+    while (header.size() < size) begin
+      add_pad1(header, (run < size - header.size()) ? run : size - header.size());
+      run = run % 7 + 1;
+      if (size - header.size() >= 3 && option % 2 == 1)
+        add_ipv6_option(header, position, (option % 4 == 1) ? 8'h3e : 8'h01, 1);
+      else if (size - header.size() >= 2)
+        add_ipv6_option(header, position, (option % 4 == 0) ? 8'h1e : 8'h01, 0);
+      option++;
+    end
+    return header;
+  endfunction
+
+  // An 8-byte header with one 3-byte option after leading Pad1
+  function automatic byte_queue_t short_option_header(int next_header, int position, int leading, int option_type);
+    byte_queue_t header = {8'(next_header), 8'd0};
+    add_pad1(header, leading);
+    add_ipv6_option(header, position, option_type, 1);
+    add_pad1(header, 3 - leading);
+    return header;
+  endfunction
+
   function automatic bench_packet rate_packet(int layout, int length, bit egress);
     byte_queue_t ip;
     byte_queue_t options;
     byte_queue_t first;
     byte_queue_t second;
+    byte_queue_t chain;
     bench_packet packet;
+    int          kept_types[5] = '{148, 130, 133, 134, 149};
+    int          zeroed_types[5] = '{68, 7, 25, 82, 10};
+    int          padn_types[3] = '{8'h01, 8'h1e, 8'h3e};
     build.clear_marks();
+
+    // IPv4 options
     case (layout)
       1: options = {build.ipv4_option(148, 4), build.ipv4_option(130, 4)};
       2: repeat (8) options.push_back(8'd1);
       3: repeat (40) options.push_back(8'd1);
+      5: repeat (5) add_ipv4_option(options, 148, 4);
+      6: for (int n = 0; n < 10; n++)
+        add_ipv4_option(options, (n % 2 == 0) ? kept_types[n / 2] : zeroed_types[n / 2], 4);
+      7, 21: for (int n = 0; n < 20; n++) add_ipv4_option(options, (n % 2 == 0) ? 148 : 25, 2);
+      8: begin
+        options.push_back(8'd1);
+        for (int n = 0; n < 13; n++) add_ipv4_option(options, (n % 3 == 0) ? 133 : 7, 3);
+      end
+      14: for (int n = 0; n < 8; n++) begin
+        add_ipv4_option(options, (n % 2 == 0) ? 7 : 133, 3);
+        add_ipv4_option(options, (n % 2 == 0) ? 148 : 25, 2);
+      end
+      15: add_ipv4_option(options, 68, 40);
+      19: for (int n = 0; n < 12; n++) add_ipv4_option(options, (n % 2 == 0) ? 25 : 148, 2);
       default: ;
     endcase
-    if (layout == 4) begin
-      first = {8'd60, 8'd0, 8'd0, 8'd1, 8'd0, 8'h1e, 8'd1, 8'($urandom)};
-      second = {8'd51, 8'd0, 8'h1e, 8'd1, 8'($urandom), 8'd1, 8'd0, 8'd0};
-      ip = build.ipv6_packet(length, 8'($urandom), 20'($urandom), 0, {first, second, build.ah_header(6)});
+
+    // IPv6 options headers, from IP byte 40 (60 behind the IPv4 header of layout 21)
+    case (layout)
+      // Pad1, PadN and the experimental type 0x1e, which is not changed en route
+      4: begin
+        first = {8'd60, 8'd0, 8'd0, 8'd1, 8'd0, 8'h1e, 8'd1, 8'($urandom)};
+        second = {8'd51, 8'd0, 8'h1e, 8'd1, 8'($urandom), 8'd1, 8'd0, 8'd0};
+        chain = {first, second};
+      end
+      9: begin
+        chain = {8'd51, 8'd1};
+        add_pad1(chain, 14);
+      end
+      10: begin
+        chain = {8'd51, 8'd7};
+        add_pad1(chain, 62);
+      end
+      11: begin
+        chain = {8'd51, 8'd7};
+        for (int n = 0; n < 31; n++) add_ipv6_option(chain, 40, padn_types[n % 3], 0);
+      end
+      12: for (int n = 0; n < 8; n++) chain = {chain, 8'((n == 7) ? 51 : 60), 8'd0, 8'd1, 8'd4, 8'd0, 8'd0, 8'd0, 8'd0};
+      13: for (int n = 0; n < 8; n++) chain = {chain, 8'((n == 7) ? 51 : 60), 8'd0, 8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0};
+      16: begin
+        chain = {8'd51, 8'd7};
+        repeat (20) add_ipv6_option(chain, 40, 8'h01, 1);
+        add_ipv6_option(chain, 40, 8'h01, 0);
+      end
+      17: begin
+        first = pad1_runs_header(60, 40, 32, 1);
+        second = pad1_runs_header(51, 72, 32, 4);
+        chain = {first, second};
+      end
+      18, 20: begin
+        int headers = (layout == 18) ? 8 : 5;
+        for (int n = 0; n < headers; n++)
+          chain = {chain, short_option_header((n == headers - 1) ? 51 : 60, 40 + 8 * n, n % 4, padn_types[n % 3])};
+      end
+      21: for (int n = 0; n < 5; n++) chain = {chain, 8'((n == 4) ? 51 : 60), 8'd0, 8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0};
+      default: ;
+    endcase
+
+    if (layout == 21) begin
+      ip = build.ipv4_packet(length, options, 60, build.ipv4_flags(), {chain, build.ah_header(6)});
+    end else if (layout inside {4, 9, 10, 11, 12, 13, 16, 17, 18, 20}) begin
+      ip = build.ipv6_packet(length, 8'($urandom), 20'($urandom), 0, {chain, build.ah_header(6)});
     end else begin
       ip = build.ipv4_packet(length, options, 51, build.ipv4_flags(), build.ah_header(6));
     end
+    if (ip.size() != length)
+      fail($sformatf("bench: rate layout %0d holds %0d bytes at IP length %0d", layout, ip.size(), length));
     packet = build.wrap_packet(RATE_LAYOUTS[layout], ip, length, RATE_SA, egress, 0, 0);
     sign_packet(packet, SIGN_GOOD);
     check_intent(packet, egress ? STATUS_EGRESS : STATUS_MATCH);
     return packet;
   endfunction
 
-  // Each stream starts from an empty block, and is measured from the out_sop of packet RATE_WARM over RATE_MEASURED
-  // packets. Three engines must release them within RATE_MEASURED / 3 times 11 cycles a block plus one.
+  // Every stream, whatever its header layout, must reach 3L / (11 ceil(L/16) + 1) bytes per cycle. Each stream starts
+  // from an empty block, and is measured from the out_sop of packet RATE_WARM over RATE_MEASURED packets, which three
+  // engines must release within RATE_MEASURED / 3 times 11 cycles a block plus one.
   task automatic test_rate(bit esn);
-    int          layouts[15] = '{0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4};
-    int          lengths[15] = '{44, 48, 64, 80, 100, 128, 64, 100, 128, 84, 100, 128, 256, 80, 128};
+    int          layouts[RATE_STREAMS] = '{0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4,
+                                           5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21};
+    int          lengths[RATE_STREAMS] = '{44, 48, 64, 80, 100, 128, 64, 100, 128, 84, 100, 128, 256, 80, 128,
+                                           64, 84, 84, 84, 80, 128, 128, 128, 128, 84, 84, 128, 128, 128, 68, 104, 124};
     int          blocks;
     int          misses = 0;
     longint      cycles;
     bit          met;
     bench_packet packets[$];
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL before the rate streams");
     load_keys(RATE_SA, random_keys());
     void'($value$plusargs("esn=%d", esn));
     if (esn) fail("bench: the ESN streams need the revision with ECO 1");

@@ -876,83 +876,344 @@ module ah_front_tb;
   endtask
 
   // BACK-TO-BACK INTERVALS
-  // Twelve packets of one layout go back to back with every interface ready.
-  // The interval is taken between the first beats of the second and the last
-  // packet. Three engines take 11 cycles a block and one more a packet, so a
-  // packet of B blocks must come every (11 B + 1) / 3 cycles or faster.
-  // Layouts marked as not required are the slowest that the parser accepts.
-  // They miss the limit (a step takes at most two options), so the default run
-  // prints them as listed misses, and the run with +dense holds them to the
-  // limit like the rest and fails (make dense).
-  bit dense_required = 0;
+  // Twelve packets of one header layout go back to back with every interface ready, and the interval is taken between
+  // the first beats of the second and the last packet. Three engines take 11 cycles a block and one more a packet, so
+  // whatever the headers, a packet of B blocks must come every (11 B + 1) / 3 cycles or faster.
+  real last_ratio;
 
-  task automatic measure_interval(string name, byte_queue_t ip, bit required);
-    int  count;
-    int  blocks;
-    real interval;
-    real limit;
+  task automatic measure_interval(string name, byte_queue_t ip, bit quiet = 0);
+    front_packet packet;
+    int          count;
+    int          blocks;
+    int          not_mac;
+    real         interval;
+    real         limit;
     count = 12;
+    not_mac = 0;
     start_cycle.delete();
     desc_cycle.delete();
     for (int index = 0; index < count; index++) begin
-      send_packet(make_packet(name, ip, 14, 0));
+      packet = make_packet(name, ip, 14, 0);
+      send_packet(packet);
+      if (packet.status != 0) not_mac++;
     end
     idle_input();
     wait_drained(5000);
+    check(not_mac == 0, $sformatf("%s: expected status %0d, not a MAC packet", name, packet.status));
     blocks = (ip.size() + 15) / 16;
     interval = real'(start_cycle[count - 1] - start_cycle[1]) / real'(count - 2);
     limit = real'(11 * blocks + 1) / 3.0;
-    $display("FIGURE front_interval_%s %0.2f limit %0.2f", name, interval, limit);
-    if (!required && !dense_required && interval > limit) begin
-      $display("LISTED MISS front_interval_%s %0.2f cycles, limit %0.2f (make dense checks it)", name, interval, limit);
-    end
-    if (required || dense_required) begin
-      check(interval <= limit, $sformatf("%s: interval %0.2f cycles, limit %0.2f", name, interval, limit));
-    end
+    last_ratio = interval / limit;
+    if (!quiet) $display("FIGURE front_interval_%s %0.2f limit %0.2f", name, interval, limit);
+    check(interval <= limit, $sformatf("%s: interval %0.2f cycles, limit %0.2f", name, interval, limit));
   endtask
+
+  // IPv4 header whose protocol field starts a chain of options headers, then AH
+  function automatic byte_queue_t v4_chain_ah(byte_queue_t options, byte_queue_t chain, int length);
+    byte_queue_t ip;
+    ip = append(append(v4_header(options), chain), ah_header(6, 4));
+    ip[9] = 8'((chain.size() == 0) ? 51 : 60);
+    ip = append(ip, random_bytes(length - ip.size()));
+    set_length(ip, length);
+    return ip;
+  endfunction
+
+  // Options header of 8 bytes with one 3-byte option after leading Pad1
+  function automatic byte_queue_t short_option_header(int next_header, int leading, int kind);
+    byte_queue_t result;
+    result = {8'(next_header), 8'd0};
+    repeat (leading) result.push_back(8'd0);
+    result = append(result, v6_option(kind, 1));
+    repeat (3 - leading) result.push_back(8'd0);
+    return result;
+  endfunction
+
+  // Runs of 1 to 7 Pad1 between 2-byte and 3-byte options, filling the header to its size
+  function automatic byte_queue_t pad1_runs_header(int next_header, int size, int first_run);
+    byte_queue_t result;
+    int          run;
+    int          option;
+    result = {8'(next_header), 8'(size / 8 - 1)};
+    run = first_run;
+    option = 0;
+    while (result.size() < size) begin
+      repeat ((run < size - result.size()) ? run : size - result.size()) result.push_back(8'd0);
+      run = run % 7 + 1;
+      if (size - result.size() >= 3 && option % 2 == 1) begin
+        result = append(result, v6_option((option % 4 == 1) ? 8'h3e : 8'h01, 1));
+      end else if (size - result.size() >= 2) begin
+        result = append(result, v6_option((option % 4 == 0) ? 8'h1e : 8'h01, 0));
+      end
+      option++;
+    end
+    return result;
+  endfunction
 
   task automatic measure_intervals();
     byte_queue_t options;
     byte_queue_t extensions;
     byte_queue_t header;
+    int          kinds[3];
 
-    measure_interval("v4_44", v4_ah(no_bytes, 44), 1);
-    measure_interval("v4_48", v4_ah(no_bytes, 48), 1);
-    measure_interval("v4_64", v4_ah(no_bytes, 64), 1);
+    measure_interval("v4_44", v4_ah(no_bytes, 44));
+    measure_interval("v4_48", v4_ah(no_bytes, 48));
+    measure_interval("v4_64", v4_ah(no_bytes, 64));
     options = append(v4_option(148, 4), v4_option(130, 4));
-    measure_interval("v4_64_two_kept_options", v4_ah(options, 64), 1);
+    measure_interval("v4_64_two_kept_options", v4_ah(options, 64));
     options.delete();
     repeat (8) options.push_back(8'd1);
-    measure_interval("v4_64_eight_nops", v4_ah(options, 64), 1);
+    measure_interval("v4_64_eight_nops", v4_ah(options, 64));
     options.delete();
     repeat (40) options.push_back(8'd1);
-    measure_interval("v4_84_forty_nops", v4_ah(options, 84), 1);
-    measure_interval("v4_256_forty_nops", v4_ah(options, 256), 1);
+    measure_interval("v4_84_forty_nops", v4_ah(options, 84));
+    measure_interval("v4_256_forty_nops", v4_ah(options, 256));
     options = append(append(v4_option(7, 11), {8'd1}), v4_option(68, 12));
-    measure_interval("v4_84_three_options", v4_ah(options, 84), 1);
+    measure_interval("v4_84_three_options", v4_ah(options, 84));
 
     // Two options headers of two to four options each
     extensions = extension_header(60, v6_option(5, 2));
     extensions = append(extensions, extension_header(51, v6_option(8'hc2, 2)));
-    measure_interval("v6_80_two_headers", v6_ah(extensions, 0, 80), 1);
+    measure_interval("v6_80_two_headers", v6_ah(extensions, 0, 80));
     extensions = extension_header(60, append(append(v6_option(1, 2), v6_option(8'h3e, 5)), {8'd0}));
     extensions = append(extensions, extension_header(51, append(v6_option(8'hc2, 4), v6_option(8'h25, 3))));
-    measure_interval("v6_96_two_headers", v6_ah(extensions, 0, 96), 1);
-    measure_interval("v6_128_two_headers", v6_ah(extensions, 0, 128), 1);
+    measure_interval("v6_96_two_headers", v6_ah(extensions, 0, 96));
+    measure_interval("v6_128_two_headers", v6_ah(extensions, 0, 128));
 
-    // Slowest accepted layouts
+    // Dense IPv4 options
+    options.delete();
+    repeat (5) options = append(options, v4_option(148, 4));
+    measure_interval("v4_64_five_router_alerts", v4_ah(options, 64));
+    kinds = '{148, 68, 130};
+    options.delete();
+    for (int index = 0; index < 10; index++) begin
+      options = append(options, v4_option((index % 2 == 0) ? kinds[index % 3] : 7, 4));
+    end
+    measure_interval("v4_84_ten_four_byte_options", v4_ah(options, 84));
     options.delete();
     repeat (20) options = append(options, v4_option(25, 2));
-    measure_interval("v4_84_twenty_two_byte_options", v4_ah(options, 84), 0);
+    measure_interval("v4_84_twenty_two_byte_options", v4_ah(options, 84));
     options = {8'd1};
     repeat (13) options = append(options, v4_option(7, 3));
-    measure_interval("v4_84_thirteen_three_byte_options", v4_ah(options, 84), 0);
+    measure_interval("v4_84_thirteen_three_byte_options", v4_ah(options, 84));
+    options.delete();
+    for (int index = 0; index < 8; index++) begin
+      options = append(options, v4_option((index % 2 == 0) ? 7 : 133, 3));
+      options = append(options, v4_option((index % 2 == 0) ? 148 : 25, 2));
+    end
+    measure_interval("v4_84_three_and_two_byte_options", v4_ah(options, 84));
+    measure_interval("v4_84_forty_byte_option_zeroed", v4_ah(v4_option(68, 40), 84));
+    measure_interval("v4_84_forty_byte_option_kept", v4_ah(v4_option(130, 40), 84));
+
+    // Dense IPv6 options headers
+    extensions = {8'd51, 8'd1};
+    repeat (14) extensions.push_back(8'd0);
+    measure_interval("v6_80_fourteen_pad1", v6_ah(extensions, 0, 80));
+    extensions = {8'd51, 8'd7};
+    repeat (62) extensions.push_back(8'd0);
+    measure_interval("v6_128_sixty_two_pad1", v6_ah(extensions, 0, 128));
+    kinds = '{8'h01, 8'h1e, 8'h3e};
+    extensions = {8'd51, 8'd7};
+    for (int index = 0; index < 31; index++) extensions = append(extensions, v6_option(kinds[index % 3], 0));
+    measure_interval("v6_128_thirty_one_two_byte_options", v6_ah(extensions, 0, 128));
+    extensions = {8'd51, 8'd7};
+    repeat (20) extensions = append(extensions, v6_option(1, 1));
+    extensions = append(extensions, v6_option(1, 0));
+    measure_interval("v6_128_twenty_three_byte_options", v6_ah(extensions, 0, 128));
+    extensions = append(pad1_runs_header(60, 32, 1), pad1_runs_header(51, 32, 4));
+    measure_interval("v6_128_pad1_runs", v6_ah(extensions, 0, 128));
+
+    // Chains of 8-byte options headers
+    extensions.delete();
+    for (int index = 0; index < 8; index++) begin
+      extensions = append(extensions, {8'((index == 7) ? 51 : 60), 8'd0, 8'd1, 8'd4, 8'd0, 8'd0, 8'd0, 8'd0});
+    end
+    measure_interval("v6_128_eight_headers_padn", v6_ah(extensions, 0, 128));
     extensions.delete();
     for (int index = 0; index < 8; index++) begin
       header = extension_header((index == 7) ? 51 : 60, {8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0});
       extensions = append(extensions, header);
     end
-    measure_interval("v6_128_eight_headers", v6_ah(extensions, 0, 128), 0);
+    measure_interval("v6_128_eight_headers", v6_ah(extensions, 0, 128));
+    extensions.delete();
+    for (int index = 0; index < 8; index++) begin
+      extensions = append(extensions, short_option_header((index == 7) ? 51 : 60, index % 4, kinds[index % 3]));
+    end
+    measure_interval("v6_128_eight_headers_three_byte_option", v6_ah(extensions, 0, 128));
+
+    // Headers that end just past a block boundary
+    options.delete();
+    repeat (4) options = append(options, v4_option(25, 2));
+    measure_interval("v4_52_four_two_byte_options", v4_ah(options, 52));
+    options.delete();
+    repeat (12) options = append(options, v4_option(148, 2));
+    measure_interval("v4_68_twelve_two_byte_options", v4_ah(options, 68));
+    measure_interval("v6_72_three_padn", v6_ah({8'd51, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0}, 0, 72));
+    extensions.delete();
+    for (int index = 0; index < 3; index++) begin
+      extensions = append(extensions, short_option_header((index == 2) ? 51 : 60, index % 4, kinds[index % 3]));
+    end
+    measure_interval("v6_88_three_headers", v6_ah(extensions, 0, 88));
+    extensions.delete();
+    for (int index = 0; index < 5; index++) begin
+      extensions = append(extensions, short_option_header((index == 4) ? 51 : 60, index % 4, kinds[index % 3]));
+    end
+    measure_interval("v6_104_five_headers", v6_ah(extensions, 0, 104));
+    extensions.delete();
+    for (int index = 0; index < 7; index++) begin
+      extensions = append(extensions, {8'((index == 6) ? 51 : 60), 8'd0, 8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0});
+    end
+    measure_interval("v6_120_seven_headers", v6_ah(extensions, 0, 120));
+
+    // IPv4 options, then options headers up to the last place for AH
+    options.delete();
+    repeat (20) options = append(options, v4_option(25, 2));
+    extensions.delete();
+    for (int index = 0; index < 5; index++) begin
+      extensions = append(extensions, {8'((index == 4) ? 51 : 60), 8'd0, 8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0});
+    end
+    measure_interval("v4_124_forty_option_bytes_five_headers", v4_chain_ah(options, extensions, 124));
+  endtask
+
+  // GENERATED LAYOUTS
+  // The sweep has a seed of its own, so that it is the same in every run.
+  localparam int SWEEP_SEED    = 4302;
+  localparam int SWEEP_LAYOUTS = 200;
+
+  // IPv4 options filling 4 to 40 bytes
+  function automatic byte_queue_t sweep_v4_options(ref string shape);
+    byte_queue_t options;
+    int          room;
+    int          left;
+    int          length;
+    int          kind;
+    int          kept[5];
+    kept = '{130, 133, 134, 148, 149};
+    room = ($urandom % 3 == 0) ? 40 : 4 * (1 + $urandom % 10);
+    while (options.size() < room) begin
+      left = room - options.size();
+      case ($urandom % 12)
+        0, 1: length = 1;
+        2: length = 0;
+        3, 4, 5: length = 2;
+        6, 7: length = 3;
+        8, 9: length = 4;
+        default: length = 5 + $urandom % 36;
+      endcase
+      if (length == 0 && $urandom % 4 != 0) length = 1;
+      if (length > left) length = left;
+      if (length == 0) begin
+        options.push_back(8'd0);
+        options = append(options, random_bytes(left - 1));
+        shape = {shape, " end"};
+      end else if (length == 1) begin
+        options.push_back(8'd1);
+        shape = {shape, " nop"};
+      end else if ($urandom % 2 == 0) begin
+        options = append(options, v4_option(kept[$urandom % 5], length));
+        shape = {shape, $sformatf(" k%0d", length)};
+      end else begin
+        do kind = 2 + $urandom % 254;
+        while (kind inside {130, 131, 133, 134, 137, 148, 149});
+        options = append(options, v4_option(kind, length));
+        shape = {shape, $sformatf(" z%0d", length)};
+      end
+    end
+    return options;
+  endfunction
+
+  // Options header of the given size: Pad1 runs, PadN and short options of the experimental types of RFC 4727
+  function automatic byte_queue_t sweep_v6_header(int next_header, int size, ref string shape);
+    byte_queue_t result;
+    int          left;
+    int          run;
+    int          data;
+    int          kinds[9];
+    kinds = '{8'h01, 8'h1e, 8'h3e, 8'h5e, 8'h7e, 8'h9e, 8'hbe, 8'hde, 8'hfe};
+    result = {8'(next_header), 8'(size / 8 - 1)};
+    shape = {shape, $sformatf(" H%0d(", size)};
+    while (result.size() < size) begin
+      left = size - result.size();
+      if (left == 1 || $urandom % 3 == 0) begin
+        run = 1 + $urandom % 7;
+        if (run > left) run = left;
+        repeat (run) result.push_back(8'd0);
+        shape = {shape, $sformatf("p%0d ", run)};
+      end else begin
+        data = ($urandom % 8 == 0) ? $urandom % 12 : $urandom % 4;
+        if (2 + data > left) data = left - 2;
+        result = append(result, v6_option(kinds[($urandom % 2 == 0) ? 0 : $urandom % 9], data));
+        shape = {shape, $sformatf("o%0d ", 2 + data)};
+      end
+    end
+    shape = {shape.substr(0, shape.len() - 2), ")"};
+    return result;
+  endfunction
+
+  task automatic sweep_layouts();
+    byte_queue_t options;
+    byte_queue_t extensions;
+    byte_queue_t ip;
+    string       shape;
+    string       worst_shape;
+    real         worst_ratio;
+    int          misses;
+    int          saved_seed;
+    int          room;
+    int          size;
+    int          headers;
+    int          first;
+    int          length;
+
+    saved_seed = $urandom;
+    void'($urandom(SWEEP_SEED));
+    worst_ratio = 0.0;
+    misses = 0;
+    for (int number = 0; number < SWEEP_LAYOUTS; number++) begin
+      options.delete();
+      extensions.delete();
+      shape = "";
+      first = ($urandom % 2 == 0) ? 0 : 60;
+
+      // IPv4 options, sometimes followed by destination options headers
+      if (number % 2 == 0) begin
+        options = sweep_v4_options(shape);
+        room = (104 - 20 - options.size()) / 8;
+        if ($urandom % 5 == 0 && room > 0) begin
+          headers = 1 + $urandom % room;
+          for (int header = 0; header < headers; header++) begin
+            extensions = append(extensions, sweep_v6_header((header == headers - 1) ? 51 : 60, 8, shape));
+          end
+        end
+        length = 20 + options.size() + extensions.size() + 24;
+        shape = {$sformatf("v4%s", shape)};
+
+      // A hop-by-hop or destination options header first, then destination options headers
+      end else begin
+        room = ($urandom % 4 == 0) ? 8 : 1 + $urandom % 8;
+        while (room > 0) begin
+          size = 1 + (($urandom % 2 == 0) ? $urandom % room : 0);
+          room -= size;
+          extensions = append(extensions, sweep_v6_header((room == 0) ? 51 : 60, 8 * size, shape));
+        end
+        length = 40 + extensions.size() + 24;
+        shape = {(first == 0) ? "v6 hop-by-hop" : "v6 destination", shape};
+      end
+
+      if ($urandom % 2 == 0) length += 1 + $urandom % 8;
+      if (number % 2 == 0) ip = v4_chain_ah(options, extensions, length);
+      else ip = v6_ah(extensions, first, length);
+      shape = $sformatf("L %0d:%s", length, shape);
+      measure_interval($sformatf("sweep %0d (%s)", number, shape), ip, 1);
+      if (last_ratio > 1.0) misses++;
+      if (last_ratio > worst_ratio) begin
+        worst_ratio = last_ratio;
+        worst_shape = $sformatf("layout %0d, %s", number, shape);
+      end
+    end
+    void'($urandom(saved_seed));
+
+    $display("sweep: %0d of %0d generated layouts over the limit", misses, SWEEP_LAYOUTS);
+    $display("FIGURE front_interval_sweep_worst_ratio %0.3f %s", worst_ratio, worst_shape);
   endtask
 
   // CORE RESET IN MID-PACKET
@@ -996,7 +1257,6 @@ module ah_front_tb;
     int          random_count;
 
     if (!$value$plusargs("random=%d", random_count)) random_count = 400;
-    dense_required = $test$plusargs("dense");
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
@@ -1054,6 +1314,7 @@ module ah_front_tb;
 
     // Back-to-back intervals against the three engines
     measure_intervals();
+    sweep_layouts();
 
     // Reset in mid-packet, then a packet in the first cycle after it
     reset_mid_packet();

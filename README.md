@@ -217,7 +217,7 @@ stage stamps (`make test-stages`); it also applies both ECO patches to the prese
 The back-to-back rate streams alone, which the `short` run also runs: `make eco-bench ECO=base ECO_RUNS='+test=rate
 +seed=24'`, and with ESN on both ECOs `make eco-bench ECO=both ECO_RUNS='+test=rate +seed=25 +esn=1'`.
 
-Unit benches: `tests/engine/run.sh`, `make -C tests/front sim` (and `make -C tests/front dense`, a listed miss), `make -C tests/back all`, `make -C tests/reg sim`.
+Unit benches: `tests/engine/run.sh`, `make -C tests/front sim`, `make -C tests/back all`, `make -C tests/reg sim`.
 
 ## Layout of the repository
 
