@@ -90,7 +90,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
    // One option, given its type and length. An IPv4 option starts at base,
    // and an IPv6 option's data starts there. A pad (IPv4 no operation, IPv6
    // Pad1) is a single byte.
-@@ -459,6 +477,16 @@
+@@ -495,6 +513,18 @@
      end
    end
  
@@ -101,13 +101,15 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
 +  logic unlisted_step;
 +
 +  assign unlisted_step = options_to_cpu && (state_q == V4_OPTION) && step_ready &&
-+                         (option_unlisted(read_byte[0]) || (step_select[1] && option_unlisted(read_byte[1])) ||
-+                          (step_select[2] && option_unlisted(read_byte[2])));
++                         (option_unlisted(read_byte[0]) ||
++                          ((step_select[1] || step_select[7]) && option_unlisted(read_byte[1])) ||
++                          ((step_select[2] || step_select[5]) && option_unlisted(read_byte[2])) ||
++                          ((step_select[3] || step_select[6] || step_select[7]) && option_unlisted(read_byte[3])));
 +
    // WALK
    logic chain_now;
  
-@@ -637,6 +665,11 @@
+@@ -673,6 +703,11 @@
        end
      end
  

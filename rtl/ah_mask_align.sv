@@ -497,7 +497,7 @@ module ah_mask_align (
 
   // PARSER
   logic [6:0]   read_offset;
-  logic [31:0]  read_bytes;
+  logic [39:0]  read_bytes;
   logic [127:0] mask;
   logic         mask_nibble;
   logic         mask_final;
@@ -532,14 +532,14 @@ module ah_mask_align (
   );
 
   // WINDOW READ
-  // Four bytes from any offset: the block that holds the offset and the one
+  // Five bytes from any offset: the block that holds the offset and the one
   // after it are selected first, then the bytes within the pair. Bytes past
   // the window are never used, so the pair of slot 7 wraps to slot 0.
   logic [2:0]   read_slot;
   logic [255:0] read_level_1 [4];
   logic [255:0] read_level_2 [2];
   logic [255:0] read_pair;
-  logic [7:0]   read_lane [19];
+  logic [7:0]   read_lane [20];
 
   assign read_slot = read_offset[6:4];
 
@@ -552,13 +552,13 @@ module ah_mask_align (
       read_level_2[pair] = read_slot[1] ? read_level_1[2*pair + 1] : read_level_1[2*pair];
     end
     read_pair = read_slot[2] ? read_level_2[1] : read_level_2[0];
-    for (int lane = 0; lane < 19; lane++) begin
+    for (int lane = 0; lane < 20; lane++) begin
       read_lane[lane] = read_pair[255 - 8*lane -: 8];
     end
     read_bytes = '0;
     for (int lane = 0; lane < 16; lane++) begin
       if (read_offset[3:0] == 4'(lane)) begin
-        read_bytes = {read_lane[lane], read_lane[lane + 1], read_lane[lane + 2], read_lane[lane + 3]};
+        read_bytes = {read_lane[lane], read_lane[lane + 1], read_lane[lane + 2], read_lane[lane + 3], read_lane[lane + 4]};
       end
     end
   end

@@ -7,7 +7,7 @@ module ah_parser (
   input  logic [127:0] head_block,        // IP block 0 while it enters the window
   input  logic         head_enter,        // IP block 0 enters in this cycle
   output logic [6:0]   read_offset,
-  input  logic [31:0]  read_bytes,        // IP bytes read_offset to read_offset + 3
+  input  logic [39:0]  read_bytes,        // IP bytes read_offset to read_offset + 4
   input  logic [6:0]   received_blocks,   // IP blocks in the window so far
   input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
   input  logic         stream_ended,
@@ -262,7 +262,7 @@ module ah_parser (
   logic        chain_short_q;
   logic        chain_far_q;
   logic [11:0] chain_need_q;             // bytes up to the next header's length byte
-  logic [11:0] chain_need_ext_q;         // bytes up to its first option's length byte
+  logic [11:0] chain_need_ext_q;         // bytes that its first step reads
   logic [7:0]  chain_header;
   logic [7:0]  chain_end;
   logic [10:0] chain_length;
@@ -274,7 +274,7 @@ module ah_parser (
     chain_short_q    <= (chain_length < ({3'd0, chain_end} + 11'd24));
     chain_far_q      <= (chain_end > 8'd104);
     chain_need_q     <= {4'd0, chain_end} + 12'd2;
-    chain_need_ext_q <= {4'd0, chain_end} + 12'd4;
+    chain_need_ext_q <= {4'd0, chain_end} + 12'd5;
   end
 
   logic        chain_ah;
@@ -297,7 +297,7 @@ module ah_parser (
       chain_high     = 1'b0;
       chain_offset   = version6_q ? 7'd40 : 7'd20;
       chain_need     = version6_q ? 12'd42 : 12'd22;
-      chain_need_ext = version6_q ? 12'd44 : 12'd24;
+      chain_need_ext = version6_q ? 12'd45 : 12'd25;
     end else begin
       chain_ah       = chain_ah_q;
       chain_options  = chain_options_q;
@@ -318,8 +318,8 @@ module ah_parser (
   logic       v6_check;
   logic       ext_check;
   logic       option_state;
-  logic [8:0] remaining [3];             // header bytes from the option's base on
-  logic [7:0] base [3];
+  logic [8:0] remaining [4];             // header bytes from the option's base on
+  logic [7:0] base [4];
   logic [3:0] past_end;                  // no room for a length byte
   logic [3:0] last_byte;                 // byte s is the header's last
   logic [6:0] position [1:4];            // offset_q + s
@@ -327,6 +327,7 @@ module ah_parser (
   logic [7:0] extension_room;
   logic [4:0] extension_limit;           // largest length that ends within 128 bytes
   logic       room_two;                  // a two-byte option ends before the header does
+  logic       room_three;
 
   assign v6_check       = (state_q == V6_OPTION) || (state_q == EXT);
   assign ext_check      = (state_q == EXT);
@@ -334,9 +335,10 @@ module ah_parser (
   assign extension_base = {1'b0, offset_q} + 8'd8;
   assign extension_room = 8'd120 - {1'b0, offset_q};
   assign room_two       = ({1'b0, offset_q} + 8'd2 < header_end_q);
+  assign room_three     = ({1'b0, offset_q} + 8'd3 < header_end_q);
 
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 4; s++) begin
       remaining[s] = {1'b0, header_end_q} - ({2'b00, offset_q} + 9'(s) + (v6_check ? 9'd2 : 9'd0));
       base[s]      = {1'b0, offset_q} + 8'(s) + (v6_check ? 8'd2 : 8'd0);
     end
@@ -357,7 +359,7 @@ module ah_parser (
   logic        read_ready;
   logic        window_ready;
   logic        step_ready;
-  logic [7:0]  read_byte [4];
+  logic [7:0]  read_byte [5];
   logic [7:0]  read_end;
   logic [7:0]  read_last;
   logic [11:0] extension_end;
@@ -365,14 +367,14 @@ module ah_parser (
   logic [8:0]  first_option_room;        // data bytes that the header leaves its first option
 
   assign read_ready   = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
-  assign read_end     = {1'b0, offset_q} + 8'd4;
-  assign read_last    = {1'b0, offset_q} + 8'd3;
+  assign read_end     = {1'b0, offset_q} + 8'd5;
+  assign read_last    = {1'b0, offset_q} + 8'd4;
   assign window_ready = stream_ended ? ({3'd0, read_end} <= stream_bytes) : ({3'd0, read_last[7:4]} < received_blocks);
   assign step_ready   = read_ready | (option_state & window_ready);
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      read_byte[index] = read_bytes[31 - 8*index -: 8];
+    for (int index = 0; index < 5; index++) begin
+      read_byte[index] = read_bytes[39 - 8*index -: 8];
     end
   end
 
@@ -385,30 +387,42 @@ module ah_parser (
   assign first_option_room = {read_byte[1][5:0], 3'b100};
 
   // OPTION STEPS
-  // A step takes up to three pads and the option after them, a two-byte
-  // option and the one after it, four pads, or an extension header with its
-  // first option. The option at offset_q and the candidates at bytes 1 and 2
-  // are checked side by side, and one-hot terms from the pads pick the
-  // result, so the step adds only a select to the check of one option.
+  // A step takes up to three pads and the option after them, four pads, a
+  // two- or three-byte option and the one after it, a pad, a two-byte option
+  // and the one after it, or an extension header with its first option or
+  // with a pad and the option after it. The options at bytes 0 to 3 are
+  // checked side by side, and one-hot terms from the pads and the first
+  // lengths pick the result, so the step adds only a select to the check of
+  // one option.
   step_t single;
   step_t after_one;
   step_t after_two;
-  step_t pair_step;
+  step_t after_three;
+  step_t pair_two_step;
+  step_t pair_three_step;
+  step_t pad_pair_step;
   step_t pad_step;
   step_t option_step;
   logic  [3:0] pad;
   logic  [2:0] pad_inner;                // a pad that is not the header's last byte
+  logic  [2:0] length_two;               // the option at byte s is two bytes long
+  logic  [1:0] length_three;
+  logic  [1:0] first_ok;                 // the option at byte s may lead a pair
   logic  pair_two;
-  logic  first_zeroed;
+  logic  pair_three;
+  logic  pad_pair;
 
   always_comb begin
-    single    = option_check(v6_check, read_byte[0], read_byte[1], base[0], position[1], past_end[0],
-                             last_byte[0], remaining[0]);
-    after_one = option_check(v6_check, read_byte[1], read_byte[2], base[1], position[2], past_end[1],
-                             last_byte[1], remaining[1]);
-    after_two = option_check(v6_check, read_byte[2], read_byte[3], base[2], position[3],
-                             past_end[2] & ~ext_check, last_byte[2] & ~ext_check,
-                             ext_check ? first_option_room : remaining[2]);
+    single      = option_check(v6_check, read_byte[0], read_byte[1], base[0], position[1], past_end[0],
+                               last_byte[0], remaining[0]);
+    after_one   = option_check(v6_check, read_byte[1], read_byte[2], base[1], position[2], past_end[1],
+                               last_byte[1], remaining[1]);
+    after_two   = option_check(v6_check, read_byte[2], read_byte[3], base[2], position[3],
+                               past_end[2] & ~ext_check, last_byte[2] & ~ext_check,
+                               ext_check ? first_option_room : remaining[2]);
+    after_three = option_check(v6_check, read_byte[3], read_byte[4], base[3], position[4],
+                               past_end[3] & ~ext_check, last_byte[3] & ~ext_check,
+                               ext_check ? first_option_room - 9'd1 : remaining[3]);
   end
 
   always_comb begin
@@ -416,45 +430,67 @@ module ah_parser (
       pad[index] = v6_check ? (read_byte[index] == 8'd0) : (read_byte[index] == 8'd1);
     end
     for (int index = 0; index < 3; index++) begin
-      pad_inner[index] = pad[index] & ~last_byte[index];
+      pad_inner[index]  = pad[index] & ~last_byte[index];
+      length_two[index] = v6_check ? (read_byte[index] == 8'd0) : (read_byte[index] == 8'd2);
+    end
+    for (int index = 0; index < 2; index++) begin
+      length_three[index] = v6_check ? (read_byte[index + 1] == 8'd1) : (read_byte[index + 1] == 8'd3);
+      first_ok[index]     = v6_check || ((read_byte[index] != 8'd0) && (read_byte[index] != 8'd131) &&
+                                         (read_byte[index] != 8'd137));
     end
   end
 
-  assign pair_two     = !pad[0] && room_two && (v6_check ? (read_byte[1] == 8'd0) : (read_byte[1] == 8'd2)) &&
-                        (v6_check || ((read_byte[0] != 8'd0) && (read_byte[0] != 8'd131) && (read_byte[0] != 8'd137)));
-  assign first_zeroed = ~v6_check & ~option_kept(read_byte[0]);
+  // An IPv6 option of three bytes leads a pair only if the pair has one
+  // range to zero, since the second option's type and length lie between.
+  assign pair_two   = !pad[0] && room_two && length_two[1] && first_ok[0];
+  assign pair_three = !pad[0] && room_three && length_three[0] && first_ok[0] &&
+                      !(v6_check && read_byte[0][5] && read_byte[3][5]);
+  assign pad_pair   = !pad[1] && room_three && length_two[2] && first_ok[1];
 
   // Two IPv4 options of a pair are adjacent, so one range covers both when
-  // both are zeroed. An IPv6 option of two bytes has no data to zero.
+  // both are zeroed. Of an IPv6 pair, at most one option has data to zero.
+  function automatic step_t pair_of(input logic v6, input step_t first, input step_t second);
+    step_t step;
+    step             = second;
+    step.range_valid = first.range_valid | second.range_valid;
+    step.range_start = ((!v6 && first.range_valid) || (v6 && !second.range_valid)) ? first.range_start
+                                                                                   : second.range_start;
+    step.range_end   = second.range_valid ? second.range_end : first.range_end;
+    return step;
+  endfunction
+
   always_comb begin
-    pair_step             = after_two;
-    pair_step.range_valid = first_zeroed | after_two.range_valid;
-    if (first_zeroed) begin
-      pair_step.range_start = {1'b0, offset_q};
-    end
-    if (!after_two.range_valid) begin
-      pair_step.range_end = base[2];
-    end
+    pair_two_step        = pair_of(v6_check, single, after_two);
+    pair_three_step      = pair_of(v6_check, single, after_three);
+    pad_pair_step        = pair_of(v6_check, after_one, after_three);
     pad_step             = single;
-    pad_step.action      = action_t'((pad[3] && last_byte[3]) ? STEP_CHAIN : STEP_NEXT);
-    pad_step.offset      = pad[3] ? position[4] : position[3];
+    pad_step.action      = action_t'(last_byte[3] ? STEP_CHAIN : STEP_NEXT);
+    pad_step.offset      = position[4];
     pad_step.range_valid = 1'b0;
   end
 
-  logic [3:0] step_select;
-  step_t      step_candidate [4];
+  logic [7:0] step_select;
+  step_t      step_candidate [8];
 
   always_comb begin
-    step_select[0]    = option_state & (pad[0] ? last_byte[0] : ~pair_two);
-    step_select[1]    = option_state & pad_inner[0] & ~pad_inner[1];
-    step_select[2]    = ext_check | (option_state & (pad[0] ? (pad_inner[0] & pad_inner[1] & ~pad_inner[2]) : pair_two));
-    step_select[3]    = option_state & (&pad_inner);
+    step_select[0]    = option_state & (pad[0] ? last_byte[0] : (~pair_two & ~pair_three));
+    step_select[1]    = option_state & pad_inner[0] & ~pad_inner[1] & ~pad_pair;
+    step_select[2]    = (ext_check & ~pad[2]) | (option_state & pad_inner[0] & pad_inner[1] & ~pad_inner[2]);
+    step_select[3]    = (ext_check & pad[2]) | (option_state & (&pad_inner) & ~pad[3]);
+    step_select[4]    = option_state & (&pad_inner) & pad[3];
+    step_select[5]    = option_state & ~pad[0] & pair_two;
+    step_select[6]    = option_state & ~pad[0] & ~pair_two & pair_three;
+    step_select[7]    = option_state & pad_inner[0] & pad_pair;
     step_candidate[0] = single;
     step_candidate[1] = after_one;
-    step_candidate[2] = ext_check ? after_two : (pad[0] ? after_two : pair_step);
-    step_candidate[3] = pad_step;
+    step_candidate[2] = after_two;
+    step_candidate[3] = after_three;
+    step_candidate[4] = pad_step;
+    step_candidate[5] = pair_two_step;
+    step_candidate[6] = pair_three_step;
+    step_candidate[7] = pad_pair_step;
     option_step       = '0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 8; index++) begin
       option_step = option_step | ({$bits(step_t){step_select[index]}} & step_candidate[index]);
     end
   end

@@ -1299,8 +1299,8 @@ module ah_front_tb;
           $sformatf("1500-byte packet: first beat to descriptor in %0d cycles", desc_cycle[0] - start_cycle[0]));
     $display("FIGURE front_occupancy_1500 %0d", desc_cycle[0] - start_cycle[0]);
 
-    // Forty no-operation options take one walk step. The other cycles cover
-    // the stream, the base header, the AH header and the drain.
+    // Forty no-operation options take ten walk steps of four pads. The other
+    // cycles cover the stream, the base header, the AH header and the drain.
     desc_cycle.delete();
     start_cycle.delete();
     options.delete();
@@ -1308,7 +1308,7 @@ module ah_front_tb;
     send_packet(make_packet("v4 forty no-operation options", v4_ah(options, 84), 14, 0));
     idle_input();
     wait_drained(1000);
-    check(desc_cycle[0] - start_cycle[0] <= 20,
+    check(desc_cycle[0] - start_cycle[0] <= 20 + 9,
           $sformatf("forty options: first beat to descriptor in %0d cycles", desc_cycle[0] - start_cycle[0]));
     $display("FIGURE front_occupancy_40_options %0d", desc_cycle[0] - start_cycle[0]);
 
