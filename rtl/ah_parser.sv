@@ -256,6 +256,9 @@ module ah_parser (
   // from the bytes read, and in the cycle after BASE they hold the base
   // header's, so a step can follow the chain in any cycle but those two
   // states. An extension header filled by its first option chains from CHAIN.
+  // An options header that starts past byte 120 goes to the CPU path
+  // whatever it holds, so its step waits for no byte past the window: block 8
+  // could not enter while block 0 holds its slot.
   logic        chain_ah_q;
   logic        chain_options_q;
   logic        chain_routing_q;
@@ -274,7 +277,7 @@ module ah_parser (
     chain_short_q    <= (chain_length < ({3'd0, chain_end} + 11'd24));
     chain_far_q      <= (chain_end > 8'd104);
     chain_need_q     <= {4'd0, chain_end} + 12'd2;
-    chain_need_ext_q <= {4'd0, chain_end} + 12'd5;
+    chain_need_ext_q <= (chain_end > 8'd123) ? 12'd128 : ({4'd0, chain_end} + 12'd5);
   end
 
   logic        chain_ah;
