@@ -73,7 +73,7 @@ Survivors
        than the raw ring holds beats, which is at most 446, and it was measured at 411 at most (see Copy ring occupancy)
    * - lost reset of the packet buffer's ``rec_pending_q`` (60e631d)
      - like the key store's ``read_q``, it reloads within the minimum reset of 4 cycles
-   * - ``!pad[0]`` stuck at 1 in the parser's ``pair_two`` (dcf57a0)
+   * - ``!pad[0]`` stuck at 1 in the parser's ``pair_two`` (49d4836)
      - the step select reads ``pair_two`` only where ``pad[0]`` is low, and takes the pad terms where it is high, so
        the term is redundant and the mutant changes no signal that leaves the select; sign-off's proof did not replace it
 

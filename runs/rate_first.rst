@@ -120,9 +120,9 @@ same unit bench on the RTL of d80f399 gives the before column, and fails there (
      - 39 (miss)
      - 29.67
 
-The last three are the densest layouts that the parser accepts, and they stay a listed miss: a step of two cycles
-takes at most two options, so twenty two-byte options alone take 20 of the 22.33 cycles. ``make -C tests/front sim``
-prints them as listed misses, and ``make -C tests/front dense`` holds them to the limit like the rest and fails.
+The last three are dense layouts that the parser accepts, and they stayed a listed miss at 09d3aab: a step of two
+cycles takes at most two options, so twenty two-byte options alone take 20 of the 22.33 cycles. They were not the
+densest, and the one-cycle step that mends them is recorded in ``runs/rate_second.rst``.
 
 The bench run ``rate`` (``make eco-bench ECO=base ECO_RUNS='+test=rate +seed=24'`` on 09d3aab) passes all fifteen
 streams, from 3.822 against 3.761 bytes per cycle (40 bytes of NOP options at 84 bytes) to 4.389 against 4.235 (IPv4

@@ -117,3 +117,8 @@ rate_esn_10a6d2c,10a6d2c,bench run rate with in_esn on both ECO patches (Verilat
 ci_22f93bf,22f93bf,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,19 of 19 steps pass; sign-off lock design bench mutants coverage pass (lock not applicable outside the project); workload 4199 / long_short 4396 / short 3803 bytes per 1000 cycles; the four-state reset check passes on the RTL again; survivors 6 13 16 91 96 110 113 within the bars
 layout_front,aba9e1f,eco_cap (make layout NUM_CORES=8),-0.205,-0.241,0.087,,,,two-context front end; closing sessions' own extraction; not signed off; runs/route_tenth_front.rst
 so_eco_skew_front,aba9e1f,eco_skew (signoff run),-0.16635,,0.086858,,,1548800,SIGNOFF FAIL 27 passed; slack (3 endpoints round_key_q) electrical (1 capacitance 300.2 fF; 1 SRAM address slew at typical and fast) record (release 1.0 figures); runs/route_tenth_front.rst
+rate_22f93bf_dense,22f93bf,bench run rate (32 streams) and make -C tests/front sim (RTL; Verilator),,,,,,,16 of 32 streams under the specified rate (62 Pad1 at 128 bytes 1.753 against 4.315); 14 of 32 with ESN on both ECO patches; unit bench 18 of 33 named and 94 of 200 generated layouts over (11B+1)/3; runs/rate_second.rst
+rtl_49d4836,49d4836,signoff --only lock design bench mutants coverage (RTL),,,,,,,SIGNOFF PARTIAL with 5 of 5 passed; rate 32 of 32 in the short run (twelve 2-byte options at 68 bytes 3.713 against 3.643); mutants 26 of 30 and 16 of 20; unit bench 128994 checks pass (worst generated 0.900); runs/rate_second.rst
+rate_esn_49d4836,49d4836,make eco-bench ECO=both (rate +esn=1; exception; esn; rate; ingress),,,,,,,5 of 5 runs pass; rate with ESN 32 of 32 (3.709 against 3.643); esn short 3298; runs/rate_second.rst
+rate_four_49d4836,49d4836,bench run rate with NUM_ENGINES 4 (scratch copy of the bench; Verilator),,,,,,,32 of 32 (62 Pad1 at 128 bytes 5.818 against 4.315); runs/rate_second.rst
+layout_49d4836,49d4836,3_3_place_gp (make layout NUM_CORES=8; repair at global placement),-1.515,-63.76,-0.75,,,,48.36% starting utilization in the frozen outline; 110 of 115 violating endpoints in the parser (read_offset to range_end_q state_q offset); not finished when recorded; runs/rate_second.rst

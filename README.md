@@ -26,13 +26,16 @@ ECOs failed: SIGNOFF FAIL, 27 checks passed, with setup (-0.294 ns at slow, 49 e
 17 capacitance, 1 fanout pins over) open and antenna (one net at a ratio of 206.8 against 200) and record (the ECO
 cell figure 601 against the 569 that the command recorded before) failed. Each ECO is within its 400 cells (385 and
 216 added, none moved) and the revision's views pass their check. Release 1.0's RTL also misses the specified rate for
-back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (front end of
-09d3aab) meets it for those layouts and passes sign-off's lock, design, bench, mutants and coverage checks (runs
-rtl_09d3aab and ci_22f93bf). Its layout (`make layout` at aba9e1f, `runs/route_tenth_front.rst`) ends the closing
-sessions at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three
-engine key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record; eco_cap, both ECOs
-and the views have not been signed off from it. Every other layout and sign-off figure below, and everything closed
-below from synthesis on, is of release 1.0's RTL. Figures below are from the runs named, at the
+back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (the
+two-context front end of 09d3aab with the one-cycle parser step of 49d4836) meets it for every header layout of the
+unit bench and the `rate` run, with three engines and with four, and passes sign-off's lock, design, bench, mutants and
+coverage checks (run rtl_49d4836, `runs/rate_second.rst`). No layout of it has finished, and its parser misses setup
+by 1.5 ns after the repair at global placement. The last layout that
+finished is of 09d3aab's parser (`make layout` at aba9e1f, `runs/route_tenth_front.rst`): it ends the closing sessions
+at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three engine
+key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record, and that RTL misses the
+rate for dense header layouts. Every other layout and sign-off figure below, and everything closed below from
+synthesis on, is of release 1.0's RTL. Figures below are from the runs named, at the
 commit given; the release's own come from release_1_0 at 9130d44.
 
 ## RTL freeze and outline
@@ -56,9 +59,12 @@ and walks the next packet while a back context drains the last one and issues it
 reads four bytes and can take two short options or a run of no-operation options (`runs/rate_first.rst`). At 22f93bf
 the parser casts its three conditional choices between state and action values to their types, which Icarus needs to
 build the four-state reset check. Synthesis gives the same netlist as before the casts (`1_2_yosys.v`, sha256
-0734b08f..., compared on the two layout runs' synthesis). The unit
-grew by about 12.6% on a no-wire mapping. The layout, both ECOs and sign-off must be made again from this RTL, within
-the frozen outline, and have not been.
+0734b08f..., compared on the two layout runs' synthesis). At 49d4836 the parser's step reads five bytes and checks
+them in the same cycle, and takes up to three pads and an option, four pads, two options where the first is two or
+three bytes long, or an options header with its first option (`runs/rate_second.rst`). The unit maps to 252,762 um2
+at the slow corner without wires against 259,607 before, and the block starts at 48.36% in the frozen outline (floorplan of
+the layout run layout_49d4836). The
+layout, both ECOs and sign-off must be made again from this RTL, within the frozen outline, and have not been.
 
 ## Targets and results
 
@@ -79,7 +85,7 @@ of 9130d44 (`runs/release_1_0.rst`); the base column is the released layout `eco
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231; release_1_0, 9130d44 | 4,396; release_1_0, 9130d44 |
 | 1,500-byte packet followed by twenty 64-byte packets | 4,380; release_1_0, 9130d44 (3,938 before the packet buffer's new split, `runs/long_short_trace.rst`, e5f6f9b) | 4,380; release_1_0, 9130d44 |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766; release_1_0, 9130d44 | 3,797; ESN short 3,282 against 3,237; release_1_0, 9130d44 |
-| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed** on release 1.0's RTL: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4. On the RTL of 09d3aab (not laid out) all 15 pass, and the densest accepted layouts still miss in the unit bench (twenty two-byte IPv4 options at 84 bytes 28 cycles a packet against 22.33); rate_first, 09d3aab (`runs/rate_first.rst`) | **missed** on release 1.0's RTL: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4. With both ECO patches on the RTL of 09d3aab (not laid out) all 15 pass with ESN (44-byte 4.000 against 3.882); rate_first, 09d3aab |
+| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed** on release 1.0's RTL: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4. On the RTL of 49d4836 (not laid out) all 32 streams pass with three engines and with four (twelve 2-byte IPv4 options at 68 bytes 3.713 against 3.643), and every layout of the unit bench is within its limit (worst generated 0.900); rtl_49d4836 (`runs/rate_second.rst`) | **missed** on release 1.0's RTL: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4. With both ECO patches on the RTL of 49d4836 (not laid out) all 32 streams pass with ESN (44-byte 4.000 against 3.882, twelve 2-byte IPv4 options at 68 bytes 3.709 against 3.643); rate_esn_49d4836 |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 64,247 synthesized cells, 57,878 logic cells besides buffers and ties (`runs/synth_engine_count.rst`, 3a6430f); release_1_0, 9130d44 | 65,011 synthesized cells; release_1_0, 9130d44 |
 | ECOs at most 400 cells added or moved each | not applicable | ECO 1 385 added, 0 moved; ECO 2 216 added, 0 moved (`make check-eco-counts` in release_1_0, 9130d44) |
 | frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2); goals in release_1_0, 9130d44 | the same outline; frozen and goals pass in release_1_0, 9130d44 |
@@ -112,11 +118,13 @@ Open, each with its figure in `signoff/pending`:
 
 - Back-to-back rate: on release 1.0's RTL the `rate` run misses 12 of its 15 streams, and 10 of 15 with ESN on both
   ECOs, among them 44 and 48-byte IPv4 packets with no options, 8 and 40 bytes of NOP options and IPv6 options headers
-  (`runs/rate_first.rst`). The RTL of 09d3aab overlaps packets in mask and align and walks faster, and passes all 15
-  streams, with ESN on both ECO patches too. Two things stay open: the densest layouts that the parser accepts (twenty two-byte IPv4 options at
-  84 bytes, thirteen three-byte ones, eight IPv6 options headers at 128 bytes) still miss in the unit bench, at 28, 34
-  and 39 cycles a packet against 22.33, 22.33 and 29.67; and the new layout, both ECOs made again on it and sign-off of
-  both revisions have not been run.
+  (`runs/rate_first.rst`). The RTL of 09d3aab overlaps packets in mask and align, and that of 49d4836 walks a header
+  step a cycle. It passes all 32 streams of the `rate` run, with three engines and with four and with ESN on both ECO
+  patches, and every layout of the unit bench, 200 generated ones among them (`runs/rate_second.rst`). Its step
+  reads the window and checks the bytes in one cycle, and that misses setup: after the flow's repair at global
+  placement the parser's paths from the read address to the step's registers stand at -1.515 ns at slow (110
+  endpoints, TNS -63.76 ns; -0.38 ns on the RTL of aba9e1f), run layout_49d4836. The layout of this RTL, both ECOs
+  made again on it, and sign-off and views of both revisions stay open: none has been run to its end.
 
 - Density: the regions stand at 67.4 to 75.6% on the released layout against their 55 to 60% targets, with no GCell
   over capacity at global route (`make check-density`).
@@ -161,7 +169,7 @@ signoff` from them makes the layout and both ECOs again.
 
 | Finding (`doc/design_review.rst`) | Where it stands |
 | --- | --- |
-| R1 short packets | the workload reaches 4,231 against 3,990 and the short lengths 3,803 against the stated 3,766 on release 1.0; back-to-back short packets and packets with options miss the specified rate there and meet it on the RTL of 09d3aab, which is not laid out (`runs/rate_first.rst`) |
+| R1 short packets | the workload reaches 4,231 against 3,990 and the short lengths 3,803 against the stated 3,766 on release 1.0; back-to-back short packets and packets with options miss the specified rate there, and every header layout of the benches meets it on the RTL of 49d4836, which is not laid out (`runs/rate_first.rst`, `runs/rate_second.rst`) |
 | R2 release records | covered: the `long_short` run checks order and ICVs and reaches 4,380 with the 448/64 split |
 | R3 IPv6 first-byte nibble | covered by the `egress` and `ingress` runs against the reference model |
 | R4 engine loop | setup is met at slow by 0.009 ns on the released layout; the worst path is engine 1's round (`state_q[89]` to `state_q[64]`), whose capture flops the useful-skew step clocks about 0.09 ns later (`runs/route_eighth.rst`) |
