@@ -170,8 +170,20 @@ The same report on the RTL of aba9e1f read -0.38 ns and a TNS of -3.63 ns (``run
 path leaves ``read_offset[6]`` through 1.5 ns of buffers that spread the block select over the window, then takes
 1.5 ns in the read and 4.5 ns in the step's checks and select. The estimate without wires had not shown this, so the
 one-cycle step misses setup at placement by 1.5 ns and cannot close as it stands. The select of the block pair must
-leave the loop, or the step must go back to two cycles with more work a step. The run went on past placement and had
-not finished when this record was written.
+leave the loop, or the step must go back to two cycles with more work a step. The run went on past placement and was
+stopped there.
+
+A trial that registered the read address as one-hot slot and lane selects (8 and 16 flops, decoded from the next
+offset) and read the window by AND-OR read -1.750 ns at the same stage (``make place-timing NUM_CORES=6``, TNS -83.65
+ns, 128 parser endpoints), so it was not kept. Its worst path takes 1.4 ns from the select register to the read data
+and 5.5 ns from there to the next select, most of it in the carry chains of the option-end and room tests and in the
+select of the eight step kinds. The read's select tree is therefore not the main cost: the checks of one step do not
+fit a cycle beside the read, with wires, at the slow corner.
+
+ECO 1's patch counts 545 cells added or changed against the base netlist at 49d4836 (396 added, 149 changed, ``make
+eco-synth`` for the base and ECO 1, then ``make eco-count ECO=1``), against 452 for the same count on the third
+pass's netlist. That is the patch's netlist count, not the count of the ECO stage on a routed base, which has not
+been made.
 
 Not run
 -------

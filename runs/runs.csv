@@ -122,3 +122,5 @@ rtl_49d4836,49d4836,signoff --only lock design bench mutants coverage (RTL),,,,,
 rate_esn_49d4836,49d4836,make eco-bench ECO=both (rate +esn=1; exception; esn; rate; ingress),,,,,,,5 of 5 runs pass; rate with ESN 32 of 32 (3.709 against 3.643); esn short 3298; runs/rate_second.rst
 rate_four_49d4836,49d4836,bench run rate with NUM_ENGINES 4 (scratch copy of the bench; Verilator),,,,,,,32 of 32 (62 Pad1 at 128 bytes 5.818 against 4.315); runs/rate_second.rst
 layout_49d4836,49d4836,3_3_place_gp (make layout NUM_CORES=8; repair at global placement),-1.515,-63.76,-0.75,,,,48.36% starting utilization in the frozen outline; 110 of 115 violating endpoints in the parser (read_offset to range_end_q state_q offset); not finished when recorded; runs/rate_second.rst
+ci_a6f2a50,a6f2a50,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,19 of 19 steps pass in 35 min on 8 threads; starting utilization 48.36%; sign-off lock design bench mutants coverage pass
+place_onehot_read,a6f2a50 + one-hot read selects (trial not kept),3_3_place_gp (make place-timing NUM_CORES=6; repair at global placement),-1.750,-83.65,-0.75,,,,128 parser endpoints over; worst read_block to read_block; 5.5 ns from the read data to the step registers; runs/rate_second.rst
