@@ -195,7 +195,7 @@ The test command, which `.ci/run` calls first:
 (`checks/flow_check.tcl`, `signoff run --early`), checks that every flop's clear pin is tied high
 (`checks/reset_pins.py`), runs the floorplan check, and runs the failing cases of the scan, four-state, ECO-count,
 ECO-patch, exact-matching and ECO-limit checks, of the ECO stage's SPEF copy (`make test-spef-without`), antenna report reader, resume and path sizing guards (`make test-eco-antennas`), fixed wires (`make test-fixed-wires`), state register list (`make test-fsm-registers`) and of the
-stage stamps (`make test-stages`); it also applies both ECO patches to the present sources and documents (`make eco-source ECO=both`). It took 14 to 25 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4, 94eaba0, 8ac3bc3, bdb49a4), beside other runs in all but the first two.
+stage stamps (`make test-stages`); it also applies both ECO patches to the present sources and documents (`make eco-source ECO=both`). It took 14 to 35 minutes on 8 threads (12669a5, 238ef39, 4b5aacb, 76cd890, ae2282c, 10dd1e4, 94eaba0, 8ac3bc3, bdb49a4, a6f2a50), beside other runs in all but the first two.
 
 | Command | Does |
 | --- | --- |
