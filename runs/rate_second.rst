@@ -180,6 +180,13 @@ and 5.5 ns from there to the next select, most of it in the carry chains of the 
 select of the eight step kinds. The read's select tree is therefore not the main cost: the checks of one step do not
 fit a cycle beside the read, with wires, at the slow corner.
 
+With ``repair_timing -setup_margin 3.0`` on the same mapping without wires, the unit's worst register path comes to
+5.08 ns at 49d4836 and 3.80 ns at 22f93bf, and both read about 3 ns longer after placement. A step that closes must
+therefore come to about 3.8 ns without wires, as the registered read of 22f93bf does. That points back to a read
+registered a cycle ahead of the check, with a step of two cycles that takes about twice what the present step takes,
+for example from ten bytes instead of five. The frozen outline leaves 0.14 points of utilization (about 6,900 um2) for
+it, which such a read does not fit without savings elsewhere in the unit.
+
 ECO 1's patch counts 545 cells added or changed against the base netlist at 49d4836 (396 added, 149 changed, ``make
 eco-synth`` for the base and ECO 1, then ``make eco-count ECO=1``), against 452 for the same count on the third
 pass's netlist. That is the patch's netlist count, not the count of the ECO stage on a routed base, which has not
