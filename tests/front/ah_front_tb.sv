@@ -14,6 +14,7 @@ module ah_front_tb;
     int          status;                 // 0 when the packet goes to an engine
     int          ip_length;
     int          ah_offset;
+    int          last_header;            // offset of the last header that the walk reaches
     bit [95:0]   icv_rx;
     byte_queue_t copy;                   // expected copy blocks, whole blocks
     int          ip_bytes;               // IP bytes present in the stream
@@ -217,7 +218,9 @@ module ah_front_tb;
 
     // Header chain
     walking = (status < 0);
+    packet.last_header = 0;
     while (walking) begin
+      packet.last_header = offset;
       if (next_header == 51) begin
         if (length < offset + 24) status = 5;
         else if (offset + 24 > 128) status = 4;
@@ -758,11 +761,23 @@ module ah_front_tb;
     return make_packet(name, ip, l3_offset, ($urandom % 3 == 0) ? $urandom % 40 : 0);
   endfunction
 
+  // A directed case whose status the model must also give
+  task automatic send_expecting(string name, byte_queue_t ip, int l3_offset, int last_header, int status);
+    front_packet packet;
+    packet = make_packet(name, ip, l3_offset, 0);
+    send_packet(packet);
+    check(packet.last_header == last_header && packet.status == status && packet.ip_bytes > 128,
+          $sformatf("%s: model walks to %0d with status %0d from %0d IP bytes, expected %0d, %0d and over 128",
+                    name, packet.last_header, packet.status, packet.ip_bytes, last_header, status));
+  endtask
+
   task automatic send_directed();
     front_packet packet;
     byte_queue_t ip;
     byte_queue_t options;
     byte_queue_t extensions;
+    byte_queue_t chain;
+    int          kinds[3];
 
     // IPv4 with kept, mutable and end-of-list options
     options = append(append(append(v4_option(148, 4), {8'd1}), v4_option(7, 7)), v4_option(68, 12));
@@ -873,6 +888,106 @@ module ah_front_tb;
     ip = ip[0:45];
     send_packet(make_packet("v6 truncated in extension header", ip, 30, 0));
     send_packet(make_packet("v6 shortest AH", v6_ah(no_bytes, 51, 64), 0, 3));
+
+    // OPTIONS HEADERS AT THE END OF THE WINDOW
+    // Headers start at a multiple of 4 from byte 20 on, since the IPv4 header
+    // is a multiple of 4 bytes and an options header a multiple of 8. Past
+    // byte 119 only 120 and 124 can start one, and only IPv4 reaches 124.
+    kinds = '{8'h01, 8'h1e, 8'h3e};
+
+    // IPv4 hop-by-hop to byte 124
+    chain = append(extension_header(60, v6_option(1, 100)), extension_header(51, no_bytes));
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 hop-by-hop to 124, destination options at 124", ip, 14, 124, 4);
+    chain = append(extension_header(60, v6_option(1, 100)), extension_header(51, v6_option(8'h3e, 10)));
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 destination options at 124, 16 bytes", ip, 0, 124, 4);
+    chain = append(extension_header(60, v6_option(1, 100)), {8'd51, 8'd0, 8'd0, 8'd0, 8'h1e, 8'd1, 8'd9, 8'd0});
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 destination options at 124, pads to 128", ip, 63, 124, 4);
+    chain = append(extension_header(60, v6_option(1, 100)), {8'd51, 8'd0, 8'h1e, 8'd0, 8'd1, 8'd2, 8'd0, 8'd0});
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 destination options at 124, option to 128", ip, 7, 124, 4);
+    chain = append(extension_header(0, v6_option(1, 100)), extension_header(51, no_bytes));
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 hop-by-hop at 124", ip, 40, 124, 4);
+
+    // Other IPv4 header lengths
+    options = append(v4_option(148, 4), v4_option(130, 4));
+    chain = append(extension_header(60, v6_option(1, 92)), extension_header(51, no_bytes));
+    ip = v4_chain_ah(options, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 IHL 7, destination options at 124", ip, 14, 124, 4);
+    options = append(v4_option(7, 23), {8'd1});
+    chain = append(extension_header(60, v6_option(8'hc2, 74)), extension_header(51, v6_option(8'h05, 6)));
+    ip = v4_chain_ah(options, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 IHL 11, destination options at 124, 16 bytes", ip, 21, 124, 4);
+    options = append(v4_option(7, 39), {8'd0});
+    chain.delete();
+    for (int index = 0; index < 9; index++) begin
+      chain = append(chain, short_option_header((index == 8) ? 51 : 60, index % 4, kinds[index % 3]));
+    end
+    ip = v4_chain_ah(options, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 IHL 15, nine 8-byte headers, the last at 124", ip, 14, 124, 4);
+    chain.delete();
+    for (int index = 0; index < 14; index++) begin
+      chain = append(chain, {8'((index == 13) ? 51 : 60), 8'd0, 8'd1, 8'd0, 8'd1, 8'd0, 8'd1, 8'd0});
+    end
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 fourteen 8-byte headers, the last at 124", ip, 3, 124, 4);
+
+    // IPv4 options header at 120
+    chain = append(extension_header(60, v6_option(1, 92)), extension_header(51, no_bytes));
+    ip = v4_chain_ah(v4_option(148, 4), chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 destination options at 120, AH at 128", ip, 14, 128, 4);
+    chain = append(extension_header(60, v6_option(1, 92)), extension_header(51, v6_option(8'h3e, 8)));
+    ip = v4_chain_ah(v4_option(148, 4), chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 destination options at 120, 16 bytes", ip, 50, 120, 4);
+
+    // Stream cut past the window
+    chain = append(extension_header(60, v6_option(1, 100)), extension_header(51, no_bytes));
+    ip = v4_chain_ah(no_bytes, chain, 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 destination options at 124, stream ends at 200", ip[0:199], 14, 124, 5);
+    send_expecting("v4 destination options at 124, stream ends at 130", ip[0:129], 30, 124, 5);
+
+    // IPv6 options headers from 120 on
+    chain = append(extension_header(60, v6_option(1, 76)), extension_header(51, no_bytes));
+    send_expecting("v6 hop-by-hop to 120, destination options at 120, AH at 128", v6_ah(chain, 0, 300), 14, 128, 4);
+    chain = append(extension_header(60, v6_option(1, 76)), extension_header(51, v6_option(8'h3e, 10)));
+    send_expecting("v6 destination options at 120, 16 bytes", v6_ah(chain, 0, 300), 63, 120, 4);
+    chain.delete();
+    for (int index = 0; index < 11; index++) begin
+      chain = append(chain, short_option_header((index == 10) ? 51 : 60, (index == 10) ? 3 : index % 4,
+                                                kinds[index % 3]));
+    end
+    send_expecting("v6 eleven 8-byte headers, option to 128", v6_ah(chain, 0, 300), 0, 128, 4);
+    chain.delete();
+    for (int index = 0; index < 12; index++) begin
+      chain = append(chain, {8'((index == 11) ? 51 : (index == 9) ? 0 : 60), 8'd0, 8'd1, 8'd4, 8'd0, 8'd0, 8'd0,
+                             8'd0});
+    end
+    send_expecting("v6 hop-by-hop at 120, options header at 128", v6_ah(chain, 60, 300), 14, 128, 4);
+
+    // Last place for AH
+    ip = v4_chain_ah(v4_option(148, 4), extension_header(51, v6_option(1, 76)), 300);
+    ip[9] = 8'd0;
+    send_expecting("v4 hop-by-hop to 104, AH to 128", ip, 14, 104, 0);
+    chain.delete();
+    for (int index = 0; index < 8; index++) begin
+      chain = append(chain, {8'((index == 7) ? 51 : 60), 8'd0, 8'd1, 8'd4, 8'd0, 8'd0, 8'd0, 8'd0});
+    end
+    send_expecting("v6 eight 8-byte headers, AH to 128", v6_ah(chain, 0, 300), 9, 104, 0);
   endtask
 
   // BACK-TO-BACK INTERVALS
@@ -1375,6 +1490,7 @@ module ah_front_tb;
 
   initial begin
     #20ms;
+    if (expected.size() != 0) $display("waiting for the descriptor of %s", expected[0].name);
     $fatal(1, "front-end bench timed out");
   end
 
