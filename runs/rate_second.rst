@@ -100,7 +100,10 @@ header with three options and nine 8-byte destination options headers at L 125, 
 header whose first step took only a pad needed three steps. With five bytes an 8-byte options header takes at most
 two cycles. The five-byte read then hung the top bench's ``ingress`` run (seed 12): a destination options header at
 byte 124 waited for byte 129, which block 8 brings, and block 8 could not enter slot 0 while block 0 held it. Such a
-header goes to the CPU path whatever it holds, so its step now waits for no byte past 128 (49d4836).
+header goes to the CPU path whatever it holds, so its step now waits for no byte past 128 (49d4836). The unit bench
+now has 19 directed cases of options headers at bytes 120 to 128 (124 is the only start past 120 that a chain can
+reach), each checked to give the specified status in the bench's own model. On 4092465 it hangs at the first case at
+124 and its watchdog fails it; on the present RTL it passes (130,135 checks).
 
 Results on 49d4836
 ------------------
