@@ -77,6 +77,28 @@ Survivors
      - the step select reads ``pair_two`` only where ``pad[0]`` is low, and takes the pad terms where it is high, so
        the term is redundant and the mutant changes no signal that leaves the select; sign-off's proof did not replace it
 
+Faults outside the draw
+-----------------------
+
+A fault that the mutant check did not draw is made by hand in a scratch copy of the sources, and the bench is built
+from it as ``make eco-bench`` builds it (Verilator, the kit's SRAM model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run that catches it
+     - Bench output on the faulty copy
+   * - ``version6_q`` inverted in the parser's ``base_ready`` test (``rtl/ah_parser.sv``)
+     - ``ingress``, seed 12: streams of versions 5, 0, 15, 7, 1, 9 and 14 that end at IP bytes 1 to 7
+     - ``packet 140 (version 5 ending at IP byte 1): beat 0: status 5, expected 4``
+
+With that fault, a stream of a version other than 4 or 6 that ends inside its first eight bytes waits for eight bytes
+and ends in status 5, where the interface specification gives status 4. An IPv6 stream cut inside its first eight
+bytes starts its walk instead of ending at once, but its IP length, at least 40 bytes, is then known and longer than
+the stream, so it ends in status 5 either way. The IPv6 cases cut at IP bytes 5 and 7, sent ahead of packet 140, pass
+on the faulty copy. On the sources the ``ingress`` run passes with 566 packets checked.
+
 Copy ring occupancy
 -------------------
 

@@ -1313,6 +1313,7 @@ module ah_transform_tb;
     byte_queue_t second;
     bench_packet packet;
     int          length;
+    int          other_versions[7] = '{5, 0, 15, 7, 1, 9, 14};
 
     // ICVs right and wrong
     for (int n = 0; n < 6; n++) begin
@@ -1491,6 +1492,15 @@ module ah_transform_tb;
     packet = build.wrap_packet("IPv6 ending at IP byte 7", build.ipv6_packet(100, 8'h0, 20'h0, 51, build.ah_header(6)), 100, 4, 1, 20, 0);
     packet.bytes = packet.bytes[0 : 26];
     send_case(packet, STATUS_LENGTH);
+
+    // other versions ending inside the first eight bytes
+    for (int kept = 1; kept <= 7; kept++) begin
+      packet = build.wrap_packet($sformatf("version %0d ending at IP byte %0d", other_versions[kept - 1], kept),
+                                 build.ipv4_packet(100, options, 51, 16'h0000, build.ah_header(6)), 100, 4, kept % 2, -1, 0);
+      packet.bytes[packet.l3_offset] = {4'(other_versions[kept - 1]), 4'h5};
+      packet.bytes = packet.bytes[0 : packet.l3_offset + kept - 1];
+      send_case(packet, STATUS_NOT_HANDLED);
+    end
 
     // CPU-path headers cut short
     options = {};
