@@ -75,7 +75,8 @@ Survivors
      - like the key store's ``read_q``, it reloads within the minimum reset of 4 cycles
    * - ``!pad[0]`` stuck at 1 in the parser's ``pair_two`` (49d4836)
      - the step select reads ``pair_two`` only where ``pad[0]`` is low, and takes the pad terms where it is high, so
-       the term is redundant and the mutant changes no signal that leaves the select; sign-off's proof did not replace it
+       the term is redundant and the mutant changes no signal that leaves the select; sign-off's proof left it
+       undecided on 49d4836 and proved it equivalent on bb21f07 (run rtl_bb21f07)
 
 Faults outside the draw
 -----------------------
@@ -98,6 +99,10 @@ and ends in status 5, where the interface specification gives status 4. An IPv6 
 bytes starts its walk instead of ending at once, but its IP length, at least 40 bytes, is then known and longer than
 the stream, so it ends in status 5 either way. The IPv6 cases cut at IP bytes 5 and 7, sent ahead of packet 140, pass
 on the faulty copy. On the sources the ``ingress`` run passes with 566 packets checked.
+
+With those cases, run rtl_bb21f07 of the sign-off command (lock, design, bench, mutants and coverage, -j 8) passes all
+five checks on bb21f07. The bench prints 4,219, 4,396 and 3,797 bytes per thousand cycles, and the mutant check caught
+27 of 30 over all modules and 16 of 20 in control logic (528 s).
 
 Copy ring occupancy
 -------------------

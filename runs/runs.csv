@@ -124,3 +124,4 @@ rate_four_49d4836,49d4836,bench run rate with NUM_ENGINES 4 (scratch copy of the
 layout_49d4836,49d4836,3_3_place_gp (make layout NUM_CORES=8; repair at global placement),-1.515,-63.76,-0.75,,,,48.36% starting utilization in the frozen outline; 110 of 115 violating endpoints in the parser (read_offset to range_end_q state_q offset); not finished when recorded; runs/rate_second.rst
 ci_a6f2a50,a6f2a50,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,19 of 19 steps pass in 35 min on 8 threads; starting utilization 48.36%; sign-off lock design bench mutants coverage pass
 place_onehot_read,a6f2a50 + one-hot read selects (trial not kept),3_3_place_gp (make place-timing NUM_CORES=6; repair at global placement),-1.750,-83.65,-0.75,,,,128 parser endpoints over; worst read_block to read_block; 5.5 ns from the read data to the step registers; runs/rate_second.rst
+rtl_bb21f07,bb21f07,signoff --only lock design bench mutants coverage (RTL),,,,,,,SIGNOFF PARTIAL with 5 of 5 passed; mutants 27 of 30 (mutant 1 proved equivalent in this run) and 16 of 20; figures 4219 4396 3797; a scratch copy with the parser's version-6 test inverted fails the ingress run at packet 140; runs/bench_mutants.rst

@@ -29,8 +29,8 @@ cell figure 601 against the 569 that the command recorded before) failed. Each E
 back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (the
 two-context front end of 09d3aab with the one-cycle parser step of 49d4836) meets it for every header layout of the
 unit bench and the `rate` run, with three engines and with four, and passes sign-off's lock, design, bench, mutants and
-coverage checks (run rtl_49d4836, `runs/rate_second.rst`). No layout of it has finished, and its parser misses setup
-by 1.5 ns after the repair at global placement. The last layout that
+coverage checks (runs rtl_49d4836, `runs/rate_second.rst`, and rtl_bb21f07, `runs/bench_mutants.rst`). No layout of
+it has finished, and its parser misses setup by 1.5 ns after the repair at global placement. The last layout that
 finished is of 09d3aab's parser (`make layout` at aba9e1f, `runs/route_tenth_front.rst`): it ends the closing sessions
 at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three engine
 key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record, and that RTL misses the
