@@ -20,15 +20,17 @@ A packet goes through the block like this:
 #. The mask-and-align unit rotates the stream so that the IP header starts on a 16-byte block boundary and collects the
    first 128 bytes of the IP packet in a window of eight block slots. The parser walks the headers in that window and
    sets the mask register: one bit for every byte of the window that must be zeroed. A step takes one cycle. It reads
-   five bytes of the window and checks them in the same cycle, and takes one of these:
+   five bytes from a buffer of four words, and takes one of these:
 
    * one option, or up to three pads and the option after them, or four pads;
    * a two- or three-byte option and the option after it, or a pad, a two-byte option and the option after it;
    * an options header with its first option, or with a pad and the option after it.
 
    A pad is an IPv4 no-operation option or an IPv6 Pad1. An IPv6 pair is taken only when at most one of its options
-   is zeroed, since the mask takes one range a cycle. A step waits only for the bytes that it reads, and an 8-byte
-   options header takes at most two cycles.
+   is zeroed, since the mask takes one range a cycle. The buffer is loaded in every cycle from the window at the
+   word of the step being taken, so that the window read stays out of the step's loop. A step whose offset has moved
+   more than two words past the buffer therefore waits a cycle, and a step judges whether its bytes have arrived by
+   the blocks that were in the window when its buffer was loaded.
 #. Once the walk is done, the packet's mask, lengths and outcome move to the unit's back context, which drains the
    window through the mask into the copy buffer, lets the rest of the IP packet follow without masking, drops bytes past
    the IP length and hands a descriptor to the dispatch. Meanwhile the next packet is taken and walked, and its blocks

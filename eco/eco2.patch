@@ -58,7 +58,7 @@ diff -u a/rtl/ah_mask_align.sv b/rtl/ah_mask_align.sv
 diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
 --- a/rtl/ah_parser.sv
 +++ b/rtl/ah_parser.sv
-@@ -11,6 +11,7 @@
+@@ -12,6 +12,7 @@
    input  logic [6:0]   received_blocks,   // IP blocks in the window so far
    input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
    input  logic         stream_ended,
@@ -66,7 +66,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
  
    output logic [127:0] mask,              // bit i zeroes IP byte i
    output logic         mask_nibble,       // zero the low nibble of byte 0
-@@ -107,6 +108,23 @@
+@@ -108,6 +109,23 @@
      endcase
    endfunction
  
@@ -90,7 +90,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
    // One option, given its type and length. An IPv4 option starts at base,
    // and an IPv6 option's data starts there. A pad (IPv4 no operation, IPv6
    // Pad1) is a single byte.
-@@ -495,6 +513,18 @@
+@@ -532,6 +550,18 @@
      end
    end
  
@@ -109,7 +109,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
    // WALK
    logic chain_now;
  
-@@ -673,6 +703,11 @@
+@@ -705,6 +735,11 @@
        end
      end
  

@@ -496,8 +496,9 @@ module ah_mask_align (
   end
 
   // PARSER
-  logic [6:0]   read_offset;
-  logic [39:0]  read_bytes;
+  logic [7:0]   read_slot;
+  logic [3:0]   read_word;
+  logic [103:0] read_words;
   logic [127:0] mask;
   logic         mask_nibble;
   logic         mask_final;
@@ -513,8 +514,9 @@ module ah_mask_align (
     .clear           (front_clear_q),
     .head_block      (merged),
     .head_enter      (head_enter),
-    .read_offset     (read_offset),
-    .read_bytes      (read_bytes),
+    .read_slot       (read_slot),
+    .read_word       (read_word),
+    .read_words      (read_words),
     .received_blocks (block_count_q),
     .stream_bytes    (stream_ip_bytes_q),
     .stream_ended    (ended_q),
@@ -532,34 +534,20 @@ module ah_mask_align (
   );
 
   // WINDOW READ
-  // Five bytes from any offset: the block that holds the offset and the one
-  // after it are selected first, then the bytes within the pair. Bytes past
-  // the window are never used, so the pair of slot 7 wraps to slot 0.
-  logic [2:0]   read_slot;
-  logic [255:0] read_level_1 [4];
-  logic [255:0] read_level_2 [2];
+  // Thirteen bytes from any word of the window: the block that holds the first
+  // and the one after it are selected, then the words within the pair, each
+  // by the parser's one-hot selects. Bytes past the window are never used,
+  // so the pair of slot 7 wraps to slot 0.
   logic [255:0] read_pair;
-  logic [7:0]   read_lane [20];
-
-  assign read_slot = read_offset[6:4];
 
   always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      read_level_1[pair] = read_slot[0] ? {window_q[2*pair + 1], window_q[(2*pair + 2) % 8]}
-                                        : {window_q[2*pair], window_q[2*pair + 1]};
+    read_pair = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      read_pair = read_pair | ({256{read_slot[slot]}} & {window_q[slot], window_q[(slot + 1) % 8]});
     end
-    for (int pair = 0; pair < 2; pair++) begin
-      read_level_2[pair] = read_slot[1] ? read_level_1[2*pair + 1] : read_level_1[2*pair];
-    end
-    read_pair = read_slot[2] ? read_level_2[1] : read_level_2[0];
-    for (int lane = 0; lane < 20; lane++) begin
-      read_lane[lane] = read_pair[255 - 8*lane -: 8];
-    end
-    read_bytes = '0;
-    for (int lane = 0; lane < 16; lane++) begin
-      if (read_offset[3:0] == 4'(lane)) begin
-        read_bytes = {read_lane[lane], read_lane[lane + 1], read_lane[lane + 2], read_lane[lane + 3], read_lane[lane + 4]};
-      end
+    read_words = '0;
+    for (int word = 0; word < 4; word++) begin
+      read_words = read_words | ({104{read_word[word]}} & read_pair[255 - 32*word -: 104]);
     end
   end
 

@@ -6,8 +6,9 @@ module ah_parser (
   input  logic         clear,             // reset, or the packet has been handed on
   input  logic [127:0] head_block,        // IP block 0 while it enters the window
   input  logic         head_enter,        // IP block 0 enters in this cycle
-  output logic [6:0]   read_offset,
-  input  logic [39:0]  read_bytes,        // IP bytes read_offset to read_offset + 4
+  output logic [7:0]   read_slot,         // one-hot slot of the read's first block
+  output logic [3:0]   read_word,         // one-hot first word of the read within its block
+  input  logic [103:0] read_words,        // 13 bytes of the window from the read's first word on
   input  logic [6:0]   received_blocks,   // IP blocks in the window so far
   input  logic [10:0]  stream_bytes,      // IP bytes of the stream, valid once it has ended
   input  logic         stream_ended,
@@ -112,7 +113,8 @@ module ah_parser (
   // Pad1) is a single byte.
   function automatic step_t option_check(input logic v6, input logic [7:0] kind, input logic [7:0] length,
                                          input logic [7:0] base, input logic [6:0] position_next,
-                                         input logic past_end, input logic last_byte, input logic [8:0] remaining);
+                                         input logic [6:0] header_end, input logic past_end,
+                                         input logic last_byte, input logic [8:0] remaining);
     step_t      step;
     logic [7:0] option_end;
     option_end       = base + length;
@@ -122,6 +124,7 @@ module ah_parser (
     step.range_start = base;
     step.range_end   = option_end;
     if (!v6 && (kind == 8'd0)) begin
+      step.offset = header_end;
       step.action = STEP_CHAIN;
     end else if (v6 ? (kind == 8'd0) : (kind == 8'd1)) begin
       step.offset = position_next;
@@ -144,7 +147,6 @@ module ah_parser (
   state_t       state_next;
   logic [6:0]   offset_q;                // option or header being read
   logic [6:0]   offset_next;
-  logic [6:0]   read_offset_q;           // copy of offset_q for the window read
   logic [11:0]  need_q;                  // bytes the current header must have
   logic [11:0]  need_next;
   logic [7:0]   header_end_q;
@@ -286,7 +288,6 @@ module ah_parser (
   logic        chain_short;
   logic        chain_far;
   logic        chain_high;
-  logic [6:0]  chain_offset;
   logic [11:0] chain_need;
   logic [11:0] chain_need_ext;
 
@@ -298,7 +299,6 @@ module ah_parser (
       chain_short    = short_for_ah_q;
       chain_far      = 1'b0;
       chain_high     = 1'b0;
-      chain_offset   = version6_q ? 7'd40 : 7'd20;
       chain_need     = version6_q ? 12'd42 : 12'd22;
       chain_need_ext = version6_q ? 12'd45 : 12'd25;
     end else begin
@@ -308,7 +308,6 @@ module ah_parser (
       chain_short    = chain_short_q;
       chain_far      = chain_far_q;
       chain_high     = header_end_q[7];
-      chain_offset   = header_end_q[6:0];
       chain_need     = chain_need_q;
       chain_need_ext = chain_need_ext_q;
     end
@@ -355,31 +354,66 @@ module ah_parser (
     extension_limit = extension_room[7] ? 5'h1f : {1'b0, extension_room[6:3]};
   end
 
+  // READ BUFFER
+  // Every cycle 13 bytes of the window from offset_q's word on are
+  // registered, and the next step reads its five bytes from them, so that
+  // the window read is not in the step's loop. The buffer's byte select is
+  // worked out with the next offset and registered one-hot. A step whose
+  // offset has moved two words on waits a cycle for the buffer unless it
+  // starts a word, as every IPv6 header does, and one that has moved
+  // further always waits.
+  logic [103:0] buffer_q;
+  logic [1:0][8:0] buffer_select_q;      // byte of the buffer at offset_q, for bytes 0 and 1 and for 2 to 4
+  logic         buffer_valid_q;
+  logic [6:0]   buffered_blocks_q;       // IP blocks in the window when buffer_q was read
+  logic         buffered_ended_q;
+  logic [7:0]   buffer_byte [13];
+  logic [7:0]   read_byte [5];
+
+  always_ff @(posedge clk) begin
+    buffer_q          <= read_words;
+    buffered_blocks_q <= received_blocks;
+    buffered_ended_q  <= stream_ended;
+  end
+
+  always_comb begin
+    for (int index = 0; index < 13; index++) begin
+      buffer_byte[index] = buffer_q[103 - 8*index -: 8];
+    end
+    for (int index = 0; index < 5; index++) begin
+      read_byte[index] = '0;
+      for (int start = 0; start < 9; start++) begin
+        read_byte[index] = read_byte[index] | ({8{buffer_select_q[index > 1][start]}} & buffer_byte[start + index]);
+      end
+    end
+  end
+
   // WINDOW READ
   // A step waits until the bytes that it reads have arrived, or the whole
   // header, or the stream has ended short of them. need_q holds the end of
-  // the header being walked, or the bytes that the next read needs.
+  // the header being walked, or the bytes that the next read needs. A step
+  // judges this by the blocks that had arrived when its buffer was read, and
+  // FINISH by the blocks that have arrived now.
   logic        read_ready;
   logic        window_ready;
+  logic        data_ready;
   logic        step_ready;
-  logic [7:0]  read_byte [5];
+  logic        finish_ready;
   logic [7:0]  read_end;
   logic [7:0]  read_last;
   logic [11:0] extension_end;
   logic        extension_over;
   logic [8:0]  first_option_room;        // data bytes that the header leaves its first option
 
-  assign read_ready   = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
+  assign read_ready   = buffered_ended_q ? (need_q <= {1'b0, stream_bytes}) :
+                                           (need_q <= {1'b0, buffered_blocks_q, 4'd0});
   assign read_end     = {1'b0, offset_q} + 8'd5;
   assign read_last    = {1'b0, offset_q} + 8'd4;
-  assign window_ready = stream_ended ? ({3'd0, read_end} <= stream_bytes) : ({3'd0, read_last[7:4]} < received_blocks);
-  assign step_ready   = read_ready | (option_state & window_ready);
-
-  always_comb begin
-    for (int index = 0; index < 5; index++) begin
-      read_byte[index] = read_bytes[39 - 8*index -: 8];
-    end
-  end
+  assign window_ready = buffered_ended_q ? ({3'd0, read_end} <= stream_bytes) :
+                                           ({3'd0, read_last[7:4]} < buffered_blocks_q);
+  assign data_ready   = read_ready | (option_state & window_ready);
+  assign step_ready   = buffer_valid_q & data_ready;
+  assign finish_ready = stream_ended ? (need_q <= {1'b0, stream_bytes}) : (need_q <= {1'b0, received_blocks, 4'd0});
 
   assign extension_end     = {4'd0, extension_base} + {1'b0, read_byte[1], 3'b000};
   assign chain_header      = ext_check ? read_byte[0] : ((state_q == BASE) ? first_header_q : next_header_q);
@@ -416,14 +450,14 @@ module ah_parser (
   logic  pad_pair;
 
   always_comb begin
-    single      = option_check(v6_check, read_byte[0], read_byte[1], base[0], position[1], past_end[0],
-                               last_byte[0], remaining[0]);
-    after_one   = option_check(v6_check, read_byte[1], read_byte[2], base[1], position[2], past_end[1],
-                               last_byte[1], remaining[1]);
-    after_two   = option_check(v6_check, read_byte[2], read_byte[3], base[2], position[3],
+    single      = option_check(v6_check, read_byte[0], read_byte[1], base[0], position[1], header_end_q[6:0],
+                               past_end[0], last_byte[0], remaining[0]);
+    after_one   = option_check(v6_check, read_byte[1], read_byte[2], base[1], position[2], header_end_q[6:0],
+                               past_end[1], last_byte[1], remaining[1]);
+    after_two   = option_check(v6_check, read_byte[2], read_byte[3], base[2], position[3], header_end_q[6:0],
                                past_end[2] & ~ext_check, last_byte[2] & ~ext_check,
                                ext_check ? first_option_room : remaining[2]);
-    after_three = option_check(v6_check, read_byte[3], read_byte[4], base[3], position[4],
+    after_three = option_check(v6_check, read_byte[3], read_byte[4], base[3], position[4], header_end_q[6:0],
                                past_end[3] & ~ext_check, last_byte[3] & ~ext_check,
                                ext_check ? first_option_room - 9'd1 : remaining[3]);
   end
@@ -503,7 +537,6 @@ module ah_parser (
 
   always_comb begin
     state_next       = state_q;
-    offset_next      = offset_q;
     need_next        = need_q;
     header_end_next  = header_end_q;
     next_header_next = next_header_q;
@@ -539,9 +572,8 @@ module ah_parser (
               outcome_next = STATUS_CPU;
               state_next   = FINISH;
             end else if (has_options_q) begin
-              need_next   = {4'd0, v4_header_end_q};
-              offset_next = 7'd20;
-              state_next  = V4_OPTION;
+              need_next  = {4'd0, v4_header_end_q};
+              state_next = V4_OPTION;
             end else begin
               chain_now = 1'b1;
             end
@@ -561,12 +593,12 @@ module ah_parser (
       end
 
       V4_OPTION, V6_OPTION, EXT: begin
-        if (!step_ready) begin
-          if (stream_ended) begin
+        if (buffer_valid_q && !data_ready) begin
+          if (buffered_ended_q) begin
             outcome_next = STATUS_LENGTH;
             state_next   = DONE;
           end
-        end else begin
+        end else if (step_ready) begin
           if (ext_check) begin
             next_header_next = read_byte[0];
             header_end_next  = extension_end[7:0];
@@ -581,7 +613,6 @@ module ah_parser (
                 range_valid_next = option_step.range_valid;
                 range_start_next = option_step.range_start;
                 range_end_next   = option_step.range_end;
-                offset_next      = option_step.offset;
                 state_next       = state_t'((state_q == V4_OPTION) ? V4_OPTION : V6_OPTION);
               end
               STEP_CHAIN: begin
@@ -617,22 +648,22 @@ module ah_parser (
         range_valid_next = 1'b1;
         range_start_next = {1'b0, offset_q} + 8'd12;
         range_end_next   = {1'b0, offset_q} + 8'd24;
-        if (!read_ready) begin
-          if (stream_ended) begin
+        if (buffer_valid_q && !read_ready) begin
+          if (buffered_ended_q) begin
             outcome_next = STATUS_LENGTH;
             state_next   = DONE;
           end
-        end else if (read_byte[1] != 8'd4) begin
+        end else if (buffer_valid_q && (read_byte[1] != 8'd4)) begin
           outcome_next = STATUS_CPU;
           state_next   = FINISH;
-        end else begin
+        end else if (buffer_valid_q) begin
           outcome_next = STATUS_MAC;
           state_next   = DONE;
         end
       end
 
       FINISH: begin
-        if (read_ready) begin
+        if (finish_ready) begin
           state_next = DONE;
         end else if (stream_ended) begin
           outcome_next = STATUS_LENGTH;
@@ -654,18 +685,16 @@ module ah_parser (
           outcome_next = STATUS_CPU;
           state_next   = FINISH;
         end else begin
-          offset_next = chain_offset;
-          need_next   = chain_need;
-          state_next  = AH;
+          need_next  = chain_need;
+          state_next = AH;
         end
       end else if (chain_options) begin
         if (chain_high) begin
           outcome_next = STATUS_CPU;
           state_next   = FINISH;
         end else begin
-          offset_next = chain_offset;
-          need_next   = chain_need_ext;
-          state_next  = EXT;
+          need_next  = chain_need_ext;
+          state_next = EXT;
         end
       end else if (chain_routing) begin
         outcome_next = STATUS_SOURCE;
@@ -681,14 +710,61 @@ module ah_parser (
     end
   end
 
-  // The window read has an address register of its own, so that its select
-  // tree does not load the step arithmetic. The clear keeps synthesis from
-  // merging it with offset_q.
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      read_offset_q <= 7'd0;
+  // NEXT OFFSET
+  // A step's offset goes to the window read and the buffer select whatever
+  // the step's action, so the action stays out of the loop. A chain's offset
+  // is the header's end, which the step's offset equals unless the walk
+  // stops there. In BASE the buffer is read at the first option or header.
+  logic       walk_active;
+  logic [4:0] word_next;
+  logic [2:0] word_step;                 // the next offset is 0, 1 or 2 words on
+
+  assign walk_active = (option_state | ext_check) & step_ready;
+
+  always_comb begin
+    if (walk_active) begin
+      offset_next = option_step.offset;
+    end else if (state_q == BASE) begin
+      offset_next = version6_q ? 7'd40 : 7'd20;
+    end else if (state_q == CHAIN) begin
+      offset_next = header_end_q[6:0];
     end else begin
-      read_offset_q <= offset_next;
+      offset_next = offset_q;
+    end
+  end
+
+  assign word_next    = offset_next[6:2];
+  assign word_step[0] = (word_next == offset_q[6:2]);
+  assign word_step[1] = (word_next == offset_q[6:2] + 5'd1);
+  assign word_step[2] = (word_next == offset_q[6:2] + 5'd2);
+
+  // The window read's selects are one-hot flops of their own, so that the
+  // step arithmetic does not drive their select trees. The buffer's select
+  // comes twice to halve its load, and is marked keep because synthesis
+  // would otherwise merge the copies.
+  logic [7:0] read_slot_q;
+  logic [3:0] read_word_q;
+  logic [8:0] buffer_select_next;
+
+  always_comb begin
+    for (int word = 0; word < 2; word++) begin
+      for (int start = 0; start < 4; start++) begin
+        buffer_select_next[4*word + start] = word_step[word] & (offset_next[1:0] == 2'(start));
+      end
+    end
+    buffer_select_next[8] = word_step[2] & (offset_next[1:0] == 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot_q    <= 8'd1 << offset_next[6:4];
+    read_word_q    <= 4'd1 << offset_next[3:2];
+    buffer_valid_q <= |buffer_select_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      buffer_select_q[copy] <= buffer_select_next;
     end
   end
 
@@ -699,7 +775,8 @@ module ah_parser (
   always_ff @(posedge clk) begin
     state_q       <= state_next;
     range_valid_q <= range_valid_next & ~clear;
-    mask_final_q  <= ~clear & (mask_final_q | ((state_q == AH) && read_ready && (read_byte[1] == 8'd4)));
+    mask_final_q  <= ~clear & (mask_final_q | ((state_q == AH) && buffer_valid_q && read_ready &&
+                                               (read_byte[1] == 8'd4)));
     discard_q     <= ~clear & ((state_q == FINISH) || ((state_q == DONE) && (outcome_q != STATUS_MAC)));
   end
 
@@ -771,7 +848,8 @@ module ah_parser (
   end
 
   // OUTPUTS
-  assign read_offset   = read_offset_q;
+  assign read_slot     = read_slot_q;
+  assign read_word     = read_word_q;
   assign mask          = mask_update;
   assign mask_nibble   = nibble_q;
   assign mask_final    = mask_final_q;
