@@ -125,3 +125,13 @@ layout_49d4836,49d4836,3_3_place_gp (make layout NUM_CORES=8; repair at global p
 ci_a6f2a50,a6f2a50,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,19 of 19 steps pass in 35 min on 8 threads; starting utilization 48.36%; sign-off lock design bench mutants coverage pass
 place_onehot_read,a6f2a50 + one-hot read selects (trial not kept),3_3_place_gp (make place-timing NUM_CORES=6; repair at global placement),-1.750,-83.65,-0.75,,,,128 parser endpoints over; worst read_block to read_block; 5.5 ns from the read data to the step registers; runs/rate_second.rst
 rtl_bb21f07,bb21f07,signoff --only lock design bench mutants coverage (RTL),,,,,,,SIGNOFF PARTIAL with 5 of 5 passed; mutants 27 of 30 (mutant 1 proved equivalent in this run) and 16 of 20; figures 4219 4396 3797; a scratch copy with the parser's version-6 test inverted fails the ingress run at packet 140; runs/bench_mutants.rst
+place_walk1,875e20c + step check a cycle behind the walk (trial not kept),3_3_place_gp (make place-timing NUM_CORES=8; repair at global placement),-1.758,-53.93,-0.75,,,,48.77% starting utilization; worst slot select to slot select; the walk alone 4.6 ns after the one-hot read; runs/rate_third.rst
+place_w12,875e20c + read buffer of three words (trial not kept),3_3_place_gp (make place-timing NUM_CORES=8; repair at global placement),-0.669,-16.63,-0.74,,,,48.32%; worst offset to the window read's word select; unit bench 2 of 200 generated layouts over the rate limit (1.050); runs/rate_third.rst
+place_w16,875e20c + four-word buffer and registered select (trial not kept),3_3_place_gp (make place-timing NUM_CORES=8; repair at global placement),-0.278,-2.78,-0.75,,,,48.50%; worst offset to range_start_q; runs/rate_third.rst
+place_w13,875e20c + 13-byte buffer (trial not kept),3_3_place_gp (make place-timing NUM_CORES=6; repair at global placement),-0.260,-3.00,-0.75,,,,48.39%; worst input stage to the parser's fragment_q; parser -0.236 (byte select fanout to state_q); runs/rate_third.rst
+place_w13d,875e20c + 13-byte buffer with select copies and range registers loaded every step (trial not kept),3_3_place_gp (make place-timing NUM_CORES=6; repair at global placement),-0.474,-6.14,-0.74,,,,48.57% (over the floorplan check's 48.5; the engines synthesized larger); parser -0.023; runs/rate_third.rst
+place_846985a,846985a,3_3_place_gp (make place-timing NUM_CORES=8; repair at global placement),-0.156,-1.89,-0.74,,,,48.40% starting utilization; 50 endpoints; worst an engine's state_q loop; parser -0.010; same 1_2_yosys.v as make layout's (sha256 f27f3c58...); runs/rate_third.rst
+rtl_846985a,846985a,signoff --only lock design bench mutants coverage (RTL),,,,,,,SIGNOFF PARTIAL with 5 of 5 passed; figures 4199 4396 3803; rate 32 of 32 in the short run (twelve 2-byte options at 68 bytes 3.709 against 3.643); survivors 6 13 16 91 95 111; unit bench 128833 checks pass (worst generated 0.930); runs/rate_third.rst
+rate_four_846985a,846985a,bench run rate with NUM_ENGINES 4 (scratch copy of the bench; Verilator),,,,,,,32 of 32 (IPv4 options and five headers at 124 bytes 4.769 against 4.180); runs/rate_third.rst
+rate_esn_846985a,846985a,make eco-bench ECO=both (rate +esn=1; exception; esn; rate; ingress),,,,,,,5 of 5 runs pass; rate with ESN 32 of 32 (40 bytes of NOP options at 256 bytes 4.110 against 4.085); esn short 3282; runs/rate_third.rst
+eco1_count_846985a,846985a,make eco-synth ECO=1 and make eco-count ECO=1 against the layout run's netlist,,,,,,,510 cells added or changed (360 added 150 changed 28 removed) against 400 allowed; the patch's netlist count; runs/rate_third.rst
