@@ -90,7 +90,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
    // One option, given its type and length. An IPv4 option starts at base,
    // and an IPv6 option's data starts there. A pad (IPv4 no operation, IPv6
    // Pad1) is a single byte.
-@@ -532,6 +550,18 @@
+@@ -537,6 +555,18 @@
      end
    end
  
@@ -109,7 +109,7 @@ diff -u a/rtl/ah_parser.sv b/rtl/ah_parser.sv
    // WALK
    logic chain_now;
  
-@@ -705,6 +735,11 @@
+@@ -710,6 +740,11 @@
        end
      end
  

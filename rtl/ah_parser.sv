@@ -363,7 +363,8 @@ module ah_parser (
   // starts a word, as every IPv6 header does, and one that has moved
   // further always waits.
   logic [103:0] buffer_q;
-  logic [1:0][8:0] buffer_select_q;      // byte of the buffer at offset_q, for bytes 0 and 1 and for 2 to 4
+  logic [8:0]   buffer_select_q;         // byte of the buffer at offset_q, for bytes 0 and 1
+  logic [8:0]   buffer_select_copy_q;    // the same, for bytes 2 to 4
   logic         buffer_valid_q;
   logic [6:0]   buffered_blocks_q;       // IP blocks in the window when buffer_q was read
   logic         buffered_ended_q;
@@ -383,7 +384,11 @@ module ah_parser (
     for (int index = 0; index < 5; index++) begin
       read_byte[index] = '0;
       for (int start = 0; start < 9; start++) begin
-        read_byte[index] = read_byte[index] | ({8{buffer_select_q[index > 1][start]}} & buffer_byte[start + index]);
+        if (index < 2) begin
+          read_byte[index] = read_byte[index] | ({8{buffer_select_q[start]}} & buffer_byte[start + index]);
+        end else begin
+          read_byte[index] = read_byte[index] | ({8{buffer_select_copy_q[start]}} & buffer_byte[start + index]);
+        end
       end
     end
   end
@@ -763,9 +768,8 @@ module ah_parser (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      buffer_select_q[copy] <= buffer_select_next;
-    end
+    buffer_select_q      <= buffer_select_next;
+    buffer_select_copy_q <= buffer_select_next;
   end
 
   // The clear holds the walk in BASE, so these need no reset of their own.
