@@ -24,7 +24,10 @@ registers to registers. The step logic itself is that of 49d4836, with these cha
   so does its test for a stream that ended short of them. FINISH still judges by the blocks that are there now.
 - The next offset is taken from the step whatever the step's action, so the action stays out of the loop. An end of
   list gives the header's end as its offset. The offset differs from what 49d4836 kept only where the walk stops.
-- The byte select comes twice, one copy for bytes 0 and 1 and one for bytes 2 to 4, to halve its load.
+- The byte select comes twice, one copy for bytes 0 and 1 and one for bytes 2 to 4, to halve its load. At 846985a
+  the copies were one packed array indexed by the byte, which Icarus could not build, so CI's four-state reset check
+  failed (run ci_0f4e409, 8 of 9 steps passed). At fe91254 they are registers of their own and each byte picks its
+  copy in an if. The check passes again, and the block synthesizes to the same unit areas.
 
 Trials
 ------
@@ -78,10 +81,16 @@ Each trial is ``make place-timing`` (repair at global placement, then detailed p
      - -0.023, offset to byte select
      - 48.57%
    * - place_846985a
-     - 13 bytes, select twice (present RTL)
+     - 13 bytes, select twice
      - -0.156 (an engine)
      - -1.89
      - -0.010, ``state_q`` to ``range_start_q``
+     - 48.40%
+   * - layout_fe91254
+     - as 846985a, select copies as two registers (present RTL)
+     - -0.237 (an engine)
+     - -2.63
+     - -0.030, byte select to byte select
      - 48.40%
 
 walk1 kept the one-cycle read and moved the range and the room test into a check a cycle behind the walk. Its walk
@@ -118,7 +127,7 @@ The synthesized area of the three engines, whose RTL did not change, moves from 
      - 127,991
      - 262,840
      - 48.57%
-   * - present RTL
+   * - 846985a and fe91254
      - 127,525
      - 125,358
      - 263,075
@@ -135,8 +144,8 @@ Rate
 against 29.67 (IPv4 options and five headers at 124 bytes; 25 on 49d4836), and 0 of the 200 generated layouts is over
 it (worst 0.930, 0.900 on 49d4836).
 
-``signoff run signoff/ah_transform.toml --only lock,design,bench,mutants,coverage -j 6`` (run rtl_846985a) gives
-SIGNOFF PARTIAL with all five checks passed, and bench figures of 4,199, 4,396 and 3,803 bytes per 1,000 cycles. The
+``signoff run signoff/ah_transform.toml --only lock,design,bench,mutants,coverage -j 6`` gives SIGNOFF PARTIAL with
+all five checks passed on 846985a (run rtl_846985a) and on fe91254 (run rtl_fe91254), and bench figures of 4,199, 4,396 and 3,803 bytes per 1,000 cycles. The
 ``short`` run's rate streams pass 32 of 32, the closest twelve 2-byte IPv4 options at 68 bytes (3.709 against 3.643
 bytes per cycle). The mutant survivors are 6, 13 and 16 over all modules and 91, 95 and 111 in control logic, none in
 the parser. With four engines, in a scratch copy of the bench whose ``dut`` takes ``NUM_ENGINES`` = 4 (run
@@ -146,9 +155,10 @@ bytes (4.769 against 4.180). ``make eco-bench ECO=both ECO_BENCH_JOBS=4 ECO_RUNS
 passes all five runs. With ``in_esn`` set the 32 streams pass, the closest 40 bytes of NOP options at 256 bytes (4.110
 against 4.085) and the 44-byte stream at 4.000 against 3.882, and the ``esn`` run prints 3,282 bytes per 1,000 cycles.
 
-These runs, the unit bench and the placement trial of the present RTL were made on the working tree that became
-846985a before one comment in the parser was reworded. The layout run that ``make layout NUM_CORES=8`` started from
-that tree synthesized the same netlist as the trial (``1_2_yosys.v``, sha256 f27f3c58...).
+The runs on 846985a, its unit bench and its placement trial were made on the working tree that became 846985a
+before one comment in the parser was reworded. The four-engine and ESN runs were made on 846985a only, and fe91254
+changes no function. ``make layout NUM_CORES=8`` on fe91254 (run layout_fe91254) gives the last row of the trial
+table at its placement stage.
 
 Sign-off's mutant proof marked mutant 24 (slot 3 of the window read's select stuck at 1) as equivalent. The same
 fault made by hand in a scratch copy fails the front-end unit bench (18,055 of 88,411 checks), so that mutant is not

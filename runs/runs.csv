@@ -135,3 +135,6 @@ rtl_846985a,846985a,signoff --only lock design bench mutants coverage (RTL),,,,,
 rate_four_846985a,846985a,bench run rate with NUM_ENGINES 4 (scratch copy of the bench; Verilator),,,,,,,32 of 32 (IPv4 options and five headers at 124 bytes 4.769 against 4.180); runs/rate_third.rst
 rate_esn_846985a,846985a,make eco-bench ECO=both (rate +esn=1; exception; esn; rate; ingress),,,,,,,5 of 5 runs pass; rate with ESN 32 of 32 (40 bytes of NOP options at 256 bytes 4.110 against 4.085); esn short 3282; runs/rate_third.rst
 eco1_count_846985a,846985a,make eco-synth ECO=1 and make eco-count ECO=1 against the layout run's netlist,,,,,,,510 cells added or changed (360 added 150 changed 28 removed) against 400 allowed; the patch's netlist count; runs/rate_third.rst
+ci_0f4e409,0f4e409,.ci/run on a clean clone (sign-off RTL checks; flow to global placement; project checks),,,,,,,8 of 9 steps passed; four-state reset check failed: Icarus could not build the parser's packed byte select indexed by the byte in a replication (rtl/ah_parser.sv:386); fixed at fe91254; runs/rate_third.rst
+rtl_fe91254,fe91254,signoff --only lock design bench mutants coverage (RTL),,,,,,,SIGNOFF PARTIAL with 5 of 5 passed; figures 4199 4396 3803; survivors 6 13 16 91 95 111; xcheck passes; unit bench 128833 checks pass (worst generated 0.930); runs/rate_third.rst
+layout_fe91254,fe91254,3_3_place_gp (make layout NUM_CORES=8; repair at global placement),-0.237,-2.63,-0.75,,,,48.40% starting utilization; 65 endpoints; worst an engine's state_q loop; parser -0.030; aligner copy_wr_valid to slot_free_q -0.102; not finished when recorded; runs/rate_third.rst

@@ -27,11 +27,11 @@ ECOs failed: SIGNOFF FAIL, 27 checks passed, with setup (-0.294 ns at slow, 49 e
 cell figure 601 against the 569 that the command recorded before) failed. Each ECO is within its 400 cells (385 and
 216 added, none moved) and the revision's views pass their check. Release 1.0's RTL also misses the specified rate for
 back-to-back short packets and for packets with options ahead of AH (`runs/rate_first.rst`). The present RTL (the
-two-context front end of 09d3aab, the one-cycle parser step of 49d4836 and the parser's read buffer of 846985a)
-meets it for every header layout of the unit bench and the `rate` run, with three engines and with four, and passes
-sign-off's lock, design, bench, mutants and coverage checks (run rtl_846985a, `runs/rate_third.rst`). After the
-repair at global placement its worst path is an engine's at -0.156 ns and the parser's is at -0.010 ns (run
-place_846985a), against -1.515 ns in the parser on 49d4836. No layout of it has finished. The last layout that
+two-context front end of 09d3aab, the one-cycle parser step of 49d4836 and the parser's read buffer of 846985a, at
+fe91254) meets it for every header layout of the unit bench and the `rate` run, with three engines and with four, and
+passes sign-off's lock, design, bench, mutants and coverage checks (run rtl_fe91254, `runs/rate_third.rst`). After
+the repair at global placement its worst path is an engine's at -0.237 ns and the parser's is at -0.030 ns (run
+layout_fe91254), against -1.515 ns in the parser on 49d4836. No layout of it has finished. The last layout that
 finished is of 09d3aab's parser (`make layout` at aba9e1f, `runs/route_tenth_front.rst`): it ends the closing sessions
 at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three engine
 key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record, and that RTL misses the
@@ -66,7 +66,7 @@ three bytes long, or an options header with its first option (`runs/rate_second.
 its own loop and missed setup by 1.5 ns at placement. At 846985a the parser registers 13 bytes of the window in
 every cycle, from the word of the step being taken, and the next step reads its bytes from that buffer, so that the
 window read leaves the loop (`runs/rate_third.rst`). A step whose offset has moved too far for the buffer waits a
-cycle. The block starts at 48.40% in the frozen outline (floorplan of run place_846985a), 0.10 points under the
+cycle. The block starts at 48.40% in the frozen outline (floorplan of run layout_fe91254), 0.10 points under the
 floorplan check's limit. The synthesized area of the three engines, whose RTL is unchanged, moved by up to 0.2 points
 between syntheses of different parser RTL, so a later RTL change can cross that limit whatever its own size. The layout, both
 ECOs and sign-off must be made again from this RTL, within the frozen outline, and have not been.
@@ -90,7 +90,7 @@ of 9130d44 (`runs/release_1_0.rst`); the base column is the released layout `eco
 | 4.5 Gb/s per direction: 3,990 IP bytes per 1,000 cycles on the 7:4:1 workload | 4,231; release_1_0, 9130d44 | 4,396; release_1_0, 9130d44 |
 | 1,500-byte packet followed by twenty 64-byte packets | 4,380; release_1_0, 9130d44 (3,938 before the packet buffer's new split, `runs/long_short_trace.rst`, e5f6f9b) | 4,380; release_1_0, 9130d44 |
 | worst short lengths against the stated guarantee (within 3%) | 3,803 against 3,766; release_1_0, 9130d44 | 3,797; ESN short 3,282 against 3,237; release_1_0, 9130d44 |
-| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed** on release 1.0's RTL: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4. On the present RTL (not laid out) all 32 streams pass with three engines (twelve 2-byte IPv4 options at 68 bytes 3.709 against 3.643) and with four (IPv4 options and five headers at 124 bytes 4.769 against 4.180), and every layout of the unit bench is within its limit (worst generated 0.930); rtl_846985a and rate_four_846985a (`runs/rate_third.rst`) | **missed** on release 1.0's RTL: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4. With both ECO patches on the present RTL (not laid out) all 32 streams pass with ESN (44-byte 4.000 against 3.882, 40 bytes of NOP options at 256 bytes 4.110 against 4.085 the closest); rate_esn_846985a |
+| back-to-back packets at 3L / (11 ceil(L/16) + 1) bytes per cycle, whatever the header layout | **missed** on release 1.0's RTL: 12 of 15 streams of the `rate` run under it (44-byte IPv4 3.667 against 3.882, 40 bytes of NOP options at 84 bytes 0.875 against 3.761); rate_first, 607bfc4. On the present RTL (not laid out) all 32 streams pass with three engines (twelve 2-byte IPv4 options at 68 bytes 3.709 against 3.643) and with four (IPv4 options and five headers at 124 bytes 4.769 against 4.180), and every layout of the unit bench is within its limit (worst generated 0.930); rtl_fe91254 and rate_four_846985a (`runs/rate_third.rst`) | **missed** on release 1.0's RTL: 10 of 15 with ESN (44-byte 3.385 against 3.882); rate_first, 607bfc4. With both ECO patches on the present RTL (not laid out) all 32 streams pass with ESN (44-byte 4.000 against 3.882, 40 bytes of NOP options at 256 bytes 4.110 against 4.085 the closest); rate_esn_846985a |
 | about 33,000 cells, 3 to 4 engines | 3 engines; 64,247 synthesized cells, 57,878 logic cells besides buffers and ties (`runs/synth_engine_count.rst`, 3a6430f); release_1_0, 9130d44 | 65,011 synthesized cells; release_1_0, 9130d44 |
 | ECOs at most 400 cells added or moved each | not applicable | ECO 1 385 added, 0 moved; ECO 2 216 added, 0 moved (`make check-eco-counts` in release_1_0, 9130d44) |
 | frozen outline: die at most 5,009,750 um2 | 2,732.64 x 1,833.30 um (5,009,749 um2); goals in release_1_0, 9130d44 | the same outline; frozen and goals pass in release_1_0, 9130d44 |
@@ -124,11 +124,12 @@ Open, each with its figure in `signoff/pending`:
 - Back-to-back rate: on release 1.0's RTL the `rate` run misses 12 of its 15 streams, and 10 of 15 with ESN on both
   ECOs, among them 44 and 48-byte IPv4 packets with no options, 8 and 40 bytes of NOP options and IPv6 options headers
   (`runs/rate_first.rst`). The RTL of 09d3aab overlaps packets in mask and align, that of 49d4836 walks a header
-  step a cycle, and that of 846985a takes the window read out of the step's loop through a 13-byte read buffer. The
+  step a cycle, and that of 846985a (fe91254 at present) takes the window read out of the step's loop through a
+  13-byte read buffer. The
   present RTL passes all 32 streams of the `rate` run, with three engines and with four and with ESN on both ECO
   patches, and every layout of the unit bench, 200 generated ones among them (`runs/rate_third.rst`). After the
-  flow's repair at global placement the block reads -0.156 ns at slow (an engine's loop; the parser's worst -0.010 ns,
-  50 endpoints, TNS -1.89 ns), run place_846985a, against -1.515 ns in the parser on 49d4836. The layout of this
+  flow's repair at global placement the block reads -0.237 ns at slow (an engine's loop; the parser's worst -0.030 ns,
+  65 endpoints, TNS -2.63 ns), run layout_fe91254, against -1.515 ns in the parser on 49d4836. The layout of this
   RTL, both ECOs made again on it, and sign-off and views of both revisions stay open: none has been run to its end.
   ECO 1's patch counts 510 cells added or changed against the netlist of 846985a (`make eco-count ECO=1`, 360 added
   and 150 changed, 545 on 49d4836), over the 400 allowed. That is the patch's netlist count, not the count of the ECO
