@@ -172,10 +172,32 @@ cells added or changed (360 added, 150 changed, 28 removed), against 545 on 49d4
 patch's netlist count. The ECO stage on a routed base reuses the cells that the change frees and has not been made on
 this RTL.
 
+Layout of fe91254
+-----------------
+
+``make layout NUM_CORES=8`` at fe91254 (run layout_fe91254) ran synthesis to the flow's GDS in about an hour. Global
+route left no GCell over capacity, and detailed route ended with no violations after 22 minutes. The flow's final
+report of that block (``base``, ``6_finish.rpt``, slow corner) reads:
+
+.. code-block:: text
+
+   tns max -46.78
+   wns max -1.60
+   core_clk period_min = 8.69 fmax = 115.05
+
+The worst setup path runs from ``u_packet_buffer.raw_pending_q`` to the SRAM ``u_packet_buffer.u_ram_b0_hi`` and the
+worst hold path (-0.10 ns) from ``u_reg_cdc.key_commit_keys[86]`` to ``u_key_store.u_ram_k3_hi``; neither is in the
+parser. The router's check found 780 nets over the antenna rule. These are the misses that the closing sessions
+(``eco_timing`` to ``eco_cap``) repair on this flow; on aba9e1f the first timing round started at -1.424 ns. The
+closing sessions had started when this was recorded and had not finished. ``runs/6_final_fe91254.png`` is the routed
+base block, drawn by ``flow/scripts/dump_placement.tcl`` and ``flow/scripts/layout_picture.py`` as ``make picture``
+does, written under another name so as to keep the released picture.
+
 Not run
 -------
 
-No layout of this RTL past placement, neither ECO on it, no sign-off of either revision and no views. The paths from
+No layout of this RTL past the flow's GDS of the base block, neither ECO on it, no sign-off of either revision and
+no views. The paths from
 the input stage into the parser's base header registers (``fragment_q``, ``short_for_ah_q``, ``length_error_q``) read
 -0.12 to -0.36 ns in these trials and -0.15 to -0.63 ns in earlier ones, with an o21ai_1 on a 0.12 pF net in the
 worst; they are the same on 49d4836 and were not changed here.

@@ -31,7 +31,9 @@ two-context front end of 09d3aab, the one-cycle parser step of 49d4836 and the p
 fe91254) meets it for every header layout of the unit bench and the `rate` run, with three engines and with four, and
 passes sign-off's lock, design, bench, mutants and coverage checks (run rtl_fe91254, `runs/rate_third.rst`). After
 the repair at global placement its worst path is an engine's at -0.237 ns and the parser's is at -0.030 ns (run
-layout_fe91254), against -1.515 ns in the parser on 49d4836. No layout of it has finished. The last layout that
+layout_fe91254), against -1.515 ns in the parser on 49d4836. The same run routed the block with no overflow and no
+DRC violation and reads -1.60 ns at slow in the flow's final report (`runs/6_final_fe91254.png`), before the closing
+sessions, which had not finished when recorded. No layout of it has finished. The last layout that
 finished is of 09d3aab's parser (`make layout` at aba9e1f, `runs/route_tenth_front.rst`): it ends the closing sessions
 at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three engine
 key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record, and that RTL misses the
