@@ -189,15 +189,41 @@ The worst setup path runs from ``u_packet_buffer.raw_pending_q`` to the SRAM ``u
 worst hold path (-0.10 ns) from ``u_reg_cdc.key_commit_keys[86]`` to ``u_key_store.u_ram_k3_hi``; neither is in the
 parser. The router's check found 780 nets over the antenna rule. These are the misses that the closing sessions
 (``eco_timing`` to ``eco_cap``) repair on this flow; on aba9e1f the first timing round started at -1.424 ns. The
-closing sessions had started when this was recorded and had not finished. ``runs/6_final_fe91254.png`` is the routed
+closing sessions then ran to their end in 2 h 16 min. Each session's last figures, on its own extraction scaled as
+sign-off scales it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Slow setup (ns)
+     - TNS (ns)
+   * - eco_timing (two rounds), then antennas (7 nets left)
+     - -0.928
+     - -2.814
+   * - eco_last (antennas: 0 left)
+     - -0.225
+     - -0.773
+   * - eco_sized
+     - -0.199
+     - -0.522
+   * - eco_skew
+     - -0.136
+     - -0.285
+   * - eco_cap
+     - -0.057
+     - -0.099
+
+Hold on eco_cap reads +0.135 ns at slow and +0.101 ns at fast. Sign-off, the project's own checks and the views were
+not run on eco_cap, and neither ECO was made on it. ``runs/6_final_fe91254.png`` is the routed
 base block, drawn by ``flow/scripts/dump_placement.tcl`` and ``flow/scripts/layout_picture.py`` as ``make picture``
 does, written under another name so as to keep the released picture.
 
 Not run
 -------
 
-No layout of this RTL past the flow's GDS of the base block, neither ECO on it, no sign-off of either revision and
-no views. The paths from
+No sign-off, own checks or views of the eco_cap block of this RTL, neither ECO on it, and no sign-off of the
+revision. The paths from
 the input stage into the parser's base header registers (``fragment_q``, ``short_for_ah_q``, ``length_error_q``) read
 -0.12 to -0.36 ns in these trials and -0.15 to -0.63 ns in earlier ones, with an o21ai_1 on a 0.12 pF net in the
 worst; they are the same on 49d4836 and were not changed here.

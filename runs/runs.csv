@@ -139,3 +139,4 @@ ci_0f4e409,0f4e409,.ci/run on a clean clone (sign-off RTL checks; flow to global
 rtl_fe91254,fe91254,signoff --only lock design bench mutants coverage (RTL),,,,,,,SIGNOFF PARTIAL with 5 of 5 passed; figures 4199 4396 3803; survivors 6 13 16 91 95 111; xcheck passes; unit bench 128833 checks pass (worst generated 0.930); runs/rate_third.rst
 layout_fe91254,fe91254,3_3_place_gp (make layout NUM_CORES=8; repair at global placement),-0.237,-2.63,-0.75,,,,48.40% starting utilization; 65 endpoints; worst an engine's state_q loop; parser -0.030; aligner copy_wr_valid to slot_free_q -0.102; not finished when recorded; runs/rate_third.rst
 layout_fe91254_base,fe91254,6_final base (make layout NUM_CORES=8; the flow's GDS before the closing sessions),-1.60,-46.78,-0.10,0,0,2823523,worst setup packet buffer raw_pending_q to SRAM u_ram_b0_hi; worst hold key_commit_keys to SRAM u_ram_k3_hi at slow; 780 antenna nets before repair; closing sessions not finished when recorded; runs/rate_third.rst
+layout_fe91254_eco_cap,fe91254,eco_cap (make layout NUM_CORES=8; closing sessions eco_timing to eco_cap),-0.057,-0.099,+0.101,,,,closing sessions' own extraction; hold +0.135 slow; antennas 0 nets left; not signed off; no ECO or views; runs/rate_third.rst

@@ -33,7 +33,8 @@ passes sign-off's lock, design, bench, mutants and coverage checks (run rtl_fe91
 the repair at global placement its worst path is an engine's at -0.237 ns and the parser's is at -0.030 ns (run
 layout_fe91254), against -1.515 ns in the parser on 49d4836. The same run routed the block with no overflow and no
 DRC violation and reads -1.60 ns at slow in the flow's final report (`runs/6_final_fe91254.png`), before the closing
-sessions, which had not finished when recorded. No layout of it has finished. The last layout that
+sessions, and its eco_cap block ends them at -0.057 ns of setup at slow (TNS -0.099 ns) and +0.101 ns of hold at
+fast on the sessions' own extraction. Sign-off, the views and both ECOs have not been run on it. The last layout that
 finished is of 09d3aab's parser (`make layout` at aba9e1f, `runs/route_tenth_front.rst`): it ends the closing sessions
 at -0.205 ns of setup at slow on eco_cap, and sign-off of its eco_skew block fails on slack (-0.166 ns, three engine
 key-schedule endpoints), electrical (one net at 300.2 fF, one SRAM address slew) and record, and that RTL misses the
